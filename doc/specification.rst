@@ -1,0 +1,499 @@
+===============================
+Prinia-EWU design specification
+===============================
+
+Prinia-EWU computes Ewald real-space pair forces and wave-space structure
+factors for the particles of one home region of a molecular dynamics ASIC.
+The unit ``ewu`` holds eight copies of a hardened tile, ``ewu_tile``, under a
+top level that holds the particle port, two particle buffers, the feeder and
+broadcast, the reduction spine, eight wave-vector sum memories, the two result
+drains and an AHB-Lite control port. It is built in ASAP7 and closed at 943 ps
+on the core clock at SS (0.63 V, 100 C).
+
+What is seen at the ports and registers, and the outcome wherever requests
+meet on one resource, is specified in the interface specification. This
+document describes how the unit works inside, every number format, and the
+floorplan and clocking.
+
+Levels and parameters
+=====================
+
+============ =================== ========== ==================================
+Level        Module              Copies     Instances
+============ =================== ========== ==================================
+tile         ``ewu_tile``        8          ``u_tile_0`` to ``u_tile_7``
+unit         ``ewu``             1
+============ =================== ========== ==================================
+
+The tile has one parameter, ``SLOTS``, the number of home particles each tile
+holds. It may be 4 to 12. The top passes no override, so the tile's default is
+the value used. It is set from the first synthesis to the value whose tile cell
+count comes nearest 30,000 (see `Size`_).
+
+Throughout this document ``HMAX`` = 8 x ``SLOTS`` is the largest home set.
+
+Clocks, resets and modes
+========================
+
+========== ========== ===================== ==================================
+Clock      Port       Period                Domain
+========== ========== ===================== ==================================
+``clk``    ``clk``    943 ps in ``func``    everything but the AHB slave
+``hclk``   ``hclk``   2.5 ns in ``func``    AHB slave and its half of the
+                                            crossing
+========== ========== ===================== ==================================
+
+The clocks are asynchronous. In mode ``shift`` (``scan_en`` = 1) both run at
+10 ns. Every flip-flop is clocked on the rising edge.
+
+Each domain has its own synchronous active-low reset: ``rst_n`` for ``clk`` and
+``hresetn`` for ``hclk``. Each reset is used raw in its own domain, because it
+is synchronous to it. What a reset of one domain alone does is in the
+interface specification.
+
+Number formats
+==============
+
+All arithmetic is two's complement fixed point. ``RNE(x / 2^n)`` means the
+exact quotient rounded to the nearest integer, ties to even. ``sat_w(x)``
+clamps ``x`` to the range of a ``w``-bit signed integer. Every narrowing in the
+design is one of these two and nothing else.
+
+================== ======= ==================================================
+Quantity           Bits    Format
+================== ======= ==================================================
+position x, y, z   24      unsigned fraction of the box edge L, wraps mod 2^24
+charge q           16      signed, in the host's charge unit
+tag                16      opaque, returned with the home particle's force
+displacement d     18      signed, units of 2^-20 L
+r-squared r2       36      unsigned, units of 2^-40 L^2
+cutoff C           22      unsigned, units of 2^-28 L^2 (r2 / 2^12)
+segment offset u   18      signed fraction, u / 2^17 in [-1, 1)
+coefficient        18      signed, in the unit of the result it builds
+kernel k           18      signed, unit of the coefficients
+charge product qq  18      signed, (qi x qj) / 2^13
+force product f    18      signed
+force component    32      signed, saturating
+sine, cosine       16      signed, value x 2^14
+wave term          32      signed, exact (charge x sine or cosine)
+structure factor   64      signed
+================== ======= ==================================================
+
+Records
+-------
+
+=============== ===================================================== =======
+Record          Bits (least significant first)                         Width
+=============== ===================================================== =======
+particle        x [23:0], y [47:24], z [71:48], q [87:72], tag         104
+                [103:88]
+force           fx [31:0], fy [63:32], fz [95:64], tag [111:96]         112
+structure       real [63:0], imaginary [127:64]                         128
+factor
+=============== ===================================================== =======
+
+Real-space pair force
+=====================
+
+For a home particle i and a neighbour j, every step below is exact except
+where ``RNE`` or ``sat`` is written.
+
+1. Displacement, per axis: ``D = (home - neighbour) mod 2^24``, read as a
+   24-bit signed number. The pair is *in range* when every axis has
+   -2^21 <= D < 2^21 (bits 23, 22 and 21 of D are equal).
+2. Rounding: ``d = RNE(D / 2^4)``, kept to 18 bits, so a result of 2^17 wraps
+   to -2^17. This happens only for D from 2^21 - 8 to 2^21 - 1, and such a
+   pair is rejected by the cutoff because its square is 2^34.
+3. Squares: ``r2 = dx^2 + dy^2 + dz^2``, each square 35 bits unsigned, the sum
+   36 bits.
+4. Cutoff: the pair *hits* when it is in range, the slot is valid, and
+   ``r2 < C x 2^12`` (that is, ``r2[35:12] < C``). Only a hit changes an
+   accumulator.
+5. Segment: ``s = RNE(r2 / 2^12)``. For a hit s < 2^22, because
+   r2 < (2^22 - 1) x 2^12. The segment index is ``s[21:18]`` (16 segments,
+   uniform in r-squared over [0, 2^-6 L^2)). The offset is
+   ``u = s[17:0] - 2^17``, an 18-bit signed value (the top bit of s[17:0]
+   inverted), so the polynomial is centred on the segment.
+6. Charge product: ``qq = sat_18(RNE(qi x qj / 2^13))``. It saturates only for
+   qi = qj = -32768.
+7. Kernel, with the table row (c0, c1, c2) of the segment:
+
+   - ``a = sat_18(RNE((c2 x u + c1 x 2^17) / 2^17))``
+   - ``k = sat_18(RNE((a x u + c0 x 2^17) / 2^17))``
+
+8. Scaling: ``f = sat_18(RNE(k x qq / 2^17))``.
+9. Force contribution per axis: ``g = RNE(f x d / 2^6)``, exact in 31 bits.
+10. Accumulation per axis: ``F = sat_32(F + g)``.
+
+With d taken as home minus neighbour, a positive kernel pushes the home
+particle away from the neighbour. The host chooses the coefficients' unit.
+For example, with charges in units of 2^-12 e, the kernel is the Ewald
+real-space force divided by r and by the product of charges, in whatever unit
+makes its largest value fit 18 bits.
+
+Wave-space term
+===============
+
+For wave vector (h, k, l) and a particle at (x, y, z) with charge q:
+
+1. Phase: ``p = (h x + k y + l z) mod 2^24``, one full turn being 2^24. The
+   indices h, k and l are 6-bit signed.
+2. Segment: ``p[23:18]`` selects one of 64 segments of a turn, and
+   ``u = p[17:0] - 2^17`` is the signed offset within it.
+3. Sine and cosine, each from its own hardwired table row (c0, c1, c2), by the
+   same two multiply-adds as the kernel:
+
+   - ``a = sat_18(RNE((c2 x u + c1 x 2^17) / 2^17))``
+   - ``v = sat_18(RNE((a x u + c0 x 2^17) / 2^17))``
+   - ``sine`` or ``cosine = sat_16(RNE(v / 2^2))``
+
+4. Terms: ``re = cosine x q`` and ``im = sine x q``, 32 bits each, exact.
+
+The tables hold the sine and cosine of segment j's centre, (j + 0.5) / 64
+turn, and their first and second derivatives scaled to the half-width of a
+segment, each as ``round(value x 2^16)``. The generator is
+``model/sincos_tables.py``, which writes the tables into the model and into
+``rtl/ewu_sincos_table.sv``. Both are committed and marked as generated.
+
+The structure factor of vector v is the sum over the set of ``re`` (real part)
+and of ``im`` (imaginary part), each a 64-bit two's complement sum. With at
+most 256 terms of at most 2^31 in size, no sum can overflow.
+
+Real-space operation
+====================
+
+A real-space job has a home set of H records (1 <= H <= HMAX) and M neighbour
+records (M >= 1). Both arrive, home set first, on the particle port.
+
+Home set
+--------
+
+Loading a home set first clears every slot's valid bit and force accumulators
+in every tile, with one ``clear`` in the broadcast. Home record i (counted from
+0) then goes to tile ``i mod 8``, slot ``i div 8``, and that slot's valid bit
+is set. Slots of index ``ceil(H/8)`` and above are never evaluated, and slots
+below that index that get no record stay invalid (for example tiles 4 to 7 of
+slot 2 when H = 20).
+
+Neighbours
+----------
+
+Neighbour records are written into one particle buffer while the feeder reads
+the other. The feeder broadcasts each neighbour for ``B = ceil(H/8)`` cycles,
+with slot numbers 0 to B - 1, so every tile compares it with one slot a cycle
+and the unit evaluates eight pairs a cycle whatever ``SLOTS`` is. A buffer is
+released to the port as soon as its last record has been read, so the port
+sees no gap between buffers when the feeder runs without bubbles.
+
+End of job
+----------
+
+When the M-th neighbour has had its last broadcast cycle, the feeder waits
+until that pair has left the pair path (15 cycles from the tile port, see
+`Pipelines`_). Only then does the force drain start. It sends exactly H force
+records, record i holding the force and tag of home record i, in order.
+
+The next job's clear and home load wait until the last force record of this
+job has been accepted, so a stalled drain never sees cleared or new values.
+The particle port may fill the free buffer meanwhile.
+
+Wave-space operation
+====================
+
+A wave pass has a set of P records (1 <= P <= 256) and N wave vectors
+(8 <= N <= 512), enumerated from the programmed index bounds with h outermost
+and l innermost::
+
+    v = 0
+    for h in h_min .. h_max
+        for k in k_min .. k_max
+            for l in l_min .. l_max
+                vector v = (h, k, l); v = v + 1
+
+N = (h_max - h_min + 1)(k_max - k_min + 1)(l_max - l_min + 1). The bounds and
+P are checked, and N and the mode latched, when the pass starts.
+
+Slot rounds
+-----------
+
+The set is processed in ``R = ceil(P/8)`` slot rounds. Round r holds records 8r
+to 8r + 7, record 8r + t in tile t, slot ``r mod SLOTS``. In a round the top
+broadcasts vectors 0 to N - 1, one a cycle, with the round's slot number, and
+every tile returns one term pair per vector.
+
+The broadcast bundle carries a record load, with its tile and slot, beside the
+vector of the same cycle. The loads of round 0 (eight cycles) come before the
+loop starts. The loads of round r + 1 are made during round r, into a slot that
+round r does not use. Since N >= 8 they always finish in time, so loading adds
+only the first eight cycles. In the last round, a tile with no record
+(8r + t >= P) is loaded with a zero record, whose terms are zero.
+
+Sums
+----
+
+The top adds the eight tiles' terms of one vector and read-modify-writes the
+result into the vector's sums: vector v sits in bank ``v mod 4``, row
+``v div 4``, real part in one memory and imaginary part in another, which are
+read in parallel and written back after one addition. In round 0 the sum is
+written without reading, so neither power-up contents nor an older pass reach
+the result. Because a vector is visited again only after all N - 1 others, and
+N >= 8, no read ever meets a write of the same row in flight.
+
+The loop of a pass waits until the previous job's last drain record has been
+accepted, so the next pass never overwrites sums that are still to be sent.
+When the last term of the pass has been written, exactly N structure-factor
+records are drained, in vector order.
+
+Pipelines
+=========
+
+Pair path
+---------
+
+The pair path is 15 cycles from the tile's input port to the accumulator, the
+same for every slot (the limit is 16). Cycle n is the cycle in which the
+operation sits in stage n's input registers.
+
+====== =======================================================================
+Cycle  Pair path
+====== =======================================================================
+0      broadcast input register
+1      slot read, displacement, range test, rounding to 18 bits
+2, 3   three squares, and the product of the two charges
+4      r-squared sum, cutoff compare, segment rounding and offset
+5      coefficient lookup
+6, 7   c2 u + c1
+8, 9   a u + c0
+10, 11 kernel times the charge product
+12, 13 f times dx, dy and dz
+14     rounding, saturation and accumulation
+====== =======================================================================
+
+Every multiply has two cycles, because one 18 x 18 product and its adder do not
+fit 943 ps at SS with scan, 5% OCV and 28 ps of uncertainty. The split is the
+designer's. Rounding and saturation may move by a cycle between stages as
+long as the count stays 15.
+
+Wave path
+---------
+
+The wave path shares the ten multipliers of the pair path and has the same
+length, so every tile returns its terms 15 cycles after the vector reaches its
+input port, and all eight terms of one vector reach the spine in the same cycle.
+
+====== =======================================================================
+Cycle  Wave path
+====== =======================================================================
+0      broadcast input register
+1      slot read
+2, 3   phase products h x, k y and l z, and their sum
+4      segment and offset
+5      sine and cosine table lookup
+6, 7   c2 u + c1 for sine and cosine
+8, 9   a u + c0 for sine and cosine, rounding to 16 bits
+10, 11 charge times sine and cosine
+12, 13 delay
+14     term output register
+====== =======================================================================
+
+The sine chain runs on the kernel's two multiply-adds and the kernel-times-charge
+multiplier. The cosine chain runs on the three force multipliers.
+
+Broadcast and reduction
+-----------------------
+
+The broadcast reaches every tile through the same two top-level registers: the
+feeder's output register and one in the middle of the spine, whose copies feed
+the west tiles as well as the east ones.
+
+The structure-factor path is at most 10 cycles from the tile's term output
+register to the bank write (5 are planned). The eight terms are added in three
+registered levels of the spine: the two tiles of each column, then column
+pairs, then the last pair. The bank read for a vector is issued so that its
+data is registered before the 64-bit add, and the write follows in the next
+cycle.
+
+Tile interface
+==============
+
+All tile signal pins sit on the north edge. Every input is registered in the
+tile's input register before use, and every output comes straight from a
+register.
+
+==================== ===== ====== ===========================================
+Port                 Dir   Width  Meaning
+==================== ===== ====== ===========================================
+``clk``              in    1      core clock
+``rst_n``            in    1      core reset, synchronous, active low
+``scan_en``          in    1      scan shift enable
+``scan_in``          in    4      scan chain inputs
+``scan_out``         out   4      scan chain outputs
+``bc_mode``          in    1      0 real space, 1 wave space
+``bc_op_valid``      in    1      a pair (real) or term (wave) operation
+``bc_op_slot``       in    4      slot that the operation uses
+``bc_vector``        in    18     wave vector: h [5:0], k [11:6], l [17:12]
+``bc_data``          in    104    neighbour record for a real-space
+                                  operation, or the record to load
+``bc_load_valid``    in    1      load ``bc_data`` into ``bc_load_slot``
+                                  (this tile only) and set its valid bit
+``bc_load_slot``     in    4      slot to load
+``bc_clear``         in    1      clear every valid bit and accumulator
+``bc_read_valid``    in    1      read a slot's force record
+``bc_read_slot``     in    4      slot to read
+``cfg_we``           in    1      write a configuration word
+``cfg_addr``         in    6      16 x 3 coefficients at segment x 4 +
+                                  coefficient (0 to 2), cutoff at 63
+``cfg_data``         in    22     coefficient in [17:0], or cutoff
+``term_valid``       out   1      a term pair is valid
+``term_re``          out   32     charge x cosine
+``term_im``          out   32     charge x sine
+``force_valid``      out   1      a force record is valid
+``force_data``       out   112    force record of the slot read
+==================== ===== ====== ===========================================
+
+A real-space operation and a load never share a cycle (the neighbour and the
+loaded record use the same ``bc_data``). A wave operation and a load may. A
+load takes effect before an operation two or more cycles later reads that
+slot. ``bc_clear`` takes effect for every operation after it. A read returns
+the accumulators as updated by every pair that entered the tile at least 15
+cycles before the read entered it, with ``force_valid`` two cycles after the
+read was at the port. Configuration words written while no operation is in the
+tile take effect for the next operation.
+
+In real space the tile's term outputs are zero and ``term_valid`` is low; in
+wave space ``force_valid`` stays low unless a read is made.
+
+Top level
+=========
+
+Particle buffers
+----------------
+
+Two ``fakeram_256x128`` macros, behind the wrapper ``ewu_particle_ram``,
+ping-pong the particle records (104 of 128 bits used). The port writes one
+buffer while the feeder reads the other. A buffer holds the records of one
+phase of one job: a home set, up to 256 neighbours, or a wave set. It is handed
+to the feeder when it is full or holds the phase's last record, and handed back
+to the port when the feeder has read its last record.
+
+Feeder and broadcast
+--------------------
+
+The feeder reads records one a cycle ahead of their use, so it never waits on
+the buffer's read latency. It builds the broadcast bundle (mode, operation,
+slot, vector, data, the eight tiles' load enables, clear and read) into its
+output register. One copy of the middle spine register feeds the west half of
+the spine and one the east half.
+
+Wave vectors are enumerated by three counters with the programmed bounds.
+
+Reduction and banks
+-------------------
+
+Eight ``fakeregfile_128x64`` macros, behind the wrapper ``ewu_sum_ram``, hold
+the sums: four banks (``v mod 4``) of real and imaginary parts, 128 rows each.
+A memory's read data is registered before the 64-bit addition.
+
+Drains
+------
+
+The force drain reads each tile's slots and sends H records in home-record
+order. The structure-factor drain reads the banks in vector order. Each drain
+has an output register and a skid buffer deep enough for its read latency, so
+it holds ``*_data`` steady while ``*_valid`` is high and ``*_ready`` is low,
+and loses nothing at any pattern of back-pressure.
+
+Control and crossing
+--------------------
+
+The register file sits in the ``clk`` domain. The AHB slave on ``hclk``
+captures each transfer and passes it across by a four-phase request and
+acknowledge handshake through two-flop synchronizers. Address, write data and
+read data cross as held data, qualified by the synchronized request or
+acknowledge. Each domain tells the other of its own reset by a flag that its
+reset sets and that stays set until the other side has acknowledged it through
+its synchronizer, so a reset pulse of any length is seen. The rules that
+follow from this are in the interface specification.
+
+Memories, clock gates and synchronizers
+=======================================
+
+============================ ====================== ===========================
+Wrapper                      Contains               Instances
+============================ ====================== ===========================
+``ewu_particle_ram``         ``fakeram_256x128``    ``u_pbuf_0``, ``u_pbuf_1``
+``ewu_sum_ram``              ``fakeregfile_128x64`` ``u_sum_re_0`` to ``_3``,
+                                                    ``u_sum_im_0`` to ``_3``
+``ewu_clock_gate``           ``ICGx1_ASAP7_75t_R``  where a register group has
+                                                    one enable
+``ewu_sync``                 two flip-flops         every synchronized bit
+============================ ====================== ===========================
+
+The macro inside each memory wrapper is the instance ``u_macro``. The project
+has its own simulation models of both macros (``rtl/models``), because the
+kit's model of ``fakeregfile_128x64`` has the wrong ports and the kit's RAM
+model ORs writes into the old contents. The clock gate's test enable is
+``scan_en``. Both macros have typical-only timing views, so every figure on
+their paths is an estimate and carries a 10% derate.
+
+Floorplan
+=========
+
+The tile is near square, with its core sized from the first synthesis so that
+cells and taps fill 62% of it. All its signal pins sit on the north edge on M5
+(vertical) and M4, and it routes on M1 to M5. Its supply grid ends in M5
+straps, which are its supply pins.
+
+The unit is 2:1. Tiles sit in two rows of four with plain channels of at most
+10 um between them. The bottom row is placed R0 and the top row MX, so every
+tile's pin edge faces the horizontal spine between the rows::
+
+     north: AHB
+     +----+---------+---------+---------+---------+----+
+     | PA | tile 0  | tile 1  | tile 2  | tile 3  | B0 |
+     |    |   MX    |   MX    |   MX    |   MX    | B1 |
+     |    +---------+---------+---------+---------+ B2 |
+     |    | feeder, AHB, broadcast  -> adder tree  | B3 |  east: force, sf
+     |    +---------+---------+---------+---------+    |
+     | PB | tile 4  | tile 5  | tile 6  | tile 7  |    |
+     |    |   R0    |   R0    |   R0    |   R0    |    |
+     +----+---------+---------+---------+---------+----+
+     west: particle, clk       south: scan
+
+The particle buffers stand upright in a west column by the particle port, pins
+facing east into a channel of at least 10 um with rows for their registers and
+hold buffers. The eight sum memories stand in two columns of four at the east
+end, pins facing west, each column with its own channel of at least 10 um,
+beside the accumulators and the drain ports. The top routes signals on M1 to
+M7 and crosses tiles on M6 and M7. M8 and M9 carry only the supply grid, which
+joins the tiles' M5 straps through M6 and M7.
+
+Power
+=====
+
+The 3% static drop limit is shared as 0.5% inside the tile and 2.5% in the
+top, since the two add. The top is fed at points on the M9 straps under each
+bump pad. For IR analysis each ``fakeregfile_128x64`` draws 1.5 mW and each
+``fakeram_256x128`` 2.5 mW, and each tile draws the power of its own routed
+netlist on the sustained workload.
+
+Test
+====
+
+Full scan. Flip-flops are swapped to ``SDFHx1_ASAP7_75t_R`` before placement
+and stitched by location after it. Chains stay in one clock domain and never
+end on a synchronizer's first stage. The tile has four chains, exposed as
+``scan_in[3:0]`` and ``scan_out[3:0]``. The top has ten: chain k (0 to 7) runs
+through tile k's four chains in order, chain 8 holds the top's ``clk``
+registers and chain 9 its ``hclk`` registers. In the RTL the scan outputs are
+tied low.
+
+The flow's constraints leave ``scan_en`` free, so that shift paths through the
+clock gates are timed and repaired. Sign-off's modes hold it at 0 in ``func``
+and at 1 in ``shift``.
+
+Size
+====
+
+The cell counts of the first synthesis are recorded in the run records, and
+``SLOTS`` and the outlines are derived from them there.
