@@ -149,9 +149,10 @@ For wave vector (h, k, l) and a particle at (x, y, z) with charge q:
 
 4. Terms: ``re = cosine x q`` and ``im = sine x q``, 32 bits each, exact.
 
-The tables hold the sine and cosine of segment j's centre, (j + 0.5) / 64
-turn, and their first and second derivatives scaled to the half-width of a
-segment, each as ``round(value x 2^16)``. The generator is
+Row j of each table holds c0, c1 and c2 of the quadratic in t = u / 2^17 that
+fits the sine (or cosine) best in the least-squares sense over segment j,
+which is centred at (j + 0.5) / 64 turn. Each is stored as
+``round(value x 2^16)``. The generator is
 ``model/sincos_tables.py``, which writes the tables into the model and into
 ``rtl/ewu_sincos_table.sv``. Both are committed and marked as generated.
 
