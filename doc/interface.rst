@@ -71,8 +71,8 @@ Offset  Name               Access Fields
 0x020   ``H_BOUNDS``       RW     [5:0] h_min, [13:8] h_max (signed)
 0x024   ``K_BOUNDS``       RW     [5:0] k_min, [13:8] k_max (signed)
 0x028   ``L_BOUNDS``       RW     [5:0] l_min, [13:8] l_max (signed)
-0x02C   ``VECTOR_COUNT``   RO     [9:0] N from the bounds, 0 when a maximum
-                                  is below its minimum
+0x02C   ``VECTOR_COUNT``   RO     [9:0] low ten bits of N from the bounds,
+                                  0 when a maximum is below its minimum
 0x100   ``COEFFICIENT``    WO     segment s, coefficient c (0 to 2) at
                                   0x100 + 16 s + 4 c, [17:0]; reads as zero
 ======= ================== ====== =============================================
@@ -91,19 +91,22 @@ The slave supports 32-bit transfers (``hsize`` = 2) at word-aligned addresses.
 Bursts are treated as a sequence of single transfers, so every burst type
 works, and ``hprot`` is ignored. IDLE and BUSY transfers get a zero-wait OKAY
 and change nothing. Every NONSEQ or SEQ transfer with ``hsel`` and ``hready``
-high is carried to the ``clk`` domain and answered after some wait states.
+high is carried to the ``clk`` domain and answered after wait states (seven
+with both domains idle). Only ``haddr[11:0]`` is decoded, since the
+interconnect selects the unit with ``hsel``.
 
 A transfer gets the two-cycle ERROR response, and changes nothing, when:
 
 - ``hsize`` is not 2, or the address is not a multiple of 4;
 - the address is not in the register table (``COEFFICIENT`` covers 0x100 to
-  0x1BC only at offsets 16 s + 4 c with c of 0 to 2);
+  0x1F8 only at offsets 16 s + 4 c with c of 0 to 2);
 - it writes ``ID``, ``STATUS`` or ``VECTOR_COUNT``;
 - it writes a configuration register while a job is active or queued (a
   running pass, a pending drain or a job not yet started all count);
-- it writes ``COMMAND`` with a job already queued, with a value other than 1
-  or 2, or with a configuration that the job can't run: H of 0 or above HMAX,
-  M of 0, P of 0 or above 256, N below 8 or above 512;
+- it writes ``COMMAND`` with a job already queued, with ``[1:0]`` other than
+  1 or 2, or with a configuration that the job can't run: for a real-space job
+  H of 0 or above HMAX, or M of 0; for a wave pass P of 0 or above 256, or N
+  below 8 or above 512 (N counts 0 when a maximum is below its minimum);
 - it was in flight when either domain was reset (see Resets).
 
 A read of a write-only register returns zero with OKAY. Reads and writes
@@ -141,14 +144,15 @@ vector order, with each vector's sums over the pass's P records.
 Throughput
 ----------
 
-In a real-space job with M a multiple of 256, after the first two neighbour
-buffers, the port accepts 256 neighbour records every 256 x ceil(H/8) cycles
-(one buffer each time the feeder releases one) when the port is always
-offered records. The unit thus evaluates eight pairs a cycle. A wave pass of
-P records and N vectors takes ceil(P/8) x N cycles plus a fill of at most 64
-cycles from the acceptance of its last record to the first structure-factor
-record, when ``sf_ready`` is high and the previous job's results have all
-been accepted.
+In a real-space job with ceil(H/8) of at least 2 and M a multiple of 256,
+after the first two neighbour buffers, the port accepts 256 neighbour records
+every 256 x ceil(H/8) cycles (one buffer each time the feeder releases one)
+when the port is always offered records. The unit thus evaluates eight pairs
+a cycle. With H of 8 or less a buffer hand-over can cost a cycle. A wave pass
+of P records and N vectors takes ceil(P/8) x N cycles plus a fill of at most
+64 cycles from the acceptance of its last record to the first
+structure-factor record, when ``sf_ready`` is high and the previous job's
+results have all been accepted.
 
 Back-pressure
 -------------
@@ -188,18 +192,36 @@ Resets
 ``rst_n`` alone
 ---------------
 
-While ``rst_n`` is low the ``clk`` domain is held in reset: ``particle_ready``,
-``force_valid`` and ``sf_valid`` are low, and the registers return to zero.
+While ``rst_n`` is low the ``clk`` domain is held in reset and the registers
+return to zero. ``particle_ready`` is low in every cycle in which ``rst_n`` is
+low, so no particle is taken while the logic behind the port is in reset.
+``force_valid`` and ``sf_valid`` come straight from registers, which the first
+rising edge of ``clk`` with ``rst_n`` low clears, and they stay low until a new
+result is ready. A record offered in the cycle in which ``rst_n`` falls
+therefore moves at that edge if its ready is high, and counts as delivered.
 Every job, record and result is lost, and the particle buffers' contents are
 no longer used. The first cycle after ``rst_n`` rises the unit is idle with no
 job, so ``particle_ready`` stays low until a ``COMMAND`` is written.
 
-An AHB transfer in flight when ``rst_n`` is asserted, however short the pulse,
-ends with ERROR. A transfer that starts while the ``clk`` domain is in reset,
-or before the AHB side has seen the end of that reset, waits (``hreadyout``
-low) and then completes normally once the ``clk`` domain is out of reset. The
-first transfer after ``rst_n`` rises thus completes normally, with wait
-states.
+An AHB transfer is *taken* once the ``clk`` domain has seen its request,
+which happens two to three ``clk`` cycles after the end of the transfer's
+address phase when the link is idle. A transfer that has been taken but whose
+acknowledge the AHB side has not yet taken ends with ERROR when ``rst_n`` is
+asserted, however short the pulse. A write may have been carried out before
+the reset, which then clears it, so no transfer ever takes effect twice.
+
+A transfer that the ``clk`` domain has not yet taken when ``rst_n`` is
+asserted, or that starts while the ``clk`` domain is in reset or before the
+AHB side has seen the end of that reset, waits (``hreadyout`` low). It is
+then carried out once and completes normally. The first transfer after
+``rst_n`` rises thus completes normally, with about twenty wait states.
+
+Both edges of that window are set by synchronizers, so within about two
+``clk`` cycles of either edge the outcome can be either neighbour's. A
+transfer whose request has been held for three ``clk`` cycles or more, and
+whose acknowledge has not been taken, always ends with ERROR. For example,
+with ``hclk`` edges at 0 and 2.5 ns during a write's wait states and ``rst_n``
+low only from 0.3 to 1.25 ns, the write ends with ERROR and the bus goes on.
 
 ``hresetn`` alone
 -----------------

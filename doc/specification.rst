@@ -223,10 +223,11 @@ broadcasts vectors 0 to N - 1, one a cycle, with the round's slot number, and
 every tile returns one term pair per vector.
 
 The broadcast bundle carries a record load, with its tile and slot, beside the
-vector of the same cycle. The loads of round 0 (eight cycles) come before the
-loop starts. The loads of round r + 1 are made during round r, into a slot that
-round r does not use. Since N >= 8 they always finish in time, so loading adds
-only the first eight cycles. In the last round, a tile with no record
+vector of the same cycle. The loads of round 0 (eight cycles, then one idle
+cycle so that no slot is read in the cycle after its load) come before the
+loop starts. The loads of each later round are made during the round before
+it, into a slot that the running round does not use. Since N >= 8 they always
+finish in time, so loading adds only the first nine cycles. In the last round, a tile with no record
 (8r + t >= P) is loaded with a zero record, whose terms are zero.
 
 Sums
@@ -305,7 +306,15 @@ Broadcast and reduction
 
 The broadcast reaches every tile through the same two top-level registers: the
 feeder's output register and one in the middle of the spine, whose copies feed
-the west tiles as well as the east ones.
+the west tiles (0, 1, 4 and 5) as well as the east ones (2, 3, 6 and 7).
+
+The tiles' ``rst_n`` travels the same way, as a registered copy of the top's
+reset beside the bundle, so every tile pin is driven straight from a register
+and the tiles enter and leave reset two cycles after the top. A reset pulse of
+any length reaches the tiles with its length unchanged. For two cycles after
+its own reset the top ignores the tiles' term and force outputs, which may
+still come from before the reset. Nothing else reaches a tile that early,
+because the top is idle with no job after a reset.
 
 The structure-factor path is at most 10 cycles from the tile's term output
 register to the bank write (5 are planned). The eight terms are added in three
@@ -339,7 +348,8 @@ Port                 Dir   Width  Meaning
                                   (this tile only) and set its valid bit
 ``bc_load_slot``     in    4      slot to load
 ``bc_clear``         in    1      clear every valid bit and accumulator
-``bc_read_valid``    in    1      read a slot's force record
+``bc_read_valid``    in    1      read a slot's force record (this tile
+                                  only)
 ``bc_read_slot``     in    4      slot to read
 ``cfg_we``           in    1      write a configuration word
 ``cfg_addr``         in    6      16 x 3 coefficients at segment x 4 +
@@ -355,7 +365,12 @@ Port                 Dir   Width  Meaning
 A real-space operation and a load never share a cycle (the neighbour and the
 loaded record use the same ``bc_data``). A wave operation and a load may. A
 load takes effect before an operation two or more cycles later reads that
-slot. ``bc_clear`` takes effect for every operation after it. A read returns
+slot. A load and a clear in the same cycle leave the loaded slot valid, and a
+clear wins over an accumulation in the same cycle. A slot number of ``SLOTS``
+or above reads as an invalid slot (real space) or a zero record (wave space).
+A wave operation must not enter within six cycles after a pair operation,
+because the two chains share the force multipliers at different stages. The
+top never mixes them, since every job waits for the previous job's drain. ``bc_clear`` takes effect for every operation after it. A read returns
 the accumulators as updated by every pair that entered the tile at least 15
 cycles before the read entered it, with ``force_valid`` two cycles after the
 read was at the port. Configuration words written while no operation is in the
@@ -409,12 +424,38 @@ Control and crossing
 
 The register file sits in the ``clk`` domain. The AHB slave on ``hclk``
 captures each transfer and passes it across by a four-phase request and
-acknowledge handshake through two-flop synchronizers. Address, write data and
-read data cross as held data, qualified by the synchronized request or
-acknowledge. Each domain tells the other of its own reset by a flag that its
-reset sets and that stays set until the other side has acknowledged it through
-its synchronizer, so a reset pulse of any length is seen. The rules that
-follow from this are in the interface specification.
+acknowledge handshake through two-flop synchronizers. Address and write data
+cross as held data qualified by the synchronized request, and read data and
+the response as held data qualified by the synchronized acknowledge. Every
+signal that crosses leaves a flip-flop.
+
+======================= ============ ==========================================
+Signal                  From         Meaning
+======================= ============ ==========================================
+``request``             ``hclk``     a transfer is waiting, held data valid
+``request_toggle``      ``hclk``     flips at each address phase, so a reset
+                                     ``clk`` side can tell which transfer it
+                                     had seen
+``acknowledge``         ``clk``      done, response held
+``core_reset_pending``  ``clk``      set by ``rst_n``, a fast notice
+``core_reset_flag``     ``clk``      the ``clk`` side's reset handshake
+``core_reset_ack``      ``hclk``     acknowledge of that flag
+``ahb_reset_flag``      ``hclk``     the ``hclk`` side's reset handshake
+``ahb_reset_ack``       ``clk``      acknowledge of that flag
+======================= ============ ==========================================
+
+A reset of either side sets a pending bit (reset value 1). After a quiet
+period, so that a late acknowledge of an earlier reset can't clear it, the
+side raises its flag and holds it until the other side's acknowledge arrives
+through a synchronizer, then drops it, after which the other side drops its
+acknowledge. When the ``hclk`` side sees the ``clk`` side's pending notice it
+decides the transfer in hand: ERROR if the ``clk`` side had seen that
+transfer's request toggle, otherwise the request is dropped and sent again
+after the handshake. When the ``clk`` side sees the ``hclk`` side's flag it
+finishes any transfer already taken, once, and acknowledges only when idle.
+Neither side starts a new handshake until both reset handshakes are closed
+and it has seen the other side idle. The outcome at each port is in the
+interface specification, section Resets.
 
 Memories, clock gates and synchronizers
 =======================================

@@ -2,7 +2,7 @@
 package ewu_pkg;
 
   // Home particles held by each tile, set from the first synthesis
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 4;
 
   localparam int TILES = 8;
   localparam int HOME_MAX = TILES * SLOTS;

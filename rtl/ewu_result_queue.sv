@@ -1,0 +1,123 @@
+// Output register and skid buffer of a result port.
+// The source issues a read only while can_issue is high, which is while the
+// records in flight, in the skid buffer and in the output register leave room
+// for one more, so nothing is lost whatever the port's back-pressure. The output
+// register holds its record until the port takes it. The port's ready steers
+// only the output register and the skid buffer, and everything else sees the
+// acceptance a cycle late through out_taken.
+module ewu_result_queue #(
+  parameter int WIDTH = 8,
+  // at most 4, for the two-bit pointers
+  parameter int DEPTH = 3
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             issue,
+  output logic             can_issue,
+
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data,
+  output logic             out_taken
+);
+
+  localparam logic [3:0] CAPACITY = 4'(DEPTH + 1);
+  localparam logic [1:0] LAST_ENTRY = 2'(DEPTH - 1);
+
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [1:0] head;
+  logic [1:0] tail;
+  logic [2:0] stored;
+  logic [2:0] in_flight;
+  logic [3:0] committed;
+
+  logic load_out;
+  logic skid_empty;
+  logic take_skid;
+  logic bypass;
+  logic push;
+  logic taken;
+
+  assign load_out   = !out_valid || out_ready;
+  assign skid_empty = (stored == 3'd0);
+  assign take_skid  = load_out && !skid_empty;
+  assign bypass     = load_out && skid_empty && in_valid;
+  assign push       = in_valid && !bypass;
+  assign taken      = out_valid && out_ready;
+
+  function automatic logic [1:0] advance(input logic [1:0] pointer);
+    advance = (pointer == LAST_ENTRY) ? 2'd0 : pointer + 2'd1;
+  endfunction
+
+  // acceptance, registered beside the output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_taken <= 1'b0;
+    end else begin
+      out_taken <= taken;
+    end
+  end
+
+  // Credits are counted from registers only. A record is committed from its
+  // read until the port takes it, the same count as issued minus taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + {2'd0, issue} - {2'd0, in_valid};
+    end
+  end
+
+  assign committed = {1'b0, in_flight} + {1'b0, stored} + {3'd0, out_valid};
+  assign can_issue = (committed < CAPACITY);
+
+  // skid buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head   <= '0;
+      tail   <= '0;
+      stored <= '0;
+    end else begin
+      if (push) begin
+        tail <= advance(tail);
+      end
+      if (take_skid) begin
+        head <= advance(head);
+      end
+      stored <= stored + {2'd0, push} - {2'd0, take_skid};
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    ewu_gated_register #(.WIDTH(WIDTH)) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (push && (tail == 2'(e))),
+      .d       (in_data),
+      .q       (entry[e])
+    );
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (load_out) begin
+      out_valid <= !skid_empty || in_valid;
+    end
+  end
+
+  ewu_gated_register #(.WIDTH(WIDTH)) u_out (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (take_skid || bypass),
+    .d       (take_skid ? entry[head] : in_data),
+    .q       (out_data)
+  );
+
+endmodule
