@@ -63,7 +63,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=home_sizes",
+      "+test=wave_sets",
+      "+test=edges",
+      "+test=back_pressure",
+      "+test=ahb",
+      "+test=meetings",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=random_1",
+      "+test=random_2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,7 @@ module ewu_tb;
   localparam int OP_NOTE = 'h17;
   localparam int OP_COUNTS = 'h18;
   localparam int OP_ARM_READY = 'h19;
+  localparam int OP_ARM_RELEASE = 'h1A;
 
   localparam int SCRIPT_WORDS = 5 * 4096;
   localparam int PARTICLES = 8192;
@@ -178,6 +179,8 @@ module ewu_tb;
   int           resync_particle = 0;
   int           armed_delay = -1;
   int           armed_port = 0;
+  int           armed_release_delay = -1;
+  int           armed_release = 0;
 
   longint       stamp [0:PARTICLES-1];
   longint       due_total = 0;
@@ -593,6 +596,16 @@ module ewu_tb;
     join_none
   endtask
 
+  // Releases particle records a number of cycles after the next transfer starts, to meet its commit
+  task automatic release_particles(input int delay, input int count);
+    fork
+      begin
+        repeat (delay) @(posedge clk);
+        released = count;
+      end
+    join_none
+  endtask
+
   // Initial resets of both domains
 
   task automatic power_up();
@@ -697,7 +710,10 @@ module ewu_tb;
         OP_RUN: begin
           if (armed_delay >= 0)
             release_ready(armed_delay, armed_port);
+          if (armed_release_delay >= 0)
+            release_particles(armed_release_delay, armed_release);
           armed_delay = -1;
+          armed_release_delay = -1;
           @(negedge hclk);
           #0.1;
           u_ahb.run();
@@ -705,6 +721,10 @@ module ewu_tb;
         OP_ARM_READY: begin
           armed_delay = int'(a);
           armed_port = int'(b);
+        end
+        OP_ARM_RELEASE: begin
+          armed_release_delay = int'(a);
+          armed_release = int'(b);
         end
         OP_WAIT_CYCLES: repeat (int'(a)) @(posedge clk);
         OP_WAIT_FORCE: wait_for("force record", int'(a), 0);

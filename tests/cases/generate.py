@@ -74,6 +74,7 @@ OP_HCLK_SHIFT = 0x16
 OP_NOTE = 0x17
 OP_COUNTS = 0x18
 OP_ARM_READY = 0x19
+OP_ARM_RELEASE = 0x1A
 
 # Beat control word
 IDLE, BUSY, NONSEQ, SEQ = 0, 1, 2, 3
@@ -282,6 +283,14 @@ class Case:
             self.released = len(self.particles)
             self.op(OP_RELEASE, self.released)
 
+    def release(self, count, delay=None):
+        # With a delay, the records are released that many cycles after the next transfer starts
+        self.released = count
+        if delay is None:
+            self.op(OP_RELEASE, count)
+        else:
+            self.op(OP_ARM_RELEASE, delay, count)
+
     def wait_done(self):
         self.op(OP_WAIT_FORCE, len(self.forces))
         self.op(OP_WAIT_SF, len(self.factors))
@@ -380,6 +389,37 @@ def ewald_table(scale=60000.0, alpha=6.0):
 
 def random_table(generator, span=(1 << 17) - 1):
     return [[generator.randint(-span - 1, span) for _ in range(3)] for _ in range(16)]
+
+
+def distinct_table(generator, low=8000, high=40000):
+    # No word is zero or equal to another, so a word that is written, kept or reset wrongly changes a force
+    values = []
+    while len(values) < 48:
+        value = generator.choice([-1, 1]) * generator.randint(low, high)
+        if value not in values:
+            values.append(value)
+    return [values[3 * segment:3 * segment + 3] for segment in range(16)]
+
+
+def segment_neighbours(generator, origin, charge_span, fractions=(0.02, 0.26, 0.5, 0.74, 0.98)):
+    # Neighbours at r-squared spread over each of the 16 segments, which are 2^30 wide in r-squared
+    records = []
+    for segment in range(16):
+        for fraction in fractions:
+            radius = math.sqrt((segment + fraction) * (1 << 30))
+            while True:
+                direction = [generator.gauss(0, 1) for _ in range(3)]
+                length = math.sqrt(sum(value * value for value in direction))
+                d = [int(round(radius * value / length)) for value in direction]
+                if max(abs(value) for value in d) < (1 << 17) - 1:
+                    break
+            if model.rne_shift(sum(value * value for value in d), 12) >> 18 != segment:
+                raise SystemExit(f"segment neighbour misses segment {segment}")
+            position = [wrap24(origin[axis] - 16 * d[axis]) for axis in range(3)]
+            charge = generator.choice([-1, 1]) * generator.randint(charge_span // 3, charge_span)
+            records.append((position[0], position[1], position[2], charge, 0))
+    generator.shuffle(records)
+    return records
 
 
 WORKLOAD_BOUNDS = (-4, 3, -4, 3, -4, 3)
@@ -1059,6 +1099,22 @@ def meetings():
             case.real_job(cluster(generator, 3, centre, 1 << 19, tag_base=0xA00 + delay),
                           cluster(generator, 4, centre, 1 << 21), cutoff, table)
         case.wait_done()
+
+    # The next COMMAND is swept across the cycle in which the port takes the open job's last record.
+    # It is held pending before that cycle, starts the job with that record, or finds the port idle after it.
+    case.note("command against the last record of a real-space job")
+    case.op(OP_FORCE_READY, READY_ALWAYS)
+    case.op(OP_SF_READY, READY_ALWAYS)
+    for delay in range(32):
+        case.real_job(cluster(generator, 3, centre, 1 << 19, tag_base=0xC00 + (delay << 4)),
+                      cluster(generator, 4, centre, 1 << 21), cutoff, table, release=False)
+        case.release(len(case.particles) - 1)
+        case.op(OP_WAIT_ACCEPT, len(case.particles) - 1)
+        case.real_job(cluster(generator, 3, centre, 1 << 19, tag_base=0xE00 + (delay << 4)),
+                      cluster(generator, 4, centre, 1 << 21), cutoff, table, release=False, command=False)
+        case.release(len(case.particles), delay)
+        case.command(1, 7)
+        case.wait_done()
     case.finish()
     return case
 
@@ -1151,6 +1207,38 @@ def reset_core():
     case.write(CUTOFF, 0)
     home = cluster(generator, 5, centre, 1 << 19, tag_base=0x9500)
     case.real_job(home, cluster(generator, 20, centre, 1 << 21), cutoff, table)
+    case.wait_done()
+
+    # One pulse in the middle of the vector loop, so that every stage of the wave path holds a term
+    case.note("one-cycle rst_n during a pass's vector loop")
+    case.op(OP_SF_READY, READY_ALWAYS)
+    case.wave_job(box(generator, 64, 32767), (-2, 1, -1, 2, 0, 3))
+    case.op(OP_WAIT_ACCEPT, len(case.particles))
+    case.op(OP_WAIT_CYCLES, 120)
+    records = box(generator, 40, 32767)
+    case.core_reset(1, 0, offer=records)
+    case.wave_job(records, (-1, 0, 0, 3, 1, 1))
+    case.wait_done()
+
+    # Every home sits at one point, so each neighbour meets every slot in the same segment
+    case.note("every coefficient word in use, then a job on the table as reset")
+    origin = (0x876543, 0x123456, 0xFEDCBA)
+    full_cutoff = 0x3FFFFF
+    spread = distinct_table(generator)
+    home = [(origin[0], origin[1], origin[2], generator.choice([-1, 1]) * generator.randint(3000, 9000),
+             0x9600 + index) for index in range(HMAX)]
+    neighbours = segment_neighbours(generator, origin, 9000)
+    clamps = count_clamps(lambda: model.real_space_job(home, neighbours, full_cutoff, spread))
+    if clamps.get((32, "high"), 0) or clamps.get((32, "low"), 0):
+        raise SystemExit(f"reset_core: a force saturates: {clamps}")
+    case.op(OP_FORCE_READY, READY_ALWAYS)
+    case.real_job(home, neighbours, full_cutoff, spread)
+    case.wait_done()
+
+    # The cutoff and counts are written again after the reset, and the coefficients are not
+    home = [(origin[0], origin[1], origin[2], record[3], 0x9700 + index) for index, record in enumerate(home)]
+    case.core_reset(6, 0, offer=home + neighbours)
+    case.real_job(home, neighbours, full_cutoff, [[0, 0, 0] for _ in range(16)])
     case.finish()
     return case
 
