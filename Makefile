@@ -1,0 +1,161 @@
+# Flow for the tile (ewu_tile) and the unit (ewu)
+
+THREADS ?= 4
+export THREADS
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT := build/kit
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -exit
+
+TILE := build/ewu_tile
+TOP := build/ewu
+RTL := $(sort $(wildcard rtl/*.sv))
+SHARED := flow/lib/common.tcl flow/lib/platform.tcl
+TILE_SDC := constraints/ewu_tile.sdc constraints/ewu_tile_clocks.sdc constraints/ewu_tile_ports.sdc
+TOP_SDC := constraints/ewu.sdc constraints/ewu_clocks.sdc constraints/ewu_ports.sdc
+TILE_VIEWS := $(TILE)/ewu_tile.lef $(TILE)/ewu_tile_ss.lib $(TILE)/ewu_tile_ff.lib
+
+.PHONY: synth-tile floorplan-tile scan-tile place-tile cts-tile abstract-tile check-tile
+.PHONY: synth-top floorplan-top scan-top place-top cts-top check-top kit clean-tile clean-top FORCE
+.DELETE_ON_ERROR:
+
+synth-tile: $(TILE)/synth.v
+floorplan-tile: $(TILE)/floorplan.odb
+scan-tile: $(TILE)/scan.odb
+place-tile: $(TILE)/place.odb check-tile
+cts-tile: $(TILE)/cts.odb
+abstract-tile: $(TILE)/ewu_tile_ss.lib
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/floorplan.odb
+scan-top: $(TOP)/scan.odb
+place-top: $(TOP)/place.odb check-top
+cts-top: $(TOP)/cts.odb
+kit: $(KIT)/copied
+
+# Run-time copies of the kit's Liberty, unzipped for Yosys and ABC
+$(KIT)/copied:
+	mkdir -p $(KIT)
+	for vt in R L SL; do for corner in SS FF TT; do \
+	  for group in AO_$${vt}VT_$${corner}_nldm_211120 INVBUF_$${vt}VT_$${corner}_nldm_220122 \
+	               OA_$${vt}VT_$${corner}_nldm_211120 SIMPLE_$${vt}VT_$${corner}_nldm_211120; do \
+	    gunzip -c $(PLATFORM)/lib/NLDM/asap7sc7p5t_$$group.lib.gz > $(KIT)/asap7sc7p5t_$$group.lib; done; \
+	  cp $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}VT_$${corner}_nldm_220123.lib $(KIT)/; done; done
+	touch $@
+
+# Each stage's inputs are hashed into a stamp that is rewritten only when the
+# hash changes, so a stage runs again on changed content and never on a date.
+stamp = flow/lib/stamp.sh $@ $^
+
+# Tile
+$(TILE)/synth.stamp: $(RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/ewu_tile/setup.tcl FORCE
+	@$(stamp)
+$(TILE)/synth.v: $(TILE)/synth.stamp $(KIT)/copied
+	LEVEL=ewu_tile $(YOSYS) -q -l $(TILE)/synth.log -c flow/lib/synth.tcl
+	@grep -E "cells$$|Chip area" $(TILE)/synth_stat.txt
+
+$(TILE)/floorplan.stamp: $(TILE)/synth.v $(SHARED) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/ewu_tile/setup.tcl flow/ewu_tile/floorplan.tcl FORCE
+	@$(stamp)
+$(TILE)/floorplan.odb: $(TILE)/floorplan.stamp
+	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/floorplan.log flow/lib/floorplan.tcl
+
+$(TILE)/scan.stamp: $(TILE)/floorplan.odb $(SHARED) flow/lib/scan.tcl FORCE
+	@$(stamp)
+$(TILE)/scan.odb: $(TILE)/scan.stamp
+	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/scan.log flow/lib/scan.tcl
+
+$(TILE)/place.stamp: $(TILE)/scan.odb $(SHARED) flow/lib/place.tcl $(TILE_SDC) flow/ewu_tile/setup.tcl flow/ewu_tile/eco.tcl FORCE
+	@$(stamp)
+$(TILE)/place.odb: $(TILE)/place.stamp
+	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/place.log flow/lib/place.tcl
+
+$(TILE)/cts.stamp: $(TILE)/place.odb $(SHARED) flow/lib/cts.tcl $(TILE_SDC) flow/ewu_tile/clock.tcl flow/ewu_tile/eco.tcl FORCE
+	@$(stamp)
+$(TILE)/cts.odb: $(TILE)/cts.stamp
+	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/cts.log flow/lib/cts.tcl
+
+$(TILE)/abstract.stamp: $(TILE)/cts.odb $(SHARED) flow/lib/abstract.tcl $(TILE_SDC) FORCE
+	@$(stamp)
+$(TILE)/ewu_tile_ss.lib: $(TILE)/abstract.stamp
+	LEVEL=ewu_tile CORNER=SS $(OPENROAD) -log $(TILE)/abstract_ss.log flow/lib/abstract.tcl
+	LEVEL=ewu_tile CORNER=FF $(OPENROAD) -log $(TILE)/abstract_ff.log flow/lib/abstract.tcl
+	LEVEL=ewu_tile CORNER=TT $(OPENROAD) -log $(TILE)/abstract_tt.log flow/lib/abstract.tcl
+
+$(TILE)/ewu_tile_ff.lib $(TILE)/ewu_tile_tt.lib $(TILE)/ewu_tile.lef: $(TILE)/ewu_tile_ss.lib ;
+
+check-tile: $(TILE)/place.odb
+	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/check_flow.log flow/lib/check_flow.tcl
+	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/check_placed.log flow/lib/check_placed.tcl
+
+# Unit
+$(TOP)/synth.stamp: $(RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/ewu/setup.tcl FORCE
+	@$(stamp)
+$(TOP)/synth.v: $(TOP)/synth.stamp $(KIT)/copied
+	LEVEL=ewu $(YOSYS) -q -l $(TOP)/synth.log -c flow/lib/synth.tcl
+	@grep -E "cells$$|Chip area" $(TOP)/synth_stat.txt
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE)/ewu_tile.lef $(SHARED) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/ewu/setup.tcl flow/ewu/floorplan.tcl FORCE
+	@$(stamp)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	LEVEL=ewu $(OPENROAD) -log $(TOP)/floorplan.log flow/lib/floorplan.tcl
+
+$(TOP)/scan.stamp: $(TOP)/floorplan.odb $(SHARED) flow/lib/scan.tcl FORCE
+	@$(stamp)
+$(TOP)/scan.odb: $(TOP)/scan.stamp
+	LEVEL=ewu $(OPENROAD) -log $(TOP)/scan.log flow/lib/scan.tcl
+
+$(TOP)/place.stamp: $(TOP)/scan.odb $(TILE_VIEWS) $(SHARED) flow/lib/place.tcl $(TOP_SDC) flow/ewu/setup.tcl flow/ewu/eco.tcl FORCE
+	@$(stamp)
+$(TOP)/place.odb: $(TOP)/place.stamp
+	LEVEL=ewu $(OPENROAD) -log $(TOP)/place.log flow/lib/place.tcl
+
+$(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) $(SHARED) flow/lib/cts.tcl $(TOP_SDC) flow/ewu/clock.tcl flow/ewu/eco.tcl FORCE
+	@$(stamp)
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	LEVEL=ewu $(OPENROAD) -log $(TOP)/cts.log flow/lib/cts.tcl
+
+check-top: $(TOP)/place.odb
+	LEVEL=ewu $(OPENROAD) -log $(TOP)/check_flow.log flow/lib/check_flow.tcl
+	LEVEL=ewu $(OPENROAD) -log $(TOP)/check_placed.log flow/lib/check_placed.tcl
+
+clean-tile:
+	rm -rf $(TILE)
+clean-top:
+	rm -rf $(TOP)
+
+# Project checks beyond sign-off
+# The floorplan targets (utilization, outlines, channels) are held by
+# flow/lib/check_placed.tcl in check-tile and check-top, so they are not here.
+CHECKS := build/checks
+latest_db = $(firstword $(wildcard build/$(1)/final.odb build/$(1)/route.odb build/$(1)/cts.odb build/$(1)/place.odb))
+TILE_DB = $(call latest_db,ewu_tile)
+TOP_DB = $(call latest_db,ewu)
+
+.PHONY: checks checks-selftest
+
+checks: $(KIT)/copied
+	@mkdir -p $(CHECKS); status=0; \
+	checks/latency || status=1; \
+	checks/four_state || status=1; \
+	if [ -f $(TILE)/synth.v ] && [ -f $(TOP)/synth.v ]; then checks/four_state --netlist || status=1; \
+	else echo "four_state_netlist not run: no synthesized netlists"; fi; \
+	if [ -n "$(TILE_DB)" ]; then ODB=$(TILE_DB) $(OPENROAD) checks/vt_mix.tcl > $(CHECKS)/vt_mix_ewu_tile.log || status=1; \
+	  grep -h "^CHECK\|standard cells" $(CHECKS)/vt_mix_ewu_tile.log; \
+	else echo "vt_mix_ewu_tile not run: no placed database"; fi; \
+	if [ -n "$(TOP_DB)" ]; then ODB=$(TOP_DB) $(OPENROAD) checks/vt_mix.tcl > $(CHECKS)/vt_mix_ewu.log || status=1; \
+	  grep -h "^CHECK\|standard cells" $(CHECKS)/vt_mix_ewu.log; \
+	else echo "vt_mix_ewu not run: no placed database"; fi; \
+	exit $$status
+
+# Each check on a broken copy, which must fail
+checks-selftest: $(KIT)/copied
+	@mkdir -p $(CHECKS); status=0; \
+	checks/latency --selftest || status=1; \
+	checks/four_state --selftest || status=1; \
+	if ODB=$(or $(TILE_DB),$(TILE)/place.odb) VT_FAULT=slvt $(OPENROAD) checks/vt_mix.tcl > $(CHECKS)/vt_mix_selftest.log; \
+	then result=FAIL; \
+	elif grep -q "^CHECK vt_mix_.* FAIL vt_" $(CHECKS)/vt_mix_selftest.log; then result=PASS; \
+	else result=FAIL; fi; \
+	grep -h "^fault\|^CHECK" $(CHECKS)/vt_mix_selftest.log; \
+	echo "SELFTEST vt_mix $$result"; [ $$result = PASS ] || status=1; \
+	exit $$status

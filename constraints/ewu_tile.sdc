@@ -1,0 +1,4 @@
+# Tile constraints for the flow, with scan_en free so that shift paths are timed too
+
+source constraints/ewu_tile_clocks.sdc
+source constraints/ewu_tile_ports.sdc

@@ -1,0 +1,13 @@
+# Tile clock and variation (ps)
+
+# Core clock
+if {![info exists clk_period]} {
+    set clk_period 943
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05

@@ -1,0 +1,10 @@
+# Tile in functional mode
+
+set clk_period 943
+source constraints/ewu_tile_clocks.sdc
+
+# Functional mode: shift is off, so every scan flip-flop takes D and every
+# clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/ewu_tile_ports.sdc
