@@ -15,6 +15,64 @@ sdc = ["constraints/ewu_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/ewu_tile_shift.sdc"]
 
+# Tile pins: every input goes straight into a register and every output
+# leaves one, so the top's spine takes most of the cycle (see the tile's SDC)
+[[timing.port]]
+name = ["bc_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.66]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["term_*", "force_*"]
+modes = ["func"]
+output_ns = [0.0, 0.66]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3772]
+output_ns = [0.0, 0.3772]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["bc_*", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.66]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["term_*", "force_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.66]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
