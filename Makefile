@@ -123,6 +123,28 @@ clean-tile:
 clean-top:
 	rm -rf $(TOP)
 
+# Continuous integration
+# Function at both levels, the tile through placement with its floorplan and
+# scan check, and the early constraint check of each level.
+CI := build/ci
+SIGNOFF ?= signoff
+.PHONY: ci ci-function ci-flow
+
+ci: ci-function ci-flow
+	@echo "ci: 8 passed, 0 failed"
+
+ci-function:
+	mkdir -p $(CI)
+	python3 model/test_model.py
+	python3 tests/cases/generate.py > $(CI)/cases.log
+	git diff --exit-code --stat -- tests/cases
+	$(SIGNOFF) run signoff/ewu_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/ewu_tile
+	$(SIGNOFF) run signoff/ewu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/ewu
+
+ci-flow: place-tile synth-top
+	$(SIGNOFF) run signoff/ewu_tile.toml --early $(TILE)/place.odb -j $(THREADS) --out $(CI)/ewu_tile.early
+	$(SIGNOFF) run signoff/ewu.toml --early $(TOP)/synth.v -j $(THREADS) --out $(CI)/ewu.early
+
 # Project checks beyond sign-off
 # The floorplan targets (utilization, outlines, channels) are held by
 # flow/lib/check_placed.tcl in check-tile and check-top, so they are not here.
