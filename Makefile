@@ -123,6 +123,16 @@ clean-tile:
 clean-top:
 	rm -rf $(TOP)
 
+# Layout pictures for the README, from each level's latest database
+latest_level_db = $(firstword $(wildcard build/$(1)/final.odb build/$(1)/route.odb build/$(1)/cts.odb build/$(1)/place.odb))
+.PHONY: pictures
+pictures:
+	mkdir -p doc/images
+	ODB=$(call latest_level_db,ewu) BOXES=$(TOP)/picture.boxes $(OPENROAD) -log $(TOP)/picture.log flow/lib/picture.tcl
+	$(PYTHON_EXE) flow/lib/picture.py $(TOP)/picture.boxes doc/images/ewu_layout.png 880
+	ODB=$(call latest_level_db,ewu_tile) BOXES=$(TILE)/picture.boxes $(OPENROAD) -log $(TILE)/picture.log flow/lib/picture.tcl
+	$(PYTHON_EXE) flow/lib/picture.py $(TILE)/picture.boxes doc/images/ewu_tile_layout.png 440
+
 # Continuous integration
 # Function at both levels, the tile through placement with its floorplan and
 # scan check, and the early constraint check of each level.
@@ -160,13 +170,13 @@ checks: $(KIT)/copied
 	checks/latency || status=1; \
 	checks/four_state || status=1; \
 	if [ -f $(TILE)/synth.v ] && [ -f $(TOP)/synth.v ]; then checks/four_state --netlist || status=1; \
-	else echo "four_state_netlist not run: no synthesized netlists"; fi; \
+	else echo "CHECK four_state_netlist FAIL not run: no synthesized netlists"; status=1; fi; \
 	if [ -n "$(TILE_DB)" ]; then ODB=$(TILE_DB) $(OPENROAD) checks/vt_mix.tcl > $(CHECKS)/vt_mix_ewu_tile.log || status=1; \
 	  grep -h "^CHECK\|standard cells" $(CHECKS)/vt_mix_ewu_tile.log; \
-	else echo "vt_mix_ewu_tile not run: no placed database"; fi; \
+	else echo "CHECK vt_mix_ewu_tile FAIL not run: no placed database"; status=1; fi; \
 	if [ -n "$(TOP_DB)" ]; then ODB=$(TOP_DB) $(OPENROAD) checks/vt_mix.tcl > $(CHECKS)/vt_mix_ewu.log || status=1; \
 	  grep -h "^CHECK\|standard cells" $(CHECKS)/vt_mix_ewu.log; \
-	else echo "vt_mix_ewu not run: no placed database"; fi; \
+	else echo "CHECK vt_mix_ewu FAIL not run: no placed database"; status=1; fi; \
 	exit $$status
 
 # Each check on a broken copy, which must fail
