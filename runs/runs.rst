@@ -1,0 +1,19 @@
+========
+Runs
+========
+
+One line a run that decided something. Timing is at SS unless marked, with
+5% OCV, 28 ps of setup and 8 ps of hold uncertainty at 943 ps. Hold is the
+worse of SS and FF. The area is that of the synthesized standard cells.
+Overflow and DRC count are blank until routing.
+
+=== ======== =========== ========== ========= ========== ========== ===== ============ =================================
+Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells (um2)  Record
+=== ======== =========== ========== ========= ========== ========== ===== ============ =================================
+01  tile     synthesis                                                    4,322.7      SLOTS sweep, set to 4
+02  tile     placed      +76.9      0         +3.1                        4,322.7      r02_tile_place
+02  tile     clock tree  +7.9       0         +5.1                                     r02_tile_place
+03  unit     placed      -120.6     -1,123    -10.1                                    r03_top_first_place
+04  unit     placed      +13.1      0         -17.9                       2,282        r04_top_place
+05  unit     clock tree                       -550                                     r05_top_cts_first
+=== ======== =========== ========== ========= ========== ========== ===== ============ =================================
