@@ -14,10 +14,10 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SHARED := flow/lib/common.tcl flow/lib/platform.tcl
 TILE_SDC := constraints/ewu_tile.sdc constraints/ewu_tile_clocks.sdc constraints/ewu_tile_ports.sdc
 TOP_SDC := constraints/ewu.sdc constraints/ewu_clocks.sdc constraints/ewu_ports.sdc
-TILE_VIEWS := $(TILE)/ewu_tile.lef $(TILE)/ewu_tile_ss.lib $(TILE)/ewu_tile_ff.lib
+TILE_VIEWS := $(TILE)/ewu_tile.lef $(TILE)/ewu_tile_ss.lib $(TILE)/ewu_tile_ff.lib $(TILE)/ewu_tile_tt.lib
 
-.PHONY: synth-tile floorplan-tile scan-tile place-tile cts-tile abstract-tile check-tile
-.PHONY: synth-top floorplan-top scan-top place-top cts-top check-top kit clean-tile clean-top FORCE
+.PHONY: synth-tile floorplan-tile scan-tile place-tile cts-tile grt-tile route-tile final-tile abstract-tile check-tile
+.PHONY: synth-top floorplan-top scan-top place-top cts-top grt-top route-top final-top check-top kit clean-tile clean-top FORCE
 .DELETE_ON_ERROR:
 
 synth-tile: $(TILE)/synth.v
@@ -25,12 +25,18 @@ floorplan-tile: $(TILE)/floorplan.odb
 scan-tile: $(TILE)/scan.odb
 place-tile: $(TILE)/place.odb check-tile
 cts-tile: $(TILE)/cts.odb
-abstract-tile: $(TILE)/ewu_tile_ss.lib
+grt-tile: $(TILE)/grt.odb
+route-tile: $(TILE)/route.odb
+final-tile: $(TILE)/final.gds $(TILE_VIEWS)
+abstract-tile: $(TILE_VIEWS)
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 scan-top: $(TOP)/scan.odb
 place-top: $(TOP)/place.odb check-top
 cts-top: $(TOP)/cts.odb
+grt-top: $(TOP)/grt.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.gds
 kit: $(KIT)/copied
 
 # Run-time copies of the kit's Liberty, unzipped for Yosys and ABC
@@ -46,6 +52,22 @@ $(KIT)/copied:
 # Each stage's inputs are hashed into a stamp that is rewritten only when the
 # hash changes, so a stage runs again on changed content and never on a date.
 stamp = flow/lib/stamp.sh $@ $^
+
+# Stream of a level (folder, design, LEFs, GDS to merge) through the
+# platform's KLayout technology, whose LEF/DEF layer map sets the GDS layers.
+# The LEF paths in the technology file count from the DEF's folder.
+VT_TAGS := R L SL
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+define stream
+python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(3) --reference-dir $(1)
+	$(5) klayout -zz -rd design_name=$(2) -rd in_def=$(1)/final.def -rd in_files="$(4)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(1)/final_stream.gds -rd tech_file=$(1)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/stream.log 2>&1 || { tail -20 $(1)/stream.log; exit 1; }
+	mv $(1)/final_stream.gds $(1)/final.gds
+endef
 
 # Tile
 $(TILE)/synth.stamp: $(RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/ewu_tile/setup.tcl FORCE
@@ -74,7 +96,26 @@ $(TILE)/cts.stamp: $(TILE)/place.odb $(SHARED) flow/lib/cts.tcl $(TILE_SDC) flow
 $(TILE)/cts.odb: $(TILE)/cts.stamp
 	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/cts.log flow/lib/cts.tcl
 
-$(TILE)/abstract.stamp: $(TILE)/cts.odb $(SHARED) flow/lib/abstract.tcl $(TILE_SDC) FORCE
+$(TILE)/grt.stamp: $(TILE)/cts.odb $(SHARED) flow/lib/grt.tcl $(TILE_SDC) flow/ewu_tile/eco.tcl FORCE
+	@$(stamp)
+$(TILE)/grt.odb: $(TILE)/grt.stamp
+	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/grt.log flow/lib/grt.tcl
+
+$(TILE)/route.stamp: $(TILE)/grt.odb $(SHARED) flow/lib/route.tcl FORCE
+	@$(stamp)
+$(TILE)/route.odb: $(TILE)/route.stamp
+	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/route.log flow/lib/route.tcl
+
+$(TILE)/final.stamp: $(TILE)/route.odb $(SHARED) flow/lib/final.tcl $(TILE_SDC) FORCE
+	@$(stamp)
+$(TILE)/final.odb: $(TILE)/final.stamp
+	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/final.log flow/lib/final.tcl
+$(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb ;
+
+$(TILE)/final.gds: $(TILE)/final.odb
+	$(call stream,$(TILE),ewu_tile,$(CELL_LEFS),$(CELL_GDS),)
+
+$(TILE)/abstract.stamp: $(TILE)/final.odb $(SHARED) flow/lib/abstract.tcl $(TILE_SDC) FORCE
 	@$(stamp)
 $(TILE)/ewu_tile_ss.lib: $(TILE)/abstract.stamp
 	LEVEL=ewu_tile CORNER=SS $(OPENROAD) -log $(TILE)/abstract_ss.log flow/lib/abstract.tcl
@@ -113,6 +154,27 @@ $(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) $(SHARED) flow/lib/cts.tcl $(TO
 	@$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/cts.log flow/lib/cts.tcl
+
+$(TOP)/grt.stamp: $(TOP)/cts.odb $(TILE_VIEWS) $(SHARED) flow/lib/grt.tcl $(TOP_SDC) flow/ewu/eco.tcl FORCE
+	@$(stamp)
+$(TOP)/grt.odb: $(TOP)/grt.stamp
+	LEVEL=ewu $(OPENROAD) -log $(TOP)/grt.log flow/lib/grt.tcl
+
+$(TOP)/route.stamp: $(TOP)/grt.odb $(SHARED) flow/lib/route.tcl FORCE
+	@$(stamp)
+$(TOP)/route.odb: $(TOP)/route.stamp
+	LEVEL=ewu $(OPENROAD) -log $(TOP)/route.log flow/lib/route.tcl
+
+$(TOP)/final.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/lib/final.tcl $(TOP_SDC) FORCE
+	@$(stamp)
+$(TOP)/final.odb: $(TOP)/final.stamp
+	LEVEL=ewu $(OPENROAD) -log $(TOP)/final.log flow/lib/final.tcl
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
+
+# The SRAM macros have no layout in the kit, so their cells stay empty in the
+# stream and signoff takes them as black boxes.
+$(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds
+	$(call stream,$(TOP),ewu,$(CELL_LEFS) $(MACRO_LEFS) $(TILE)/ewu_tile.lef,$(CELL_GDS) $(TILE)/final.gds,GDS_ALLOW_EMPTY='fake.*')
 
 check-top: $(TOP)/place.odb
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/check_flow.log flow/lib/check_flow.tcl
@@ -168,6 +230,7 @@ TOP_DB = $(call latest_db,ewu)
 checks: $(KIT)/copied
 	@mkdir -p $(CHECKS); status=0; \
 	checks/latency || status=1; \
+	checks/slot_counts || status=1; \
 	checks/four_state || status=1; \
 	if [ -f $(TILE)/synth.v ] && [ -f $(TOP)/synth.v ]; then checks/four_state --netlist || status=1; \
 	else echo "CHECK four_state_netlist FAIL not run: no synthesized netlists"; status=1; fi; \
@@ -183,6 +246,7 @@ checks: $(KIT)/copied
 checks-selftest: $(KIT)/copied
 	@mkdir -p $(CHECKS); status=0; \
 	checks/latency --selftest || status=1; \
+	checks/slot_counts --slots 12 --selftest || status=1; \
 	checks/four_state --selftest || status=1; \
 	if ODB=$(or $(TILE_DB),$(TILE)/place.odb) VT_FAULT=slvt $(OPENROAD) checks/vt_mix.tcl > $(CHECKS)/vt_mix_selftest.log; \
 	then result=FAIL; \

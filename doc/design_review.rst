@@ -7,7 +7,7 @@ and saw only the requirements and the plan. Each finding below came with a
 failing case worked by hand, and the plan was fixed for every one. A second
 reading of the plan against the requirements found cases S1 to S4. The last
 column names the bench run or flow run that shows the fix, and its status on
-the current design.
+the current design. Every bench run named here passes on the current RTL.
 
 First review
 ============
@@ -37,7 +37,8 @@ First review
      - The feeder holds the neighbour and broadcasts it every cycle with a
        slot number, so every pair enters the tile when it starts: 15 cycles
        for every slot.
-     - Own latency script (port to accumulator for every slot). Not yet run.
+     - ``checks/latency``: 15 cycles for every slot at ``SLOTS`` 4, 8 and
+       12. Passes.
    * - R3
      - high
      - A force drain started when the last neighbour is broadcast reads tile
@@ -58,16 +59,17 @@ First review
        contents and earlier jobs leaked into results.
      - The first slot round of a pass writes without reading. Accumulators
        clear at each home load.
-     - Bench runs ``home_sizes`` and ``wave_sets`` (jobs back to back). Gate
-       simulation from random and all-ones starts is not yet run.
+     - Bench runs ``home_sizes`` and ``wave_sets`` (jobs back to back), which
+       pass. Gate simulation from random and all-ones starts waits for the
+       final netlists.
    * - R6
      - high
      - A broadcast with a vector every cycle had no room for slot loads, so a
        256 x 512 pass took about 16,475 cycles against 16,448.
      - The bundle carries a record load beside the vector. The loop starts
        after slot 0 of every tile is loaded, and later loads go to idle slots.
-     - ``FIGURE wave_pass_cycles`` in bench run ``workload``. The run at
-       ``SLOTS`` = 12 is not yet made.
+     - ``FIGURE wave_pass_cycles`` in bench run ``workload`` (16,422), and
+       ``checks/slot_counts`` at ``SLOTS`` 8 and 12.
    * - R7
      - medium
      - Acceptance leads the broadcast by one buffer, so windows ending at the
@@ -82,7 +84,7 @@ First review
      - N and the mode are latched at pass start, exactly N records are
        drained, and configuration writes while a job is active get ERROR.
      - Bench runs ``wave_sets`` (a 512-vector pass, then a 64-vector pass)
-       and ``backpressure`` (a write during a stalled drain).
+       and ``back_pressure`` (a write during a stalled drain).
    * - R9
      - high
      - A one-cycle ``rst_n`` pulse is missed by the ``hclk`` side in most
@@ -98,7 +100,8 @@ First review
        edge faced a tile across 2 um.
      - Macros upright in side columns with pins facing channels of at least
        10 um. Unit outline derived from the tile's synthesis.
-     - Top floorplan and global placement, held by the floorplan check in CI.
+     - Unit floorplan and placement (run 04): memory channels 11.61 um, held by
+       the flow's floorplan check in CI.
    * - R11
      - medium
      - About 2.3% of drop at the top against a 2% share, with 0.1% in the
@@ -116,14 +119,14 @@ First review
      - low
      - The pair path is 15 cycles from the tile's port, not 14.
      - Plan corrected.
-     - Same latency script as R2. Not yet run.
+     - ``checks/latency``, as for R2. Passes.
    * - R14
      - low
      - A displacement from 2^21 - 8 to 2^21 - 1 rounds to 2^17, which wraps
        in 18 bits.
      - Specified: it is rejected by the cutoff, since the square keeps 35
        bits.
-     - Bench run ``displacement_edges``, and the model's own test.
+     - Bench run ``edges``, and the model's own test.
 
 Second review
 =============
@@ -153,7 +156,7 @@ Second review
        accumulators whose records are still held by ``force_ready``.
      - No wave loop starts, and no slot is cleared or loaded, until the last
        record of the previous drain has been accepted. The buffers may fill.
-     - Bench run ``backpressure`` (long stalls with the next job queued).
+     - Bench run ``back_pressure`` (long stalls with the next job queued).
    * - S3
      - high
      - With ``SLOTS`` = 8 and a set of 100 records, the last round uses slot 4
