@@ -1,0 +1,76 @@
+============================
+Prinia-EWU integration notes
+============================
+
+The unit ``ewu`` is one hardened block with eight hardened tiles inside. The
+die carries 24 copies, one for each home region. These notes give what the
+chip's integrator needs beside the interface specification, which fixes the
+ports, registers and their behaviour.
+
+Views
+=====
+
+============================ =================================================
+View                         Source
+============================ =================================================
+RTL                          ``rtl/``, top ``ewu``, package ``ewu_pkg``
+Synthesized netlist          ``build/ewu/synth.v`` (``make synth-top``)
+Placed database              ``build/ewu/place.odb`` (``make place-top``)
+Tile abstract and timing     ``build/ewu_tile/ewu_tile.lef`` and
+                             ``ewu_tile_{ss,tt,ff}.lib``
+SDC                          ``constraints/ewu_func.sdc`` (functional) and
+                             ``constraints/ewu_shift.sdc`` (scan shift)
+============================ =================================================
+
+The routed views (GDS, LEF and Liberty of the unit, final netlist and SPEF)
+are not built yet. Each timing view is written in an OpenROAD session with
+one corner loaded and from an SDC without ``set_driving_cell``, because
+``write_timing_model`` would otherwise add the clock port's driver to every
+arc, and a session with several corners gives the fast view the slow
+clock-to-output.
+
+Clocks and resets
+=================
+
+``clk`` (943 ps) and ``hclk`` (2.5 ns) are asynchronous. Both resets are
+synchronous and active low, each in its own domain. The unit's port budget
+for ``rst_n`` is 236 ps from ``clk``, so it should come from a register of
+the chip's reset synchronizer near the unit's west edge. ``hresetn`` has the
+AHB inputs' 1.25 ns. Either reset may be a single cycle long, and either may
+be asserted alone. The interface specification says what each does.
+
+Port budgets
+============
+
+Every budget counts from the mean clock arrival at the unit's registers.
+
+================================= ======== ===================================
+Ports                             Budget   Clock
+================================= ======== ===================================
+``particle_*``                    425 ps   ``clk``, both directions
+``force_*``, ``sf_*``             377 ps   ``clk``, both directions
+AHB (``h*`` but ``hclk``)         1.25 ns  ``hclk``, both directions
+``rst_n``                         236 ps   ``clk``
+``scan_en``, ``scan_in[8:0]``,    20%      ``clk`` (``hclk`` for chain 9), of
+``scan_out[8:0]``, chain 9                 the mode's period
+================================= ======== ===================================
+
+Every input is loaded as if driven by ``BUFx2_ASAP7_75t_R`` and every output
+drives 5 fF.
+
+Scan
+====
+
+The unit has ten chains: chain k (0 to 7) runs through tile k's four chains,
+chain 8 holds the top's ``clk`` registers and chain 9 its ``hclk``
+registers. ``scan_en`` must be 0 in functional use. In shift both clocks
+run at 100 MHz. The scan flip-flops have only an inverted output, so the
+data of a chain inverts at each flip-flop.
+
+Power
+=====
+
+The tiles' grids end in M5 straps. The unit's grid runs on M8 and M9 and
+joins the tiles through M6 and M7. The chip should feed the unit at bump
+positions on its M9 straps. The static drop limit is 3% in all, shared as
+0.5% inside a tile and 2.5% in the unit's grid.
