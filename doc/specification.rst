@@ -537,5 +537,22 @@ and at 1 in ``shift``.
 Size
 ====
 
-The cell counts of the first synthesis are recorded in the run records, and
-``SLOTS`` and the outlines are derived from them there.
+The first synthesis of the tile at ``SLOTS`` = 4 to 12 gave 32,895 to 35,931
+cells. The ten multipliers and the phase logic, which do not depend on
+``SLOTS``, make up most of the tile, and each slot adds only about 200
+flip-flops and 380 cells. No value reaches the planned 30,000, and the
+nearest is 4, so ``SLOTS`` is 4 and the largest home set is 32 records.
+The top's own logic synthesizes to 15,270 cells against the planned 14,000.
+
+The tile's core is sized from its synthesized area. Its cells take
+4,322.7 um2, the swap to scan flip-flops adds 321.9 um2 and the taps
+46.8 um2, so 4,691.4 um2 at 62% needs a core of 86.994 x 87.210 um. With a
+1.08 um margin on each side the die is 89.154 x 89.370 um.
+
+The unit is built around the tiles. Two rows of tiles with the 38.07 um
+spine between them make the core 216.81 um high, and 2:1 makes the die
+442.260 x 221.130 um. Four tiles and three 4.32 um channels take 369.58 um of
+the core's width. The rest holds the west column (one 16.72 um particle
+buffer and its channel) and the two east columns (8.36 um sum memories, each
+column with its channel), which leaves 11.61 um for each memory channel,
+above the 10 um they need.
