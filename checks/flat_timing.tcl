@@ -1,0 +1,205 @@
+# Flat timing of the unit with every tile's own netlist and parasitics
+
+set name flat_timing
+set modes {func shift}
+set corners {ss ff}
+set time_limit 3600
+set side_by_side 2
+set work build/checks/flat_timing
+
+# Final views, or others named in the environment for a trial run
+proc view {variable default} {
+    if {[info exists ::env($variable)]} {
+        return $::env($variable)
+    }
+    return $default
+}
+
+set tile_netlist [view FLAT_TILE_NETLIST build/ewu_tile/final.v]
+set top_netlist [view FLAT_TOP_NETLIST build/ewu/final.v]
+set tile_spef [view FLAT_TILE_SPEF build/ewu_tile/final.spef]
+set top_spef [view FLAT_TOP_SPEF build/ewu/final.spef]
+
+# One session of one mode and one corner, started by the run below
+if {[info exists ::env(FLAT_MODE)]} {
+    if {[catch {
+        set mode $::env(FLAT_MODE)
+        set corner $::env(FLAT_CORNER)
+        set sdc [view FLAT_SDC constraints/ewu_$mode.sdc]
+
+        # Cell and SRAM libraries of this corner alone
+        # The tile's Liberty is not read, so that ewu_tile links to its netlist.
+        source flow/lib/platform.tcl
+        suppress_msg 1212
+        foreach file [cell_libraries [string toupper $corner] $vt_flavours] {
+            read_liberty $file
+        }
+        foreach macro $macro_masters {
+            read_liberty [macro_library $macro]
+        }
+
+        read_verilog $tile_netlist
+        read_verilog $top_netlist
+        link_design ewu
+
+        # Parasitics
+        read_spef $top_spef
+        set tiles [get_cells -filter "ref_name == ewu_tile" *]
+        if {[llength $tiles] != 8} {
+            error "[llength $tiles] instances of ewu_tile, 8 expected"
+        }
+        foreach tile $tiles {
+            read_spef -path [get_full_name $tile] $tile_spef
+        }
+
+        # A SPEF read under the wrong instance path leaves its nets without
+        # parasitics, which only makes the slack look better.
+        sta::redirect_string_begin
+        report_parasitic_annotation
+        set annotation [sta::redirect_string_end]
+        puts $annotation
+        set unannotated 0
+        foreach {line count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {
+            incr unannotated $count
+        }
+        set cells [llength [get_cells -hierarchical *]]
+        if {$unannotated > 0.01 * $cells} {
+            error "$unannotated drivers have no parasitics, among $cells cells"
+        }
+
+        # The port budgets in the SDC follow the propagated clock arrival
+        set ::clock_tree_built 1
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
+
+        set scale [expr {[sta::unit_scale time] / 1e-9}]
+        set setup_wns [expr {[worst_slack -max] * $scale}]
+        set setup_tns [expr {[total_negative_slack -max] * $scale}]
+        set hold_wns [expr {[worst_slack -min] * $scale}]
+        set hold_tns [expr {[total_negative_slack -min] * $scale}]
+        if {abs($setup_wns) > 1e6 || abs($hold_wns) > 1e6} {
+            error "no constrained path"
+        }
+        report_checks -path_delay max -format full_clock_expanded -digits 1
+        report_checks -path_delay min -format full_clock_expanded -digits 1
+        puts [format "FLAT %s %s %.4f %.4f %.4f %.4f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+    } message]} {
+        puts "session error: $message"
+        exit 1
+    }
+    exit 0
+}
+
+set selftest [info exists ::env(FLAT_SELFTEST)]
+proc fail_to_run {message} {
+    puts "[expr {$::selftest ? "SELFTEST" : "CHECK"}] $::name FAIL not run: $message"
+    exit 1
+}
+
+# Sessions, two at a time
+# Each corner is loaded alone, because with several corners in one session
+# the clock latencies mix slow and fast delays.
+proc run_sessions {sessions folder} {
+    global time_limit side_by_side
+    set script [file normalize [info script]]
+    set results {}
+    while {[llength $sessions]} {
+        set running {}
+        foreach {mode corner} [lrange $sessions 0 [expr {2 * $side_by_side - 1}]] {
+            set ::env(FLAT_MODE) $mode
+            set ::env(FLAT_CORNER) $corner
+            set log $folder/${mode}_$corner.log
+            file delete $log
+            set channel [open "|timeout $time_limit [info nameofexecutable] -no_init -no_splash -exit $script >& $log" w]
+            lappend running $mode $corner $log $channel
+        }
+        unset ::env(FLAT_MODE) ::env(FLAT_CORNER)
+        set sessions [lrange $sessions [expr {2 * $side_by_side}] end]
+
+        foreach {mode corner log channel} $running {
+            if {[catch {close $channel} message]} {
+                error "the $mode $corner session failed ($message), see $log"
+            }
+            set found ""
+            set input [open $log]
+            while {[gets $input line] >= 0} {
+                if {[regexp "^FLAT $mode $corner (\\S+) (\\S+) (\\S+) (\\S+)$" $line -> \
+                         setup_wns setup_tns hold_wns hold_tns]} {
+                    set found [list $setup_wns $setup_tns $hold_wns $hold_tns]
+                }
+            }
+            close $input
+            if {$found eq ""} {
+                error "the $mode $corner session gave no result, see $log"
+            }
+            dict set results $mode $corner $found
+        }
+    }
+    return $results
+}
+
+if {[catch {
+    foreach path [list $tile_netlist $top_netlist $tile_spef $top_spef] {
+        if {![file exists $path]} {
+            error "$path is missing"
+        }
+    }
+    file mkdir $work
+} message]} {
+    fail_to_run $message
+}
+
+# Self-test on a copy of the functional SDC with the core clock at 300 ps
+if {$selftest} {
+    set scratch $work/selftest
+    file mkdir $scratch
+    set input [open constraints/ewu_func.sdc]
+    set text [read $input]
+    close $input
+    if {[regsub {set clk_period 943\n} $text "set clk_period 300\n" text] != 1} {
+        fail_to_run "clk_period not found once in constraints/ewu_func.sdc"
+    }
+    set copy $scratch/ewu_func.sdc
+    set output [open $copy w]
+    puts -nonewline $output $text
+    close $output
+    puts "fault: clk at 300 ps in $copy"
+
+    set ::env(FLAT_SDC) $copy
+    if {[catch {run_sessions {func ss} $scratch} results]} {
+        fail_to_run $results
+    }
+    lassign [dict get $results func ss] setup_wns setup_tns hold_wns hold_tns
+    set caught [expr {$setup_wns < 0}]
+    puts [format "CHECK %s_fault %s flat_setup_ns_func_ss=%.3f flat_hold_ns_func_ss=%.3f" $name \
+              [expr {$caught || $hold_wns < 0 ? "FAIL" : "PASS"}] $setup_wns $hold_wns]
+    puts "SELFTEST $name [expr {$caught ? "PASS" : "FAIL"}]"
+    exit [expr {$caught ? 0 : 1}]
+}
+
+set sessions {}
+foreach mode $modes {
+    foreach corner $corners {
+        lappend sessions $mode $corner
+    }
+}
+if {[catch {run_sessions $sessions $work} results]} {
+    fail_to_run $results
+}
+
+set passed 1
+set figures {}
+foreach mode $modes {
+    foreach corner $corners {
+        lassign [dict get $results $mode $corner] setup_wns setup_tns hold_wns hold_tns
+        puts [format "%s %s: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
+                  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+        lappend figures [format "flat_setup_ns_%s_%s=%.3f" $mode $corner $setup_wns]
+        lappend figures [format "flat_hold_ns_%s_%s=%.3f" $mode $corner $hold_wns]
+        if {$setup_wns < 0 || $hold_wns < 0} {
+            set passed 0
+        }
+    }
+}
+puts "CHECK $name [expr {$passed ? "PASS" : "FAIL"}] [join $figures]"
+exit [expr {$passed ? 0 : 1}]
