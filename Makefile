@@ -86,12 +86,12 @@ $(TILE)/scan.stamp: $(TILE)/floorplan.odb $(SHARED) flow/lib/scan.tcl FORCE
 $(TILE)/scan.odb: $(TILE)/scan.stamp
 	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/scan.log flow/lib/scan.tcl
 
-$(TILE)/place.stamp: $(TILE)/scan.odb $(SHARED) flow/lib/place.tcl $(TILE_SDC) flow/ewu_tile/setup.tcl flow/ewu_tile/eco.tcl FORCE
+$(TILE)/place.stamp: $(TILE)/scan.odb $(SHARED) flow/lib/place.tcl flow/lib/stitch.tcl $(TILE_SDC) flow/ewu_tile/setup.tcl flow/ewu_tile/eco.tcl FORCE
 	@$(stamp)
 $(TILE)/place.odb: $(TILE)/place.stamp
 	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/place.log flow/lib/place.tcl
 
-$(TILE)/cts.stamp: $(TILE)/place.odb $(SHARED) flow/lib/cts.tcl $(TILE_SDC) flow/ewu_tile/clock.tcl flow/ewu_tile/eco.tcl FORCE
+$(TILE)/cts.stamp: $(TILE)/place.odb $(SHARED) flow/lib/cts.tcl flow/lib/balance.tcl $(TILE_SDC) flow/ewu_tile/clock.tcl flow/ewu_tile/eco.tcl FORCE
 	@$(stamp)
 $(TILE)/cts.odb: $(TILE)/cts.stamp
 	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/cts.log flow/lib/cts.tcl
@@ -112,7 +112,9 @@ $(TILE)/final.odb: $(TILE)/final.stamp
 	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/final.log flow/lib/final.tcl
 $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb ;
 
-$(TILE)/final.gds: $(TILE)/final.odb
+$(TILE)/gds.stamp: $(TILE)/final.odb FORCE
+	@$(stamp)
+$(TILE)/final.gds: $(TILE)/gds.stamp
 	$(call stream,$(TILE),ewu_tile,$(CELL_LEFS),$(CELL_GDS),)
 
 $(TILE)/abstract.stamp: $(TILE)/final.odb $(SHARED) flow/lib/abstract.tcl $(TILE_SDC) FORCE
@@ -145,12 +147,12 @@ $(TOP)/scan.stamp: $(TOP)/floorplan.odb $(SHARED) flow/lib/scan.tcl FORCE
 $(TOP)/scan.odb: $(TOP)/scan.stamp
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/scan.log flow/lib/scan.tcl
 
-$(TOP)/place.stamp: $(TOP)/scan.odb $(TILE_VIEWS) $(SHARED) flow/lib/place.tcl $(TOP_SDC) flow/ewu/setup.tcl flow/ewu/eco.tcl FORCE
+$(TOP)/place.stamp: $(TOP)/scan.odb $(TILE_VIEWS) $(SHARED) flow/lib/place.tcl flow/lib/stitch.tcl $(TOP_SDC) flow/ewu/setup.tcl flow/ewu/eco.tcl FORCE
 	@$(stamp)
 $(TOP)/place.odb: $(TOP)/place.stamp
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/place.log flow/lib/place.tcl
 
-$(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) $(SHARED) flow/lib/cts.tcl $(TOP_SDC) flow/ewu/clock.tcl flow/ewu/eco.tcl FORCE
+$(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) $(SHARED) flow/lib/cts.tcl flow/lib/balance.tcl $(TOP_SDC) flow/ewu/clock.tcl flow/ewu/eco.tcl FORCE
 	@$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/cts.log flow/lib/cts.tcl
@@ -173,7 +175,9 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
 # The SRAM macros have no layout in the kit, so their cells stay empty in the
 # stream and signoff takes them as black boxes.
-$(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds
+$(TOP)/gds.stamp: $(TOP)/final.odb $(TILE)/final.gds FORCE
+	@$(stamp)
+$(TOP)/final.gds: $(TOP)/gds.stamp
 	$(call stream,$(TOP),ewu,$(CELL_LEFS) $(MACRO_LEFS) $(TILE)/ewu_tile.lef,$(CELL_GDS) $(TILE)/final.gds,GDS_ALLOW_EMPTY='fake.*')
 
 check-top: $(TOP)/place.odb
@@ -217,6 +221,17 @@ ci-flow: place-tile synth-top
 	$(SIGNOFF) run signoff/ewu_tile.toml --early $(TILE)/place.odb -j $(THREADS) --out $(CI)/ewu_tile.early
 	$(SIGNOFF) run signoff/ewu.toml --early $(TOP)/synth.v -j $(THREADS) --out $(CI)/ewu.early
 
+# Sign-off of both levels from a clean checkout: the tile first, since the
+# unit takes its views and its own sign-off run; then the project's checks.
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-tile signoff-top checks
+
+signoff-tile: final-tile
+	$(SIGNOFF) run signoff/ewu_tile.toml -j $(THREADS) --out build/signoff/ewu_tile
+
+signoff-top: signoff-tile final-top
+	$(SIGNOFF) run signoff/ewu.toml -j $(THREADS) --out build/signoff/ewu
+
 # Project checks beyond sign-off
 # The floorplan targets (utilization, outlines, channels) are held by
 # flow/lib/check_placed.tcl in check-tile and check-top, so they are not here.
@@ -224,6 +239,10 @@ CHECKS := build/checks
 latest_db = $(firstword $(wildcard build/$(1)/final.odb build/$(1)/route.odb build/$(1)/cts.odb build/$(1)/place.odb))
 TILE_DB = $(call latest_db,ewu_tile)
 TOP_DB = $(call latest_db,ewu)
+latest_view = $(firstword $(wildcard build/$(1)/final.v) $(call latest_db,$(1)))
+TILE_VIEW = $(call latest_view,ewu_tile)
+TOP_VIEW = $(call latest_view,ewu)
+STA ?= sta -no_init -no_splash -exit
 
 .PHONY: checks checks-selftest
 
@@ -240,6 +259,11 @@ checks: $(KIT)/copied
 	if [ -n "$(TOP_DB)" ]; then ODB=$(TOP_DB) $(OPENROAD) checks/vt_mix.tcl > $(CHECKS)/vt_mix_ewu.log || status=1; \
 	  grep -h "^CHECK\|standard cells" $(CHECKS)/vt_mix_ewu.log; \
 	else echo "CHECK vt_mix_ewu FAIL not run: no placed database"; status=1; fi; \
+	if [ -n "$(TILE_VIEW)" ]; then checks/scan_shift $(TILE_VIEW) || status=1; \
+	else echo "CHECK scan_shift_ewu_tile FAIL not run: no netlist or database of the tile"; status=1; fi; \
+	if [ -n "$(TOP_VIEW)" ] && [ -n "$(TILE_VIEW)" ]; then checks/scan_shift $(TOP_VIEW) --tile $(TILE_VIEW) || status=1; \
+	else echo "CHECK scan_shift_ewu FAIL not run: no netlist or database of the unit"; status=1; fi; \
+	$(STA) checks/flat_timing.tcl || status=1; \
 	exit $$status
 
 # Each check on a broken copy, which must fail
@@ -254,4 +278,6 @@ checks-selftest: $(KIT)/copied
 	else result=FAIL; fi; \
 	grep -h "^fault\|^CHECK" $(CHECKS)/vt_mix_selftest.log; \
 	echo "SELFTEST vt_mix $$result"; [ $$result = PASS ] || status=1; \
+	checks/scan_shift --selftest $(or $(TILE_VIEW),$(TILE)/place.odb) || status=1; \
+	FLAT_SELFTEST=1 $(STA) checks/flat_timing.tcl || status=1; \
 	exit $$status

@@ -4,7 +4,8 @@ Runs
 
 One line a run that decided something. Timing is at SS unless marked, with
 5% OCV, 28 ps of setup and 8 ps of hold uncertainty at 943 ps. Hold is the
-worse of SS and FF. The area is that of the synthesized standard cells.
+worse of SS and FF. The area is that of the standard cells, synthesized for
+runs 01 to 05 and placed from run 06.
 Overflow and DRC count are blank until routing.
 
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================
@@ -16,4 +17,7 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 03  unit     placed      -120.6     -1,123    -10.1                                    r03_top_first_place
 04  unit     placed      +13.1      0         -17.9                       2,282        r04_top_place
 05  unit     clock tree                       -550                                     r05_top_cts_first
+06  tile     clock tree  +13.5      0         +10.0                       4,764        r06_tile_route_signoff
+06  tile     global rt.  +10.8      0         +9.6       0                4,773        r06_tile_route_signoff
+06  tile     sign-off    +19.3      0         +5.6       0          0     4,740        r06_tile_route_signoff
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

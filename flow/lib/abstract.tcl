@@ -5,12 +5,10 @@ set corner $::env(CORNER)
 set name [string tolower $corner]
 
 # Each corner has a session of its own, since with several corners loaded
-# every view gets the slow clock-to-output. The views come from the database
-# after the clock tree. Before it, the clock pin drives one unbuffered net of
-# every register, which the timing model turns into a pin of over 1 pF with
-# 2.5 ns of clock tree path.
+# every view gets the slow clock-to-output. The views come from the final
+# database with its extracted parasitics.
 read_corners [list $corner]
-read_db $out/cts.odb
+read_db $out/final.odb
 
 # The SDC is read without driving cells, which write_timing_model would count
 # into every arc.
@@ -18,8 +16,7 @@ set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
-set_parasitics
-estimate_parasitics -placement
+read_spef $out/final.spef
 
 write_timing_model -library_name ${design}_$name $out/${design}_$name.lib
 if {$corner eq "SS"} {

@@ -49,6 +49,32 @@ proc source_of {net} {
     return none
 }
 
+# Driver of a net through buffers: an input port, a cell's output pin or none
+proc chain_source {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return none
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return [list pin $driver]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return none
+}
+
 # Signal ports on one edge of the die, on the given layers
 proc check_pin_side {patterns edge layers} {
     set die [[ord::get_db_block] getDieArea]
@@ -92,27 +118,79 @@ if {[catch {
     set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
 
     # Scan flip-flops
-    # Every register is a scan flip-flop whose SE comes from scan_en. Until the
-    # chains are stitched, SI is tied low.
-    set flops 0
+    # Every register is a scan flip-flop whose SE comes from scan_en.
+    set flops {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[regexp {^(DFF|DHL|DLL)} $master]} {
             fail "[$inst getName] is a $master, not a scan flip-flop"
         }
         if {![string match SDF* $master]} continue
-        incr flops
+        lappend flops $inst
         set enable [source_of [[$inst findITerm SE] getNet]]
         if {$enable ne "port:scan_en"} {
             fail "SE of [$inst getName] comes from $enable"
         }
-        set shift_input [source_of [[$inst findITerm SI] getNet]]
-        if {$shift_input ne "cell:$tie_low_cell"} {
-            fail "SI of [$inst getName] comes from $shift_input"
-        }
     }
-    if {!$flops} {
+    if {![llength $flops]} {
         fail "no scan flip-flops"
+    }
+
+    # Chains
+    # Each scan output is traced back to its own scan input, through the
+    # flip-flops' QN and SI and through the chains of hardened blocks. A chain
+    # keeps to one clock and never ends on a synchronizer's first stage.
+    set on_chain {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+        set net [$bterm getNet]
+        set members {}
+        set crossings {}
+        set clocks {}
+        while 1 {
+            lassign [chain_source $net] kind object
+            if {$kind eq "port"} {
+                if {$object ne "scan_in\[$index\]"} {
+                    fail "chain $index starts at port $object"
+                }
+                break
+            }
+            if {$kind ne "pin"} {
+                fail "chain $index is broken at net [$net getName]"
+                break
+            }
+            set inst [$object getInst]
+            set pin [[$object getMTerm] getName]
+            if {[string match SDF* [[$inst getMaster] getName]] && $pin eq "QN"} {
+                if {[dict exists $on_chain $inst]} {
+                    fail "[$inst getName] is on chains [dict get $on_chain $inst] and $index"
+                    break
+                }
+                dict set on_chain $inst $index
+                lappend members $inst
+                dict set clocks [clock_source [[$inst findITerm CLK] getNet]] 1
+                set net [[$inst findITerm SI] getNet]
+            } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_out\[(\d+)\]$} $pin -> inner]} {
+                lappend crossings [$inst getName]/$inner
+                set net [[$inst findITerm scan_in\[$inner\]] getNet]
+            } else {
+                fail "chain $index reaches [$inst getName]/$pin"
+                break
+            }
+        }
+        if {[dict size $clocks] > 1} {
+            fail "chain $index mixes clocks [dict keys $clocks]"
+        }
+        if {[llength $members] && [string match $synchronizer_first_stage [[lindex $members 0] getName]]} {
+            fail "chain $index ends on synchronizer stage [[lindex $members 0] getName]"
+        }
+        puts [format "scan chain %d: %d flip-flops on %s%s" $index [llength $members] \
+            [expr {[dict size $clocks] ? [dict keys $clocks] : "no clock"}] \
+            [expr {[llength $crossings] ? ", through [join [lreverse $crossings] {, }]" : ""}]]
+    }
+    set unstitched [expr {[llength $flops] - [dict size $on_chain]}]
+    if {$unstitched} {
+        fail "$unstitched scan flip-flops are on no chain"
     }
 
     # Routing layers

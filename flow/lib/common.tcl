@@ -6,6 +6,9 @@ source flow/$level/setup.tcl
 set out build/$level
 set_thread_count $::env(THREADS)
 
+# First flip-flop of the synchronizer wrapper
+set synchronizer_first_stage *u_sync_*.first_stage_reg
+
 proc read_physical {} {
     global tech_lef cell_lefs macro_masters hardened_blocks
     read_lef $tech_lef
@@ -71,4 +74,40 @@ proc microns {value} {
 
 proc master_area {master} {
     return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_source {net} {
+    global clock_sources
+    set name [$net getName]
+    if {[info exists clock_sources($name)]} {
+        return $clock_sources($name)
+    }
+    set source none
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set source [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        foreach {pattern pin} {ICG* CLK BUF* A INV* A} {
+            if {[string match $pattern $master]} {
+                set source [clock_source [[$driver findITerm $pin] getNet]]
+            }
+        }
+    }
+    set clock_sources($name) $source
+    return $source
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
 }

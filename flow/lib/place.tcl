@@ -12,44 +12,8 @@ buffer_ports
 # Global placement
 global_placement -timing_driven -density $place_density
 
-# Scan tie-offs by location
-# Until the chains are stitched every SI pin is tied low. One tie cell per
-# 10 um square serves the SI pins in it, in place of one cell for all of them.
-# The first square keeps the tie from the scan stage, since deleting it here
-# leaves the resizer with a stale pin.
-set tie_master [[ord::get_db] findMaster $tie_low_cell]
-set shared_tie [$block findInst scan_tie_low_0]
-set shared_net [$block findNet scan_tie_low]
-set bin [expr {10.0 * [$block getDbUnitsPerMicron]}]
-set groups {}
-foreach iterm [$shared_net getITerms] {
-    if {[$iterm getInst] eq $shared_tie} continue
-    lassign [[$iterm getInst] getLocation] x y
-    dict lappend groups [expr {int($x / $bin)}]_[expr {int($y / $bin)}] $iterm
-}
-set tie $shared_tie
-set net $shared_net
-dict for {key iterms} $groups {
-    if {$tie eq ""} {
-        set net [odb::dbNet_create $block scan_tie_low_$key]
-        set tie [odb::dbInst_create $block $tie_master scan_tie_low_$key]
-        [$tie findITerm L] connect $net
-    }
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
-        if {[$iterm getNet] ne $net} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
-    $tie setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-    $tie setPlacementStatus PLACED
-    set tie ""
-}
+# Scan chains by location
+source flow/lib/stitch.tcl
 global_connect
 
 # Repair at both corners

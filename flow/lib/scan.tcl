@@ -7,13 +7,6 @@ set block [ord::get_db_block]
 set scan_master [[ord::get_db] findMaster $scan_flop_cell]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Tie for the SI pins
-# SI is tied low until the chains are stitched by location after placement.
-set tie_master [[ord::get_db] findMaster $tie_low_cell]
-set tie_net [odb::dbNet_create $block scan_tie_low]
-set tie [odb::dbInst_create $block $tie_master scan_tie_low_0]
-[$tie findITerm L] connect $tie_net
-
 # Swap
 # scan_replace does not work on ASAP7, so the swap is made in the database.
 # DFFHQN and SDFH both have only QN, so D, CLK and QN keep their nets and the
@@ -36,18 +29,36 @@ foreach inst [$block getInsts] {
         }
     }
     [$flop findITerm SE] connect $scan_enable
-    [$flop findITerm SI] connect $tie_net
     incr swapped
 }
-global_connect
 puts "scan swap: $swapped flip-flops to $scan_flop_cell"
 
-# Every register is now a scan flip-flop
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match DFF* $name] || [string match DHL* $name] || [string match DLL* $name]} {
-        error "[$inst getName] ($name) has no scan twin"
+# Scan output ties
+# The netlist ties every scan output low, directly or through a buffer. The
+# tie and that buffer are removed here and the port left open, because the
+# placement stage stitches the chains to it, and removing a cell there, once
+# the resizer has seen the netlist, leaves it with a stale pin. SI stays open
+# until then as well.
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set driver [net_driver [$bterm getNet]]
+    set removed {}
+    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend removed $driver
+        set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} continue
+    lappend removed $driver
+    foreach inst $removed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            $iterm disconnect
+            if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
     }
 }
-
-save_stage scan
+global_connect
