@@ -19,37 +19,49 @@ two east columns (purple), the top's own cells in blue. Drawn by
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at 943 ps with
-setup met at SS; the tile also has its clock tree. The unit's clock tree,
-routing, GDS and the full sign-off runs are open, and every check they
-need stands in `signoff/pending`. Figures below come from commit a20093e
-(flow) on the RTL of commit 5147a1a, except where a run says otherwise.
+The design is **not signed off**. The tile is routed, streamed to GDS and
+through a full sign-off run, which is OPEN: 23 checks pass and three misses
+stand in `signoff/pending` (run 06). The unit is placed at 943 ps with setup
+met at SS; its clock tree is in progress, and its routing, GDS and full
+sign-off run are open. Figures below name their run; runs 01 to 05 are on
+the flow of commit a20093e, run 06 on commit ebce5af.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, tile | 943 ps, slack >= 0 | +76.9 ps placed, +7.9 ps after clock tree | run 02 | placed, not routed |
-| Core clock at SS, unit | 943 ps, slack >= 0 | +13.1 ps placed | run 04 | placed |
-| Hold at SS and FF | >= 0 | tile +5.1 ps after clock tree; unit -17.9 ps before its tree | runs 02, 04 | open |
+| Core clock at SS, tile | 943 ps, slack >= 0 | +19.3 ps, routed and extracted | run 06, sign-off | met |
+| Hold at SS and FF, tile | >= 0 | +18.2 ps (SS), +5.6 ps (FF) | run 06, sign-off | met |
+| Core clock at SS, unit | 943 ps, slack >= 0 | +13.1 ps placed | run 04 | placed only |
+| Hold at SS and FF, unit | >= 0 | -17.9 ps at FF before its clock tree | run 04 | open |
 | Tile cells (estimate 30,000) | `SLOTS` nearest | 32,895 at `SLOTS` = 4 | run 01 | `SLOTS` set |
 | Unit's own cells (estimate 14,000) | 42,000 (1.5 x 28,000) | 15,270 | run 04 | met at synthesis |
-| Tile outline | near square, 62% | core 86.994 x 87.210 um at 61.8% | run 02 | met at placement |
-| Unit outline | 2:1 | 442.260 x 221.130 um | run 04 | met |
+| Tile outline | near square, 62% | die 89.154 x 89.370 um, 62.9% after routing | run 06 | met |
+| Unit outline | 2:1 | die 442.260 x 221.130 um | run 04 | met |
 | Channels between tiles | <= 10 um | 4.32 um | run 04 | met |
 | Memory channels | >= 10 um | 11.61 um | run 04 | met |
-| Pair path latency | <= 16 cycles | 15 for every slot at `SLOTS` 4, 8 and 12 | `make checks` | met on RTL |
-| Structure-factor latency | <= 10 cycles | 5 | `make checks` | met on RTL |
-| Pairs a cycle | >= 8.0 | 8.000 | bench run `workload` | met on RTL |
-| Wave pass cycles | <= 16,448 | 16,422 | bench run `workload` | met on RTL |
-| Vt mix, SLVT / RVT | <= 25% / >= 30% | tile 11.9% / 82.6% (clock tree), unit 8.2% / 77.4% (placed) | `make checks` | before closure |
-| TT 25 C leakage | recorded | tile 42.6 uW, unit's own cells 16.1 uW | `make checks` | before closure |
-| Static IR drop | tile 0.5%, unit 2.5% | not run | | open |
-| Routing layers | tile M1-M5, unit M1-M7, grid M8-M9 | set in the flow | | not routed |
+| Pair path latency | <= 16 cycles | 15 for every slot at `SLOTS` 4, 8 and 12 | `checks/latency` | met on RTL |
+| Structure-factor latency | <= 10 cycles | 5 | `checks/latency` | met on RTL |
+| Pairs a cycle | >= 8.0 | 8.000 (also at `SLOTS` 8 and 12) | bench `workload`, `checks/slot_counts` | met |
+| Wave pass cycles | <= 16,448 | 16,422 (also at `SLOTS` 8 and 12) | bench `workload`, `checks/slot_counts` | met |
+| Static IR drop, tile | <= 0.5% | 0.11% | run 06, sign-off | met |
+| Static IR drop, unit | <= 2.5% | not run | | open |
+| DRC and LVS, tile | clean | 0 violations; LVS passes | run 06, sign-off | met |
+| Routing layers, tile | M1 to M5 | M2 to M5 used, 0 router violations | run 06, sign-off | met |
+| Clock skew at port registers, tile | 5% (47 ps) | 59 ps at SS (42 at TT, 32 at FF) | run 06, sign-off | open |
+| Slew, tile | 0.32 ns on SE pins | 0.347 ns on 35 `scan_en` pins | run 06, sign-off | open |
+| Scan chains | 4 (tile), 10 (unit) | shift correctly through all, lengths 1,104 and 4,416 x 8, 3,799, 102 | `checks/scan_shift` | met |
+| Vt mix, SLVT / RVT | <= 25% / >= 30% | tile 11.9% / 82.6% (clock tree), unit 8.2% / 77.4% (placed) | `checks/vt_mix.tcl` | before closure |
+| TT 25 C leakage | recorded | tile 42.6 uW, unit's own cells 16.1 uW | `checks/vt_mix.tcl` | before closure |
 | Mutants | 85% of 30, 70% of 20 | tile 29/30, 18/20; unit 29/30, 17/20 | `make ci` | met |
-| Coverage | 90% lines and branches | unit 100% lines, 99.75% branches | `make ci` | met |
+| Coverage | 90% lines and branches | tile 100% / 100%; unit 100% / 99.75% | `make ci`, run 06 | met |
+| Power on the workload, tile | recorded | 13.7 mW | run 06, sign-off | |
 
-The bench, coverage, mutant and latency figures are on the RTL of commit
-4747f8c and later. The memories have typical-only timing views, so every
-figure on their paths is an estimate with a 10% derate.
+The memories have typical-only timing views, so every figure on their
+paths is an estimate with a 10% derate. Flat timing across both levels
+(`checks/flat_timing.tcl`) waits for the unit's routed views.
+
+![Tile after routing](doc/images/ewu_tile_layout.png)
+
+The tile after routing (run 06), its cells in blue.
 
 ## Using the repository
 
@@ -63,10 +75,11 @@ coverage and mutants of both levels, takes the tile through placement with
 its floorplan and scan checks, synthesizes the unit, and runs the early
 sign-off check of each level. `.ci/run` calls it on a clean clone.
 
-Other targets: `make place-tile`, `make cts-tile`, `make place-top` (build
-each level through a stage, with a saved database after each), `make
-checks` and `make checks-selftest` (the project's own checks, and each of
-them on a broken input), `make pictures`.
+Other targets: `make final-tile`, `make place-top` and the other stage
+targets (build a level through a stage, with a saved database after each),
+`make signoff` (both levels from a clean checkout through sign-off and the
+project's own checks), `make checks` and `make checks-selftest` (the
+project's own checks, and each of them on a broken input), `make pictures`.
 
 Tools the project needs, all installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD, Yosys with `read_slang`,
@@ -90,10 +103,9 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 
 ## Open items
 
-- Scan chains are swapped in but not stitched, so the unit's `scan_out[0]`
-  to `[7]` have no driver and `make place-top` stops in its check.
-- The unit's clock tree stalls in hold repair on the memories' clock pins
-  (run 05).
-- Routing, GDS, parasitics and the full sign-off run at both levels, the
-  scan shift simulation and the flat timing across both levels.
+- The tile's three sign-off misses: four dead `scan_out` buffers, the slew
+  of the `scan_en` tree and the port skew of one slot's gated accumulators.
+- The unit's clock tree (the memories' clock pins, run 05), routing, GDS and
+  full sign-off run, and the flat timing across both levels.
 - The Vt recovery and the leakage record before and after it.
+- The RTL freeze proposal, which waits for both levels' first full runs.
