@@ -62,3 +62,13 @@ foreach bterm [$block getBTerms] {
     }
 }
 global_connect
+
+# Every register is now a scan flip-flop
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match DFF* $name] || [string match DHL* $name] || [string match DLL* $name]} {
+        error "[$inst getName] ($name) has no scan twin"
+    }
+}
+
+save_stage scan
