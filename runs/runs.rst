@@ -22,4 +22,5 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 06  tile     sign-off    +19.3      0         +5.6       0          0     4,740        r06_tile_route_signoff
 07  tile     global rt.  +17.0      0         +10.0      0                4,779        r07_tile_signoff_pass
 07  tile     sign-off    +22.8      0         +5.9       0          0     4,746        r07_tile_signoff_pass
+08  unit     clock tree  -24.3                                                      r08_top_cts_trials
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

@@ -19,22 +19,22 @@ two east columns (purple), the top's own cells in blue. Drawn by
 
 ## Status
 
-The design is **not signed off**. The tile is routed, streamed to GDS and
-through a full sign-off run, which is OPEN: 23 checks pass and three misses
-stand in `signoff/pending` (run 06). The unit is placed at 943 ps with setup
-met at SS; its clock tree is in progress, and its routing, GDS and full
-sign-off run are open. Figures below name their run; runs 01 to 05 are on
-the flow of commit a20093e, run 06 on commit ebce5af.
+The design is **not signed off**. The tile is signed off: its full sign-off
+run gives SIGNOFF PASS (run 07, commit 56db9a5). The unit is placed at
+943 ps with setup met at SS, but its clock tree does not close yet (run 08),
+so its routing, GDS and full sign-off run are open, and every check they
+need stands in `signoff/pending`. Figures below name their run; runs 01 to
+05 are on the flow of commit a20093e, run 07 on commit 56db9a5.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, tile | 943 ps, slack >= 0 | +19.3 ps, routed and extracted | run 06, sign-off | met |
-| Hold at SS and FF, tile | >= 0 | +18.2 ps (SS), +5.6 ps (FF) | run 06, sign-off | met |
-| Core clock at SS, unit | 943 ps, slack >= 0 | +13.1 ps placed | run 04 | placed only |
-| Hold at SS and FF, unit | >= 0 | -17.9 ps at FF before its clock tree | run 04 | open |
+| Core clock at SS, tile | 943 ps, slack >= 0 | +22.8 ps, routed and extracted | run 07, sign-off | met |
+| Hold at SS and FF, tile | >= 0 | +5.9 ps (FF, the worse) | run 07, sign-off | met |
+| Core clock at SS, unit | 943 ps, slack >= 0 | +13.1 ps placed; -24.3 ps after its clock tree | runs 04, 08 | open |
+| Hold at SS and FF, unit | >= 0 | +1.5 ps at FF after its clock tree (trial 3) | run 08 | open |
 | Tile cells (estimate 30,000) | `SLOTS` nearest | 32,895 at `SLOTS` = 4 | run 01 | `SLOTS` set |
 | Unit's own cells (estimate 14,000) | 42,000 (1.5 x 28,000) | 15,270 | run 04 | met at synthesis |
-| Tile outline | near square, 62% | die 89.154 x 89.370 um, 62.9% after routing | run 06 | met |
+| Tile outline | near square, 62% | die 89.154 x 89.370 um, 63.0% after routing | run 07 | met |
 | Unit outline | 2:1 | die 442.260 x 221.130 um | run 04 | met |
 | Channels between tiles | <= 10 um | 4.32 um | run 04 | met |
 | Memory channels | >= 10 um | 11.61 um | run 04 | met |
@@ -42,18 +42,18 @@ the flow of commit a20093e, run 06 on commit ebce5af.
 | Structure-factor latency | <= 10 cycles | 5 | `checks/latency` | met on RTL |
 | Pairs a cycle | >= 8.0 | 8.000 (also at `SLOTS` 8 and 12) | bench `workload`, `checks/slot_counts` | met |
 | Wave pass cycles | <= 16,448 | 16,422 (also at `SLOTS` 8 and 12) | bench `workload`, `checks/slot_counts` | met |
-| Static IR drop, tile | <= 0.5% | 0.11% | run 06, sign-off | met |
+| Static IR drop, tile | <= 0.5% | 0.13% | run 07, sign-off | met |
 | Static IR drop, unit | <= 2.5% | not run | | open |
-| DRC and LVS, tile | clean | 0 violations; LVS passes | run 06, sign-off | met |
-| Routing layers, tile | M1 to M5 | M2 to M5 used, 0 router violations | run 06, sign-off | met |
-| Clock skew at port registers, tile | 5% (47 ps) | 59 ps at SS (42 at TT, 32 at FF) | run 06, sign-off | open |
-| Slew, tile | 0.32 ns on SE pins | 0.347 ns on 35 `scan_en` pins | run 06, sign-off | open |
+| DRC and LVS, tile | clean | 0 violations; LVS passes | run 07, sign-off | met |
+| Routing layers, tile | M1 to M5 | M2 to M5 used, 0 router violations | run 07, sign-off | met |
+| Clock skew at port registers, tile | 5% (47 ps) | 31.0 ps at SS | run 07, sign-off | met |
+| Slew, tile | Liberty's limits | worst 0.282 ns against 0.32 | run 07, sign-off | met |
 | Scan chains | 4 (tile), 10 (unit) | shift correctly through all, lengths 1,104 and 4,416 x 8, 3,799, 102 | `checks/scan_shift` | met |
-| Vt mix, SLVT / RVT | <= 25% / >= 30% | tile 11.9% / 82.6% (clock tree), unit 8.2% / 77.4% (placed) | `checks/vt_mix.tcl` | before closure |
-| TT 25 C leakage | recorded | tile 42.6 uW, unit's own cells 16.1 uW | `checks/vt_mix.tcl` | before closure |
+| Vt mix, SLVT / RVT | <= 25% / >= 30% | tile 11.7% / 83.4% (routed), unit 8.2% / 77.4% (placed) | `checks/vt_mix.tcl` | tile met, before recovery |
+| TT 25 C leakage | recorded | tile 42.55 uW (routed), unit's own cells 16.1 uW (placed) | `checks/vt_mix.tcl` | before recovery |
 | Mutants | 85% of 30, 70% of 20 | tile 29/30, 18/20; unit 29/30, 17/20 | `make ci` | met |
-| Coverage | 90% lines and branches | tile 100% / 100%; unit 100% / 99.75% | `make ci`, run 06 | met |
-| Power on the workload, tile | recorded | 13.7 mW | run 06, sign-off | |
+| Coverage | 90% lines and branches | tile 100% / 100%; unit 100% / 99.75% | `make ci`, run 07 | met |
+| Power on the workload, tile | recorded | 13.8 mW | run 07, sign-off | |
 
 The memories have typical-only timing views, so every figure on their
 paths is an estimate with a 10% derate. Flat timing across both levels
@@ -61,7 +61,7 @@ paths is an estimate with a 10% derate. Flat timing across both levels
 
 ![Tile after routing](doc/images/ewu_tile_layout.png)
 
-The tile after routing (run 06), its cells in blue.
+The tile after routing (run 07), its cells in blue.
 
 ## Using the repository
 
@@ -103,9 +103,9 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 
 ## Open items
 
-- The tile's three sign-off misses: four dead `scan_out` buffers, the slew
-  of the `scan_en` tree and the port skew of one slot's gated accumulators.
-- The unit's clock tree (the memories' clock pins, run 05), routing, GDS and
-  full sign-off run, and the flat timing across both levels.
+- The unit's clock tree: the memories' clock pins and the balance of gated
+  against free register groups (runs 05 and 08). Then its routing, GDS,
+  full sign-off, IR drop with each tile's own power, and the flat timing
+  across both levels.
 - The Vt recovery and the leakage record before and after it.
-- The RTL freeze proposal, which waits for both levels' first full runs.
+- The RTL freeze proposal, which waits for the unit's first full run.
