@@ -50,3 +50,8 @@ The project's own checks on the final tile: four chains of 1,104 shift
 correctly (``checks/scan_shift``), and the Vt mix is 11.7% SLVT and 83.4%
 RVT with 42.55 uW of TT leakage (``checks/vt_mix.tcl``), before any Vt
 recovery. The second pass of the gate balance moved nothing in this run.
+
+.. image:: ../doc/images/ewu_tile_layout.png
+   :width: 440
+
+The routed tile of this run, its cells in blue (``make pictures``).

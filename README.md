@@ -59,10 +59,6 @@ The memories have typical-only timing views, so every figure on their
 paths is an estimate with a 10% derate. Flat timing across both levels
 (`checks/flat_timing.tcl`) waits for the unit's routed views.
 
-![Tile after routing](doc/images/ewu_tile_layout.png)
-
-The tile after routing (run 07), its cells in blue.
-
 ## Using the repository
 
 The test command is
