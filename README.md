@@ -24,7 +24,8 @@ run gives SIGNOFF PASS (run 07, commit 56db9a5). The unit is placed at
 943 ps with setup met at SS, but its clock tree does not close yet (run 08),
 so its routing, GDS and full sign-off run are open, and every check they
 need stands in `signoff/pending`. Figures below name their run; runs 01 to
-05 are on the flow of commit a20093e, run 07 on commit 56db9a5.
+05 are on the flow of commit a20093e, run 07 on commit 56db9a5, and run 08
+on the unit's flow files as committed in ebce5af.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
