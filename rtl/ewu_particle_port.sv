@@ -187,10 +187,15 @@ module ewu_particle_port (
     end
   end
 
+  // The data stage loads whenever the port is ready, whether or not a record
+  // comes: particle_valid arrives 45% into the cycle, and as the enable of a
+  // clock gate, which is clocked ahead of its registers, it missed timing by
+  // 105 ps. A record loaded without particle_valid is never written, since
+  // stage_write follows the acceptance.
   ewu_gated_register #(.WIDTH(104)) u_stage_data (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (accept),
+    .enable  (state.ready),
     .d       (particle_data),
     .q       (stage_data)
   );

@@ -93,11 +93,15 @@ module ewu_result_queue #(
     end
   end
 
+  // An entry loads with every arriving record at the tail, pushed or not, so
+  // that the port's ready, which arrives 40% into the cycle, is kept off the
+  // enables of these clock gates. A record that bypasses the skid buffer
+  // leaves the tail where it is, and its copy there is overwritten unread.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     ewu_gated_register #(.WIDTH(WIDTH)) u_entry (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (push && (tail == 2'(e))),
+      .enable  (in_valid && (tail == 2'(e))),
       .d       (in_data),
       .q       (entry[e])
     );
