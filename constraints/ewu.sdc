@@ -11,6 +11,16 @@ source constraints/ewu_ports.sdc
 set_multicycle_path 2 -setup -from [get_ports scan_en]
 set_multicycle_path 1 -hold -from [get_ports scan_en]
 
+# Scan data ports
+# scan_in and scan_out carry data only while shifting, at 10 ns, and the
+# chains from the south edge to the far tiles cross the whole die, over the
+# tiles, where no repeater can stand. They get two core periods here too, and
+# sign-off times them in shift.
+set_multicycle_path 2 -setup -from [get_ports scan_in*]
+set_multicycle_path 1 -hold -from [get_ports scan_in*]
+set_multicycle_path 2 -setup -to [get_ports scan_out*]
+set_multicycle_path 1 -hold -to [get_ports scan_out*]
+
 # The crossing bound to hclk ignores only the launch clock's latency, not
 # the mean clk arrival that scan_en's input delay counts from, so its paths
 # into the hclk registers are left to sign-off's shift mode.

@@ -1,14 +1,8 @@
 # Unit timing repair, at SS and FF together
 
-# Electrical limits
-# On placement estimates before the tree, and again on the global routes with
-# a wider margin, since routed nets came out up to 8% slower. The
-# clock nets are held for the second pass, since repair_design would buffer
-# the clock root as a long wire.
-if {$stage eq "place"} {
-    repair_design -slew_margin 10 -cap_margin 10
-}
-if {$stage eq "grt"} {
+# Electrical limits with the clock nets held, since repair_design would
+# otherwise buffer the clock root as a long wire
+proc repair_electrical {margin} {
     set held {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
@@ -16,10 +10,20 @@ if {$stage eq "grt"} {
             lappend held $net
         }
     }
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin $margin -cap_margin $margin
     foreach net $held {
         $net setDoNotTouch 0
     }
+}
+
+# Electrical limits
+# On placement estimates before the tree, and again on the global routes with
+# a wider margin, since routed nets came out up to 8% slower.
+if {$stage eq "place"} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
+if {$stage eq "grt"} {
+    repair_electrical 20
 }
 
 # Setup
@@ -28,6 +32,27 @@ if {$stage eq "grt"} {
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Hold, once the tree is built
-if {$stage in {cts grt}} {
+# On the global routes the margin is 20 ps, since hold lost up to 24 ps from
+# there to the extracted routes. The hold buffers can drive long wires, so
+# they are legalized and their nets routed, and the electrical limits are
+# repaired once more on those routes; the global routing stage then
+# legalizes the new buffers. Repaired on placement estimates straight after
+# hold repair instead, the legalization that followed crashed in the global
+# router's net update (run 09).
+if {$stage eq "cts"} {
     repair_timing -hold -hold_margin 5
+}
+# The repair of long wires can put a buffer over a tile, up to 45 um from
+# the nearest row, beyond the legalizer's default reach of 27 um (DPL-0036 on
+# one such buffer in run 10), so these legalizations may move a cell 100 um.
+if {$stage eq "grt"} {
+    repair_timing -hold -hold_margin 20
+    global_route -start_incremental
+    detailed_placement -max_displacement {100 100}
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    repair_electrical 20
+    global_route -start_incremental
+    detailed_placement -max_displacement {100 100}
+    global_route -end_incremental
 }

@@ -26,6 +26,14 @@ proc place_fixed {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
+# Macro pins on the track grid
+# The SRAMs' pins are 24 nm squares on M4, whose tracks run at 0.048 um from
+# an offset of 0.012 um, and the tiles' pins sit on the M5 tracks of the same
+# pitch. Each SRAM's y and each tile's x are therefore multiples of the
+# pitch. Placed at row multiples, the particle buffers' pins fell between
+# tracks and detailed routing could not reach them (DRT-0255).
+set track_pitch 0.048
+
 set tiles [instances_of ewu_tile 8]
 set buffers [instances_of fakeram_256x128 2]
 set sums [instances_of fakeregfile_128x64 8]
@@ -78,7 +86,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 set x $margin
 foreach inst $buffers half {1 0} {
     set y [expr {$margin + $half * $core_height / 2 + ($core_height / 2 - $buffer_height) / 2}]
-    place_fixed $inst $x [snap $y $row_height] MY
+    place_fixed $inst $x [snap $y $track_pitch] MY
 }
 
 # Tiles
@@ -87,7 +95,7 @@ foreach inst $buffers half {1 0} {
 set tiles_left [expr {$margin + $buffer_width + $sram_channel}]
 foreach inst $tiles index {0 1 2 3 4 5 6 7} {
     set column [expr {$index % 4}]
-    set x [expr {$tiles_left + $column * ($tile_width + $tile_gap)}]
+    set x [snap [expr {$tiles_left + $column * ($tile_width + $tile_gap)}] $track_pitch]
     if {$index < 4} {
         place_fixed $inst $x [expr {$margin + $tile_height + $spine_height}] MX
     } else {
@@ -107,7 +115,7 @@ foreach inst $sums index {0 1 2 3 4 5 6 7} {
     set column [expr {$index / 4}]
     set x [expr {$first_column + $column * ($sum_width + $sram_channel)}]
     set y [expr {$stack_bottom + (3 - $index % 4) * ($sum_height + $sum_gap)}]
-    place_fixed $inst $x [snap $y $row_height] R0
+    place_fixed $inst $x [snap $y $track_pitch] R0
 }
 
 # Pins
@@ -137,9 +145,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.32 -pitch 43.2 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 43.2 -offset 5.0
+# M7 to M9 at 10.8 and 21.6 um. At 21.6 and 43.2 um from an offset of 5 um
+# the last M9 pair stood at 397 um, and the sum banks and drains east of it,
+# fed along 40 um of M8, dropped 17%.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.32 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
