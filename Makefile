@@ -17,7 +17,7 @@ TOP_SDC := constraints/ewu.sdc constraints/ewu_clocks.sdc constraints/ewu_ports.
 TILE_VIEWS := $(TILE)/ewu_tile.lef $(TILE)/ewu_tile_ss.lib $(TILE)/ewu_tile_ff.lib $(TILE)/ewu_tile_tt.lib
 
 .PHONY: synth-tile floorplan-tile scan-tile place-tile cts-tile grt-tile route-tile final-tile abstract-tile check-tile
-.PHONY: synth-top floorplan-top scan-top place-top cts-top grt-top route-top final-top check-top kit clean-tile clean-top FORCE
+.PHONY: synth-top floorplan-top scan-top place-top cts-top grt-top route-top eco-top final-top check-top kit clean-tile clean-top FORCE
 .DELETE_ON_ERROR:
 
 synth-tile: $(TILE)/synth.v
@@ -36,6 +36,7 @@ place-top: $(TOP)/place.odb check-top
 cts-top: $(TOP)/cts.odb
 grt-top: $(TOP)/grt.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.gds
 kit: $(KIT)/copied
 
@@ -167,10 +168,17 @@ $(TOP)/route.stamp: $(TOP)/grt.odb $(SHARED) flow/lib/route.tcl FORCE
 $(TOP)/route.odb: $(TOP)/route.stamp
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/route.log flow/lib/route.tcl
 
-$(TOP)/final.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/lib/final.tcl $(TOP_SDC) FORCE
+# ECO on the routed database: the last setup and hold misses on extracted
+# parasitics, then routed again
+$(TOP)/eco.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_route.tcl $(TOP_SDC) FORCE
+	@$(stamp)
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	LEVEL=ewu $(OPENROAD) -log $(TOP)/eco.log flow/ewu/eco_route.tcl
+
+$(TOP)/final.stamp: $(TOP)/eco.odb $(TILE_VIEWS) $(SHARED) flow/lib/final.tcl $(TOP_SDC) FORCE
 	@$(stamp)
 $(TOP)/final.odb: $(TOP)/final.stamp
-	LEVEL=ewu $(OPENROAD) -log $(TOP)/final.log flow/lib/final.tcl
+	LEVEL=ewu FINAL_FROM=eco $(OPENROAD) -log $(TOP)/final.log flow/lib/final.tcl
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
 # The SRAM macros have no layout in the kit, so their cells stay empty in the
@@ -179,6 +187,29 @@ $(TOP)/gds.stamp: $(TOP)/final.odb $(TILE)/final.gds FORCE
 	@$(stamp)
 $(TOP)/final.gds: $(TOP)/gds.stamp
 	$(call stream,$(TOP),ewu,$(CELL_LEFS) $(MACRO_LEFS) $(TILE)/ewu_tile.lef,$(CELL_GDS) $(TILE)/final.gds,GDS_ALLOW_EMPTY='fake.*')
+
+# The unit's own views for the chip, one session a corner as for the tile
+TOP_VIEWS := $(TOP)/ewu.lef $(TOP)/ewu_ss.lib $(TOP)/ewu_ff.lib $(TOP)/ewu_tt.lib
+$(TOP)/abstract.stamp: $(TOP)/final.odb $(TILE_VIEWS) $(SHARED) flow/lib/abstract.tcl $(TOP_SDC) FORCE
+	@$(stamp)
+$(TOP)/ewu_ss.lib: $(TOP)/abstract.stamp
+	LEVEL=ewu CORNER=SS $(OPENROAD) -log $(TOP)/abstract_ss.log flow/lib/abstract.tcl
+	LEVEL=ewu CORNER=FF $(OPENROAD) -log $(TOP)/abstract_ff.log flow/lib/abstract.tcl
+	LEVEL=ewu CORNER=TT $(OPENROAD) -log $(TOP)/abstract_tt.log flow/lib/abstract.tcl
+$(TOP)/ewu_ff.lib $(TOP)/ewu_tt.lib $(TOP)/ewu.lef: $(TOP)/ewu_ss.lib ;
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
+	for level in ewu_tile ewu; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/$$level.lef \
+	     build/$$level/$${level}_ss.lib build/$$level/$${level}_ff.lib build/$$level/$${level}_tt.lib \
+	     constraints/$$level.sdc constraints/$${level}_clocks.sdc constraints/$${level}_ports.sdc \
+	     constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls -l $(HANDOFF)/*
 
 check-top: $(TOP)/place.odb
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/check_flow.log flow/lib/check_flow.tcl
@@ -214,6 +245,7 @@ ci-function:
 	python3 model/test_model.py
 	python3 tests/cases/generate.py > $(CI)/cases.log
 	git diff --exit-code --stat -- tests/cases
+	python3 signoff/bumps.py | diff -q - signoff/ewu_power.toml
 	$(SIGNOFF) run signoff/ewu_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/ewu_tile
 	$(SIGNOFF) run signoff/ewu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/ewu
 

@@ -2,7 +2,14 @@
 
 source flow/lib/common.tcl
 set ::clock_tree_built 1
-load_stage route
+
+# From the detailed route, or from a later stage on the routed database that
+# the level's make rule names (the unit's ECO)
+if {[info exists ::env(FINAL_FROM)]} {
+    load_stage $::env(FINAL_FROM)
+} else {
+    load_stage route
+}
 set_propagated_clock [all_clocks]
 
 # Database, DEF and netlist

@@ -1,0 +1,109 @@
+# Unit ECO on the routed database: the last setup and hold misses, repaired on
+# extracted parasitics at SS and FF, then routed again
+
+source flow/lib/common.tcl
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Extracted parasitics
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/eco_start.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/eco_start.spef
+}
+
+foreach corner {ss ff} {
+    puts [format "eco start %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+
+# Repair
+# Fillers make way for new and resized cells. Setup first, then hold with a
+# margin of 15 ps, since routing the whole design again took up to 10 ps of
+# hold (run 09's database repaired with a margin of 8 ps came out at -2.4 ps).
+# The resizer estimates the nets that it changes from placement.
+remove_fillers
+
+# Cells before the repair, with their places and masters
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 15
+
+# Legalization
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Routes
+# With the wires of the touched nets destroyed and the rest kept, the
+# detailed router took every net from its new guide and laid it over the old
+# wires (over 600,000 violations by its 0th iteration's end, run 09's
+# database). Every signal and clock wire is therefore destroyed and the
+# whole design routed again from the incremental global routes, with the
+# legalized placement unchanged apart from the repaired cells.
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        incr changed
+    }
+}
+if {$changed} {
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "eco: $changed cells added, resized or moved; $rerouted nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "eco detailed route: $violations violations"
+} else {
+    # Nothing to repair: the routes stand as they are.
+    global_route -end_incremental
+    set violations 0
+    puts "eco: no cell changed, no net routed again"
+}
+
+# Fillers again, every Vt with its own
+set fillers {}
+foreach vt $vt_flavours {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+if {$violations} {
+    save_stage eco_failed
+    error "ECO detailed route left $violations violations, see $out/eco_drc.rpt"
+}
+save_stage eco
