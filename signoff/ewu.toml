@@ -1,5 +1,5 @@
 # Unit sign-off configuration
-include = "signoff/ewu.limits.toml"
+include = ["signoff/ewu.limits.toml", "signoff/ewu_power.toml"]
 design = "design.json"
 
 [files]
@@ -97,3 +97,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in before placement and stitched after it by the flow"
+
+# Unused bus bits
+[[allow]]
+what = "unread_input"
+names = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]", "htrans[0]", "hprot", "hburst"]
+reason = "the register map decodes haddr[11:0] inside the select, no register is wider than 22 bits, BUSY and IDLE both get a zero-wait OKAY, and protection and burst hints change nothing (interface specification, AHB-Lite slave)"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[23]", "hrdata[25]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "no register is wider than 22 bits, and the ID value 0x45570104 has these bits at zero"
+
+# Crossings between clk and hclk (interface specification, register access)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.acknowledge_reg", "u_control.ahb_reset_ack_reg", "u_control.ahb_reset_flag_reg", "u_control.core_reset_ack_reg", "u_control.core_reset_flag_reg", "u_control.core_reset_pending_reg", "u_control.request_reg", "u_control.request_toggle_reg"]
+reason = "request and acknowledge of the four-phase handshake, and each domain's reset pending notice, flag and acknowledge, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.request_address[*]_reg", "u_control.request_write_reg", "u_control.request_malformed_reg", "u_control.request_wdata[*]_reg"]
+reason = "held request: loaded on hclk only when a request is sent, with the acknowledge low and the clk side idle, and taken on clk when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.response_rdata[*]_reg", "u_control.response_error_reg"]
+reason = "held response: loaded on clk one cycle before the acknowledge rises, and taken on hclk when the synchronized acknowledge completes the transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.core_reset_toggle_reg"]
+reason = "request toggle seen before a clk reset: held while the clk side's reset pending notice is up, and taken on hclk on the cycle that the synchronized notice is first seen"
