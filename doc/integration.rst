@@ -15,16 +15,24 @@ View                         Source
 ============================ =================================================
 RTL                          ``rtl/``, top ``ewu``, package ``ewu_pkg``
 Synthesized netlist          ``build/ewu/synth.v`` (``make synth-top``)
-Placed database              ``build/ewu/place.odb`` (``make place-top``)
-Tile abstract and timing     ``build/ewu_tile/ewu_tile.lef`` and
-                             ``ewu_tile_{ss,tt,ff}.lib``
+GDS                          ``build/ewu/final.gds``, with the tiles' GDS
+                             merged (``make final-top``)
+Final netlist and SPEF       ``build/ewu/final.v``, ``build/ewu/final.spef``
+Abstract and timing          ``build/ewu/ewu.lef`` and ``ewu_{ss,tt,ff}.lib``
+Tile views                   the same files under ``build/ewu_tile``
 SDC                          ``constraints/ewu_func.sdc`` (functional) and
                              ``constraints/ewu_shift.sdc`` (scan shift)
 ============================ =================================================
 
-The routed views (GDS, LEF and Liberty of the unit, final netlist and SPEF)
-are not built yet. Each timing view is written in an OpenROAD session with
-one corner loaded and from an SDC without ``set_driving_cell``, because
+``make handoff`` builds all of these for both levels and collects them in
+``build/handoff``. The SDC files source each other from ``constraints/``,
+and the port budgets take the mean clock arrival from the ``signoff``
+installation's ``sdc.tcl``, so they are read from the repository's top
+folder on a machine that has ``signoff``. The memories have no layout, so
+their cells in the GDS are empty.
+
+Each timing view is written in an OpenROAD session with one corner loaded
+and from an SDC without ``set_driving_cell``, because
 ``write_timing_model`` would otherwise add the clock port's driver to every
 arc, and a session with several corners gives the fast view the slow
 clock-to-output.

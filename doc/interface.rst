@@ -1,6 +1,6 @@
-=================================
+==================================
 Prinia-EWU interface specification
-=================================
+==================================
 
 This document specifies what is seen at the ports and registers of ``ewu``,
 fully enough to verify the unit from outside. The arithmetic behind each
@@ -54,28 +54,28 @@ Registers
 Registers are 32 bits wide at word addresses. Fields not listed read as zero
 and ignore writes.
 
-======= ================== ====== =============================================
-Offset  Name               Access Fields
-======= ================== ====== =============================================
-0x000   ``ID``             RO     [7:0] ``SLOTS``, [15:8] version (1),
-                                  [31:16] 0x4557
-0x004   ``STATUS``         RO     [0] job active, [1] job queued,
-                                  [2] drain pending, [3] mode of the active
-                                  job (1 wave), [4] particle input open
-0x008   ``COMMAND``        WO     [1:0] 1 start real-space job, 2 start wave
-                                  pass; reads as zero
-0x010   ``HOME_COUNT``     RW     [6:0] H, 1 to HMAX
-0x014   ``NEIGHBOUR_COUNT`` RW    [15:0] M, 1 to 65,535
-0x018   ``CUTOFF``         RW     [21:0] C
-0x01C   ``WAVE_COUNT``     RW     [8:0] P, 1 to 256
-0x020   ``H_BOUNDS``       RW     [5:0] h_min, [13:8] h_max (signed)
-0x024   ``K_BOUNDS``       RW     [5:0] k_min, [13:8] k_max (signed)
-0x028   ``L_BOUNDS``       RW     [5:0] l_min, [13:8] l_max (signed)
-0x02C   ``VECTOR_COUNT``   RO     [9:0] low ten bits of N from the bounds,
-                                  0 when a maximum is below its minimum
-0x100   ``COEFFICIENT``    WO     segment s, coefficient c (0 to 2) at
-                                  0x100 + 16 s + 4 c, [17:0]; reads as zero
-======= ================== ====== =============================================
+======= =================== ====== ============================================
+Offset  Name                Access Fields
+======= =================== ====== ============================================
+0x000   ``ID``              RO     [7:0] ``SLOTS``, [15:8] version (1),
+                                   [31:16] 0x4557
+0x004   ``STATUS``          RO     [0] job active, [1] job queued,
+                                   [2] drain pending, [3] mode of the active
+                                   job (1 wave), [4] particle input open
+0x008   ``COMMAND``         WO     [1:0] 1 start real-space job, 2 start wave
+                                   pass; reads as zero
+0x010   ``HOME_COUNT``      RW     [6:0] H, 1 to HMAX
+0x014   ``NEIGHBOUR_COUNT`` RW     [15:0] M, 1 to 65,535
+0x018   ``CUTOFF``          RW     [21:0] C
+0x01C   ``WAVE_COUNT``      RW     [8:0] P, 1 to 256
+0x020   ``H_BOUNDS``        RW     [5:0] h_min, [13:8] h_max (signed)
+0x024   ``K_BOUNDS``        RW     [5:0] k_min, [13:8] k_max (signed)
+0x028   ``L_BOUNDS``        RW     [5:0] l_min, [13:8] l_max (signed)
+0x02C   ``VECTOR_COUNT``    RO     [9:0] low ten bits of N from the bounds,
+                                   0 when a maximum is below its minimum
+0x100   ``COEFFICIENT``     WO     segment s, coefficient c (0 to 2) at
+                                   0x100 + 16 s + 4 c, [17:0]; reads as zero
+======= =================== ====== ============================================
 
 HMAX is 8 x ``SLOTS``. Every RW register resets to zero, and so do the
 coefficients. The coefficient table is held in the tiles, so it can be written

@@ -534,6 +534,82 @@ The flow's constraints leave ``scan_en`` free, so that shift paths through the
 clock gates are timed and repaired. Sign-off's modes hold it at 0 in ``func``
 and at 1 in ``shift``.
 
+RTL freeze
+==========
+
+The RTL is proposed for freeze at commit 3057fff, the last change to
+``rtl/``. Both levels were built from it to GDS and through a whole
+sign-off run (the tile in runs 07 and 10, the unit in run 10). From the
+freeze on, an RTL change needs a reason from a report, a review or a
+failing test.
+
+The outlines join the limits with the freeze:
+
+========= ========================== ========================== ==============
+Level     Die (um)                   Core (um)                  Derived from
+========= ========================== ========================== ==============
+tile      89.154 x 89.370            86.994 x 87.210            62% of the
+                                                                synthesized
+                                                                cells, scan
+                                                                and taps
+unit      442.260 x 221.130          437.940 x 216.810          2:1, two rows
+                                                                of tiles with
+                                                                the spine and
+                                                                channels
+========= ========================== ========================== ==============
+
+The derivation of both is in `Size`_. The tile routed at 63.0% of its
+core, and the unit's core is 76.1% filled, tiles and memories included
+(run 10).
+
+Surviving mutants
+=================
+
+The mutation runs of ``signoff`` leave a few mutants alive at each level. We
+worked each one through the RTL, and none of them changes what any port
+shows under legal stimulus, so no test can be written that fails on it.
+
+===================================== =========================================
+Mutant                                Why no port shows it
+===================================== =========================================
+West spine ``bc_load_valid`` resets   The tile sees its own reset two cycles
+to 0010 (unit)                        after the spine, so it takes the false
+                                      load one cycle before its reset clears
+                                      the slot's valid bit. The slot holds a
+                                      stale record that only a new load makes
+                                      readable.
+Every wave operation in tile 6 also   The false pairs add only into the slot
+counts as a pair (unit)               accumulators, and every real-space job
+                                      starts with ``bc_clear``, which is sent
+                                      after the wave pass's last result.
+``ahb_reset_flag`` kept through       It matters only when ``hresetn`` falls
+``hresetn`` (unit)                    again while the previous reset is still
+                                      being announced, when no request can be
+                                      in flight. It skips the quiet wait, so
+                                      the next transfer has fewer wait states
+                                      (11 against 19 in a scratch run), and the
+                                      interface specification gives no count.
+``core_reset_decided`` resets to 1    Every reader is held in reset with it,
+(unit)                                and the first cycle after ``hresetn``
+                                      clears it, since both synchronizers
+                                      still read 0.
+Coefficient table gate clocked on     Writes land half a cycle early, and a
+the falling edge (tile)               lookup only samples in that half cycle
+                                      when a configuration write or a reset
+                                      meets a pair in flight. Writes during a
+                                      job get ERROR, and the reset clears the
+                                      hit bits of the same pair.
+``home_valid`` not reset (tile)       Only real-space pairs read it, and every
+                                      real-space job starts with a clear.
+Tile ``force_data`` loaded every      It differs only while ``force_valid`` is
+cycle (tile)                          low, and the force drain masks each
+                                      tile's data with its valid.
+===================================== =========================================
+
+The third is the only one with a visible effect, on timing alone: a bench
+check would first need a minimum wait after ``hresetn`` in the interface
+specification.
+
 Size
 ====
 
