@@ -22,5 +22,12 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 06  tile     sign-off    +19.3      0         +5.6       0          0     4,740        r06_tile_route_signoff
 07  tile     global rt.  +17.0      0         +10.0      0                4,779        r07_tile_signoff_pass
 07  tile     sign-off    +22.8      0         +5.9       0          0     4,746        r07_tile_signoff_pass
-08  unit     clock tree  -24.3                                                      r08_top_cts_trials
+08  unit     clock tree  -24.3                                                         r08_top_cts_trials
+09  unit     global rt.  -83.7      -154      +4.9       0                             r09_top_first_route
+09  unit     sign-off    -22.8                -19.1      0          0     3,141        r09_top_first_route
+10  unit     clock tree  +11.0      0         +4.5                                     r10_top_signoff
+10  unit     global rt.  -2.4       -5        +18.5      0                             r10_top_signoff
+10  unit     routed      +17.9      0         -3.9       0          0                  r10_top_signoff
+10  unit     sign-off    +16.8      0         -3.4       0          0     3,310        r10_top_signoff
+11  unit     ECO trials                                                                r11_top_eco_trials
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

@@ -10,33 +10,42 @@ the feeder and broadcast, the reduction spine, eight wave-vector sum
 memories, the force and structure-factor drains and an AHB-Lite control
 port on its own clock.
 
-![Unit after placement](doc/images/ewu_layout.png)
+![Unit after routing](doc/images/ewu_layout.png)
 
-The unit after placement (run 04): eight tiles (green) in two rows around
-the spine, the particle buffers in the west column and the sum memories in
-two east columns (purple), the top's own cells in blue. Drawn by
-`make pictures`.
+The unit after routing (run 10): eight tiles (green) in two rows around the
+spine, the particle buffers in the west column and the sum memories in two
+east columns (purple), the top's own cells in blue. Drawn by
+`make pictures`, which also draws the routed tile
+(`doc/images/ewu_tile_layout.png`).
 
 ## Status
 
-The design is **not signed off**. The tile is signed off: its full sign-off
-run gives SIGNOFF PASS (run 07, commit 56db9a5). The unit is placed at
-943 ps with setup met at SS, but its clock tree does not close yet (run 08),
-so its routing, GDS and full sign-off run are open, and every check they
-need stands in `signoff/pending`. Figures below name their run; runs 01 to
-05 are on the flow of commit a20093e, run 07 on commit 56db9a5, and run 08
-on the unit's flow files as committed in ebce5af.
+The design is **not signed off**. Both levels are routed to GDS and have
+been through a whole sign-off run. The tile gives SIGNOFF PASS (runs 07 and
+10). The unit's run gives SIGNOFF FAIL, with setup met at SS and these
+misses open in `signoff/pending`: hold on one AHB input path (-3.4 ps),
+clock skew at its port registers (93.2 ps against 47 ps), slew at 16 pins
+(up to 2% over) and static IR drop (4.0% against 2.5%). The flat timing
+across both levels misses hold by up to 9.5 ps on the same kind of port
+paths. The RTL is proposed for freeze at commit 3057fff, with the outlines
+below.
+
+Unit figures come from run 10, built from commit c5ac88c (`make
+final-top`, then `signoff run signoff/ewu.toml --record`). Tile figures come
+from run 07 (commit 56db9a5); its layout and views are unchanged since,
+and its sign-off run was repeated on the current RTL with the same figures.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock at SS, tile | 943 ps, slack >= 0 | +22.8 ps, routed and extracted | run 07, sign-off | met |
 | Hold at SS and FF, tile | >= 0 | +5.9 ps (FF, the worse) | run 07, sign-off | met |
-| Core clock at SS, unit | 943 ps, slack >= 0 | +13.1 ps placed; -24.3 ps after its clock tree | runs 04, 08 | open |
-| Hold at SS and FF, unit | >= 0 | +1.5 ps at FF after its clock tree (trial 3) | run 08 | open |
+| Core clock at SS, unit | 943 ps, slack >= 0 | +16.8 ps | run 10, sign-off | met |
+| Hold at SS and FF, unit | >= 0 | -3.4 ps at SS, -0.4 ps at FF, one endpoint | run 10, sign-off | open |
+| Flat timing, both levels | setup and hold >= 0 | setup +21 ps at SS; hold -3.4 ps (func), -9.5 ps (shift) at SS | run 10, `checks/flat_timing.tcl` | open |
 | Tile cells (estimate 30,000) | `SLOTS` nearest | 32,895 at `SLOTS` = 4 | run 01 | `SLOTS` set |
-| Unit's own cells (estimate 14,000) | 42,000 (1.5 x 28,000) | 15,270 | run 04 | met at synthesis |
+| Unit's own cells (estimate 14,000) | 42,000 (1.5 x 28,000) | 15,164 | run 10, sign-off | met |
 | Tile outline | near square, 62% | die 89.154 x 89.370 um, 63.0% after routing | run 07 | met |
-| Unit outline | 2:1 | die 442.260 x 221.130 um | run 04 | met |
+| Unit outline | 2:1 | die 442.260 x 221.130 um | run 10 | met |
 | Channels between tiles | <= 10 um | 4.32 um | run 04 | met |
 | Memory channels | >= 10 um | 11.61 um | run 04 | met |
 | Pair path latency | <= 16 cycles | 15 for every slot at `SLOTS` 4, 8 and 12 | `checks/latency` | met on RTL |
@@ -44,21 +53,23 @@ on the unit's flow files as committed in ebce5af.
 | Pairs a cycle | >= 8.0 | 8.000 (also at `SLOTS` 8 and 12) | bench `workload`, `checks/slot_counts` | met |
 | Wave pass cycles | <= 16,448 | 16,422 (also at `SLOTS` 8 and 12) | bench `workload`, `checks/slot_counts` | met |
 | Static IR drop, tile | <= 0.5% | 0.13% | run 07, sign-off | met |
-| Static IR drop, unit | <= 2.5% | not run | | open |
-| DRC and LVS, tile | clean | 0 violations; LVS passes | run 07, sign-off | met |
-| Routing layers, tile | M1 to M5 | M2 to M5 used, 0 router violations | run 07, sign-off | met |
-| Clock skew at port registers, tile | 5% (47 ps) | 31.0 ps at SS | run 07, sign-off | met |
-| Slew, tile | Liberty's limits | worst 0.282 ns against 0.32 | run 07, sign-off | met |
-| Scan chains | 4 (tile), 10 (unit) | shift correctly through all, lengths 1,104 and 4,416 x 8, 3,799, 102 | `checks/scan_shift` | met |
-| Vt mix, SLVT / RVT | <= 25% / >= 30% | tile 11.7% / 83.4% (routed), unit 8.2% / 77.4% (placed) | `checks/vt_mix.tcl` | tile met, before recovery |
-| TT 25 C leakage | recorded | tile 42.55 uW (routed), unit's own cells 16.1 uW (placed) | `checks/vt_mix.tcl` | before recovery |
-| Mutants | 85% of 30, 70% of 20 | tile 29/30, 18/20; unit 29/30, 17/20 | `make ci` | met |
-| Coverage | 90% lines and branches | tile 100% / 100%; unit 100% / 99.75% | `make ci`, run 07 | met |
-| Power on the workload, tile | recorded | 13.8 mW | run 07, sign-off | |
+| Static IR drop, unit | <= 2.5% | 4.0% VDD, 3.4% VSS, at the east sum memories | run 10, sign-off | open |
+| DRC and LVS | clean | 0 violations and LVS passes at both levels | runs 07 and 10, sign-off | met |
+| Routing layers | tile M1 to M5, unit M1 to M7 | tile M2 to M5, unit M2 to M7, 0 router violations | runs 07 and 10, sign-off | met |
+| Clock skew at port registers | 5% (47 ps) | tile 31.0 ps; unit 93.2 ps at SS | runs 07 and 10, sign-off | tile met, unit open |
+| Slew | Liberty's limits (0.32 ns) | tile worst 0.282 ns; unit 16 pins over at SS, worst 0.3268 ns | runs 07 and 10, sign-off | tile met, unit open |
+| Scan chains | 4 (tile), 10 (unit) | shift correctly through all on the routed netlists, lengths 1,104 and 4,416 x 8, 3,799, 102 | run 10, `checks/scan_shift` | met |
+| Four-state reset | no unknown control output | 0 of 1,161 samples, RTL and netlists | run 10, `checks/four_state` | met |
+| Vt mix, SLVT / RVT | <= 25% / >= 30% | tile 11.7% / 83.4%, unit 7.4% / 81.3% (routed) | `checks/vt_mix.tcl` | met, before recovery |
+| TT 25 C leakage | recorded | tile 42.55 uW, unit's own cells 21.24 uW (routed) | `checks/vt_mix.tcl` | before recovery |
+| Mutants | 85% of 30, 70% of 20 | tile 29/30, 18/20; unit 29/30, 17/20 | runs 07 and 10 | met |
+| Coverage | 90% lines and branches | tile 100% / 100%; unit 100% / 99.75% | runs 07 and 10 | met |
+| Power on the workload | recorded | tile 13.8 mW; unit 188.8 mW with its tiles and memories | runs 07 and 10, sign-off | |
 
 The memories have typical-only timing views, so every figure on their
-paths is an estimate with a 10% derate. Flat timing across both levels
-(`checks/flat_timing.tcl`) waits for the unit's routed views.
+paths is an estimate with a 10% derate. The mutants that survive at either
+level change no port under legal stimulus; the specification's section
+Surviving mutants gives the reason for each.
 
 ## Using the repository
 
@@ -67,16 +78,22 @@ The test command is
     make ci
 
 which runs the reference model's self-test, checks that the committed test
-cases are what their generator writes, runs `signoff` on the bench,
+cases and IR feed points are what their generators write, runs `signoff` on
+the bench,
 coverage and mutants of both levels, takes the tile through placement with
 its floorplan and scan checks, synthesizes the unit, and runs the early
 sign-off check of each level. `.ci/run` calls it on a clean clone.
 
-Other targets: `make final-tile`, `make place-top` and the other stage
-targets (build a level through a stage, with a saved database after each),
-`make signoff` (both levels from a clean checkout through sign-off and the
-project's own checks), `make checks` and `make checks-selftest` (the
-project's own checks, and each of them on a broken input), `make pictures`.
+Other targets: `make final-tile`, `make final-top` and the other stage
+targets (build a level through a stage, with a saved database after each;
+the unit's last stages are `route-top`, `eco-top` and `final-top`), `make
+signoff` (both levels from a clean checkout through sign-off and the
+project's own checks), `make handoff` (GDS, LEF, Liberty, netlist, SPEF and
+SDC of both levels in `build/handoff`), `make checks` and `make
+checks-selftest` (the project's own checks, and each of them on a broken
+input), `make pictures`. On 8 threads the unit takes about two hours from
+synthesis to GDS, most of it in hold repair and the two detailed routes,
+and its sign-off run about 25 minutes.
 
 Tools the project needs, all installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD, Yosys with `read_slang`,
@@ -100,9 +117,13 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 
 ## Open items
 
-- The unit's clock tree: the memories' clock pins and the balance of gated
-  against free register groups (runs 05 and 08). Then its routing, GDS,
-  full sign-off, IR drop with each tile's own power, and the flat timing
-  across both levels.
+- The unit's hold on one AHB input path and its slew at 16 pins. The ECO
+  stage repairs hold on the extracted routes, but routing the whole design
+  again moves hold by up to 18 ps, and an electrical repair on the routed
+  database stopped in the resizer (runs 10 and 11).
+- The unit's clock skew at its port registers, most of them the registers
+  that `rst_n` reaches, spread over the whole unit (run 10).
+- The unit's static IR drop at its east sum memories.
+- Flat hold on the port paths, which follow the mean clock arrival of both
+  levels together.
 - The Vt recovery and the leakage record before and after it.
-- The RTL freeze proposal, which waits for the unit's first full run.
