@@ -258,11 +258,12 @@ ci-flow: place-tile synth-top
 .PHONY: signoff signoff-tile signoff-top
 signoff: signoff-tile signoff-top checks
 
+# RECORD=--record writes the run's figures to runs/signoff.csv.
 signoff-tile: final-tile
-	$(SIGNOFF) run signoff/ewu_tile.toml -j $(THREADS) --out build/signoff/ewu_tile
+	$(SIGNOFF) run signoff/ewu_tile.toml -j $(THREADS) $(RECORD) --out build/signoff/ewu_tile
 
 signoff-top: signoff-tile final-top
-	$(SIGNOFF) run signoff/ewu.toml -j $(THREADS) --out build/signoff/ewu
+	$(SIGNOFF) run signoff/ewu.toml -j $(THREADS) $(RECORD) --out build/signoff/ewu
 
 # Project checks beyond sign-off
 # The floorplan targets (utilization, outlines, channels) are held by
