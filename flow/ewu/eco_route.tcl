@@ -24,10 +24,10 @@ foreach corner {ss ff} {
 }
 
 # Repair
-# Fillers make way for new and resized cells. Setup first, then hold with a
-# margin of 15 ps, since routing the whole design again took up to 10 ps of
-# hold (run 09's database repaired with a margin of 8 ps came out at -2.4 ps).
-# The resizer estimates the nets that it changes from placement.
+# Fillers make way for new and resized cells. Setup first, then slow nets,
+# then hold with a margin of 20 ps, since routing the whole design again
+# took up to 18 ps of hold (run 10, margin 15, one endpoint at -3.4 ps). The
+# resizer estimates the nets that it changes from placement.
 remove_fillers
 
 # Cells before the repair, with their places and masters
@@ -38,7 +38,44 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 15
+
+# Slow nets
+# repair_design stops on this database (run 11), so the buffer that drives a
+# net with a load over 90% of the slew limit (320 ps, the cells' own) is
+# swapped for one two sizes stronger. In run 10 one BUFx10 drove 116 loads at
+# up to 0.3268 ns.
+set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+set_max_transition 288 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -no_line_splits
+set report [sta::redirect_string_end]
+set drivers {}
+foreach line [split $report \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set driver [expr {[$iterm isOutputSignal] ? $inst : [net_driver [$iterm getNet]]}]
+    if {$driver ne ""} {
+        dict set drivers [$driver getName] $driver
+    }
+}
+dict for {name driver} $drivers {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\S+)$} $master -> size vt]} continue
+    set step [lsearch $buffer_steps $size]
+    if {$step < 0 || $step == [llength $buffer_steps] - 1} continue
+    set step [expr {min($step + 2, [llength $buffer_steps] - 1)}]
+    set stronger [[ord::get_db] findMaster [lindex $buffer_steps $step]_ASAP7_75t_$vt]
+    if {$stronger ne "NULL"} {
+        $driver swapMaster $stronger
+        puts "eco: $name $master -> [$stronger getName]"
+    }
+}
+set_max_transition 320 [current_design]
+
+repair_timing -hold -hold_margin 20
 
 # Legalization
 # Cells that the repair left alone are locked, so that only new and resized
