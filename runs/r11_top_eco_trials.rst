@@ -6,7 +6,7 @@ Run 10's sign-off left one hold endpoint at -3.4 ps and 16 pins up to 2%
 over the slew limit. Three variants of the ECO stage were tried on run 10's
 routed database, each adding an electrical repair (slew margin 10%, clock
 nets held) ahead of hold repair at a 20 ps margin. None got past the
-repair, and the ECO stage stays as in run 10.
+repair. Run 12 upsizes the drivers of the slow nets instead.
 
 ======= ============================================== ==========================
 Trial   Order                                          Result

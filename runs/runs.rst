@@ -30,4 +30,6 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 10  unit     routed      +17.9      0         -3.9       0          0                  r10_top_signoff
 10  unit     sign-off    +16.8      0         -3.4       0          0     3,310        r10_top_signoff
 11  unit     ECO trials                                                                r11_top_eco_trials
+12  unit     ECO route   +16.7      0         -4.6       0          0                  r12_top_eco_slew
+12  unit     sign-off    +12.6      0         -4.6       0          0     3,335        r12_top_eco_slew
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================
