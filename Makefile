@@ -70,6 +70,13 @@ python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayou
 	mv $(1)/final_stream.gds $(1)/final.gds
 endef
 
+# Views of a level (LEF, and Liberty at each corner), one session a corner
+define abstract
+LEVEL=$(1) CORNER=SS $(OPENROAD) -log build/$(1)/abstract_ss.log flow/lib/abstract.tcl
+	LEVEL=$(1) CORNER=FF $(OPENROAD) -log build/$(1)/abstract_ff.log flow/lib/abstract.tcl
+	LEVEL=$(1) CORNER=TT $(OPENROAD) -log build/$(1)/abstract_tt.log flow/lib/abstract.tcl
+endef
+
 # Tile
 $(TILE)/synth.stamp: $(RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/ewu_tile/setup.tcl FORCE
 	@$(stamp)
@@ -121,9 +128,7 @@ $(TILE)/final.gds: $(TILE)/gds.stamp
 $(TILE)/abstract.stamp: $(TILE)/final.odb $(SHARED) flow/lib/abstract.tcl $(TILE_SDC) FORCE
 	@$(stamp)
 $(TILE)/ewu_tile_ss.lib: $(TILE)/abstract.stamp
-	LEVEL=ewu_tile CORNER=SS $(OPENROAD) -log $(TILE)/abstract_ss.log flow/lib/abstract.tcl
-	LEVEL=ewu_tile CORNER=FF $(OPENROAD) -log $(TILE)/abstract_ff.log flow/lib/abstract.tcl
-	LEVEL=ewu_tile CORNER=TT $(OPENROAD) -log $(TILE)/abstract_tt.log flow/lib/abstract.tcl
+	$(call abstract,ewu_tile)
 
 $(TILE)/ewu_tile_ff.lib $(TILE)/ewu_tile_tt.lib $(TILE)/ewu_tile.lef: $(TILE)/ewu_tile_ss.lib ;
 
@@ -193,9 +198,7 @@ TOP_VIEWS := $(TOP)/ewu.lef $(TOP)/ewu_ss.lib $(TOP)/ewu_ff.lib $(TOP)/ewu_tt.li
 $(TOP)/abstract.stamp: $(TOP)/final.odb $(TILE_VIEWS) $(SHARED) flow/lib/abstract.tcl $(TOP_SDC) FORCE
 	@$(stamp)
 $(TOP)/ewu_ss.lib: $(TOP)/abstract.stamp
-	LEVEL=ewu CORNER=SS $(OPENROAD) -log $(TOP)/abstract_ss.log flow/lib/abstract.tcl
-	LEVEL=ewu CORNER=FF $(OPENROAD) -log $(TOP)/abstract_ff.log flow/lib/abstract.tcl
-	LEVEL=ewu CORNER=TT $(OPENROAD) -log $(TOP)/abstract_tt.log flow/lib/abstract.tcl
+	$(call abstract,ewu)
 $(TOP)/ewu_ff.lib $(TOP)/ewu_tt.lib $(TOP)/ewu.lef: $(TOP)/ewu_ss.lib ;
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
