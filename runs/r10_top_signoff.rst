@@ -56,9 +56,10 @@ exceptions, levels and goals. It left open:
 - ``slack``: setup +16.8 ps at SS. Hold -3.4 ps at SS, -3.0 ps at TT and
   -0.4 ps at FF on the one endpoint above, in both modes.
 - ``clocks``: port skew 93.2 ps at SS against 47.15 ps; 102 of the 1,251
-  ``clk`` port registers are over, most of them registers that ``rst_n``
-  reaches (``u_sf_drain.u_queue.stored[1]_reg`` at 0.826 ns against a mean
-  of 0.733 ns). The whole tree's skew is 138 ps. At TT and FF only 5
+  ``clk`` port registers are over. They include registers that ``rst_n``
+  or the drains' ready reach all over the unit
+  (``u_sf_drain.u_queue.stored[1]_reg`` at 0.826 ns against a mean of
+  0.733 ns, ``drain_data_valid_reg``, whose input comes from ``rst_n``). The whole tree's skew is 138 ps. At TT and FF only 5
   registers are over.
 - ``electrical``: 16 pins over the 0.32 ns slew limit at SS, the worst
   0.3268 ns, and 21 at FF.

@@ -121,8 +121,9 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 - The unit's hold on one AHB input path, which hold repair leaves without
   a buffer at every margin (runs 10 and 12): it needs a delay buffer put in
   by hand in the ECO stage.
-- The unit's clock skew at its port registers, most of them the registers
-  that `rst_n` reaches, spread over the whole unit (run 10).
+- The unit's clock skew at its port registers, which are spread over the
+  whole unit, since `rst_n` and the drains' ready reach registers in many
+  places (runs 10 and 12).
 - The unit's static IR drop at its east sum memories.
 - Flat hold on the port paths, which follow the mean clock arrival of both
   levels together, and 1 ps inside a tile at FF.
