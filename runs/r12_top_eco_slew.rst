@@ -29,9 +29,19 @@ buffers. The second route took 25 minutes with 0 violations.
 
 The one hold endpoint is the same as in run 10, ``hwdata[21]`` through its
 port buffer ``input602`` straight into ``u_control.request_wdata[21]_reg``.
-Hold repair at a 20 ps margin did not buffer it, as at 15 ps and at global
-route before. It needs a delay buffer placed in front of the register by
-hand (``insert_buffer -load_pins``), which is the next change to the ECO.
+A hold repair tried afterwards in a scratch session on the final database
+shows why the repair never holds on this path. It counts the path as
+mended at +21.9 ps, but without a cell in it. The delay of the port's
+modelled driver went from 14.8 to 31.5 ps and that of ``input602`` from
+16.1 to 22.2 ps, on the estimated loads of the nets that it changed.
+Routing and extraction take that back. The path needs a delay buffer in
+front of the register (``insert_buffer -load_pins``). In the scratch session
+one BUFx2 there gave +9.2 ps at FF before routing. Run in the ECO stage
+ahead of hold repair, the same step stopped the session (an abort in
+``sta::Path::prevArc``). It read the properties of paths from one
+``find_timing_paths`` call after a second call had replaced them, so the
+pins must be collected first. That change was not run again, and the ECO
+stays as in this run.
 
 The flat timing got worse on ``rst_n`` into ``u_sf_drain.sent[0]_reg``:
 -15.3 ps in func and -21.7 ps in shift at SS, against -2.5 and -9.5 ps in
