@@ -75,6 +75,37 @@ dict for {name driver} $drivers {
 }
 set_max_transition 320 [current_design]
 
+# Hold from input ports
+# Hold repair counts a path from an input port as mended by the delay that
+# it adds to the port's modelled driver and to the port buffer on estimated
+# loads, which extraction takes back (hwdata[21] in runs 10 and 12). Such an
+# endpoint within the margin, with setup to spare, first gets a delay buffer
+# in front of its pin.
+# The paths of one query are read before the next query replaces them.
+set candidates {}
+foreach corner {ss ff} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 20 -group_path_count 1000 -endpoint_path_count 1] {
+        set start [get_full_name [get_property $path startpoint]]
+        if {[get_ports -quiet $start] ne ""} {
+            dict set candidates [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+}
+set hold_pins {}
+foreach name [dict keys $candidates] {
+    set setup [find_timing_paths -path_delay max -to [get_pins $name]]
+    if {[llength $setup] == 1 && [get_property $setup slack] >= 100} {
+        lappend hold_pins $name
+    }
+}
+set index 0
+foreach name $hold_pins {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+        -buffer_name port_hold_$index -net_name port_hold_net_$index
+    puts "eco: delay buffer in front of $name"
+    incr index
+}
+
 repair_timing -hold -hold_margin 20
 
 # Legalization
