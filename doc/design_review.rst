@@ -110,7 +110,7 @@ First review
        bump.
      - ``signoff`` ir at both levels. The tile drops 0.13% (run 07). The
        unit, fed at an array of bumps, drops 4.0% on VDD and 3.4% on VSS at
-       the east sum memories (runs 10 and 12), so the unit's share is not met
+       the east sum memories (runs 10 to 13), so the unit's share is not met
        yet.
    * - R12
      - medium
@@ -118,8 +118,8 @@ First review
        in shift, with no hold repair on their scan links.
      - The flow's SDC leaves ``scan_en`` free, and sign-off's modes hold it.
      - Shift-mode hold at FF in the full sign-off run. The tile passes (run
-       07). The unit misses by 1.2 ps on one AHB input path in both modes
-       (run 12), a path that shift and function share.
+       07), and so does the unit (run 13, +10.6 ps), once its ECO puts delay
+       buffers on the paths from input ports.
    * - R13
      - low
      - The pair path is 15 cycles from the tile's port, not 14.
@@ -176,4 +176,4 @@ Second review
      - Each tile's power comes from its own routed netlist on the sustained
        workload and is applied at its supply pins in the top's analysis.
      - ``signoff`` ir at the top, which takes a hardened block's power from
-       its own run: each tile draws 13.84 mW there (runs 09, 10 and 12).
+       its own run: each tile draws 13.84 mW there (runs 09 to 13).

@@ -539,7 +539,7 @@ RTL freeze
 
 The RTL is proposed for freeze at commit 3057fff, the last change to
 ``rtl/``. Both levels were built from it to GDS and through a whole
-sign-off run (the tile in runs 07 and 10, the unit in runs 10 and 12). From the
+sign-off run (the tile in runs 07 and 10, the unit in runs 10, 12 and 13). From the
 freeze on, an RTL change needs a reason from a report, a review or a
 failing test.
 
@@ -560,7 +560,7 @@ unit      442.260 x 221.130          437.940 x 216.810          2:1, two rows
 
 The derivation of both is in `Size`_. The tile routed at 63.0% of its
 core, and the unit's core is 76.1% filled, tiles and memories included
-(run 12).
+(run 13).
 
 Surviving mutants
 =================

@@ -40,8 +40,7 @@ one BUFx2 there gave +9.2 ps at FF before routing. Run in the ECO stage
 ahead of hold repair, the same step stopped the session (an abort in
 ``sta::Path::prevArc``). It read the properties of paths from one
 ``find_timing_paths`` call after a second call had replaced them, so the
-pins must be collected first. That change was not run again, and the ECO
-stays as in this run.
+pins must be collected first. Run 13 does so.
 
 The flat timing got worse on ``rst_n`` into ``u_sf_drain.sent[0]_reg``:
 -15.3 ps in func and -21.7 ps in shift at SS, against -2.5 and -9.5 ps in

@@ -32,4 +32,6 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 11  unit     ECO trials                                                                r11_top_eco_trials
 12  unit     ECO route   +16.7      0         -4.6       0          0                  r12_top_eco_slew
 12  unit     sign-off    +12.6      0         -4.6       0          0     3,335        r12_top_eco_slew
+13  unit     ECO route   +12.2      0         +9.3       0          0                  r13_top_eco_port_hold
+13  unit     sign-off    +8.1       0         +10.6      0          0     3,336        r13_top_eco_port_hold
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

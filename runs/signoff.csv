@@ -2,19 +2,19 @@ name,figure,value
 ewu,bench_cycles,24640
 ewu,bench_pairs_per_cycle,8
 ewu,bench_wave_pass_cycles,16422
-ewu,cell_area_um2,3334.9
+ewu,cell_area_um2,3335.77
 ewu,core_area_um2,94949.8
 ewu,die_area_um2,97797
 ewu,excepted_endpoints,268
 ewu,exceptions,6
-ewu,hold_slack_ns,-0.004619
+ewu,hold_slack_ns,0.010578
 ewu,max_delays_ns,0.943
 ewu,period_ns,0.943
-ewu,power_mw,188.867
-ewu,setup_slack_ns,0.012637
+ewu,power_mw,188.868
+ewu,setup_slack_ns,0.008094
 ewu,synth_cells,15164
 ewu,timed_endpoints,20734
-ewu,wire_length_um,406769
+ewu,wire_length_um,406745
 ewu_tile,bench_cycles,24640
 ewu_tile,bench_pairs_per_cycle,8
 ewu_tile,bench_wave_pass_cycles,16422
