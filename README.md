@@ -22,13 +22,13 @@ east columns (purple), the top's own cells in blue. Drawn by
 
 The design is **not signed off**. Both levels are routed to GDS and have
 been through a whole sign-off run. The tile gives SIGNOFF PASS (runs 07 and
-10). The unit's run gives SIGNOFF FAIL, with setup met at SS and these
-misses open in `signoff/pending`: clock skew at its port registers (92.3 ps
-against 47 ps) and static IR drop (4.0% against 2.5%). Setup and hold are
-met in both modes at every corner. The flat timing across both levels
-misses hold on `rst_n` paths, whose port budgets it takes from both levels'
-registers together, and by 1 ps inside one tile. The RTL is proposed for freeze at commit
-3057fff, with the outlines below.
+10). The unit's run gives SIGNOFF FAIL. Its setup and hold are met in both
+modes at every corner, and two misses stand open in `signoff/pending`:
+clock skew at its port registers (92.3 ps against 47 ps) and static IR drop
+(4.0% against 2.5%). The flat timing across both levels misses hold on an
+`rst_n` path, whose port budget it takes from both levels' registers
+together, and by 1 ps inside one tile. The RTL is proposed for freeze at
+commit 3057fff, with the outlines below.
 
 Unit figures come from run 13, built from commit 3cf6f6f (`make
 final-top`, then `signoff run signoff/ewu.toml --record`, and `make
@@ -106,14 +106,14 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the design specification, the interface specification, the design review table |
+| `doc/` | the design specification, the interface specification, the integration notes, the design review table |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the memory and clock-gate simulation models |
 | `model/` | the bit-exact Python model and the generator of the sine and cosine tables |
 | `tb/`, `tests/cases/` | the top-level testbench and its generated cases |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the Tcl flow: a shared library and each level's setup, floorplan, clock and ECO files |
 | `checks/` | the project's own checks beyond sign-off |
-| `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
+| `signoff/` | sign-off configuration, the specification's locked limits, the pending list and the generator of the IR feed points |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
