@@ -70,3 +70,9 @@ min = 8.0
 [[goal]]
 figure = "bench_wave_pass_cycles"
 max = 16448
+
+# outline at RTL freeze: 442.260 x 221.130 um, 2:1, two rows of four tiles with the spine and the memory columns
+[[goal]]
+figure = "die_area_um2"
+min = 95840
+max = 97800

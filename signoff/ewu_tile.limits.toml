@@ -24,3 +24,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: 89.154 x 89.370 um, near square at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 7810
+max = 7968
