@@ -4,6 +4,7 @@
 module four_state_harness;
 
   localparam int RESET_CYCLES = 4;
+  localparam int RESET_LATENCY = 2;
   localparam int IDLE_CYCLES = 300;
 
   logic clk = 1'b0;
@@ -66,8 +67,10 @@ module four_state_harness;
   always @(negedge hclk) if (hclk_edges == RESET_CYCLES) hresetn <= 1'b1;
 
   // Sampling
-  // Outputs are judged from the first falling edge after one rising edge in
-  // reset, since a synchronous reset has not acted before that.
+  // clk outputs are judged from the first falling edge after the rising edge
+  // at which the core reset acts, which is the third with rst_n low, since
+  // rst_n passes the capture and distribution registers first. hclk outputs
+  // are judged after one rising edge in reset.
   int samples = 0;
   int unknown = 0;
   int clk_checked = 0;
@@ -84,7 +87,7 @@ module four_state_harness;
   endtask
 
   always @(negedge clk) begin
-    if (clk_edges >= 1) begin
+    if (clk_edges >= 1 + RESET_LATENCY) begin
       clk_checked += 1;
       judge("particle_ready", particle_ready);
       judge("force_valid", force_valid);

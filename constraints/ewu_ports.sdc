@@ -45,9 +45,7 @@ set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 # Core reset
 # rst_n is synchronous to clk and comes from a register of the chip's reset
 # synchronizer, so 236 ps (25%) covers its clock-to-output and the wire to the
-# west edge. The rest is for our buffer tree to the registers that use it,
-# among them the feeder register that passes it to the tiles with the
-# broadcast.
+# west edge. Inside, it goes only to the capture register beside the pin.
 set_input_delay {*}$core -max 236 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 

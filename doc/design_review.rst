@@ -177,3 +177,181 @@ Second review
        workload and is applied at its supply pins in the top's analysis.
      - ``signoff`` ir at the top, which takes a hardened block's power from
        its own run: each tile draws 13.84 mW there (runs 09 to 13).
+
+Review of the port change
+=========================
+
+The port change (a registered core reset with a copy per region, and an
+output stage on each result port) was reviewed by a reader who had no part in
+it and saw only the requirements and the change. That is the top level, the
+result queue and the two drains (``ewu``, ``ewu_result_queue``,
+``ewu_force_drain`` and ``ewu_sf_drain``), and the changed sections of the
+design specification (on clocks and resets, the drains, the control crossing
+and the RTL freeze) and of the interface specification (Jobs, Back-pressure
+and Resets).
+
+The cases were worked by hand and then run. The eleven bench runs were made
+with Verilator on the testbench as it stands at the end of the review, and
+``checks/four_state`` on the RTL. A random comparison of the old and new
+result queue gave the same port signals, cycle for cycle, over 64 runs of
+3000 cycles with mid-traffic resets, and a small Yosys synthesis showed how
+the reset copies are kept. No sign-off run of the changed unit was made, so
+the port skew that the change is meant to cut has not been measured again,
+and the scan shift and four-state checks have not been run on its netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 24 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, status
+   * - P1
+     - medium
+     - Bench run ``reset_core`` failed with the testbench first written for
+       the change. At the one-cycle ``rst_n`` in a pass's vector loop, where
+       no transfer is launched, the testbench cleared its resync flag at the
+       first ``clk`` edge after ``rst_n`` rose. Its own two-cycle copy of the
+       reset went low only after that, so the structure-factor checker kept
+       its old record count, reported records 129 to 136 of the next pass as
+       wrong and stopped at the watchdog. The unit sent the same records as
+       before the change.
+     - The testbench holds the resync flag until its delayed copy of the
+       reset has risen again.
+     - Bench run ``reset_core``, which passes with the testbench as it now
+       stands. So do the other ten runs.
+   * - P2
+     - medium
+     - Power-up with every register unknown and ``rst_n`` low from the first
+       edge. ``particle_ready`` is unknown until the second rising edge of
+       ``clk``, and ``force_valid`` and ``sf_valid`` until the third, because
+       the reset copies are unknown until then. Before the change ``rst_n``
+       gated ``particle_ready`` directly and one edge cleared the valids. The
+       interface specification says nothing of these cycles.
+     - The Resets section of the interface specification states that after
+       power-up the result ports are undefined until the third rising edge of
+       ``clk`` with ``rst_n`` low, and ``particle_ready`` until the second, so
+       the neighbours must not transfer before then.
+     - ``checks/four_state`` passes on the RTL, judging from the third edge.
+       Judged from the first edge it finds five unknown samples of these
+       outputs. Not run on the netlist.
+   * - P3
+     - low
+     - The specification says that every ``clk`` register sees ``rst_n`` two
+       cycles late, and the interface that the ``clk`` domain does. The tiles
+       see it four cycles late. With ``rst_n`` low in cycle n only, the top is
+       in reset in cycle n + 2 and the tiles in cycle n + 4. The ports never
+       show the difference, because no job can start before the tiles leave
+       reset.
+     - Both statements speak of the top's registers, and the tiles' two
+       further cycles stay in the specification only.
+     - No test yet. The cycles were read from a trace of bench run
+       ``reset_core``.
+   * - P4
+     - low
+     - The specification's table of the output stage names a register
+       ``taken`` and lists ``u_queue.skid_data`` among the registers that the
+       ready reaches. The registered acceptance is ``u_queue.out_taken``
+       (``taken`` in the queue is the unregistered one), and the skid data
+       loads from registers alone.
+     - The table names ``u_queue.out_taken`` and says that the ready reaches
+       only the skid register's valid bit.
+     - No test yet.
+   * - P5
+     - none
+     - ``rst_n`` low for one cycle (cycle n) in mid-traffic. The pulse passes
+       both registers with its length unchanged. ``particle_ready`` is low in
+       cycle n + 2, and both valids are low from cycle n + 3, as the interface
+       table says.
+     - Holds.
+     - Bench run ``reset_core`` (one-cycle pulses during a force drain, while
+       idle and in a vector loop).
+   * - P6
+     - none
+     - ``particle_ready`` in the two cycles after ``rst_n`` falls and after it
+       rises, with records offered all the time. It follows the port in
+       cycles n and n + 1, and a record taken then is lost with its job. It is
+       low from cycle n + 2 to m + 2, and from m + 3 the port stays closed
+       until a ``COMMAND`` is written.
+     - Holds.
+     - Bench run ``reset_core`` (a record taken in cycle n of the three-cycle
+       pulse while a pass takes its records).
+   * - P7
+     - none
+     - Reset with a drain's queue and skid register full and a record moving
+       in cycle n + 2. The record counts as delivered. The stage and the queue
+       clear at one edge, the stale skid data is never selected because its
+       valid bit is clear, and the first record after the reset goes straight
+       to the output register.
+     - Holds.
+     - Bench run ``reset_core`` (each drain held until its queue and skid
+       register are full, with ready high in cycle n + 2, and the 40-cycle
+       pulse during a structure-factor drain with random ``sf_ready``).
+   * - P8
+     - none
+     - Every ready pattern on either result port. Records keep their order,
+       none is lost or repeated, data holds while valid is high and ready low,
+       and under continuous ready a record moves every cycle. The credit limit
+       stays at four records and the stage adds no cycle, so the ports behave
+       exactly as before the change. No output depends on a ready within the
+       cycle.
+     - Holds.
+     - Bench runs ``back_pressure`` (with a check of records back to back on
+       both ports), ``random_1``, ``random_2`` and ``workload``, whose cycle
+       figures are the same as before the change.
+   * - P9
+     - none
+     - Job end and ``STATUS``. With the last record taken in cycle t, the
+       drain ends the job in cycle t + 1, ``STATUS`` shows it ended (or the
+       queued job active) in cycle t + 1, and the queued job starts in cycle
+       t + 2. This is as before the change, because the acceptance was already
+       registered.
+     - Holds.
+     - Bench run ``meetings`` checks the order. No test yet of the exact
+       cycle.
+   * - P10
+     - none
+     - Resets back to back (``rst_n`` low, high and low again in three
+       cycles), and pulses of any length. Every region's reset is the pin
+       delayed by exactly two registers, so each pattern reaches every region
+       of the top unchanged and in the same cycle, and the tiles two cycles
+       later.
+     - Holds.
+     - Pulses of 1 to 40 cycles in bench run ``reset_core``. No test yet of
+       pulses back to back.
+   * - P11
+     - none
+     - The crossing's reset flag now follows ``control_reset_n``. A transfer
+       taken in cycle n or n + 1 ends with ERROR, a transfer not yet taken
+       waits and is carried out once, and the first transfer after ``rst_n``
+       rises completes normally.
+     - Holds.
+     - Bench run ``reset_core`` (pulses swept over the start of a write, and
+       reads at the first ``hclk`` edge after a pulse).
+   * - P12
+     - none
+     - One-cycle pulse in a pass's vector loop. The top leaves reset in cycle
+       n + 3 while the tiles enter it in cycle n + 4. The tiles' terms in
+       cycles n + 3 and n + 4 reach no sum, the force drain drops tile records
+       for two cycles after its own reset, and the next ``COMMAND`` waits for
+       the crossing's handshake, which ends well after the tiles leave reset.
+     - Holds.
+     - Bench run ``reset_core`` (the next pass's sums match the model).
+   * - P13
+     - none
+     - Scan. The ten reset registers and the new stage registers are plain
+       scan flip-flops. The resets are synchronous and act through the data
+       input, so the chains shift whatever the copies hold, and in capture the
+       copies put each region in or out of reset as the patterns choose.
+     - Holds.
+     - ``checks/scan_shift``, not run on the changed netlist.
+   * - P14
+     - none
+     - Synthesis merging the nine reset copies, which all load the same
+       register. With the keep attribute, Yosys with ``read_slang`` keeps
+       them. A small module with two copies synthesizes to three flip-flops,
+       and to two without the attribute.
+     - Holds.
+     - No test yet on the unit's netlist.

@@ -125,7 +125,8 @@ particle port, and sends H force records. A wave pass takes P records and
 sends N structure-factor records. The particle port is open (``STATUS[4]``)
 while the active or the queued job still has records to take, and it takes
 them in job order. ``particle_ready`` is high exactly when the port is open,
-a particle buffer is free, and ``rst_n`` is high.
+a particle buffer is free, and the ``clk`` domain is out of reset, which
+follows ``rst_n`` two cycles late (see Resets).
 
 A job is active from its start until its last result record has been
 accepted. The queued job then becomes active in the next cycle. Its
@@ -160,7 +161,10 @@ Back-pressure
 Both result ports accept back-pressure in any pattern. A low ``force_ready``
 or ``sf_ready`` holds the drain and nothing else: the port may fill buffers
 for the queued job, and the queued job waits. Records never change, repeat or
-get lost while held.
+get lost while held. A record moves in every cycle in which its valid and
+ready are both high, so under continuous ready a port sends a record every
+cycle while its drain has one. No output follows ``force_ready`` or
+``sf_ready`` within the same cycle.
 
 Meeting on one resource
 =======================
@@ -192,36 +196,69 @@ Resets
 ``rst_n`` alone
 ---------------
 
-While ``rst_n`` is low the ``clk`` domain is held in reset and the registers
-return to zero. ``particle_ready`` is low in every cycle in which ``rst_n`` is
-low, so no particle is taken while the logic behind the port is in reset.
-``force_valid`` and ``sf_valid`` come straight from registers, which the first
-rising edge of ``clk`` with ``rst_n`` low clears, and they stay low until a new
-result is ready. A record offered in the cycle in which ``rst_n`` falls
-therefore moves at that edge if its ready is high, and counts as delivered.
-Every job, record and result is lost, and the particle buffers' contents are
-no longer used. The first cycle after ``rst_n`` rises the unit is idle with no
-job, so ``particle_ready`` stays low until a ``COMMAND`` is written.
+``rst_n`` passes two registers before it reaches the logic, so the logic
+behind the ports follows it two cycles late (reset latency 2). Cycles are counted
+between rising edges of ``clk``, and ``rst_n`` is low in a cycle when the
+edge that ends the cycle samples it low. The domain is in reset in cycle
+n + 2 exactly when ``rst_n`` is low in cycle n, so a pulse of any length
+passes with its length unchanged. In reset the registers return to zero,
+every job, record and result is lost, and the particle buffers' contents are
+no longer used.
+
+For a pulse with ``rst_n`` low in cycles n to m, the ports show:
+
+================= ============================== ==============================
+Cycles            ``particle_ready``             ``force_valid``, ``sf_valid``
+================= ============================== ==============================
+n and n + 1       as without the pulse           as without the pulse
+n + 2             low                            as without the pulse
+n + 3 to m + 2    low                            low
+from m + 3        low until a ``COMMAND`` is     low until a new result is
+                  written, since the unit is     ready
+                  idle with no job
+================= ============================== ==============================
+
+``particle_ready`` is thus low in every cycle in which the logic behind the
+port is in reset, and a particle accepted in cycle n or n + 1 is lost with
+its job. ``force_valid`` and ``sf_valid`` come straight from registers, which
+the edge at the end of cycle n + 2 clears. A record that moves in cycles n to
+n + 2 counts as delivered. For example, with ``rst_n`` low only in cycle 10,
+the unit runs as usual in cycles 10 and 11, ``particle_ready`` is low in
+cycle 12, a force record offered in cycle 12 with ``force_ready`` high is
+delivered, and from cycle 13 the unit is idle with no job and both valids
+low.
+
+At power-up the registers hold unknown values until the reset reaches them.
+With ``rst_n`` low from the first rising edge of ``clk``, ``particle_ready``
+is unknown until the second edge and ``force_valid`` and ``sf_valid`` until
+the third. The blocks beside the unit must not move a record in those
+cycles, so ``rst_n`` must be held low for at least three ``clk`` cycles after
+the clock starts.
 
 An AHB transfer is *taken* once the ``clk`` domain has seen its request,
 which happens two to three ``clk`` cycles after the end of the transfer's
 address phase when the link is idle. A transfer that has been taken but whose
-acknowledge the AHB side has not yet taken ends with ERROR when ``rst_n`` is
-asserted, however short the pulse. A write may have been carried out before
-the reset, which then clears it, so no transfer ever takes effect twice.
+acknowledge the AHB side has not yet taken when the ``clk`` domain enters
+reset ends with ERROR, however short the pulse. Because of the reset latency
+this includes a transfer taken in the two cycles after ``rst_n`` falls. A
+write may have been carried out before the reset, which then clears it, so no
+transfer ever takes effect twice.
 
-A transfer that the ``clk`` domain has not yet taken when ``rst_n`` is
-asserted, or that starts while the ``clk`` domain is in reset or before the
-AHB side has seen the end of that reset, waits (``hreadyout`` low). It is
-then carried out once and completes normally. The first transfer after
-``rst_n`` rises thus completes normally, with about twenty wait states.
+A transfer that the ``clk`` domain has not yet taken when it enters reset, or
+that starts while the ``clk`` domain is in reset or before the AHB side has
+seen the end of that reset, waits (``hreadyout`` low). It is then carried out
+once and completes normally. The first transfer after ``rst_n`` rises thus
+completes normally, with 18 to 20 wait states when its address phase is at
+the first rising edge of ``hclk`` after ``rst_n`` rises (see ``hresetn``
+alone for the count at any start).
 
 Both edges of that window are set by synchronizers, so within about two
 ``clk`` cycles of either edge the outcome can be either neighbour's. A
-transfer whose request has been held for three ``clk`` cycles or more, and
-whose acknowledge has not been taken, always ends with ERROR. For example,
-with ``hclk`` edges at 0 and 2.5 ns during a write's wait states and ``rst_n``
-low only from 0.3 to 1.25 ns, the write ends with ERROR and the bus goes on.
+transfer whose request has been held for three ``clk`` cycles or more when
+the ``clk`` domain enters reset, and whose acknowledge has not been taken,
+always ends with ERROR. For example, with ``hclk`` edges at 0 and 2.5 ns and
+``rst_n`` low only from 0.3 to 1.25 ns, a write that the ``clk`` domain has
+taken and not yet acknowledged ends with ERROR, and the bus goes on.
 
 ``hresetn`` alone
 -----------------
@@ -234,6 +271,31 @@ write may or may not have taken effect, a read has no effect). The first
 transfer after ``hresetn`` rises waits until the ``clk`` domain has seen that
 reset, and then completes normally with its own data, never with data of the
 abandoned transfer.
+
+The wait states of that first transfer depend only on when it starts and on
+the phase of ``clk`` against ``hclk``. Number the rising edges of ``hclk``
+from 0 at the first one that samples ``hresetn`` high. A transfer whose
+address phase is at edge k gets max(7, W - k) wait states, where W is 19 or
+20 depending on the clock phase. A transfer in the first cycle after the
+reset thus waits 19 or 20 cycles, and one that starts at edge 13 or later gets
+the seven of an idle link. The same rule holds after the other resets below,
+with k counted from the first rising edge of ``hclk`` after the last reset
+input has risen:
+
+============================================== ==============
+Resets before the transfer                     W
+============================================== ==============
+one pulse of ``hresetn``                       19 or 20
+one pulse of ``rst_n``                         18 to 20
+two pulses of ``hresetn``, or one of each      19 to 23
+two pulses of ``rst_n``                        18 to 23
+============================================== ==============
+
+W exceeds 20 only when the second pulse comes while the handshake of the
+first is still open, for example ``hresetn`` asserted again eight ``hclk``
+cycles after it rose, as its flag goes up. A master can rely on the first
+transfer after any of these resets completing normally within max(7, 23 - k)
+wait states, and on seven from edge 16 on.
 
 Either reset is seen however short it is, because each domain holds a flag
 set by its own reset until the other domain has acknowledged it through its

@@ -47,9 +47,39 @@ The clocks are asynchronous. In mode ``shift`` (``scan_en`` = 1) both run at
 10 ns. Every flip-flop is clocked on the rising edge.
 
 Each domain has its own synchronous active-low reset: ``rst_n`` for ``clk`` and
-``hresetn`` for ``hclk``. Each reset is used raw in its own domain, because it
-is synchronous to it. What a reset of one domain alone does is in the
-interface specification.
+``hresetn`` for ``hclk``. ``hresetn`` is used raw in its domain. ``rst_n``
+drives a single capture register beside the west pin, which has no reset of
+its own. Behind it one more stage of registers makes a copy for each region
+of the unit, and each copy drives every synchronous reset of its region.
+Every ``clk`` register of the top therefore sees ``rst_n`` two cycles late
+(reset latency 2), and a pulse of any length passes with its length
+unchanged. The tiles take their reset from the feeder's copy through the
+spine registers, two cycles after the top's registers and so four after
+``rst_n`` (section Broadcast and reduction).
+
+=========================== ==================================================
+Register                    Drives
+=========================== ==================================================
+``reset_capture_n``         the nine copies below, and nothing else
+``port_reset_n``            the particle port's resets, and ``particle_ready``
+``feeder_reset_n``          the feeder's resets, and the tiles' reset copy
+``spine_west_reset_n``      the west spine register's resets
+``spine_east_reset_n``      the east spine register's resets
+``sums_reset_n``            the adder tree's and wave-vector sums' resets
+``force_drain_reset_n``     the force drain's resets
+``sf_drain_reset_n``        the structure-factor drain's resets
+``control_reset_n``         the register file's resets and the ``clk`` half of
+                            the crossing, whose reset flag follows it
+``jobs_reset_n``            the job controller's resets and the tiles'
+                            configuration registers
+=========================== ==================================================
+
+The copies carry a keep attribute, so that synthesis does not merge them. We
+register the reset because, used raw, ``rst_n`` made a port register of every
+register it reset, all over the unit. ``particle_ready`` is gated with
+``port_reset_n``, so it is low in every cycle in which the port's logic is in
+reset, and no input reaches it through logic. What a reset of one domain
+alone does is in the interface specification.
 
 Number formats
 ==============
@@ -415,9 +445,38 @@ Drains
 
 The force drain reads each tile's slots and sends H records in home-record
 order. The structure-factor drain reads the banks in vector order. Each drain
-has an output register and a skid buffer deep enough for its read latency, so
-it holds ``*_data`` steady while ``*_valid`` is high and ``*_ready`` is low,
-and loses nothing at any pattern of back-pressure.
+issues a read only while the records in flight, in its two-entry queue and in
+its output stage number fewer than four, so it loses nothing at any pattern
+of back-pressure.
+
+The output stage sits at the east pins, and it holds the only registers that
+``force_ready`` (``sf_ready``) reaches:
+
+=================================== ===========================================
+Register                            Function
+=================================== ===========================================
+``force_valid``, ``force_data``     output register, loaded when it is empty
+(``sf_valid``, ``sf_data``)         or its record is taken, and otherwise held
+``u_queue.skid_valid``              skid register's valid bit, set when a
+                                    record arrives while the output register
+                                    is held
+``u_queue.out_taken``               the record taken, registered
+=================================== ===========================================
+
+The queue sends the stage a record only while the skid register is empty, so
+it sees a registered ready. A record that reaches an empty queue goes straight
+to the output register at the next edge, so the stage adds no cycle to the
+drain. A record moves in every cycle in which ``*_valid`` and ``*_ready`` are
+both high. Under continuous ready the structure-factor port passes a record
+every cycle. The force port passes the records of four reads back to back and
+then waits for the next, because a tile's slot read takes about nine cycles
+and only four records may be in flight (32 records in 67 cycles in the
+testbench, as before the change). The
+output register holds its record through a plain enable (multiplexer
+feedback), and the skid register's clock gate is enabled from registers
+alone, because ready arrives 377 ps into the cycle and missed setup on a
+clock gate's enable (run 09). The drain counts records from ``out_taken``, so a
+job ends in the cycle after its last record is taken.
 
 Control and crossing
 --------------------
@@ -437,7 +496,8 @@ Signal                  From         Meaning
                                      ``clk`` side can tell which transfer it
                                      had seen
 ``acknowledge``         ``clk``      done, response held
-``core_reset_pending``  ``clk``      set by ``rst_n``, a fast notice
+``core_reset_pending``  ``clk``      set by ``control_reset_n``, a fast
+                                     notice
 ``core_reset_flag``     ``clk``      the ``clk`` side's reset handshake
 ``core_reset_ack``      ``hclk``     acknowledge of that flag
 ``ahb_reset_flag``      ``hclk``     the ``hclk`` side's reset handshake
@@ -510,6 +570,63 @@ beside the accumulators and the drain ports. The top routes signals on M1 to
 M7 and crosses tiles on M6 and M7. M8 and M9 carry only the supply grid, which
 joins the tiles' M5 straps through M6 and M7.
 
+Clock tree
+==========
+
+The core clock enters at the west edge, beside the particle port, and a trunk
+of four buffers carries it about 220 um along the top of the spine to the
+root in the middle of the die. Below the root the tree builder makes two
+balanced trees, one for the macro sinks (the eight tiles' clock pins and the
+clock gates) and one for the ungated registers, and puts delay buffers ahead
+of the earlier one. A tile clocks its own registers 255 to 286 ps after its
+pin at SS (its view's insertion), so its pin is clocked that much ahead of
+the top's registers, and the spine paths into and out of the tiles see the
+same clock at both ends.
+
+Four steps follow the builder, all measured on placement estimates at SS:
+
+- Each gated group whose mean arrival is more than 20 ps from the mean of
+  its clock gets a delay chain at its clock gate, or has the gate moved up
+  the tree.
+- A leaf of the register tree that is off by as much gets a delay chain, or
+  is fed from a nearby net of the tree whose arrival suits it. The builder
+  can hang a leaf on a branch 200 um away, and such a leaf came out 130 ps
+  late.
+- Each tile's clock pin gets a buffer of its own in the spine 4 um from the
+  pin, because the builder drove u_tile_3's pin over 96 um of wire and gave
+  it a 168 ps edge after routing (run 13), while the tile's view counts its
+  insertion as fixed. The pins are then brought back to their mean before
+  the buffers.
+- The registers on port paths, with the first and last register of each scan
+  chain, are brought to their mean one leaf group at a time. They stand in
+  small groups by their pins: the particle port's stage and the reset
+  capture register at the west edge, the drains' output stages at the east
+  edge, and the scan chain's ends by the south pins.
+
+The targets below hold at every corner on the routed and extracted unit,
+with the tiles' views. The port registers must agree within 5% of the period
+(47.15 ps), and the flow aims at 40 ps to leave 7 ps for the change from
+placement estimates to extracted wires. The tiles' pins get the same window,
+since every spine path starts or ends in a tile. The insertion figure is the
+latest register of the core clock, from the pin: the trunk (about 250 ps at
+SS), the macro tree down to the tiles' pins (about 480 ps) and a tile's own
+insertion (up to 286 ps) make about 770 ps, and the limit allows for the
+spread around it. The TT and FF limits scale by the ratio of the tree's
+delays at those corners (0.72 and 0.57 of SS in run 13).
+
+=========================== ========== ========== ==========
+Figure                      SS         TT         FF
+=========================== ========== ========== ==========
+Port registers, spread      40 ps      40 ps      40 ps
+Tiles' clock pins, spread   40 ps      40 ps      40 ps
+Latest register             900 ps     650 ps     515 ps
+=========================== ========== ========== ==========
+
+``checks/clock_tree.tcl`` reports the port registers by group with their
+arrival, the tiles' pins and every register at the three corners, on the
+unit's routed netlist and parasitics with the tiles' views, and holds them to
+these targets.
+
 Power
 =====
 
@@ -518,6 +635,15 @@ top, since the two add. The top is fed at points on the M9 straps under each
 bump pad. For IR analysis each ``fakeregfile_128x64`` draws 1.5 mW and each
 ``fakeram_256x128`` 2.5 mW, and each tile draws the power of its own routed
 netlist on the sustained workload.
+
+The unit's grid has rails on M1 and M2, M5 and M6 straps every 5.4 um for the
+cells, M7 every 10.8 um, and M8 and M9 straps 2 um wide every 7.2 um. The
+bumps stand in an array of 43.2 x 24 um with the rails alternating, so a
+rail's bumps are 48 um apart along a column. M8 and M9 carry no signals, so
+their straps are as wide as the rules allow. At 1.6 um every 21.6 um (run 13)
+the M9 straps alone lost 18.6 of the 28 mV at the east sum memories, since
+the 40 um east of the tiles draws 61 mW. Each SRAM has its own M5 straps, 0.216 um wide every 2.7 um, so three
+pairs cross each 8.36 um sum memory and join its M4 rails.
 
 Test
 ====
@@ -534,6 +660,60 @@ The flow's constraints leave ``scan_en`` free, so that shift paths through the
 clock gates are timed and repaired. Sign-off's modes hold it at 0 in ``func``
 and at 1 in ``shift``.
 
+Vt recovery
+===========
+
+Closure spends leakage: repair picks LVT and SLVT cells wherever they help,
+and many of them end up on paths that have slack to spare. After closure an
+ECO on the routed database of each level moves such cells to a higher Vt of
+the same footprint (``NAND2xp5_ASAP7_75t_SL`` to ``_L`` to ``_R``). The
+masters of one stem differ only in their implant layer, so no cell moves and
+no wire changes. The tile is recovered first, and the unit then takes the
+recovered tile's views.
+
+Each step up costs delay at SS and saves a factor of ten in leakage at TT,
+25 C. Some figures from the kit's tables (SS at 20 ps input slew, TT leakage):
+
+============ ===================== ===================== ======================
+Cell         SS delay SL / L / R   Step cost (ps)        TT leakage SL / L / R
+             (ps)                                        (nW)
+============ ===================== ===================== ======================
+INVx1        20.0 / 23.7 / 29.3    3.7, 5.6              2.55 / 0.25 / 0.03
+NAND2xp5     18.8 / 22.0 / 27.1    3.2, 5.1              2.35 / 0.23 / 0.02
+MAJIxp5      22.7 / 27.3 / 34.7    4.6, 7.4              4.48 / 0.44 / 0.05
+FAx1         38.3 / 47.4 / 61.5    9.1, 14.1             10.2 / 1.01 / 0.11
+============ ===================== ===================== ======================
+
+SLVT to LVT saves nine tenths of a cell's leakage, so every cell takes that
+step before any cell takes the second one. Input capacitance falls by 2 to
+10% with each step (it rises by under 1% for a few LVT to RVT pairs), so a
+swap also speeds up its driver a little.
+
+A swapped cell must leave every path through it with at least 10 ps of setup
+slack at SS in ``func``. We picked 10 ps for three reasons:
+
+- It is one LVT to RVT step of a typical cell (5 to 7 ps) with room to
+  spare, so a swap that the timer misjudges cannot take a path below zero.
+- The recovery times each mode at one corner per session, with the closed
+  database's parasitics and sign-off's settings. On the run 07 tile it agrees
+  with sign-off within 0.6 ps (22.8 against 22.839 ps setup at SS, 5.9
+  against 5.863 ps hold at FF). A swap changes no wire, so sign-off's own
+  extraction gives the same parasitics.
+- A swap beside a path changes its slew and load. The recovery counts swaps
+  on the path's nets and on the side inputs of its cells, but effects two
+  cells away are left out. They stay well under a picosecond.
+
+Paths that closure left below 10 ps keep their slack, because no swap is
+allowed on them or beside them. A swap only slows data paths, so hold gains,
+except where a lower input capacitance speeds up a driver on a hold path.
+Any swap on or beside a path that then fails hold at FF, in either mode, is
+taken back. Every slew and capacitance limit must still hold at SS.
+
+Some cells are never swapped. Registers, clock gates and the clock tree are
+RVT already. In the tile, the cells on paths from its inputs to the first
+register and from the last register to its outputs also stay, so that the
+tile's Liberty views keep the arcs that the unit was closed against.
+
 RTL freeze
 ==========
 
@@ -542,6 +722,15 @@ The RTL is proposed for freeze at commit 3057fff, the last change to
 sign-off run (the tile in runs 07 and 10, the unit in runs 10, 12 and 13). From the
 freeze on, an RTL change needs a reason from a report, a review or a
 failing test.
+
+One change has been made since, for a report. Sign-off run 13 measured
+92.3 ps of clock skew at the unit's port registers against 47.15 ps, because
+``rst_n``, ``force_ready`` and ``sf_ready`` reached registers all over the
+unit (``u_sf_drain.u_queue.stored[1]_reg`` at 0.826 ns against a mean of
+0.734 ns). ``rst_n`` now reaches only its capture register (section Clocks,
+resets and modes), and each ready reaches only its drain's output stage
+(section Drains). The change adds two cycles of reset latency and leaves
+every other cycle at the ports as it was.
 
 The outlines join the limits with the freeze:
 
@@ -582,13 +771,6 @@ Every wave operation in tile 6 also   The false pairs add only into the slot
 counts as a pair (unit)               accumulators, and every real-space job
                                       starts with ``bc_clear``, which is sent
                                       after the wave pass's last result.
-``ahb_reset_flag`` kept through       It matters only when ``hresetn`` falls
-``hresetn`` (unit)                    again while the previous reset is still
-                                      being announced, when no request can be
-                                      in flight. It skips the quiet wait, so
-                                      the next transfer has fewer wait states
-                                      (11 against 19 in a scratch run), and the
-                                      interface specification gives no count.
 ``core_reset_decided`` resets to 1    Every reader is held in reset with it,
 (unit)                                and the first cycle after ``hresetn``
                                       clears it, since both synchronizers
@@ -606,9 +788,10 @@ cycle (tile)                          low, and the force drain masks each
                                       tile's data with its valid.
 ===================================== =========================================
 
-The third is the only one with a visible effect, on timing alone: a bench
-check would first need a minimum wait after ``hresetn`` in the interface
-specification.
+A mutant that kept ``ahb_reset_flag`` through a repeated ``hresetn`` gave
+fewer wait states after it (4 against 19 or 20). The interface specification
+now gives the wait states after each reset, and bench run ``reset_fabric``
+kills it.
 
 Size
 ====

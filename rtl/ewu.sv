@@ -41,6 +41,37 @@ module ewu (
   output logic [9:0]   scan_out
 );
 
+  // Core reset
+  // The pin drives a single capture register by the west edge, and each region
+  // takes its reset from its own copy of it, placed beside the region. Every
+  // clk register thus sees rst_n two cycles late. The keep attributes stop
+  // synthesis from merging the copies.
+
+  logic reset_capture_n;
+  logic port_reset_n;
+  logic feeder_reset_n;
+  logic spine_west_reset_n;
+  logic spine_east_reset_n;
+  logic sums_reset_n;
+  logic force_drain_reset_n;
+  logic sf_drain_reset_n;
+  logic control_reset_n;
+  logic jobs_reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_capture_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) port_reset_n <= reset_capture_n;
+  (* keep *) always_ff @(posedge clk) feeder_reset_n <= reset_capture_n;
+  (* keep *) always_ff @(posedge clk) spine_west_reset_n <= reset_capture_n;
+  (* keep *) always_ff @(posedge clk) spine_east_reset_n <= reset_capture_n;
+  (* keep *) always_ff @(posedge clk) sums_reset_n <= reset_capture_n;
+  (* keep *) always_ff @(posedge clk) force_drain_reset_n <= reset_capture_n;
+  (* keep *) always_ff @(posedge clk) sf_drain_reset_n <= reset_capture_n;
+  (* keep *) always_ff @(posedge clk) control_reset_n <= reset_capture_n;
+  (* keep *) always_ff @(posedge clk) jobs_reset_n <= reset_capture_n;
+
   // Control port
 
   logic [6:0]        cfg_home_count;
@@ -66,7 +97,7 @@ module ewu (
 
   ewu_control u_control (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (control_reset_n),
     .hclk                (hclk),
     .hresetn             (hresetn),
     .scan_en             (scan_en),
@@ -123,7 +154,7 @@ module ewu (
 
   ewu_job_controller u_jobs (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (jobs_reset_n),
     .cmd_valid        (cmd_valid),
     .cmd_mode         (cmd_mode),
     .cfg_home_count   (cfg_home_count),
@@ -173,7 +204,7 @@ module ewu (
 
   ewu_particle_port u_port (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (port_reset_n),
     .scan_en             (scan_en),
     .cmd_valid           (cmd_valid),
     .cmd_mode            (cmd_mode),
@@ -200,9 +231,8 @@ module ewu (
     .ram_read_data       (ram_read_data)
   );
 
-  // Held low through reset, whatever the registers hold. The gate stays the
-  // last cell before the port, since rst_n comes in on the same edge.
-  assign particle_ready = port_ready && rst_n;
+  // Held low while the port's logic is in reset, whatever its registers hold
+  assign particle_ready = port_ready && port_reset_n;
 
   ewu_particle_ram u_pbuf_0 (
     .clk        (clk),
@@ -241,7 +271,7 @@ module ewu (
 
   ewu_feeder u_feeder (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (feeder_reset_n),
     .scan_en         (scan_en),
     .job_start       (job_start),
     .job_mode        (active_mode),
@@ -308,7 +338,7 @@ module ewu (
 
   ewu_spine_register u_spine_west (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (spine_west_reset_n),
     .scan_en        (scan_en),
     .in_rst_n       (feed_rst_n),
     .in_mode        (feed_mode),
@@ -337,7 +367,7 @@ module ewu (
 
   ewu_spine_register u_spine_east (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (spine_east_reset_n),
     .scan_en        (scan_en),
     .in_rst_n       (feed_rst_n),
     .in_mode        (feed_mode),
@@ -371,7 +401,7 @@ module ewu (
   logic [21:0] tile_cfg_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!jobs_reset_n) begin
       tile_cfg_we_q   <= 1'b0;
       tile_cfg_addr_q <= '0;
       tile_cfg_data_q <= '0;
@@ -616,7 +646,7 @@ module ewu (
   // every tile's terms arrive in the same cycle, so tile 0's flag stands for all
   ewu_adder_tree u_tree (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (sums_reset_n),
     .scan_en      (scan_en),
     .term_valid   (term_valid[0]),
     .term_re      (term_re),
@@ -643,7 +673,7 @@ module ewu (
 
   ewu_wave_sums u_sums (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (sums_reset_n),
     .scan_en           (scan_en),
     .job_start         (job_start),
     .vector_last       (vector_last),
@@ -750,7 +780,7 @@ module ewu (
 
   ewu_force_drain u_force_drain (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (force_drain_reset_n),
     .scan_en     (scan_en),
     .home_last   (home_last),
     .issue       (force_issue),
@@ -765,7 +795,7 @@ module ewu (
 
   ewu_sf_drain u_sf_drain (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (sf_drain_reset_n),
     .scan_en     (scan_en),
     .pass_done   (pass_done),
     .vector_last (vector_last),

@@ -63,7 +63,7 @@ module ewu_force_drain (
     .q       (collect_data)
   );
 
-  ewu_result_queue #(.WIDTH(112), .DEPTH(3)) u_queue (
+  ewu_result_queue #(.WIDTH(112), .DEPTH(2)) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),

@@ -1,14 +1,15 @@
-// Output register and skid buffer of a result port.
+// Queue and output stage of a result port.
 // The source issues a read only while can_issue is high, which is while the
-// records in flight, in the skid buffer and in the output register leave room
-// for one more, so nothing is lost whatever the port's back-pressure. The output
-// register holds its record until the port takes it. The port's ready steers
-// only the output register and the skid buffer, and everything else sees the
-// acceptance a cycle late through out_taken.
+// records in flight, in the queue, in the skid register and in the output
+// register leave room for one more, so nothing is lost whatever the port's
+// back-pressure. The port's ready reaches only the output stage: the output
+// register, the skid register's valid bit and the taken flag. The queue sees
+// the stage's registered ready (skid register empty), and everything else sees
+// the acceptance a cycle late through out_taken.
 module ewu_result_queue #(
   parameter int WIDTH = 8,
   // at most 4, for the two-bit pointers
-  parameter int DEPTH = 3
+  parameter int DEPTH = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,7 +27,7 @@ module ewu_result_queue #(
   output logic             out_taken
 );
 
-  localparam logic [3:0] CAPACITY = 4'(DEPTH + 1);
+  localparam logic [3:0] CAPACITY = 4'(DEPTH + 2);
   localparam logic [1:0] LAST_ENTRY = 2'(DEPTH - 1);
 
   logic [DEPTH-1:0][WIDTH-1:0] entry;
@@ -36,19 +37,31 @@ module ewu_result_queue #(
   logic [2:0] in_flight;
   logic [3:0] committed;
 
-  logic load_out;
-  logic skid_empty;
-  logic take_skid;
-  logic bypass;
-  logic push;
-  logic taken;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
 
-  assign load_out   = !out_valid || out_ready;
-  assign skid_empty = (stored == 3'd0);
-  assign take_skid  = load_out && !skid_empty;
-  assign bypass     = load_out && skid_empty && in_valid;
-  assign push       = in_valid && !bypass;
-  assign taken      = out_valid && out_ready;
+  logic             queue_empty;
+  logic             stage_ready;
+  logic             pop;
+  logic             bypass;
+  logic             push;
+  logic             forward;
+  logic [WIDTH-1:0] forward_data;
+  logic             load_out;
+  logic             taken;
+
+  // queue side, from registers only
+  assign queue_empty  = (stored == 3'd0);
+  assign stage_ready  = !skid_valid;
+  assign pop          = stage_ready && !queue_empty;
+  assign bypass       = stage_ready && queue_empty && in_valid;
+  assign push         = in_valid && !bypass;
+  assign forward      = pop || bypass;
+  assign forward_data = queue_empty ? in_data : entry[head];
+
+  // port side
+  assign load_out = !out_valid || out_ready;
+  assign taken    = out_valid && out_ready;
 
   function automatic logic [1:0] advance(input logic [1:0] pointer);
     advance = (pointer == LAST_ENTRY) ? 2'd0 : pointer + 2'd1;
@@ -73,10 +86,10 @@ module ewu_result_queue #(
     end
   end
 
-  assign committed = {1'b0, in_flight} + {1'b0, stored} + {3'd0, out_valid};
+  assign committed = {1'b0, in_flight} + {1'b0, stored} + {3'd0, skid_valid} + {3'd0, out_valid};
   assign can_issue = (committed < CAPACITY);
 
-  // skid buffer
+  // queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head   <= '0;
@@ -86,17 +99,17 @@ module ewu_result_queue #(
       if (push) begin
         tail <= advance(tail);
       end
-      if (take_skid) begin
+      if (pop) begin
         head <= advance(head);
       end
-      stored <= stored + {2'd0, push} - {2'd0, take_skid};
+      stored <= stored + {2'd0, push} - {2'd0, pop};
     end
   end
 
   // An entry loads with every arriving record at the tail, pushed or not, so
-  // that the port's ready, which arrives 40% into the cycle, is kept off the
-  // enables of these clock gates. A record that bypasses the skid buffer
-  // leaves the tail where it is, and its copy there is overwritten unread.
+  // that no enable of these clock gates waits for the stage. A record that
+  // bypasses the queue leaves the tail where it is, and its copy there is
+  // overwritten unread.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     ewu_gated_register #(.WIDTH(WIDTH)) u_entry (
       .clk     (clk),
@@ -107,21 +120,39 @@ module ewu_result_queue #(
     );
   end
 
+  // Skid register. It loads every record that enters the stage while it is
+  // empty, and keeps it only when the output register is held.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= out_valid && !out_ready && (skid_valid || forward);
+    end
+  end
+
+  ewu_gated_register #(.WIDTH(WIDTH)) u_skid (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (forward),
+    .d       (forward_data),
+    .q       (skid_data)
+  );
+
   // output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (load_out) begin
-      out_valid <= !skid_empty || in_valid;
+      out_valid <= skid_valid || forward;
     end
   end
 
-  ewu_gated_register #(.WIDTH(WIDTH)) u_out (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (take_skid || bypass),
-    .d       (take_skid ? entry[head] : in_data),
-    .q       (out_data)
-  );
+  // The port's ready arrives 40% into the cycle, and as a clock gate's enable
+  // it missed setup, so the output data holds through a plain enable.
+  always_ff @(posedge clk) begin
+    if (load_out && (skid_valid || forward)) begin
+      out_data <= skid_valid ? skid_data : forward_data;
+    end
+  end
 
 endmodule

@@ -42,7 +42,7 @@ module ewu_sf_drain (
     end
   end
 
-  ewu_result_queue #(.WIDTH(128), .DEPTH(3)) u_queue (
+  ewu_result_queue #(.WIDTH(128), .DEPTH(2)) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),

@@ -31,11 +31,13 @@ module ewu_tb;
   localparam int OP_COUNTS = 'h18;
   localparam int OP_ARM_READY = 'h19;
   localparam int OP_ARM_RELEASE = 'h1A;
+  localparam int OP_CHECK_STREAM = 'h1B;
 
   localparam int SCRIPT_WORDS = 5 * 4096;
   localparam int PARTICLES = 8192;
   localparam int WAIT_LIMIT = 60000;
   localparam int ERROR_LIMIT = 30;
+  localparam int RESET_LATENCY = 2;
 
   localparam logic [31:0] STATUS = 32'h004;
   localparam logic [31:0] COMMAND = 32'h008;
@@ -59,6 +61,16 @@ module ewu_tb;
   logic   hclk = 1'b0;
   logic   rst_n = 1'b0;
   logic   hresetn = 1'b0;
+
+  // The clk domain follows rst_n two cycles late. Between two edges core_rst_n
+  // holds the value that the domain's logic samples at the next edge.
+  logic   rst_n_captured = 1'b0;
+  logic   core_rst_n = 1'b0;
+
+  always @(posedge clk) begin
+    rst_n_captured <= rst_n;
+    core_rst_n <= rst_n_captured;
+  end
 
   initial begin
     wait (clocks_on);
@@ -201,7 +213,7 @@ module ewu_tb;
 
   ewu_tb_source u_source (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .core_rst_n   (core_rst_n),
     .start        (start),
     .ready        (particle_ready),
     .valid        (particle_valid),
@@ -217,7 +229,7 @@ module ewu_tb;
 
   ewu_tb_sink u_force (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .core_rst_n     (core_rst_n),
     .start          (start),
     .checking       (checking),
     .kind           (0),
@@ -239,7 +251,7 @@ module ewu_tb;
 
   ewu_tb_sink u_sf (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .core_rst_n     (core_rst_n),
     .start          (start),
     .checking       (checking),
     .kind           (1),
@@ -318,28 +330,32 @@ module ewu_tb;
 
   // Core domain monitor
 
+  // In the two cycles after rst_n falls the port still runs, and a record it
+  // accepts then is lost with its job.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (checking) begin
-      if (!rst_n && particle_ready)
-        fail("particle_ready high while rst_n is low");
+      if (!core_rst_n && particle_ready)
+        fail($sformatf("particle_ready high while the clk domain is in reset (rst_n %b)", rst_n));
+      if (!core_rst_n && particle_valid && particle_ready)
+        fail("particle record accepted while the clk domain is in reset");
       if (reset_before && (particle_ready || force_valid || sf_valid))
         fail($sformatf("outputs not reset: particle_ready %b force_valid %b sf_valid %b",
                        particle_ready, force_valid, sf_valid));
-      if (rst_n && particle_ready && accepted_total - accepted_base >= due_total - due_base)
+      if (core_rst_n && particle_ready && accepted_total - accepted_base >= due_total - due_base)
         fail($sformatf("particle_ready high with every record of the commanded jobs taken (%0d)",
                        accepted_total - accepted_base));
-      if (rst_n && particle_valid && particle_ready) begin
+      if (core_rst_n && particle_valid && particle_ready) begin
         if (source_position >= 0 && source_position < PARTICLES)
           stamp[source_position] <= cycle;
         accepted_total <= accepted_total + 1;
       end
     end
-    if (!rst_n && resync_armed) begin
+    if (!core_rst_n && resync_armed) begin
       due_base <= due_total;
       accepted_base <= accepted_total;
     end
-    reset_before <= !rst_n;
+    reset_before <= !core_rst_n;
   end
 
   // Fabric domain monitor
@@ -413,18 +429,46 @@ module ewu_tb;
 
   // Reset sequences
 
-  // Pulses rst_n for a number of clk cycles. With LAUNCH, the pushed beats start first and the pulse
-  // falls in the first hclk cycle of the first beat's data phase, or a number of hclk cycles later
-  // (bits 11:8). A one-cycle pulse is placed so that no rising hclk edge sees it. With EITHER, the
-  // launched beat is a configuration write that may end either way, and its register must then read
-  // its data after OKAY and zero after ERROR.
+  // Wait states of the first transfer after a reset, against bounds from a reset operation's flags
+  // (bits 23:16 and 31:24; both zero for no check). A transfer that starts a number of hclk cycles
+  // later than the bounds assume waits that many cycles less, down to seven.
+  task automatic check_first_waits(input string what, input logic [31:0] flags, input int later = 0);
+    int low;
+    int high;
+    low = int'(flags[23:16]) - later;
+    high = int'(flags[31:24]) - later;
+    if (low < 7)
+      low = 7;
+    if (high < 7)
+      high = 7;
+    $display("cycle %0d: %s, started %0d hclk cycles late, completed after %0d wait states", cycle, what,
+             later, u_ahb.last_waits);
+    if (high != 0 && (u_ahb.last_waits < low || u_ahb.last_waits > high))
+      fail($sformatf("%s completed after %0d wait states, expected %0d to %0d", what, u_ahb.last_waits,
+                     low, high));
+  endtask
+
+  // Pulses rst_n for a number of clk cycles, placed by where the clk domain sees it, RESET_LATENCY
+  // cycles later. With LAUNCH, the pushed beats start first and the domain enters reset in the first
+  // hclk cycle of the first beat's data phase, or a number of hclk cycles later (bits 11:8). A
+  // one-cycle pulse is placed so that no rising hclk edge falls inside the domain's reset. With
+  // EITHER, the launched beat is a configuration write that may end either way, and its register must
+  // then read its data after OKAY and zero after ERROR. With BOTH, hresetn falls just before rst_n
+  // and stays low for two hclk cycles. READ_AFTER starts a read at the first rising hclk edge after
+  // the resets have ended, or with AFTER_DOMAIN at the first one after the clk domain has left reset,
+  // which lowers the bounds by the cycles between the two. With READY_IN_RESET, both result ports' ready, held low before, rises in
+  // the domain's first reset cycle, so that a held record must stay offered up to that edge and move.
   task automatic core_reset(input int cycles, input logic [31:0] flags, input logic [31:0] address,
                             input logic [31:0] expect_data);
     logic launch;
     logic after;
     logic during;
     logic either;
+    logic both;
+    logic ready_in_reset;
+    logic after_domain;
     int   delay;
+    int   later;
     logic [31:0] written;
     logic [31:0] target;
     logic [31:0] data;
@@ -433,14 +477,19 @@ module ewu_tb;
     real  rise;
     real  edge_after;
     real  call;
+    real  lead;
 
     launch = flags[0];
     after = flags[1];
     during = flags[2];
     either = flags[3];
+    both = flags[4];
+    ready_in_reset = flags[5];
+    after_domain = flags[6];
     delay = int'(flags[11:8]);
     target = u_ahb.beat_address[0];
     written = u_ahb.beat_data[0];
+    lead = RESET_LATENCY * clk_period;
     resync_armed = 1'b1;
     fork
       begin
@@ -449,7 +498,7 @@ module ewu_tb;
           #0.1;
           u_ahb.run();
           if (during) begin
-            if (rst_n) begin
+            if (core_rst_n) begin
               $display("note: cycle %0d, the transfer in flight ended after the reset", cycle);
             end else begin
               u_ahb.push(address, expect_data, READ_WAITED, read_mask(address, expect_data));
@@ -465,37 +514,69 @@ module ewu_tb;
           @(negedge hclk);
           @(posedge hclk);
           $display("cycle %0d (%0.3f ns): transfer in flight from this hclk edge", cycle, $realtime);
-          repeat (delay) @(posedge hclk);
+          call = $realtime + delay * 2.0 * hclk_half - lead;
+          if (call > $realtime)
+            #(call - $realtime);
         end else begin
           @(posedge hclk);
+        end
+        if (both) begin
+          @(negedge hclk);
+          hresetn = 1'b0;
+          $display("cycle %0d (%0.3f ns): hresetn low for 2 hclk cycles", cycle, $realtime);
+          fork
+            begin
+              repeat (2) @(negedge hclk);
+              hresetn = 1'b1;
+            end
+          join_none
         end
         forever begin
           @(posedge clk);
           fall = $realtime + 0.1;
           rise = fall + cycles * clk_period;
           edge_after = hclk_rise_after(rise);
-          if (cycles == 1 && hclk_rise_after(fall) < rise)
+          if (cycles == 1 && hclk_rise_after(fall + lead) < rise + lead)
             continue;
           if (after && edge_after - rise < 0.3)
+            continue;
+          if (after_domain && hclk_rise_after(rise + lead) - (rise + lead) < 0.3)
             continue;
           break;
         end
         #0.1;
         rst_n = 1'b0;
         $display("cycle %0d (%0.3f ns): rst_n low for %0d cycles", cycle, $realtime, cycles);
+        if (ready_in_reset) begin
+          fork
+            begin
+              repeat (RESET_LATENCY) @(posedge clk);
+              #0.1;
+              force_mode = 0;
+              sf_mode = 0;
+            end
+          join_none
+        end
         repeat (cycles) @(posedge clk);
         #0.1;
         rst_n = 1'b1;
+        if (both && !hresetn)
+          @(posedge hresetn);
         if (after) begin
           edge_after = hclk_rise_after($realtime);
-          call = edge_after - hclk_half;
+          call = after_domain ? hclk_rise_after(rise + lead) : edge_after;
+          later = int'((call - edge_after) / (2.0 * hclk_half));
+          call -= hclk_half;
           if (call > $realtime)
             #(call - $realtime);
           u_ahb.push(address, expect_data, READ_WAITED, read_mask(address, expect_data));
           u_ahb.run();
+          check_first_waits(both ? "first read after rst_n and hresetn" : "first read after rst_n", flags, later);
         end
       end
     join
+    while (!rst_n_captured || !core_rst_n)
+      @(posedge clk);
     @(posedge clk);
     resync_armed = 1'b0;
     if (either) begin
@@ -510,9 +591,11 @@ module ewu_tb;
 
   // Pulses hresetn for a number of hclk cycles. With LAUNCH, the pushed beats start first and the
   // pulse falls a given number of hclk cycles into the first beat's data phase, which the master
-  // then abandons. READ_AFTER starts a read in the first cycle after the pulse (with EITHER, the
-  // abandoned write's data is accepted as well), and COMMAND_RETRY checks that an abandoned COMMAND
-  // was taken at most once and repeats it when it was not.
+  // then abandons. A gap in bits 15:12 repeats the pulse for one cycle after that many hclk cycles.
+  // READ_AFTER starts a read in the first cycle after the last pulse, or a number of cycles later
+  // (bits 7:4), and with EITHER accepts the abandoned write's data as well. COMMAND_RETRY checks that
+  // an abandoned COMMAND was taken at most once and repeats it when it was not. The first read after
+  // the pulses must meet the wait-state bounds in the flags.
   task automatic fabric_reset(input int cycles, input logic [31:0] flags, input logic [31:0] address,
                               input logic [31:0] expect_data);
     logic        launch;
@@ -520,6 +603,8 @@ module ewu_tb;
     logic        retry;
     logic        either;
     int          delay;
+    int          gap;
+    int          start;
     logic [31:0] abandoned_data;
     logic [31:0] status;
     logic        resp;
@@ -529,6 +614,8 @@ module ewu_tb;
     retry = flags[2];
     either = flags[3];
     delay = int'(flags[11:8]);
+    gap = int'(flags[15:12]);
+    start = int'(flags[7:4]);
     abandoned_data = u_ahb.beat_data[0];
     fork
       begin
@@ -548,9 +635,19 @@ module ewu_tb;
         $display("cycle %0d (%0.3f ns): hresetn low for %0d hclk cycles", cycle, $realtime, cycles);
         repeat (cycles) @(negedge hclk);
         hresetn = 1'b1;
+        if (gap > 0) begin
+          repeat (gap) @(negedge hclk);
+          hresetn = 1'b0;
+          $display("cycle %0d (%0.3f ns): hresetn low again for 1 hclk cycle", cycle, $realtime);
+          @(negedge hclk);
+          hresetn = 1'b1;
+        end
+        if (after)
+          repeat (start) @(negedge hclk);
         if (after && either) begin
           u_ahb.push(address, '0, READ_PLAIN, '0);
           u_ahb.run();
+          check_first_waits("first read after hresetn", flags);
           if (u_ahb.last_resp)
             fail($sformatf("first read after hresetn, of %03x, answered ERROR", address));
           else if (u_ahb.last_rdata != expect_data && u_ahb.last_rdata != abandoned_data)
@@ -559,10 +656,13 @@ module ewu_tb;
         end else if (after) begin
           u_ahb.push(address, expect_data, READ_WAITED, read_mask(address, expect_data));
           u_ahb.run();
+          check_first_waits("first read after hresetn", flags);
         end
         if (retry) begin
           u_ahb.push(STATUS, '0, READ_PLAIN, '0);
           u_ahb.run();
+          if (!after)
+            check_first_waits("first read after hresetn", flags);
           status = u_ahb.last_rdata;
           resp = u_ahb.last_resp;
           if (resp)
@@ -620,7 +720,7 @@ module ewu_tb;
         hresetn = 1'b1;
       end
       begin
-        repeat (2) @(posedge clk);
+        repeat (RESET_LATENCY + 2) @(posedge clk);
         checking = 1'b1;
       end
     join
@@ -648,6 +748,24 @@ module ewu_tb;
     $display("records %0d to %0d accepted %0d cycles apart (at most %0d)", first, last, cycles, most);
     if (cycles > most || cycles <= 0)
       fail($sformatf("records %0d to %0d accepted %0d cycles apart, expected at most %0d", first, last, cycles, most));
+  endtask
+
+  // Records first to last of one result port taken in consecutive cycles
+  task automatic check_stream(input int port, input int first, input int last);
+    longint first_cycle;
+    longint last_cycle;
+    string  name;
+    name = port == 0 ? "force" : "structure-factor";
+    first_cycle = port == 0 ? u_force.taken_cycle[first] : u_sf.taken_cycle[first];
+    last_cycle = port == 0 ? u_force.taken_cycle[last] : u_sf.taken_cycle[last];
+    $display("%s records %0d to %0d taken in cycles %0d to %0d", name, first, last, first_cycle, last_cycle);
+    if (first_cycle < 0 || last_cycle - first_cycle != longint'(last - first)) begin
+      fail($sformatf("%s records %0d to %0d taken over %0d cycles, expected one record every cycle",
+                     name, first, last, last_cycle - first_cycle + 1));
+      for (int i = first; i <= last; i++)
+        $display("  %s record %0d taken in cycle %0d", name, i,
+                 port == 0 ? u_force.taken_cycle[i] : u_sf.taken_cycle[i]);
+    end
   endtask
 
   task automatic figure_wave(input int last, input longint most);
@@ -745,6 +863,7 @@ module ewu_tb;
         OP_FIGURE_PAIRS: figure_pairs(int'(a), int'(b), longint'(c));
         OP_CHECK_SPAN: check_span(int'(a), int'(b), longint'(c));
         OP_FIGURE_WAVE: figure_wave(int'(a), longint'(b));
+        OP_CHECK_STREAM: check_stream(int'(a), int'(b), int'(c));
         OP_MARK_SF: sf_mark = int'(a);
         OP_RESYNC: begin
           resync_force = int'(a);

@@ -3,7 +3,7 @@
 // Result port receiver and scoreboard for the ewu testbench
 module ewu_tb_sink (
   input  logic          clk,
-  input  logic          rst_n,
+  input  logic          core_rst_n,
   input  logic          start,
   input  logic          checking,
   input  int            kind,
@@ -26,6 +26,7 @@ module ewu_tb_sink (
   localparam int DEPTH = 4096;
 
   logic [127:0] expected [0:DEPTH-1];
+  longint       taken_cycle [0:DEPTH-1];
   logic         holding = 1'b0;
   logic [127:0] held = '0;
   logic         reset_before = 1'b0;
@@ -38,6 +39,7 @@ module ewu_tb_sink (
     errors = 0;
     mark_cycle = -1;
     foreach (expected[i]) expected[i] = '0;
+    foreach (taken_cycle[i]) taken_cycle[i] = -1;
     wait (start);
     void'($value$plusargs("test=%s", test));
     name = kind == 0 ? "force" : "structure-factor";
@@ -69,6 +71,8 @@ module ewu_tb_sink (
       fail($sformatf("record %0d beyond the %0d expected: %s", position, expected_count, describe(data)));
     else if (data != expected[position])
       fail($sformatf("record %0d is %s, expected %s", position, describe(data), describe(expected[position])));
+    if (position >= 0 && position < DEPTH)
+      taken_cycle[position] <= cycle;
     position <= position + 1;
   endtask
 
@@ -81,12 +85,17 @@ module ewu_tb_sink (
     endcase
   end
 
-  // A record offered in the cycle in which rst_n falls moves at that edge if ready is high, and counts
-  // as delivered. From the next edge on, valid must be low until rst_n rises.
+  // A record offered in the first cycle of the clk domain's reset moves at that edge if ready is
+  // high, and counts as delivered. From the next edge on, valid must be low until the domain leaves
+  // reset.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       if (checking && reset_before && valid)
-        fail("valid high while rst_n is low");
+        fail("valid high while the clk domain is in reset");
+      if (checking && !reset_before && holding && !valid)
+        fail($sformatf("record %0d withdrawn before the clk domain entered reset", position));
+      else if (checking && !reset_before && holding && data != held)
+        fail($sformatf("record %0d changed before the clk domain entered reset", position));
       if (checking && !reset_before && valid && ready)
         take();
       if (resync_armed)
@@ -104,7 +113,7 @@ module ewu_tb_sink (
       holding <= valid && !ready;
       held <= data;
     end
-    reset_before <= !rst_n;
+    reset_before <= !core_rst_n;
   end
 
 endmodule

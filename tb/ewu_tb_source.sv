@@ -3,7 +3,7 @@
 // Particle port driver for the ewu testbench
 module ewu_tb_source (
   input  logic          clk,
-  input  logic          rst_n,
+  input  logic          core_rst_n,
   input  logic          start,
   input  logic          ready,
   output logic          valid,
@@ -44,7 +44,7 @@ module ewu_tb_source (
   // acceptance
   always @(posedge clk) begin
     taken <= 1'b0;
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       if (resync_armed)
         position <= resync_index;
     end else if (valid && ready) begin
@@ -54,12 +54,12 @@ module ewu_tb_source (
   end
 
   // An offer that was not taken stays up, so gaps only open between records. No gap opens while
-  // rst_n is low, so the first cycle after a reset always sees a record offered.
+  // the clk domain is in reset, so the first cycle after a reset always sees a record offered.
   always @(negedge clk) begin
-    if (valid && !taken && rst_n) begin
+    if (valid && !taken && core_rst_n) begin
       data <= records[position];
     end else if (position < released && position < DEPTH
-                 && (gap_chance == 0 || !rst_n || (mix(seed ^ 32'h5A5A0001, 32'(cycle)) & 255) >= gap_chance)) begin
+                 && (gap_chance == 0 || !core_rst_n || (mix(seed ^ 32'h5A5A0001, 32'(cycle)) & 255) >= gap_chance)) begin
       valid <= 1'b1;
       data <= records[position];
     end else begin

@@ -75,6 +75,7 @@ OP_NOTE = 0x17
 OP_COUNTS = 0x18
 OP_ARM_READY = 0x19
 OP_ARM_RELEASE = 0x1A
+OP_CHECK_STREAM = 0x1B
 
 # Beat control word
 IDLE, BUSY, NONSEQ, SEQ = 0, 1, 2, 3
@@ -86,12 +87,35 @@ READY_ALWAYS = 0
 READY_RANDOM = 1
 READY_LOW = 2
 
-# Reset sequence flags, with the delay into the data phase in hclk cycles in bits 11:8
+# Reset sequence flags, with the delay into the data phase in hclk cycles in bits 11:8, the gap
+# before a repeated hresetn in bits 15:12, and the first read after the reset: its start in hclk
+# cycles in bits 7:4 and its wait-state bounds in bits 23:16 and 31:24
 LAUNCH = 1
 READ_AFTER = 2
 READ_DURING = 4
 COMMAND_RETRY = 4
 EITHER = 8
+BOTH = 16
+READY_IN_RESET = 32
+AFTER_DOMAIN = 64
+
+# Wait states of a transfer whose address phase comes at the first rising hclk edge after the last
+# reset ends (interface specification, section Resets)
+WAITS_AFTER_HRESETN = (19, 20)
+WAITS_AFTER_RST_N = (18, 20)
+WAITS_AFTER_TWO_RESETS = (19, 23)
+
+
+def first_waits(bounds, start=0):
+    # a transfer that starts later waits that many cycles less, down to the seven of an idle link
+    low, high = (max(7, value - start) for value in bounds)
+    return low << 16 | high << 24 | start << 4
+
+
+def repeat_after(cycles):
+    if not 1 <= cycles <= 15:
+        raise SystemExit(f"repeated hresetn gap of {cycles} hclk cycles")
+    return cycles << 12
 
 WAVE_LIMIT = 16448
 
@@ -897,6 +921,23 @@ def back_pressure():
     case.op(OP_GAPS, 0)
     case.op(OP_FORCE_READY, READY_ALWAYS)
     case.op(OP_SF_READY, READY_ALWAYS)
+
+    # With ready held high a port passes a record every cycle while its drain has one. The
+    # structure-factor drain keeps up with its port, and a held force drain stores four records.
+    case.note("full rate on both ports")
+    first = len(case.forces)
+    case.op(OP_FORCE_READY, READY_LOW)
+    home = cluster(generator, HMAX, centre, 1 << 19, tag_base=0x4600)
+    case.real_job(home, cluster(generator, 40, centre, 1 << 21), cutoff, table)
+    case.op(OP_WAIT_STATUS, 0x1F, ACTIVE | DRAIN)
+    case.op(OP_WAIT_CYCLES, 40)
+    case.op(OP_FORCE_READY, READY_ALWAYS)
+    case.wait_done()
+    case.op(OP_CHECK_STREAM, 0, first, first + 3, note="held force records back to back")
+    first = len(case.factors)
+    case.wave_job(box(generator, 24, 32767), (-2, 1, -2, 1, -2, 1))
+    case.wait_done()
+    case.op(OP_CHECK_STREAM, 1, first, len(case.factors) - 1, note="structure-factor records back to back")
     case.finish()
     return case
 
@@ -1126,8 +1167,8 @@ def reset_core():
     table = ewald_table(50000.0, 6.0)
     cutoff = 0x1A0000
 
-    # A transfer taken by the clk domain ends with ERROR at rst_n. The pulses below fall two hclk cycles
-    # into the data phase, well after the request is taken and before the acknowledge comes back.
+    # A transfer taken by the clk domain ends with ERROR at its reset. The domain enters reset two hclk
+    # cycles into the data phase, well after the request is taken and before the acknowledge comes back.
 
     # Short pulse during a force drain, with a command in flight
     case.note("one-cycle rst_n during a force drain, command in flight")
@@ -1174,7 +1215,7 @@ def reset_core():
     case.op(OP_WAIT_ACCEPT, len(case.particles) - 20)
     home = cluster(generator, 12, centre, 1 << 19, tag_base=0x9300)
     neighbours = cluster(generator, 60, centre, 1 << 21)
-    case.core_reset(3, READ_AFTER, STATUS, 0, offer=home + neighbours)
+    case.core_reset(3, READ_AFTER | first_waits(WAITS_AFTER_RST_N), STATUS, 0, offer=home + neighbours)
     case.op(OP_GAPS, 0)
     case.real_job(home, neighbours, cutoff, table)
     case.wait_done()
@@ -1184,9 +1225,15 @@ def reset_core():
     case.op(OP_HCLK_SHIFT, 410)
     home = cluster(generator, 3, centre, 1 << 19, tag_base=0x9400)
     neighbours = cluster(generator, 30, centre, 1 << 21)
-    case.core_reset(1, READ_AFTER, CUTOFF, 0, offer=home + neighbours)
+    case.core_reset(1, READ_AFTER | first_waits(WAITS_AFTER_RST_N), CUTOFF, 0, offer=home + neighbours)
     case.real_job(home, neighbours, cutoff, table)
     case.wait_done()
+
+    # A read at the first hclk edge after the clk domain leaves reset, two cycles after rst_n rises
+    case.note("rst_n while idle, read at the first hclk edge after the clk domain leaves reset")
+    for cycles, shift in ((1, 1330), (4, 260), (5, 2300)):
+        case.op(OP_HCLK_SHIFT, shift)
+        case.core_reset(cycles, READ_AFTER | AFTER_DOMAIN | first_waits(WAITS_AFTER_RST_N), HOME_COUNT, 0)
 
     # Long pulse two hclk cycles into a configuration write
     case.note("long rst_n two hclk cycles into a write")
@@ -1207,6 +1254,49 @@ def reset_core():
     case.write(CUTOFF, 0)
     home = cluster(generator, 5, centre, 1 << 19, tag_base=0x9500)
     case.real_job(home, cluster(generator, 20, centre, 1 << 21), cutoff, table)
+    case.wait_done()
+
+    # Both resets during a force drain, a read at the first hclk edge after both have ended
+    case.note("rst_n and hresetn together during a force drain, read at the first hclk edge after")
+    case.op(OP_HCLK_SHIFT, 1870)
+    case.op(OP_FORCE_READY, READY_RANDOM, 120)
+    home = cluster(generator, 14, centre, 1 << 19, tag_base=0x9580)
+    case.real_job(home, cluster(generator, 60, centre, 1 << 21), cutoff, table)
+    case.op(OP_WAIT_FORCE, len(case.forces) - 10)
+    home = cluster(generator, 6, centre, 1 << 19, tag_base=0x95C0)
+    neighbours = cluster(generator, 25, centre, 1 << 21)
+    case.core_reset(2, BOTH | READ_AFTER | first_waits(WAITS_AFTER_TWO_RESETS), CUTOFF, 0,
+                    offer=home + neighbours)
+    case.op(OP_FORCE_READY, READY_ALWAYS)
+    case.real_job(home, neighbours, cutoff, table)
+    case.wait_done()
+
+    # A held record stays offered until the clk domain enters reset, two cycles after rst_n falls,
+    # and moves at that edge when its ready rises for it
+    case.note("rst_n with the force drain held, ready high in the first reset cycle")
+    case.op(OP_FORCE_READY, READY_LOW)
+    home = cluster(generator, 12, centre, 1 << 19, tag_base=0x9A00)
+    case.real_job(home, cluster(generator, 30, centre, 1 << 21), cutoff, table)
+    case.op(OP_WAIT_STATUS, 0x17, ACTIVE | DRAIN)
+    case.op(OP_WAIT_CYCLES, 30)
+    home = cluster(generator, 4, centre, 1 << 19, tag_base=0x9A40)
+    neighbours = cluster(generator, 12, centre, 1 << 21)
+    case.core_reset(2, READY_IN_RESET, offer=home + neighbours)
+    case.op(OP_FORCE_READY, READY_ALWAYS)
+    case.op(OP_SF_READY, READY_ALWAYS)
+    case.real_job(home, neighbours, cutoff, table)
+    case.wait_done()
+
+    case.note("rst_n with the structure-factor drain held, ready high in the first reset cycle")
+    case.op(OP_SF_READY, READY_LOW)
+    case.wave_job(box(generator, 16, 32767), (0, 3, 0, 1, -1, 0))
+    case.op(OP_WAIT_STATUS, 0x17, ACTIVE | DRAIN)
+    case.op(OP_WAIT_CYCLES, 30)
+    records = box(generator, 10, 32767)
+    case.core_reset(5, READY_IN_RESET, offer=records)
+    case.op(OP_FORCE_READY, READY_ALWAYS)
+    case.op(OP_SF_READY, READY_ALWAYS)
+    case.wave_job(records, (1, 2, 0, 3, 0, 0))
     case.wait_done()
 
     # One pulse in the middle of the vector loop, so that every stage of the wave path holds a term
@@ -1257,10 +1347,12 @@ def reset_fabric():
     case.real_job(home, cluster(generator, 300, centre, 1 << 21), cutoff, table)
     case.op(OP_WAIT_ACCEPT, 100)
     case.beat(HOME_COUNT, 0, beat_control(NONSEQ, 0), note="read abandoned")
-    case.op(OP_FABRIC_RESET, 1, LAUNCH | READ_AFTER | 1 << 8, NEIGHBOUR_COUNT, 300)
+    case.op(OP_FABRIC_RESET, 1, LAUNCH | READ_AFTER | 1 << 8 | first_waits(WAITS_AFTER_HRESETN),
+            NEIGHBOUR_COUNT, 300)
     case.op(OP_WAIT_FORCE, 2)
     case.beat(WAVE_COUNT, 0, beat_control(NONSEQ, 0), note="read abandoned")
-    case.op(OP_FABRIC_RESET, 1, LAUNCH | READ_AFTER | 2 << 8, CUTOFF, cutoff)
+    case.op(OP_FABRIC_RESET, 1, LAUNCH | READ_AFTER | 2 << 8 | first_waits(WAITS_AFTER_HRESETN),
+            CUTOFF, cutoff)
     case.wait_done()
 
     # Long hresetn with a command in flight while idle
@@ -1270,7 +1362,7 @@ def reset_fabric():
     case.real_job(home, cluster(generator, 100, centre, 1 << 21), cutoff, table, command=False)
     case.op(OP_DUE, 109)
     case.beat(COMMAND, 1, beat_control(NONSEQ, 1), note="command abandoned")
-    case.op(OP_FABRIC_RESET, 12, LAUNCH | COMMAND_RETRY | 1 << 8)
+    case.op(OP_FABRIC_RESET, 12, LAUNCH | COMMAND_RETRY | 1 << 8 | first_waits(WAITS_AFTER_HRESETN))
     case.wait_done()
 
     # Long hresetn during a structure-factor drain, with a read in flight
@@ -1281,9 +1373,10 @@ def reset_fabric():
     case.wave_job(box(generator, 32, 32767), bounds)
     case.op(OP_WAIT_SF, 5)
     case.beat(STATUS, 0, beat_control(NONSEQ, 0), note="read abandoned")
-    case.op(OP_FABRIC_RESET, 6, LAUNCH | READ_AFTER | 3 << 8, WAVE_COUNT, 32)
+    case.op(OP_FABRIC_RESET, 6, LAUNCH | READ_AFTER | 3 << 8 | first_waits(WAITS_AFTER_HRESETN),
+            WAVE_COUNT, 32)
     case.op(OP_WAIT_SF, 30)
-    case.op(OP_FABRIC_RESET, 4, READ_AFTER, H_BOUNDS, bounds_word(2, 5))
+    case.op(OP_FABRIC_RESET, 4, READ_AFTER | first_waits(WAITS_AFTER_HRESETN), H_BOUNDS, bounds_word(2, 5))
     case.wait_done()
 
     # hresetn at every point of a read's and a write's data phase
@@ -1294,12 +1387,33 @@ def reset_fabric():
     case.registers[NEIGHBOUR_COUNT] = 4321
     for delay in range(8):
         case.beat(HOME_COUNT, 0, beat_control(NONSEQ, 0), note="read abandoned")
-        case.op(OP_FABRIC_RESET, 1 + delay % 3, LAUNCH | READ_AFTER | delay << 8, NEIGHBOUR_COUNT, 4321)
+        case.op(OP_FABRIC_RESET, 1 + delay % 3,
+                LAUNCH | READ_AFTER | delay << 8 | first_waits(WAITS_AFTER_HRESETN), NEIGHBOUR_COUNT, 4321)
         value = 0x100000 + 0x1111 * delay
         case.beat(CUTOFF, value, beat_control(NONSEQ, 1), note="write abandoned")
-        case.op(OP_FABRIC_RESET, 1 + (delay + 1) % 3, LAUNCH | READ_AFTER | EITHER | delay << 8, CUTOFF,
+        case.op(OP_FABRIC_RESET, 1 + (delay + 1) % 3,
+                LAUNCH | READ_AFTER | EITHER | delay << 8 | first_waits(WAITS_AFTER_HRESETN), CUTOFF,
                 case.registers[CUTOFF])
         case.write(CUTOFF, case.registers[CUTOFF])
+
+    # hresetn asserted again while the clk domain acknowledges the first pulse. The first pulse's
+    # flag rises seven cycles after it ends, so a gap of eight meets a late acknowledge.
+    case.note("hresetn repeated before its handshake has closed")
+    case.op(OP_SF_READY, READY_RANDOM, 100)
+    bounds = (-1, 2, 0, 3, -2, 1)
+    case.wave_job(box(generator, 48, 32767), bounds)
+    for gap, shift in ((8, 0), (8, 470), (8, 940), (8, 1410), (3, 700), (12, 1200)):
+        case.op(OP_HCLK_SHIFT, shift)
+        case.op(OP_FABRIC_RESET, 2, READ_AFTER | repeat_after(gap) | first_waits(WAITS_AFTER_TWO_RESETS),
+                HOME_COUNT, case.registers[HOME_COUNT])
+    case.wait_done()
+
+    # The first read after hresetn started later, down to the seven wait states of an idle link
+    case.note("hresetn, then the first read some cycles later")
+    for start, shift in ((1, 150), (4, 990), (9, 420), (12, 1760), (13, 0), (15, 2100)):
+        case.op(OP_HCLK_SHIFT, shift)
+        case.op(OP_FABRIC_RESET, 1 + start % 3, READ_AFTER | first_waits(WAITS_AFTER_HRESETN, start),
+                NEIGHBOUR_COUNT, case.registers[NEIGHBOUR_COUNT])
 
     # hresetn while a write of a configuration register is in flight, then a job on the result
     case.note("hresetn with a configuration write in flight")
