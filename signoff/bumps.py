@@ -5,21 +5,21 @@ import math
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--pitch", type=float, default=21.6, help="M9 strap pitch in um")
+parser.add_argument("--pitch", type=float, default=7.2, help="M9 strap pitch in um")
 parser.add_argument("--offset", type=float, default=2.0, help="M9 strap offset from the core edge in um")
 arguments = parser.parse_args()
 
-# Unit core and M9 straps, as in flow/ewu/floorplan.tcl
+# Unit core as in flow/ewu/floorplan.tcl, M9 straps as in flow/ewu/grid.tcl
 core_left = 2.16
 core_bottom = 2.16
 core_right = 440.10
 core_top = 218.97
-strap_width = 1.6
-strap_spacing = 0.32
+strap_width = 2.0
+strap_spacing = 1.0
 
 # Bump array
-# Columns sit over every second strap pair, rows are centred on the core, and
-# the rails alternate in both directions. A rail's bumps are then 48 um apart
+# Columns sit 43.2 um apart, six strap pairs, rows are centred on the core,
+# and the rails alternate in both directions. A rail's bumps are then 48 um apart
 # along a column and 49.4 um on the diagonal.
 column_pitch = 43.2
 row_pitch = 24.0

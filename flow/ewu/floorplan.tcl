@@ -133,40 +133,4 @@ place_edge_pins south M5 {scan_*} {0.40 0.60}
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 2 -halo_width_y 2
 
 # Supply grid
-# Rails on M1 and M2, M5 and M6 straps for the cells between the macros, and
-# M7 to M9 above. The tiles' M5 straps join the M6 straps that cross them, and
-# the SRAMs' M4 rails join M5 straps laid over them.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -power VDD -ground VSS
-define_pdn_grid -name core -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 to M9 at 10.8 and 21.6 um. At 21.6 and 43.2 um from an offset of 5 um
-# the last M9 pair stood at 397 um, and the sum banks and drains east of it,
-# fed along 40 um of M8, dropped 17%.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.32 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 21.6 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# Default via arrays between M6 and M7 and between M8 and M9 break the
-# deck's cut spacing.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-define_pdn_grid -name tiles -macro -cells ewu_tile -voltage_domains CORE
-add_pdn_stripe -grid tiles -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid tiles -layers {M5 M6}
-add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
-
-define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeregfile_128x64} -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
-pdngen
+source flow/ewu/grid.tcl
