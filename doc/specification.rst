@@ -604,9 +604,10 @@ Four steps follow the builder, all measured on placement estimates at SS:
   edge, and the scan chain's ends by the south pins.
 
 The targets below hold at every corner on the routed and extracted unit,
-with the tiles' views. The port registers must agree within 5% of the period
-(47.15 ps), and the flow aims at 40 ps to leave 7 ps for the change from
-placement estimates to extracted wires. The tiles' pins get the same window,
+with the tiles' views. Each figure is the farthest arrival from the group's
+mean. The port registers must lie within 5% of the period (47.15 ps) of
+their mean, and the flow aims at 40 ps to leave 7 ps for the change from
+placement estimates to extracted wires. The tiles' pins are held to 30 ps,
 since every spine path starts or ends in a tile. The insertion figure is the
 latest register of the core clock, from the pin: the trunk (about 250 ps at
 SS), the macro tree down to the tiles' pins (about 480 ps) and a tile's own
@@ -617,8 +618,8 @@ delays at those corners (0.72 and 0.57 of SS in run 13).
 =========================== ========== ========== ==========
 Figure                      SS         TT         FF
 =========================== ========== ========== ==========
-Port registers, spread      40 ps      40 ps      40 ps
-Tiles' clock pins, spread   40 ps      40 ps      40 ps
+Port registers              40 ps      40 ps      40 ps
+Tiles' clock pins           30 ps      30 ps      30 ps
 Latest register             900 ps     650 ps     515 ps
 =========================== ========== ========== ==========
 
@@ -695,13 +696,15 @@ slack at SS in ``func``. We picked 10 ps for three reasons:
 - It is one LVT to RVT step of a typical cell (5 to 7 ps) with room to
   spare, so a swap that the timer misjudges cannot take a path below zero.
 - The recovery times each mode at one corner per session, with the closed
-  database's parasitics and sign-off's settings. On the run 07 tile it agrees
-  with sign-off within 0.6 ps (22.8 against 22.839 ps setup at SS, 5.9
-  against 5.863 ps hold at FF). A swap changes no wire, so sign-off's own
-  extraction gives the same parasitics.
+  database's parasitics and sign-off's settings. On the run 07 tile it gives
+  sign-off's setup slack at SS (22.8 against 22.839 ps) and reads FF setup
+  5.6 ps low. For hold it takes the lower of the two figures that sign-off
+  has given for the same layout (+0.8 ps at FF, where run 07 had +5.9 ps).
+  A swap changes no wire, so sign-off's own extraction gives the same
+  parasitics.
 - A swap beside a path changes its slew and load. The recovery counts swaps
   on the path's nets and on the side inputs of its cells, but effects two
-  cells away are left out. They stay well under a picosecond.
+  cells away are left out.
 
 Paths that closure left below 10 ps keep their slack, because no swap is
 allowed on them or beside them. A swap only slows data paths, so hold gains,

@@ -78,11 +78,32 @@ if {[llength $chain]} {
 
 source flow/lib/balance.tcl
 
+# Whether a clock net is reached from its port through buffers alone
+proc ungated {net} {
+    global ungated_nets
+    set name [$net getName]
+    if {![info exists ungated_nets($name)]} {
+        set result 0
+        if {[llength [$net getBTerms]]} {
+            set result 1
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                set result [ungated [[$driver findITerm A] getNet]]
+            }
+        }
+        set ungated_nets($name) $result
+    }
+    return $ungated_nets($name)
+}
+
 # Register tree leaves
 # The gate balance leaves the ungated registers alone, and a few leaves of
 # their tree came out 100 ps late, on long wires. A leaf buffer whose
 # registers are off the mean of their clock by more than the margin is
-# delayed or moved up the tree like a gate.
+# delayed like a gate, or fed from another net nearby.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -102,6 +123,18 @@ foreach inst [$block getInsts] {
         dict lappend leaves $leaf [list [clock_source [$clock_pin getNet]] [arrival $clock_pin]]
     }
 }
+
+# Ungated tree nets, with their driver's place and arrival
+set leaf_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![ungated $net]} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] x y
+    lappend tree_nets [list $net [clock_source $net] $x $y [arrival [$driver findITerm Y]]]
+}
+
 set means [gate_groups]
 dict for {leaf entries} $leaves {
     set clock [lindex $entries 0 0]
@@ -128,53 +161,28 @@ dict for {leaf entries} $leaves {
         $input connect $net
         puts [format "%s: %d registers %.1f ps early, %d buffers added" $name [llength $values] [expr {-$offset}] $links]
     } else {
-        # A level of the tree is 40 to 50 ps, more than a delay stage, so the
-        # leaf goes to the net above it whose arrival comes nearest its own
-        # less the offset.
+        # The tree builder can hang a leaf on a branch 200 um away, so a late
+        # leaf goes to the nearby ungated net of its clock whose driver's
+        # arrival comes nearest its own input's less the offset.
         set target [expr {[arrival $input] - $offset}]
+        lassign [$leaf getLocation] x y
         set best ""
         set best_error $offset
-        set levels 0
-        while 1 {
-            set driver [net_driver $net]
-            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-            set net [[$driver findITerm A] getNet]
-            incr levels
-            set upper [net_driver $net]
-            if {$upper eq ""} break
-            set error [expr {abs([arrival [$upper findITerm Y]] - $target)}]
+        foreach candidate $tree_nets {
+            lassign $candidate candidate_net candidate_clock driver_x driver_y driver_arrival
+            if {$candidate_clock ne $clock || $candidate_net eq $net || $candidate_net eq [[$leaf findITerm Y] getNet]} continue
+            if {abs($driver_x - $x) + abs($driver_y - $y) > $leaf_reach} continue
+            set error [expr {abs($driver_arrival - $target)}]
             if {$error < $best_error} {
-                set best $net
+                set best $candidate_net
                 set best_error $error
-                set moved $levels
             }
         }
         if {$best eq ""} continue
         $input disconnect
         $input connect $best
-        puts [format "%s: %d registers %.1f ps late, moved up %d levels" $name [llength $values] $offset $moved]
+        puts [format "%s: %d registers %.1f ps late, fed from %s" $name [llength $values] $offset [$best getName]]
     }
-}
-
-# Whether a clock net is reached from its port through buffers alone
-proc ungated {net} {
-    global ungated_nets
-    set name [$net getName]
-    if {![info exists ungated_nets($name)]} {
-        set result 0
-        if {[llength [$net getBTerms]]} {
-            set result 1
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set driver [$iterm getInst]
-            if {[string match BUF* [[$driver getMaster] getName]]} {
-                set result [ungated [[$driver findITerm A] getNet]]
-            }
-        }
-        set ungated_nets($name) $result
-    }
-    return $ungated_nets($name)
 }
 
 # Clock pins of registers and clock gates on ungated nets, by clock
@@ -229,5 +237,119 @@ foreach entry $sram_clocks {
     $buffer setPlacementStatus PLACED
     puts [format "%s: buffer beside the pin, fed from %s, whose nearest clock pin is %.1f um away" \
         $name [$nearest getName] [microns $best]]
+}
+
+# Tile clock pins
+# The tree builder drives a tile's clock pin from a leaf up to 100 um away
+# along the spine, which gave 168 ps of slew at u_tile_3 after routing (run
+# 13), while the tile's view counts its insertion as fixed whatever the slew.
+# Each pin gets a buffer of its own in the spine beside it. The pins are then
+# brought back to their mean arrival before the buffers: a late pin's buffer
+# is fed from a nearby net of the tree, and an early one gets a delay chain.
+estimate_parasitics -placement
+set pin_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set spine_offset [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
+set tile_pins {}
+set before {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ewu_tile"} continue
+    set clock_pin [$inst findITerm clk]
+    lappend before [arrival $clock_pin]
+    set net [$clock_pin getNet]
+    set name [$inst getName]
+    lassign [$clock_pin getAvgXY] found x y
+    set tile_box [$inst getBBox]
+    if {abs($y - [$tile_box yMax]) < abs($y - [$tile_box yMin])} {
+        set y [expr {[$tile_box yMax] + $spine_offset}]
+    } else {
+        set y [expr {[$tile_box yMin] - $spine_offset}]
+    }
+    set buffer [odb::dbInst_create $block $pin_buffer_master clkbuf_pin_$name]
+    set pin_net [odb::dbNet_create $block clknet_pin_$name]
+    $pin_net setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    $clock_pin connect $pin_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend tile_pins $clock_pin $buffer
+}
+set tile_target [expr {[tcl::mathop::+ {*}$before] / [llength $before]}]
+
+foreach pass {late early} {
+    estimate_parasitics -placement
+    foreach {clock_pin buffer} $tile_pins {
+        set name [[$clock_pin getInst] getName]
+        set offset [expr {[arrival $clock_pin] - $tile_target}]
+        set input [$buffer findITerm A]
+        set net [$input getNet]
+        if {$pass eq "early" && $offset < 0} {
+            set links [expr {int(round(-$offset / $link_delay))}]
+            if {$links == 0} continue
+            lassign [$buffer getLocation] x y
+            $input disconnect
+            for {set link 0} {$link < $links} {incr link} {
+                set delay [odb::dbInst_create $block $delay_master clkbuf_pin_${link}_$name]
+                set next [odb::dbNet_create $block clknet_pin_${link}_$name]
+                $next setSigType CLOCK
+                [$delay findITerm A] connect $net
+                [$delay findITerm Y] connect $next
+                $delay setLocation $x $y
+                $delay setPlacementStatus PLACED
+                set net $next
+            }
+            $input connect $net
+            puts [format "%s: clock pin %.1f ps early, %d buffers added" $name [expr {-$offset}] $links]
+        } elseif {$pass eq "late" && $offset > $balance_margin / 2} {
+            set target [expr {[arrival $input] - $offset}]
+            lassign [$buffer getLocation] x y
+            set best ""
+            set best_error $offset
+            foreach candidate $tree_nets {
+                lassign $candidate candidate_net candidate_clock driver_x driver_y driver_arrival
+                if {$candidate_clock ne "clk" || $candidate_net eq $net} continue
+                if {abs($driver_x - $x) + abs($driver_y - $y) > $leaf_reach} continue
+                set error [expr {abs($driver_arrival - $target)}]
+                if {$error < $best_error} {
+                    set best $candidate_net
+                    set best_error $error
+                }
+            }
+            if {$best eq ""} continue
+            $input disconnect
+            $input connect $best
+            puts [format "%s: clock pin %.1f ps late, fed from %s" $name $offset [$best getName]]
+        }
+    }
+}
+estimate_parasitics -placement
+foreach {clock_pin buffer} $tile_pins {
+    puts [format "%s: clock pin at %.1f ps, mean before the buffers %.1f ps" [[$clock_pin getInst] getName] \
+        [arrival $clock_pin] $tile_target]
+}
+
+# Port registers
+# The registers on port paths, and the first and last register of each scan
+# chain, must agree within 5% of the period at every corner. They stand in
+# small groups at the west and east edges, each behind a few leaf buffers,
+# and each leaf's group is brought to the mean of all of them at SS.
+source flow/ewu/ports.tcl
+estimate_parasitics -placement
+set registers [port_registers]
+lassign [port_spread $registers] count low target high
+puts [format "port registers: %d, arrival %.1f to %.1f ps, mean %.1f ps" $count $low $high $target]
+
+balance_port_groups $registers $target {estimate_parasitics -placement} port
+
+estimate_parasitics -placement
+lassign [port_spread $registers] count low mean high
+puts [format "port registers after the balance: arrival %.1f to %.1f ps, mean %.1f ps" $low $high $mean]
+dict for {driver entries} [port_groups $registers] {
+    set values [lmap entry $entries {lindex $entry 1}]
+    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+    if {abs($offset) > $link_delay / 2} {
+        puts [format "  %s: %d port registers still %.1f ps off" [$driver getName] [llength $entries] $offset]
+    }
 }
 global_connect

@@ -16,6 +16,30 @@ proc repair_electrical {margin} {
     }
 }
 
+# Reset capture register
+# Its only loads are the reset copies all over the die, so global placement
+# pulls it to the middle. It goes back beside the rst_n pin, east of the
+# particle buffers, so that it stays with the west port registers on the
+# clock tree, and the legalization below finds it a site.
+if {$stage eq "place"} {
+    set block [ord::get_db_block]
+    set capture [$block findInst reset_capture_n_reg]
+    if {$capture eq "NULL"} {
+        error "reset capture register reset_capture_n_reg not found"
+    }
+    set column_east 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+            set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+        }
+    }
+    set pin_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+    set x [expr {$column_east + round(4.0 * [$block getDbUnitsPerMicron])}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $capture setLocation $x $y
+    puts [format "reset capture register moved to %.1f, %.1f um" [microns $x] [microns $y]]
+}
+
 # Electrical limits
 # On placement estimates before the tree, and again on the global routes with
 # a wider margin, since routed nets came out up to 8% slower.

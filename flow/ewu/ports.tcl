@@ -1,0 +1,124 @@
+# Registers on the unit's port paths, shared by the clock and ECO stages
+
+# Registers that a port reaches through logic alone, forward from an input
+# and backward from an output
+proc port_cone {bterm} {
+    set found {}
+    set seen {}
+    set nets [list [$bterm getNet]]
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm clk] ne "NULL" || $master eq "ewu_tile"} {
+                if {[string match SDF* $master]} {
+                    lappend found $inst
+                }
+                continue
+            }
+            foreach next [$inst getITerms] {
+                if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
+                    lappend nets [$next getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Every port register of the core clock, the scan chains' ends among them
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getName] in {clk hclk scan_en}} continue
+        foreach inst [port_cone $bterm] {
+            if {[clock_source [[$inst findITerm CLK] getNet]] eq "clk"} {
+                dict set found [$inst getName] $inst
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# Port registers by the cell that drives their clock pins, with their arrival
+proc port_groups {registers} {
+    set groups {}
+    foreach inst $registers {
+        set clock_pin [$inst findITerm CLK]
+        dict lappend groups [net_driver [$clock_pin getNet]] [list $clock_pin [arrival $clock_pin]]
+    }
+    return $groups
+}
+proc port_spread {registers} {
+    set values {}
+    foreach inst $registers {
+        lappend values [arrival [$inst findITerm CLK]]
+    }
+    return [list [llength $values] [tcl::mathfunc::min {*}$values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
+# Brings each leaf's group of port registers to the target arrival at SS.
+# A late group is hung on the net above its leaf where that comes nearer the
+# target, and then an early group gets its own copy of the leaf behind a
+# chain of delay buffers. Copies fed from higher up, or balanced in further
+# rounds, loaded the nets above and drifted later each round (run 17 trials).
+proc balance_port_groups {registers target update prefix} {
+    global delay_master link_delay
+    set block [ord::get_db_block]
+    foreach pass {late early} {
+        eval $update
+        dict for {leaf entries} [port_groups $registers] {
+            set values [lmap entry $entries {lindex $entry 1}]
+            set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $target}]
+            if {![string match BUF* [[$leaf getMaster] getName]]} continue
+            set input [$leaf findITerm A]
+            set name [$leaf getName]
+            if {$pass eq "early" && $offset < 0} {
+                set links [expr {int(round(-$offset / $link_delay))}]
+                if {$links == 0} continue
+                lassign [$leaf getLocation] x y
+                set copy [odb::dbInst_create $block [$leaf getMaster] clkbuf_${prefix}_$name]
+                set copy_net [odb::dbNet_create $block clknet_${prefix}_$name]
+                $copy_net setSigType CLOCK
+                [$copy findITerm Y] connect $copy_net
+                $copy setLocation $x $y
+                $copy setPlacementStatus PLACED
+                set net [$input getNet]
+                for {set link 0} {$link < $links} {incr link} {
+                    set buffer [odb::dbInst_create $block $delay_master clkbuf_${prefix}_${link}_$name]
+                    set next [odb::dbNet_create $block clknet_${prefix}_${link}_$name]
+                    $next setSigType CLOCK
+                    [$buffer findITerm A] connect $net
+                    [$buffer findITerm Y] connect $next
+                    $buffer setLocation $x $y
+                    $buffer setPlacementStatus PLACED
+                    set net $next
+                }
+                [$copy findITerm A] connect $net
+                foreach entry $entries {
+                    set clock_pin [lindex $entry 0]
+                    $clock_pin disconnect
+                    $clock_pin connect $copy_net
+                }
+                puts [format "%s: %d port registers %.1f ps early, own copy behind %d buffers" $name [llength $entries] [expr {-$offset}] $links]
+            } elseif {$pass eq "late" && $offset > 0} {
+                # Only when the level above comes nearer the mean
+                if {abs([arrival $input] - $target) >= $offset} continue
+                set net [$input getNet]
+                foreach entry $entries {
+                    set clock_pin [lindex $entry 0]
+                    $clock_pin disconnect
+                    $clock_pin connect $net
+                }
+                puts [format "%s: %d port registers %.1f ps late, moved to the net above" $name [llength $entries] $offset]
+            }
+        }
+    }
+}
