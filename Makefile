@@ -143,7 +143,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp $(KIT)/copied
 	LEVEL=ewu $(YOSYS) -q -l $(TOP)/synth.log -c flow/lib/synth.tcl
 	@grep -E "cells$$|Chip area" $(TOP)/synth_stat.txt
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE)/ewu_tile.lef $(SHARED) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/ewu/setup.tcl flow/ewu/floorplan.tcl FORCE
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE)/ewu_tile.lef $(SHARED) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/ewu/setup.tcl flow/ewu/floorplan.tcl flow/ewu/grid.tcl FORCE
 	@$(stamp)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/floorplan.log flow/lib/floorplan.tcl
@@ -158,7 +158,7 @@ $(TOP)/place.stamp: $(TOP)/scan.odb $(TILE_VIEWS) $(SHARED) flow/lib/place.tcl f
 $(TOP)/place.odb: $(TOP)/place.stamp
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/place.log flow/lib/place.tcl
 
-$(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) $(SHARED) flow/lib/cts.tcl flow/lib/balance.tcl $(TOP_SDC) flow/ewu/clock.tcl flow/ewu/eco.tcl FORCE
+$(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) $(SHARED) flow/lib/cts.tcl flow/lib/balance.tcl $(TOP_SDC) flow/ewu/clock.tcl flow/ewu/ports.tcl flow/ewu/eco.tcl FORCE
 	@$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/cts.log flow/lib/cts.tcl
@@ -201,19 +201,6 @@ $(TOP)/ewu_ss.lib: $(TOP)/abstract.stamp
 	$(call abstract,ewu)
 $(TOP)/ewu_ff.lib $(TOP)/ewu_tt.lib $(TOP)/ewu.lef: $(TOP)/ewu_ss.lib ;
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
-	for level in ewu_tile ewu; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/$$level.lef \
-	     build/$$level/$${level}_ss.lib build/$$level/$${level}_ff.lib build/$$level/$${level}_tt.lib \
-	     constraints/$$level.sdc constraints/$${level}_clocks.sdc constraints/$${level}_ports.sdc \
-	     constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
-	done
-	@ls -l $(HANDOFF)/*
-
 check-top: $(TOP)/place.odb
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/check_flow.log flow/lib/check_flow.tcl
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/check_placed.log flow/lib/check_placed.tcl
@@ -223,7 +210,8 @@ clean-tile:
 clean-top:
 	rm -rf $(TOP)
 
-# Layout pictures for the README, from each level's latest database
+# Layout pictures for the README, from each level's latest database, and
+# the unit's IR map from its latest sign-off run
 latest_level_db = $(firstword $(wildcard build/$(1)/final.odb build/$(1)/route.odb build/$(1)/cts.odb build/$(1)/place.odb))
 .PHONY: pictures
 pictures:
@@ -232,6 +220,7 @@ pictures:
 	$(PYTHON_EXE) flow/lib/picture.py $(TOP)/picture.boxes doc/images/ewu_layout.png 880
 	ODB=$(call latest_level_db,ewu_tile) BOXES=$(TILE)/picture.boxes $(OPENROAD) -log $(TILE)/picture.log flow/lib/picture.tcl
 	$(PYTHON_EXE) flow/lib/picture.py $(TILE)/picture.boxes doc/images/ewu_tile_layout.png 440
+	$(PYTHON_EXE) flow/lib/ir_map.py build/signoff/ewu/ir/VDD.voltage.csv 0.7 doc/images/ewu_ir_map.png --title VDD
 
 # Continuous integration
 # Function at both levels, the tile through placement with its floorplan and
@@ -257,9 +246,10 @@ ci-flow: place-tile synth-top
 	$(SIGNOFF) run signoff/ewu.toml --early $(TOP)/synth.v -j $(THREADS) --out $(CI)/ewu.early
 
 # Sign-off of both levels from a clean checkout: the tile first, since the
-# unit takes its views and its own sign-off run; then the project's checks.
+# unit takes its views and its own sign-off run; then the Vt recovery of
+# both, which the product ships, its sign-off, and the project's checks on it.
 .PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top checks
+signoff: signoff-tile signoff-top signoff-vt-tile signoff-vt-top checks
 
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 signoff-tile: final-tile
@@ -271,13 +261,21 @@ signoff-top: signoff-tile final-top
 # Project checks beyond sign-off
 # The floorplan targets (utilization, outlines, channels) are held by
 # flow/lib/check_placed.tcl in check-tile and check-top, so they are not here.
+# They judge the Vt-recovered level where it has been built, else the
+# latest stage of the closed one.
 CHECKS := build/checks
-latest_db = $(firstword $(wildcard build/$(1)/final.odb build/$(1)/route.odb build/$(1)/cts.odb build/$(1)/place.odb))
+latest_db = $(firstword $(wildcard build/$(1)_vt/final.odb build/$(1)/final.odb build/$(1)/route.odb \
+	build/$(1)/cts.odb build/$(1)/place.odb))
 TILE_DB = $(call latest_db,ewu_tile)
 TOP_DB = $(call latest_db,ewu)
-latest_view = $(firstword $(wildcard build/$(1)/final.v) $(call latest_db,$(1)))
+latest_view = $(firstword $(wildcard build/$(1)_vt/final.v build/$(1)/final.v) $(call latest_db,$(1)))
 TILE_VIEW = $(call latest_view,ewu_tile)
 TOP_VIEW = $(call latest_view,ewu)
+level_folder = $(if $(wildcard build/$(1)_vt/final.odb),build/$(1)_vt,build/$(1))
+TIMING_VIEWS = FLAT_TILE_NETLIST=$(call level_folder,ewu_tile)/final.v FLAT_TOP_NETLIST=$(call level_folder,ewu)/final.v \
+	FLAT_TILE_SPEF=$(call level_folder,ewu_tile)/final.spef FLAT_TOP_SPEF=$(call level_folder,ewu)/final.spef \
+	CLOCK_TOP_NETLIST=$(call level_folder,ewu)/final.v CLOCK_TOP_SPEF=$(call level_folder,ewu)/final.spef \
+	CLOCK_TILE_VIEWS=$(call level_folder,ewu_tile)
 STA ?= sta -no_init -no_splash -exit
 
 .PHONY: checks checks-selftest
@@ -299,7 +297,8 @@ checks: $(KIT)/copied
 	else echo "CHECK scan_shift_ewu_tile FAIL not run: no netlist or database of the tile"; status=1; fi; \
 	if [ -n "$(TOP_VIEW)" ] && [ -n "$(TILE_VIEW)" ]; then checks/scan_shift $(TOP_VIEW) --tile $(TILE_VIEW) || status=1; \
 	else echo "CHECK scan_shift_ewu FAIL not run: no netlist or database of the unit"; status=1; fi; \
-	$(STA) checks/flat_timing.tcl || status=1; \
+	$(TIMING_VIEWS) $(STA) checks/flat_timing.tcl || status=1; \
+	$(TIMING_VIEWS) $(STA) checks/clock_tree.tcl || status=1; \
 	exit $$status
 
 # Each check on a broken copy, which must fail
@@ -315,5 +314,7 @@ checks-selftest: $(KIT)/copied
 	grep -h "^fault\|^CHECK" $(CHECKS)/vt_mix_selftest.log; \
 	echo "SELFTEST vt_mix $$result"; [ $$result = PASS ] || status=1; \
 	checks/scan_shift --selftest $(or $(TILE_VIEW),$(TILE)/place.odb) || status=1; \
-	FLAT_SELFTEST=1 $(STA) checks/flat_timing.tcl || status=1; \
+	FLAT_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/flat_timing.tcl || status=1; \
+	CLOCK_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/clock_tree.tcl || status=1; \
 	exit $$status
+include flow/eco/vt.mk

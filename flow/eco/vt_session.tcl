@@ -1,0 +1,166 @@
+# One mode at one corner on a level's routed database, for the Vt recovery
+
+source flow/lib/common.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+
+# Slack that every path through a swapped cell keeps at SS, and the hold
+# slack that no swap may take away (specification, Vt recovery)
+set setup_guard 10.0
+set hold_guard 0.0
+
+# Libraries of the corner
+# VT_KIT holds copies of the kit's Liberty in which the clock gates' output
+# arcs have no when condition, as sign-off reads them. With the condition,
+# case analysis on scan_en changes the gated clocks' latency, and shift setup
+# at SS came out 12 ps below sign-off's on the tile. The unit reads the recovered tile's views,
+# which VT_VIEWS names, in place of those of the closed tile.
+set kit_dir $::env(VT_KIT)
+source $platform_dir/liberty_suppressions.tcl
+set corner_name [string tolower $corner]
+foreach file [cell_libraries $corner $vt_flavours] {
+    read_liberty $file
+}
+foreach macro $macro_masters {
+    read_liberty [macro_library $macro]
+}
+foreach block $hardened_blocks {
+    read_liberty $::env(VT_VIEWS)/${block}_$corner_name.lib
+}
+
+# Database, mode constraints and the closed design's parasitics
+# The SDC asks for clock arrivals, so the parasitics are read before it too.
+# The timer keeps each net's reduced model from the first arrival query.
+read_db $::env(VT_DB)
+read_spef $::env(VT_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/${design}_$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(VT_SPEF)
+
+# Checks and analysis type as sign-off sets them
+# The SDC's port drivers give no input transition, which puts a 150 ps slew
+# on the clock port. Sign-off has timed hold both with it and with the 55 ps
+# of a driver whose input switches in 0 ps (tile hold at FF +0.8 and +5.9 ps),
+# so the session keeps the SDC's drivers, the lower of the two.
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+set block [ord::get_db_block]
+
+# Swap record: instance, master in the closed database, master now
+proc read_swaps {file} {
+    set swaps [dict create]
+    if {![file exists $file]} {
+        return $swaps
+    }
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        lassign $line instance original current
+        dict set swaps $instance [list $original $current]
+    }
+    close $channel
+    return $swaps
+}
+
+proc write_swaps {file swaps} {
+    set channel [open $file.tmp w]
+    dict for {instance masters} $swaps {
+        lassign $masters original current
+        if {$original ne $current} {
+            puts $channel [list $instance $original $current]
+        }
+    }
+    close $channel
+    file rename -force $file.tmp $file
+}
+
+# Master one Vt step away, with the same stem
+proc vt_neighbour {master direction} {
+    set order {SL L R}
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+        return ""
+    }
+    set index [expr {[lsearch $order $vt] + $direction}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    return $stem[lindex $order $index]
+}
+
+# Swapped cells on a path, and with its neighbours also those that load its
+# nets or drive another input of its cells. A Vt step changes input
+# capacitance by up to 10% (mostly down, up for some LVT to RVT pairs), and
+# a slower side input can set the output slew that the path then carries.
+proc path_swaps {path_end swaps with_neighbours} {
+    set found {}
+    foreach pin [[$path_end path] pins] {
+        set instance [sta::sta_to_db_inst [$pin instance]]
+        if {$instance eq "NULL"} continue
+        set nearby [list $instance]
+        if {$with_neighbours} {
+            foreach iterm [$instance getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                foreach other [$net getITerms] {
+                    if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
+                        lappend nearby [$other getInst]
+                    }
+                }
+            }
+        }
+        foreach other $nearby {
+            if {[dict exists $swaps [$other getName]]} {
+                lappend found [$other getName]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc end_paths {min_max slack_limit} {
+    return [find_timing_paths -path_delay $min_max -slack_max $slack_limit \
+                -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+}
+
+proc worst_path_slack {min_max} {
+    set ends [find_timing_paths -path_delay $min_max -group_path_count 1 -sort_by_slack]
+    if {$ends eq ""} {
+        return "none"
+    }
+    return [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+}
+
+proc summary {label} {
+    global mode corner
+    puts [format "%s %s %s: setup WNS %s ps, hold WNS %s ps" $label $mode $corner \
+              [worst_path_slack max] [worst_path_slack min]]
+}
+
+# Nets whose driver now breaks the slew or capacitance limit
+proc electrical_violators {file} {
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits > $file
+    set drivers {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [[$iterm getInst] getName]
+            }
+        }
+    }
+    close $channel
+    return [lsort -unique $drivers]
+}
+
+proc save_outputs {out} {
+    write_db $out/final.odb.tmp
+    file rename -force $out/final.odb.tmp $out/final.odb
+    write_def $out/final.def
+    write_verilog -remove_cells {FILLER* TAPCELL*} $out/final.v
+}
