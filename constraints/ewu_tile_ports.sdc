@@ -4,7 +4,16 @@
 # The block's timing views are written without a driving cell, because
 # write_timing_model would add the clock pin's driver to every arc.
 if {![info exists ::timing_view]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+    # The unit reaches the clk pin of its farthest tile (u_tile_3) over about
+    # 50 ps of wire from a leaf buffer, with a 160 ps edge at FF and 175 ps at
+    # SS. The tile's clock splits into its two first buffers right at the pin,
+    # so the derate on that wire differs between the branches and no
+    # reconvergence credit takes it back. A HB1xp67 driving the pin gives
+    # 4.5 ps of that spread at FF (the unit 5.8 ps) and about the unit's edge
+    # at SS, where a BUFx2 gave 1 ps and a 28 ps edge.
+    set_driving_cell -lib_cell HB1xp67_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 5 [all_outputs]
 

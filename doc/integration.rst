@@ -66,6 +66,20 @@ AHB (``h*`` but ``hclk``)         1.25 ns  ``hclk``, both directions
 Every input is loaded as if driven by ``BUFx2_ASAP7_75t_R`` and every output
 drives 5 fF.
 
+The flat timing check (``checks/flat_timing.tcl``) reads the same SDC on the
+unit's netlist with every tile linked to its own netlist and parasitics. There
+the mean clock arrival is taken over the tiles' registers as well as the
+unit's own, and the 35,328 tile registers outnumber the unit's 3,809, so the
+reference pin that the SDC picks is a tile register. Sign-off sees each tile
+only through its Liberty view and takes the reference pin from the unit's own
+registers, from which the budgets above count. The two analyses therefore time
+the port paths against different clock edges. In run 13 the tiles' registers
+have a mean arrival of 696 ps at SS against 733 ps for the unit's own, so the
+flat check counts the budgets from an edge about 34 ps earlier, and an input's
+hold reads that much worse there (``rst_n`` into ``u_sf_drain.sent[0]_reg``
+has -17.3 ps flat and +16.4 ps in sign-off). At FF the two means are 12 ps
+apart. Paths from register to register do not depend on the reference pin.
+
 Scan
 ====
 

@@ -34,4 +34,6 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 12  unit     sign-off    +12.6      0         -4.6       0          0     3,335        r12_top_eco_slew
 13  unit     ECO route   +12.2      0         +9.3       0          0                  r13_top_eco_port_hold
 13  unit     sign-off    +8.1       0         +10.6      0          0     3,336        r13_top_eco_port_hold
+14  tile     global rt.  +3.4       0         +10.0      0                4,796        r14_tile_clock_pin
+14  tile     sign-off    +9.9       0         +5.8       0          0     4,764        r14_tile_clock_pin
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

@@ -83,13 +83,11 @@ if {$stage eq "place"} {
 
 # Electrical limits
 # On placement estimates before the tree, and again on the global routes with
-# a wider margin, since routed nets came out up to 8% slower. The
-# clock nets are held for the second pass, since repair_design would buffer
-# the clock root as a long wire.
-if {$stage eq "place"} {
-    repair_design -slew_margin 10 -cap_margin 10
-}
-if {$stage eq "grt"} {
+# a wider margin, since routed nets came out slower once extracted (up to 8%
+# for most, 31% for the 96 loads of rst_n's last buffer). The clock nets are
+# held for the second pass, since repair_design would buffer the clock root as
+# a long wire.
+proc repair_limits {margin} {
     set held {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
@@ -97,10 +95,16 @@ if {$stage eq "grt"} {
             lappend held $net
         }
     }
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin $margin -cap_margin 20
     foreach net $held {
         $net setDoNotTouch 0
     }
+}
+if {$stage eq "place"} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
+if {$stage eq "grt"} {
+    repair_limits 30
 }
 
 # Setup
@@ -108,10 +112,17 @@ if {$stage eq "grt"} {
 # RVT through the dont_use list.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
+# Setup repair removes buffers, those that repair_design has just put on long
+# nets among them, so the limits are repaired once more on the global routes.
+if {$stage eq "grt"} {
+    repair_limits 30
+}
+
 # Hold, once the tree is built
-# The margin of 10 ps covers the 4 to 6 ps by which hold inside the tile
-# reads worse in flat timing of the unit than alone, and the change from
-# estimated to extracted wires.
+# The margin of 10 ps covers the change from estimated to extracted wires,
+# and the 2 ps by which hold inside the tile still reads worse in flat timing
+# of the unit than alone, since the clk pin's modelled edge is faster at FF
+# than the unit's.
 if {$stage in {cts grt}} {
     repair_timing -hold -hold_margin 10
 }
