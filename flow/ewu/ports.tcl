@@ -65,10 +65,10 @@ proc port_spread {registers} {
 }
 
 # Brings each leaf's group of port registers to the target arrival at SS.
-# A late group is hung on the net above its leaf where that comes nearer the
-# target, and then an early group gets its own copy of the leaf behind a
-# chain of delay buffers. Copies fed from higher up, or balanced in further
-# rounds, loaded the nets above and drifted later each round (run 17 trials).
+# A late group gets its own copy of the leaf one level up, and then an early
+# group gets its own copy behind a chain of delay buffers. Copies fed from
+# two levels up through delay chains, or balanced in further rounds, loaded
+# the nets above and drifted later each round (run 17 trials).
 proc balance_port_groups {registers target update prefix} {
     global delay_master link_delay
     set block [ord::get_db_block]
@@ -108,16 +108,31 @@ proc balance_port_groups {registers target update prefix} {
                     $clock_pin connect $copy_net
                 }
                 puts [format "%s: %d port registers %.1f ps early, own copy behind %d buffers" $name [llength $entries] [expr {-$offset}] $links]
-            } elseif {$pass eq "late" && $offset > 0} {
-                # Only when the level above comes nearer the mean
-                if {abs([arrival $input] - $target) >= $offset} continue
-                set net [$input getNet]
+            } elseif {$pass eq "late" && $offset > $link_delay / 2} {
+                # A copy of the leaf fed from the net above its parent comes a
+                # stage earlier. Hanging the registers themselves on the net
+                # above put 80 of them on one branch and made the SRAM clock
+                # fed from it 200 ps late (run 17 first start).
+                set parent [net_driver [$input getNet]]
+                if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
+                set net [[$parent findITerm A] getNet]
+                set stage_delay [expr {$offset + $target - [arrival $input]}]
+                set predicted [expr {[arrival [$parent findITerm A]] + $stage_delay}]
+                if {abs($predicted - $target) >= $offset} continue
+                lassign [$leaf getLocation] x y
+                set copy [odb::dbInst_create $block [$leaf getMaster] clkbuf_${prefix}_$name]
+                set copy_net [odb::dbNet_create $block clknet_${prefix}_$name]
+                $copy_net setSigType CLOCK
+                [$copy findITerm A] connect $net
+                [$copy findITerm Y] connect $copy_net
+                $copy setLocation $x $y
+                $copy setPlacementStatus PLACED
                 foreach entry $entries {
                     set clock_pin [lindex $entry 0]
                     $clock_pin disconnect
-                    $clock_pin connect $net
+                    $clock_pin connect $copy_net
                 }
-                puts [format "%s: %d port registers %.1f ps late, moved to the net above" $name [llength $entries] $offset]
+                puts [format "%s: %d port registers %.1f ps late, own copy fed from above its parent" $name [llength $entries] $offset]
             }
         }
     }
