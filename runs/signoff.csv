@@ -30,3 +30,18 @@ ewu_tile,setup_slack_ns,0.009922
 ewu_tile,synth_cells,32895
 ewu_tile,timed_endpoints,18016
 ewu_tile,wire_length_um,130757
+ewu_tile_vt,bench_cycles,24645
+ewu_tile_vt,bench_pairs_per_cycle,8
+ewu_tile_vt,bench_wave_pass_cycles,16422
+ewu_tile_vt,cell_area_um2,4764.5
+ewu_tile_vt,core_area_um2,7586.75
+ewu_tile_vt,die_area_um2,7967.69
+ewu_tile_vt,excepted_endpoints,0
+ewu_tile_vt,exceptions,2
+ewu_tile_vt,hold_slack_ns,0.005755
+ewu_tile_vt,period_ns,0.943
+ewu_tile_vt,power_mw,13.5911
+ewu_tile_vt,setup_slack_ns,0.009922
+ewu_tile_vt,synth_cells,32895
+ewu_tile_vt,timed_endpoints,18016
+ewu_tile_vt,wire_length_um,130757

@@ -19,11 +19,11 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
 reason = "Vt recovery on the routed tile: LVT and SLVT cells off the clock tree and the port paths move to a higher Vt of the same footprint"
 
-# Leakage at TT, 25 C below the closed tile's (0.0437 mW in run 07). The Vt
+# Leakage at TT, 25 C below the closed tile's (0.0438 mW in run 14). The Vt
 # classes have no sign-off figure, so checks/vt_mix.tcl holds the mix.
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.0436
+max = 0.0437
 
 [[mode]]
 name = "func"
