@@ -36,8 +36,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Setup repair resizes and swaps cells only. Its rebuffering stopped on a
+# net whose global route it could not rebuild (RSZ-0074 on
+# u_feeder.vector_last[8]_reg/QN in run 17, with the stored routes and with
+# fresh ones), and repair without global routes crashed.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
 
 # Slow nets
 # repair_design stops on this database (run 11), so the buffer that drives a
