@@ -19,12 +19,12 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "Vt recovery on the routed unit: its own LVT and SLVT cells off the clock tree move to a higher Vt of the same footprint, and the tiles are the recovered tile"
 
-# Leakage at TT, 25 C below the closed unit's (1.318 mW in run 13, with the
+# Leakage at TT, 25 C below the closed unit's (1.3204 mW in run 17, with the
 # tiles and memories). The Vt classes have no sign-off figure, so
 # checks/vt_mix.tcl holds the mix.
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.317
+max = 1.320
 
 [[mode]]
 name = "func"
