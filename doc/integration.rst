@@ -5,47 +5,75 @@ Prinia-EWU integration notes
 The unit ``ewu`` is one hardened block with eight hardened tiles inside. The
 die carries 24 copies, one for each home region. These notes give what the
 chip's integrator needs beside the interface specification, which fixes the
-ports, registers and their behaviour.
+ports, registers and their behaviour. The block delivered is the one after
+Vt recovery (release 1.0); its figures below come from run 17 and the
+recovery of run 15 unless a line names another run.
 
-Views
-=====
+Placing the unit
+================
 
-============================ =================================================
-View                         Source
-============================ =================================================
-RTL                          ``rtl/``, top ``ewu``, package ``ewu_pkg``
-Synthesized netlist          ``build/ewu/synth.v`` (``make synth-top``)
-GDS                          ``build/ewu/final.gds``, with the tiles' GDS
-                             merged (``make final-top``)
-Final netlist and SPEF       ``build/ewu/final.v``, ``build/ewu/final.spef``
-Abstract and timing          ``build/ewu/ewu.lef`` and ``ewu_{ss,tt,ff}.lib``
-Tile views                   the same files under ``build/ewu_tile``
-SDC                          ``constraints/ewu_func.sdc`` (functional) and
-                             ``constraints/ewu_shift.sdc`` (scan shift)
-============================ =================================================
+The unit's die is 442.260 x 221.130 um with its core inset by 2.16 um on
+every side. It may be placed in any of the eight orientations, with pins on
+the same edges relative to the block. Signals are routed on M1 to M7, and
+M8 and M9 hold only the unit's supply grid, so the chip's own routing above
+the unit may use neither. The tiles inside route on M1 to M5.
 
-``make handoff`` builds all of these for both levels and collects them in
-``build/handoff``. The SDC files source each other from ``constraints/``,
-and the port budgets take the mean clock arrival from the ``signoff``
-installation's ``sdc.tcl``, so they are read from the repository's top
-folder on a machine that has ``signoff``. The memories have no layout, so
-their cells in the GDS are empty.
+===== ========================================= ======= =======================
+Edge  Pins                                      Layer   Span of the edge
+===== ========================================= ======= =======================
+west  ``particle_*``, ``clk``, ``rst_n``        M4      25% to 75%
+east  ``force_*``, ``sf_*``                     M4      15% to 85%
+north ``h*`` (AHB-Lite and ``hclk``,            M5      2% to 30%, from the
+      ``hresetn``)                                      west end
+south ``scan_*``                                M5      40% to 60%
+===== ========================================= ======= =======================
 
-Each timing view is written in an OpenROAD session with one corner loaded
-and from an SDC without ``set_driving_cell``, because
-``write_timing_model`` would otherwise add the clock port's driver to every
-arc, and a session with several corners gives the fast view the slow
-clock-to-output.
+The ports of each group are spread evenly over their span in bus order.
+The exact positions are in the LEF.
 
 Clocks and resets
 =================
 
-``clk`` (943 ps) and ``hclk`` (2.5 ns) are asynchronous. Both resets are
-synchronous and active low, each in its own domain. The unit's port budget
-for ``rst_n`` is 236 ps from ``clk``, so it should come from a register of
-the chip's reset synchronizer near the unit's west edge. ``hresetn`` has the
-AHB inputs' 1.25 ns. Either reset may be a single cycle long, and either may
-be asserted alone. The interface specification says what each does.
+``clk`` (943 ps) and ``hclk`` (2.5 ns) are asynchronous. In scan shift both
+run at 100 MHz. Both resets are synchronous and active low, each in its own
+domain, and either may be a single cycle long and asserted alone.
+
+``rst_n`` is taken into one register beside its pin and reaches the logic
+two ``clk`` cycles later (reset latency 2), and the tiles two cycles after
+that. ``particle_ready`` is low in every cycle in which the logic behind the
+port is in reset. At power-up ``rst_n`` must be held low for at least three
+``clk`` cycles after the clock starts, since the ports' valid and ready
+outputs are unknown until the reset has reached their registers. The port
+budget for ``rst_n`` is 236 ps from ``clk``, so it should come from a
+register of the chip's reset synchronizer near the unit's west edge.
+``hresetn`` has the AHB inputs' 1.25 ns and is used raw. The interface
+specification gives each port's behaviour in and after each reset, and the
+wait states of the first AHB transfer after it.
+
+Insertion and skew at the pins
+==============================
+
+The unit's clock tree starts at the ``clk`` pin. Its registers on port paths
+(the particle port's stage and the reset capture register by the west pins,
+the drains' output stages by the east pins, and the scan chains' ends) are
+clocked at the arrivals below after the pin, on the routed unit with
+extracted parasitics (``checks/clock_tree.tcl``, run 17). The arrivals are
+the late ones, with the 5% derate. Sign-off measures the port registers
+midway between early and late and puts their mean at 718.7 ps at SS, with
+the farthest 31.7 ps from it (23.1 ps at TT, 21.8 ps at FF). The chip's
+clock tree should treat the pin as a sink with this insertion.
+
+========================== =========== =========== ===========
+Figure                     SS          TT          FF
+========================== =========== =========== ===========
+Port registers, mean       781.6 ps   568.0 ps   442.6 ps
+Farthest from that mean    18.4 ps   11.5 ps   10.5 ps
+Tiles' clock pins, mean    467.4 ps   345.3 ps   273.2 ps
+Latest register            882.9 ps   630.2 ps   484.4 ps
+========================== =========== =========== ===========
+
+``hclk`` reaches only the AHB slave's registers at the west end of the
+north edge, 302 ps after its pin at SS.
 
 Port budgets
 ============
@@ -79,6 +107,30 @@ flat check counts the budgets from an edge about 34 ps earlier, and an input's
 hold reads that much worse there (``rst_n`` into ``u_sf_drain.sent[0]_reg``
 has -17.3 ps flat and +16.4 ps in sign-off). At FF the two means are 12 ps
 apart. Paths from register to register do not depend on the reference pin.
+Since the port change ``rst_n`` reaches only its capture register, and in
+run 17 the same offset shows on ``particle_valid`` into
+``u_port.state[74]_reg`` (-9.6 ps of hold at FF flat) and on ``scan_in[0]``
+in shift (-12.6 ps), while sign-off meets hold on every port path.
+
+Power
+=====
+
+The unit has one supply, VDD at 0.7 V, and ground VSS. Its grid has rails on
+M1 and M2, M5 and M6 straps for the cells, M7 straps every 10.8 um, and M8
+and M9 straps 2 um wide every 7.2 um. The tiles' grids end in M5 straps,
+which the unit's grid joins through M6 and M7. The chip feeds the unit on
+its M9 straps at bump positions: an array of 11 columns 43.2 um apart and 9
+rows 24 um apart, with the rails alternating in both directions, so that a
+rail's bumps are 48 um apart along a column. ``signoff/bumps.py`` gives the
+feed points that sign-off uses.
+
+On the sustained workload the unit draws 189.9 mW at TT (run 17,
+sign-off), about 271 mA on each rail. Its static drop is 1.30% on VDD and
+1.30S% on VSS within the unit's grid, against its share of 2.5% of the 3%
+limit; the tiles take the other 0.5% (0.13% measured in a tile). The figure
+rests on the memories' powers of the design specification (1.5 mW for each
+sum memory and 2.5 mW for each particle buffer), since they have no power
+views.
 
 Scan
 ====
@@ -87,12 +139,38 @@ The unit has ten chains: chain k (0 to 7) runs through tile k's four chains,
 chain 8 holds the top's ``clk`` registers and chain 9 its ``hclk``
 registers. ``scan_en`` must be 0 in functional use. In shift both clocks
 run at 100 MHz. The scan flip-flops have only an inverted output, so the
-data of a chain inverts at each flip-flop.
+data of a chain inverts at each flip-flop. Chain lengths are 4,416 for chains 0 to 7, 3,813 for chain 8 and 102 for chain 9 (run 17).
 
-Power
+Views
 =====
 
-The tiles' grids end in M5 straps. The unit's grid runs on M8 and M9 and
-joins the tiles through M6 and M7. The chip should feed the unit at bump
-positions on its M9 straps. The static drop limit is 3% in all, shared as
-0.5% inside a tile and 2.5% in the unit's grid.
+``make handoff`` builds the views of both levels after Vt recovery in
+``build/handoff``, one folder a level, with a manifest that names the commit
+and run that built them and a checksum of each file.
+
+=========================== ==================================================
+View                        File
+=========================== ==================================================
+Layout                      ``LEVEL.gds``, the unit's with the tiles merged
+Abstract                    ``LEVEL.lef``
+Timing                      ``LEVEL_ss.lib``, ``LEVEL_ff.lib``,
+                            ``LEVEL_tt.lib``
+Netlist                     ``LEVEL.v``
+Parasitics                  ``LEVEL_ss.spef``, ``LEVEL_ff.spef``,
+                            ``LEVEL_tt.spef``, one extraction, since the kit
+                            has one set of rules
+Constraints                 ``LEVEL_func.sdc`` (functional),
+                            ``LEVEL_shift.sdc`` (scan shift), written flat
+                            with the reference pins resolved
+=========================== ==================================================
+
+Each timing view is written in an OpenROAD session with one corner loaded
+and from an SDC without ``set_driving_cell``, because
+``write_timing_model`` would otherwise add the clock port's driver to every
+arc, and a session with several corners gives the fast view the slow
+clock-to-output.
+
+The memories (``fakeram_256x128`` and ``fakeregfile_128x64``) have no
+layout and only typical timing views. Their cells in the GDS are empty,
+sign-off times them with a 10% derate, and every figure on their paths, the
+unit's power and its IR drop included, is an estimate.

@@ -1,6 +1,56 @@
-==========================================================
-Run 15 (draft): Vt recovery, trial on the run 07 and 13 databases
-==========================================================
+====================================
+Run 15: Vt recovery at both levels
+====================================
+
+The Vt recovery ECO ran by make on the closed tile of run 14 and the closed
+unit of run 17 (``make vt-tile``, ``make vt-top``, then ``signoff run`` on
+``signoff/ewu_tile_vt.toml`` and ``signoff/ewu_vt.toml`` with ``--record``).
+Before that it was tried on copies of the run 07 tile and the run 13 unit;
+that trial follows the final figures below.
+
+Final figures
+=============
+
+Tile (run 14 closed, recovered at commit 579b169), from
+``build/ewu_tile_vt/vt_record.txt`` and sign-off:
+
+============================= ====================== ==================== ===============
+Figure                        Closed                 Recovered            Limit
+============================= ====================== ==================== ===============
+RVT / LVT / SLVT cells        27,569 / 1,601 / 3,850 30,434 / 2,266 / 320
+RVT / SLVT share              83.5 / 11.7%           92.2 / 1.0%          >= 30 / <= 25%
+TT 25 C leakage, std. cells   42.63 uW               8.95 uW              below closed
+sign-off leakage figure       0.0438 mW              0.0093 mW            below 0.0437 mW
+setup WNS func SS             +9.9 ps                +9.9 ps              >= 0
+setup WNS func FF             +137.4 ps              +137.4 ps            >= 0
+hold WNS SS / FF (both modes) +20.7 / +5.8 ps        +20.7 / +5.8 ps      >= 0
+============================= ====================== ==================== ===============
+
+The swap moved 4,544 cells and no guard session took one back. Sign-off of
+the recovered tile: ``SIGNOFF PASS ewu_tile_vt: 28 passed; not applicable:
+macros, antenna, rebuilt, levels, faults, record``, with ``frozen``
+confirming that no cell moved and no wire changed.
+
+Unit (run 17 closed, with the recovered tile's views):
+
+============================= ====================== ================== ==============
+Figure                        Closed                 Recovered          Limit
+============================= ====================== ================== ==============
+RVT / LVT / SLVT cells        22,915 / 2,611 / 1,846 26,324 / 764 / 284
+RVT / SLVT share              83.7 / 6.7%            96.2 / 1.0%        >= 30 / <= 25%
+TT 25 C leakage, own cells    22.58 uW               7.09 uW            below closed
+setup WNS func SS             -35.5 ps               -35.5 ps           >= 0
+setup WNS shift SS            +634.6 ps              +604.2 ps          >= 0
+setup WNS func FF             +222.7 ps              +215.3 ps          >= 0
+hold WNS SS / FF (both modes) +21.1 / +10.8 ps       +20.8 / +11.3 ps   >= 0
+============================= ====================== ================== ==============
+
+The unit swapped 3,956 cells. Its setup miss at SS (two clock-gate enables,
+run 17) is below the 10 ps guard, so the recovery left those paths as they
+were. UNIT_SIGNOFF
+
+Trial on the run 07 and run 13 databases
+========================================
 
 This record is a trial of the Vt recovery ECO on copies of the closed tile
 of run 07 and the closed unit of run 13. The closure runs will rebuild both
@@ -71,8 +121,8 @@ The ECO also reads the kit's Liberty with no when
 condition on the clock gates' output arcs, as sign-off does, which moved
 shift setup at SS from 5,715 to 5,727 ps, the figure sign-off gives.
 
-Sign-off of the recovered tile
-------------------------------
+Sign-off of the trial tile
+--------------------------
 
 The recovered tile went through a whole sign-off run with the closed
 database as the frozen start (``signoff run signoff/ewu_tile_vt.toml -D
@@ -124,10 +174,10 @@ The unit's leakage above counts its own cells. With the eight tiles, each
 4.7 times lower, the standard cells of the whole unit fall from 361.7 uW to
 78.8 uW at TT. The unit's sign-off configuration was validated but not run.
 
-What was not run
-----------------
+What was run on the final databases
+===================================
 
-The record of the unit rests on the run 07 tile's recovery and the run 13
-unit, not on the databases that closure will now rebuild. Flat timing
-(``checks/flat_timing.tcl``) and the scan shift simulation were not run on
-the recovered netlists.
+``make checks`` ran on the recovered netlists and databases: the Vt mix of
+both levels, scan shift through all ten chains, four-state, latency and slot
+counts pass; flat timing and ``checks/clock_tree.tcl`` fail as run 17
+records.

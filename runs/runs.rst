@@ -36,4 +36,11 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 13  unit     sign-off    +8.1       0         +10.6      0          0     3,336        r13_top_eco_port_hold
 14  tile     global rt.  +3.4       0         +10.0      0                4,796        r14_tile_clock_pin
 14  tile     sign-off    +9.9       0         +5.8       0          0     4,764        r14_tile_clock_pin
+15  tile     Vt ECO      +9.9       0         +5.8       0          0     4,764        r15_vt_recovery
+16  unit     grid trials                                                               r16_unit_grid
+17  unit     clock tree  -8.7       -11       +4.3                                     r17_unit_closure
+17  unit     global rt.  -31.2      -178      +18.9      0                             r17_unit_closure
+17  unit     ECO route   -35.5      -67       +14.4      0          0                  r17_unit_closure
+17  unit     sign-off    -35.5      -67       +10.8      0          0     3,597        r17_unit_closure
+15  unit     Vt ECO      -35.5      -67       +11.3      0          0     3,597        r15_vt_recovery
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

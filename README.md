@@ -12,41 +12,58 @@ port on its own clock.
 
 ![Unit after routing](doc/images/ewu_layout.png)
 
-The unit after routing (run 13): eight tiles (green) in two rows around the
+The unit after routing (run 17): eight tiles (green) in two rows around the
 spine, the particle buffers in the west column and the sum memories in two
-east columns (purple), the top's own cells in blue. Drawn by
-`make pictures`, which also draws the routed tile
-(`doc/images/ewu_tile_layout.png`).
+east columns (purple), the top's own cells in blue. `make pictures` draws it,
+the routed tile (`doc/images/ewu_tile_layout.png`) and the unit's static IR
+drop map (`doc/images/ewu_ir_map.png`).
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. Both levels are routed to GDS and have
-been through a whole sign-off run. The tile gives SIGNOFF PASS (runs 07 and
-10). The unit's run gives SIGNOFF FAIL. Its setup and hold are met in both
-modes at every corner, and two misses stand open in `signoff/pending`:
-clock skew at its port registers (92.3 ps against 47 ps) and static IR drop
-(4.0% against 2.5%). The flat timing across both levels misses hold on an
-`rst_n` path, whose port budget it takes from both levels' registers
-together, and by 1 ps inside one tile. The RTL is proposed for freeze at
-commit 3057fff, with the outlines below.
+Release 1.0 is commit `0c997f7`: the unit after closure run 17 and
+the Vt recovery of run 15 at both levels, with the hand-off views of `make
+handoff`. **It is not signed off.** The tile gives SIGNOFF PASS, closed
+(run 14) and after its Vt recovery (run 15). The unit gives SIGNOFF FAIL,
+closed and recovered alike, on three items listed in `signoff/pending`:
 
-Unit figures come from run 13, built from commit 3cf6f6f (`make
-final-top`, then `signoff run signoff/ewu.toml --record`, and `make
-checks`). Tile figures come from run 07 (commit 56db9a5); its layout and
-views are unchanged since, and its sign-off run was repeated on the current
-RTL with the same figures.
+- setup at SS misses by 35.5 ps on the enables of two register-file clock
+  gates, which the clock tree clocks 218 ps before the feeder register that
+  launches them; the ECO's repair could not close it on routed wires;
+- twelve `hclk` clock pins have a 181 ps edge at TT against 60 ps, behind a
+  leaf buffer that the tree builder put 142 um from two of its registers;
+- one data pin is 8 ps over the slew limit at SS after the ECO's second
+  route.
+
+The project's flat timing check misses as well (the same setup paths, and
+hold by up to 13 ps on input paths whose port budgets it counts from both
+levels' mean clock arrival), and the tiles' clock pins spread 2.4 ps more
+than the specification's target at SS. Everything else closed in this round:
+the port registers (31.7 ps of skew at SS against 47.15 ps, down from
+92.3 ps), the static IR drop (1.30% against 2.5%, down from 4.0%), the
+tile's hold as the unit clocks it (+4.0 ps flat at FF against run 13's
+unit, in run 14's own flat sessions), and the AHB wait states after a
+reset, which the interface specification now gives and the bench checks. `signoff run --release` was
+not run, since items are open.
+
+Unit figures come from run 17 (commit 5d79622, `make final-top`, then
+`signoff run signoff/ewu.toml --record` and `make checks`) and its recovery
+(run 15, `make vt-top` and `signoff run signoff/ewu_vt.toml --record`).
+Tile figures come from run 14 (commit 318c1bc) and its recovery (run 15,
+commit 579b169). The memories have typical-only timing views, so every
+figure on their paths, the unit's power and IR drop included, is an
+estimate with a 10% derate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, tile | 943 ps, slack >= 0 | +22.8 ps, routed and extracted | run 07, sign-off | met |
-| Hold at SS and FF, tile | >= 0 | +5.9 ps (FF, the worse) | run 07, sign-off | met |
-| Core clock at SS, unit | 943 ps, slack >= 0 | +8.1 ps | run 13, sign-off | met |
-| Hold at SS and FF, unit | >= 0 | +10.6 ps (FF, the worse) | run 13, sign-off | met |
-| Flat timing, both levels | setup and hold >= 0 | setup +21 ps at SS; hold -17.3 ps (func) and -23.8 ps (shift) at SS on an `rst_n` path, -1.0 ps at FF inside a tile | run 13, `checks/flat_timing.tcl` | open |
+| Core clock at SS, tile | 943 ps, slack >= 0 | +9.9 ps, closed and recovered | runs 14, 15, sign-off | met |
+| Hold at SS and FF, tile | >= 0 | +5.8 ps (FF, the worse) | runs 14, 15, sign-off | met |
+| Core clock at SS, unit | 943 ps, slack >= 0 | -35.5 ps on two clock-gate enables (+158 ps at TT, +223 ps at FF) | run 17, sign-off | open |
+| Hold at SS and FF, unit | >= 0 | +10.8 ps (FF, the worse), +11.3 ps recovered | runs 17, 15, sign-off | met |
+| Flat timing, both levels | setup and hold >= 0 | setup -35 ps at SS (same paths); hold -10 ps at FF and -13 ps in shift on input paths (runs 17, 15); +4.0 ps inside the tiles at FF (run 14's flat sessions) | `checks/flat_timing.tcl` | open |
 | Tile cells (estimate 30,000) | `SLOTS` nearest | 32,895 at `SLOTS` = 4 | run 01 | `SLOTS` set |
-| Unit's own cells (estimate 14,000) | 42,000 (1.5 x 28,000) | 15,164 | run 13, sign-off | met |
-| Tile outline | near square, 62% | die 89.154 x 89.370 um, 63.0% after routing | run 07 | met |
-| Unit outline | 2:1 | die 442.260 x 221.130 um | run 13 | met |
+| Unit's own cells (estimate 14,000) | 42,000 (1.5 x 28,000) | 16,143 | run 17, sign-off | met |
+| Tile outline | 7,810 to 7,968 um2, near square, 62% | 89.154 x 89.370 um (7,967.7 um2), 63.0% after routing in run 07 | run 14, sign-off | met |
+| Unit outline | 95,840 to 97,800 um2, 2:1 | 442.260 x 221.130 um (97,797 um2) | run 17, sign-off | met |
 | Channels between tiles | <= 10 um | 4.32 um | run 04 | met |
 | Memory channels | >= 10 um | 11.61 um | run 04 | met |
 | Pair path latency | <= 16 cycles | 15 for every slot at `SLOTS` 4, 8 and 12 | `checks/latency` | met on RTL |
@@ -54,23 +71,25 @@ RTL with the same figures.
 | Pairs a cycle | >= 8.0 | 8.000 (also at `SLOTS` 8 and 12) | bench `workload`, `checks/slot_counts` | met |
 | Wave pass cycles | <= 16,448 | 16,422 (also at `SLOTS` 8 and 12) | bench `workload`, `checks/slot_counts` | met |
 | Static IR drop, tile | <= 0.5% | 0.13% | run 07, sign-off | met |
-| Static IR drop, unit | <= 2.5% | 4.0% VDD, 3.4% VSS, at the east sum memories | run 13, sign-off | open |
-| DRC and LVS | clean | 0 violations and LVS passes at both levels | runs 07 and 13, sign-off | met |
-| Routing layers | tile M1 to M5, unit M1 to M7 | tile M2 to M5, unit M2 to M7, 0 router violations | runs 07 and 13, sign-off | met |
-| Clock skew at port registers | 5% (47 ps) | tile 31.0 ps; unit 92.3 ps at SS | runs 07 and 13, sign-off | tile met, unit open |
-| Slew | Liberty's limits (0.32 ns) | both levels within, tile worst 0.282 ns | runs 07 and 13, sign-off | met |
-| Scan chains | 4 (tile), 10 (unit) | shift correctly through all on the routed netlists, lengths 1,104 and 4,416 x 8, 3,799, 102 | run 13, `checks/scan_shift` | met |
-| Four-state reset | no unknown control output | 0 of 1,161 samples, RTL and netlists | run 13, `checks/four_state` | met |
-| Vt mix, SLVT / RVT | <= 25% / >= 30% | tile 11.7% / 83.4%, unit 7.3% / 81.5% (routed) | run 13, `checks/vt_mix.tcl` | met, before recovery |
-| TT 25 C leakage | recorded | tile 42.55 uW, unit's own cells 21.30 uW (routed) | run 13, `checks/vt_mix.tcl` | before recovery |
-| Mutants | 85% of 30, 70% of 20 | tile 29/30, 18/20; unit 29/30, 17/20 | runs 07 and 13 | met |
-| Coverage | 90% lines and branches | tile 100% / 100%; unit 100% / 99.75% | runs 07 and 13 | met |
-| Power on the workload | recorded | tile 13.8 mW; unit 188.9 mW with its tiles and memories | runs 07 and 13, sign-off | |
+| Static IR drop, unit | <= 2.5% | 1.30% VDD, 1.11% VSS | run 17, sign-off | met |
+| DRC and LVS | clean | 0 violations and LVS passes at both levels, closed and recovered | runs 14, 15, 17, sign-off | met |
+| Routing layers | tile M1 to M5, unit M1 to M7 | tile M2 to M5, unit M2 to M7, 0 router violations | runs 14 and 17 | met |
+| Clock skew at port registers | 5% (47 ps) | tile 30.6 ps; unit 31.7 ps at SS, 23.1 at TT, 21.8 at FF | runs 14 and 17, sign-off | met |
+| Clock-pin slew at TT | 60 ps | tile 33 ps; unit 181 ps on 12 `hclk` pins | runs 14 and 17, sign-off | unit open |
+| Slew | Liberty's limits (0.32 ns) | tile 0.244 ns; unit one pin at 0.328 ns | runs 14 and 17, sign-off | unit open |
+| Unit clock tree | specification's targets | port registers within 18.4 ps of their mean at SS; tiles' pins within 32.4 ps (target 30); latest register 883 ps (target 900) | run 17, `checks/clock_tree.tcl` | tiles' pins open |
+| Reset latency | specified | 2 cycles at the top, 4 in the tiles | interface specification, bench | met |
+| Scan chains | 4 (tile), 10 (unit) | shift correctly through all on the recovered netlists, lengths 1,104 and 4,416 x 8, 3,813, 102 | runs 17, 15, `checks/scan_shift` | met |
+| Four-state reset | no unknown control output | 0 of 1,155 samples, RTL and netlists | `checks/four_state` | met |
+| Vt mix, SLVT / RVT | <= 25% / >= 30% | tile 1.0% / 92.2%, unit 1.0% / 96.2% after recovery (11.7 / 83.5% and 6.7 / 83.7% closed) | run 15, `checks/vt_mix.tcl` | met |
+| TT 25 C leakage, standard cells | recorded, lower after recovery | tile 42.63 -> 8.95 uW; unit's own cells 22.58 -> 7.09 uW | run 15, `checks/vt_mix.tcl` | met |
+| Mutants | 85% of 30, 70% of 20 | tile 29/30, 18/20; unit 29/30, 18/20 | runs 14 and 17, sign-off | met |
+| Coverage | 90% lines and branches | tile 100% / 100%; unit 100% / 99.75% | runs 14 and 17, sign-off | met |
+| Power on the workload | recorded | tile 13.59 mW recovered; unit 189.9 mW with its tiles and memories | runs 15 and 17, sign-off | |
 
-The memories have typical-only timing views, so every figure on their
-paths is an estimate with a 10% derate. The mutants that survive at either
-level change no port under legal stimulus; the specification's section
-Surviving mutants gives the reason for each.
+The mutants that survive at either level change no port under legal
+stimulus; the specification's section Surviving mutants gives the reason
+for each.
 
 ## Using the repository
 
@@ -88,13 +107,17 @@ sign-off check of each level. `.ci/run` calls it on a clean clone.
 Other targets: `make final-tile`, `make final-top` and the other stage
 targets (build a level through a stage, with a saved database after each;
 the unit's last stages are `route-top`, `eco-top` and `final-top`), `make
-signoff` (both levels from a clean checkout through sign-off and the
-project's own checks), `make handoff` (GDS, LEF, Liberty, netlist, SPEF and
-SDC of both levels in `build/handoff`), `make checks` and `make
-checks-selftest` (the project's own checks, and each of them on a broken
-input), `make pictures`. On 8 threads the unit takes about two hours from
-synthesis to GDS, most of it in hold repair and the two detailed routes,
-and its sign-off run about 25 minutes.
+vt-tile` and `make vt-top` (the Vt recovery ECO on copies of the closed
+databases, with the recovered levels' views), `make signoff` (both levels
+from a clean checkout through sign-off, closed and recovered, and the
+project's own checks on the recovered level), `make handoff RUN=...` (GDS,
+LEF, Liberty and SPEF at SS, FF and TT, netlist and flat SDC of each mode of
+both recovered levels in `build/handoff`, with a manifest of commit, run and
+checksums), `make checks` and `make checks-selftest` (the project's own
+checks, and each of them on a broken input), `make pictures`. On 10 to 12
+threads the unit takes about 80 minutes from placement to GDS, most of it in
+hold repair and the two detailed routes, its Vt recovery about 15 minutes,
+and each of its sign-off runs about 30 minutes on 7.
 
 Tools the project needs, all installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD, Yosys with `read_slang`,
@@ -111,17 +134,33 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 | `model/` | the bit-exact Python model and the generator of the sine and cosine tables |
 | `tb/`, `tests/cases/` | the top-level testbench and its generated cases |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | the Tcl flow: a shared library and each level's setup, floorplan, clock and ECO files |
+| `flow/` | the Tcl flow: a shared library, each level's setup, floorplan, grid, clock and ECO files, and the Vt recovery ECO (`flow/eco/`) |
 | `checks/` | the project's own checks beyond sign-off |
 | `signoff/` | sign-off configuration, the specification's locked limits, the pending list and the generator of the IR feed points |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-- The unit's clock skew at its port registers, which are spread over the
-  whole unit, since `rst_n` and the drains' ready reach registers in many
-  places (runs 10 to 13).
-- The unit's static IR drop at its east sum memories.
-- Flat hold on the port paths, which follow the mean clock arrival of both
-  levels together, and 1 ps inside a tile at FF.
-- The Vt recovery and the leakage record before and after it.
+- Setup at SS on the enables of two register-file clock gates (-35.5 ps).
+  The macro tree clocks the gates 218 ps before the feeder register that
+  launches them, and the two trees share only the trunk. Closing it needs
+  the gates fed later in the tree, or the enable registered a cycle earlier
+  (an RTL change that would need its own reason).
+- Clock slew at TT on twelve `hclk` pins (181 ps), behind one leaf buffer of
+  the tree builder's, and one data pin over the slew limit at SS.
+- Flat hold on input paths, whose port budgets the flat check counts from
+  both levels' mean clock arrival (integration notes, section Port budgets).
+- The tiles' clock pins spread 32.4 ps from their mean at SS against the
+  specification's 30 ps.
+- The force port's output stage is not placed by its pins: its 228 port
+  registers lie along the spine from x = 160 to 388 um, beside the force
+  drain, while the structure-factor stage lies by the east pins (x = 392 to
+  428 um) and the particle stage and reset capture register by the west
+  pins. Their clocks still meet the skew limit; a placement region at the
+  east edge would put them by their pins.
+- The tile's clock pin model (HB1xp67, run 14) is now pessimistic, since the
+  unit drives each tile pin from a buffer beside it; returning it to the
+  unit's buffer needs the tile and the unit closed again.
+- The clock tree's insertion (up to 883 ps at SS) stays large: two trees
+  below a 156 ps trunk, balanced by delay chains, so paths between them pay
+  5% on most of it.
