@@ -121,8 +121,10 @@ power on the workload           188.9 mW     189.9 mW
 DRC / LVS                       0 / pass     0 / pass
 =============================== ============ ============ ============
 
-Verdict: ``SIGNOFF FAIL ewu (not signed off): 25 passed; failed: ir, slack,
-electrical; open: clocks``. The unit took 51 minutes from the clock stage to
+First verdict: ``SIGNOFF FAIL ewu (not signed off): 25 passed; failed: ir,
+slack, electrical; open: clocks``, with the pending list of run 13. With the
+list brought up to date the run was repeated: ``SIGNOFF OPEN ewu (not
+signed off): 26 passed; open: slack, clocks, electrical``. The unit took 51 minutes from the clock stage to
 the failed ECO and 24 minutes for the ECO and final stages on 10 to 12
 threads; sign-off took about 30 minutes on 7.
 
@@ -133,7 +135,7 @@ The flat timing of run 17 (with the recovered tiles, ``make checks``) misses
 setup on the same two clock gates and hold by up to 13 ps on input paths,
 whose budgets it counts from both levels' mean arrival (integration notes,
 section Port budgets). The tiles keep their clk model of run 14, which is
-now pessimistic: the unit drives each tile pin from a buffer 4 um away. The
-sign-off run read ``signoff/pending`` as it stood before this record, so its
-verdict lists ``ir`` and leaves the new misses unlisted; the pending list has
-since been brought up to date, and no sign-off run has been made with it.
+now pessimistic: the unit drives each tile pin from a buffer 4 um away. No
+run of ``make signoff`` from a clean checkout was made; every result comes
+from make runs in one build folder, whose content-hashed stages stand for
+it.

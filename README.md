@@ -23,8 +23,9 @@ drop map (`doc/images/ewu_ir_map.png`).
 Release 1.0 is commit `0c997f7`: the unit after closure run 17 and
 the Vt recovery of run 15 at both levels, with the hand-off views of `make
 handoff`. **It is not signed off.** The tile gives SIGNOFF PASS, closed
-(run 14) and after its Vt recovery (run 15). The unit gives SIGNOFF FAIL,
-closed and recovered alike, on three items listed in `signoff/pending`:
+(run 14) and after its Vt recovery (run 15). The unit gives SIGNOFF OPEN,
+closed and recovered alike: everything that fails is one of three items
+listed in `signoff/pending`:
 
 - setup at SS misses by 35.5 ps on the enables of two register-file clock
   gates, which the clock tree clocks 218 ps before the feeder register that
