@@ -47,7 +47,12 @@ hold WNS SS / FF (both modes) +21.1 / +10.8 ps       +20.8 / +11.3 ps   >= 0
 
 The unit swapped 3,956 cells. Its setup miss at SS (two clock-gate enables,
 run 17) is below the 10 ps guard, so the recovery left those paths as they
-were. UNIT_SIGNOFF
+were. Sign-off of the recovered unit (``signoff run signoff/ewu_vt.toml
+--record``, repeated with this round's pending list): ``SIGNOFF OPEN ewu_vt
+(not signed off): 27 passed; open: slack, clocks, electrical``. ``frozen``
+and the leakage goal pass (1.2977 mW against the closed unit's 1.3204 mW;
+the memories' and tiles' leakage outweigh the unit's own cells), and the
+open items are the closed unit's three.
 
 Trial on the run 07 and run 13 databases
 ========================================
