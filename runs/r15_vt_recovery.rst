@@ -70,7 +70,7 @@ for every cell first, in rounds of falling margin from 200 ps down to
 6 ps above the 10 ps guard. After each round it takes back every swap that
 sits on or beside a path below the guard. The tile was built with::
 
-    make vt-tile VT_TILE_FROM=/var/cache/ewu/baseline/ewu_tile
+    make vt-tile VT_TILE_FROM=COPY_OF_RUN_07_TILE
 
 and the swap session reported::
 
@@ -131,7 +131,7 @@ Sign-off of the trial tile
 
 The recovered tile went through a whole sign-off run with the closed
 database as the frozen start (``signoff run signoff/ewu_tile_vt.toml -D
-closed=/var/cache/ewu/baseline/ewu_tile -j 4``, 14 minutes)::
+closed=COPY_OF_RUN_07_TILE -j 4``, 14 minutes)::
 
     PASS  frozen       16 of 16 items passed, 80 s
     PASS  slack        30 of 30 items passed, 197 s
@@ -150,8 +150,8 @@ Unit
 ----
 
 The unit was recovered with the recovered tile's views
-(``make vt-top VT_TILE_FROM=/var/cache/ewu/baseline/ewu_tile
-VT_TOP_FROM=/var/cache/ewu/baseline/ewu``, 9.8 minutes on four threads,
+(``make vt-top VT_TILE_FROM=COPY_OF_RUN_07_TILE
+VT_TOP_FROM=COPY_OF_RUN_13_UNIT``, 9.8 minutes on four threads,
 3.5 of them in the swap session). The unit keeps no port paths, since no
 level above reads its views here. Of its 4,384 LVT and SLVT cells, 3,944 moved
 up (745 SLVT to RVT, 717 SLVT to LVT, 2,482 LVT to RVT), and no guard session
