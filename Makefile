@@ -175,7 +175,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 
 # ECO on the routed database: the last setup and hold misses on extracted
 # parasitics, then routed again
-$(TOP)/eco.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_route.tcl $(TOP_SDC) FORCE
+$(TOP)/eco.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_route.tcl flow/ewu/eco_clock.tcl flow/ewu/ports.tcl $(TOP_SDC) FORCE
 	@$(stamp)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/eco.log flow/ewu/eco_route.tcl

@@ -30,6 +30,25 @@ foreach corner {ss ff} {
 # resizer estimates the nets that it changes from placement.
 remove_fillers
 
+# Clock fixes
+# On the extracted wires, ahead of the repair: the launching registers of
+# clock-gate enables, far clock loads and early tile clock pins (see
+# flow/ewu/eco_clock.tcl). Their new nets carry no parasitics until the
+# second route; the repair below takes them as they are.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set link_delay 30.0
+source flow/ewu/eco_clock.tcl
+set clock_cells {}
+lappend clock_cells [skew_gate_enables 20]
+lappend clock_cells [split_far_clock_loads 60 100 BUFx4_ASAP7_75t_R]
+lappend clock_cells [trim_tile_pins 20 20]
+puts "eco clock fixes: [lindex $clock_cells 0] registers clocked earlier, [lindex $clock_cells 1] far loads split, [lindex $clock_cells 2] tile pin delay buffers"
+foreach corner {ss ff} {
+    puts [format "eco after the clock fixes %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+
 # Cells before the repair, with their places and masters
 set before {}
 foreach inst [$block getInsts] {
@@ -44,11 +63,16 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
 
 # Slow nets
-# repair_design stops on this database (run 11), so the buffer that drives a
-# net with a load over 90% of the slew limit (320 ps, the cells' own) is
-# swapped for one two sizes stronger. In run 10 one BUFx10 drove 116 loads at
-# up to 0.3268 ns.
-set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+# repair_design stops on this database (run 11), so the buffer or inverter
+# that drives a net with a load over 90% of the slew limit (320 ps, the
+# cells' own) is swapped for one two sizes stronger. In run 10 one BUFx10
+# drove 116 loads at up to 0.3268 ns; in run 17 the inverter _19443_
+# (INVx3) drove east_data[99] to four tiles at 0.3283 ns, since only buffers
+# were swapped.
+set size_steps {
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
 set_max_transition 288 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -no_line_splits
@@ -67,14 +91,19 @@ foreach line [split $report \n] {
 }
 dict for {name driver} $drivers {
     set master [[$driver getMaster] getName]
-    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\S+)$} $master -> size vt]} continue
-    set step [lsearch $buffer_steps $size]
-    if {$step < 0 || $step == [llength $buffer_steps] - 1} continue
-    set step [expr {min($step + 2, [llength $buffer_steps] - 1)}]
-    set stronger [[ord::get_db] findMaster [lindex $buffer_steps $step]_ASAP7_75t_$vt]
-    if {$stronger ne "NULL"} {
-        $driver swapMaster $stronger
-        puts "eco: $name $master -> [$stronger getName]"
+    if {![regexp {^((?:BUF|INV)x[0-9]+f?)_ASAP7_75t_(\S+)$} $master -> size vt]} {
+        puts "eco: $name ($master) drives a slow net and is neither buffer nor inverter, left alone"
+        continue
+    }
+    foreach steps $size_steps {
+        set step [lsearch $steps $size]
+        if {$step < 0 || $step == [llength $steps] - 1} continue
+        set step [expr {min($step + 2, [llength $steps] - 1)}]
+        set stronger [[ord::get_db] findMaster [lindex $steps $step]_ASAP7_75t_$vt]
+        if {$stronger ne "NULL"} {
+            $driver swapMaster $stronger
+            puts "eco: $name $master -> [$stronger getName]"
+        }
     }
 }
 set_max_transition 320 [current_design]
