@@ -230,7 +230,7 @@ SIGNOFF ?= signoff
 .PHONY: ci ci-function ci-flow
 
 ci: ci-function ci-flow
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 ci-function:
 	mkdir -p $(CI)
@@ -238,6 +238,7 @@ ci-function:
 	python3 tests/cases/generate.py > $(CI)/cases.log
 	git diff --exit-code --stat -- tests/cases
 	python3 signoff/bumps.py | diff -q - signoff/ewu_power.toml
+	checks/cycles
 	$(SIGNOFF) run signoff/ewu_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/ewu_tile
 	$(SIGNOFF) run signoff/ewu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/ewu
 
@@ -285,6 +286,8 @@ checks: $(KIT)/copied
 	checks/latency || status=1; \
 	checks/slot_counts || status=1; \
 	checks/four_state || status=1; \
+	checks/cycles || status=1; \
+	checks/reset_copies $(TOP)/synth.v || status=1; \
 	if [ -f $(TILE)/synth.v ] && [ -f $(TOP)/synth.v ]; then checks/four_state --netlist || status=1; \
 	else echo "CHECK four_state_netlist FAIL not run: no synthesized netlists"; status=1; fi; \
 	if [ -n "$(TILE_DB)" ]; then ODB=$(TILE_DB) $(OPENROAD) checks/vt_mix.tcl > $(CHECKS)/vt_mix_ewu_tile.log || status=1; \
@@ -307,6 +310,8 @@ checks-selftest: $(KIT)/copied
 	checks/latency --selftest || status=1; \
 	checks/slot_counts --slots 12 --selftest || status=1; \
 	checks/four_state --selftest || status=1; \
+	checks/cycles --selftest || status=1; \
+	checks/reset_copies --selftest $(TOP)/synth.v || status=1; \
 	if ODB=$(or $(TILE_DB),$(TILE)/place.odb) VT_FAULT=slvt $(OPENROAD) checks/vt_mix.tcl > $(CHECKS)/vt_mix_selftest.log; \
 	then result=FAIL; \
 	elif grep -q "^CHECK vt_mix_.* FAIL vt_" $(CHECKS)/vt_mix_selftest.log; then result=PASS; \

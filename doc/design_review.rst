@@ -247,8 +247,13 @@ and the scan shift and four-state checks have not been run on its netlist.
        reset.
      - Both statements speak of the top's registers, and the tiles' two
        further cycles stay in the specification only.
-     - No test yet. The cycles were read from a trace of bench run
-       ``reset_core``.
+     - ``checks/cycles``, which watches bench run ``reset_core`` from
+       inside the unit. In every cycle the nine copies equal ``rst_n`` two
+       cycles earlier and each tile's ``rst_n`` four cycles earlier, and the
+       feeder's broadcast and the tiles' terms clear at those edges (the
+       one-cycle pulse in cycle 9008 of the vector loop: broadcast last valid
+       in cycle 9010, terms in 9012). Passes, and fails on a copy whose west
+       tiles take their reset one register early.
    * - P4
      - low
      - The specification's table of the output stage names a register
@@ -309,8 +314,12 @@ and the scan shift and four-state checks have not been run on its netlist.
        t + 2. This is as before the change, because the acceptance was already
        registered.
      - Holds.
-     - Bench run ``meetings`` checks the order. No test yet of the exact
-       cycle.
+     - ``checks/cycles`` on bench run ``meetings``: 184 job ends, 72 of them
+       with a job queued and 2 with a ``COMMAND`` in the same cycle. Each
+       shows ``job_done`` and the new ``STATUS`` in cycle t + 1 and
+       ``job_start`` in cycle t + 2 when a job was queued, with t counted
+       from the force or structure-factor port. Passes, and fails on a copy
+       that clears the queued bit of ``STATUS`` a cycle late.
    * - P10
      - none
      - Resets back to back (``rst_n`` low, high and low again in three
@@ -319,8 +328,12 @@ and the scan shift and four-state checks have not been run on its netlist.
        of the top unchanged and in the same cycle, and the tiles two cycles
        later.
      - Holds.
-     - Pulses of 1 to 40 cycles in bench run ``reset_core``. No test yet of
-       pulses back to back.
+     - Bench run ``reset_core`` now also drives ``rst_n`` as 010 while a pass
+       takes its records and as 001000110 in a vector loop, and passes.
+       ``checks/cycles`` follows every region copy and tile through its 30
+       pulses (1 to 40 cycles long, two of them one cycle after the last).
+       Passes, and fails on a copy in which ``sums_reset_n`` takes ``rst_n``
+       through one register.
    * - P11
      - none
      - The crossing's reset flag now follows ``control_reset_n``. A transfer
@@ -354,4 +367,7 @@ and the scan shift and four-state checks have not been run on its netlist.
        them. A small module with two copies synthesizes to three flip-flops,
        and to two without the attribute.
      - Holds.
-     - No test yet on the unit's netlist.
+     - ``checks/reset_copies`` on the unit's synthesized netlist: the
+       capture register and nine separate copies, each fed from it and each
+       with loads of its own. Passes, and fails on a copy of the netlist with
+       one copy removed or with one copy's loads moved to another.

@@ -126,7 +126,7 @@ feed points that sign-off uses.
 
 On the sustained workload the unit draws 189.9 mW at TT (run 17,
 sign-off), about 271 mA on each rail. Its static drop is 1.30% on VDD and
-1.30S% on VSS within the unit's grid, against its share of 2.5% of the 3%
+1.11% on VSS within the unit's grid, against its share of 2.5% of the 3%
 limit; the tiles take the other 0.5% (0.13% measured in a tile). The figure
 rests on the memories' powers of the design specification (1.5 mW for each
 sum memory and 2.5 mW for each particle buffer), since they have no power

@@ -449,8 +449,8 @@ issues a read only while the records in flight, in its two-entry queue and in
 its output stage number fewer than four, so it loses nothing at any pattern
 of back-pressure.
 
-The output stage sits at the east pins, and it holds the only registers that
-``force_ready`` (``sf_ready``) reaches:
+The output stage holds the only registers that ``force_ready``
+(``sf_ready``) reaches:
 
 =================================== ===========================================
 Register                            Function
@@ -462,6 +462,11 @@ Register                            Function
                                     is held
 ``u_queue.out_taken``               the record taken, registered
 =================================== ===========================================
+
+The structure-factor stage is placed by the east pins. The force stage is
+not: placement puts its registers along the spine beside the force drain
+(x = 160 to 388 um in run 17), and no placement region holds them by the
+pins yet. Their clocks still meet the port-skew limit.
 
 The queue sends the stage a record only while the skid register is empty, so
 it sees a registered ready. A record that reaches an empty queue goes straight
@@ -598,10 +603,31 @@ Four steps follow the builder, all measured on placement estimates at SS:
   insertion as fixed. The pins are then brought back to their mean before
   the buffers.
 - The registers on port paths, with the first and last register of each scan
-  chain, are brought to their mean one leaf group at a time. They stand in
+  chain, are brought to their mean one leaf group at a time. Most stand in
   small groups by their pins: the particle port's stage and the reset
-  capture register at the west edge, the drains' output stages at the east
-  edge, and the scan chain's ends by the south pins.
+  capture register at the west edge, the structure-factor output stage at
+  the east edge, and the scan chain's ends by the south pins. The force
+  output stage lies along the spine (see Drains).
+
+Three more fixes follow in the ECO on the routed and extracted wires, ahead
+of its timing repair:
+
+- A clock gate is clocked a gated tree (about 120 ps at SS) ahead of its
+  registers, and its own setup is about 70 ps, so an enable launched at the
+  bottom of the register tree has some 200 ps less than a path between
+  registers. The register file's two gates missed by 35.5 ps on paths from
+  ``u_feeder.vector_last``, which drives comparators at both ends of the
+  unit (run 17). Registers that launch an enable path within 20 ps of
+  failing get their own copy of their leaf buffer one level up, so they are
+  clocked about 70 ps early, provided the paths into them keep that much and
+  20 ps besides. Hold on the paths that they launch is repaired afterwards.
+- A register more than 60 um from its leaf buffer at over 100 ps of clock
+  slew at SS gets a buffer of its own beside it, fed from the leaf's input.
+  The builder hung ``hresp_reg`` and ``hreadyout_reg`` on a leaf 142 um away
+  (181 ps at TT in run 17).
+- A tile clock pin more than 20 ps ahead of the pins' mean gets delay
+  buffers ahead of its pin buffer, provided setup through the tile's outputs
+  keeps their delay and 20 ps.
 
 The targets below hold at every corner on the routed and extracted unit,
 with the tiles' views. Each figure is the farthest arrival from the group's

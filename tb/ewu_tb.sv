@@ -32,6 +32,7 @@ module ewu_tb;
   localparam int OP_ARM_READY = 'h19;
   localparam int OP_ARM_RELEASE = 'h1A;
   localparam int OP_CHECK_STREAM = 'h1B;
+  localparam int OP_CORE_PATTERN = 'h1C;
 
   localparam int SCRIPT_WORDS = 5 * 4096;
   localparam int PARTICLES = 8192;
@@ -589,6 +590,29 @@ module ewu_tb;
     end
   endtask
 
+  // Drives rst_n from a pattern, one bit a clk cycle from bit 0, low where the bit is set. It gives
+  // pulses back to back, which reach the clk domain as the same pattern RESET_LATENCY cycles later.
+  task automatic core_pattern(input logic [31:0] pattern, input int length);
+    string levels;
+    levels = "";
+    for (int i = 0; i < length; i++)
+      levels = {levels, pattern[i] ? "0" : "1"};
+    resync_armed = 1'b1;
+    @(posedge clk);
+    #0.1;
+    $display("cycle %0d (%0.3f ns): rst_n follows %s, one level a cycle", cycle, $realtime, levels);
+    for (int i = 0; i < length; i++) begin
+      rst_n = !pattern[i];
+      @(posedge clk);
+      #0.1;
+    end
+    rst_n = 1'b1;
+    while (!rst_n_captured || !core_rst_n)
+      @(posedge clk);
+    @(posedge clk);
+    resync_armed = 1'b0;
+  endtask
+
   // Pulses hresetn for a number of hclk cycles. With LAUNCH, the pushed beats start first and the
   // pulse falls a given number of hclk cycles into the first beat's data phase, which the master
   // then abandons. A gap in bits 15:12 repeats the pulse for one cycle after that many hclk cycles.
@@ -871,6 +895,7 @@ module ewu_tb;
           resync_particle = int'(c);
         end
         OP_CORE_RESET: core_reset(int'(a), b, c, d);
+        OP_CORE_PATTERN: core_pattern(a, int'(b));
         OP_FABRIC_RESET: fabric_reset(int'(a), b, c, d);
         OP_CHECK_ID: check_id(int'(a), b);
         OP_HCLK_SHIFT: hclk_shift = real'(a) / 1000.0;

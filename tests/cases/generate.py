@@ -76,6 +76,7 @@ OP_COUNTS = 0x18
 OP_ARM_READY = 0x19
 OP_ARM_RELEASE = 0x1A
 OP_CHECK_STREAM = 0x1B
+OP_CORE_PATTERN = 0x1C
 
 # Beat control word
 IDLE, BUSY, NONSEQ, SEQ = 0, 1, 2, 3
@@ -178,6 +179,17 @@ class Case:
         self.op(OP_RESYNC, len(self.forces), len(self.factors), len(self.particles), note="pointers after the reset")
         self.offer(offer)
         self.op(OP_CORE_RESET, cycles, flags, address, expect)
+        self.clear_registers()
+        self.busy = False
+
+    def core_pattern(self, levels, offer=()):
+        # rst_n levels, one a clk cycle, for pulses back to back
+        if not 1 <= len(levels) <= 32 or set(levels) - set("01"):
+            raise SystemExit(f"{self.name}: rst_n pattern {levels!r}")
+        low = sum(1 << index for index, level in enumerate(levels) if level == "0")
+        self.op(OP_RESYNC, len(self.forces), len(self.factors), len(self.particles), note="pointers after the reset")
+        self.offer(offer)
+        self.op(OP_CORE_PATTERN, low, len(levels), note=f"rst_n {levels}")
         self.clear_registers()
         self.busy = False
 
@@ -1329,6 +1341,28 @@ def reset_core():
     home = [(origin[0], origin[1], origin[2], record[3], 0x9700 + index) for index, record in enumerate(home)]
     case.core_reset(6, 0, offer=home + neighbours)
     case.real_job(home, neighbours, full_cutoff, [[0, 0, 0] for _ in range(16)])
+    case.wait_done()
+
+    # Pulses back to back: low, high and low again within three cycles while a pass takes its records,
+    # then pulses of 2, 3 and 1 cycles in a pass's vector loop
+    case.note("rst_n 010 while a pass takes its records")
+    case.op(OP_GAPS, 100)
+    case.wave_job(box(generator, 40, 32767), (-2, 1, 0, 1, 0, 1))
+    case.op(OP_WAIT_ACCEPT, len(case.particles) - 20)
+    home = cluster(generator, 7, centre, 1 << 19, tag_base=0x9800)
+    neighbours = cluster(generator, 30, centre, 1 << 21)
+    case.core_pattern("010", offer=home + neighbours)
+    case.op(OP_GAPS, 0)
+    case.real_job(home, neighbours, cutoff, table)
+    case.wait_done()
+
+    case.note("rst_n 001000110 during a pass's vector loop")
+    case.wave_job(box(generator, 64, 32767), (-2, 1, -1, 2, 0, 3))
+    case.op(OP_WAIT_ACCEPT, len(case.particles))
+    case.op(OP_WAIT_CYCLES, 120)
+    records = box(generator, 24, 32767)
+    case.core_pattern("001000110", offer=records)
+    case.wave_job(records, (0, 1, -1, 2, 0, 1))
     case.finish()
     return case
 
