@@ -30,6 +30,16 @@ foreach corner {ss ff} {
 # resizer estimates the nets that it changes from placement.
 remove_fillers
 
+# Cells before the clock fixes and the repair, with their places and masters.
+# Only cells that are new, resized or moved since then are legalized: taken
+# after the clock fixes, this list locked their new buffers where they were
+# created, on top of other cells (DPL-0033 and two shorts in run 18's first
+# try).
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
 # Clock fixes
 # On the extracted wires, ahead of the repair: the launching registers of
 # clock-gate enables, far clock loads and early tile clock pins (see
@@ -49,11 +59,6 @@ foreach corner {ss ff} {
         [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
 
-# Cells before the repair, with their places and masters
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
 
 # Setup repair resizes and swaps cells only. Its rebuffering stopped on a
 # net whose global route it could not rebuild (RSZ-0074 on
