@@ -621,10 +621,11 @@ of its timing repair:
   failing get their own copy of their leaf buffer one level up, so they are
   clocked about 70 ps early, provided the paths into them keep that much and
   20 ps besides. Hold on the paths that they launch is repaired afterwards.
-- A register more than 60 um from its leaf buffer at over 100 ps of clock
+- A register more than 60 um from its leaf buffer at over 60 ps of clock
   slew at SS gets a buffer of its own beside it, fed from the leaf's input.
   The builder hung ``hresp_reg`` and ``hreadyout_reg`` on a leaf 142 um away
-  (181 ps at TT in run 17).
+  (181 ps at TT in run 17), and the reset capture register's own leaf stands
+  116 um from it.
 - A tile clock pin more than 20 ps ahead of the pins' mean gets delay
   buffers ahead of its pin buffer, provided setup through the tile's outputs
   keeps their delay and 20 ps.

@@ -119,10 +119,12 @@ proc skew_gate_enables {margin} {
 # Far clock loads
 # The tree builder can hang a register far from its leaf buffer: in run 17
 # clkbuf_2_0_0_hclk_regs drove hresp_reg and hreadyout_reg 142 um away, at
-# 181 ps of slew at TT against 60 ps (190 ps at SS). Registers further than
-# the reach from their leaf buffer, whose clock slew at SS exceeds the given
-# slew, get a buffer of their own beside them, fed from the leaf's input, so
-# that the long wire moves ahead of a buffer. The tree's upper levels and
+# 181 ps of slew at TT against 60 ps (190 ps at SS), and after run 18's
+# reroute the reset capture register's own leaf, 116 um away, gave it 116 ps
+# at TT. Registers further than the reach from their leaf buffer, whose
+# clock slew at SS exceeds the given slew, get a buffer of their own beside
+# them, fed from the leaf's input, so that the long wire moves ahead of a
+# buffer. The tree's upper levels and
 # clock gates are left alone: moving their wires ahead of a buffer
 # unbalanced the tree by over 100 ps, and a buffer ahead of u_tree's column
 # gate made its 300 registers 70 ps late (trials on run 17's final

@@ -44,13 +44,17 @@ foreach inst [$block getInsts] {
 # On the extracted wires, ahead of the repair: the launching registers of
 # clock-gate enables, far clock loads and early tile clock pins (see
 # flow/ewu/eco_clock.tcl). Their new nets carry no parasitics until the
-# second route; the repair below takes them as they are.
+# second route; the repair below takes them as they are. The incremental
+# global route starts first, so that it routes the new nets: started after
+# them, it left two of them without guides, and the detailed router without
+# wires (run 18's second try, open at sign-off).
+global_route -start_incremental
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set link_delay 30.0
 source flow/ewu/eco_clock.tcl
 set clock_cells {}
 lappend clock_cells [skew_gate_enables 20]
-lappend clock_cells [split_far_clock_loads 60 100 BUFx4_ASAP7_75t_R]
+lappend clock_cells [split_far_clock_loads 60 60 BUFx4_ASAP7_75t_R]
 lappend clock_cells [trim_tile_pins 20 20]
 puts "eco clock fixes: [lindex $clock_cells 0] registers clocked earlier, [lindex $clock_cells 1] far loads split, [lindex $clock_cells 2] tile pin delay buffers"
 foreach corner {ss ff} {
@@ -64,7 +68,6 @@ foreach corner {ss ff} {
 # net whose global route it could not rebuild (RSZ-0074 on
 # u_feeder.vector_last[8]_reg/QN in run 17, with the stored routes and with
 # fresh ones), and repair without global routes crashed.
-global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
 
 # Slow nets
