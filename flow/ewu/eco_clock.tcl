@@ -121,14 +121,15 @@ proc skew_gate_enables {margin} {
 # clkbuf_2_0_0_hclk_regs drove hresp_reg and hreadyout_reg 142 um away, at
 # 181 ps of slew at TT against 60 ps (190 ps at SS), and after run 18's
 # reroute the reset capture register's own leaf, 116 um away, gave it 116 ps
-# at TT. Registers further than the reach from their leaf buffer, whose
-# clock slew at SS exceeds the given slew, get a buffer of their own beside
-# them, fed from the leaf's input, so that the long wire moves ahead of a
-# buffer. The tree's upper levels and
-# clock gates are left alone: moving their wires ahead of a buffer
-# unbalanced the tree by over 100 ps, and a buffer ahead of u_tree's column
-# gate made its 300 registers 70 ps late (trials on run 17's final
-# database).
+# at TT, although it had less than 60 ps at SS on the routes before. Registers
+# further than the reach from their leaf buffer, whose clock slew at SS
+# exceeds the given slew, get a buffer of their own beside them, fed from the
+# leaf's input, so that the long wire moves ahead of a buffer. A leaf whose
+# loads are all that far is replaced by such a buffer, whatever their slew.
+# The tree's upper levels and clock gates are left alone: moving their
+# wires ahead of a buffer unbalanced the tree by over 100 ps, and a buffer
+# ahead of u_tree's column gate made its 300 registers 70 ps late (trials on
+# run 17's final database).
 proc split_far_clock_loads {reach slew master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -140,6 +141,7 @@ proc split_far_clock_loads {reach slew master_name} {
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
         lassign [$driver getLocation] driver_x driver_y
         set far {}
+        set distant {}
         set loads 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -148,6 +150,7 @@ proc split_far_clock_loads {reach slew master_name} {
             if {![string match SDF* $load_master]} continue
             lassign [[$iterm getInst] getLocation] x y
             if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} continue
+            lappend distant $iterm
             set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             set load_slew [get_property $pin slew_max]
             if {$load_slew > $slew} {
@@ -158,7 +161,10 @@ proc split_far_clock_loads {reach slew master_name} {
                     [$driver getName] $load_slew]
             }
         }
-        if {![llength $far] || [llength $far] == $loads} continue
+        if {[llength $distant] == $loads} {
+            set far $distant
+        }
+        if {![llength $far]} continue
         set sum_x 0
         set sum_y 0
         foreach iterm $far {
@@ -169,6 +175,7 @@ proc split_far_clock_loads {reach slew master_name} {
         set x [expr {$sum_x / [llength $far]}]
         set y [expr {$sum_y / [llength $far]}]
         set name [$driver getName]
+        set replace [expr {[llength $far] == $loads}]
         set buffer [odb::dbInst_create $block $master clkbuf_far_$name]
         set far_net [odb::dbNet_create $block clknet_far_$name]
         $far_net setSigType CLOCK
@@ -183,8 +190,17 @@ proc split_far_clock_loads {reach slew master_name} {
             $iterm connect $far_net
         }
         incr split
-        puts [format "eco far clock loads: %s drove %s over %.0f um away and %.0f ps of slew; a buffer of their own at %.1f, %.1f um" \
-            $name [join $names {, }] $reach $slew [microns $x] [microns $y]]
+        if {$replace} {
+            # The emptied leaf goes. Moved beside its loads instead, it was
+            # left on top of them by the legalization (DPL-0033, run 18).
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            puts [format "eco far clock loads: %s drove only %s, over %.0f um away; replaced by a buffer beside them at %.1f, %.1f um" \
+                $name [join $names {, }] $reach [microns $x] [microns $y]]
+        } else {
+            puts [format "eco far clock loads: %s drove %s over %.0f um away and %.0f ps of slew; a buffer of their own at %.1f, %.1f um" \
+                $name [join $names {, }] $reach $slew [microns $x] [microns $y]]
+        }
     }
     return $split
 }
