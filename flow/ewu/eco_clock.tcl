@@ -134,6 +134,10 @@ proc split_far_clock_loads {reach slew master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set ports {}
+    foreach inst [port_registers] {
+        dict set ports [$inst getName] 1
+    }
     set split 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -176,10 +180,22 @@ proc split_far_clock_loads {reach slew master_name} {
         set y [expr {$sum_y / [llength $far]}]
         set name [$driver getName]
         set replace [expr {[llength $far] == $loads}]
+        # A port register's replaced leaf is fed a level further up. Fed from
+        # the leaf's input, the reset capture register came out 49 ps after
+        # the port registers' mean at SS (run 18's fifth try), since the
+        # long wire then lay ahead of the new buffer.
+        set feed [[$driver findITerm A] getNet]
+        set port_loads [llength [lmap iterm $far {expr {[dict exists $ports [[$iterm getInst] getName]] ? 1 : [continue]}}]]
+        if {$replace && $port_loads} {
+            set parent [net_driver $feed]
+            if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
+                set feed [[$parent findITerm A] getNet]
+            }
+        }
         set buffer [odb::dbInst_create $block $master clkbuf_far_$name]
         set far_net [odb::dbNet_create $block clknet_far_$name]
         $far_net setSigType CLOCK
-        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $far_net
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -195,8 +211,8 @@ proc split_far_clock_loads {reach slew master_name} {
             # left on top of them by the legalization (DPL-0033, run 18).
             odb::dbInst_destroy $driver
             odb::dbNet_destroy $net
-            puts [format "eco far clock loads: %s drove only %s, over %.0f um away; replaced by a buffer beside them at %.1f, %.1f um" \
-                $name [join $names {, }] $reach [microns $x] [microns $y]]
+            puts [format "eco far clock loads: %s drove only %s, over %.0f um away; replaced by a buffer beside them at %.1f, %.1f um, fed from %s" \
+                $name [join $names {, }] $reach [microns $x] [microns $y] [$feed getName]]
         } else {
             puts [format "eco far clock loads: %s drove %s over %.0f um away and %.0f ps of slew; a buffer of their own at %.1f, %.1f um" \
                 $name [join $names {, }] $reach $slew [microns $x] [microns $y]]
