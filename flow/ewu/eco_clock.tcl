@@ -125,7 +125,8 @@ proc skew_gate_enables {margin} {
 # further than the reach from their leaf buffer, whose clock slew at SS
 # exceeds the given slew, get a buffer of their own beside them, fed from the
 # leaf's input, so that the long wire moves ahead of a buffer. A leaf whose
-# loads are all that far is replaced by such a buffer, whatever their slew.
+# loads are all that far is replaced by a buffer halfway to them, whatever
+# their slew.
 # The tree's upper levels and clock gates are left alone: moving their
 # wires ahead of a buffer unbalanced the tree by over 100 ps, and a buffer
 # ahead of u_tree's column gate made its 300 registers 70 ps late (trials on
@@ -134,10 +135,6 @@ proc split_far_clock_loads {reach slew master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
-    set ports {}
-    foreach inst [port_registers] {
-        dict set ports [$inst getName] 1
-    }
     set split 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -180,17 +177,17 @@ proc split_far_clock_loads {reach slew master_name} {
         set y [expr {$sum_y / [llength $far]}]
         set name [$driver getName]
         set replace [expr {[llength $far] == $loads}]
-        # A port register's replaced leaf is fed a level further up. Fed from
-        # the leaf's input, the reset capture register came out 49 ps after
-        # the port registers' mean at SS (run 18's fifth try), since the
-        # long wire then lay ahead of the new buffer.
+        # A replaced leaf's buffer stands halfway between the leaf and its
+        # loads, so that the wire's delay is about halved. Beside the loads,
+        # the reset capture register came out 49 ps after the port
+        # registers' mean at SS (run 18's fifth try), since the whole wire
+        # then lay ahead of the new buffer. Fed a level further up, its wire
+        # loaded a net of the upper tree and made 52 port registers late
+        # (sixth try).
         set feed [[$driver findITerm A] getNet]
-        set port_loads [llength [lmap iterm $far {expr {[dict exists $ports [[$iterm getInst] getName]] ? 1 : [continue]}}]]
-        if {$replace && $port_loads} {
-            set parent [net_driver $feed]
-            if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
-                set feed [[$parent findITerm A] getNet]
-            }
+        if {$replace} {
+            set x [expr {($x + $driver_x) / 2}]
+            set y [expr {($y + $driver_y) / 2}]
         }
         set buffer [odb::dbInst_create $block $master clkbuf_far_$name]
         set far_net [odb::dbNet_create $block clknet_far_$name]
@@ -211,8 +208,8 @@ proc split_far_clock_loads {reach slew master_name} {
             # left on top of them by the legalization (DPL-0033, run 18).
             odb::dbInst_destroy $driver
             odb::dbNet_destroy $net
-            puts [format "eco far clock loads: %s drove only %s, over %.0f um away; replaced by a buffer beside them at %.1f, %.1f um, fed from %s" \
-                $name [join $names {, }] $reach [microns $x] [microns $y] [$feed getName]]
+            puts [format "eco far clock loads: %s drove only %s, over %.0f um away; replaced by a buffer halfway to them at %.1f, %.1f um" \
+                $name [join $names {, }] $reach [microns $x] [microns $y]]
         } else {
             puts [format "eco far clock loads: %s drove %s over %.0f um away and %.0f ps of slew; a buffer of their own at %.1f, %.1f um" \
                 $name [join $names {, }] $reach $slew [microns $x] [microns $y]]
