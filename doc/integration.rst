@@ -6,8 +6,8 @@ The unit ``ewu`` is one hardened block with eight hardened tiles inside. The
 die carries 24 copies, one for each home region. These notes give what the
 chip's integrator needs beside the interface specification, which fixes the
 ports, registers and their behaviour. The block delivered is the one after
-Vt recovery (release 1.0); its figures below come from run 17 and the
-recovery of run 15 unless a line names another run.
+Vt recovery; its figures below come from run 18 and its recovery unless a
+line names another run.
 
 Placing the unit
 ================
@@ -55,21 +55,21 @@ Insertion and skew at the pins
 
 The unit's clock tree starts at the ``clk`` pin. Its registers on port paths
 (the particle port's stage and the reset capture register by the west pins,
-the drains' output stages by the east pins, and the scan chains' ends) are
-clocked at the arrivals below after the pin, on the routed unit with
-extracted parasitics (``checks/clock_tree.tcl``, run 17). The arrivals are
-the late ones, with the 5% derate. Sign-off measures the port registers
-midway between early and late and puts their mean at 718.7 ps at SS, with
-the farthest 31.7 ps from it (23.1 ps at TT, 21.8 ps at FF). The chip's
-clock tree should treat the pin as a sink with this insertion.
+the drains' output stages, and the scan chains' ends) are clocked at the
+arrivals below after the pin, on the routed unit with extracted parasitics
+(``checks/clock_tree.tcl``, run 18). The arrivals are the late ones, with
+the 5% derate. Sign-off measures the port registers midway between early
+and late and puts their mean at 713.6 ps at SS, with the farthest 38.9 ps
+from it (26.9 ps at TT, 20.5 ps at FF). The chip's clock tree should treat
+the pin as a sink with this insertion.
 
 ========================== =========== =========== ===========
 Figure                     SS          TT          FF
 ========================== =========== =========== ===========
-Port registers, mean       781.6 ps   568.0 ps   442.6 ps
-Farthest from that mean    18.4 ps   11.5 ps   10.5 ps
-Tiles' clock pins, mean    467.4 ps   345.3 ps   273.2 ps
-Latest register            882.9 ps   630.2 ps   484.4 ps
+Port registers, mean       776.8 ps    563.4 ps    438.5 ps
+Farthest from that mean    22.8 ps     14.5 ps     10.5 ps
+Tiles' clock pins, mean    465.5 ps    342.7 ps    270.6 ps
+Latest register            879.8 ps    626.5 ps    480.8 ps
 ========================== =========== =========== ===========
 
 ``hclk`` reaches only the AHB slave's registers at the west end of the
@@ -107,10 +107,10 @@ flat check counts the budgets from an edge about 34 ps earlier, and an input's
 hold reads that much worse there (``rst_n`` into ``u_sf_drain.sent[0]_reg``
 has -17.3 ps flat and +16.4 ps in sign-off). At FF the two means are 12 ps
 apart. Paths from register to register do not depend on the reference pin.
-Since the port change ``rst_n`` reaches only its capture register, and in
-run 17 the same offset shows on ``particle_valid`` into
-``u_port.state[74]_reg`` (-9.6 ps of hold at FF flat) and on ``scan_in[0]``
-in shift (-12.6 ps), while sign-off meets hold on every port path.
+In run 18 the same offset shows on ``particle_valid`` into
+``u_port.stage_write_reg`` (-10.5 ps of hold at SS flat) and on
+``force_ready`` into ``force_valid_reg`` (-10.4 ps at FF), and by up to
+18.1 ps in shift, while sign-off meets hold on every port path.
 
 Power
 =====
@@ -124,7 +124,7 @@ rows 24 um apart, with the rails alternating in both directions, so that a
 rail's bumps are 48 um apart along a column. ``signoff/bumps.py`` gives the
 feed points that sign-off uses.
 
-On the sustained workload the unit draws 189.9 mW at TT (run 17,
+On the sustained workload the unit draws 189.9 mW at TT (run 18,
 sign-off), about 271 mA on each rail. Its static drop is 1.30% on VDD and
 1.11% on VSS within the unit's grid, against its share of 2.5% of the 3%
 limit; the tiles take the other 0.5% (0.13% measured in a tile). The figure
@@ -139,7 +139,7 @@ The unit has ten chains: chain k (0 to 7) runs through tile k's four chains,
 chain 8 holds the top's ``clk`` registers and chain 9 its ``hclk``
 registers. ``scan_en`` must be 0 in functional use. In shift both clocks
 run at 100 MHz. The scan flip-flops have only an inverted output, so the
-data of a chain inverts at each flip-flop. Chain lengths are 4,416 for chains 0 to 7, 3,813 for chain 8 and 102 for chain 9 (run 17).
+data of a chain inverts at each flip-flop. Chain lengths are 4,416 for chains 0 to 7, 3,813 for chain 8 and 102 for chain 9 (run 18).
 
 Views
 =====

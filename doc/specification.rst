@@ -624,8 +624,10 @@ of its timing repair:
 - A register more than 60 um from its leaf buffer at over 60 ps of clock
   slew at SS gets a buffer of its own beside it, fed from the leaf's input.
   The builder hung ``hresp_reg`` and ``hreadyout_reg`` on a leaf 142 um away
-  (181 ps at TT in run 17), and the reset capture register's own leaf stands
-  116 um from it.
+  (181 ps at TT in run 17). A leaf whose loads are all that far is replaced
+  by a buffer halfway to them, which halves the wire's delay: the reset
+  capture register's own leaf stands 116 um from it, and its slew reached
+  116 ps at TT after a second route.
 - A tile clock pin more than 20 ps ahead of the pins' mean gets delay
   buffers ahead of its pin buffer, provided setup through the tile's outputs
   keeps their delay and 20 ps.

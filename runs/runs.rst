@@ -43,4 +43,7 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 17  unit     ECO route   -35.5      -67       +14.4      0          0                  r17_unit_closure
 17  unit     sign-off    -35.5      -67       +10.8      0          0     3,597        r17_unit_closure
 15  unit     Vt ECO      -35.5      -67       +11.3      0          0     3,597        r15_vt_recovery
+18  unit     ECO route   +7.8       0         +7.4       0          0                  r18_unit_eco_clock
+18  unit     sign-off    +7.8       0         +7.4       0          0     3,603        r18_unit_eco_clock
+18  unit     Vt ECO      +7.8       0         +7.4       0          0     3,603        r18_unit_eco_clock
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

@@ -12,59 +12,55 @@ port on its own clock.
 
 ![Unit after routing](doc/images/ewu_layout.png)
 
-The unit after routing (run 17): eight tiles (green) in two rows around the
+The unit after routing (run 18): eight tiles (green) in two rows around the
 spine, the particle buffers in the west column and the sum memories in two
 east columns (purple), the top's own cells in blue. `make pictures` draws it,
 the routed tile (`doc/images/ewu_tile_layout.png`) and the unit's static IR
 drop map (`doc/images/ewu_ir_map.png`).
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit `0c997f7`: the unit after closure run 17 and
-the Vt recovery of run 15 at both levels, with the hand-off views of `make
-handoff`. **It is not signed off.** The tile gives SIGNOFF PASS, closed
-(run 14) and after its Vt recovery (run 15). The unit gives SIGNOFF OPEN,
-closed and recovered alike: everything that fails is one of three items
-listed in `signoff/pending`:
+Both levels give SIGNOFF PASS, closed and after their Vt recovery: the
+tile of run 14 and the unit of run 18, whose ECO stage fixed the clock-gate
+setup miss, the clock and data slew misses and the tiles' clock-pin spread
+of run 17 (see runs/, run 18). Every project check passes except flat
+timing, which is listed in `signoff/pending`:
 
-- setup at SS misses by 35.5 ps on the enables of two register-file clock
-  gates, which the clock tree clocks 218 ps before the feeder register that
-  launches them; the ECO's repair could not close it on routed wires;
-- twelve `hclk` clock pins have a 181 ps edge at TT against 60 ps, behind a
-  leaf buffer that the tree builder put 142 um from two of its registers;
-- one data pin is 8 ps over the slew limit at SS after the ECO's second
-  route.
+- Flat setup misses by 35.4 ps at SS on the unit's east reset net into
+  `u_tile_7`. The unit's own timing against the tile's view meets the
+  same path by 67.9 ps. The net reaches four tiles' `rst_n` pins through
+  one inverter, and flat timing shows its slow edge costing the tiles'
+  input buffers more than the view gives.
+- Flat hold misses by up to 18.1 ps on input paths, whose port budgets the
+  flat check counts from both levels' mean clock arrival (integration
+  notes, section Port budgets).
 
-The project's flat timing check misses as well (the same setup paths, and
-hold by up to 13 ps on input paths whose port budgets it counts from both
-levels' mean clock arrival), and the tiles' clock pins spread 2.4 ps more
-than the specification's target at SS. Everything else closed in this round:
-the port registers (31.7 ps of skew at SS against 47.15 ps, down from
-92.3 ps), the static IR drop (1.30% against 2.5%, down from 4.0%), the
-tile's hold as the unit clocks it (+4.0 ps flat at FF against run 13's
-unit, in run 14's own flat sessions), and the AHB wait states after a
-reset, which the interface specification now gives and the bench checks. `signoff run --release` was
-not run, since items are open.
+Release 1.0 was named at commit `0c997f7` (runs 17 and 15), not signed off.
+The results here come from incremental make runs in one build folder. A
+`make signoff` from a clean checkout was started this round (the tile went
+through with SIGNOFF PASS in it), but it was stopped when the unit's ECO
+changed, and has not been repeated. `signoff run --release` has not been
+run, and no new release is named while flat timing misses.
 
-Unit figures come from run 17 (commit 5d79622, `make final-top`, then
-`signoff run signoff/ewu.toml --record` and `make checks`) and its recovery
-(run 15, `make vt-top` and `signoff run signoff/ewu_vt.toml --record`).
-Tile figures come from run 14 (commit 318c1bc) and its recovery (run 15,
-commit 579b169). The memories have typical-only timing views, so every
-figure on their paths, the unit's power and IR drop included, is an
-estimate with a 10% derate.
+Unit figures come from run 18 (flow at commit `5009715`, `make final-top`,
+then `signoff run signoff/ewu.toml --record`, `make vt-top`, `signoff run
+signoff/ewu_vt.toml --record` and `make checks`). Tile figures come from
+run 14 (commit 318c1bc) and its recovery (run 15, commit 579b169), signed
+off again with this round's testbench. The memories have typical-only
+timing views, so every figure on their paths, the unit's power and IR drop
+included, is an estimate with a 10% derate.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock at SS, tile | 943 ps, slack >= 0 | +9.9 ps, closed and recovered | runs 14, 15, sign-off | met |
 | Hold at SS and FF, tile | >= 0 | +5.8 ps (FF, the worse) | runs 14, 15, sign-off | met |
-| Core clock at SS, unit | 943 ps, slack >= 0 | -35.5 ps on two clock-gate enables (+158 ps at TT, +223 ps at FF) | run 17, sign-off | open |
-| Hold at SS and FF, unit | >= 0 | +10.8 ps (FF, the worse), +11.3 ps recovered | runs 17, 15, sign-off | met |
-| Flat timing, both levels | setup and hold >= 0 | setup -35 ps at SS (same paths); hold -10 ps at FF and -13 ps in shift on input paths (runs 17, 15); +4.0 ps inside the tiles at FF (run 14's flat sessions) | `checks/flat_timing.tcl` | open |
+| Core clock at SS, unit | 943 ps, slack >= 0 | +7.8 ps, closed and recovered (+164 ps at TT, +227 ps at FF) | run 18, sign-off | met |
+| Hold at SS and FF, unit | >= 0 | +7.4 ps (FF, the worse), closed and recovered | run 18, sign-off | met |
+| Flat timing, both levels | setup and hold >= 0 | setup -35.4 ps at SS on the east reset net into `u_tile_7`; hold -10.5 ps in func and -18.1 ps in shift on input paths | run 18, `checks/flat_timing.tcl` | open |
 | Tile cells (estimate 30,000) | `SLOTS` nearest | 32,895 at `SLOTS` = 4 | run 01 | `SLOTS` set |
-| Unit's own cells (estimate 14,000) | 42,000 (1.5 x 28,000) | 16,143 | run 17, sign-off | met |
+| Unit's own cells (estimate 14,000) | 42,000 (1.5 x 28,000) | 16,143 | run 18, sign-off | met |
 | Tile outline | 7,810 to 7,968 um2, near square, 62% | 89.154 x 89.370 um (7,967.7 um2), 63.0% after routing in run 07 | run 14, sign-off | met |
-| Unit outline | 95,840 to 97,800 um2, 2:1 | 442.260 x 221.130 um (97,797 um2) | run 17, sign-off | met |
+| Unit outline | 95,840 to 97,800 um2, 2:1 | 442.260 x 221.130 um (97,797 um2) | run 18, sign-off | met |
 | Channels between tiles | <= 10 um | 4.32 um | run 04 | met |
 | Memory channels | >= 10 um | 11.61 um | run 04 | met |
 | Pair path latency | <= 16 cycles | 15 for every slot at `SLOTS` 4, 8 and 12 | `checks/latency` | met on RTL |
@@ -72,21 +68,21 @@ estimate with a 10% derate.
 | Pairs a cycle | >= 8.0 | 8.000 (also at `SLOTS` 8 and 12) | bench `workload`, `checks/slot_counts` | met |
 | Wave pass cycles | <= 16,448 | 16,422 (also at `SLOTS` 8 and 12) | bench `workload`, `checks/slot_counts` | met |
 | Static IR drop, tile | <= 0.5% | 0.13% | run 07, sign-off | met |
-| Static IR drop, unit | <= 2.5% | 1.30% VDD, 1.11% VSS | run 17, sign-off | met |
-| DRC and LVS | clean | 0 violations and LVS passes at both levels, closed and recovered | runs 14, 15, 17, sign-off | met |
-| Routing layers | tile M1 to M5, unit M1 to M7 | tile M2 to M5, unit M2 to M7, 0 router violations | runs 14 and 17 | met |
-| Clock skew at port registers | 5% (47 ps) | tile 30.6 ps; unit 31.7 ps at SS, 23.1 at TT, 21.8 at FF | runs 14 and 17, sign-off | met |
-| Clock-pin slew at TT | 60 ps | tile 33 ps; unit 181 ps on 12 `hclk` pins | runs 14 and 17, sign-off | unit open |
-| Slew | Liberty's limits (0.32 ns) | tile 0.244 ns; unit one pin at 0.328 ns | runs 14 and 17, sign-off | unit open |
-| Unit clock tree | specification's targets | port registers within 18.4 ps of their mean at SS; tiles' pins within 32.4 ps (target 30); latest register 883 ps (target 900) | run 17, `checks/clock_tree.tcl` | tiles' pins open |
-| Reset latency | specified | 2 cycles at the top, 4 in the tiles | interface specification, bench | met |
-| Scan chains | 4 (tile), 10 (unit) | shift correctly through all on the recovered netlists, lengths 1,104 and 4,416 x 8, 3,813, 102 | runs 17, 15, `checks/scan_shift` | met |
+| Static IR drop, unit | <= 2.5% | 1.30% VDD, 1.11% VSS | run 18, sign-off | met |
+| DRC and LVS | clean | 0 violations and LVS passes at both levels, closed and recovered | runs 14, 15, 18, sign-off | met |
+| Routing layers | tile M1 to M5, unit M1 to M7 | tile M2 to M5, unit M2 to M7, 0 router violations | runs 14 and 18 | met |
+| Clock skew at port registers | 5% (47 ps) | tile 30.6 ps; unit 38.9 ps at SS, 26.9 at TT, 20.5 at FF | runs 14 and 18, sign-off | met |
+| Clock-pin slew at TT | 60 ps | tile 33 ps; unit 59.8 ps | runs 14 and 18, sign-off | met |
+| Slew | Liberty's limits (0.32 ns) | tile 0.244 ns; unit 0.312 ns | runs 14 and 18, sign-off | met |
+| Unit clock tree | specification's targets | port registers within 22.8 ps of their mean at SS (target 40); tiles' pins within 21.6 ps (target 30); latest register 880 ps (target 900) | run 18, `checks/clock_tree.tcl` | met |
+| Reset latency | specified | 2 cycles at the top, 4 in the tiles, in every cycle of 30 pulses | interface specification, bench, `checks/cycles` | met |
+| Scan chains | 4 (tile), 10 (unit) | shift correctly through all on the recovered netlists, lengths 1,104 and 4,416 x 8, 3,813, 102 | runs 18, 15, `checks/scan_shift` | met |
 | Four-state reset | no unknown control output | 0 of 1,155 samples, RTL and netlists | `checks/four_state` | met |
-| Vt mix, SLVT / RVT | <= 25% / >= 30% | tile 1.0% / 92.2%, unit 1.0% / 96.2% after recovery (11.7 / 83.5% and 6.7 / 83.7% closed) | run 15, `checks/vt_mix.tcl` | met |
-| TT 25 C leakage, standard cells | recorded, lower after recovery | tile 42.63 -> 8.95 uW; unit's own cells 22.58 -> 7.09 uW | run 15, `checks/vt_mix.tcl` | met |
-| Mutants | 85% of 30, 70% of 20 | tile 29/30, 18/20; unit 29/30, 18/20 | runs 14 and 17, sign-off | met |
-| Coverage | 90% lines and branches | tile 100% / 100%; unit 100% / 99.75% | runs 14 and 17, sign-off | met |
-| Power on the workload | recorded | tile 13.59 mW recovered; unit 189.9 mW with its tiles and memories | runs 15 and 17, sign-off | |
+| Vt mix, SLVT / RVT | <= 25% / >= 30% | tile 1.0% / 92.2%, unit 0.9% / 96.3% after recovery (11.7 / 83.5% and 6.7 / 83.8% closed) | runs 15 and 18, `checks/vt_mix.tcl` | met |
+| TT 25 C leakage, standard cells | recorded, lower after recovery | tile 42.63 -> 8.95 uW; unit's own cells 22.59 -> 6.47 uW | runs 15 and 18, `checks/vt_mix.tcl` | met |
+| Mutants | 85% of 30, 70% of 20 | tile 29/30, 18/20; unit 29/30, 18/20 | runs 14 and 18, sign-off | met |
+| Coverage | 90% lines and branches | tile 100% / 100%; unit 100% / 99.75% | runs 14 and 18, sign-off | met |
+| Power on the workload | recorded | tile 13.59 mW recovered; unit 189.9 mW with its tiles and memories | runs 15 and 18, sign-off | |
 
 The mutants that survive at either level change no port under legal
 stimulus; the specification's section Surviving mutants gives the reason
@@ -99,11 +95,12 @@ The test command is
     make ci
 
 which runs the reference model's self-test, checks that the committed test
-cases and IR feed points are what their generators write, runs `signoff` on
-the bench,
-coverage and mutants of both levels, takes the tile through placement with
-its floorplan and scan checks, synthesizes the unit, and runs the early
-sign-off check of each level. `.ci/run` calls it on a clean clone.
+cases and IR feed points are what their generators write, checks the reset
+and job-end cycles inside the unit (`checks/cycles`), runs `signoff` on the
+bench, coverage and mutants of both levels, takes the tile through
+placement with its floorplan and scan checks, synthesizes the unit, and
+runs the early sign-off check of each level. `.ci/run` calls it on a clean
+clone.
 
 Other targets: `make final-tile`, `make final-top` and the other stage
 targets (build a level through a stage, with a saved database after each;
@@ -117,7 +114,8 @@ both recovered levels in `build/handoff`, with a manifest of commit, run and
 checksums), `make checks` and `make checks-selftest` (the project's own
 checks, and each of them on a broken input), `make pictures`. On 10 to 12
 threads the unit takes about 80 minutes from placement to GDS, most of it in
-hold repair and the two detailed routes, its Vt recovery about 15 minutes,
+hold repair and the two detailed routes (its ECO and final stages alone
+about 20 to 35 minutes on 8 to 10), its Vt recovery about 10 minutes,
 and each of its sign-off runs about 30 minutes on 7.
 
 Tools the project needs, all installed on the build machine: the `signoff`
@@ -142,26 +140,20 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 
 ## Open items
 
-- Setup at SS on the enables of two register-file clock gates (-35.5 ps).
-  The macro tree clocks the gates 218 ps before the feeder register that
-  launches them, and the two trees share only the trunk. Closing it needs
-  the gates fed later in the tree, or the enable registered a cycle earlier
-  (an RTL change that would need its own reason).
-- Clock slew at TT on twelve `hclk` pins (181 ps), behind one leaf buffer of
-  the tree builder's, and one data pin over the slew limit at SS.
-- Flat hold on input paths, whose port budgets the flat check counts from
-  both levels' mean clock arrival (integration notes, section Port budgets).
-- The tiles' clock pins spread 32.4 ps from their mean at SS against the
-  specification's 30 ps.
+- Flat timing (see Status). The east reset net wants buffering towards the
+  tiles, and the input paths' hold a port budget reference that both
+  analyses share.
 - The force port's output stage is not placed by its pins: its 228 port
-  registers lie along the spine from x = 160 to 388 um, beside the force
-  drain, while the structure-factor stage lies by the east pins (x = 392 to
-  428 um) and the particle stage and reset capture register by the west
-  pins. Their clocks still meet the skew limit; a placement region at the
-  east edge would put them by their pins.
-- The tile's clock pin model (HB1xp67, run 14) is now pessimistic, since the
+  registers lie along the spine, beside the force drain, while the
+  structure-factor stage lies by the east pins and the particle stage and
+  reset capture register by the west pins. Their clocks meet the skew
+  limit; a placement region at the east edge would put them by their pins.
+- The tile's clock pin model (HB1xp67, run 14) is pessimistic, since the
   unit drives each tile pin from a buffer beside it; returning it to the
   unit's buffer needs the tile and the unit closed again.
-- The clock tree's insertion (up to 883 ps at SS) stays large: two trees
-  below a 156 ps trunk, balanced by delay chains, so paths between them pay
-  5% on most of it.
+- The unit's clock-pin slew at TT (59.8 ps on the reset capture register)
+  and its hold at FF (+7.4 ps) leave little margin. The ECO's clock fixes
+  are made on the routed database (run 18); the clock stage itself still
+  hangs the reset capture register on a leaf 116 um away and clocks the
+  register file's gates early.
+- No `make signoff` from a clean checkout has been completed.
