@@ -150,9 +150,9 @@ configurations were signed off again on this round's testbench, on the
 databases of runs 14 and 15: ``SIGNOFF PASS ewu_tile: 27 passed`` and
 ``SIGNOFF PASS ewu_tile_vt: 28 passed``. ``make checks`` on the recovered
 levels passed every check but flat timing (``checks/clock_tree.tcl``:
-ports within 22.8 ps of their mean at SS, tiles' pins within 21.6 ps), and
-``make checks-selftest`` saw each of its nine self-tests fail the check on its broken
-input.
+ports within 22.8 ps of their mean at SS, tiles' pins within 21.6 ps).
+``make checks-selftest`` passed its nine self-tests, each check failing on
+its broken input.
 
 Not closed
 ==========
