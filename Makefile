@@ -3,6 +3,16 @@
 THREADS ?= 4
 export THREADS
 
+# Placement, the tree and routing give other results at another thread count,
+# so each layout stage runs at a pinned count: those that built the closed
+# databases (tile run 14, unit runs 17 and 18). THREADS sets the rest
+# (synthesis, views, sign-off, checks), whose results do not depend on it.
+TILE_FLOORPLAN_THREADS := 8
+TILE_SCAN_THREADS := 6
+TILE_PNR_THREADS := 4
+TOP_FLOORPLAN_THREADS := 8
+TOP_PNR_THREADS := 10
+
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT := build/kit
 YOSYS ?= yosys
@@ -87,37 +97,37 @@ $(TILE)/synth.v: $(TILE)/synth.stamp $(KIT)/copied
 $(TILE)/floorplan.stamp: $(TILE)/synth.v $(SHARED) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/ewu_tile/setup.tcl flow/ewu_tile/floorplan.tcl FORCE
 	@$(stamp)
 $(TILE)/floorplan.odb: $(TILE)/floorplan.stamp
-	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/floorplan.log flow/lib/floorplan.tcl
+	THREADS=$(TILE_FLOORPLAN_THREADS) LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/floorplan.log flow/lib/floorplan.tcl
 
 $(TILE)/scan.stamp: $(TILE)/floorplan.odb $(SHARED) flow/lib/scan.tcl FORCE
 	@$(stamp)
 $(TILE)/scan.odb: $(TILE)/scan.stamp
-	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/scan.log flow/lib/scan.tcl
+	THREADS=$(TILE_SCAN_THREADS) LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/scan.log flow/lib/scan.tcl
 
 $(TILE)/place.stamp: $(TILE)/scan.odb $(SHARED) flow/lib/place.tcl flow/lib/stitch.tcl $(TILE_SDC) flow/ewu_tile/setup.tcl flow/ewu_tile/eco.tcl FORCE
 	@$(stamp)
 $(TILE)/place.odb: $(TILE)/place.stamp
-	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/place.log flow/lib/place.tcl
+	THREADS=$(TILE_PNR_THREADS) LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/place.log flow/lib/place.tcl
 
 $(TILE)/cts.stamp: $(TILE)/place.odb $(SHARED) flow/lib/cts.tcl flow/lib/balance.tcl $(TILE_SDC) flow/ewu_tile/clock.tcl flow/ewu_tile/eco.tcl FORCE
 	@$(stamp)
 $(TILE)/cts.odb: $(TILE)/cts.stamp
-	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/cts.log flow/lib/cts.tcl
+	THREADS=$(TILE_PNR_THREADS) LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/cts.log flow/lib/cts.tcl
 
 $(TILE)/grt.stamp: $(TILE)/cts.odb $(SHARED) flow/lib/grt.tcl $(TILE_SDC) flow/ewu_tile/eco.tcl FORCE
 	@$(stamp)
 $(TILE)/grt.odb: $(TILE)/grt.stamp
-	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/grt.log flow/lib/grt.tcl
+	THREADS=$(TILE_PNR_THREADS) LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/grt.log flow/lib/grt.tcl
 
 $(TILE)/route.stamp: $(TILE)/grt.odb $(SHARED) flow/lib/route.tcl FORCE
 	@$(stamp)
 $(TILE)/route.odb: $(TILE)/route.stamp
-	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/route.log flow/lib/route.tcl
+	THREADS=$(TILE_PNR_THREADS) LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/route.log flow/lib/route.tcl
 
 $(TILE)/final.stamp: $(TILE)/route.odb $(SHARED) flow/lib/final.tcl $(TILE_SDC) FORCE
 	@$(stamp)
 $(TILE)/final.odb: $(TILE)/final.stamp
-	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/final.log flow/lib/final.tcl
+	THREADS=$(TILE_PNR_THREADS) LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/final.log flow/lib/final.tcl
 $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb ;
 
 $(TILE)/gds.stamp: $(TILE)/final.odb FORCE
@@ -146,44 +156,44 @@ $(TOP)/synth.v: $(TOP)/synth.stamp $(KIT)/copied
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE)/ewu_tile.lef $(SHARED) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/ewu/setup.tcl flow/ewu/floorplan.tcl flow/ewu/grid.tcl FORCE
 	@$(stamp)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
-	LEVEL=ewu $(OPENROAD) -log $(TOP)/floorplan.log flow/lib/floorplan.tcl
+	THREADS=$(TOP_FLOORPLAN_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/floorplan.log flow/lib/floorplan.tcl
 
 $(TOP)/scan.stamp: $(TOP)/floorplan.odb $(SHARED) flow/lib/scan.tcl FORCE
 	@$(stamp)
 $(TOP)/scan.odb: $(TOP)/scan.stamp
-	LEVEL=ewu $(OPENROAD) -log $(TOP)/scan.log flow/lib/scan.tcl
+	THREADS=$(TOP_FLOORPLAN_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/scan.log flow/lib/scan.tcl
 
 $(TOP)/place.stamp: $(TOP)/scan.odb $(TILE_VIEWS) $(SHARED) flow/lib/place.tcl flow/lib/stitch.tcl $(TOP_SDC) flow/ewu/setup.tcl flow/ewu/eco.tcl FORCE
 	@$(stamp)
 $(TOP)/place.odb: $(TOP)/place.stamp
-	LEVEL=ewu $(OPENROAD) -log $(TOP)/place.log flow/lib/place.tcl
+	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/place.log flow/lib/place.tcl
 
 $(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) $(SHARED) flow/lib/cts.tcl flow/lib/balance.tcl $(TOP_SDC) flow/ewu/clock.tcl flow/ewu/ports.tcl flow/ewu/eco.tcl FORCE
 	@$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
-	LEVEL=ewu $(OPENROAD) -log $(TOP)/cts.log flow/lib/cts.tcl
+	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/cts.log flow/lib/cts.tcl
 
 $(TOP)/grt.stamp: $(TOP)/cts.odb $(TILE_VIEWS) $(SHARED) flow/lib/grt.tcl $(TOP_SDC) flow/ewu/eco.tcl FORCE
 	@$(stamp)
 $(TOP)/grt.odb: $(TOP)/grt.stamp
-	LEVEL=ewu $(OPENROAD) -log $(TOP)/grt.log flow/lib/grt.tcl
+	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/grt.log flow/lib/grt.tcl
 
 $(TOP)/route.stamp: $(TOP)/grt.odb $(SHARED) flow/lib/route.tcl FORCE
 	@$(stamp)
 $(TOP)/route.odb: $(TOP)/route.stamp
-	LEVEL=ewu $(OPENROAD) -log $(TOP)/route.log flow/lib/route.tcl
+	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/route.log flow/lib/route.tcl
 
 # ECO on the routed database: the last setup and hold misses on extracted
 # parasitics, then routed again
 $(TOP)/eco.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_route.tcl flow/ewu/eco_clock.tcl flow/ewu/ports.tcl $(TOP_SDC) FORCE
 	@$(stamp)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
-	LEVEL=ewu $(OPENROAD) -log $(TOP)/eco.log flow/ewu/eco_route.tcl
+	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/eco.log flow/ewu/eco_route.tcl
 
 $(TOP)/final.stamp: $(TOP)/eco.odb $(TILE_VIEWS) $(SHARED) flow/lib/final.tcl $(TOP_SDC) FORCE
 	@$(stamp)
 $(TOP)/final.odb: $(TOP)/final.stamp
-	LEVEL=ewu FINAL_FROM=eco $(OPENROAD) -log $(TOP)/final.log flow/lib/final.tcl
+	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu FINAL_FROM=eco $(OPENROAD) -log $(TOP)/final.log flow/lib/final.tcl
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
 # The SRAM macros have no layout in the kit, so their cells stay empty in the
