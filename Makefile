@@ -260,7 +260,9 @@ ci-flow: place-tile synth-top
 # unit takes its views and its own sign-off run; then the Vt recovery of
 # both, which the product ships, its sign-off, and the project's checks on it.
 .PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top signoff-vt-tile signoff-vt-top checks
+# The checks come after every sign-off run, also under make -j.
+signoff: signoff-tile signoff-top signoff-vt-tile signoff-vt-top
+	$(MAKE) checks
 
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 signoff-tile: final-tile
