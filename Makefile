@@ -288,7 +288,7 @@ level_folder = $(if $(wildcard build/$(1)_vt/final.odb),build/$(1)_vt,build/$(1)
 TIMING_VIEWS = FLAT_TILE_NETLIST=$(call level_folder,ewu_tile)/final.v FLAT_TOP_NETLIST=$(call level_folder,ewu)/final.v \
 	FLAT_TILE_SPEF=$(call level_folder,ewu_tile)/final.spef FLAT_TOP_SPEF=$(call level_folder,ewu)/final.spef \
 	CLOCK_TOP_NETLIST=$(call level_folder,ewu)/final.v CLOCK_TOP_SPEF=$(call level_folder,ewu)/final.spef \
-	CLOCK_TILE_VIEWS=$(call level_folder,ewu_tile)
+	CLOCK_TILE_VIEWS=$(call level_folder,ewu_tile) FLAT_TILE_VIEWS=$(call level_folder,ewu_tile)
 STA ?= sta -no_init -no_splash -exit
 
 .PHONY: checks checks-selftest

@@ -19,6 +19,92 @@ set tile_netlist [view FLAT_TILE_NETLIST build/ewu_tile/final.v]
 set top_netlist [view FLAT_TOP_NETLIST build/ewu/final.v]
 set tile_spef [view FLAT_TILE_SPEF build/ewu_tile/final.spef]
 set top_spef [view FLAT_TOP_SPEF build/ewu/final.spef]
+set tile_views [view FLAT_TILE_VIEWS build/ewu_tile]
+
+# Port budgets count from the clock arrival at one register, which the SDC
+# picks as the nearest to the mean arrival of the registers in the session.
+# The unit's own sign-off and timing views see each tile as its Liberty view,
+# so the register is one of the unit's own, and the interface's budgets count
+# from it. Flat, the 35,328 tile registers would outnumber the unit's 3,809
+# and move the reference to a tile register, whose edge came 34 ps earlier
+# at SS in run 13: the ports would then be timed against budgets that the
+# interface never gave. So each flat session first has a session of the unit
+# with the tiles' views find the reference registers, and then reads a copy
+# of the SDC that names them. Paths from register to register do not depend
+# on it.
+
+# Copy of a mode's SDC, and of the port budgets that it sources, with the
+# reference registers named: a dict of clock and pin
+proc sdc_with_references {sdc references folder} {
+    file mkdir $folder
+    set input [open constraints/ewu_ports.sdc]
+    set text [read $input]
+    close $input
+    dict for {clock pin} $references {
+        set call "\\\[at_mean_arrival $clock\\\]"
+        set named "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
+        if {[regsub -all $call $text $named text] != 1} {
+            error "at_mean_arrival $clock not found once in constraints/ewu_ports.sdc"
+        }
+    }
+    if {[regexp {at_mean_arrival} $text]} {
+        error "constraints/ewu_ports.sdc calls at_mean_arrival for a clock without a reference"
+    }
+    set ports $folder/ewu_ports.sdc
+    set output [open $ports w]
+    puts -nonewline $output $text
+    close $output
+
+    set input [open $sdc]
+    set text [read $input]
+    close $input
+    if {[regsub -all {source constraints/ewu_ports\.sdc} $text "source $ports" text] != 1} {
+        error "$sdc does not source constraints/ewu_ports.sdc once"
+    }
+    set copy $folder/[file tail $sdc]
+    set output [open $copy w]
+    puts -nonewline $output $text
+    close $output
+    return $copy
+}
+
+# The unit's reference registers in one mode and corner, with the tiles'
+# views, as in its own sign-off
+if {[info exists ::env(FLAT_REFERENCE_MODE)]} {
+    if {[catch {
+        set mode $::env(FLAT_REFERENCE_MODE)
+        set corner $::env(FLAT_CORNER)
+        set sdc [view FLAT_SDC constraints/ewu_$mode.sdc]
+        source flow/lib/platform.tcl
+        suppress_msg 1212
+        foreach file [cell_libraries [string toupper $corner] $vt_flavours] {
+            read_liberty $file
+        }
+        foreach macro $macro_masters {
+            read_liberty [macro_library $macro]
+        }
+        read_liberty $tile_views/ewu_tile_$corner.lib
+        read_verilog $top_netlist
+        link_design ewu
+        read_spef $top_spef
+        set ::clock_tree_built 1
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
+        set found 0
+        foreach key [array names ::clock_arrival::chosen] {
+            lassign [split $key ,] clock label
+            puts "REFERENCE $clock $label"
+            incr found
+        }
+        if {$found != 2} {
+            error "$found reference registers, one for each of clk and hclk expected"
+        }
+    } message]} {
+        puts "session error: $message"
+        exit 1
+    }
+    exit 0
+}
 
 # One session of one mode and one corner, started by the run below
 if {[info exists ::env(FLAT_MODE)]} {
@@ -26,6 +112,8 @@ if {[info exists ::env(FLAT_MODE)]} {
         set mode $::env(FLAT_MODE)
         set corner $::env(FLAT_CORNER)
         set sdc [view FLAT_SDC constraints/ewu_$mode.sdc]
+        set references $::env(FLAT_REFERENCES)
+        set sdc [sdc_with_references $sdc $references [file dirname [file normalize $::env(FLAT_LOG)]]/sdc_${mode}_$corner]
 
         # Cell and SRAM libraries of this corner alone
         # The tile's Liberty is not read, so that ewu_tile links to its netlist.
@@ -84,9 +172,15 @@ if {[info exists ::env(FLAT_MODE)]} {
         }
 
         # The port budgets in the SDC follow the propagated clock arrival
+        # at the unit's reference registers
         set ::clock_tree_built 1
         read_sdc $sdc
         set_propagated_clock [all_clocks]
+        dict for {clock pin} $references {
+            set arrival [get_property [get_pins $pin] arrival_max_rise]
+            puts [format "reference %s: %s at %.1f ps" $clock $pin \
+                      [expr {$arrival * [sta::unit_scale time] / 1e-12}]]
+        }
 
         set scale [expr {[sta::unit_scale time] / 1e-9}]
         set setup_wns [expr {[worst_slack -max] * $scale}]
@@ -115,47 +209,69 @@ proc fail_to_run {message} {
 # Sessions, two at a time
 # Each corner is loaded alone, because with several corners in one session
 # the clock latencies mix slow and fast delays.
+# The reference sessions come first, and each flat session gets theirs.
 proc run_sessions {sessions folder} {
     global time_limit side_by_side
     set script [file normalize [info script]]
+    set references {}
     set results {}
-    while {[llength $sessions]} {
-        set running {}
-        foreach {mode corner} [lrange $sessions 0 [expr {2 * $side_by_side - 1}]] {
-            set ::env(FLAT_MODE) $mode
-            set ::env(FLAT_CORNER) $corner
-            set log $folder/${mode}_$corner.log
-            file delete $log
-            set channel [open "|timeout $time_limit [info nameofexecutable] -no_init -no_splash -exit $script >& $log" w]
-            lappend running $mode $corner $log $channel
-        }
-        unset ::env(FLAT_MODE) ::env(FLAT_CORNER)
-        set sessions [lrange $sessions [expr {2 * $side_by_side}] end]
-
-        foreach {mode corner log channel} $running {
-            if {[catch {close $channel} message]} {
-                error "the $mode $corner session failed ($message), see $log"
+    foreach kind {reference flat} {
+        set queue $sessions
+        while {[llength $queue]} {
+            set running {}
+            foreach {mode corner} [lrange $queue 0 [expr {2 * $side_by_side - 1}]] {
+                set ::env(FLAT_CORNER) $corner
+                if {$kind eq "reference"} {
+                    set ::env(FLAT_REFERENCE_MODE) $mode
+                    set log $folder/reference_${mode}_$corner.log
+                } else {
+                    set ::env(FLAT_MODE) $mode
+                    set ::env(FLAT_REFERENCES) [dict get $references $mode $corner]
+                    set log $folder/${mode}_$corner.log
+                }
+                set ::env(FLAT_LOG) $log
+                file delete $log
+                set channel [open "|timeout $time_limit [info nameofexecutable] -no_init -no_splash -exit $script >& $log" w]
+                lappend running $mode $corner $log $channel
+                unset -nocomplain ::env(FLAT_MODE) ::env(FLAT_REFERENCE_MODE) ::env(FLAT_REFERENCES)
             }
-            set found ""
-            set input [open $log]
-            while {[gets $input line] >= 0} {
-                if {[regexp "^FLAT $mode $corner (\\S+) (\\S+) (\\S+) (\\S+)$" $line -> \
-                         setup_wns setup_tns hold_wns hold_tns]} {
-                    set found [list $setup_wns $setup_tns $hold_wns $hold_tns]
+            unset ::env(FLAT_CORNER) ::env(FLAT_LOG)
+            set queue [lrange $queue [expr {2 * $side_by_side}] end]
+
+            foreach {mode corner log channel} $running {
+                if {[catch {close $channel} message]} {
+                    error "the $kind $mode $corner session failed ($message), see $log"
+                }
+                set found ""
+                set input [open $log]
+                while {[gets $input line] >= 0} {
+                    if {$kind eq "reference" && [regexp {^REFERENCE (\S+) (\S+)$} $line -> clock pin]} {
+                        dict set found $clock $pin
+                    }
+                    if {$kind eq "flat" && [regexp "^FLAT $mode $corner (\\S+) (\\S+) (\\S+) (\\S+)$" $line -> \
+                             setup_wns setup_tns hold_wns hold_tns]} {
+                        set found [list $setup_wns $setup_tns $hold_wns $hold_tns]
+                    }
+                }
+                close $input
+                if {$found eq ""} {
+                    error "the $kind $mode $corner session gave no result, see $log"
+                }
+                if {$kind eq "reference"} {
+                    dict set references $mode $corner $found
+                    puts "reference registers $mode $corner: $found"
+                } else {
+                    dict set results $mode $corner $found
                 }
             }
-            close $input
-            if {$found eq ""} {
-                error "the $mode $corner session gave no result, see $log"
-            }
-            dict set results $mode $corner $found
         }
     }
     return $results
 }
 
 if {[catch {
-    foreach path [list $tile_netlist $top_netlist $tile_spef $top_spef] {
+    foreach path [list $tile_netlist $top_netlist $tile_spef $top_spef \
+                      $tile_views/ewu_tile_ss.lib $tile_views/ewu_tile_ff.lib] {
         if {![file exists $path]} {
             error "$path is missing"
         }
