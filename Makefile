@@ -27,7 +27,7 @@ TOP_SDC := constraints/ewu.sdc constraints/ewu_clocks.sdc constraints/ewu_ports.
 TILE_VIEWS := $(TILE)/ewu_tile.lef $(TILE)/ewu_tile_ss.lib $(TILE)/ewu_tile_ff.lib $(TILE)/ewu_tile_tt.lib
 
 .PHONY: synth-tile floorplan-tile scan-tile place-tile cts-tile grt-tile route-tile final-tile abstract-tile check-tile
-.PHONY: synth-top floorplan-top scan-top place-top cts-top grt-top route-top eco-top final-top check-top kit clean-tile clean-top FORCE
+.PHONY: synth-top floorplan-top scan-top place-top cts-top grt-top route-top eco-top hold-top final-top check-top kit clean-tile clean-top FORCE
 .DELETE_ON_ERROR:
 
 synth-tile: $(TILE)/synth.v
@@ -47,6 +47,7 @@ cts-top: $(TOP)/cts.odb
 grt-top: $(TOP)/grt.odb
 route-top: $(TOP)/route.odb
 eco-top: $(TOP)/eco.odb
+hold-top: $(TOP)/hold.odb
 final-top: $(TOP)/final.gds
 kit: $(KIT)/copied
 
@@ -185,15 +186,22 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 
 # ECO on the routed database: the last setup and hold misses on extracted
 # parasitics, then routed again
-$(TOP)/eco.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_route.tcl flow/ewu/eco_clock.tcl flow/ewu/ports.tcl $(TOP_SDC) FORCE
+$(TOP)/eco.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_route.tcl flow/ewu/eco_clock.tcl flow/ewu/eco_pins.tcl flow/ewu/ports.tcl $(TOP_SDC) FORCE
 	@$(stamp)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/eco.log flow/ewu/eco_route.tcl
 
-$(TOP)/final.stamp: $(TOP)/eco.odb $(TILE_VIEWS) $(SHARED) flow/lib/final.tcl $(TOP_SDC) FORCE
+# Hold ECO on that routed database: the last hold misses between registers,
+# routed again along the kept global routes
+$(TOP)/hold.stamp: $(TOP)/eco.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_hold.tcl $(TOP_SDC) FORCE
+	@$(stamp)
+$(TOP)/hold.odb: $(TOP)/hold.stamp
+	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/hold.log flow/ewu/eco_hold.tcl
+
+$(TOP)/final.stamp: $(TOP)/hold.odb $(TILE_VIEWS) $(SHARED) flow/lib/final.tcl $(TOP_SDC) FORCE
 	@$(stamp)
 $(TOP)/final.odb: $(TOP)/final.stamp
-	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu FINAL_FROM=eco $(OPENROAD) -log $(TOP)/final.log flow/lib/final.tcl
+	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu FINAL_FROM=hold $(OPENROAD) -log $(TOP)/final.log flow/lib/final.tcl
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
 # The SRAM macros have no layout in the kit, so their cells stay empty in the

@@ -1,0 +1,175 @@
+# Unit hold ECO on the routed database of the repair ECO: the last hold misses
+# between registers, each mended by delay buffers in front of its pin, and
+# routed again along the kept global routes
+#
+# The repair ECO (flow/ewu/eco_route.tcl) repairs hold with a margin of 20 ps
+# on estimated wires and then routes every net again, the clock nets too, so
+# the clock arrivals move. In run 19 that left four endpoints at FF up to
+# 9.2 ps short (feed_vector[14]_reg, clocked 79 ps late by
+# clkbuf_leaf_66_clk_regs). Here the buffers are few and every other net
+# keeps its global route, so the wires change little.
+
+source flow/lib/common.tcl
+set ::clock_tree_built 1
+load_stage eco
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Margin that each mended endpoint gets at both corners, the buffer, the
+# most buffers in front of one pin, and the setup slack at SS that a pin must
+# keep (all in ps)
+set hold_margin 8.0
+set delay_cell BUFx2_ASAP7_75t_R
+set most_buffers 4
+set setup_floor 40.0
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/hold_start.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/hold_start.spef
+}
+proc report_slacks {label} {
+    foreach corner {ss ff} {
+        puts [format "hold eco %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+}
+report_slacks start
+
+proc hold_slack {pin} {
+    set worst 1e9
+    foreach corner {ss ff} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -to $pin] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+proc setup_slack {pin} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay max -corner ss -to $pin] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+# Endpoints within the margin on paths from a register
+# Paths from input ports are left out: in a session with both corners the
+# port budgets count from a reference register picked once for both, which
+# misreads hold at FF (sign-off loads one corner at a time and meets them),
+# and the repair ECO already gives them delay buffers.
+set endpoints {}
+foreach corner {ss ff} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        if {[get_ports -quiet [get_full_name $start]] ne ""} continue
+        if {[get_ports -quiet [get_full_name $end]] ne ""} {
+            puts "hold eco: [get_full_name $end] is an output port, left alone"
+            continue
+        }
+        dict set endpoints [get_full_name $end] 1
+    }
+}
+puts "hold eco: [dict size $endpoints] endpoints within $hold_margin ps"
+
+global_route -start_incremental
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+set touched {}
+set index 0
+set short {}
+foreach name [lsort [dict keys $endpoints]] {
+    set pin [get_pins $name]
+    set slack [hold_slack $pin]
+    set setup [setup_slack $pin]
+    set added 0
+    while {$slack < $hold_margin && $added < $most_buffers && $setup >= $setup_floor} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set touched [[$iterm getNet] getName] 1
+        set box [$iterm getBBox]
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+            -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+            -buffer_name hold_eco_$index -net_name hold_eco_net_$index
+        # The new net, between the buffer and the pin, under the name that
+        # insert_buffer gave it
+        dict set touched [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+        incr index
+        incr added
+        set slack [hold_slack $pin]
+        set setup [setup_slack $pin]
+    }
+    puts [format "hold eco: %s, %d buffers, hold %.1f ps, setup %.1f ps" $name $added $slack $setup]
+    if {$slack < $hold_margin} {
+        lappend short $name
+    }
+}
+puts "hold eco: $index buffers; [llength $short] endpoints still within the margin: $short"
+report_slacks "after the buffers"
+
+# Only the new buffers move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Routes
+# The incremental global route changes only the touched nets' guides. With
+# only their wires destroyed, the detailed router still routed every net from
+# its guide over the old wires (476,715 violations by 50% of its first pass
+# in this stage's first try, as in run 09), so every signal and clock wire is
+# destroyed, and the router follows the kept guides again.
+# With no buffer added, the routes stand as they are.
+foreach name [dict keys $touched] {
+    if {[$block findNet $name] eq "NULL"} {
+        error "hold eco: touched net $name not found"
+    }
+}
+set violations 0
+if {$index} {
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "hold eco: [dict size $touched] nets touched, $rerouted nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $out/hold_drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "hold eco detailed route: $violations violations"
+} else {
+    global_route -end_incremental
+    puts "hold eco: no buffer added, no net routed again"
+}
+
+set fillers {}
+foreach vt $vt_flavours {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+if {$violations} {
+    save_stage hold_failed
+    error "hold ECO detailed route left $violations violations, see $out/hold_drc.rpt"
+}
+save_stage hold
