@@ -7,11 +7,16 @@
 # run 18 east_rst_n ran 200 um from one inverter at the spine's middle to the
 # rst_n pins of tiles 2, 3, 6 and 7 on M2 and M3, with 150 ps on the wire and
 # a 462 ps edge at u_tile_7's pin: the unit's timing met that path by
-# +67.9 ps, flat timing missed it by -35.4 ps. A tile input whose edge is
-# slower than the limit gets a buffer of its own halfway from its driver, so
-# that each half of the wire drives a smaller load and the pin gets a sharp
-# edge.
-proc repeat_slow_tile_pins {limit buffer} {
+# +67.9 ps, flat timing missed it by -35.4 ps. With only the edges over
+# 288 ps repeated (run 19), the Vt recovery slowed the configuration bus
+# (u_tile_7's cfg_data[17], a 310 ps edge from a BUFx2) and flat timing
+# missed by 11.5 ps on a path that the unit's timing met by 59.7 ps. A tile
+# input gets a buffer of its own halfway from its driver, so that each half
+# of the wire drives a smaller load and the pin gets a sharp edge, where its
+# edge is slower than the limit, or slower than the second limit with less
+# setup slack at SS than the last limit: the view hid 103 ps at 462 ps and
+# 71 ps at 310 ps.
+proc repeat_slow_tile_pins {limit slow_limit slack_limit buffer} {
     set block [ord::get_db_block]
     set slow {}
     foreach inst [$block getInsts] {
@@ -22,9 +27,15 @@ proc repeat_slow_tile_pins {limit buffer} {
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
             set name [$inst getName]/[[$iterm getMTerm] getName]
             set slew [get_property [get_pins $name] slew_max]
-            if {$slew > $limit} {
-                lappend slow [list $name $iterm $net $slew]
+            if {$slew <= $slow_limit} continue
+            if {$slew <= $limit} {
+                set slack 1e9
+                foreach path [find_timing_paths -path_delay max -corner ss -to [get_pins $name]] {
+                    set slack [expr {min($slack, [get_property $path slack])}]
+                }
+                if {$slack >= $slack_limit} continue
             }
+            lappend slow [list $name $iterm $net $slew]
         }
     }
     set index 0

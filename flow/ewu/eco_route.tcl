@@ -58,7 +58,7 @@ lappend clock_cells [split_far_clock_loads 60 60 BUFx4_ASAP7_75t_R]
 lappend clock_cells [trim_tile_pins 20 20]
 puts "eco clock fixes: [lindex $clock_cells 0] registers clocked earlier, [lindex $clock_cells 1] far loads split, [lindex $clock_cells 2] tile pin delay buffers"
 source flow/ewu/eco_pins.tcl
-puts "eco: [repeat_slow_tile_pins 288 BUFx6f_ASAP7_75t_R] tile input pins repeated"
+puts "eco: [repeat_slow_tile_pins 288 150 150 BUFx6f_ASAP7_75t_R] tile input pins repeated"
 foreach corner {ss ff} {
     puts [format "eco after the clock fixes and repeaters %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
         [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
