@@ -95,22 +95,33 @@ Every input is loaded as if driven by ``BUFx2_ASAP7_75t_R`` and every output
 drives 5 fF.
 
 The flat timing check (``checks/flat_timing.tcl``) reads the same SDC on the
-unit's netlist with every tile linked to its own netlist and parasitics. There
-the mean clock arrival is taken over the tiles' registers as well as the
-unit's own, and the 35,328 tile registers outnumber the unit's 3,809, so the
-reference pin that the SDC picks is a tile register. Sign-off sees each tile
-only through its Liberty view and takes the reference pin from the unit's own
-registers, from which the budgets above count. The two analyses therefore time
-the port paths against different clock edges. In run 13 the tiles' registers
-have a mean arrival of 696 ps at SS against 733 ps for the unit's own, so the
-flat check counts the budgets from an edge about 34 ps earlier, and an input's
-hold reads that much worse there (``rst_n`` into ``u_sf_drain.sent[0]_reg``
-has -17.3 ps flat and +16.4 ps in sign-off). At FF the two means are 12 ps
-apart. Paths from register to register do not depend on the reference pin.
-In run 18 the same offset shows on ``particle_valid`` into
-``u_port.stage_write_reg`` (-10.5 ps of hold at SS flat) and on
-``force_ready`` into ``force_valid_reg`` (-10.4 ps at FF), and by up to
-18.1 ps in shift, while sign-off meets hold on every port path.
+unit's netlist with every tile linked to its own netlist and parasitics.
+There the SDC's own choice of reference would take the mean clock arrival
+over the tiles' registers as well as the unit's, and the 35,328 tile
+registers outnumber the unit's 3,809, so it would pick a tile register,
+whose edge came 34 ps earlier at SS in run 13 (12 ps at FF). The budgets
+above count from the unit's own registers, as sign-off sees them with each
+tile as its Liberty view. Each flat session therefore first finds that
+reference register in a session of the unit with the tiles' views, and then
+reads a copy of the SDC that names it, so that both analyses time the port
+paths against the same edge. Counted from the tile register, hold on
+``particle_valid`` into ``u_port.stage_write_reg`` read -10.5 ps at SS in
+run 18 and up to -18.1 ps in shift, while sign-off met them; counted from
+the unit's register, the same database gives +14 ps, +6 ps, +40 ps and
++7 ps (func SS, func FF, shift SS, shift FF). Paths from register to
+register do not depend on the reference.
+
+A tile's Liberty view gives each input one setup and one hold value, taken
+with a sharp edge at the pin, and no slew limit at the pin, so neither the
+unit's timing nor sign-off sees what a slow edge at a tile pin costs inside
+the tile. In run 18 the east reset net reached ``u_tile_7``'s ``rst_n``
+with a 462 ps edge, and flat timing missed setup by 35.4 ps on a path that
+the unit's timing met by 67.9 ps. From run 19 the unit's ECO puts a buffer
+halfway along the wire to every tile input whose edge is slower than
+288 ps, or slower than 150 ps with less than 150 ps of setup slack (161
+pins on run 17's database, most of them broadcast data), and flat timing
+is checked on every release. A chip that instantiates the tile elsewhere
+should keep the edges at its pins as sharp, or time it flat.
 
 Power
 =====

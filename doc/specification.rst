@@ -632,6 +632,19 @@ of its timing repair:
   buffers ahead of its pin buffer, provided setup through the tile's outputs
   keeps their delay and 20 ps.
 
+The ECO also gives a tile input a buffer halfway from its driver where its
+edge at SS is slower than 288 ps (90% of the cells' 320 ps limit), or
+slower than 150 ps with less than 150 ps of setup slack at SS. The tile's
+view times each input with a sharp edge and sets no slew limit at its pins.
+The east reset net reached ``u_tile_7``'s ``rst_n`` over 200 um of M2 and
+M3 with a 462 ps edge, which flat timing showed costing 103 ps more inside
+the tile than the view gives (run 18), and a 310 ps edge on the
+configuration bus cost 71 ps after the Vt recovery (run 19's first ECO). After the ECO's second route, a last
+stage puts delay buffers in front of any pin between registers that holds
+less than 8 ps at SS or FF on the extracted wires, and routes again along
+the kept global routes: the second route moves the clock wires too, and
+left four FF hold misses of up to 9.2 ps in run 19.
+
 The targets below hold at every corner on the routed and extracted unit,
 with the tiles' views. Each figure is the farthest arrival from the group's
 mean. The port registers must lie within 5% of the period (47.15 ps) of
