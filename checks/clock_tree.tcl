@@ -38,18 +38,8 @@ set groups {
 if {[info exists ::env(CLOCK_CORNER)]} {
     if {[catch {
         set corner $::env(CLOCK_CORNER)
-        source flow/lib/platform.tcl
-        suppress_msg 1212
-        foreach file [cell_libraries [string toupper $corner] $vt_flavours] {
-            read_liberty $file
-        }
-        foreach macro $macro_masters {
-            read_liberty [macro_library $macro]
-        }
-        read_liberty $tile_views/ewu_tile_$corner.lib
-        read_verilog $top_netlist
-        link_design ewu
-        read_spef $top_spef
+        source checks/sta_session.tcl
+        read_unit_with_views $corner $tile_views $top_netlist $top_spef
         set ::clock_tree_built 1
         read_sdc constraints/ewu_func.sdc
         set_propagated_clock [all_clocks]

@@ -75,18 +75,8 @@ if {[info exists ::env(FLAT_REFERENCE_MODE)]} {
         set mode $::env(FLAT_REFERENCE_MODE)
         set corner $::env(FLAT_CORNER)
         set sdc [view FLAT_SDC constraints/ewu_$mode.sdc]
-        source flow/lib/platform.tcl
-        suppress_msg 1212
-        foreach file [cell_libraries [string toupper $corner] $vt_flavours] {
-            read_liberty $file
-        }
-        foreach macro $macro_masters {
-            read_liberty [macro_library $macro]
-        }
-        read_liberty $tile_views/ewu_tile_$corner.lib
-        read_verilog $top_netlist
-        link_design ewu
-        read_spef $top_spef
+        source checks/sta_session.tcl
+        read_unit_with_views $corner $tile_views $top_netlist $top_spef
         set ::clock_tree_built 1
         read_sdc $sdc
         set_propagated_clock [all_clocks]
@@ -117,14 +107,8 @@ if {[info exists ::env(FLAT_MODE)]} {
 
         # Cell and SRAM libraries of this corner alone
         # The tile's Liberty is not read, so that ewu_tile links to its netlist.
-        source flow/lib/platform.tcl
-        suppress_msg 1212
-        foreach file [cell_libraries [string toupper $corner] $vt_flavours] {
-            read_liberty $file
-        }
-        foreach macro $macro_masters {
-            read_liberty [macro_library $macro]
-        }
+        source checks/sta_session.tcl
+        read_corner_libraries $corner
 
         read_verilog $tile_netlist
         read_verilog $top_netlist
