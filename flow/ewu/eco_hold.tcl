@@ -114,6 +114,17 @@ foreach name [lsort [dict keys $endpoints]] {
 puts "hold eco: $index buffers; [llength $short] endpoints still within the margin: $short"
 report_slacks "after the buffers"
 
+# With no buffer added, the ECO's database is this stage's, unchanged. Saved
+# from this session it would lose the router's patches, which extraction
+# drops: the first clean-checkout run (run 19) saved it so, 6.8 MB smaller,
+# and sign-off found 27,423 violations on M2 to M5 (25,136 of them minimum
+# area, 2,279 corner spacing) and a wire missing from the GDS.
+if {!$index} {
+    puts "hold eco: no buffer added, the ECO's database kept as it is"
+    file copy -force $out/eco.odb $out/hold.odb
+    exit 0
+}
+
 # Only the new buffers move in legalization.
 set locked {}
 foreach inst [$block getInsts] {
@@ -133,32 +144,25 @@ foreach inst $locked {
 # its guide over the old wires (476,715 violations by 50% of its first pass
 # in this stage's first try, as in run 09), so every signal and clock wire is
 # destroyed, and the router follows the kept guides again.
-# With no buffer added, the routes stand as they are.
 foreach name [dict keys $touched] {
     if {[$block findNet $name] eq "NULL"} {
         error "hold eco: touched net $name not found"
     }
 }
-set violations 0
-if {$index} {
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
     }
-    puts "hold eco: [dict size $touched] nets touched, $rerouted nets routed again"
-    global_route -end_incremental
-    detailed_route -output_drc $out/hold_drc.rpt -droute_end_iter 64 -verbose 1
-    set violations [detailed_route_num_drvs]
-    puts "hold eco detailed route: $violations violations"
-} else {
-    global_route -end_incremental
-    puts "hold eco: no buffer added, no net routed again"
 }
+puts "hold eco: [dict size $touched] nets touched, $rerouted nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $out/hold_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "hold eco detailed route: $violations violations"
 
 set fillers {}
 foreach vt $vt_flavours {
