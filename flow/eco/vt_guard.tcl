@@ -8,10 +8,9 @@ set swaps [read_swaps $swap_file]
 
 # Setup keeps the guard at every corner, but SS binds
 proc lost_margin {min_max} {
-    global setup_guard hold_guard swaps
-    set limit [expr {$min_max eq "max" ? $setup_guard : $hold_guard}]
+    global swaps
     set found {}
-    foreach path_end [end_paths $min_max $limit] {
+    foreach path_end [guarded_end_paths $min_max] {
         lappend found {*}[path_swaps $path_end $swaps 1]
     }
     return [lsort -unique $found]

@@ -160,7 +160,7 @@ foreach from {SL L} {
         set reverted 0
         while {1} {
             set back {}
-            foreach path_end [end_paths max $setup_guard] {
+            foreach path_end [guarded_end_paths max] {
                 foreach name [path_swaps $path_end $round 1] {
                     lappend back $name
                 }

@@ -9,6 +9,13 @@ set corner $::env(CORNER)
 set setup_guard 10.0
 set hold_guard 0.0
 
+# Paths into a hardened block's input keep 30 ps more. The block's Liberty
+# view gives each input one setup value, and flat timing read the unit's
+# path into u_tile_7's cfg_data[14] 28 ps worse than the view did, with a
+# sharp edge at the pin (run 19, main build): with the 10 ps guard alone the
+# recovery took flat setup from +8 to -15 ps.
+set block_input_guard 30.0
+
 # Libraries of the corner
 # VT_KIT holds copies of the kit's Liberty in which the clock gates' output
 # arcs have no when condition, as sign-off reads them. With the condition,
@@ -121,6 +128,28 @@ proc path_swaps {path_end swaps with_neighbours} {
 proc end_paths {min_max slack_limit} {
     return [find_timing_paths -path_delay $min_max -slack_max $slack_limit \
                 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+}
+
+# Paths below the guard: those below the setup or hold guard, and those
+# into a hardened block's input below the setup guard and its extra
+proc guarded_end_paths {min_max} {
+    global setup_guard hold_guard block_input_guard hardened_blocks
+    if {$min_max eq "min"} {
+        return [end_paths min $hold_guard]
+    }
+    # One query: the paths of a query are gone once the next one is made.
+    set found {}
+    foreach path_end [end_paths max [expr {$setup_guard + $block_input_guard}]] {
+        if {[get_property $path_end slack] < $setup_guard} {
+            lappend found $path_end
+            continue
+        }
+        set cells [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+        if {$cells ne "" && [get_property $cells ref_name] in $hardened_blocks} {
+            lappend found $path_end
+        }
+    }
+    return $found
 }
 
 proc worst_path_slack {min_max} {
