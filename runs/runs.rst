@@ -46,4 +46,10 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 18  unit     ECO route   +7.8       0         +7.4       0          0                  r18_unit_eco_clock
 18  unit     sign-off    +7.8       0         +7.4       0          0     3,603        r18_unit_eco_clock
 18  unit     Vt ECO      +7.8       0         +7.4       0          0     3,603        r18_unit_eco_clock
+19  unit     ECO route   +7.5       0         -9.2       0          0                  r19_flat_timing
+19  unit     hold ECO    +8.5       0         +11.1      0          0                  r19_flat_timing
+19  unit     sign-off    +8.5       0         +11.1      0          0     3,625        r19_flat_timing
+19  unit     Vt ECO      +8.5       0         +11.1      0          0     3,625        r19_flat_timing
+19  tile     clean run   +8.5       0         +6.3       0          0     4,764        r19_flat_timing
+19  unit     clean run   -2.2       -3        +3.5       0          27,423 3,620        r19_flat_timing
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

@@ -2,19 +2,19 @@ name,figure,value
 ewu,bench_cycles,24645
 ewu,bench_pairs_per_cycle,8
 ewu,bench_wave_pass_cycles,16422
-ewu,cell_area_um2,3602.97
+ewu,cell_area_um2,3625
 ewu,core_area_um2,94949.8
 ewu,die_area_um2,97797
 ewu,excepted_endpoints,268
 ewu,exceptions,6
-ewu,hold_slack_ns,0.007404
+ewu,hold_slack_ns,0.011132
 ewu,max_delays_ns,0.943
 ewu,period_ns,0.943
-ewu,power_mw,189.912
-ewu,setup_slack_ns,0.007815
+ewu,power_mw,189.944
+ewu,setup_slack_ns,0.008488
 ewu,synth_cells,16143
 ewu,timed_endpoints,20786
-ewu,wire_length_um,417066
+ewu,wire_length_um,421588
 ewu_tile,bench_cycles,24645
 ewu_tile,bench_pairs_per_cycle,8
 ewu_tile,bench_wave_pass_cycles,16422
@@ -48,16 +48,16 @@ ewu_tile_vt,wire_length_um,130757
 ewu_vt,bench_cycles,24645
 ewu_vt,bench_pairs_per_cycle,8
 ewu_vt,bench_wave_pass_cycles,16422
-ewu_vt,cell_area_um2,3602.97
+ewu_vt,cell_area_um2,3625
 ewu_vt,core_area_um2,94949.8
 ewu_vt,die_area_um2,97797
 ewu_vt,excepted_endpoints,268
 ewu_vt,exceptions,6
-ewu_vt,hold_slack_ns,0.007404
+ewu_vt,hold_slack_ns,0.011132
 ewu_vt,max_delays_ns,0.943
 ewu_vt,period_ns,0.943
-ewu_vt,power_mw,187.708
-ewu_vt,setup_slack_ns,0.007815
+ewu_vt,power_mw,187.742
+ewu_vt,setup_slack_ns,0.008518
 ewu_vt,synth_cells,16143
 ewu_vt,timed_endpoints,20786
-ewu_vt,wire_length_um,417066
+ewu_vt,wire_length_um,421588
