@@ -48,10 +48,13 @@ The clean run is listed in `signoff/pending` as `clean_signoff`.
 Release 1.0 was named at commit `0c997f7` (runs 17 and 15), not signed
 off; `signoff run --release` has not been run.
 
-Unit figures come from run 19 on the main build (flow at commit `ed0d4a3`:
-`make final-top` from run 17's routed database, `signoff run
-signoff/ewu.toml --record`, `make vt-top`, `signoff run
-signoff/ewu_vt.toml --record`, `make checks`). Tile figures come from run
+Unit figures come from run 19 on the main build: `make final-top` from
+run 17's routed database with the ECO and hold stages of commit `3a15f96`
+(commit `77c727d` changed the hold stage only where it adds no buffer, and
+this one added nine), `signoff run signoff/ewu.toml --record`, then with
+the Vt scripts of commit `ed0d4a3` `make vt-top`, `signoff run
+signoff/ewu_tile_vt.toml --record`, `signoff run signoff/ewu_vt.toml
+--record` and `make checks`. Tile figures come from run
 14 (commit 318c1bc) and its recovery (run 15, commit 579b169), whose
 sign-off was run again on run 19's Vt scripts with the same result. The
 memories have typical-only timing views, so every figure on their paths,
