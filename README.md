@@ -12,8 +12,8 @@ port on its own clock.
 
 ![Unit after routing](doc/images/ewu_layout.png)
 
-The unit after routing (run 19, main build): eight tiles (green) in two rows around the
-spine, the particle buffers in the west column and the sum memories in two
+The unit after routing (run 19, main build): eight tiles (green) in two
+rows around the spine, the particle buffers in the west column and the sum memories in two
 east columns (purple), the top's own cells in blue. `make pictures` draws it,
 the routed tile (`doc/images/ewu_tile_layout.png`) and the unit's static IR
 drop map (`doc/images/ewu_ir_map.png`).
@@ -33,8 +33,9 @@ recovered, and its unit failed:
 - setup by 2.2 ps at SS from `sf_ready` into `sf_data[49]_reg`, through a
   58 ps delay buffer that the ECO's port hold step put in front of the
   port. The ECO loads both corners in one session, where the port budgets
-  count from a reference register picked once for both, which misread
-  hold on the port paths by up to 41 ps at SS;
+  count from a reference register picked once for both; there its port
+  paths read -40.9 ps of hold at SS, where sign-off, one corner at a
+  time, reads them met;
 - the reset capture register's clock, 51.0 ps from the port registers'
   mean at SS (limit 47.15) with a 62.1 ps edge at TT (limit 60): the clock
   stage hangs it on a leaf far from the west pin, and the ECO's buffer
