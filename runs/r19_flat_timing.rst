@@ -162,6 +162,19 @@ Causes, read from the reports:
 No project check was run on the clean build, since make stopped at the
 unit's sign-off.
 
+The same clone, brought forward to ``29b5db5`` with ``77c727d``'s fix,
+redid only the hold stage (now a copy of ``eco.odb``) and the final stage
+(``make final-top``), and ``signoff run signoff/ewu.toml`` then gave::
+
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF FAIL ewu (not signed off): 28 passed; failed: slack, clocks
+
+with the same setup miss on ``sf_ready`` and the same reset capture
+register misses. Its Vt recovery, ``ewu_vt`` sign-off and checks were not
+run again.
+
 Main build
 ==========
 

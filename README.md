@@ -42,8 +42,10 @@ recovered, and its unit failed:
   halfway to it did not bring it close enough on that database;
 - routing, DRC and LVS, because the new hold stage, with nothing to add,
   saved its database after extraction, which drops the router's patches
-  (27,423 violations). That is fixed (commit `77c727d`) but the clean run
-  was not repeated.
+  (27,423 violations). With that fixed (commit `77c727d`), the same clone
+  brought forward to `29b5db5` redid only the hold and final stages, and
+  the unit's sign-off then passed routing, DRC and LVS (28 passed, failed
+  slack and clocks on the two misses above).
 
 The clean run is listed in `signoff/pending` as `clean_signoff`.
 Release 1.0 was named at commit `0c997f7` (runs 17 and 15), not signed
