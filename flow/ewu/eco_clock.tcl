@@ -131,9 +131,15 @@ proc skew_gate_enables {margin} {
 # wires ahead of a buffer unbalanced the tree by over 100 ps, and a buffer
 # ahead of u_tree's column gate made its 300 registers 70 ps late (trials on
 # run 17's final database).
-proc split_far_clock_loads {reach slew master_name} {
+# A replaced leaf's buffer drives half the wire, and it is the stronger
+# master given: a BUFx4 halfway left the reset capture register 51.0 ps after
+# the port registers' mean at SS and at 62.1 ps of slew at TT in the
+# clean-checkout run 19. On run 19's extracted wires a BUFx12 in its place
+# came 11.3 ps earlier at SS, at 46.0 ps of slew at TT against 56.8.
+proc split_far_clock_loads {reach slew master_name replace_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
+    set replace_master [[ord::get_db] findMaster $replace_name]
     set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
     set split 0
     foreach net [$block getNets] {
@@ -189,7 +195,7 @@ proc split_far_clock_loads {reach slew master_name} {
             set x [expr {($x + $driver_x) / 2}]
             set y [expr {($y + $driver_y) / 2}]
         }
-        set buffer [odb::dbInst_create $block $master clkbuf_far_$name]
+        set buffer [odb::dbInst_create $block [expr {$replace ? $replace_master : $master}] clkbuf_far_$name]
         set far_net [odb::dbNet_create $block clknet_far_$name]
         $far_net setSigType CLOCK
         [$buffer findITerm A] connect $feed

@@ -10,9 +10,8 @@
 # keeps its global route, so the wires change little.
 
 source flow/lib/common.tcl
-set ::clock_tree_built 1
-load_stage eco
-set_propagated_clock [all_clocks]
+source flow/ewu/eco_load.tcl
+load_extracted eco $out/hold_start.spef
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -24,12 +23,6 @@ set delay_cell BUFx2_ASAP7_75t_R
 set most_buffers 4
 set setup_floor 40.0
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/hold_start.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $out/hold_start.spef
-}
 proc report_slacks {label} {
     foreach corner {ss ff} {
         puts [format "hold eco %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \

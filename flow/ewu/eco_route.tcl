@@ -2,20 +2,10 @@
 # extracted parasitics at SS and FF, then routed again
 
 source flow/lib/common.tcl
-set ::clock_tree_built 1
-load_stage route
-set_propagated_clock [all_clocks]
+source flow/ewu/eco_load.tcl
+load_extracted route $out/eco_start.spef
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-# Extracted parasitics
-# The kit has one set of extraction rules, so one SPEF serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco_start.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $out/eco_start.spef
-}
 
 foreach corner {ss ff} {
     puts [format "eco start %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
@@ -54,7 +44,7 @@ set link_delay 30.0
 source flow/ewu/eco_clock.tcl
 set clock_cells {}
 lappend clock_cells [skew_gate_enables 20]
-lappend clock_cells [split_far_clock_loads 60 60 BUFx4_ASAP7_75t_R]
+lappend clock_cells [split_far_clock_loads 60 60 BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_R]
 lappend clock_cells [trim_tile_pins 20 20]
 puts "eco clock fixes: [lindex $clock_cells 0] registers clocked earlier, [lindex $clock_cells 1] far loads split, [lindex $clock_cells 2] tile pin delay buffers"
 source flow/ewu/eco_pins.tcl
@@ -149,7 +139,10 @@ foreach name $hold_pins {
     incr index
 }
 
-repair_timing -hold -hold_margin 20
+# Setup keeps 10 ps through the hold buffers: with none kept, a buffer after
+# sf_ready left sf_data[49]_reg 2.2 ps short at sign-off after the second
+# route (clean-checkout run 19).
+repair_timing -hold -hold_margin 20 -setup_margin 10
 
 # Legalization
 # Cells that the repair left alone are locked, so that only new and resized
