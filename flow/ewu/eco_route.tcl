@@ -139,10 +139,23 @@ foreach name $hold_pins {
     incr index
 }
 
-# Setup keeps 10 ps through the hold buffers: with none kept, a buffer after
-# sf_ready left sf_data[49]_reg 2.2 ps short at sign-off after the second
-# route (clean-checkout run 19).
+# Paths from input ports are left to the step above. The hold repair put
+# its buffer on the port's own net, which every path from the port shares:
+# in the clean-checkout runs 19 and 20 a BUFx2 between sf_ready and its
+# input buffer (57.7 and 57.8 ps at SS on the routed wires) left setup into
+# sf_data[49]_reg and sf_data[42]_reg 2.2 and 6.9 ps short, since the
+# repair timed the buffer's new net without wires, and its setup margin of
+# 10 ps did not stop it. The hold repair therefore sees no path from an
+# input port, and then keeps 10 ps of setup on the paths that it mends.
+set port_inputs [all_inputs -no_clocks]
+set_false_path -hold -from $port_inputs
 repair_timing -hold -hold_margin 20 -setup_margin 10
+unset_path_exceptions -hold -from $port_inputs
+foreach corner {ss ff} {
+    set paths [find_timing_paths -path_delay min -corner $corner -from $port_inputs]
+    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+    puts [format "eco hold from input ports %s: %.1f ps" $corner $worst]
+}
 
 # Legalization
 # Cells that the repair left alone are locked, so that only new and resized
