@@ -147,15 +147,17 @@ foreach name $hold_pins {
 # repair timed the buffer's new net without wires, and its setup margin of
 # 10 ps did not stop it. The hold repair therefore sees no path from an
 # input port, and then keeps 10 ps of setup on the paths that it mends.
+# The exception stays to the session's end, since nothing after the repair
+# times the design: unset_path_exceptions also took away the SDC's hold
+# multicycles from scan_en and scan_in, whose paths then read -852 ps.
 set port_inputs [all_inputs -no_clocks]
-set_false_path -hold -from $port_inputs
-repair_timing -hold -hold_margin 20 -setup_margin 10
-unset_path_exceptions -hold -from $port_inputs
 foreach corner {ss ff} {
     set paths [find_timing_paths -path_delay min -corner $corner -from $port_inputs]
     set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
-    puts [format "eco hold from input ports %s: %.1f ps" $corner $worst]
+    puts [format "eco hold from input ports %s, after their delay buffers: %.1f ps" $corner $worst]
 }
+set_false_path -hold -from $port_inputs
+repair_timing -hold -hold_margin 20 -setup_margin 10
 
 # Legalization
 # Cells that the repair left alone are locked, so that only new and resized
