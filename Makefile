@@ -268,9 +268,10 @@ ci-flow: place-tile synth-top
 # unit takes its views and its own sign-off run; then the Vt recovery of
 # both, which the product ships, its sign-off, and the project's checks on it.
 .PHONY: signoff signoff-tile signoff-top
-# The checks come after every sign-off run, also under make -j.
+# The checks come after every sign-off run, also under make -j, with the
+# floorplan checks of both levels (run 20 ran those by hand).
 signoff: signoff-tile signoff-top signoff-vt-tile signoff-vt-top
-	$(MAKE) checks
+	$(MAKE) checks check-tile check-top
 
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 signoff-tile: final-tile

@@ -6,8 +6,8 @@ The unit ``ewu`` is one hardened block with eight hardened tiles inside. The
 die carries 24 copies, one for each home region. These notes give what the
 chip's integrator needs beside the interface specification, which fixes the
 ports, registers and their behaviour. The block delivered is the one after
-Vt recovery; its figures below come from run 19 (the main build) and its
-recovery unless a line names another run.
+Vt recovery; its figures below come from run 20, the clean-checkout build
+of release 1.0 (commit ``2aef75d``), unless a line names another run.
 
 Placing the unit
 ================
@@ -57,23 +57,24 @@ The unit's clock tree starts at the ``clk`` pin. Its registers on port paths
 (the particle port's stage and the reset capture register by the west pins,
 the drains' output stages, and the scan chains' ends) are clocked at the
 arrivals below after the pin, on the routed unit with extracted parasitics
-(``checks/clock_tree.tcl``, run 19). The arrivals are the late ones, with
-the 5% derate. Sign-off measures the port registers midway between early
-and late and puts their mean at 720.3 ps at SS, with the farthest 38.8 ps
-from it (26.2 ps at TT, 19.0 ps at FF). The chip's clock tree should treat
-the pin as a sink with this insertion.
+(``checks/clock_tree.tcl``, run 20, on the recovered unit). The arrivals
+are the late ones, with the 5% derate. Sign-off measures the port registers
+midway between early and late and puts their mean at 718.8 ps at SS, with
+the farthest 39.5 ps from it (29.8 ps at TT, 24.3 ps at FF). The chip's
+clock tree should treat the pin as a sink with this insertion.
 
 ========================== =========== =========== ===========
 Figure                     SS          TT          FF
 ========================== =========== =========== ===========
-Port registers, mean       783.3 ps    568.8 ps    443.0 ps
-Farthest from that mean    22.3 ps     13.6 ps     9.6 ps
-Tiles' clock pins, mean    470.8 ps    347.6 ps    274.9 ps
-Latest register            887.4 ps    640.2 ps    505.2 ps
+Port registers, mean       786.5 ps    567.9 ps    440.4 ps
+Farthest from that mean    20.7 ps     17.3 ps     15.7 ps
+Tiles' clock pins, mean    470.1 ps    345.8 ps    272.7 ps
+Latest register            886.7 ps    629.1 ps    481.6 ps
 ========================== =========== =========== ===========
 
 ``hclk`` reaches only the AHB slave's registers at the west end of the
-north edge, 302 ps after its pin at SS.
+north edge; sign-off puts its port registers' mean 321 ps after its pin at
+SS, with the farthest 33.7 ps from it (run 20).
 
 Port budgets
 ============
@@ -135,8 +136,8 @@ rows 24 um apart, with the rails alternating in both directions, so that a
 rail's bumps are 48 um apart along a column. ``signoff/bumps.py`` gives the
 feed points that sign-off uses.
 
-On the sustained workload the unit draws 189.9 mW at TT (run 19,
-sign-off), about 271 mA on each rail. Its static drop is 1.30% on VDD and
+On the sustained workload the recovered unit draws 187.7 mW at TT (run 20,
+sign-off; 189.9 mW before the recovery), about 268 mA on each rail. Its static drop is 1.30% on VDD and
 1.11% on VSS within the unit's grid, against its share of 2.5% of the 3%
 limit; the tiles take the other 0.5% (0.13% measured in a tile). The figure
 rests on the memories' powers of the design specification (1.5 mW for each
@@ -150,7 +151,7 @@ The unit has ten chains: chain k (0 to 7) runs through tile k's four chains,
 chain 8 holds the top's ``clk`` registers and chain 9 its ``hclk``
 registers. ``scan_en`` must be 0 in functional use. In shift both clocks
 run at 100 MHz. The scan flip-flops have only an inverted output, so the
-data of a chain inverts at each flip-flop. Chain lengths are 4,416 for chains 0 to 7, 3,813 for chain 8 and 102 for chain 9 (run 19).
+data of a chain inverts at each flip-flop. Chain lengths are 4,416 for chains 0 to 7, 3,813 for chain 8 and 102 for chain 9 (run 20).
 
 Views
 =====

@@ -609,6 +609,18 @@ Four steps follow the builder, all measured on placement estimates at SS:
   the east edge, and the scan chain's ends by the south pins. The force
   output stage lies along the spine (see Drains).
 
+The ECO and the hold stage after it read the SDC after the extracted
+parasitics, so that the port budgets count from the register nearest the
+extracted mean clock arrival, as in sign-off. Read before extraction, the
+SDC picked a register 9.1 ps after that mean at SS (run 19's clean run),
+and the ECO read input setup 9 ps too good. The ECO's hold repair sees no
+path from an input port: it put its buffer on ``sf_ready``'s own net,
+which every path from the port shares, and left setup into the
+structure-factor output stage 2.2 and 6.9 ps short after the second route
+(the clean runs of runs 19 and 20). Such paths get a delay buffer in
+front of the one pin that needs it, where setup keeps 100 ps. The repair
+keeps 10 ps of setup on the paths that it mends.
+
 Three more fixes follow in the ECO on the routed and extracted wires, ahead
 of its timing repair:
 
@@ -625,9 +637,11 @@ of its timing repair:
   slew at SS gets a buffer of its own beside it, fed from the leaf's input.
   The builder hung ``hresp_reg`` and ``hreadyout_reg`` on a leaf 142 um away
   (181 ps at TT in run 17). A leaf whose loads are all that far is replaced
-  by a buffer halfway to them, which halves the wire's delay: the reset
+  by a BUFx12 halfway to them, which halves the wire's delay: the reset
   capture register's own leaf stands 116 um from it, and its slew reached
-  116 ps at TT after a second route.
+  116 ps at TT after a second route. A BUFx4 there left it 51.0 ps after
+  the port registers' mean at SS with a 62.1 ps edge at TT (run 19's clean
+  run).
 - A tile clock pin more than 20 ps ahead of the pins' mean gets delay
   buffers ahead of its pin buffer, provided setup through the tile's outputs
   keeps their delay and 20 ps.

@@ -2,19 +2,19 @@ name,figure,value
 ewu,bench_cycles,24645
 ewu,bench_pairs_per_cycle,8
 ewu,bench_wave_pass_cycles,16422
-ewu,cell_area_um2,3625
+ewu,cell_area_um2,3624.12
 ewu,core_area_um2,94949.8
 ewu,die_area_um2,97797
 ewu,excepted_endpoints,268
 ewu,exceptions,6
-ewu,hold_slack_ns,0.011132
+ewu,hold_slack_ns,0.008286
 ewu,max_delays_ns,0.943
 ewu,period_ns,0.943
-ewu,power_mw,189.944
-ewu,setup_slack_ns,0.008488
+ewu,power_mw,189.901
+ewu,setup_slack_ns,0.02218
 ewu,synth_cells,16143
 ewu,timed_endpoints,20786
-ewu,wire_length_um,421588
+ewu,wire_length_um,422791
 ewu_tile,bench_cycles,24645
 ewu_tile,bench_pairs_per_cycle,8
 ewu_tile,bench_wave_pass_cycles,16422
@@ -23,13 +23,13 @@ ewu_tile,core_area_um2,7586.75
 ewu_tile,die_area_um2,7967.69
 ewu_tile,excepted_endpoints,0
 ewu_tile,exceptions,2
-ewu_tile,hold_slack_ns,0.005755
+ewu_tile,hold_slack_ns,0.006316
 ewu_tile,period_ns,0.943
-ewu_tile,power_mw,13.8553
-ewu_tile,setup_slack_ns,0.009922
+ewu_tile,power_mw,13.8531
+ewu_tile,setup_slack_ns,0.008528
 ewu_tile,synth_cells,32895
 ewu_tile,timed_endpoints,18016
-ewu_tile,wire_length_um,130757
+ewu_tile,wire_length_um,130700
 ewu_tile_vt,bench_cycles,24645
 ewu_tile_vt,bench_pairs_per_cycle,8
 ewu_tile_vt,bench_wave_pass_cycles,16422
@@ -38,26 +38,26 @@ ewu_tile_vt,core_area_um2,7586.75
 ewu_tile_vt,die_area_um2,7967.69
 ewu_tile_vt,excepted_endpoints,0
 ewu_tile_vt,exceptions,2
-ewu_tile_vt,hold_slack_ns,0.005755
+ewu_tile_vt,hold_slack_ns,0.006316
 ewu_tile_vt,period_ns,0.943
-ewu_tile_vt,power_mw,13.5911
-ewu_tile_vt,setup_slack_ns,0.009922
+ewu_tile_vt,power_mw,13.5891
+ewu_tile_vt,setup_slack_ns,0.008528
 ewu_tile_vt,synth_cells,32895
 ewu_tile_vt,timed_endpoints,18016
-ewu_tile_vt,wire_length_um,130757
+ewu_tile_vt,wire_length_um,130700
 ewu_vt,bench_cycles,24645
 ewu_vt,bench_pairs_per_cycle,8
 ewu_vt,bench_wave_pass_cycles,16422
-ewu_vt,cell_area_um2,3625
+ewu_vt,cell_area_um2,3624.12
 ewu_vt,core_area_um2,94949.8
 ewu_vt,die_area_um2,97797
 ewu_vt,excepted_endpoints,268
 ewu_vt,exceptions,6
-ewu_vt,hold_slack_ns,0.011132
+ewu_vt,hold_slack_ns,0.008019
 ewu_vt,max_delays_ns,0.943
 ewu_vt,period_ns,0.943
-ewu_vt,power_mw,187.742
-ewu_vt,setup_slack_ns,0.008518
+ewu_vt,power_mw,187.695
+ewu_vt,setup_slack_ns,0.010041
 ewu_vt,synth_cells,16143
 ewu_vt,timed_endpoints,20786
-ewu_vt,wire_length_um,421588
+ewu_vt,wire_length_um,422791
