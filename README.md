@@ -64,16 +64,16 @@ at other thread counts.
 | Core clock at SS, unit | 943 ps, slack >= 0 | +22.2 ps closed, +10.0 ps recovered | run 20, sign-off | met |
 | Hold at SS and FF, unit | >= 0 | +8.3 ps closed, +8.0 ps recovered (FF, the worse) | run 20, sign-off | met |
 | Flat timing, both levels | setup and hold >= 0 | setup +3 ps at SS, hold +7 ps at FF, on the recovered levels | run 20, `checks/flat_timing.tcl` | met, thin |
-| Tile cells (estimate 30,000) | `SLOTS` nearest | 32,895 at `SLOTS` = 4 | run 01 | `SLOTS` set |
+| Tile cells (estimate 30,000) | `SLOTS` nearest | 32,895 at `SLOTS` = 4 (set in run 01) | run 20, sign-off | `SLOTS` set |
 | Unit's own cells (estimate 14,000) | 42,000 (1.5 x 28,000) | 16,143 | run 20, sign-off | met |
 | Tile outline | 7,810 to 7,968 um2, near square, 62% | 89.154 x 89.370 um (7,967.7 um2), 63.2% after routing | run 20, sign-off | met |
 | Unit outline | 95,840 to 97,800 um2, 2:1 | 442.260 x 221.130 um (97,797 um2) | run 20, sign-off | met |
-| Channels between tiles | <= 10 um | 4.32 um | run 04 | met |
-| Memory channels | >= 10 um | 11.61 um | run 04 | met |
-| Pair path latency | <= 16 cycles | 15 for every slot at `SLOTS` 4, 8 and 12 | `checks/latency` | met on RTL |
-| Structure-factor latency | <= 10 cycles | 5 | `checks/latency` | met on RTL |
-| Pairs a cycle | >= 8.0 | 8.000 (also at `SLOTS` 8 and 12) | bench `workload`, `checks/slot_counts` | met |
-| Wave pass cycles | <= 16,448 | 16,422 (also at `SLOTS` 8 and 12) | bench `workload`, `checks/slot_counts` | met |
+| Channels between tiles | <= 10 um | 4.32 um, the floorplan of run 04 | run 20, `make check-top` | met |
+| Memory channels | >= 10 um | 11.61 um, the floorplan of run 04 | run 20, `make check-top` | met |
+| Pair path latency | <= 16 cycles | 15 for every slot at `SLOTS` 4, 8 and 12 | run 20, `checks/latency` | met on RTL |
+| Structure-factor latency | <= 10 cycles | 5 | run 20, `checks/latency` | met on RTL |
+| Pairs a cycle | >= 8.0 | 8.000 (also at `SLOTS` 8 and 12) | run 20, bench `workload`, `checks/slot_counts` | met |
+| Wave pass cycles | <= 16,448 | 16,422 (also at `SLOTS` 8 and 12) | run 20, bench `workload`, `checks/slot_counts` | met |
 | Static IR drop, tile | <= 0.5% | 0.13% | run 20, sign-off | met |
 | Static IR drop, unit | <= 2.5% | 1.30% VDD, 1.11% VSS | run 20, sign-off | met |
 | DRC and LVS | clean | 0 violations and LVS passes at both levels, closed and recovered | run 20, sign-off | met |
@@ -82,9 +82,9 @@ at other thread counts.
 | Clock-pin slew at TT | 60 ps | tile 32.8 ps; unit 59.5 ps (`u_control.u_ahb.phase_write_reg`) | run 20, sign-off | met, thin at the unit |
 | Slew | Liberty's limits (0.32 ns) | tile 0.256 ns closed, 0.280 ns recovered; unit 0.295 ns closed, 0.3199 ns recovered (`place5814/Y`) | run 20, sign-off | met, thin at the recovered unit |
 | Unit clock tree | specification's targets | port registers within 20.7 ps of their mean at SS (target 40); tiles' pins within 24.7 ps (target 30); latest register 886.7 ps (target 900) | run 20, `checks/clock_tree.tcl` | met |
-| Reset latency | specified | 2 cycles at the top, 4 in the tiles, in every cycle of 30 pulses | interface specification, bench, `checks/cycles` | met |
+| Reset latency | specified | 2 cycles at the top, 4 in the tiles, in every cycle of 30 pulses | run 20, interface specification, bench, `checks/cycles` | met |
 | Scan chains | 4 (tile), 10 (unit) | shift correctly through all on the recovered netlists, lengths 1,104 and 4,416 x 8, 3,813, 102 | run 20, `checks/scan_shift` | met |
-| Four-state reset | no unknown control output | 0 of 1,155 samples, RTL and netlists | `checks/four_state` | met |
+| Four-state reset | no unknown control output | 0 of 1,155 samples, RTL and netlists | run 20, `checks/four_state` | met |
 | Vt mix, SLVT / RVT | <= 25% / >= 30% | tile 1.0% / 92.2%, unit 0.7% / 96.5% after recovery (11.7 / 83.5% and 6.7 / 83.8% closed) | run 20, `checks/vt_mix.tcl` | met |
 | TT 25 C leakage, standard cells | recorded, lower after recovery | tile 42.63 -> 8.99 uW; unit's own cells 22.70 -> 6.06 uW | run 20, `checks/vt_mix.tcl` | met |
 | Mutants | 85% of 30, 70% of 20 | tile 29/30, 18/20; unit 29/30, 18/20 | run 20, sign-off | met |
