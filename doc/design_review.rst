@@ -198,6 +198,7 @@ result queue gave the same port signals, cycle for cycle, over 64 runs of
 the reset copies are kept. No sign-off run of the changed unit was made, so
 the port skew that the change is meant to cut has not been measured again,
 and the scan shift and four-state checks have not been run on its netlist.
+Run 20 later ran both on netlists, as rows P2 and P13 say.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +237,11 @@ and the scan shift and four-state checks have not been run on its netlist.
        the neighbours must not transfer before then.
      - ``checks/four_state`` passes on the RTL, judging from the third edge.
        Judged from the first edge it finds five unknown samples of these
-       outputs. Not run on the netlist.
+       outputs. In run 20 ``make checks`` also ran it with ``--netlist`` on
+       the synthesized netlists of the unit and the tile (before scan
+       insertion and layout, LVT and SLVT cells read as their RVT twins),
+       judged from the third edge as well, and it passed with no unknown
+       sample. It has not been run on the routed or recovered netlists.
    * - P3
      - low
      - The specification says that every ``clk`` register sees ``rst_n`` two
@@ -359,7 +364,11 @@ and the scan shift and four-state checks have not been run on its netlist.
        input, so the chains shift whatever the copies hold, and in capture the
        copies put each region in or out of reset as the patterns choose.
      - Holds.
-     - ``checks/scan_shift``, not run on the changed netlist.
+     - ``checks/scan_shift`` in run 20's ``make checks``, on the recovered
+       unit's netlist with the recovered tile's netlist in each tile. All
+       ten chains of the unit shift correctly (4,416 bits in each of eight,
+       3,813 and 102), and so do the tile's four chains of 1,104 bits.
+       Passes.
    * - P14
      - none
      - Synthesis merging the nine reset copies, which all load the same
@@ -371,3 +380,276 @@ and the scan shift and four-state checks have not been run on its netlist.
        capture register and nine separate copies, each fed from it and each
        with loads of its own. Passes, and fails on a copy of the netlist with
        one copy removed or with one copy's loads moved to another.
+
+Review of the plan for release 1.1
+==================================
+
+Release 1.1 moves the unit's clock distribution into its clock stage, so
+that the ECO and hold stages change no clock net, cuts the insertion at the
+port registers to about 600 ps at SS, gives the tile a clock-pin model that
+bounds what the unit drives, sets margins meant to survive a rebuild on
+another machine, and commits the hand-off views. The plan was read against
+release 1.0's flow at ``9a3f290`` (the clock stages of both levels, the ECO
+and hold stages, the Vt recovery, the view and hand-off scripts, the
+constraints and the sign-off configurations), against run 20's record and
+against the sign-off command's notes on closing, timing and levels. No run
+was made for the review. One figure (N13) is read from a rebuild of
+``9a3f290`` that was in progress on the current build machine.
+
+Each finding stands against the plan as proposed. The last column names
+the run or check that settles it, which for the high and medium ones is to
+come before the release's clean run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 52 36
+
+   * - Id
+     - Severity
+     - Finding
+     - Run or check that settles it
+   * - N1
+     - high
+     - The ECO and the hold stage destroy every signal and clock wire and
+       route the whole unit again, and the router moves clock wires even
+       when they are fixed. A check on clock nets and their buffers passes
+       while the tree's wires and arrivals change. In run 19 the ECO's
+       second route moved the clock enough to leave four hold misses at FF
+       of up to 9.2 ps (``feed_vector[14]_reg``, clocked 79 ps late by
+       ``clkbuf_leaf_66_clk_regs``). The plan keeps the tree's cells but not
+       its wires.
+     - The tree check also compares every clock pin's arrival at SS and FF
+       between the detailed route's extraction and the final SPEF within a
+       stated bound, and fails on a copy with one clock net routed again. A
+       first measure takes one STA session a corner on a rebuild's
+       ``route.odb`` and ``final.odb``. Otherwise the ECO holds the clock
+       wires as special nets.
+   * - N2
+     - high
+     - ``clock_tree_synthesis -clk_nets`` with the register tree's root net
+       alone builds no tree behind a clock gate and does not balance gated
+       branches against free ones. The sign-off command's notes give 19
+       registers on one gate over the clock slew limit, and 84 ps of skew
+       with 72 gates against 25 ps with the stock tree. Many of the unit's
+       registers, most of those beside the SRAMs, sit behind gates, and the
+       plan gives the gates no branch (today they hang on the macro tree
+       with the tiles).
+     - Every gated net in ``-clk_nets`` and the gates on a named branch. On
+       ``cts.odb``, every gated group within 20 ps of its clock's mean at SS
+       and no register's clock edge over 54 ps at TT.
+   * - N3
+     - high
+     - The plan leaves out ``hclk``. Its tree has run 20's worst clock-pin
+       edge (59.5 ps at TT at ``u_control.u_ahb.phase_write_reg``), where
+       the new 54 ps target binds first, and two of the ECO's far loads
+       (``hresp_reg`` and ``hreadyout_reg``, 142 um from their leaf and
+       181 ps at TT in run 17). Without the ECO's far-load split nothing
+       mends them after the route.
+     - An ``hclk`` branch from the north pins built in the clock stage, with
+       every register within 60 um of its leaf. Clock-pin edges of both
+       clocks at TT on the detailed route's extraction, before the ECO
+       (``checks/clock_tree.tcl`` extended to ``hclk``).
+   * - N4
+     - high
+     - Without the ECO's early leaf copies, clock-gate enables lose the 60 to
+       80 ps that ten registers were given in run 20. Before that fix the
+       register file's gates missed setup by 35.5 ps at SS (run 17). The plan
+       says only that the fix moves to the clock stage or is no longer
+       needed, and the clock stage sees placement estimates alone.
+     - Worst setup at SS into every gate's ``ENA`` on the detailed route's
+       extraction, before the ECO, at least 10 ps plus the spread between
+       machines, and printed in the clock and global route summaries.
+   * - N5
+     - high
+     - Sign-off counts port budgets and port skew from the mean arrival of
+       all registers of the clock. The plan clocks the top's registers at
+       the tiles' pins plus the tiles' insertion and the port branches at
+       one target, so a port-register mean of 600 ps keeps port skew only if
+       the whole register mean is near 600 ps. The tiles' pins plus a tile's
+       own tree then have about 600 ps at SS, against the specification's
+       480 ps to the tiles' pins and 255 to 286 ps inside a tile, and the
+       plan gives no budget for each part. Nor does it say whether 600 ps is
+       the port registers' late arrival in ``checks/clock_tree.tcl`` (786.5
+       ps in run 20) or the mean that sign-off counts from (718.8 ps).
+     - A table in the specification of the trunk, each branch level, the
+       pin buffer and the tile's tree at SS, read from a rebuild's detailed
+       route, whose new targets add up to 600 ps. The clock stage prints
+       each part on placement estimates and fails when the sum exceeds it.
+   * - N6
+     - medium
+     - Port branches tapped near the pin behind delay lines share little
+       clock path with the registers that they exchange data with, so the 5%
+       derates act on both whole branches with no reconvergence credit.
+       Delay cells also scale by corner unlike the wire-heavy tree, so
+       branches set at SS drift at TT and FF, where port skew must hold too
+       (run 20: 39.5, 29.8 and 24.3 ps).
+     - Port skew at SS, TT and FF, setup at SS and hold at FF on paths
+       between port registers and the top's other registers, on the
+       detailed route's extraction before the ECO. Taps as late in the tree
+       as the wire allows.
+   * - N7
+     - medium
+     - Hand-placed clock cells do not stay where the plan puts them. The
+       clock stage's cells are PLACED, the clock stage legalizes twice after
+       the tree, and the global route stage legalizes again with a reach of
+       100 um. Legalization once left the root's buffers where they fell, on
+       850 um of zigzag wire. Balance by symmetry needs the branch and pin
+       buffers at their places, and the ECO's trim of the tile pins
+       (u_tile_7 32.4 ps early on run 17's wires, against 30) is gone.
+     - Trunk, branch and pin buffers FIRM. A check on ``cts.odb`` and
+       ``route.odb`` that each stands within 1 um of its planned place, and
+       the tiles' pins within 30 ps at SS on the detailed route's
+       extraction.
+   * - N8
+     - medium
+     - The structure-factor stage has no placement region: it lands by its
+       pins through placement alone (specification, Drains). A region for
+       the force stage is new, and the sign-off command's notes say that
+       clock and repair buffers join no region and are pushed out of it, up
+       to 135 um on one kit. The stage's cluster buffer and the ECO's hold
+       buffers in front of its registers would stand outside.
+     - ``check_placed`` holds each output-stage register within a set
+       distance of its pin and of its leaf buffer, and fails on a copy with
+       one register moved.
+   * - N9
+     - high
+     - Sign-off drives the tile's ``clk`` from one cell at every corner, of
+       drive 8 at most, so the unit's BUFx12 cannot be named, and an edge at
+       SS and a spread at FF cannot be bounded apart. The views are written
+       with no driver on any pin, so the unit balances against a clock path
+       taken without one. HB1xp67 now gives the tile 4.5 ps of early-to-late
+       spread at FF on the split at its pin, which its hold closure counts
+       on. A sharper model drops it, while flat timing keeps the real split.
+     - For the chosen cell, the edge at each tile pin and the spread at the
+       tile's two first buffers at SS and FF, flat on the routed unit
+       against the tile alone. Flat and alone within 2 ps on the tile's
+       worst hold at FF (``checks/flat_timing.tcl``). One buffer at the
+       tile's pin would put the split on the common path.
+   * - N10
+     - medium
+     - The stages before the ECO pick the reference register when they read
+       the SDC, on placement estimates or on no parasitics at all, and keep
+       it (9.1 ps off the extracted mean in run 19). A session with both
+       corners picks one register for both, so one register a corner in the
+       ECO needs a session a corner for port paths, or budgets set per
+       corner from ``mean_clock_arrival``. The plan names neither.
+     - Each stage prints its reference register's offset from the mean at
+       SS and FF. On one database the ECO's worst input and output setup and
+       hold at each corner equal sign-off's within 1 ps.
+   * - N11
+     - high
+     - The hand-off SDC is written with the reference pin resolved at SS
+       only, so the chip times FF from the register chosen at SS. The pin's
+       name follows the layout (``u_sf_drain.u_queue.entry[3]_reg`` in run
+       20's clean run, ``entry[220]_reg`` in the main build and in the clean
+       build on another machine), so a committed SDC differs from every
+       rebuild that picks another register.
+     - A hand-off SDC whose budgets name no register that the layout
+       chooses (a reference register fixed by the clock stage, or budgets
+       per corner as numbers), and ``[[rebuilt]]`` passing on it in two
+       builds.
+   * - N12
+     - high
+     - ``[[rebuilt]]`` wants each committed view equal to the one just
+       built, Liberty figures within 1%, with no absolute tolerance (the
+       plan's 0.5 ps is not offered). One percent of a 5 ps hold arc is
+       0.05 ps, so until the flow repeats, committed views pass only in the
+       folder that built them. In ``make signoff`` nothing orders the closed
+       levels' sign-off after the Vt recovery, and the hand-off SDC is
+       written only by ``make handoff`` after sign-off, so the closed
+       configurations can name only closed views, and the SDC must be built
+       before any run that names it.
+     - The tile's views built in two folders from one commit and compared.
+       ``make -n signoff`` lists each named view ahead of the run that names
+       it. The commit that adds the views changes no stage input, so the
+       release folder's products stand for it, and ``signoff run --release``
+       in that folder settles it without a second clean run.
+   * - N13
+     - medium
+     - The first stage that differs is already narrowed. Run 19's clean tile
+       matched run 14 through global route and differed after the detailed
+       route, and the rebuild of ``9a3f290`` on the current machine gave run
+       14's tile global-route summary (setup +3.4 ps at SS, hold +10.0 ps at
+       FF). Run 20's record puts run 14's difference down to other thread
+       counts, yet the clean build on another machine, at the pinned counts,
+       matched run 14 and not runs 19 and 20. So the cause may lie in the
+       run (folder, load, environment) rather than in the machine or the
+       thread counts. No stage digests of those runs were kept, so the
+       plan's comparison by content hash has nothing to compare with across
+       machines.
+     - The tile's detailed route from one ``grt.odb`` in two folders, alone
+       and beside other jobs, compared by the digests of ``route.odb`` and
+       the routed netlist. Each run's record keeps its stage digests.
+   * - N14
+     - medium
+     - The Vt guard keeps 10 ps of setup at SS in its own session, no hold
+       (``hold_guard`` is 0), and the cells' own 320 ps slew limit at SS
+       only. The recovered unit came out at the guard (+10.0 ps) and at
+       0.3199 ns. Under the new targets the guard keeps 10 ps plus the spread
+       between machines plus its own difference to sign-off, 5 ps of hold at
+       SS and FF, and 0.29 ns at every corner, so the recovery saves less.
+       The closed unit is already at 0.2947 ns with the ECO's 288 ps limit,
+       because the second route and the hold stage add to it, so a limit of
+       290 ps in the flow leaves nothing.
+     - The guard's check sessions at the new figures (``vt_record.txt``),
+       and sign-off's slack and slew at each corner on both recovered
+       levels.
+   * - N15
+     - medium
+     - The plan measures setup, hold and the clock-pin edge with the
+       project's own STA under sign-off's set-up. That repeats a check that
+       sign-off makes, and the two can differ (the Vt session read the
+       tile's shift setup at SS 12 ps below sign-off's until its Liberty
+       copies lost the clock gates' when condition). Sign-off can hold them
+       itself with a
+       ``[[goal]]`` on its slack figures by mode and corner and on
+       ``clock_slew_ps``, and with ``max_slew_ns`` of 0.29 under
+       ``[timing]`` and the same ``set_max_transition`` in the SDC.
+     - ``signoff validate`` on each configuration, and one sign-off run that
+       fails on a goal set above its figure. The project's own checks keep
+       flat timing.
+   * - N16
+     - medium
+     - A max_transition on the tile's inputs becomes a sign-off limit at the
+       unit at every corner. It must agree with the ECO's repeater rule for
+       tile pins (288 ps, or 150 ps with less than 150 ps of slack) and with
+       the edge at which the setup arcs are characterised. Runs 18 and 19
+       had 462 and 310 ps edges at tile pins.
+     - The unit's electrical check on the new views, and the check of the
+       views against flat timing at that edge.
+   * - N17
+     - medium
+     - Run 20's figures come from the old machine. A release 1.0 column
+       taken from them against 1.1 built here would mix the spread between
+       machines (16 ps of unit setup) into the before-and-after table, and
+       release 1.0's clock power has not been measured.
+     - The 1.0 column and its clock power from the rebuild of ``9a3f290`` on
+       the machine that builds 1.1, with run 20's figures beside it.
+   * - N18
+     - low
+     - ``flow/lib/balance.tcl`` is an input of the tile's clock stage, so
+       merging the delay chain into the library rebuilds the tile. A new
+       library file must join the stamps of every stage that sources it (both
+       clock stages, the ECO and the hold stage), or an edit to it reruns
+       nothing.
+     - ``make -n`` after touching the new file lists those stages.
+   * - N19
+     - low
+     - The tile's SDC is an input of its stages from placement on, its views
+       feed the unit from the floorplan on, and the tile's clock model is
+       measured on a routed unit built on those views. So two tile and unit
+       passes precede the clean run, each about 1.5 hours to the unit's
+       route, and the clean run takes 3 to 4 hours. The study of why the
+       flow does not repeat sets the margins and whether views can be
+       committed, so it comes first, and every tile input (SDC, tree, views,
+       library) lands before the first tile rebuild.
+     - The plan's order of work.
+   * - N20
+     - low
+     - The Vt recovery swaps no cell with a pin on a clock net, and the
+       recovered configurations hold the tree to the closed one, so the
+       recovery cannot touch the new structure. That rests on every new net
+       being typed CLOCK, as the clock stage types its nets today. The global
+       route stage also holds only CLOCK nets away from ``repair_design``.
+     - The tree check finds the tree by tracing from the clock ports, and
+       fails on a copy with one of its nets typed SIGNAL.
