@@ -7,6 +7,16 @@ set time_limit 3600
 set side_by_side 2
 set work build/checks/flat_timing
 
+# Setup and hold that every flat session must keep (ns), the flow's target
+# in the specification's section Timing margins
+set target 0.010
+
+# Closed or recovered levels, each under a name and folder of its own
+if {[info exists ::env(FLAT_LABEL)]} {
+    append name _$::env(FLAT_LABEL)
+    append work _$::env(FLAT_LABEL)
+}
+
 # Final views, or others named in the environment for a trial run
 proc view {variable default} {
     if {[info exists ::env($variable)]} {
@@ -286,9 +296,9 @@ if {$selftest} {
         fail_to_run $results
     }
     lassign [dict get $results func ss] setup_wns setup_tns hold_wns hold_tns
-    set caught [expr {$setup_wns < 0}]
+    set caught [expr {$setup_wns < $target}]
     puts [format "CHECK %s_fault %s flat_setup_ns_func_ss=%.3f flat_hold_ns_func_ss=%.3f" $name \
-              [expr {$caught || $hold_wns < 0 ? "FAIL" : "PASS"}] $setup_wns $hold_wns]
+              [expr {$caught || $hold_wns < $target ? "FAIL" : "PASS"}] $setup_wns $hold_wns]
     puts "SELFTEST $name [expr {$caught ? "PASS" : "FAIL"}]"
     exit [expr {$caught ? 0 : 1}]
 }
@@ -305,6 +315,7 @@ if {[catch {run_sessions $sessions $work} results]} {
 
 set passed 1
 set figures {}
+set misses {}
 foreach mode $modes {
     foreach corner $corners {
         lassign [dict get $results $mode $corner] setup_wns setup_tns hold_wns hold_tns
@@ -312,10 +323,18 @@ foreach mode $modes {
                   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
         lappend figures [format "flat_setup_ns_%s_%s=%.3f" $mode $corner $setup_wns]
         lappend figures [format "flat_hold_ns_%s_%s=%.3f" $mode $corner $hold_wns]
-        if {$setup_wns < 0 || $hold_wns < 0} {
+        if {$setup_wns < $target} {
             set passed 0
+            lappend misses [format "setup %s %s %.3f ns" $mode $corner $setup_wns]
+        }
+        if {$hold_wns < $target} {
+            set passed 0
+            lappend misses [format "hold %s %s %.3f ns" $mode $corner $hold_wns]
         }
     }
+}
+if {[llength $misses]} {
+    puts "misses, against [format %.3f $target] ns: [join $misses ", "]"
 }
 puts "CHECK $name [expr {$passed ? "PASS" : "FAIL"}] [join $figures]"
 exit [expr {$passed ? 0 : 1}]
