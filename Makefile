@@ -300,9 +300,21 @@ TIMING_VIEWS = FLAT_TILE_NETLIST=$(call level_folder,ewu_tile)/final.v FLAT_TOP_
 	CLOCK_TILE_VIEWS=$(call level_folder,ewu_tile) FLAT_TILE_VIEWS=$(call level_folder,ewu_tile)
 STA ?= sta -no_init -no_splash -exit
 
+# Flat timing and the timing margins are held on both levels, closed and
+# recovered. The margins read the kit's Liberty as sign-off does, from the
+# copy that the Vt recovery makes (VT_KIT in flow/eco/vt.mk).
+flat_views = FLAT_TILE_NETLIST=build/$(1)/final.v FLAT_TOP_NETLIST=build/$(2)/final.v \
+	FLAT_TILE_SPEF=build/$(1)/final.spef FLAT_TOP_SPEF=build/$(2)/final.spef FLAT_TILE_VIEWS=build/$(1)
+MARGIN_LEVELS := ewu_tile ewu_tile_vt ewu ewu_vt
+define margins
+MARGIN_LEVEL=$(1) $(2) $(STA) checks/margins.tcl > $(CHECKS)/margins_$(1)$(3).log 2>&1 || status=1; \
+	grep -h "^misses\|^CHECK\|^SELFTEST" $(CHECKS)/margins_$(1)$(3).log || \
+	  { echo "CHECK margins_$(1) FAIL not run: no result in $(CHECKS)/margins_$(1)$(3).log"; status=1; }
+endef
+
 .PHONY: checks checks-selftest
 
-checks: $(KIT)/copied
+checks: $(KIT)/copied build/ewu_tile_vt/kit/copied
 	@mkdir -p $(CHECKS); status=0; \
 	checks/latency || status=1; \
 	checks/slot_counts || status=1; \
@@ -321,12 +333,14 @@ checks: $(KIT)/copied
 	else echo "CHECK scan_shift_ewu_tile FAIL not run: no netlist or database of the tile"; status=1; fi; \
 	if [ -n "$(TOP_VIEW)" ] && [ -n "$(TILE_VIEW)" ]; then checks/scan_shift $(TOP_VIEW) --tile $(TILE_VIEW) || status=1; \
 	else echo "CHECK scan_shift_ewu FAIL not run: no netlist or database of the unit"; status=1; fi; \
-	$(TIMING_VIEWS) $(STA) checks/flat_timing.tcl || status=1; \
+	$(call flat_views,ewu_tile,ewu) FLAT_LABEL=closed $(STA) checks/flat_timing.tcl || status=1; \
+	$(call flat_views,ewu_tile_vt,ewu_vt) FLAT_LABEL=recovered $(STA) checks/flat_timing.tcl || status=1; \
 	$(TIMING_VIEWS) $(STA) checks/clock_tree.tcl || status=1; \
+	$(foreach level,$(MARGIN_LEVELS),$(call margins,$(level)); ) \
 	exit $$status
 
 # Each check on a broken copy, which must fail
-checks-selftest: $(KIT)/copied
+checks-selftest: $(KIT)/copied build/ewu_tile_vt/kit/copied
 	@mkdir -p $(CHECKS); status=0; \
 	checks/latency --selftest || status=1; \
 	checks/slot_counts --slots 12 --selftest || status=1; \
@@ -342,5 +356,7 @@ checks-selftest: $(KIT)/copied
 	checks/scan_shift --selftest $(or $(TILE_VIEW),$(TILE)/place.odb) || status=1; \
 	FLAT_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/flat_timing.tcl || status=1; \
 	CLOCK_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/clock_tree.tcl || status=1; \
+	$(call margins,$(notdir $(call level_folder,ewu_tile)),MARGIN_SELFTEST=1,_selftest); \
+	$(call margins,$(notdir $(call level_folder,ewu)),MARGIN_SELFTEST=1,_selftest); \
 	exit $$status
 include flow/eco/vt.mk
