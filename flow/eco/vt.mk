@@ -24,16 +24,18 @@ $(VT_KIT)/copied: $(KIT)/copied
 	  esac; done
 	touch $@
 
-# Swap session, then the guard in the other modes and corners (level, folder,
-# closed folder)
+# Swap session, then the guard in each mode at SS and FF, and at TT for the
+# clock pins' edges (level, folder, closed folder)
 define vt_recover
 mkdir -p $(2)
 	cp $(3)/final.spef $(2)/final.spef
 	LEVEL=$(1) VT_FROM=$(3) VT_OUT=$(2) VT_KIT=$(VT_KIT) VT_VIEWS=$(VT_TILE) \
 	  $(OPENROAD) -log $(2)/vt_recovery.log flow/eco/vt_recovery.tcl
+	$(call vt_guard,$(1),$(2),func,SS,revert,$(2)/final.odb)
 	$(call vt_guard,$(1),$(2),shift,SS,revert,$(2)/final.odb)
 	$(call vt_guard,$(1),$(2),func,FF,revert,$(2)/final.odb)
 	$(call vt_guard,$(1),$(2),shift,FF,revert,$(2)/final.odb)
+	$(call vt_guard,$(1),$(2),func,TT,revert,$(2)/final.odb)
 endef
 
 # One guard session (level, folder, mode, corner, action, database)
@@ -45,13 +47,14 @@ LEVEL=$(1) MODE=$(3) CORNER=$(4) VT_ACTION=$(5) VT_DB=$(6) VT_SPEF=$(2)/final.sp
 endef
 
 # Before and after: Vt classes and TT leakage, then timing in both modes at
-# SS and FF. The check sessions fail on a swapped cell below its guard.
+# SS and FF and in func at TT. The check sessions fail on a swapped cell
+# below its guard.
 define vt_record
 ODB=$(3)/final.odb $(OPENROAD) checks/vt_mix.tcl | grep "standard cells\|^CHECK" > $(2)/vt_record.tmp
-	for session in func:SS shift:SS func:FF shift:FF; do \
+	for session in func:SS shift:SS func:FF shift:FF func:TT; do \
 	  $(call vt_guard,$(1),$(2),$${session%:*},$${session#*:},report,$(3)/final.odb); done >> $(2)/vt_record.tmp
 	ODB=$(2)/final.odb $(OPENROAD) checks/vt_mix.tcl | grep "standard cells\|^CHECK" >> $(2)/vt_record.tmp
-	for session in func:SS shift:SS func:FF shift:FF; do \
+	for session in func:SS shift:SS func:FF shift:FF func:TT; do \
 	  $(call vt_guard,$(1),$(2),$${session%:*},$${session#*:},check,$(2)/final.odb) || exit 1; done >> $(2)/vt_record.tmp
 	mv $(2)/vt_record.tmp $(2)/vt_record.txt
 	cat $(2)/vt_record.txt

@@ -40,16 +40,14 @@ set reverted 0
 if {$action ne "report"} {
     guard max
 
-    # Slew and capacitance at the slow corner
-    if {$corner eq "SS"} {
-        set drivers [electrical_violators $::env(VT_OUT)/vt_electrical_$mode.txt]
-        set swapped_drivers [lmap name $drivers {expr {[dict exists $swaps $name] ? $name : [continue]}}]
-        if {[llength $swapped_drivers] && $action eq "check"} {
-            puts "CHECK vt_guard_${design}_${mode}_$corner_name FAIL: [llength $swapped_drivers] swapped drivers over the slew or capacitance limit"
-            exit 1
-        }
-        revert $swapped_drivers
+    # Edges and capacitance
+    set drivers [electrical_violators $::env(VT_OUT)/vt_electrical_${mode}_$corner_name.txt]
+    set swapped_drivers [lmap name $drivers {expr {[dict exists $swaps $name] ? $name : [continue]}}]
+    if {[llength $swapped_drivers] && $action eq "check"} {
+        puts "CHECK vt_guard_${design}_${mode}_$corner_name FAIL: [llength $swapped_drivers] swapped drivers over an edge or capacitance limit"
+        exit 1
     }
+    revert $swapped_drivers
 }
 if {$action ne "report"} {
     guard min

@@ -4,10 +4,13 @@ source flow/lib/common.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
-# Slack that every path through a swapped cell keeps at SS, and the hold
-# slack that no swap may take away (specification, Vt recovery)
+# Setup and hold that every path through or beside a swapped cell keeps,
+# and the slowest edge that a swapped driver may give a data pin, or a clock
+# pin at TT (ps, specification, sections Vt recovery and Timing margins)
 set setup_guard 10.0
-set hold_guard 0.0
+set hold_guard 5.0
+set data_edge_guard 290.0
+set clock_pin_edge_guard 54.0
 
 # Paths into a hardened block's input keep 30 ps more. The block's Liberty
 # view gives each input one setup value, and flat timing read the unit's
@@ -53,6 +56,7 @@ read_spef $::env(VT_SPEF)
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+set_max_transition $data_edge_guard [current_design]
 set block [ord::get_db_block]
 
 # Swap record: instance, master in the closed database, master now
@@ -166,15 +170,40 @@ proc summary {label} {
               [worst_path_slack max] [worst_path_slack min]]
 }
 
-# Nets whose driver now breaks the slew or capacitance limit
+# Drivers of the nets that now break a slew or capacitance limit, the data
+# edge guard among them, and at TT of those whose clock pins' edge is above
+# the clock-pin guard
+# The timer's slew report left out a limit set with -clock_path, so the clock
+# pins are read one by one.
 proc electrical_violators {file} {
+    global corner clock_pin_edge_guard
     report_check_types -max_slew -max_capacitance -violators -no_line_splits > $file
-    set drivers {}
+    set pins {}
     set channel [open $file]
     while {[gets $channel line] >= 0} {
         if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
         set pin [get_pins -quiet $pin_name]
-        if {$pin eq ""} continue
+        if {$pin ne ""} {
+            lappend pins $pin
+        }
+    }
+    close $channel
+
+    if {$corner eq "TT"} {
+        set channel [open $file a]
+        foreach pin [get_pins -hierarchical *] {
+            if {![get_property $pin is_clock] || ![llength [get_property $pin clocks]]} continue
+            set edge [get_property $pin slew_max]
+            if {$edge > $clock_pin_edge_guard} {
+                puts $channel [format "clock pin %s edge %.1f ps above %.0f ps" [get_full_name $pin] $edge $clock_pin_edge_guard]
+                lappend pins $pin
+            }
+        }
+        close $channel
+    }
+
+    set drivers {}
+    foreach pin $pins {
         set net [[sta::sta_to_db_pin $pin] getNet]
         if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
@@ -183,7 +212,6 @@ proc electrical_violators {file} {
             }
         }
     }
-    close $channel
     return [lsort -unique $drivers]
 }
 
