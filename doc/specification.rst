@@ -747,7 +747,8 @@ step before any cell takes the second one. Input capacitance falls by 2 to
 swap also speeds up its driver a little.
 
 A swapped cell must leave every path through it with at least 10 ps of setup
-slack at SS in ``func``. We picked 10 ps for three reasons:
+slack at SS in either mode. We picked 10 ps for three reasons, and it is also
+the flow's setup target (section `Timing margins`_):
 
 - It is one LVT to RVT step of a typical cell (5 to 7 ps) with room to
   spare, so a swap that the timer misjudges cannot take a path below zero.
@@ -765,13 +766,65 @@ slack at SS in ``func``. We picked 10 ps for three reasons:
 Paths that closure left below 10 ps keep their slack, because no swap is
 allowed on them or beside them. A swap only slows data paths, so hold gains,
 except where a lower input capacitance speeds up a driver on a hold path.
-Any swap on or beside a path that then fails hold at FF, in either mode, is
-taken back. Every slew and capacitance limit must still hold at SS.
+Any swap on or beside a path that then holds less than 5 ps at SS or FF, in
+either mode, is taken back. So is a swapped driver whose net then has an
+edge above 290 ps at any corner, or above 54 ps at a clock pin at TT, and
+every capacitance limit must still hold. These are the flow's targets, so
+the recovered levels keep what the closed ones had. No cell on a clock net
+is swapped, so the clock pins' edges cannot move, but the guard reads them
+at TT all the same.
 
 Some cells are never swapped. Registers, clock gates and the clock tree are
 RVT already. In the tile, the cells on paths from its inputs to the first
 register and from the last register to its outputs also stay, so that the
 tile's Liberty views keep the arcs that the unit was closed against.
+
+Timing margins
+==============
+
+Sign-off holds setup and hold to zero slack, the edge at a clock pin to
+60 ps at TT and every other edge to the cells' 320 ps. Release 1.0 met these
+limits with little to spare. In run 20 the unit's slowest clock-pin edge at
+TT was 59.5 ps (``u_control.u_ahb.phase_write_reg``), the recovered unit's
+slowest data edge 0.3199 ns (``place5814/Y``, 0.2947 ns before the
+recovery), and flat timing kept 3 ps of setup. A clean build of release 1.0
+on another host then gave the unit +6.1 ps of setup at SS where run 20 had
++22.2 ps, and the tile +9.9 ps where run 20 had +8.5 ps, although each host
+repeats its own build exactly. A figure just inside a limit on one host can
+therefore fall outside it on another.
+
+The flow holds both levels, closed and recovered, to targets of its own
+inside sign-off's limits, in every mode:
+
+============================ ========== ============== =================
+Figure                       Target     Sign-off limit Corners
+============================ ========== ============== =================
+Setup slack                  +10 ps     0              SS
+Hold slack                   +5 ps      0              SS and FF
+Edge at a clock pin          54 ps      60 ps          TT
+Edge at any other pin        290 ps     320 ps         SS, TT and FF
+Flat setup and hold slack    +10 ps                    SS and FF
+============================ ========== ============== =================
+
+The edge targets are 10% inside sign-off's limits, as the ECO's 288 ps for
+the tiles' inputs already was. The setup target is one LVT to RVT step of a
+typical cell with room to spare, and the hold target half of it, since hold
+moved by at most 0.5 ps between the two hosts. Together they cover the
+tile's spread between the hosts, but not, by themselves, the 16 ps by which
+the unit's setup moved.
+
+``checks/margins.tcl`` times each level (``ewu_tile``, ``ewu_tile_vt``,
+``ewu`` and ``ewu_vt``) as sign-off sets it up: the level's netlist with its
+extracted parasitics, the mode's SDC with its 5% early and late derates,
+propagated clocks, every timing check, and the kit's Liberty as sign-off
+reads it. Each mode and corner is a session of its own. The unit is timed
+with its tiles' views, the recovered tile's for the recovered unit. A
+clock-pin edge is the slowest edge at the clock pin of a register, clock
+gate, memory or tile, and a data edge the slowest at any other pin or port
+outside the clock network. ``checks/flat_timing.tcl`` times the unit with
+every tile's own netlist and parasitics, once for the closed levels and once
+for the recovered ones. A miss fails the check and is listed with its
+figure, and the Vt recovery keeps every target (section `Vt recovery`_).
 
 RTL freeze
 ==========
