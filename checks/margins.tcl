@@ -72,6 +72,41 @@ proc slowest_edges {} {
     return [list $clock_edge $clock_pin $data_edge $data_pin]
 }
 
+proc weaken_driver {pin_name target} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        set pin [get_ports $pin_name]
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        error "$pin_name has no driving cell to weaken"
+    }
+    set cell [get_cells -of_objects $driver]
+    set original [get_lib_cells -of_objects $cell]
+    sta::make_equiv_cells [get_libs [lindex [split [get_full_name $original] /] 0]]
+    set chosen ""
+    set slowest $original
+    set slowest_edge [edge $pin]
+    foreach candidate [sta::find_equiv_cells $original] {
+        replace_cell $cell $candidate
+        set value [edge $pin]
+        if {$value > $target && ($chosen eq "" || $value < $chosen_edge)} {
+            set chosen $candidate
+            set chosen_edge $value
+        }
+        if {$value > $slowest_edge} {
+            set slowest $candidate
+            set slowest_edge $value
+        }
+    }
+    if {$chosen eq ""} {
+        set chosen $slowest
+    }
+    replace_cell $cell $chosen
+    puts [format "fault: %s from %s to %s, %.1f ps at %s" [get_full_name $cell] [get_name $original] \
+              [get_name $chosen] [edge $pin] $pin_name]
+}
+
 proc worst_path {min_max} {
     set ends [find_timing_paths -path_delay $min_max -group_path_count 1 -sort_by_slack]
     if {$ends eq ""} {
@@ -106,17 +141,15 @@ if {[info exists ::env(MARGIN_MODE)]} {
         }
         read_mode_as_signoff constraints/${design}_$mode.sdc $spef
 
-        # Faults of the self-test: 100 fF more on the net of the slowest
-        # clock pin and 30 fF on that of the slowest data pin, then the
-        # clocks' setup and hold uncertainty raised from the SDC's 28 and 8 ps
-        # until setup holds 5 ps and hold 2 ps, inside sign-off's limits
+        # Faults of the self-test: the drivers of the slowest clock pin and
+        # the slowest data pin swapped for the strongest equivalent cell that
+        # takes the edge past its target, then the clocks' setup and hold
+        # uncertainty raised from the SDC's 28 and 8 ps until setup holds
+        # 5 ps and hold 2 ps, inside sign-off's limits
         if {[info exists ::env(MARGIN_FAULT)]} {
             lassign [slowest_edges] - clock_pin - data_pin
-            foreach pin [list $clock_pin $data_pin] load {100 30} {
-                set net [get_nets -of_objects [get_pins $pin]]
-                set_load $load $net
-                puts "fault: $load fF on [get_full_name $net]"
-            }
+            weaken_driver $clock_pin $clock_pin_edge_target
+            weaken_driver $data_pin $data_edge_target
             lassign [worst_path max] setup
             lassign [worst_path min] hold
             foreach clock [all_clocks] {
@@ -256,10 +289,10 @@ set passed 1
 set figures {}
 set misses {}
 foreach {figure value relation target} $checked {
-    lappend figures [format "%s=%.1f" $figure $value]
+    lappend figures [format "%s=%.2f" $figure $value]
     if {![expr "$value $relation $target"]} {
         set passed 0
-        lappend misses [format "%s %.1f against %s %.0f" $figure $value $relation $target]
+        lappend misses [format "%s %.2f against %s %.0f" $figure $value $relation $target]
     }
 }
 if {[llength $misses]} {
