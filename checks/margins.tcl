@@ -18,6 +18,8 @@ set name margins_$level
 set design [regsub {_vt$} $level ""]
 set folder [view MARGIN_FOLDER build/$level]
 set tile_views [view MARGIN_TILE_VIEWS build/[regsub {^ewu} $level ewu_tile]]
+# The kit's Liberty without the clock gates' when conditions, as sign-off
+# reads it, in the copy that the Vt recovery makes
 set kit [view MARGIN_KIT build/ewu_tile_vt/kit]
 set work build/checks/margins/$level
 
@@ -144,7 +146,7 @@ if {[info exists ::env(MARGIN_MODE)]} {
         # Faults of the self-test: the drivers of the slowest clock pin and
         # the slowest data pin swapped for the strongest equivalent cell that
         # takes the edge past its target, then the clocks' setup and hold
-        # uncertainty raised from the SDC's 28 and 8 ps until setup holds
+        # uncertainty moved from the SDC's 28 and 8 ps until setup holds
         # 5 ps and hold 2 ps, inside sign-off's limits
         if {[info exists ::env(MARGIN_FAULT)]} {
             lassign [slowest_edges] - clock_pin - data_pin
@@ -156,7 +158,7 @@ if {[info exists ::env(MARGIN_MODE)]} {
                 set_clock_uncertainty -setup [expr {28 + $setup - 5.0}] $clock
                 set_clock_uncertainty -hold [expr {8 + $hold - 2.0}] $clock
             }
-            puts [format "fault: uncertainty raised by %.1f ps for setup and %.1f ps for hold" \
+            puts [format "fault: uncertainty moved by %+.1f ps for setup and %+.1f ps for hold" \
                       [expr {$setup - 5.0}] [expr {$hold - 2.0}]]
         }
 
