@@ -808,8 +808,8 @@ Flat setup and hold slack    +10 ps                    SS and FF
 
 The edge targets are 10% inside sign-off's limits, as the ECO's 288 ps for
 the tiles' inputs already was. The setup target is one LVT to RVT step of a
-typical cell with room to spare, and the hold target half of it, since hold
-moved by at most 0.5 ps between the two hosts. Together they cover the
+typical cell with room to spare, and the hold target half of it, since
+sign-off's hold figures moved by at most 0.5 ps between the two hosts. Together they cover the
 tile's spread between the hosts, but not, by themselves, the 16 ps by which
 the unit's setup moved.
 
