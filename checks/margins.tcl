@@ -41,39 +41,38 @@ proc edge {object} {
     return [picoseconds $value]
 }
 
-# Slowest edge at a pin of a register, clock gate, memory or tile that the
+# Edges at the pins of registers, clock gates, memories and tiles that the
 # clock reaches as a clock, and at every pin and port outside the clock
-# network
-proc slowest_edges {} {
-    set clock_edge 0.0
-    set clock_pin ""
-    set data_edge 0.0
-    set data_pin ""
+# network, each slowest first
+proc pin_edges {} {
+    set clock {}
+    set data {}
     foreach pin [get_pins -hierarchical *] {
         set value [edge $pin]
         if {[llength [get_property $pin clocks]]} {
-            if {[get_property $pin is_clock] && $value > $clock_edge} {
-                set clock_edge $value
-                set clock_pin [get_full_name $pin]
+            if {[get_property $pin is_clock]} {
+                lappend clock [list $value [get_full_name $pin]]
             }
-        } elseif {$value > $data_edge} {
-            set data_edge $value
-            set data_pin [get_full_name $pin]
+        } else {
+            lappend data [list $value [get_full_name $pin]]
         }
     }
     foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-        set value [edge $port]
-        if {$value > $data_edge} {
-            set data_edge $value
-            set data_pin [get_full_name $port]
-        }
+        lappend data [list [edge $port] [get_full_name $port]]
     }
-    if {$clock_pin eq "" || $data_pin eq ""} {
+    if {![llength $clock] || ![llength $data]} {
         error "no edge found at a clock pin or a data pin"
     }
-    return [list $clock_edge $clock_pin $data_edge $data_pin]
+    return [list [lsort -real -decreasing -index 0 $clock] [lsort -real -decreasing -index 0 $data]]
 }
 
+proc slowest_edges {} {
+    lassign [pin_edges] clock data
+    return [concat [lindex $clock 0] [lindex $data 0]]
+}
+
+# The driver of a pin swapped for the strongest equivalent cell that takes
+# the pin's edge past the target, if there is one
 proc weaken_driver {pin_name target} {
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} {
@@ -81,14 +80,12 @@ proc weaken_driver {pin_name target} {
     }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1} {
-        error "$pin_name has no driving cell to weaken"
+        return 0
     }
     set cell [get_cells -of_objects $driver]
     set original [get_lib_cells -of_objects $cell]
     sta::make_equiv_cells [get_libs [lindex [split [get_full_name $original] /] 0]]
     set chosen ""
-    set slowest $original
-    set slowest_edge [edge $pin]
     foreach candidate [sta::find_equiv_cells $original] {
         replace_cell $cell $candidate
         set value [edge $pin]
@@ -96,17 +93,25 @@ proc weaken_driver {pin_name target} {
             set chosen $candidate
             set chosen_edge $value
         }
-        if {$value > $slowest_edge} {
-            set slowest $candidate
-            set slowest_edge $value
-        }
     }
     if {$chosen eq ""} {
-        set chosen $slowest
+        replace_cell $cell $original
+        return 0
     }
     replace_cell $cell $chosen
     puts [format "fault: %s from %s to %s, %.1f ps at %s" [get_full_name $cell] [get_name $original] \
               [get_name $chosen] [edge $pin] $pin_name]
+    return 1
+}
+
+# The first of the slowest pins whose driver can be weakened past the target
+proc weaken_slowest {edges target} {
+    foreach item [lrange $edges 0 49] {
+        if {[weaken_driver [lindex $item 1] $target]} {
+            return
+        }
+    }
+    error "no driver of the 50 slowest pins can be weakened past $target ps"
 }
 
 proc worst_path {min_max} {
@@ -143,15 +148,15 @@ if {[info exists ::env(MARGIN_MODE)]} {
         }
         read_mode_as_signoff constraints/${design}_$mode.sdc $spef
 
-        # Faults of the self-test: the drivers of the slowest clock pin and
-        # the slowest data pin swapped for the strongest equivalent cell that
-        # takes the edge past its target, then the clocks' setup and hold
+        # Faults of the self-test: the driver of one of the slowest clock
+        # pins and of one of the slowest data pins swapped for the strongest
+        # equivalent cell that takes the edge past its target, then the clocks' setup and hold
         # uncertainty moved from the SDC's 28 and 8 ps until setup holds
         # 5 ps and hold 2 ps, inside sign-off's limits
         if {[info exists ::env(MARGIN_FAULT)]} {
-            lassign [slowest_edges] - clock_pin - data_pin
-            weaken_driver $clock_pin $clock_pin_edge_target
-            weaken_driver $data_pin $data_edge_target
+            lassign [pin_edges] clock_edges data_edges
+            weaken_slowest $clock_edges $clock_pin_edge_target
+            weaken_slowest $data_edges $data_edge_target
             lassign [worst_path max] setup
             lassign [worst_path min] hold
             foreach clock [all_clocks] {
