@@ -72,24 +72,28 @@ proc slowest_edges {} {
 }
 
 # The driver of a pin swapped for the strongest equivalent cell that takes
-# the pin's edge past the target, if there is one
+# the pin's edge past the target and past its edge now, if there is one
 proc weaken_driver {pin_name target} {
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+        set net [get_nets -of_objects $pin]
+    } else {
         set pin [get_ports $pin_name]
+        set net [get_nets -quiet $pin_name]
     }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
         return 0
     }
     set cell [get_cells -of_objects $driver]
     set original [get_lib_cells -of_objects $cell]
     sta::make_equiv_cells [get_libs [lindex [split [get_full_name $original] /] 0]]
+    set floor [expr {max($target, [edge $pin])}]
     set chosen ""
     foreach candidate [sta::find_equiv_cells $original] {
         replace_cell $cell $candidate
         set value [edge $pin]
-        if {$value > $target && ($chosen eq "" || $value < $chosen_edge)} {
+        if {$value > $floor && ($chosen eq "" || $value < $chosen_edge)} {
             set chosen $candidate
             set chosen_edge $value
         }
