@@ -110,7 +110,7 @@ $(TILE)/place.stamp: $(TILE)/scan.odb $(SHARED) flow/lib/place.tcl flow/lib/stit
 $(TILE)/place.odb: $(TILE)/place.stamp
 	THREADS=$(TILE_PNR_THREADS) LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/place.log flow/lib/place.tcl
 
-$(TILE)/cts.stamp: $(TILE)/place.odb $(SHARED) flow/lib/cts.tcl flow/lib/balance.tcl $(TILE_SDC) flow/ewu_tile/clock.tcl flow/ewu_tile/eco.tcl FORCE
+$(TILE)/cts.stamp: $(TILE)/place.odb $(SHARED) flow/lib/cts.tcl flow/lib/balance.tcl flow/lib/clock_edit.tcl $(TILE_SDC) flow/ewu_tile/clock.tcl flow/ewu_tile/eco.tcl FORCE
 	@$(stamp)
 $(TILE)/cts.odb: $(TILE)/cts.stamp
 	THREADS=$(TILE_PNR_THREADS) LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/cts.log flow/lib/cts.tcl
@@ -169,7 +169,7 @@ $(TOP)/place.stamp: $(TOP)/scan.odb $(TILE_VIEWS) $(SHARED) flow/lib/place.tcl f
 $(TOP)/place.odb: $(TOP)/place.stamp
 	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/place.log flow/lib/place.tcl
 
-$(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) $(SHARED) flow/lib/cts.tcl flow/lib/balance.tcl $(TOP_SDC) flow/ewu/clock.tcl flow/ewu/ports.tcl flow/ewu/eco.tcl FORCE
+$(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) $(SHARED) flow/lib/cts.tcl flow/lib/balance.tcl flow/lib/clock_edit.tcl $(TOP_SDC) flow/ewu/clock.tcl flow/ewu/ports.tcl flow/ewu/eco.tcl FORCE
 	@$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/cts.log flow/lib/cts.tcl

@@ -6,16 +6,8 @@
 # chain of buffers at its gate's clock pin, and a group late by more than the
 # margin has its gate moved up the tree, past the buffers that drive it.
 
+source flow/lib/clock_edit.tcl
 set balance_margin 20.0
-
-# A BUFx4 driving the next stage adds about 30 ps at SS
-set link_delay 30.0
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-
-proc arrival {iterm} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    return [get_property $pin arrival_max_rise]
-}
 
 # Mean arrival of each clock's registers and of each gated group
 proc gate_groups {} {
@@ -52,7 +44,6 @@ proc gate_groups {} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set block [ord::get_db_block]
 set means [gate_groups]
 dict for {key entry} $means {
     lassign $key clock gate
@@ -64,20 +55,7 @@ dict for {key entry} $means {
     set clock_pin [$gate findITerm CLK]
     set name [$gate getName]
     if {$offset < 0} {
-        lassign [$gate getLocation] x y
-        set net [$clock_pin getNet]
-        $clock_pin disconnect
-        for {set link 0} {$link < $links} {incr link} {
-            set buffer [odb::dbInst_create $block $delay_master clkbuf_gate_${link}_$name]
-            set next [odb::dbNet_create $block clknet_gate_${link}_$name]
-            $next setSigType CLOCK
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $next
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set net $next
-        }
-        $clock_pin connect $net
+        delay_chain $clock_pin [$gate getLocation] $links $delay_master gate $name
         puts [format "%s: %d registers %.1f ps early, %d buffers added" $name $registers [expr {-$offset}] $links]
     } else {
         set net [$clock_pin getNet]
