@@ -135,6 +135,26 @@ foreach net [$block getNets] {
     lappend tree_nets [list $net [clock_source $net] $x $y [arrival [$driver findITerm Y]]]
 }
 
+# Nearby ungated net of a clock whose driver's arrival comes nearest the
+# target, and nearer than the limit
+proc nearest_tree_net {clock location target limit excluded} {
+    global tree_nets leaf_reach
+    lassign $location x y
+    set best ""
+    set best_error $limit
+    foreach candidate $tree_nets {
+        lassign $candidate net net_clock driver_x driver_y driver_arrival
+        if {$net_clock ne $clock || $net in $excluded} continue
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $leaf_reach} continue
+        set error [expr {abs($driver_arrival - $target)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    return $best
+}
+
 set means [gate_groups]
 dict for {leaf entries} $leaves {
     set clock [lindex $entries 0 0]
@@ -146,41 +166,16 @@ dict for {leaf entries} $leaves {
     set net [$input getNet]
     set name [$leaf getName]
     if {$offset < 0} {
-        lassign [$leaf getLocation] x y
-        $input disconnect
-        for {set link 0} {$link < $links} {incr link} {
-            set buffer [odb::dbInst_create $block $delay_master clkbuf_leaf_${link}_$name]
-            set next [odb::dbNet_create $block clknet_leaf_${link}_$name]
-            $next setSigType CLOCK
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $next
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set net $next
-        }
-        $input connect $net
+        delay_chain $input [$leaf getLocation] $links $delay_master leaf $name
         puts [format "%s: %d registers %.1f ps early, %d buffers added" $name [llength $values] [expr {-$offset}] $links]
     } else {
         # The tree builder can hang a leaf on a branch 200 um away, so a late
         # leaf goes to the nearby ungated net of its clock whose driver's
         # arrival comes nearest its own input's less the offset.
-        set target [expr {[arrival $input] - $offset}]
-        lassign [$leaf getLocation] x y
-        set best ""
-        set best_error $offset
-        foreach candidate $tree_nets {
-            lassign $candidate candidate_net candidate_clock driver_x driver_y driver_arrival
-            if {$candidate_clock ne $clock || $candidate_net eq $net || $candidate_net eq [[$leaf findITerm Y] getNet]} continue
-            if {abs($driver_x - $x) + abs($driver_y - $y) > $leaf_reach} continue
-            set error [expr {abs($driver_arrival - $target)}]
-            if {$error < $best_error} {
-                set best $candidate_net
-                set best_error $error
-            }
-        }
+        set best [nearest_tree_net $clock [$leaf getLocation] [expr {[arrival $input] - $offset}] $offset \
+            [list $net [[$leaf findITerm Y] getNet]]]
         if {$best eq ""} continue
-        $input disconnect
-        $input connect $best
+        move_pins [list $input] $best
         puts [format "%s: %d registers %.1f ps late, fed from %s" $name [llength $values] $offset [$best getName]]
     }
 }
@@ -221,20 +216,13 @@ foreach entry $sram_clocks {
         }
     }
     set name [$sram getName]_[[$iterm getMTerm] getName]
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$name]
-    set net [odb::dbNet_create $block clk_sram_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $nearest
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
     set box [$sram getBBox]
     if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
         set buffer_x [expr {[$box xMin] - $channel_offset}]
     } else {
         set buffer_x [expr {[$box xMax] + $channel_offset}]
     }
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
+    clock_buffer $buffer_master [list $buffer_x $y] $nearest [list $iterm] clkbuf_sram_$name clk_sram_$name
     puts [format "%s: buffer beside the pin, fed from %s, whose nearest clock pin is %.1f um away" \
         $name [$nearest getName] [microns $best]]
 }
@@ -264,15 +252,7 @@ foreach inst [$block getInsts] {
     } else {
         set y [expr {[$tile_box yMin] - $spine_offset}]
     }
-    set buffer [odb::dbInst_create $block $pin_buffer_master clkbuf_pin_$name]
-    set pin_net [odb::dbNet_create $block clknet_pin_$name]
-    $pin_net setSigType CLOCK
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $pin_net
-    $clock_pin connect $pin_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set buffer [clock_buffer $pin_buffer_master [list $x $y] $net [list $clock_pin] clkbuf_pin_$name clknet_pin_$name]
     lappend tile_pins $clock_pin $buffer
 }
 set tile_target [expr {[tcl::mathop::+ {*}$before] / [llength $before]}]
@@ -287,38 +267,12 @@ foreach pass {late early} {
         if {$pass eq "early" && $offset < 0} {
             set links [expr {int(round(-$offset / $link_delay))}]
             if {$links == 0} continue
-            lassign [$buffer getLocation] x y
-            $input disconnect
-            for {set link 0} {$link < $links} {incr link} {
-                set delay [odb::dbInst_create $block $delay_master clkbuf_pin_${link}_$name]
-                set next [odb::dbNet_create $block clknet_pin_${link}_$name]
-                $next setSigType CLOCK
-                [$delay findITerm A] connect $net
-                [$delay findITerm Y] connect $next
-                $delay setLocation $x $y
-                $delay setPlacementStatus PLACED
-                set net $next
-            }
-            $input connect $net
+            delay_chain $input [$buffer getLocation] $links $delay_master pin $name
             puts [format "%s: clock pin %.1f ps early, %d buffers added" $name [expr {-$offset}] $links]
         } elseif {$pass eq "late" && $offset > $balance_margin / 2} {
-            set target [expr {[arrival $input] - $offset}]
-            lassign [$buffer getLocation] x y
-            set best ""
-            set best_error $offset
-            foreach candidate $tree_nets {
-                lassign $candidate candidate_net candidate_clock driver_x driver_y driver_arrival
-                if {$candidate_clock ne "clk" || $candidate_net eq $net} continue
-                if {abs($driver_x - $x) + abs($driver_y - $y) > $leaf_reach} continue
-                set error [expr {abs($driver_arrival - $target)}]
-                if {$error < $best_error} {
-                    set best $candidate_net
-                    set best_error $error
-                }
-            }
+            set best [nearest_tree_net clk [$buffer getLocation] [expr {[arrival $input] - $offset}] $offset [list $net]]
             if {$best eq ""} continue
-            $input disconnect
-            $input connect $best
+            move_pins [list $input] $best
             puts [format "%s: clock pin %.1f ps late, fed from %s" $name $offset [$best getName]]
         }
     }

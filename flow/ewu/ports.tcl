@@ -71,7 +71,6 @@ proc port_spread {registers} {
 # the nets above and drifted later each round (run 17 trials).
 proc balance_port_groups {registers target update prefix} {
     global delay_master link_delay
-    set block [ord::get_db_block]
     foreach pass {late early} {
         eval $update
         dict for {leaf entries} [port_groups $registers] {
@@ -80,33 +79,13 @@ proc balance_port_groups {registers target update prefix} {
             if {![string match BUF* [[$leaf getMaster] getName]]} continue
             set input [$leaf findITerm A]
             set name [$leaf getName]
+            set pins [lmap entry $entries {lindex $entry 0}]
             if {$pass eq "early" && $offset < 0} {
                 set links [expr {int(round(-$offset / $link_delay))}]
                 if {$links == 0} continue
-                lassign [$leaf getLocation] x y
-                set copy [odb::dbInst_create $block [$leaf getMaster] clkbuf_${prefix}_$name]
-                set copy_net [odb::dbNet_create $block clknet_${prefix}_$name]
-                $copy_net setSigType CLOCK
-                [$copy findITerm Y] connect $copy_net
-                $copy setLocation $x $y
-                $copy setPlacementStatus PLACED
-                set net [$input getNet]
-                for {set link 0} {$link < $links} {incr link} {
-                    set buffer [odb::dbInst_create $block $delay_master clkbuf_${prefix}_${link}_$name]
-                    set next [odb::dbNet_create $block clknet_${prefix}_${link}_$name]
-                    $next setSigType CLOCK
-                    [$buffer findITerm A] connect $net
-                    [$buffer findITerm Y] connect $next
-                    $buffer setLocation $x $y
-                    $buffer setPlacementStatus PLACED
-                    set net $next
-                }
-                [$copy findITerm A] connect $net
-                foreach entry $entries {
-                    set clock_pin [lindex $entry 0]
-                    $clock_pin disconnect
-                    $clock_pin connect $copy_net
-                }
+                set copy [leaf_copy $leaf $prefix "" {}]
+                delay_chain [$copy findITerm A] [$leaf getLocation] $links $delay_master $prefix $name [$input getNet]
+                move_pins $pins [[$copy findITerm Y] getNet]
                 puts [format "%s: %d port registers %.1f ps early, own copy behind %d buffers" $name [llength $entries] [expr {-$offset}] $links]
             } elseif {$pass eq "late" && $offset > $link_delay / 2} {
                 # A copy of the leaf fed from the net above its parent comes a
@@ -119,19 +98,7 @@ proc balance_port_groups {registers target update prefix} {
                 set stage_delay [expr {$offset + $target - [arrival $input]}]
                 set predicted [expr {[arrival [$parent findITerm A]] + $stage_delay}]
                 if {abs($predicted - $target) >= $offset} continue
-                lassign [$leaf getLocation] x y
-                set copy [odb::dbInst_create $block [$leaf getMaster] clkbuf_${prefix}_$name]
-                set copy_net [odb::dbNet_create $block clknet_${prefix}_$name]
-                $copy_net setSigType CLOCK
-                [$copy findITerm A] connect $net
-                [$copy findITerm Y] connect $copy_net
-                $copy setLocation $x $y
-                $copy setPlacementStatus PLACED
-                foreach entry $entries {
-                    set clock_pin [lindex $entry 0]
-                    $clock_pin disconnect
-                    $clock_pin connect $copy_net
-                }
+                leaf_copy $leaf $prefix $net $pins
                 puts [format "%s: %d port registers %.1f ps late, own copy fed from above its parent" $name [llength $entries] $offset]
             }
         }
