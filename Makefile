@@ -186,7 +186,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 
 # ECO on the routed database: the last setup and hold misses on extracted
 # parasitics, then routed again
-$(TOP)/eco.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_load.tcl flow/ewu/eco_route.tcl flow/ewu/eco_clock.tcl flow/ewu/eco_pins.tcl flow/ewu/ports.tcl $(TOP_SDC) FORCE
+$(TOP)/eco.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_load.tcl flow/ewu/eco_route.tcl flow/ewu/eco_clock.tcl flow/ewu/eco_pins.tcl flow/ewu/ports.tcl flow/lib/clock_edit.tcl $(TOP_SDC) FORCE
 	@$(stamp)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/eco.log flow/ewu/eco_route.tcl

@@ -1,11 +1,7 @@
 # Clock fixes of the unit's routed ECO, on extracted parasitics at SS
 
+source flow/lib/clock_edit.tcl
 source flow/ewu/ports.tcl
-
-proc eco_arrival {iterm} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    return [get_property $pin arrival_max_rise]
-}
 
 # Worst setup slack at SS into a register's data and scan pins
 proc input_slack {inst} {
@@ -81,7 +77,7 @@ proc skew_gate_enables {margin} {
             continue
         }
         set above [[$parent findITerm A] getNet]
-        set shift [expr {[eco_arrival $input] - [eco_arrival [$parent findITerm A]]}]
+        set shift [expr {[arrival $input] - [arrival [$parent findITerm A]]}]
         set chosen {}
         foreach entry $entries {
             lassign $entry register slack gate
@@ -96,19 +92,7 @@ proc skew_gate_enables {margin} {
                 [$register getName] $slack $gate $room]
         }
         if {![llength $chosen]} continue
-        lassign [$leaf getLocation] x y
-        set copy [odb::dbInst_create $block [$leaf getMaster] clkbuf_enable_$leaf_name]
-        set copy_net [odb::dbNet_create $block clknet_enable_$leaf_name]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $above
-        [$copy findITerm Y] connect $copy_net
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        foreach register $chosen {
-            set clock_pin [$register findITerm CLK]
-            $clock_pin disconnect
-            $clock_pin connect $copy_net
-        }
+        leaf_copy $leaf enable $above [lmap register $chosen {$register findITerm CLK}]
         incr moved [llength $chosen]
         puts [format "eco gate enable: %d registers of %s on a copy fed from %s, about %.1f ps earlier" \
             [llength $chosen] $leaf_name [$above getName] $shift]
@@ -195,19 +179,8 @@ proc split_far_clock_loads {reach slew master_name replace_name} {
             set x [expr {($x + $driver_x) / 2}]
             set y [expr {($y + $driver_y) / 2}]
         }
-        set buffer [odb::dbInst_create $block [expr {$replace ? $replace_master : $master}] clkbuf_far_$name]
-        set far_net [odb::dbNet_create $block clknet_far_$name]
-        $far_net setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $far_net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set names {}
-        foreach iterm $far {
-            lappend names [[$iterm getInst] getName]
-            $iterm disconnect
-            $iterm connect $far_net
-        }
+        clock_buffer [expr {$replace ? $replace_master : $master}] [list $x $y] $feed $far clkbuf_far_$name clknet_far_$name
+        set names [lmap iterm $far {[$iterm getInst] getName}]
         incr split
         if {$replace} {
             # The emptied leaf goes. Moved beside its loads instead, it was
@@ -241,7 +214,7 @@ proc trim_tile_pins {offset_limit margin} {
         if {[[$inst getMaster] getName] ne "ewu_tile"} continue
         set clock_pin [$inst findITerm clk]
         lappend pins $clock_pin
-        lappend values [eco_arrival $clock_pin]
+        lappend values [arrival $clock_pin]
     }
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set added 0
@@ -264,21 +237,7 @@ proc trim_tile_pins {offset_limit margin} {
             puts "eco tile pin: $name has no pin buffer, left alone"
             continue
         }
-        set input [$buffer findITerm A]
-        set net [$input getNet]
-        lassign [$buffer getLocation] x y
-        $input disconnect
-        for {set link 0} {$link < $links} {incr link} {
-            set delay [odb::dbInst_create $block $delay_master clkbuf_trim_${link}_$name]
-            set next [odb::dbNet_create $block clknet_trim_${link}_$name]
-            $next setSigType CLOCK
-            [$delay findITerm A] connect $net
-            [$delay findITerm Y] connect $next
-            $delay setLocation $x $y
-            $delay setPlacementStatus PLACED
-            set net $next
-        }
-        $input connect $net
+        delay_chain [$buffer findITerm A] [$buffer getLocation] $links $delay_master trim $name
         incr added $links
         puts [format "eco tile pin: %s %.1f ps early, %d delay buffers ahead of its pin buffer (outputs %.1f ps)" \
             $name $offset $links $room]

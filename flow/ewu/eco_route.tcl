@@ -39,8 +39,6 @@ foreach inst [$block getInsts] {
 # them, it left two of them without guides, and the detailed router without
 # wires (run 18's second try, open at sign-off).
 global_route -start_incremental
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set link_delay 30.0
 source flow/ewu/eco_clock.tcl
 set clock_cells {}
 lappend clock_cells [skew_gate_enables 20]
