@@ -120,7 +120,7 @@ $(TILE)/grt.stamp: $(TILE)/cts.odb $(SHARED) flow/lib/grt.tcl $(TILE_SDC) flow/e
 $(TILE)/grt.odb: $(TILE)/grt.stamp
 	THREADS=$(TILE_PNR_THREADS) LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/grt.log flow/lib/grt.tcl
 
-$(TILE)/route.stamp: $(TILE)/grt.odb $(SHARED) flow/lib/route.tcl FORCE
+$(TILE)/route.stamp: $(TILE)/grt.odb $(SHARED) flow/lib/route.tcl flow/lib/reroute.tcl FORCE
 	@$(stamp)
 $(TILE)/route.odb: $(TILE)/route.stamp
 	THREADS=$(TILE_PNR_THREADS) LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/route.log flow/lib/route.tcl
@@ -179,21 +179,21 @@ $(TOP)/grt.stamp: $(TOP)/cts.odb $(TILE_VIEWS) $(SHARED) flow/lib/grt.tcl $(TOP_
 $(TOP)/grt.odb: $(TOP)/grt.stamp
 	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/grt.log flow/lib/grt.tcl
 
-$(TOP)/route.stamp: $(TOP)/grt.odb $(SHARED) flow/lib/route.tcl FORCE
+$(TOP)/route.stamp: $(TOP)/grt.odb $(SHARED) flow/lib/route.tcl flow/lib/reroute.tcl FORCE
 	@$(stamp)
 $(TOP)/route.odb: $(TOP)/route.stamp
 	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/route.log flow/lib/route.tcl
 
 # ECO on the routed database: the last setup and hold misses on extracted
 # parasitics, then routed again
-$(TOP)/eco.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_load.tcl flow/ewu/eco_route.tcl flow/ewu/eco_clock.tcl flow/ewu/eco_pins.tcl flow/ewu/ports.tcl flow/lib/clock_edit.tcl $(TOP_SDC) FORCE
+$(TOP)/eco.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_load.tcl flow/ewu/eco_route.tcl flow/ewu/eco_clock.tcl flow/ewu/eco_pins.tcl flow/ewu/ports.tcl flow/lib/clock_edit.tcl flow/lib/reroute.tcl $(TOP_SDC) FORCE
 	@$(stamp)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/eco.log flow/ewu/eco_route.tcl
 
 # Hold ECO on that routed database: the last hold misses between registers,
 # routed again along the kept global routes
-$(TOP)/hold.stamp: $(TOP)/eco.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_load.tcl flow/ewu/eco_hold.tcl $(TOP_SDC) FORCE
+$(TOP)/hold.stamp: $(TOP)/eco.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_load.tcl flow/ewu/eco_hold.tcl flow/lib/reroute.tcl $(TOP_SDC) FORCE
 	@$(stamp)
 $(TOP)/hold.odb: $(TOP)/hold.stamp
 	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/hold.log flow/ewu/eco_hold.tcl

@@ -10,6 +10,7 @@
 # keeps its global route, so the wires change little.
 
 source flow/lib/common.tcl
+source flow/lib/reroute.tcl
 source flow/ewu/eco_load.tcl
 load_extracted eco $out/hold_start.spef
 set block [ord::get_db_block]
@@ -23,14 +24,7 @@ set delay_cell BUFx2_ASAP7_75t_R
 set most_buffers 4
 set setup_floor 40.0
 
-proc report_slacks {label} {
-    foreach corner {ss ff} {
-        puts [format "hold eco %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
-            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-    }
-}
-report_slacks start
+report_slacks "hold eco start"
 
 proc hold_slack {pin} {
     set worst 1e9
@@ -72,10 +66,7 @@ puts "hold eco: [dict size $endpoints] endpoints within $hold_margin ps"
 
 global_route -start_incremental
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-}
+set before [placement_record]
 set touched {}
 set index 0
 set short {}
@@ -105,7 +96,7 @@ foreach name [lsort [dict keys $endpoints]] {
     }
 }
 puts "hold eco: $index buffers; [llength $short] endpoints still within the margin: $short"
-report_slacks "after the buffers"
+report_slacks "hold eco after the buffers"
 
 # With no buffer added, the ECO's database is this stage's, unchanged. Saved
 # from this session it would lose the router's patches, which extraction
@@ -119,54 +110,20 @@ if {!$index} {
 }
 
 # Only the new buffers move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_changed $before
 
 # Routes
-# The incremental global route changes only the touched nets' guides. With
-# only their wires destroyed, the detailed router still routed every net from
-# its guide over the old wires (476,715 violations by 50% of its first pass
-# in this stage's first try, as in run 09), so every signal and clock wire is
-# destroyed, and the router follows the kept guides again.
+# The incremental global route changes only the touched nets' guides, and
+# the router follows the kept guides again.
 foreach name [dict keys $touched] {
     if {[$block findNet $name] eq "NULL"} {
         error "hold eco: touched net $name not found"
     }
 }
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
+set rerouted [destroy_routes]
 puts "hold eco: [dict size $touched] nets touched, $rerouted nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $out/hold_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
+set violations [route_detailed hold]
 puts "hold eco detailed route: $violations violations"
 
-set fillers {}
-foreach vt $vt_flavours {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
-if {$violations} {
-    save_stage hold_failed
-    error "hold ECO detailed route left $violations violations, see $out/hold_drc.rpt"
-}
-save_stage hold
+finish_routed hold $violations

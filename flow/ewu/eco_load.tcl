@@ -46,3 +46,11 @@ proc load_extracted {stage spef} {
         error "$found reference registers, one for each of clk and hclk expected"
     }
 }
+
+proc report_slacks {label} {
+    foreach corner {ss ff} {
+        puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+}

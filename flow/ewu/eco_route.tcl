@@ -2,16 +2,13 @@
 # extracted parasitics at SS and FF, then routed again
 
 source flow/lib/common.tcl
+source flow/lib/reroute.tcl
 source flow/ewu/eco_load.tcl
 load_extracted route $out/eco_start.spef
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-foreach corner {ss ff} {
-    puts [format "eco start %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
-        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-}
+report_slacks "eco start"
 
 # Repair
 # Fillers make way for new and resized cells. Setup first, then slow nets,
@@ -25,10 +22,7 @@ remove_fillers
 # after the clock fixes, this list locked their new buffers where they were
 # created, on top of other cells (DPL-0033 and two shorts in run 18's first
 # try).
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [placement_record]
 
 # Clock fixes
 # On the extracted wires, ahead of the repair: the launching registers of
@@ -47,11 +41,7 @@ lappend clock_cells [trim_tile_pins 20 20]
 puts "eco clock fixes: [lindex $clock_cells 0] registers clocked earlier, [lindex $clock_cells 1] far loads split, [lindex $clock_cells 2] tile pin delay buffers"
 source flow/ewu/eco_pins.tcl
 puts "eco: [repeat_slow_tile_pins 288 150 150 BUFx6f_ASAP7_75t_R] tile input pins repeated"
-foreach corner {ss ff} {
-    puts [format "eco after the clock fixes and repeaters %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
-        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-}
+report_slacks "eco after the clock fixes and repeaters"
 
 
 # Setup repair resizes and swaps cells only. Its rebuffering stopped on a
@@ -157,30 +147,11 @@ foreach corner {ss ff} {
 set_false_path -hold -from $port_inputs
 repair_timing -hold -hold_margin 20 -setup_margin 10
 
-# Legalization
-# Cells that the repair left alone are locked, so that only new and resized
-# cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_changed $before
 
 # Routes
-# With the wires of the touched nets destroyed and the rest kept, the
-# detailed router took every net from its new guide and laid it over the old
-# wires (over 600,000 violations by its 0th iteration's end, run 09's
-# database). Every signal and clock wire is therefore destroyed and the
-# whole design routed again from the incremental global routes, with the
-# legalized placement unchanged apart from the repaired cells.
+# The whole design is routed again from the incremental global routes, with
+# the legalized placement unchanged apart from the repaired cells.
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -189,19 +160,10 @@ foreach inst [$block getInsts] {
     }
 }
 if {$changed} {
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
+    set rerouted [destroy_routes]
     puts "eco: $changed cells added, resized or moved; $rerouted nets routed again"
     global_route -end_incremental
-    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    set violations [detailed_route_num_drvs]
+    set violations [route_detailed eco]
     puts "eco detailed route: $violations violations"
 } else {
     # Nothing to repair: the routes stand as they are.
@@ -210,17 +172,4 @@ if {$changed} {
     puts "eco: no cell changed, no net routed again"
 }
 
-# Fillers again, every Vt with its own
-set fillers {}
-foreach vt $vt_flavours {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
-if {$violations} {
-    save_stage eco_failed
-    error "ECO detailed route left $violations violations, see $out/eco_drc.rpt"
-}
-save_stage eco
+finish_routed eco $violations
