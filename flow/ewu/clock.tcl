@@ -1,16 +1,91 @@
-# Unit clock trees
+# Unit clock distribution
 
 # Clock wires are estimated as M5, the middle of the clock layers, as in the
-# tile. Estimated as M7, the long gated branches came out 50 to 100 ps later
-# on the global routes than the short delay chains ahead of the register tree.
+# tile.
 set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source flow/ewu/ports.tcl
+
+# Buffers of the planned structure
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set link_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set link_delay 30.0
+set branch_step 100.0
+
+proc place_clock_buffer {master name net x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+# Buffers from (x0, y0) to (x1, y1), one every branch_step, along x and then
+# along y, or the other way round; returns the net that reaches (x1, y1)
+proc clock_branch {master prefix net x0 y0 x1 y1 {order xy}} {
+    global dbu branch_step
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / ($branch_step * $dbu))))}]
+    set first [expr {$order eq "xy" ? abs($x1 - $x0) : abs($y1 - $y0)}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set along [expr {$length * $index / $count}]
+        set rest [expr {max(0, $along - $first)}]
+        set along [expr {min($along, $first)}]
+        if {$order eq "xy"} {
+            set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+            set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
+        } else {
+            set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+            set x [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}]
+        }
+        set net [place_clock_buffer $master ${prefix}_$index $net $x $y]
+    }
+    return $net
+}
+
+# Delay buffers ahead of a buffer's input, beside it
+proc delay_ahead {buffer links prefix} {
+    global link_master
+    if {$links <= 0} return
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    lassign [$buffer getLocation] x y
+    $input disconnect
+    for {set link 0} {$link < $links} {incr link} {
+        set net [place_clock_buffer $link_master ${prefix}_$link $net $x $y]
+    }
+    $input connect $net
+}
+
+proc arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc centre {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
 
 # SRAM clock pins
-# The tree builder would put the SRAMs on a macro tree with the tiles and the
-# clock gates, clocked far ahead of their registers, which costs hold buffers
-# at every SRAM input. Their clock pins are taken off the net for the build
-# and get leaf buffers of their own afterwards.
-set block [ord::get_db_block]
+# They get leaf buffers of their own beside their pins once the register tree
+# stands.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macro_masters} continue
@@ -23,57 +98,263 @@ foreach inst [$block getInsts] {
     }
 }
 
-# RVT buffers, like the flip-flops
-# The tiles' clock pins are balanced against the insertion delay of the tile
-# that its Liberty view gives as clock tree path.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -sink_clustering_enable -repair_clock_nets
+# Port registers by edge
+# Those of the west and east edges get branches of their own below. The rest
+# (the scan chains' ends) stay on the register tree.
+set die_x [[$block getDieArea] xMax]
+set port_groups {west {} east {}}
+foreach inst [port_registers] {
+    lassign [$inst getLocation] x y
+    if {$x < $die_x / 4} {
+        dict lappend port_groups west $inst
+    } elseif {$x > 3 * $die_x / 4} {
+        dict lappend port_groups east $inst
+    }
+}
 
-# Clock root
-# repair_clock_nets buffers the long wire from the west pin to the root, but
-# legalization left those buffers where they fell, and the wire zigzagged
-# over some 850 um. They are spread evenly along the line from the pin to the
-# loads of the root net instead, the first one beside the pin.
-set net [[$block findBTerm clk] getNet]
-set chain {}
-while 1 {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [$iterm getInst]
+# Floorplan points
+# The root stands on the spine's middle line, halfway between the clock pins
+# of the two middle tile columns, so that the tile branches are symmetric.
+set clock_net [[$block findBTerm clk] getNet]
+set names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ewu_tile"} {
+        lappend names [$inst getName]
+    }
+}
+set tiles [lmap name [lsort -dictionary $names] {$block findInst $name}]
+set spine_low 0
+set spine_high [[$block getDieArea] yMax]
+set pin_x {}
+foreach tile $tiles {
+    set box [$tile getBBox]
+    lassign [[$tile findITerm clk] getAvgXY] found x y
+    dict set pin_x [$tile getName] $x
+    if {[$box yMax] < [[$block getDieArea] yMax] / 2} {
+        set spine_low [expr {max($spine_low, [$box yMax])}]
+    } else {
+        set spine_high [expr {min($spine_high, [$box yMin])}]
+    }
+}
+set spine_y [expr {($spine_low + $spine_high) / 2}]
+set columns [lsort -integer -unique [dict values $pin_x]]
+if {[llength $columns] != 4} {
+    error "expected the tiles' clock pins in 4 columns, found [llength $columns]"
+}
+set root_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
+set half_x [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
+                 [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
+
+# Trunk
+# From a buffer beside the west pin, or east of the particle buffers if they
+# stand level with it, to the spine's middle line and along it to the root,
+# one buffer every branch_step.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set start_x [expr {[[$block getCoreArea] xMin] + round(1.0 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set box [$inst getBBox]
+    if {$pin_y > [$box yMin] - 2 * $dbu && $pin_y < [$box yMax] + 2 * $dbu} {
+        set start_x [expr {max($start_x, [$box xMax] + round(3.0 * $dbu))}]
+    }
+}
+set sinks [$clock_net getITerms]
+foreach iterm $sinks {
+    $iterm disconnect
+}
+set trunk_net [place_clock_buffer $trunk_master clkbuf_trunk_0 $clock_net $start_x $pin_y]
+set trunk_net [clock_branch $trunk_master clkbuf_trunk $trunk_net $start_x $pin_y $root_x $spine_y yx]
+set root_net $trunk_net
+puts [format "clock trunk: pin at %.1f um, root at %.1f, %.1f um" [microns $pin_y] [microns $root_x] [microns $spine_y]]
+
+# Tile branches
+# Root, one buffer for each half of the spine, and one buffer 4 um from each
+# tile's clock pin, in the spine.
+set spine_offset [expr {round(4.0 * $dbu)}]
+foreach side {west east} x $half_x {
+    dict set half_nets $side [place_clock_buffer $trunk_master clkbuf_half_$side $root_net $x $spine_y]
+}
+
+# The root drives only the two halves and the core buffer, which feeds the
+# register, clock gate and port roots beside it.
+set core_net [place_clock_buffer $trunk_master clkbuf_core $root_net $root_x $spine_y]
+set pin_buffers {}
+foreach tile $tiles {
+    set clock_pin [$tile findITerm clk]
+    lassign [$clock_pin getAvgXY] found x y
+    set side [expr {$x < $root_x ? "west" : "east"}]
+    set box [$tile getBBox]
+    if {[$box yMax] <= $spine_low} {
+        set y [expr {[$box yMax] + $spine_offset}]
+    } else {
+        set y [expr {[$box yMin] - $spine_offset}]
+    }
+    set name [$tile getName]
+    set pin_net [place_clock_buffer $branch_master clkbuf_pin_$name [dict get $half_nets $side] $x $y]
+    $clock_pin connect $pin_net
+    lappend pin_buffers $tile [$block findInst clkbuf_pin_$name]
+}
+
+# Port register branches
+# Each edge's group hangs on a branch of its own from the root to a buffer at
+# its middle, so that its clock follows no leaf of the register tree.
+set port_nets {}
+dict for {side registers} $port_groups {
+    if {![llength $registers]} continue
+    lassign [centre $registers] x y
+    set net [clock_branch $branch_master clkbuf_port_${side} $core_net $root_x $spine_y $x $y]
+    foreach inst $registers {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin connect $net
+    }
+    lappend port_nets $net
+    puts [format "port branch %s: %d registers around %.1f, %.1f um" $side [llength $registers] [microns $x] [microns $y]]
+}
+
+set port_names {}
+dict for {side registers} $port_groups {
+    foreach inst $registers {
+        dict set port_names [$inst getName] $side
+    }
+}
+
+# Spine runs
+# Two runs of buffers along the spine's middle line from the core buffer, one
+# every 100 um. Each clock gate hangs on the run buffer nearer the root of
+# the two around it, one farther than 25 um from the line behind a buffer of
+# its own. The ungated registers of each 100 um slice get a root of their own
+# on the run, from which the tree builder makes a small tree. Its H-tree over
+# the whole spine took 420 ps at SS to reach the gates and 290 ps to reach
+# the registers.
+set run_step [expr {100.0 * $dbu}]
+set gate_reach [expr {25.0 * $dbu}]
+set gate_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set gates {}
+set free {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[$iterm getNet] ne "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {$master eq "ewu_tile"} continue
+    if {[string match ICG* $master]} {
+        lappend gates $iterm
+    } else {
+        lappend free $iterm
+    }
+}
+set runs [dict create 0 $core_net]
+foreach side {west east} sign {-1 1} {
+    set far 0
+    foreach iterm [concat $gates $free] {
+        lassign [$iterm getAvgXY] found x y
+        if {$sign * ($x - $root_x) > 0} {
+            set far [expr {max($far, abs($x - $root_x))}]
         }
     }
-    if {[llength $loads] != 1} break
-    set inst [lindex $loads 0]
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    lappend chain $inst
-    set net [[$inst findITerm Y] getNet]
+    set net $core_net
+    for {set index 1} {($index - 0.5) * $run_step < $far} {incr index} {
+        set x [expr {$root_x + $sign * $index * $run_step}]
+        set net [place_clock_buffer $trunk_master clkbuf_run_${side}_$index $net $x $spine_y]
+        dict set runs [expr {$sign * $index}] $net
+    }
 }
-if {[llength $chain]} {
-    set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-    set start_x [[$block getCoreArea] xMin]
-    set start_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set end_x 0
-    set end_y 0
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        incr end_x $x
-        incr end_y $y
-        incr loads
+proc run_slice {x rounding} {
+    global root_x run_step runs
+    set slice [expr {($x - $root_x) / $run_step}]
+    set slice [expr {$rounding eq "near" ? round($slice) : int($slice)}]
+    set keys [dict keys $runs]
+    return [expr {max([tcl::mathfunc::min {*}$keys], min([tcl::mathfunc::max {*}$keys], $slice))}]
+}
+foreach iterm $gates {
+    lassign [$iterm getAvgXY] found x y
+    set feed [dict get $runs [run_slice $x toward]]
+    if {abs($y - $spine_y) > $gate_reach} {
+        set feed [place_clock_buffer $gate_master clkbuf_gate_[[$iterm getInst] getName] $feed $x $y]
     }
-    set end_x [expr {$end_x / $loads}]
-    set end_y [expr {$end_y / $loads}]
-    set index 0
-    foreach inst $chain {
-        set fraction [expr {double($index) / [llength $chain]}]
-        incr index
-        $inst setLocation [expr {round($start_x + $fraction * ($end_x - $start_x))}] \
-            [expr {round($start_y + $fraction * ($end_y - $start_y))}]
+    $iterm connect $feed
+}
+set slices {}
+foreach iterm $free {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend slices [run_slice $x near] $iterm
+}
+set slice_nets {}
+dict for {slice iterms} $slices {
+    lassign [centre [lmap iterm $iterms {$iterm getInst}]] x y
+    set name [expr {$slice < 0 ? "west_[expr {-$slice}]" : ($slice > 0 ? "east_$slice" : "middle")}]
+    set net [place_clock_buffer $branch_master clkbuf_slice_$name [dict get $runs $slice] $x $y]
+    foreach iterm $iterms {
+        $iterm connect $net
     }
-    puts "clock root: [llength $chain] buffers spread from the pin to [microns $end_x], [microns $end_y] um"
+    lappend slice_nets $net
+    puts [format "register slice %s: %d registers around %.1f, %.1f um" $name [llength $iterms] [microns $x] [microns $y]]
+}
+
+# Register trees
+# The tree builder works on the slices' roots, the port branches' ends, the
+# nets behind clock gates and the AHB clock, and leaves the planned buffers
+# alone.
+set tree_nets {}
+foreach net [concat $slice_nets $port_nets] {
+    lappend tree_nets [$net getName]
+}
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]] && [[$driver findITerm GCLK] getNet] eq $net} {
+        lappend tree_nets [$net getName]
+    }
+}
+lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
+clock_tree_synthesis -clk_nets [join $tree_nets " "] \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+    -root_buf BUFx16f_ASAP7_75t_R -tree_buf BUFx12_ASAP7_75t_R -sink_clustering_enable
+
+# Registers of the register tree, without the port branches
+proc tree_registers {clock} {
+    global port_names
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[dict exists $port_names [$inst getName]]} continue
+        if {[clock_source [[$inst findITerm CLK] getNet]] ne $clock} continue
+        lappend found $inst
+    }
+    return $found
+}
+proc register_mean {clock} {
+    return [mean [lmap inst [tree_registers $clock] {arrival [$inst findITerm CLK]}]]
+}
+
+# The gate balance moves a late gate up the runs, but never onto the core
+# buffer's or the root's net, whose long loads would delay the other branches.
+set balance_top [list [$root_net getName] [$core_net getName]]
+
+# Slices against the registers' mean
+# A slice whose registers are early by more than half a link gets links at
+# its root.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [register_mean clk]
+foreach net $slice_nets {
+    set root [net_driver $net]
+    set values {}
+    foreach inst [tree_registers clk] {
+        set clock_pin [$inst findITerm CLK]
+        set driver [net_driver [$clock_pin getNet]]
+        while {$driver ne "" && $driver ne $root && [string match BUF* [[$driver getMaster] getName]]} {
+            set driver [net_driver [[$driver findITerm A] getNet]]
+        }
+        if {$driver eq $root} {
+            lappend values [arrival $clock_pin]
+        }
+    }
+    set offset [expr {$target - [mean $values]}]
+    set links [expr {int(round($offset / $link_delay))}]
+    puts [format "%s: %d registers %.1f ps early against %.1f ps, %d links" [$root getName] [llength $values] $offset $target $links]
+    if {$links > 0} {
+        delay_ahead $root $links [$root getName]_early
+    }
 }
 
 source flow/lib/balance.tcl
@@ -99,76 +380,99 @@ proc ungated {net} {
     return $ungated_nets($name)
 }
 
-# Register tree leaves
-# The gate balance leaves the ungated registers alone, and a few leaves of
-# their tree came out 100 ps late, on long wires. A leaf buffer whose
-# registers are off the mean of their clock by more than the margin is
-# delayed like a gate, or fed from another net nearby.
-set leaves {}
+# Clock pins of registers on ungated nets, by clock
+set sinks {}
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    set leaf [net_driver [$clock_pin getNet]]
-    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
-    set net [[$leaf findITerm A] getNet]
-    set gated 0
-    while {[set driver [net_driver $net]] ne ""} {
-        if {[string match ICG* [[$driver getMaster] getName]]} {
-            set gated 1
-            break
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    if {!$gated} {
-        dict lappend leaves $leaf [list [clock_source [$clock_pin getNet]] [arrival $clock_pin]]
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master]} continue
+    if {[dict exists $port_names [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {[ungated $net]} {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend sinks [clock_source $net] [list $x $y $net]
     }
 }
 
-# Ungated tree nets, with their driver's place and arrival
-set leaf_reach [expr {60 * [$block getDbUnitsPerMicron]}]
-set tree_nets {}
+# SRAM leaf buffers
+# Each SRAM clock pin gets a buffer beside it, in the channel, fed from the
+# leaf net of the nearest ungated register of its clock, ahead of the leaf
+# balance, which then counts its load. Fed from the nets of upper levels, as
+# before the spine runs, they made the whole register tree 57 ps late.
+set channel_offset [expr {3 * $dbu}]
+set sram_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach entry $sram_clocks {
+    lassign $entry iterm clock
+    set sram [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set best 0
+    foreach sink [dict get $sinks $clock] {
+        lassign $sink sink_x sink_y net
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $net
+            set best $distance
+        }
+    }
+    set name [$sram getName]_[[$iterm getMTerm] getName]
+    set box [$sram getBBox]
+    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+        set buffer_x [expr {[$box xMin] - $channel_offset}]
+    } else {
+        set buffer_x [expr {[$box xMax] + $channel_offset}]
+    }
+    set net [place_clock_buffer $sram_master clkbuf_sram_$name $nearest $buffer_x $y]
+    $iterm connect $net
+    puts [format "%s: buffer beside the pin, fed from %s, whose nearest clock pin is %.1f um away" \
+        $name [$nearest getName] [microns $best]]
+}
+
+# Register tree leaves
+# A leaf of the ungated register tree whose registers are off their clock's
+# mean by more than the margin is delayed like a gate, or fed from another
+# net nearby whose arrival suits it.
+estimate_parasitics -placement
+set leaves {}
+foreach clock {clk hclk} {
+    foreach inst [tree_registers $clock] {
+        set clock_pin [$inst findITerm CLK]
+        set leaf [net_driver [$clock_pin getNet]]
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+        if {![ungated [[$leaf findITerm A] getNet]]} continue
+        dict lappend leaves $leaf [list $clock [arrival $clock_pin]]
+    }
+}
+set leaf_reach [expr {60 * $dbu}]
+set tree_candidates {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![ungated $net]} continue
+    if {![string match clknet_registers* [$net getName]] && ![string match clknet_*_hclk* [$net getName]] \
+            && ![regexp {^(clknet_\d+_|clknet_leaf_)} [$net getName]]} continue
     set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     lassign [$driver getLocation] x y
-    lappend tree_nets [list $net [clock_source $net] $x $y [arrival [$driver findITerm Y]]]
+    lappend tree_candidates [list $net [clock_source $net] $x $y [arrival [$driver findITerm Y]]]
 }
-
-set means [gate_groups]
+set clock_means [dict create clk [register_mean clk] hclk [register_mean hclk]]
 dict for {leaf entries} $leaves {
     set clock [lindex $entries 0 0]
     set values [lmap entry $entries {lindex $entry 1}]
-    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [lindex [dict get $means [list $clock all]] 0]}]
+    set offset [expr {[mean $values] - [dict get $clock_means $clock]}]
     set links [expr {int(round(abs($offset) / $link_delay))}]
     if {abs($offset) < $balance_margin || $links == 0} continue
-    set input [$leaf findITerm A]
-    set net [$input getNet]
     set name [$leaf getName]
     if {$offset < 0} {
-        lassign [$leaf getLocation] x y
-        $input disconnect
-        for {set link 0} {$link < $links} {incr link} {
-            set buffer [odb::dbInst_create $block $delay_master clkbuf_leaf_${link}_$name]
-            set next [odb::dbNet_create $block clknet_leaf_${link}_$name]
-            $next setSigType CLOCK
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $next
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set net $next
-        }
-        $input connect $net
+        delay_ahead $leaf $links clkbuf_leaf_$name
         puts [format "%s: %d registers %.1f ps early, %d buffers added" $name [llength $values] [expr {-$offset}] $links]
     } else {
-        # The tree builder can hang a leaf on a branch 200 um away, so a late
-        # leaf goes to the nearby ungated net of its clock whose driver's
-        # arrival comes nearest its own input's less the offset.
+        set input [$leaf findITerm A]
+        set net [$input getNet]
         set target [expr {[arrival $input] - $offset}]
         lassign [$leaf getLocation] x y
         set best ""
         set best_error $offset
-        foreach candidate $tree_nets {
+        foreach candidate $tree_candidates {
             lassign $candidate candidate_net candidate_clock driver_x driver_y driver_arrival
             if {$candidate_clock ne $clock || $candidate_net eq $net || $candidate_net eq [[$leaf findITerm Y] getNet]} continue
             if {abs($driver_x - $x) + abs($driver_y - $y) > $leaf_reach} continue
@@ -185,171 +489,92 @@ dict for {leaf entries} $leaves {
     }
 }
 
-# Clock pins of registers and clock gates on ungated nets, by clock
-set sinks {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match SDF* $master] && ![string match ICG* $master]} continue
-    set iterm [$inst findITerm CLK]
-    set net [$iterm getNet]
-    if {[ungated $net]} {
-        lassign [$iterm getAvgXY] found x y
-        dict lappend sinks [clock_source $net] [list $x $y $net]
+# Tiles against the register tree
+# A tile clocks its registers its view's insertion after its pin, so the
+# register tree must reach its registers that much after the tiles' pins.
+# Whichever side is early gets delay buffers at its first buffer.
+proc view_insertion {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {time_unit\s*:\s*"1([pn])s"} $text -> unit]} {
+        error "no time unit in $file"
     }
+    if {![regexp {max_clock_tree_path.*?values\s*\(\s*"([^"]+)"} $text -> values]} {
+        error "no max_clock_tree_path in $file"
+    }
+    set value [tcl::mathfunc::max {*}[split [string map {" " ""} $values] ,]]
+    return [expr {$unit eq "n" ? 1000.0 * $value : $value}]
 }
-
-# SRAM leaf buffers
-# Each SRAM clock pin gets a buffer beside it, in the channel, fed from the
-# net of the nearest ungated clock pin of its clock. Most registers next to
-# the SRAMs are behind clock gates, so that pin is often a clock gate's, and
-# the SRAM is then clocked a little ahead of its registers, which costs setup
-# margin on its inputs but no hold buffers.
-set channel_offset [expr {3 * [$block getDbUnitsPerMicron]}]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-foreach entry $sram_clocks {
-    lassign $entry iterm clock
-    set sram [$iterm getInst]
-    lassign [$iterm getAvgXY] found x y
-    set nearest ""
-    set best 0
-    foreach sink [dict get $sinks $clock] {
-        lassign $sink sink_x sink_y net
-        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $net
-            set best $distance
-        }
-    }
-    set name [$sram getName]_[[$iterm getMTerm] getName]
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$name]
-    set net [odb::dbNet_create $block clk_sram_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $nearest
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    set box [$sram getBBox]
-    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-        set buffer_x [expr {[$box xMin] - $channel_offset}]
-    } else {
-        set buffer_x [expr {[$box xMax] + $channel_offset}]
-    }
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "%s: buffer beside the pin, fed from %s, whose nearest clock pin is %.1f um away" \
-        $name [$nearest getName] [microns $best]]
+set tile_insertion [view_insertion build/ewu_tile/ewu_tile_ss.lib]
+proc tile_target {} {
+    global pin_buffers tile_insertion
+    return [expr {[mean [lmap {tile buffer} $pin_buffers {arrival [$tile findITerm clk]}]] + $tile_insertion}]
 }
-
-# Tile clock pins
-# The tree builder drives a tile's clock pin from a leaf up to 100 um away
-# along the spine, which gave 168 ps of slew at u_tile_3 after routing (run
-# 13), while the tile's view counts its insertion as fixed whatever the slew.
-# Each pin gets a buffer of its own in the spine beside it. The pins are then
-# brought back to their mean arrival before the buffers: a late pin's buffer
-# is fed from a nearby net of the tree, and an early one gets a delay chain.
-estimate_parasitics -placement
-set pin_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-set spine_offset [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
-set tile_pins {}
-set before {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "ewu_tile"} continue
-    set clock_pin [$inst findITerm clk]
-    lappend before [arrival $clock_pin]
-    set net [$clock_pin getNet]
-    set name [$inst getName]
-    lassign [$clock_pin getAvgXY] found x y
-    set tile_box [$inst getBBox]
-    if {abs($y - [$tile_box yMax]) < abs($y - [$tile_box yMin])} {
-        set y [expr {[$tile_box yMax] + $spine_offset}]
-    } else {
-        set y [expr {[$tile_box yMin] - $spine_offset}]
-    }
-    set buffer [odb::dbInst_create $block $pin_buffer_master clkbuf_pin_$name]
-    set pin_net [odb::dbNet_create $block clknet_pin_$name]
-    $pin_net setSigType CLOCK
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $pin_net
-    $clock_pin connect $pin_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend tile_pins $clock_pin $buffer
-}
-set tile_target [expr {[tcl::mathop::+ {*}$before] / [llength $before]}]
-
-foreach pass {late early} {
+foreach pass {first second} {
     estimate_parasitics -placement
-    foreach {clock_pin buffer} $tile_pins {
-        set name [[$clock_pin getInst] getName]
-        set offset [expr {[arrival $clock_pin] - $tile_target}]
-        set input [$buffer findITerm A]
-        set net [$input getNet]
-        if {$pass eq "early" && $offset < 0} {
-            set links [expr {int(round(-$offset / $link_delay))}]
-            if {$links == 0} continue
-            lassign [$buffer getLocation] x y
-            $input disconnect
-            for {set link 0} {$link < $links} {incr link} {
-                set delay [odb::dbInst_create $block $delay_master clkbuf_pin_${link}_$name]
-                set next [odb::dbNet_create $block clknet_pin_${link}_$name]
-                $next setSigType CLOCK
-                [$delay findITerm A] connect $net
-                [$delay findITerm Y] connect $next
-                $delay setLocation $x $y
-                $delay setPlacementStatus PLACED
-                set net $next
-            }
-            $input connect $net
-            puts [format "%s: clock pin %.1f ps early, %d buffers added" $name [expr {-$offset}] $links]
-        } elseif {$pass eq "late" && $offset > $balance_margin / 2} {
-            set target [expr {[arrival $input] - $offset}]
-            lassign [$buffer getLocation] x y
-            set best ""
-            set best_error $offset
-            foreach candidate $tree_nets {
-                lassign $candidate candidate_net candidate_clock driver_x driver_y driver_arrival
-                if {$candidate_clock ne "clk" || $candidate_net eq $net} continue
-                if {abs($driver_x - $x) + abs($driver_y - $y) > $leaf_reach} continue
-                set error [expr {abs($driver_arrival - $target)}]
-                if {$error < $best_error} {
-                    set best $candidate_net
-                    set best_error $error
-                }
-            }
-            if {$best eq ""} continue
-            $input disconnect
-            $input connect $best
-            puts [format "%s: clock pin %.1f ps late, fed from %s" $name $offset [$best getName]]
+    set offset [expr {[tile_target] - [register_mean clk]}]
+    set links [expr {int(round(abs($offset) / $link_delay))}]
+    puts [format "register tree %.1f ps against the tiles' registers at %.1f ps, %d links" \
+        [register_mean clk] [tile_target] [expr {$offset < 0 ? -$links : $links}]]
+    if {$offset > 0} {
+        delay_ahead [$block findInst clkbuf_core] $links clkbuf_core_${pass}
+    } else {
+        foreach side {west east} {
+            delay_ahead [$block findInst clkbuf_half_$side] $links clkbuf_half_${side}_${pass}
         }
     }
 }
+
+# Tile pins
+# A pin early against the pins' mean by more than half a link gets links
+# ahead of its pin buffer.
 estimate_parasitics -placement
-foreach {clock_pin buffer} $tile_pins {
-    puts [format "%s: clock pin at %.1f ps, mean before the buffers %.1f ps" [[$clock_pin getInst] getName] \
-        [arrival $clock_pin] $tile_target]
+set pin_mean [mean [lmap {tile buffer} $pin_buffers {arrival [$tile findITerm clk]}]]
+foreach {tile buffer} $pin_buffers {
+    set offset [expr {$pin_mean - [arrival [$tile findITerm clk]]}]
+    set links [expr {int(round($offset / $link_delay))}]
+    if {$links > 0} {
+        delay_ahead $buffer $links clkbuf_trim_[$tile getName]
+        puts [format "%s: clock pin %.1f ps early, %d links" [$tile getName] $offset $links]
+    }
 }
 
-# Port registers
-# The registers on port paths, and the first and last register of each scan
-# chain, must agree within 5% of the period at every corner. They stand in
-# small groups at the west and east edges, each behind a few leaf buffers,
-# and each leaf's group is brought to the mean of all of them at SS.
-source flow/ewu/ports.tcl
+# Port branches against the register tree
+foreach pass {first second} {
+    estimate_parasitics -placement
+    set target [register_mean clk]
+    dict for {side registers} $port_groups {
+        if {![llength $registers]} continue
+        set offset [expr {$target - [mean [lmap inst $registers {arrival [$inst findITerm CLK]}]]}]
+        set links [expr {int(round($offset / $link_delay))}]
+        puts [format "port branch %s: %.1f ps early, %d links" $side $offset $links]
+        if {$links <= 0} continue
+        set driver [net_driver [[[lindex $registers 0] findITerm CLK] getNet]]
+        while {$driver ne "" && ![string match clkbuf_port_${side}_* [$driver getName]]} {
+            set driver [net_driver [[$driver findITerm A] getNet]]
+        }
+        if {$driver eq ""} {
+            error "port branch $side has no branch buffer"
+        }
+        delay_ahead $driver $links clkbuf_port_${side}_${pass}
+    }
+}
+
+# Result at SS on placement estimates
 estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_(trunk|half|core|pin|port|run|slice)} [$inst getName]]} continue
+    set pin [get_pins [$inst getName]/Y]
+    puts [format "  %-40s %-20s at %6.1f, %6.1f um: %6.1f ps, edge %5.1f ps" [$inst getName] [[$inst getMaster] getName] \
+        [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]] \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+}
+set values [lmap {tile buffer} $pin_buffers {arrival [$tile findITerm clk]}]
+puts [format "tile pins: %.1f to %.1f ps, tiles' registers at %.1f ps" [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values] [tile_target]]
+puts [format "register tree: clk %.1f ps, hclk %.1f ps" [register_mean clk] [register_mean hclk]]
 set registers [port_registers]
 lassign [port_spread $registers] count low target high
 puts [format "port registers: %d, arrival %.1f to %.1f ps, mean %.1f ps" $count $low $high $target]
-
-balance_port_groups $registers $target {estimate_parasitics -placement} port
-
-estimate_parasitics -placement
-lassign [port_spread $registers] count low mean high
-puts [format "port registers after the balance: arrival %.1f to %.1f ps, mean %.1f ps" $low $high $mean]
-dict for {driver entries} [port_groups $registers] {
-    set values [lmap entry $entries {lindex $entry 1}]
-    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
-    if {abs($offset) > $link_delay / 2} {
-        puts [format "  %s: %d port registers still %.1f ps off" [$driver getName] [llength $entries] $offset]
-    }
-}
 global_connect

@@ -122,7 +122,15 @@ foreach inst $sums index {0 1 2 3 4 5 6 7} {
 # Particle port and core clock on the west edge, drains on the east edge, the
 # AHB slave at the west end of the north edge above the feeder, scan on the
 # south edge.
-place_edge_pins west M4 {particle_* clk rst_n} {0.25 0.75}
+place_edge_pins west M4 {particle_*} {0.25 0.49}
+place_edge_pins west M4 {rst_n} {0.52 0.53}
+
+# The clock pin faces the spine's middle line, so that the trunk runs
+# straight along it to the root.
+set pin_width [microns [[[ord::get_db_tech] findLayer M4] getWidth]]
+set spine_middle [expr {$margin + $tile_height + $spine_height / 2}]
+place_pin -pin_name clk -layer M4 -location [list 0 $spine_middle] -pin_size [list 0.384 $pin_width] \
+    -force_to_die_boundary
 place_edge_pins east M4 {force_* sf_*} {0.15 0.85}
 place_edge_pins north M5 {h*} {0.02 0.30}
 place_edge_pins south M5 {scan_*} {0.40 0.60}
@@ -134,3 +142,46 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_wi
 
 # Supply grid
 source flow/ewu/grid.tcl
+
+# Force output stage
+# Its registers are held by the east pins in a region of the two east
+# channels, level with the force pins, as placement puts the structure-factor
+# stage there by itself. Without it they lay along the spine, 160 to 388 um
+# from the pins (run 17).
+source flow/ewu/ports.tcl
+set dbu [$block getDbUnitsPerMicron]
+set stage_registers {}
+set pins_low [[$block getDieArea] yMax]
+set pins_high 0
+foreach bterm [$block getBTerms] {
+    if {![string match force_* [$bterm getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pins_low [expr {min($pins_low, [$box yMin])}]
+    set pins_high [expr {max($pins_high, [$box yMax])}]
+    foreach inst [port_cone $bterm] {
+        dict set stage_registers [$inst getName] $inst
+    }
+}
+if {![dict size $stage_registers]} {
+    error "no force output stage registers found"
+}
+set region [odb::dbRegion_create $block force_stage]
+set halo [expr {round(2.2 * $dbu)}]
+set reach [expr {round(5.0 * $dbu)}]
+set channel_low [expr {max([[$block getCoreArea] yMin], $pins_low - $reach)}]
+set channel_high [expr {min([[$block getCoreArea] yMax], $pins_high + $reach)}]
+set tiles_east 0
+foreach inst $tiles {
+    set tiles_east [expr {max($tiles_east, [[$inst getBBox] xMax])}]
+}
+set column_west [[[lindex $sums 0] getBBox] xMin]
+set column_east [[[lindex $sums 4] getBBox] xMin]
+odb::dbBox_create $region [expr {$tiles_east + $halo}] $channel_low [expr {$column_west - $halo}] $channel_high
+odb::dbBox_create $region [expr {[[[lindex $sums 0] getBBox] xMax] + $halo}] $channel_low \
+    [expr {$column_east - $halo}] $channel_high
+set group [odb::dbGroup_create $region force_stage]
+dict for {name inst} $stage_registers {
+    $group addInst $inst
+}
+puts [format "force output stage: %d registers in the east channels from %.1f to %.1f um" \
+    [dict size $stage_registers] [microns $channel_low] [microns $channel_high]]

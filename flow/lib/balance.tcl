@@ -22,6 +22,7 @@ proc gate_groups {} {
     set groups {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[info exists ::port_names] && [dict exists $::port_names [$inst getName]]} continue
         set clock_pin [$inst findITerm CLK]
         set net [$clock_pin getNet]
         set gate ""
@@ -85,7 +86,9 @@ dict for {key entry} $means {
         while {$moved < $links} {
             set driver [net_driver $net]
             if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-            set net [[$driver findITerm A] getNet]
+            set above [[$driver findITerm A] getNet]
+            if {[info exists ::balance_top] && [$above getName] in $::balance_top} break
+            set net $above
             incr moved
         }
         if {!$moved} continue
