@@ -17,7 +17,7 @@ proc port_cone {bterm} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm clk] ne "NULL" || $master eq "ewu_tile"} {
-                if {[string match SDF* $master]} {
+                if {[string match SDF* $master] || [string match DFF* $master]} {
                     lappend found $inst
                 }
                 continue
