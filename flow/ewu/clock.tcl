@@ -9,7 +9,7 @@ source flow/ewu/ports.tcl
 
 # Buffers of the planned structure
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-set branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set link_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set link_delay 30.0
 set branch_step 100.0
@@ -307,7 +307,7 @@ foreach net [$block getNets] {
 }
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
     -root_buf BUFx16f_ASAP7_75t_R -tree_buf BUFx12_ASAP7_75t_R -sink_clustering_enable
 
 # Registers of the register tree, without the port branches
