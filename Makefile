@@ -154,7 +154,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp $(KIT)/copied
 	LEVEL=ewu $(YOSYS) -q -l $(TOP)/synth.log -c flow/lib/synth.tcl
 	@grep -E "cells$$|Chip area" $(TOP)/synth_stat.txt
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE)/ewu_tile.lef $(SHARED) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/ewu/setup.tcl flow/ewu/floorplan.tcl flow/ewu/grid.tcl FORCE
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE)/ewu_tile.lef $(SHARED) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/ewu/setup.tcl flow/ewu/floorplan.tcl flow/ewu/grid.tcl flow/ewu/ports.tcl FORCE
 	@$(stamp)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	THREADS=$(TOP_FLOORPLAN_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/floorplan.log flow/lib/floorplan.tcl
@@ -186,7 +186,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 
 # ECO on the routed database: the last setup and hold misses on extracted
 # parasitics, then routed again
-$(TOP)/eco.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_load.tcl flow/ewu/eco_route.tcl flow/ewu/eco_clock.tcl flow/ewu/eco_pins.tcl flow/ewu/ports.tcl flow/lib/clock_edit.tcl flow/lib/reroute.tcl $(TOP_SDC) FORCE
+$(TOP)/eco.stamp: $(TOP)/route.odb $(TILE_VIEWS) $(SHARED) flow/ewu/eco_load.tcl flow/ewu/eco_route.tcl flow/ewu/eco_pins.tcl flow/ewu/ports.tcl flow/lib/reroute.tcl $(TOP_SDC) FORCE
 	@$(stamp)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/eco.log flow/ewu/eco_route.tcl
@@ -337,6 +337,8 @@ checks: $(KIT)/copied build/ewu_tile_vt/kit/copied
 	$(call flat_views,ewu_tile_vt,ewu_vt) FLAT_LABEL=recovered $(STA) checks/flat_timing.tcl || status=1; \
 	$(TIMING_VIEWS) $(STA) checks/clock_tree.tcl || status=1; \
 	$(foreach level,$(MARGIN_LEVELS),$(call margins,$(level)); ) \
+	$(foreach level,ewu ewu_vt,ROUTE_DB=$(TOP)/route.odb FINAL_DB=build/$(level)/final.odb LABEL=$(level) \
+	  $(OPENROAD) checks/clock_frozen.tcl || status=1; ) \
 	exit $$status
 
 # Each check on a broken copy, which must fail
@@ -358,5 +360,11 @@ checks-selftest: $(KIT)/copied build/ewu_tile_vt/kit/copied
 	CLOCK_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/clock_tree.tcl || status=1; \
 	$(call margins,$(notdir $(call level_folder,ewu_tile)),MARGIN_SELFTEST=1,_selftest); \
 	$(call margins,$(notdir $(call level_folder,ewu)),MARGIN_SELFTEST=1,_selftest); \
+	if FROZEN_SELFTEST=1 ROUTE_DB=$(TOP)/route.odb FINAL_DB=$(TOP)/final.odb LABEL=ewu_selftest \
+	  $(OPENROAD) checks/clock_frozen.tcl > $(CHECKS)/clock_frozen_selftest.log; then result=FAIL; \
+	elif grep -q "^CHECK clock_frozen_ewu_selftest FAIL .* differ" $(CHECKS)/clock_frozen_selftest.log; then result=PASS; \
+	else result=FAIL; fi; \
+	grep -h "^fault\|^CHECK" $(CHECKS)/clock_frozen_selftest.log; \
+	echo "SELFTEST clock_frozen $$result"; [ $$result = PASS ] || status=1; \
 	exit $$status
 include flow/eco/vt.mk

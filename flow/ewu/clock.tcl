@@ -82,13 +82,13 @@ foreach inst [$block getInsts] {
 # Those of the west and east edges get branches of their own below. The rest
 # (the scan chains' ends) stay on the register tree.
 set die_x [[$block getDieArea] xMax]
-set port_groups {west {} east {}}
+set edge_groups {west {} east {}}
 foreach inst [port_registers] {
     lassign [$inst getLocation] x y
     if {$x < $die_x / 4} {
-        dict lappend port_groups west $inst
+        dict lappend edge_groups west $inst
     } elseif {$x > 3 * $die_x / 4} {
-        dict lappend port_groups east $inst
+        dict lappend edge_groups east $inst
     }
 }
 
@@ -180,7 +180,7 @@ foreach tile $tiles {
 # Each edge's group hangs on a branch of its own from the root to a buffer at
 # its middle, so that its clock follows no leaf of the register tree.
 set port_nets {}
-dict for {side registers} $port_groups {
+dict for {side registers} $edge_groups {
     if {![llength $registers]} continue
     lassign [centre $registers] x y
     set net [clock_branch $branch_master clkbuf_port_${side} $core_net $root_x $spine_y $x $y]
@@ -193,7 +193,7 @@ dict for {side registers} $port_groups {
 }
 
 set port_names {}
-dict for {side registers} $port_groups {
+dict for {side registers} $edge_groups {
     foreach inst $registers {
         dict set port_names [$inst getName] $side
     }
@@ -524,7 +524,7 @@ foreach {tile buffer} $pin_buffers {
 foreach pass {first second} {
     estimate_parasitics -placement
     set target [register_mean clk]
-    dict for {side registers} $port_groups {
+    dict for {side registers} $edge_groups {
         if {![llength $registers]} continue
         set offset [expr {$target - [mean [lmap inst $registers {arrival [$inst findITerm CLK]}]]}]
         set links [expr {int(round($offset / $link_delay))}]

@@ -24,24 +24,16 @@ remove_fillers
 # try).
 set before [placement_record]
 
-# Clock fixes
-# On the extracted wires, ahead of the repair: the launching registers of
-# clock-gate enables, far clock loads and early tile clock pins (see
-# flow/ewu/eco_clock.tcl). Their new nets carry no parasitics until the
-# second route; the repair below takes them as they are. The incremental
-# global route starts first, so that it routes the new nets: started after
-# them, it left two of them without guides, and the detailed router without
+# Tile input repeaters
+# The clock stage builds the whole clock distribution and no later stage
+# changes a clock net. The incremental global route starts ahead of the
+# repeaters, so that it routes their new nets: started after new cells, it
+# left two of their nets without guides, and the detailed router without
 # wires (run 18's second try, open at sign-off).
 global_route -start_incremental
-source flow/ewu/eco_clock.tcl
-set clock_cells {}
-lappend clock_cells [skew_gate_enables 20]
-lappend clock_cells [split_far_clock_loads 60 60 BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_R]
-lappend clock_cells [trim_tile_pins 20 20]
-puts "eco clock fixes: [lindex $clock_cells 0] registers clocked earlier, [lindex $clock_cells 1] far loads split, [lindex $clock_cells 2] tile pin delay buffers"
 source flow/ewu/eco_pins.tcl
 puts "eco: [repeat_slow_tile_pins 288 150 150 BUFx6f_ASAP7_75t_R] tile input pins repeated"
-report_slacks "eco after the clock fixes and repeaters"
+report_slacks "eco after the repeaters"
 
 
 # Setup repair resizes and swaps cells only. Its rebuffering stopped on a
