@@ -6,14 +6,18 @@
 if {![info exists ::timing_view]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 
-    # The unit reaches the clk pin of its farthest tile (u_tile_3) over about
-    # 50 ps of wire from a leaf buffer, with a 160 ps edge at FF and 175 ps at
-    # SS. The tile's clock splits into its two first buffers right at the pin,
-    # so the derate on that wire differs between the branches and no
-    # reconvergence credit takes it back. A HB1xp67 driving the pin gives
-    # 4.5 ps of that spread at FF (the unit 5.8 ps) and about the unit's edge
-    # at SS, where a BUFx2 gave 1 ps and a 28 ps edge.
-    set_driving_cell -lib_cell HB1xp67_ASAP7_75t_R -pin Y [get_ports clk]
+    # The unit drives the clk pin from a BUFx12 placed 4 um beside it. Into
+    # the pin's load and those 4 um, that buffer gives the tile's first clock
+    # buffers an edge of at most 34 ps at SS and 22 ps at FF, for edges of up
+    # to 100 ps at SS and 50 ps at FF at its own input, and 2.3 and 1.5 ps
+    # between early and late. A BUFx6f gives 39 and 24 ps, and 2.9 and 1.7 ps,
+    # so it bounds the unit's buffer with at least 7% on the edge. Only the
+    # wire after the unit's buffer is outside the unit's reconvergence credit,
+    # so the tile alone reads paths between the coefficient table's gate
+    # and the register tree, which part at the pin, about 2 ps worse than
+    # flat timing does. These are placement estimates, until the routed unit
+    # is measured.
+    set_driving_cell -lib_cell BUFx6f_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 5 [all_outputs]
 

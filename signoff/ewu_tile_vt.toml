@@ -86,11 +86,11 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# The unit's clock reaches the pin over a long wire from its leaf buffer,
-# which a weak hold buffer stands for (see the tile's SDC)
+# The unit drives the pin from a BUFx12 beside it, which a BUFx6f bounds
+# (see the tile's SDC)
 [[timing.port]]
 name = ["clk"]
-driver = "HB1xp67_ASAP7_75t_R"
+driver = "BUFx6f_ASAP7_75t_R"
 load_ff = 5.0
 
 [[macro]]
