@@ -6,17 +6,17 @@
 if {![info exists ::timing_view]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 
-    # The unit drives the clk pin from a BUFx12 placed 4 um beside it. Into
-    # the pin's load and those 4 um, that buffer gives the tile's first clock
-    # buffers an edge of at most 34 ps at SS and 22 ps at FF, for edges of up
-    # to 100 ps at SS and 50 ps at FF at its own input, and 2.3 and 1.5 ps
-    # between early and late. A BUFx6f gives 39 and 24 ps, and 2.9 and 1.7 ps,
-    # so it bounds the unit's buffer with at least 7% on the edge. Only the
-    # wire after the unit's buffer is outside the unit's reconvergence credit,
-    # so the tile alone reads paths between the coefficient table's gate
-    # and the register tree, which part at the pin, about 2 ps worse than
-    # flat timing does. These are placement estimates, until the routed unit
-    # is measured.
+    # The unit drives the clk pin from a BUFx12 placed 4 um beside it. On the
+    # routed tile, with edges of up to 100 ps at SS and 50 ps at FF at that
+    # buffer's input, it gives the tile's first clock cells edges of at most
+    # 37 ps at SS and 27 ps at FF, and 3.8 and 2.3 ps from early to late.
+    # A BUFx6f gives 44 and 29 ps, and 4.8 and 2.8 ps, so it bounds the unit's
+    # buffer by at least 7% on the edge. The register tree's root, the
+    # coefficient table's gate and the slots' gate branch part at the pin, and
+    # in the unit the pin buffer's own delay is common to them and comes back
+    # as reconvergence credit, so the tile alone reads paths between these
+    # branches a few ps worse than flat timing. The routed unit is not yet
+    # measured.
     set_driving_cell -lib_cell BUFx6f_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 5 [all_outputs]
