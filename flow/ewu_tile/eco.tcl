@@ -119,10 +119,7 @@ if {$stage eq "grt"} {
 }
 
 # Hold, once the tree is built
-# The margin of 10 ps covers the change from estimated to extracted wires,
-# and the 2 ps by which hold inside the tile still reads worse in flat timing
-# of the unit than alone, since the clk pin's modelled edge is faster at FF
-# than the unit's.
+# The margin of 10 ps covers the change from estimated to extracted wires.
 if {$stage in {cts grt}} {
     repair_timing -hold -hold_margin 10
 }
