@@ -6,14 +6,18 @@
 if {![info exists ::timing_view]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 
-    # The unit reaches the clk pin of its farthest tile (u_tile_3) over about
-    # 50 ps of wire from a leaf buffer, with a 160 ps edge at FF and 175 ps at
-    # SS. The tile's clock splits into its two first buffers right at the pin,
-    # so the derate on that wire differs between the branches and no
-    # reconvergence credit takes it back. A HB1xp67 driving the pin gives
-    # 4.5 ps of that spread at FF (the unit 5.8 ps) and about the unit's edge
-    # at SS, where a BUFx2 gave 1 ps and a 28 ps edge.
-    set_driving_cell -lib_cell HB1xp67_ASAP7_75t_R -pin Y [get_ports clk]
+    # The unit drives the clk pin from a BUFx12 placed 4 um beside it. On the
+    # routed tile, with edges of up to 100 ps at SS and 50 ps at FF at that
+    # buffer's input, it gives the tile's first clock cells edges of at most
+    # 37 ps at SS and 27 ps at FF, and 3.8 and 2.3 ps from early to late.
+    # A BUFx6f gives 44 and 29 ps, and 4.8 and 2.8 ps, so it bounds the unit's
+    # buffer by at least 7% on the edge. The register tree's root, the
+    # coefficient table's gate and the slots' gate branch part at the pin, and
+    # in the unit the pin buffer's own delay is common to them and comes back
+    # as reconvergence credit, so the tile alone reads paths between these
+    # branches a few ps worse than flat timing. The routed unit is not yet
+    # measured.
+    set_driving_cell -lib_cell BUFx6f_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 5 [all_outputs]
 
