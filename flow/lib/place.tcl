@@ -21,8 +21,9 @@ estimate_parasitics -placement
 source flow/$level/eco.tcl
 
 # Legalization
+# Without optimize_mirroring: it mirrored 8,097 tile cells in a checkout at
+# one path and 8,098 at another, and every stage after it differed.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
