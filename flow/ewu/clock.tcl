@@ -159,6 +159,8 @@ foreach side {west east} x $half_x {
 # The root drives only the two halves and the core buffer, which feeds the
 # register, clock gate and port roots beside it.
 set core_net [place_clock_buffer $trunk_master clkbuf_core $root_net $root_x $spine_y]
+# The pin buffer is the one that the tile's clock pin model bounds.
+set pin_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set pin_buffers {}
 foreach tile $tiles {
     set clock_pin [$tile findITerm clk]
@@ -171,7 +173,7 @@ foreach tile $tiles {
         set y [expr {[$box yMin] - $spine_offset}]
     }
     set name [$tile getName]
-    set pin_net [place_clock_buffer $branch_master clkbuf_pin_$name [dict get $half_nets $side] $x $y]
+    set pin_net [place_clock_buffer $pin_master clkbuf_pin_$name [dict get $half_nets $side] $x $y]
     $clock_pin connect $pin_net
     lappend pin_buffers $tile [$block findInst clkbuf_pin_$name]
 }
