@@ -6,8 +6,8 @@ set_wire_rc -clock -layer M5
 # Clock gates off the clock net
 # With the gates on the pin's net, the tree builder gives them a tree of
 # their own and puts the registers behind a second buffer at the root, which
-# drives nothing but the register tree's own root (37 ps at SS). The gates
-# are taken off for the build and hung on the register tree afterwards.
+# drives nothing but the register tree's own root (30 ps at SS on a sharp
+# edge). The gates are taken off for the build and put back afterwards.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set gates {}
