@@ -39,3 +39,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Edges
+# The flow keeps every edge within 290 ps, 10% inside the cells' own 320 ps
+# (Timing margins in the specification).
+set_max_transition 290 [current_design]

@@ -11,3 +11,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+
+# Edges
+# The flow keeps every edge within 290 ps, 10% inside the cells' own 320 ps
+# (Timing margins in the specification).
+set_max_transition 290 [current_design]

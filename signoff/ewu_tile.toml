@@ -2,6 +2,11 @@
 include = "signoff/ewu_tile.limits.toml"
 design = "designs/ewu_tile.json"
 
+# The flow's own targets, inside the specification's limits (Timing margins
+# in the specification): clock-pin edges at TT and every other edge
+limits.clock_slew_ps = 54
+timing.max_slew_ns = 0.29
+
 [files]
 synth = "build/ewu_tile/synth.v"
 odb = "build/ewu_tile/final.odb"
@@ -88,3 +93,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in before placement and stitched after it by the flow"
+
+# Setup at SS and hold at every corner keep the flow's margins
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

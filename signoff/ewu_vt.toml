@@ -2,6 +2,11 @@
 include = ["signoff/ewu.limits.toml", "signoff/ewu_power.toml"]
 design = "design.json"
 
+# The flow's own targets, inside the specification's limits (Timing margins
+# in the specification): clock-pin edges at TT and every other edge
+limits.clock_slew_ps = 54
+timing.max_slew_ns = 0.29
+
 # Folder of the closed unit, which the recovery starts from
 [vars]
 closed = "build/ewu"
@@ -149,3 +154,12 @@ reason = "held response: loaded on clk one cycle before the acknowledge rises, a
 scheme = "qualified"
 from = ["u_control.core_reset_toggle_reg"]
 reason = "request toggle seen before a clk reset: held while the clk side's reset pending notice is up, and taken on hclk on the cycle that the synchronized notice is first seen"
+
+# Setup at SS and hold at every corner keep the flow's margins
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
