@@ -578,86 +578,84 @@ joins the tiles' M5 straps through M6 and M7.
 Clock tree
 ==========
 
-The core clock enters at the west edge, beside the particle port, and a trunk
-of four buffers carries it about 220 um along the top of the spine to the
-root in the middle of the die. Below the root the tree builder makes two
-balanced trees, one for the macro sinks (the eight tiles' clock pins and the
-clock gates) and one for the ungated registers, and puts delay buffers ahead
-of the earlier one. A tile clocks its own registers 255 to 286 ps after its
-pin at SS (its view's insertion), so its pin is clocked that much ahead of
-the top's registers, and the spine paths into and out of the tiles see the
-same clock at both ends.
+The unit's clock stage builds the distribution by plan and leaves only the
+register trees below it to the tree builder. Every buffer stays RVT.
 
-Four steps follow the builder, all measured on placement estimates at SS:
+=================== ============ =================================================
+Part                Buffers      Place
+=================== ============ =================================================
+Trunk               BUFx16f      from beside the west ``clk`` pin, which faces the
+                                 spine's middle line, one every 100 um or less
+                                 along that line to the root
+Root                BUFx16f      the trunk's last buffer, in the spine halfway
+                                 between the clock pins of the two middle tile
+                                 columns; drives the halves and the core only
+Halves              BUFx16f      halfway between the pins of each pair of columns
+Tile pins           BUFx12       in the spine, 4 um from each tile's ``clk`` pin
+Core                BUFx16f      beside the root; feeds the runs and port branches
+Spine runs          BUFx16f      one every 100 um west and east of the root
+Port branches       BUFx12f      from the core to the middle of the west and east
+                                 port registers, one every 100 um or less
+Register slices     BUFx12f      one root for the ungated registers of each
+                                 100 um slice, at their middle, on its run
+Clock gates         BUFx8        a gate hangs on the run buffer nearer the root,
+                                 behind a buffer of its own if it stands more
+                                 than 25 um from the line
+SRAM clock pins     BUFx4        beside each pin, fed from the leaf net of the
+                                 nearest ungated register
+=================== ============ =================================================
 
-- Each gated group whose mean arrival is more than 20 ps from the mean of
-  its clock gets a delay chain at its clock gate, or has the gate moved up
-  the tree.
-- A leaf of the register tree that is off by as much gets a delay chain, or
-  is fed from a nearby net of the tree whose arrival suits it. The builder
-  can hang a leaf on a branch 200 um away, and such a leaf came out 130 ps
-  late.
-- Each tile's clock pin gets a buffer of its own in the spine 4 um from the
-  pin, because the builder drove u_tile_3's pin over 96 um of wire and gave
-  it a 168 ps edge after routing (run 13), while the tile's view counts its
-  insertion as fixed. The pins are then brought back to their mean before
-  the buffers.
-- The registers on port paths, with the first and last register of each scan
-  chain, are brought to their mean one leaf group at a time. Most stand in
-  small groups by their pins: the particle port's stage and the reset
-  capture register at the west edge, the structure-factor output stage at
-  the east edge, and the scan chain's ends by the south pins. The force
-  output stage lies along the spine (see Drains).
+The tree builder then makes one tree from each slice root, each port
+branch's end, each clock gate's output and the ``hclk`` pin. Its own H-tree
+over the whole spine took 420 ps at SS to reach the clock gates and 290 ps
+to reach the ungated registers (run 23's trials), while the planned runs
+reach the farthest gate in two stages.
+
+A tile clocks its registers its view's insertion after its pin (177 to
+183 ps at SS, run 21), so the unit's registers must be clocked that much
+after the tiles' pins for the spine paths to see the same clock at both
+ends. The clock stage balances the parts on placement estimates at SS, in
+this order:
+
+- Each register slice early against the registers' mean by more than half
+  a link (a BUFx4, about 30 ps) gets links ahead of its root.
+- Each gated group more than 20 ps from the mean gets links at its gate or
+  has the gate moved up the run, never onto the core's or the root's net.
+- The SRAM buffers are added, and then a leaf of an ungated tree off the
+  mean by more than 20 ps gets links or is fed from a nearby net of its
+  tree.
+- The register tree's mean is met with the tiles' registers (the pins' mean
+  arrival and the view's insertion) by links ahead of the core buffer or of
+  both halves, whichever side is early, twice.
+- A tile pin early against the pins' mean by half a link gets links ahead of
+  its pin buffer, and each port branch early against the registers' mean
+  gets links ahead of its last buffer, twice.
+
+The planned buffers keep their names (``clkbuf_trunk_N``,
+``clkbuf_half_west``, ``clkbuf_pin_u_tile_N``, ``clkbuf_run_east_N``,
+``clkbuf_slice_west_N``, ``clkbuf_port_east_N``), and the stage's log lists
+each with its arrival and edge at SS. No later stage changes a clock net.
+``checks/clock_frozen.tcl`` compares every clock net, its driver, its loads
+and the place and master of every cell that drives one between the detailed
+route's database and each final one, and fails on any difference. The ECO
+still routes every wire again, the clock nets' too, so their arrivals can
+move a little after the ECO. The check does not compare wires, and
+``checks/clock_tree.tcl`` measures the arrivals on the final wires.
+
+The port registers are those that a port reaches through logic alone, with
+the first and last register of each scan chain. The particle port's stage
+and the reset capture register stand by the west pins, and the
+structure-factor and force output stages in the two east channels, the
+force stage in a placement region level with its pins. The scan chains'
+ends stay on the register trees.
 
 The ECO and the hold stage after it read the SDC after the extracted
 parasitics, so that the port budgets count from the register nearest the
-extracted mean clock arrival, as in sign-off. Read before extraction, the
-SDC picked a register 9.1 ps after that mean at SS (run 19's clean run),
-and the ECO read input setup 9 ps too good. The ECO's hold repair sees no
-path from an input port: it put its buffer on ``sf_ready``'s own net,
-which every path from the port shares, and left setup into the
-structure-factor output stage 2.2 and 6.9 ps short after the second route
-(the clean runs of runs 19 and 20). Such paths get a delay buffer in
-front of the one pin that needs it, where setup keeps 100 ps. The repair
-keeps 10 ps of setup on the paths that it mends.
-
-Three more fixes follow in the ECO on the routed and extracted wires, ahead
-of its timing repair:
-
-- A clock gate is clocked a gated tree (about 120 ps at SS) ahead of its
-  registers, and its own setup is about 70 ps, so an enable launched at the
-  bottom of the register tree has some 200 ps less than a path between
-  registers. The register file's two gates missed by 35.5 ps on paths from
-  ``u_feeder.vector_last``, which drives comparators at both ends of the
-  unit (run 17). Registers that launch an enable path within 20 ps of
-  failing get their own copy of their leaf buffer one level up, so they are
-  clocked about 70 ps early, provided the paths into them keep that much and
-  20 ps besides. Hold on the paths that they launch is repaired afterwards.
-- A register more than 60 um from its leaf buffer at over 60 ps of clock
-  slew at SS gets a buffer of its own beside it, fed from the leaf's input.
-  The builder hung ``hresp_reg`` and ``hreadyout_reg`` on a leaf 142 um away
-  (181 ps at TT in run 17). A leaf whose loads are all that far is replaced
-  by a BUFx12 halfway to them, which halves the wire's delay: the reset
-  capture register's own leaf stands 116 um from it, and its slew reached
-  116 ps at TT after a second route. A BUFx4 there left it 51.0 ps after
-  the port registers' mean at SS with a 62.1 ps edge at TT (run 19's clean
-  run).
-- A tile clock pin more than 20 ps ahead of the pins' mean gets delay
-  buffers ahead of its pin buffer, provided setup through the tile's outputs
-  keeps their delay and 20 ps.
-
-The ECO also gives a tile input a buffer halfway from its driver where its
-edge at SS is slower than 288 ps (90% of the cells' 320 ps limit), or
-slower than 150 ps with less than 150 ps of setup slack at SS. The tile's
-view times each input with a sharp edge and sets no slew limit at its pins.
-The east reset net reached ``u_tile_7``'s ``rst_n`` over 200 um of M2 and
-M3 with a 462 ps edge, which flat timing showed costing 103 ps more inside
-the tile than the view gives (run 18), and a 310 ps edge on the
-configuration bus cost 71 ps after the Vt recovery (run 19's first ECO). After the ECO's second route, a last
-stage puts delay buffers in front of any pin between registers that holds
-less than 8 ps at SS or FF on the extracted wires, and routes again along
-the kept global routes: the second route moves the clock wires too, and
-left four FF hold misses of up to 9.2 ps in run 19.
+extracted mean clock arrival, as in sign-off. The ECO gives a tile input a
+buffer halfway from its driver where its edge at SS is slower than 288 ps,
+or slower than 150 ps with less than 150 ps of setup slack at SS, and a
+last stage puts delay buffers in front of any pin between registers that
+holds less than 8 ps at SS or FF on the extracted wires.
 
 The targets below hold at every corner on the routed and extracted unit,
 with the tiles' views. Each figure is the farthest arrival from the group's
