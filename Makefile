@@ -300,17 +300,9 @@ TIMING_VIEWS = FLAT_TILE_NETLIST=$(call level_folder,ewu_tile)/final.v FLAT_TOP_
 	CLOCK_TILE_VIEWS=$(call level_folder,ewu_tile) FLAT_TILE_VIEWS=$(call level_folder,ewu_tile)
 STA ?= sta -no_init -no_splash -exit
 
-# Flat timing and the timing margins are held on both levels, closed and
-# recovered. The margins read the kit's Liberty as sign-off does, from the
-# copy that the Vt recovery makes (VT_KIT in flow/eco/vt.mk).
+# Flat timing is held on both levels, closed and recovered.
 flat_views = FLAT_TILE_NETLIST=build/$(1)/final.v FLAT_TOP_NETLIST=build/$(2)/final.v \
 	FLAT_TILE_SPEF=build/$(1)/final.spef FLAT_TOP_SPEF=build/$(2)/final.spef FLAT_TILE_VIEWS=build/$(1)
-MARGIN_LEVELS := ewu_tile ewu_tile_vt ewu ewu_vt
-define margins
-MARGIN_LEVEL=$(1) $(2) $(STA) checks/margins.tcl > $(CHECKS)/margins_$(1)$(3).log 2>&1 || status=1; \
-	grep -h "^misses\|^CHECK\|^SELFTEST" $(CHECKS)/margins_$(1)$(3).log || \
-	  { echo "CHECK margins_$(1) FAIL not run: no result in $(CHECKS)/margins_$(1)$(3).log"; status=1; }
-endef
 
 .PHONY: checks checks-selftest
 
@@ -336,7 +328,6 @@ checks: $(KIT)/copied build/ewu_tile_vt/kit/copied
 	$(call flat_views,ewu_tile,ewu) FLAT_LABEL=closed $(STA) checks/flat_timing.tcl || status=1; \
 	$(call flat_views,ewu_tile_vt,ewu_vt) FLAT_LABEL=recovered $(STA) checks/flat_timing.tcl || status=1; \
 	$(TIMING_VIEWS) $(STA) checks/clock_tree.tcl || status=1; \
-	$(foreach level,$(MARGIN_LEVELS),$(call margins,$(level)); ) \
 	$(foreach level,ewu ewu_vt,ROUTE_DB=$(TOP)/route.odb FINAL_DB=build/$(level)/final.odb LABEL=$(level) \
 	  $(OPENROAD) checks/clock_frozen.tcl || status=1; ) \
 	exit $$status
@@ -358,8 +349,6 @@ checks-selftest: $(KIT)/copied build/ewu_tile_vt/kit/copied
 	checks/scan_shift --selftest $(or $(TILE_VIEW),$(TILE)/place.odb) || status=1; \
 	FLAT_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/flat_timing.tcl || status=1; \
 	CLOCK_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/clock_tree.tcl || status=1; \
-	$(call margins,$(notdir $(call level_folder,ewu_tile)),MARGIN_SELFTEST=1,_selftest); \
-	$(call margins,$(notdir $(call level_folder,ewu)),MARGIN_SELFTEST=1,_selftest); \
 	if FROZEN_SELFTEST=1 ROUTE_DB=$(TOP)/route.odb FINAL_DB=$(TOP)/final.odb LABEL=ewu_selftest \
 	  $(OPENROAD) checks/clock_frozen.tcl > $(CHECKS)/clock_frozen_selftest.log; then result=FAIL; \
 	elif grep -q "^CHECK clock_frozen_ewu_selftest FAIL .* differ" $(CHECKS)/clock_frozen_selftest.log; then result=PASS; \

@@ -1,7 +1,6 @@
-# Shared set-up of the project's STA checks (checks/flat_timing.tcl,
-# checks/clock_tree.tcl and checks/margins.tcl): one corner's libraries,
-# the unit with the tiles' Liberty views, and a mode timed as sign-off sets
-# it up
+# Shared set-up of the project's STA checks (checks/flat_timing.tcl and
+# checks/clock_tree.tcl): one corner's libraries, the unit with the tiles'
+# Liberty views, and a mode timed as sign-off sets it up
 
 # Cell and SRAM libraries of one corner (ss, tt or ff), from the kit's
 # copies in build/kit or from another folder of them

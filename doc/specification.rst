@@ -811,18 +811,16 @@ sign-off's hold figures moved by at most 0.5 ps between the two hosts. Together 
 tile's spread between the hosts, but not, by themselves, the 16 ps by which
 the unit's setup moved.
 
-``checks/margins.tcl`` times each level (``ewu_tile``, ``ewu_tile_vt``,
-``ewu`` and ``ewu_vt``) as sign-off sets it up: the level's netlist with its
-extracted parasitics, the mode's SDC with its 5% early and late derates,
-propagated clocks, every timing check, and the kit's Liberty as sign-off
-reads it. Each mode and corner is a session of its own. The unit is timed
-with its tiles' views, the recovered tile's for the recovered unit. A
-clock-pin edge is the slowest edge at the clock pin of a register, clock
-gate, memory or tile, and a data edge the slowest at any other pin or port
-outside the clock network. ``checks/flat_timing.tcl`` times the unit with
-every tile's own netlist and parasitics, once for the closed levels and once
-for the recovered ones. A miss fails the check and is listed with its
-figure, and the Vt recovery keeps every target (section `Vt recovery`_).
+Sign-off measures these figures itself, so each level's sign-off
+configuration carries them: setup and hold as goals on sign-off's own
+``setup_slack_ns`` and ``hold_slack_ns``, the clock-pin edge as a tighter
+``clock_slew_ps`` limit, and the data edge as a 0.29 ns ``max_slew_ns``,
+which the SDC's ``set_max_transition`` then also sets for the flow's repair.
+A miss stands in the pending list with its figure. Sign-off does not time
+the hierarchy flat, so ``checks/flat_timing.tcl`` times the unit with every
+tile's own netlist and parasitics, once for the closed levels and once for
+the recovered ones, and fails below +10 ps. The Vt recovery keeps every
+target (section `Vt recovery`_).
 
 RTL freeze
 ==========
