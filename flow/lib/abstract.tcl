@@ -3,22 +3,162 @@
 source flow/lib/common.tcl
 set corner $::env(CORNER)
 set name [string tolower $corner]
+set work $out/view_$name
+file delete -force $work
+file mkdir $work
 
 # Each corner has a session of its own, since with several corners loaded
 # every view gets the slow clock-to-output. The views come from the final
 # database with its extracted parasitics.
 read_corners [list $corner]
 read_db $out/final.odb
-
-# The SDC is read without driving cells, which write_timing_model would count
-# into every arc.
-set ::timing_view 1
-set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
-set_propagated_clock [all_clocks]
 read_spef $out/final.spef
 
-write_timing_model -library_name ${design}_$name $out/${design}_$name.lib
+# Clocks and derates alone. The level above brings its own budgets, drivers
+# and uncertainty, and the edges at the pins are set below.
+set ::clock_tree_built 1
+read_sdc constraints/${design}_clocks.sdc
+set_propagated_clock [all_clocks]
+set clocks [all_clocks]
+set clock_ports {}
+foreach clock $clocks {
+    set_clock_uncertainty 0 $clock
+    foreach other $clocks {
+        if {$other ne $clock} {
+            set_false_path -from $clock -to $other
+        }
+    }
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_ports [get_full_name $source]]
+    }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[lsearch -exact $clock_ports $port] < 0} {
+        lappend data_inputs $port
+    }
+}
+
+# Edges at the pins (ps)
+# Data edges run up to the flow's limit of 290 ps at every corner, which
+# each view declares as the inputs' and outputs' max_transition. The clock
+# edges run up to what the unit's pin buffer gives a tile, with room.
+set data_edges {5 40 80 150 220 290}
+set clock_edges {5 20 40 60}
+
+set table [open $work/characterisation.txt w]
+puts $table "design $design"
+puts $table "corner $corner"
+puts $table "generator flow/lib/abstract.tcl and flow/lib/view_liberty.py"
+puts $table "database $out/final.odb"
+puts $table "data_edges $data_edges"
+puts $table "clock_edges $clock_edges"
+puts $table "data_limit [lindex $data_edges end]"
+puts $table "clock_limit [lindex $clock_edges end]"
+
+# Capacitance of each pin's net inside the block, wire included, so that
+# the level above drives the load that flat timing sees
+foreach port [concat [all_inputs] [all_outputs]] {
+    set port_name [get_full_name $port]
+    set bterm [[ord::get_db_block] findBTerm $port_name]
+    set net [get_nets -quiet [[$bterm getNet] getName]]
+    set load [expr {[sta::Net_capacitance $net [sta::cmd_scene] max] / 1e-15}]
+    puts $table "capacitance $port_name [format %.4f $load]"
+}
+
+# Supply pins, which keep no timing
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        puts $table "supply [$bterm getName]"
+    }
+}
+
+# Clock-to-output and clock tree arcs at each clock edge, from
+# write_timing_model. It takes no derate, which the level above applies to
+# these arcs as to any cell's, and its clock-to-output arcs are the late ones.
+foreach clock_edge $clock_edges {
+    set_input_transition $clock_edge $clock_ports
+    set_input_transition [lindex $data_edges 0] $data_inputs
+    write_timing_model -library_name ${design}_$name $work/base_$clock_edge.lib
+    puts $table "base $clock_edge $work/base_$clock_edge.lib"
+}
+
+# Setup and hold at each pin, from its worst slack with the pin launched at
+# the clock's edge and no uncertainty. write_timing_model takes these
+# without the derates, so a view of it would leave out 5% of the block's
+# own clock insertion.
+foreach clock $clocks {
+    set period [get_property $clock period]
+    set clock_name [get_name [lindex [get_property $clock sources] 0]]
+    set_input_delay 0 -clock $clock $data_inputs
+    foreach clock_edge $clock_edges {
+        set_input_transition $clock_edge $clock_ports
+        foreach data_edge $data_edges {
+            set_input_transition $data_edge $data_inputs
+            foreach port $data_inputs {
+                set port_name [get_full_name $port]
+                foreach edge {rise fall} {
+                    set setup_slack [get_property $port slack_max_$edge]
+                    set hold_slack [get_property $port slack_min_$edge]
+                    if {$setup_slack ne "INF"} {
+                        puts $table [format "check %s %s setup %s %g %g %.4f" $port_name $clock_name $edge \
+                                         $clock_edge $data_edge [expr {$period - $setup_slack}]]
+                    }
+                    if {$hold_slack ne "INF"} {
+                        puts $table [format "check %s %s hold %s %g %g %.4f" $port_name $clock_name $edge \
+                                         $clock_edge $data_edge [expr {-$hold_slack}]]
+                    }
+                }
+            }
+        }
+    }
+    unset_input_delay -clock $clock $data_inputs
+}
+
+# Clock-to-output at each clock edge and load, early and late, without the
+# derates, from the slack at each output captured at the clock's edge.
+# Liberty holds one arc for both, and the kit's pin capacitances and slews
+# differ between early and late by about 5% of the delay. The FF view takes
+# the early arcs, since it is the one that hold is closed at, and the others
+# the late ones, which write_timing_model gives too.
+set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+puts $table "loads $loads"
+puts $table "output_arcs [expr {$corner eq "FF" ? "early" : "late"}]"
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set_input_transition [lindex $data_edges 0] $data_inputs
+
+# OpenSTA times a load set after the parasitics wrongly until they are read
+# again, so each load gets its own reading.
+foreach load $loads {
+    set_load $load [all_outputs]
+    read_spef $out/final.spef
+    foreach clock $clocks {
+        set period [get_property $clock period]
+        set clock_name [get_name [lindex [get_property $clock sources] 0]]
+        set_output_delay 0 -clock $clock [all_outputs]
+        foreach clock_edge $clock_edges {
+            set_input_transition $clock_edge $clock_ports
+            foreach port [all_outputs] {
+                set port_name [get_full_name $port]
+                foreach edge {rise fall} {
+                    set late_slack [get_property $port slack_max_$edge]
+                    set early_slack [get_property $port slack_min_$edge]
+                    if {$late_slack eq "INF" || $early_slack eq "INF"} continue
+                    puts $table [format "output %s %s %s %g %g late %.4f %.4f" $port_name $clock_name $edge \
+                                     $clock_edge $load [expr {$period - $late_slack}] [get_property $port slew_max_$edge]]
+                    puts $table [format "output %s %s %s %g %g early %.4f %.4f" $port_name $clock_name $edge \
+                                     $clock_edge $load $early_slack [get_property $port slew_min_$edge]]
+                }
+            }
+        }
+        unset_output_delay -clock $clock [all_outputs]
+    }
+}
+close $table
+
+puts [exec python3 flow/lib/view_liberty.py $work/characterisation.txt $out/${design}_$name.lib]
+
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }

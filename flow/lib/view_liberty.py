@@ -1,0 +1,391 @@
+# Liberty view of a block from write_timing_model's models and the
+# characterisation that flow/lib/abstract.tcl writes beside them
+
+import argparse
+import bisect
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("characterisation", help="file written by flow/lib/abstract.tcl")
+parser.add_argument("output", help="Liberty view to write")
+arguments = parser.parse_args()
+
+
+def fail(message):
+    sys.exit(f"view_liberty: {message}")
+
+
+# Liberty as nested groups
+class Group:
+    def __init__(self, kind, name):
+        self.kind = kind
+        self.name = name
+        self.items = []
+
+    def groups(self, kind):
+        return [item for item in self.items if isinstance(item, Group) and item.kind == kind]
+
+    def attribute(self, name):
+        for item in self.items:
+            if not isinstance(item, Group) and item[0] == name:
+                return item[1]
+        return None
+
+    def set(self, name, value, complex_value=False):
+        for index, item in enumerate(self.items):
+            if not isinstance(item, Group) and item[0] == name:
+                self.items[index] = (name, value, complex_value)
+                return
+        position = len([item for item in self.items if not isinstance(item, Group)])
+        self.items.insert(position, (name, value, complex_value))
+
+
+token_pattern = re.compile(r'\s*(?:/\*.*?\*/\s*)*(?:("(?:[^"\\]|\\.)*")|([{}();:,])|([^\s{}();:,"]+))', re.S)
+
+
+def tokens(text):
+    position = 0
+    while True:
+        match = token_pattern.match(text, position)
+        if not match or match.end() == position:
+            rest = text[position:].strip()
+            if rest:
+                fail(f"cannot read Liberty near: {rest[:60]}")
+            return
+        position = match.end()
+        yield next(part for part in match.groups() if part is not None)
+
+
+def parse(text):
+    stream = list(tokens(text))
+    position = 0
+
+    def take():
+        nonlocal position
+        position += 1
+        return stream[position - 1]
+
+    def statement_list(group):
+        while position < len(stream) and stream[position] != "}":
+            name = take()
+            marker = take()
+            if marker == ":":
+                words = []
+                while stream[position] != ";":
+                    words.append(take())
+                take()
+                group.items.append((name, " ".join(words), False))
+            elif marker == "(":
+                words = []
+                while stream[position] != ")":
+                    words.append(take())
+                take()
+                if stream[position] == "{":
+                    take()
+                    child = Group(name, "".join(words))
+                    statement_list(child)
+                    if take() != "}":
+                        fail(f"group {name} not closed")
+                    group.items.append(child)
+                else:
+                    if stream[position] == ";":
+                        take()
+                    group.items.append((name, "".join(words), True))
+            else:
+                fail(f"unexpected '{marker}' after {name}")
+
+    top = Group("file", "")
+    statement_list(top)
+    libraries = top.groups("library")
+    if len(libraries) != 1:
+        fail("expected one library group")
+    return libraries[0]
+
+
+def emit(group, depth, lines):
+    pad = "  " * depth
+    lines.append(f"{pad}{group.kind} ({group.name}) {{")
+    for item in group.items:
+        if isinstance(item, Group):
+            emit(item, depth + 1, lines)
+        else:
+            name, value, complex_value = item
+            if complex_value:
+                value = value.replace("\\\n", f"\\\n{pad}    ")
+                lines.append(f"{pad}  {name} ({value});")
+            else:
+                lines.append(f"{pad}  {name} : {value};")
+    lines.append(f"{pad}}}")
+
+
+def numbers(text):
+    return [float(word) for word in text.strip('"').split(",")]
+
+
+def quoted(values):
+    return '"' + ", ".join(f"{value:.4f}" for value in values) + '"'
+
+
+def table(template, indices, rows):
+    group = Group(template[0], template[1])
+    for number, index in enumerate(indices, 1):
+        group.items.append((f"index_{number}", quoted(index), True))
+    if len(indices) == 1:
+        group.items.append(("values", quoted(rows), True))
+    else:
+        group.items.append(("values", ", \\\n".join(quoted(row) for row in rows), True))
+    return group
+
+
+def pins(cell):
+    found = {}
+    for pin in cell.groups("pin"):
+        found[pin.name.strip('"')] = pin
+    for bus in cell.groups("bus"):
+        for pin in bus.groups("pin"):
+            found[pin.name.strip('"')] = pin
+    return found
+
+
+def interpolate(x, xs, ys):
+    if x <= xs[0]:
+        return ys[0]
+    if x >= xs[-1]:
+        return ys[-1]
+    k = bisect.bisect_right(xs, x)
+    return ys[k - 1] + (ys[k] - ys[k - 1]) * (x - xs[k - 1]) / (xs[k] - xs[k - 1])
+
+
+# Characterisation
+settings = {}
+bases = {}
+capacitance = {}
+supplies = set()
+checks = {}
+outputs = {}
+with open(arguments.characterisation) as source:
+    for number, line in enumerate(source, 1):
+        words = line.split()
+        if not words:
+            continue
+        kind = words[0]
+        try:
+            if kind in ("design", "corner", "generator", "database"):
+                settings[kind] = " ".join(words[1:])
+            elif kind == "output_arcs":
+                settings[kind] = words[1]
+            elif kind in ("data_edges", "clock_edges", "loads"):
+                settings[kind] = [float(word) for word in words[1:]]
+            elif kind in ("data_limit", "clock_limit"):
+                settings[kind] = float(words[1])
+            elif kind == "base":
+                bases[float(words[1])] = words[2]
+            elif kind == "supply":
+                supplies.add(words[1])
+            elif kind == "capacitance":
+                capacitance[words[1]] = float(words[2])
+            elif kind == "check":
+                pin, clock, role, edge = words[1:5]
+                clock_edge, data_edge, value = (float(word) for word in words[5:8])
+                checks.setdefault((pin, clock, role), {})[(edge, clock_edge, data_edge)] = value
+            elif kind == "output":
+                pin, clock, edge = words[1:4]
+                clock_edge, load = float(words[4]), float(words[5])
+                analysis = words[6]
+                delay, slew = float(words[7]), float(words[8])
+                outputs.setdefault((pin, clock, analysis), {})[(edge, clock_edge, load)] = (delay, slew)
+            else:
+                fail(f"{arguments.characterisation}:{number}: unknown line kind {kind}")
+        except (IndexError, ValueError):
+            fail(f"{arguments.characterisation}:{number}: cannot read '{line.strip()}'")
+
+for key in ("design", "corner", "generator", "data_edges", "clock_edges", "data_limit", "clock_limit",
+            "loads", "output_arcs"):
+    if key not in settings:
+        fail(f"{arguments.characterisation} gives no {key}")
+data_edges = settings["data_edges"]
+clock_edges = settings["clock_edges"]
+if sorted(bases) != clock_edges:
+    fail("one base model is expected for each clock edge")
+if data_edges[-1] != settings["data_limit"] or clock_edges[-1] != settings["clock_limit"]:
+    fail("the last edge of each index must be its limit")
+
+models = {}
+for edge, path in bases.items():
+    with open(path) as source:
+        models[edge] = parse(source.read())
+library = models[clock_edges[0]]
+cells = library.groups("cell")
+if len(cells) != 1:
+    fail("expected one cell in the base model")
+cell = cells[0]
+base_pins = pins(cell)
+edge_timings = {edge: {name: pin.groups("timing") for name, pin in pins(models[edge].groups("cell")[0]).items()}
+                for edge in clock_edges}
+
+# Templates
+check_template = ("rise_constraint", "view_check")
+library_templates = library.groups("lu_table_template")
+templates = [
+    ("view_check", ["related_pin_transition", "constrained_pin_transition"], [clock_edges, data_edges]),
+    ("view_clock", ["input_net_transition"], [clock_edges]),
+]
+load_index = None
+for template in library_templates:
+    if template.attribute("variable_1") == "total_output_net_capacitance":
+        load_index = numbers(template.attribute("index_1"))
+if load_index is None:
+    fail("the base model has no load template")
+if load_index != settings["loads"]:
+    fail("the characterised loads differ from the base model's")
+templates.append(("view_output", ["input_net_transition", "total_output_net_capacitance"], [clock_edges, load_index]))
+# The base's load templates serve none of the tables below
+insert_at = library.items.index(library_templates[0])
+library.items = [item for item in library.items if not (isinstance(item, Group) and item.kind == "lu_table_template")]
+for name, variables, indices in reversed(templates):
+    template = Group("lu_table_template", name)
+    for number, variable in enumerate(variables, 1):
+        template.items.append((f"variable_{number}", variable, False))
+    for number, index in enumerate(indices, 1):
+        template.items.append((f"index_{number}", quoted(index), True))
+    library.items.insert(insert_at, template)
+
+library.set("comment", f'"Generated by {settings["generator"]} from {settings.get("database", "the final database")}: '
+            f'checks taken at data edges of {data_edges[0]:g} to {data_edges[-1]:g} ps and clock edges of '
+            f'{clock_edges[0]:g} to {clock_edges[-1]:g} ps with the level\'s derates, '
+            f'clock-to-output arcs {settings["output_arcs"]}"')
+
+# Pins
+clock_ports = set()
+for name, pin in base_pins.items():
+    if pin.attribute("clock") == "true":
+        clock_ports.add(name)
+
+found_checks = set()
+for name, pin in base_pins.items():
+    if name in supplies:
+        if pin.groups("timing"):
+            fail(f"supply pin {name} has timing arcs")
+        continue
+    direction = pin.attribute("direction")
+    timings = pin.groups("timing")
+    kept = [item for item in pin.items if not (isinstance(item, Group) and item.kind == "timing")]
+
+    if name in clock_ports:
+        pin.items = kept
+        pin.set("capacitance", f"{capacitance[name]:.4f}")
+        pin.set("max_transition", f"{settings['clock_limit']:g}")
+        for number, timing in enumerate(timings):
+            arc = Group("timing", "")
+            arc.items = [item for item in timing.items if not isinstance(item, Group)]
+            for model in timing.groups("cell_rise") + timing.groups("cell_fall"):
+                values = []
+                for edge in clock_edges:
+                    other = edge_timings[edge][name][number]
+                    if other.attribute("timing_type") != timing.attribute("timing_type"):
+                        fail(f"{name}: clock arcs differ between the base models")
+                    values.append(numbers(other.groups(model.kind)[0].attribute("values"))[0])
+                arc.items.append(table((model.kind, "view_clock"), [clock_edges], values))
+            pin.items.append(arc)
+        continue
+
+    if direction == "input":
+        if name not in capacitance:
+            fail(f"no capacitance measured for input {name}")
+        pin.items = kept
+        pin.set("capacitance", f"{capacitance[name]:.4f}")
+        pin.set("max_transition", f"{settings['data_limit']:g}")
+        base_arcs = set()
+        for timing in timings:
+            kind = timing.attribute("timing_type")
+            if kind not in ("setup_rising", "hold_rising"):
+                fail(f"{name}: timing type {kind} is not characterised")
+            base_arcs.add((timing.attribute("related_pin").strip('"'), kind.split("_")[0]))
+        own_arcs = {(clock, role) for (pin_name, clock, role) in checks if pin_name == name}
+        if base_arcs != own_arcs:
+            fail(f"{name}: write_timing_model gives arcs {sorted(base_arcs)}, the characterisation {sorted(own_arcs)}")
+        for clock, role in sorted(own_arcs):
+            values = checks[(name, clock, role)]
+            arc = Group("timing", "")
+            arc.items.append(("related_pin", f'"{clock}"', False))
+            arc.items.append(("timing_type", f"{role}_rising", False))
+            for edge in ("rise", "fall"):
+                rows = []
+                for clock_edge in clock_edges:
+                    row = []
+                    for data_edge in data_edges:
+                        if (edge, clock_edge, data_edge) not in values:
+                            fail(f"{name}: no {role} value for a {edge} at clock edge {clock_edge:g}, data edge {data_edge:g}")
+                        row.append(values[(edge, clock_edge, data_edge)])
+                    rows.append(row)
+                arc.items.append(table((f"{edge}_constraint", "view_check"), [clock_edges, data_edges], rows))
+            pin.items.append(arc)
+            found_checks.add((name, clock, role))
+        continue
+
+    if direction == "output":
+        # The driver inside was characterised up to the template's last
+        # load, its net inside included
+        # The arcs count the net inside, so the pin adds no load of its own
+        pin.items = kept
+        pin.set("capacitance", "0.0000")
+        pin.set("max_transition", f"{settings['data_limit']:g}")
+        if name not in capacitance:
+            fail(f"no capacitance measured for output {name}")
+        limit = load_index[-1] - capacitance[name]
+        for number, timing in enumerate(timings):
+            if timing.attribute("timing_type") != "rising_edge":
+                fail(f"{name}: timing type {timing.attribute('timing_type')} is not expected on an output")
+            clock = timing.attribute("related_pin").strip('"')
+            own = outputs.get((name, clock, settings["output_arcs"]))
+            late = outputs.get((name, clock, "late"))
+            if own is None or late is None:
+                fail(f"{name}: no clock-to-output characterised from {clock}")
+            arc = Group("timing", "")
+            arc.items = [item for item in timing.items if not isinstance(item, Group)]
+            for kind, edge, column in (("cell_rise", "rise", 0), ("rise_transition", "rise", 1),
+                                       ("cell_fall", "fall", 0), ("fall_transition", "fall", 1)):
+                rows = []
+                for clock_edge in clock_edges:
+                    other = edge_timings[clock_edge][name][number]
+                    base = numbers(other.groups(kind)[0].attribute("values"))
+                    row = []
+                    for load, base_value in zip(load_index, base):
+                        key = (edge, clock_edge, load)
+                        if key not in own or key not in late:
+                            fail(f"{name}: no {edge} characterised at clock edge {clock_edge:g}, load {load:g}")
+                        # write_timing_model leaves out the wire from the
+                        # driver inside to the pin, so its delay can only be
+                        # shorter
+                        if column == 0 and late[key][column] < base_value - 1.0:
+                            fail(f"{name}: late {kind} {late[key][column]:.2f} ps at clock edge {clock_edge:g}, "
+                                 f"load {load:g}, where write_timing_model gives {base_value:.2f} ps")
+                        row.append(own[key][column])
+                    rows.append(row)
+                arc.items.append(table((kind, "view_output"), [clock_edges, load_index], rows))
+                if kind.endswith("transition"):
+                    slowest = [max(row[k] for row in rows) for k in range(len(load_index))]
+                    if slowest[0] > settings["data_limit"]:
+                        fail(f"{name}: its edge at the lightest load is over {settings['data_limit']:g} ps")
+                    if slowest[-1] > settings["data_limit"]:
+                        k = bisect.bisect_left(slowest, settings["data_limit"])
+                        load = interpolate(settings["data_limit"], slowest[k - 1:k + 1], load_index[k - 1:k + 1])
+                        limit = min(limit, load)
+            pin.items.append(arc)
+        pin.set("max_capacitance", f"{limit:.4f}")
+        continue
+
+    fail(f"{name}: direction {direction} is not expected")
+
+missing = set(checks) - found_checks
+if missing:
+    fail(f"characterised pins missing from the base model: {sorted(missing)[:5]}")
+
+lines = [
+    f"/* {settings['design']} at {settings['corner']}, generated by {settings['generator']} */",
+]
+emit(library, 0, lines)
+with open(arguments.output, "w") as output:
+    output.write("\n".join(lines) + "\n")
+print(f"view_liberty: wrote {arguments.output}: {len(base_pins)} pins, {len(found_checks)} check arcs")
