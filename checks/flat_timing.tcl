@@ -21,6 +21,8 @@ set tile_spef [view FLAT_TILE_SPEF build/ewu_tile/final.spef]
 set top_spef [view FLAT_TOP_SPEF build/ewu/final.spef]
 set tile_views [view FLAT_TILE_VIEWS build/ewu_tile]
 
+source checks/sta_session.tcl
+
 # Port budgets count from the clock arrival at one register, which the SDC
 # picks as the nearest to the mean arrival of the registers in the session.
 # The unit's own sign-off and timing views see each tile as its Liberty view,
@@ -33,41 +35,6 @@ set tile_views [view FLAT_TILE_VIEWS build/ewu_tile]
 # of the SDC that names them. Paths from register to register do not depend
 # on it.
 
-# Copy of a mode's SDC, and of the port budgets that it sources, with the
-# reference registers named: a dict of clock and pin
-proc sdc_with_references {sdc references folder} {
-    file mkdir $folder
-    set input [open constraints/ewu_ports.sdc]
-    set text [read $input]
-    close $input
-    dict for {clock pin} $references {
-        set call "\\\[at_mean_arrival $clock\\\]"
-        set named "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
-        if {[regsub -all $call $text $named text] != 1} {
-            error "at_mean_arrival $clock not found once in constraints/ewu_ports.sdc"
-        }
-    }
-    if {[regexp {at_mean_arrival} $text]} {
-        error "constraints/ewu_ports.sdc calls at_mean_arrival for a clock without a reference"
-    }
-    set ports $folder/ewu_ports.sdc
-    set output [open $ports w]
-    puts -nonewline $output $text
-    close $output
-
-    set input [open $sdc]
-    set text [read $input]
-    close $input
-    if {[regsub -all {source constraints/ewu_ports\.sdc} $text "source $ports" text] != 1} {
-        error "$sdc does not source constraints/ewu_ports.sdc once"
-    }
-    set copy $folder/[file tail $sdc]
-    set output [open $copy w]
-    puts -nonewline $output $text
-    close $output
-    return $copy
-}
-
 # The unit's reference registers in one mode and corner, with the tiles'
 # views, as in its own sign-off
 if {[info exists ::env(FLAT_REFERENCE_MODE)]} {
@@ -75,7 +42,6 @@ if {[info exists ::env(FLAT_REFERENCE_MODE)]} {
         set mode $::env(FLAT_REFERENCE_MODE)
         set corner $::env(FLAT_CORNER)
         set sdc [view FLAT_SDC constraints/ewu_$mode.sdc]
-        source checks/sta_session.tcl
         read_unit_with_views $corner $tile_views $top_netlist $top_spef
         set ::clock_tree_built 1
         read_sdc $sdc
@@ -107,7 +73,6 @@ if {[info exists ::env(FLAT_MODE)]} {
 
         # Cell and SRAM libraries of this corner alone
         # The tile's Liberty is not read, so that ewu_tile links to its netlist.
-        source checks/sta_session.tcl
         read_corner_libraries $corner
 
         read_verilog $tile_netlist

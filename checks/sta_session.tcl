@@ -1,6 +1,7 @@
-# Shared set-up of the project's STA checks (checks/flat_timing.tcl and
-# checks/clock_tree.tcl): one corner's libraries, and the unit with the
-# tiles' Liberty views
+# Shared set-up of the project's STA checks (checks/flat_timing.tcl,
+# checks/clock_tree.tcl and checks/view_timing.tcl): one corner's libraries,
+# the unit with the tiles' Liberty views, and the unit's SDC with its
+# reference registers named
 
 # Cell and SRAM libraries of one corner (ss, tt or ff)
 proc read_corner_libraries {corner} {
@@ -22,4 +23,39 @@ proc read_unit_with_views {corner tile_views netlist spef} {
     read_verilog $netlist
     link_design ewu
     read_spef $spef
+}
+
+# Copy of a mode's SDC, and of the port budgets that it sources, with the
+# reference registers named: a dict of clock and pin
+proc sdc_with_references {sdc references folder} {
+    file mkdir $folder
+    set input [open constraints/ewu_ports.sdc]
+    set text [read $input]
+    close $input
+    dict for {clock pin} $references {
+        set call "\\\[at_mean_arrival $clock\\\]"
+        set named "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
+        if {[regsub -all $call $text $named text] != 1} {
+            error "at_mean_arrival $clock not found once in constraints/ewu_ports.sdc"
+        }
+    }
+    if {[regexp {at_mean_arrival} $text]} {
+        error "constraints/ewu_ports.sdc calls at_mean_arrival for a clock without a reference"
+    }
+    set ports $folder/ewu_ports.sdc
+    set output [open $ports w]
+    puts -nonewline $output $text
+    close $output
+
+    set input [open $sdc]
+    set text [read $input]
+    close $input
+    if {[regsub -all {source constraints/ewu_ports\.sdc} $text "source $ports" text] != 1} {
+        error "$sdc does not source constraints/ewu_ports.sdc once"
+    }
+    set copy $folder/[file tail $sdc]
+    set output [open $copy w]
+    puts -nonewline $output $text
+    close $output
+    return $copy
 }

@@ -138,6 +138,13 @@ def table(template, indices, rows):
     return group
 
 
+def set_capacitance(pin, early, late):
+    pin.set("capacitance", f"{late:.4f}")
+    for edge in ("rise", "fall"):
+        pin.set(f"{edge}_capacitance", f"{late:.4f}")
+        pin.set(f"{edge}_capacitance_range", f"{early:.4f}, {late:.4f}", True)
+
+
 def pins(cell):
     found = {}
     for pin in cell.groups("pin"):
@@ -160,10 +167,12 @@ def interpolate(x, xs, ys):
 # Characterisation
 settings = {}
 bases = {}
+clock_slews = {}
 capacitance = {}
 supplies = set()
 checks = {}
 outputs = {}
+arrivals = {}
 with open(arguments.characterisation) as source:
     for number, line in enumerate(source, 1):
         words = line.split()
@@ -171,66 +180,80 @@ with open(arguments.characterisation) as source:
             continue
         kind = words[0]
         try:
-            if kind in ("design", "corner", "generator", "database"):
+            if kind in ("design", "corner", "generator", "database", "output_arcs"):
                 settings[kind] = " ".join(words[1:])
-            elif kind == "output_arcs":
-                settings[kind] = words[1]
-            elif kind in ("data_edges", "clock_edges", "loads"):
+            elif kind in ("data_edges", "loads"):
                 settings[kind] = [float(word) for word in words[1:]]
-            elif kind in ("data_limit", "clock_limit"):
+            elif kind == "clock_drivers":
+                settings[kind] = words[1:]
+            elif kind == "data_limit":
                 settings[kind] = float(words[1])
+            elif kind == "clock_edge":
+                clock_slews.setdefault(words[1], {})[words[2]] = (float(words[3]), float(words[4]))
+            elif kind == "clock_arrival":
+                arrivals[(words[1], words[2])] = (float(words[3]), float(words[4]))
             elif kind == "base":
-                bases[float(words[1])] = words[2]
+                bases[words[1]] = words[2]
             elif kind == "supply":
                 supplies.add(words[1])
             elif kind == "capacitance":
-                capacitance[words[1]] = float(words[2])
+                capacitance[words[1]] = (float(words[2]), float(words[3]))
             elif kind == "check":
-                pin, clock, role, edge = words[1:5]
-                clock_edge, data_edge, value = (float(word) for word in words[5:8])
-                checks.setdefault((pin, clock, role), {})[(edge, clock_edge, data_edge)] = value
+                pin, clock, role, edge, driver = words[1:6]
+                data_edge, value = float(words[6]), float(words[7])
+                checks.setdefault((pin, clock, role), {})[(edge, driver, data_edge)] = value
             elif kind == "output":
-                pin, clock, edge = words[1:4]
-                clock_edge, load = float(words[4]), float(words[5])
-                analysis = words[6]
+                pin, clock, edge, driver = words[1:5]
+                load, analysis = float(words[5]), words[6]
                 delay, slew = float(words[7]), float(words[8])
-                outputs.setdefault((pin, clock, analysis), {})[(edge, clock_edge, load)] = (delay, slew)
+                outputs.setdefault((pin, clock, analysis), {})[(edge, driver, load)] = (delay, slew)
             else:
                 fail(f"{arguments.characterisation}:{number}: unknown line kind {kind}")
         except (IndexError, ValueError):
             fail(f"{arguments.characterisation}:{number}: cannot read '{line.strip()}'")
 
-for key in ("design", "corner", "generator", "data_edges", "clock_edges", "data_limit", "clock_limit",
-            "loads", "output_arcs"):
+for key in ("design", "corner", "generator", "data_edges", "data_limit", "clock_drivers", "loads", "output_arcs"):
     if key not in settings:
         fail(f"{arguments.characterisation} gives no {key}")
 data_edges = settings["data_edges"]
-clock_edges = settings["clock_edges"]
-if sorted(bases) != clock_edges:
-    fail("one base model is expected for each clock edge")
-if data_edges[-1] != settings["data_limit"] or clock_edges[-1] != settings["clock_limit"]:
-    fail("the last edge of each index must be its limit")
+drivers = settings["clock_drivers"]
+if data_edges[-1] != settings["data_limit"]:
+    fail("the last data edge must be the limit")
+if sorted(bases) != sorted(drivers):
+    fail("one base model is expected for each clock driver")
+if not clock_slews:
+    fail("no clock edges characterised")
 
-models = {}
-for edge, path in bases.items():
-    with open(path) as source:
-        models[edge] = parse(source.read())
-library = models[clock_edges[0]]
+# Edges at each clock pin, by driver: rising for the checks and clock-to-output
+# arcs, and each edge for the clock tree arcs
+clock_index = {}
+for port, slews in clock_slews.items():
+    for column, edge in ((0, "rise"), (1, "fall")):
+        index = [slews[driver][column] for driver in drivers]
+        if any(later <= earlier for earlier, later in zip(index, index[1:])):
+            fail(f"{port}: the {edge} edges of the clock drivers do not rise in order: {index}")
+        clock_index[(port, edge)] = index
+
+
+def clock_limit(port):
+    return int(10 * clock_index[(port, "rise")][-1]) / 10
+
+
+models = {driver: None for driver in drivers}
+for driver in drivers:
+    with open(bases[driver]) as source:
+        models[driver] = parse(source.read())
+library = models[drivers[0]]
 cells = library.groups("cell")
 if len(cells) != 1:
     fail("expected one cell in the base model")
 cell = cells[0]
 base_pins = pins(cell)
-edge_timings = {edge: {name: pin.groups("timing") for name, pin in pins(models[edge].groups("cell")[0]).items()}
-                for edge in clock_edges}
+driver_timings = {driver: {name: pin.groups("timing") for name, pin in pins(models[driver].groups("cell")[0]).items()}
+                  for driver in drivers}
 
-# Templates
-check_template = ("rise_constraint", "view_check")
+# Templates, whose indices each table repeats with its own clock's edges
 library_templates = library.groups("lu_table_template")
-templates = [
-    ("view_check", ["related_pin_transition", "constrained_pin_transition"], [clock_edges, data_edges]),
-    ("view_clock", ["input_net_transition"], [clock_edges]),
-]
 load_index = None
 for template in library_templates:
     if template.attribute("variable_1") == "total_output_net_capacitance":
@@ -239,7 +262,12 @@ if load_index is None:
     fail("the base model has no load template")
 if load_index != settings["loads"]:
     fail("the characterised loads differ from the base model's")
-templates.append(("view_output", ["input_net_transition", "total_output_net_capacitance"], [clock_edges, load_index]))
+first_clock = clock_index[(sorted(clock_slews)[0], "rise")]
+templates = [
+    ("view_check", ["related_pin_transition", "constrained_pin_transition"], [first_clock, data_edges]),
+    ("view_clock", ["input_net_transition"], [first_clock]),
+    ("view_output", ["input_net_transition", "total_output_net_capacitance"], [first_clock, load_index]),
+]
 # The base's load templates serve none of the tables below
 insert_at = library.items.index(library_templates[0])
 library.items = [item for item in library.items if not (isinstance(item, Group) and item.kind == "lu_table_template")]
@@ -252,15 +280,14 @@ for name, variables, indices in reversed(templates):
     library.items.insert(insert_at, template)
 
 library.set("comment", f'"Generated by {settings["generator"]} from {settings.get("database", "the final database")}: '
-            f'checks taken at data edges of {data_edges[0]:g} to {data_edges[-1]:g} ps and clock edges of '
-            f'{clock_edges[0]:g} to {clock_edges[-1]:g} ps with the level\'s derates, '
-            f'clock-to-output arcs {settings["output_arcs"]}"')
+            f'checks with the level\'s derates at data edges of {data_edges[0]:g} to {data_edges[-1]:g} ps and '
+            f'clock edges from {drivers[0]} to {drivers[-1]}, clock-to-output arcs {settings["output_arcs"]}"')
 
 # Pins
-clock_ports = set()
+clock_ports = set(clock_slews)
 for name, pin in base_pins.items():
-    if pin.attribute("clock") == "true":
-        clock_ports.add(name)
+    if (pin.attribute("clock") == "true") != (name in clock_ports):
+        fail(f"{name}: write_timing_model and the characterisation differ on whether it is a clock")
 
 found_checks = set()
 for name, pin in base_pins.items():
@@ -274,19 +301,20 @@ for name, pin in base_pins.items():
 
     if name in clock_ports:
         pin.items = kept
-        pin.set("capacitance", f"{capacitance[name]:.4f}")
-        pin.set("max_transition", f"{settings['clock_limit']:g}")
+        set_capacitance(pin, *capacitance[name])
+        pin.set("max_transition", f"{clock_limit(name):g}")
         for number, timing in enumerate(timings):
             arc = Group("timing", "")
             arc.items = [item for item in timing.items if not isinstance(item, Group)]
             for model in timing.groups("cell_rise") + timing.groups("cell_fall"):
                 values = []
-                for edge in clock_edges:
-                    other = edge_timings[edge][name][number]
+                for driver in drivers:
+                    other = driver_timings[driver][name][number]
                     if other.attribute("timing_type") != timing.attribute("timing_type"):
                         fail(f"{name}: clock arcs differ between the base models")
                     values.append(numbers(other.groups(model.kind)[0].attribute("values"))[0])
-                arc.items.append(table((model.kind, "view_clock"), [clock_edges], values))
+                edge = "rise" if model.kind == "cell_rise" else "fall"
+                arc.items.append(table((model.kind, "view_clock"), [clock_index[(name, edge)]], values))
             pin.items.append(arc)
         continue
 
@@ -294,7 +322,7 @@ for name, pin in base_pins.items():
         if name not in capacitance:
             fail(f"no capacitance measured for input {name}")
         pin.items = kept
-        pin.set("capacitance", f"{capacitance[name]:.4f}")
+        set_capacitance(pin, *capacitance[name])
         pin.set("max_transition", f"{settings['data_limit']:g}")
         base_arcs = set()
         for timing in timings:
@@ -312,28 +340,29 @@ for name, pin in base_pins.items():
             arc.items.append(("timing_type", f"{role}_rising", False))
             for edge in ("rise", "fall"):
                 rows = []
-                for clock_edge in clock_edges:
+                for driver in drivers:
                     row = []
                     for data_edge in data_edges:
-                        if (edge, clock_edge, data_edge) not in values:
-                            fail(f"{name}: no {role} value for a {edge} at clock edge {clock_edge:g}, data edge {data_edge:g}")
-                        row.append(values[(edge, clock_edge, data_edge)])
+                        if (edge, driver, data_edge) not in values:
+                            fail(f"{name}: no {role} value for a {edge} with {driver} on the clock, data edge {data_edge:g}")
+                        row.append(values[(edge, driver, data_edge)])
                     rows.append(row)
-                arc.items.append(table((f"{edge}_constraint", "view_check"), [clock_edges, data_edges], rows))
+                arc.items.append(table((f"{edge}_constraint", "view_check"),
+                                       [clock_index[(clock, "rise")], data_edges], rows))
             pin.items.append(arc)
             found_checks.add((name, clock, role))
         continue
 
     if direction == "output":
-        # The driver inside was characterised up to the template's last
-        # load, its net inside included
-        # The arcs count the net inside, so the pin adds no load of its own
+        # The arcs count the net inside, so the pin adds no load of its own.
+        # The driver inside was characterised up to the template's last load,
+        # its net inside included.
         pin.items = kept
         pin.set("capacitance", "0.0000")
         pin.set("max_transition", f"{settings['data_limit']:g}")
         if name not in capacitance:
             fail(f"no capacitance measured for output {name}")
-        limit = load_index[-1] - capacitance[name]
+        limit = load_index[-1] - capacitance[name][1]
         for number, timing in enumerate(timings):
             if timing.attribute("timing_type") != "rising_edge":
                 fail(f"{name}: timing type {timing.attribute('timing_type')} is not expected on an output")
@@ -347,23 +376,23 @@ for name, pin in base_pins.items():
             for kind, edge, column in (("cell_rise", "rise", 0), ("rise_transition", "rise", 1),
                                        ("cell_fall", "fall", 0), ("fall_transition", "fall", 1)):
                 rows = []
-                for clock_edge in clock_edges:
-                    other = edge_timings[clock_edge][name][number]
+                for driver in drivers:
+                    other = driver_timings[driver][name][number]
                     base = numbers(other.groups(kind)[0].attribute("values"))
                     row = []
                     for load, base_value in zip(load_index, base):
-                        key = (edge, clock_edge, load)
+                        key = (edge, driver, load)
                         if key not in own or key not in late:
-                            fail(f"{name}: no {edge} characterised at clock edge {clock_edge:g}, load {load:g}")
-                        # write_timing_model leaves out the wire from the
-                        # driver inside to the pin, so its delay can only be
-                        # shorter
-                        if column == 0 and late[key][column] < base_value - 1.0:
-                            fail(f"{name}: late {kind} {late[key][column]:.2f} ps at clock edge {clock_edge:g}, "
+                            fail(f"{name}: no {edge} characterised with {driver} on the clock, load {load:g}")
+                        # write_timing_model counts the clock's driving cell
+                        # and leaves out the wire from the driver inside to
+                        # the pin, so its delay can only be shorter
+                        if column == 0 and late[key][column] + arrivals[(clock, driver)][1] < base_value - 1.0:
+                            fail(f"{name}: late {kind} {late[key][column]:.2f} ps with {driver} on the clock, "
                                  f"load {load:g}, where write_timing_model gives {base_value:.2f} ps")
                         row.append(own[key][column])
                     rows.append(row)
-                arc.items.append(table((kind, "view_output"), [clock_edges, load_index], rows))
+                arc.items.append(table((kind, "view_output"), [clock_index[(clock, "rise")], load_index], rows))
                 if kind.endswith("transition"):
                     slowest = [max(row[k] for row in rows) for k in range(len(load_index))]
                     if slowest[0] > settings["data_limit"]:

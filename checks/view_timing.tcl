@@ -1,0 +1,477 @@
+# Timing through the tiles' and the unit's Liberty views against their netlists
+
+set name view_timing
+set corners {ss ff}
+set time_limit 3600
+set tolerance 5.0
+set work build/checks/view_timing
+
+# Final views, or others named in the environment for a trial run
+proc view {variable default} {
+    if {[info exists ::env($variable)]} {
+        return $::env($variable)
+    }
+    return $default
+}
+
+set tile_netlist [view VIEW_TILE_NETLIST build/ewu_tile/final.v]
+set top_netlist [view VIEW_TOP_NETLIST build/ewu/final.v]
+set tile_spef [view VIEW_TILE_SPEF build/ewu_tile/final.spef]
+set top_spef [view VIEW_TOP_SPEF build/ewu/final.spef]
+set tile_views [view VIEW_TILE_VIEWS build/ewu_tile]
+set unit_views [view VIEW_UNIT_VIEWS build/ewu]
+
+source checks/sta_session.tcl
+
+proc ps {value} {
+    if {$value eq "INF" || $value eq "" || abs($value) > 1e6} {
+        return INF
+    }
+    return [format %.2f $value]
+}
+
+# OpenSTA times a port load set after the parasitics wrongly until they are
+# read again
+proc reread_parasitics {spef} {
+    if {$spef ne ""} {
+        read_spef $spef
+    }
+}
+
+proc worst {pins property} {
+    set found INF
+    foreach pin $pins {
+        set value [ps [get_property $pin $property]]
+        if {$value ne "INF" && ($found eq "INF" || $value < $found)} {
+            set found $value
+        }
+    }
+    return $found
+}
+
+# Worst setup and hold slack through each tile pin but the clock
+proc report_tile_pins {flat} {
+    set tiles [get_cells -filter "ref_name == ewu_tile" *]
+    if {[llength $tiles] != 8} {
+        error "[llength $tiles] instances of ewu_tile, 8 expected"
+    }
+    set count 0
+    foreach tile $tiles {
+        set tile_name [get_full_name $tile]
+        foreach pin [get_pins -of_objects $tile] {
+            set pin_name [get_full_name $pin]
+            if {$pin_name eq "$tile_name/clk"} continue
+            set direction [get_property $pin direction]
+            if {$flat} {
+                # The pin is hierarchical: an input is timed at its loads
+                # inside the tile, an output at its loads outside.
+                set leaves {}
+                set iterator [$pin connected_pin_iterator]
+                while {[$iterator has_next]} {
+                    set other [$iterator next]
+                    if {[$other is_hierarchical] || ![$other is_load]} continue
+                    set inside [string match $tile_name/* [get_full_name $other]]
+                    if {($direction eq "input") == $inside} {
+                        lappend leaves $other
+                    }
+                }
+                $iterator finish
+            } else {
+                set leaves [list $pin]
+            }
+            puts "PIN $pin_name $direction [worst $leaves slack_max] [worst $leaves slack_min]"
+            incr count
+        }
+    }
+    puts "$count tile pins"
+}
+
+# Worst setup and hold slack at each port of a level, in a context of the
+# level above: the level's clocks and derates, each input launched and each
+# output captured at its clock's edge, and the ports at the slowest edges
+# that the views allow, then at the sharpest, then driven as in sign-off
+proc report_ports {level spef} {
+    set ::clock_tree_built 1
+    read_sdc constraints/${level}_clocks.sdc
+    set_propagated_clock [all_clocks]
+    set clock_ports {}
+    foreach from [all_clocks] {
+        foreach to [all_clocks] {
+            if {$from ne $to} {
+                set_false_path -from $from -to $to
+            }
+        }
+        foreach source [get_property $from sources] {
+            lappend clock_ports [get_ports [get_full_name $source]]
+        }
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[lsearch -exact $clock_ports $port] < 0} {
+            lappend inputs $port
+        }
+    }
+    foreach clock [all_clocks] {
+        set_input_delay 0 -clock $clock -add_delay $inputs
+        set_output_delay 0 -clock $clock -add_delay [all_outputs]
+    }
+    set_load 5 [all_outputs]
+    foreach {context setting} {
+        slowest {set_input_transition 290 $inputs; set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $clock_ports}
+        sharpest {set_input_transition 5 $inputs; set_driving_cell -lib_cell BUFx16f_ASAP7_75t_R -pin Y $clock_ports}
+        signoff {set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $inputs $clock_ports]}
+    } {
+        eval $setting
+        reread_parasitics $spef
+        foreach port [concat $inputs [all_outputs]] {
+            puts "PORT $context [get_full_name $port] [get_property $port direction] [worst [list $port] slack_max] [worst [list $port] slack_min]"
+        }
+    }
+}
+
+# Wrapper of a level's view, with the level's ports
+proc write_wrapper {level path} {
+    set directions {}
+    set bits {}
+    foreach port [get_ports *] {
+        set port_name [get_full_name $port]
+        set bus $port_name
+        if {[regexp {^(.+)\[(\d+)\]$} $port_name -> bus bit]} {
+            dict lappend bits $bus $bit
+        }
+        dict set directions $bus [get_property $port direction]
+    }
+    set output [open $path w]
+    puts $output "module ${level}_view ([join [dict keys $directions] {, }]);"
+    dict for {bus direction} $directions {
+        set range ""
+        if {[dict exists $bits $bus]} {
+            set indices [dict get $bits $bus]
+            set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] "
+        }
+        puts $output "  $direction $range$bus;"
+    }
+    set connections [lmap bus [dict keys $directions] {string cat ".$bus" "($bus)"}]
+    puts $output "  $level u_view ([join $connections {, }]);"
+    puts $output "endmodule"
+    close $output
+}
+
+# One session, started by the run below
+if {[info exists ::env(VIEW_SESSION)]} {
+    if {[catch {
+        set session $::env(VIEW_SESSION)
+        set corner $::env(VIEW_CORNER)
+        sta::set_thread_count 4
+        switch $session {
+            tiles_views {
+                read_unit_with_views $corner $tile_views $top_netlist $top_spef
+                set ::clock_tree_built 1
+                read_sdc constraints/ewu_func.sdc
+                set_propagated_clock [all_clocks]
+                reread_parasitics $top_spef
+                foreach key [array names ::clock_arrival::chosen] {
+                    lassign [split $key ,] clock label
+                    puts "REFERENCE $clock $label"
+                }
+                report_tile_pins 0
+            }
+            tiles_flat {
+                set sdc [sdc_with_references constraints/ewu_func.sdc $::env(VIEW_REFERENCES) $::env(VIEW_SCRATCH)]
+                read_corner_libraries $corner
+                read_verilog $tile_netlist
+                read_verilog $top_netlist
+                link_design ewu
+                read_spef $top_spef
+                foreach tile [get_cells -filter "ref_name == ewu_tile" *] {
+                    read_spef -path [get_full_name $tile] $tile_spef
+                }
+                set ::clock_tree_built 1
+                read_sdc $sdc
+                set_propagated_clock [all_clocks]
+                reread_parasitics $top_spef
+                report_tile_pins 1
+            }
+            netlist {
+                set level $::env(VIEW_LEVEL)
+                if {$level eq "ewu"} {
+                    read_unit_with_views $corner $tile_views $top_netlist $top_spef
+                } else {
+                    read_corner_libraries $corner
+                    read_verilog $tile_netlist
+                    link_design ewu_tile
+                    read_spef $tile_spef
+                }
+                write_wrapper $level $::env(VIEW_WRAPPER)
+                report_ports $level [expr {$level eq "ewu" ? $top_spef : $tile_spef}]
+            }
+            view {
+                set level $::env(VIEW_LEVEL)
+                read_corner_libraries $corner
+                read_liberty $::env(VIEW_LIBRARY)
+                read_verilog $::env(VIEW_WRAPPER)
+                link_design ${level}_view
+                report_ports $level ""
+            }
+            default {
+                error "unknown session $session"
+            }
+        }
+    } message]} {
+        puts "session error: $message"
+        exit 1
+    }
+    puts "SESSION END"
+    exit 0
+}
+
+set selftest [info exists ::env(VIEW_SELFTEST)]
+proc fail_to_run {message} {
+    puts "[expr {$::selftest ? "SELFTEST" : "CHECK"}] $::name FAIL not run: $message"
+    exit 1
+}
+
+# One session at a time, each with a log, whose lines of a kind are returned
+proc run_session {session corner log pattern {settings {}}} {
+    global time_limit
+    set ::env(VIEW_SESSION) $session
+    set ::env(VIEW_CORNER) $corner
+    foreach {variable value} $settings {
+        set ::env($variable) $value
+    }
+    file delete $log
+    set script [file normalize [info script]]
+    set status [catch {exec timeout $time_limit [info nameofexecutable] -no_init -no_splash -exit $script >& $log} message]
+    unset ::env(VIEW_SESSION) ::env(VIEW_CORNER)
+    foreach {variable value} $settings {
+        unset ::env($variable)
+    }
+    if {$status} {
+        error "the $session $corner session failed ($message), see $log"
+    }
+    set found {}
+    set ended 0
+    set input [open $log]
+    while {[gets $input line] >= 0} {
+        if {[regexp $pattern $line]} {
+            lappend found $line
+        }
+        if {$line eq "SESSION END"} {
+            set ended 1
+        }
+    }
+    close $input
+    if {!$ended || ![llength $found]} {
+        error "the $session $corner session gave no result, see $log"
+    }
+    return $found
+}
+
+# Slack differences of two sessions, by name (ps). A view holds one
+# clock-to-output arc for early and late paths, the late one at SS and the
+# early one at FF, so an output is judged on setup at SS and on hold at FF
+# alone; its other difference is reported. Returned: the count over the
+# tolerance, the worst judged setup and hold differences, the worst unjudged
+# one, and the lines over.
+proc compare {corner reference trial} {
+    global tolerance
+    set judged [dict create input {setup hold} output [expr {$corner eq "ff" ? "hold" : "setup"}]]
+    set failed 0
+    set worst [dict create setup {0 -} hold {0 -} other {0 -}]
+    set lines {}
+    dict for {key values} $reference {
+        if {![dict exists $trial $key]} {
+            lappend lines "$key missing with the views"
+            incr failed
+            continue
+        }
+        lassign $values direction setup hold
+        lassign [dict get $trial $key] - trial_setup trial_hold
+        foreach role {setup hold} a [list $setup $hold] b [list $trial_setup $trial_hold] {
+            set counted [expr {$role in [dict get $judged $direction]}]
+            if {$a eq "INF" && $b eq "INF"} continue
+            if {$a eq "INF" || $b eq "INF"} {
+                lappend lines "$key $role timed in one only ($a, $b)"
+                incr failed
+                continue
+            }
+            set difference [expr {$b - $a}]
+            set group [expr {$counted ? $role : "other"}]
+            if {abs($difference) > abs([lindex [dict get $worst $group] 0])} {
+                dict set worst $group [list [format %.2f $difference] "$key $role"]
+            }
+            if {$counted && abs($difference) > $tolerance} {
+                lappend lines [format "%s %s %.2f ps with the view, %.2f ps without (%+.2f)" $key $role $b $a $difference]
+                incr failed
+            }
+        }
+    }
+    return [list $failed [dict get $worst setup] [dict get $worst hold] [dict get $worst other] $lines]
+}
+
+proc read_results {lines kind} {
+    set results {}
+    foreach line $lines {
+        if {$kind eq "PIN"} {
+            lassign $line - pin direction setup hold
+            dict set results $pin [list $direction $setup $hold]
+        } else {
+            lassign $line - context port direction setup hold
+            dict set results "$context $port" [list $direction $setup $hold]
+        }
+    }
+    return $results
+}
+
+# The tiles: unit with the views, then flat with the same reference registers
+proc check_tiles {corner folder} {
+    global tile_views
+    set lines [run_session tiles_views $corner $folder/tiles_views_$corner.log {^(PIN|REFERENCE) }]
+    set references {}
+    foreach line $lines {
+        if {[lindex $line 0] eq "REFERENCE"} {
+            dict set references [lindex $line 1] [lindex $line 2]
+        }
+    }
+    if {[dict size $references] != 2} {
+        error "[dict size $references] reference registers in the tiles_views $corner session, one for each of clk and hclk expected"
+    }
+    set with_views [read_results [lsearch -all -inline $lines PIN*] PIN]
+    set flat [read_results [run_session tiles_flat $corner $folder/tiles_flat_$corner.log {^PIN } \
+                                [list VIEW_REFERENCES $references VIEW_SCRATCH $folder/sdc_$corner]] PIN]
+    return [compare $corner $flat $with_views]
+}
+
+# A level from its ports: its netlist, then its view in a wrapper
+proc check_level {level corner folder library} {
+    set wrapper $folder/${level}_view_$corner.v
+    set settings [list VIEW_LEVEL $level VIEW_WRAPPER $wrapper]
+    set netlist [read_results [run_session netlist $corner $folder/${level}_netlist_$corner.log {^PORT } $settings] PORT]
+    lappend settings VIEW_LIBRARY $library
+    set with_view [read_results [run_session view $corner $folder/${level}_view_$corner.log {^PORT } $settings] PORT]
+    return [compare $corner $netlist $with_view]
+}
+
+proc summary {label result} {
+    lassign $result failed worst_setup worst_hold worst_other lines
+    foreach line [lrange $lines 0 19] {
+        puts "  $label: $line"
+    }
+    if {[llength $lines] > 20} {
+        puts "  $label: [expr {[llength $lines] - 20}] more"
+    }
+    puts [format "%s: worst setup difference %s ps at %s, worst hold difference %s ps at %s, %d over %.0f ps" \
+              $label {*}$worst_setup {*}$worst_hold $failed $::tolerance]
+    puts [format "%s: outputs on their other arc, worst difference %s ps at %s (reported, not judged)" $label {*}$worst_other]
+    return $failed
+}
+
+# Parts: the tile's view from its pins, the tiles' views in the unit
+# against flat, and the unit's view from its pins. A trial run may name
+# fewer in VIEW_PARTS.
+set parts [view VIEW_PARTS {tile tiles unit}]
+set needed {}
+if {"tile" in $parts} {
+    lappend needed $tile_netlist $tile_spef
+}
+if {"tiles" in $parts || "unit" in $parts} {
+    lappend needed $tile_netlist $top_netlist $tile_spef $top_spef
+}
+foreach corner $corners {
+    lappend needed $tile_views/ewu_tile_$corner.lib
+    if {"unit" in $parts} {
+        lappend needed $unit_views/ewu_$corner.lib
+    }
+}
+if {[catch {
+    foreach path $needed {
+        if {![file exists $path]} {
+            error "$path is missing"
+        }
+    }
+    file mkdir $work
+} message]} {
+    fail_to_run $message
+}
+
+# Self-test on copies of the SS views with one arc's values moved by 20 ps:
+# the first setup arc of the tile's view and the first clock-to-output arc
+# of the unit's
+proc break_view {source pattern folder} {
+    set input [open $source]
+    set text [read $input]
+    close $input
+    set start [string first $pattern $text]
+    if {$start < 0} {
+        error "no '$pattern' in $source"
+    }
+    regexp -start [string last "pin (" $text $start] {pin \("([^"]*)"\)} $text -> pin
+    set values_start [string first "values (" $text $start]
+    set values_end [string first ");" $text $values_start]
+    set values [string range $text $values_start $values_end]
+    regsub -all {(-?\d+\.\d+)} $values {[expr {\1 + 20.0}]} script
+    set text [string replace $text $values_start $values_end [subst -nobackslashes $script]]
+    file mkdir $folder
+    set copy $folder/[file tail $source]
+    set output [open $copy w]
+    puts -nonewline $output $text
+    close $output
+    puts "fault: [file tail $source], [string trim $pattern] arc of pin $pin 20 ps later"
+    return $folder
+}
+
+if {$selftest} {
+    set scratch $work/selftest
+    set results {}
+    if {[catch {
+        set tile_views [break_view $tile_views/ewu_tile_ss.lib {timing_type : setup_rising;} $scratch/tile]
+        if {"tile" in $parts} {
+            dict set results "ewu_tile ss" [check_level ewu_tile ss $scratch $tile_views/ewu_tile_ss.lib]
+        }
+        if {"tiles" in $parts} {
+            dict set results "tiles ss" [check_tiles ss $scratch]
+        }
+        if {"unit" in $parts} {
+            set tile_views [view VIEW_TILE_VIEWS build/ewu_tile]
+            set unit_library [break_view $unit_views/ewu_ss.lib {timing_type : rising_edge;} $scratch/unit]/ewu_ss.lib
+            dict set results "ewu ss" [check_level ewu ss $scratch $unit_library]
+        }
+    } message]} {
+        fail_to_run $message
+    }
+    set caught 1
+    dict for {label result} $results {
+        if {[summary "$label, broken view" $result] == 0} {
+            set caught 0
+        }
+    }
+    puts "SELFTEST $name [expr {$caught ? "PASS" : "FAIL"}]"
+    exit [expr {$caught ? 0 : 1}]
+}
+
+set failed 0
+set figures {}
+if {[catch {
+    foreach corner $corners {
+        set results {}
+        if {"tile" in $parts} {
+            dict set results ewu_tile [check_level ewu_tile $corner $work $tile_views/ewu_tile_$corner.lib]
+        }
+        if {"tiles" in $parts} {
+            dict set results tiles [check_tiles $corner $work]
+        }
+        if {"unit" in $parts} {
+            dict set results ewu [check_level ewu $corner $work $unit_views/ewu_$corner.lib]
+        }
+        dict for {label result} $results {
+            incr failed [summary "$label $corner" $result]
+            lappend figures "${label}_setup_ps_$corner=[lindex $result 1 0]" "${label}_hold_ps_$corner=[lindex $result 2 0]"
+        }
+    }
+} message]} {
+    fail_to_run $message
+}
+# A trial run of fewer parts never passes
+set verdict [expr {$failed ? "FAIL" : [llength $parts] < 3 ? "PARTIAL" : "PASS"}]
+puts "CHECK $name $verdict [join $figures]"
+exit [expr {$verdict ne "PASS"}]
