@@ -25,6 +25,9 @@ SHARED := flow/lib/common.tcl flow/lib/platform.tcl
 TILE_SDC := constraints/ewu_tile.sdc constraints/ewu_tile_clocks.sdc constraints/ewu_tile_ports.sdc
 TOP_SDC := constraints/ewu.sdc constraints/ewu_clocks.sdc constraints/ewu_ports.sdc
 TILE_VIEWS := $(TILE)/ewu_tile.lef $(TILE)/ewu_tile_ss.lib $(TILE)/ewu_tile_ff.lib $(TILE)/ewu_tile_tt.lib
+TOP_VIEWS := $(TOP)/ewu.lef $(TOP)/ewu_ss.lib $(TOP)/ewu_ff.lib $(TOP)/ewu_tt.lib
+MODE_SDC = $(1)/$(2)_func.sdc $(1)/$(2)_shift.sdc
+VIEW_SCRIPTS := flow/lib/abstract.tcl flow/lib/view_liberty.py flow/lib/handoff_sdc.tcl
 
 .PHONY: synth-tile floorplan-tile scan-tile place-tile cts-tile grt-tile route-tile final-tile abstract-tile check-tile
 .PHONY: synth-top floorplan-top scan-top place-top cts-top grt-top route-top eco-top hold-top final-top check-top kit clean-tile clean-top FORCE
@@ -37,7 +40,7 @@ place-tile: $(TILE)/place.odb check-tile
 cts-tile: $(TILE)/cts.odb
 grt-tile: $(TILE)/grt.odb
 route-tile: $(TILE)/route.odb
-final-tile: $(TILE)/final.gds $(TILE_VIEWS)
+final-tile: $(TILE)/final.gds $(TILE_VIEWS) $(call MODE_SDC,$(TILE),ewu_tile)
 abstract-tile: $(TILE_VIEWS)
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
@@ -48,7 +51,7 @@ grt-top: $(TOP)/grt.odb
 route-top: $(TOP)/route.odb
 eco-top: $(TOP)/eco.odb
 hold-top: $(TOP)/hold.odb
-final-top: $(TOP)/final.gds
+final-top: $(TOP)/final.gds $(TOP_VIEWS) $(call MODE_SDC,$(TOP),ewu)
 kit: $(KIT)/copied
 
 # Run-time copies of the kit's Liberty, unzipped for Yosys and ABC
@@ -81,11 +84,17 @@ python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayou
 	mv $(1)/final_stream.gds $(1)/final.gds
 endef
 
-# Views of a level (LEF, and Liberty at each corner), one session a corner
+# Views of a level (LEF, Liberty at each corner, and the SDC of each mode
+# written flat), one session a corner and a mode, from a folder whose
+# build/LEVEL is the level
 define abstract
-LEVEL=$(1) CORNER=SS $(OPENROAD) -log build/$(1)/abstract_ss.log flow/lib/abstract.tcl
-	LEVEL=$(1) CORNER=FF $(OPENROAD) -log build/$(1)/abstract_ff.log flow/lib/abstract.tcl
-	LEVEL=$(1) CORNER=TT $(OPENROAD) -log build/$(1)/abstract_tt.log flow/lib/abstract.tcl
+for corner in SS FF TT; do \
+	  LEVEL=$(1) CORNER=$$corner $(OPENROAD) -log build/$(1)/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
+	done; \
+	for mode in func shift; do \
+	  LEVEL=$(1) MODE=$$mode DATABASE=build/$(1)/final.odb SPEF=build/$(1)/final.spef SDC_OUT=build/$(1)/$(1)_$$mode.sdc \
+	    $(OPENROAD) -log build/$(1)/sdc_$$mode.log flow/lib/handoff_sdc.tcl > /dev/null || exit 1; \
+	done
 endef
 
 # Tile
@@ -136,12 +145,13 @@ $(TILE)/gds.stamp: $(TILE)/final.odb FORCE
 $(TILE)/final.gds: $(TILE)/gds.stamp
 	$(call stream,$(TILE),ewu_tile,$(CELL_LEFS),$(CELL_GDS),)
 
-$(TILE)/abstract.stamp: $(TILE)/final.odb $(SHARED) flow/lib/abstract.tcl $(TILE_SDC) FORCE
+$(TILE)/abstract.stamp: $(TILE)/final.odb $(SHARED) $(VIEW_SCRIPTS) $(TILE_SDC) constraints/ewu_tile_func.sdc \
+	  constraints/ewu_tile_shift.sdc FORCE
 	@$(stamp)
 $(TILE)/ewu_tile_ss.lib: $(TILE)/abstract.stamp
 	$(call abstract,ewu_tile)
 
-$(TILE)/ewu_tile_ff.lib $(TILE)/ewu_tile_tt.lib $(TILE)/ewu_tile.lef: $(TILE)/ewu_tile_ss.lib ;
+$(TILE)/ewu_tile_ff.lib $(TILE)/ewu_tile_tt.lib $(TILE)/ewu_tile.lef $(call MODE_SDC,$(TILE),ewu_tile): $(TILE)/ewu_tile_ss.lib ;
 
 check-tile: $(TILE)/place.odb
 	LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/check_flow.log flow/lib/check_flow.tcl
@@ -212,12 +222,12 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 	$(call stream,$(TOP),ewu,$(CELL_LEFS) $(MACRO_LEFS) $(TILE)/ewu_tile.lef,$(CELL_GDS) $(TILE)/final.gds,GDS_ALLOW_EMPTY='fake.*')
 
 # The unit's own views for the chip, one session a corner as for the tile
-TOP_VIEWS := $(TOP)/ewu.lef $(TOP)/ewu_ss.lib $(TOP)/ewu_ff.lib $(TOP)/ewu_tt.lib
-$(TOP)/abstract.stamp: $(TOP)/final.odb $(TILE_VIEWS) $(SHARED) flow/lib/abstract.tcl $(TOP_SDC) FORCE
+$(TOP)/abstract.stamp: $(TOP)/final.odb $(TILE_VIEWS) $(SHARED) $(VIEW_SCRIPTS) $(TOP_SDC) constraints/ewu_func.sdc \
+	  constraints/ewu_shift.sdc FORCE
 	@$(stamp)
 $(TOP)/ewu_ss.lib: $(TOP)/abstract.stamp
 	$(call abstract,ewu)
-$(TOP)/ewu_ff.lib $(TOP)/ewu_tt.lib $(TOP)/ewu.lef: $(TOP)/ewu_ss.lib ;
+$(TOP)/ewu_ff.lib $(TOP)/ewu_tt.lib $(TOP)/ewu.lef $(call MODE_SDC,$(TOP),ewu): $(TOP)/ewu_ss.lib ;
 
 check-top: $(TOP)/place.odb
 	LEVEL=ewu $(OPENROAD) -log $(TOP)/check_flow.log flow/lib/check_flow.tcl
@@ -297,7 +307,10 @@ level_folder = $(if $(wildcard build/$(1)_vt/final.odb),build/$(1)_vt,build/$(1)
 TIMING_VIEWS = FLAT_TILE_NETLIST=$(call level_folder,ewu_tile)/final.v FLAT_TOP_NETLIST=$(call level_folder,ewu)/final.v \
 	FLAT_TILE_SPEF=$(call level_folder,ewu_tile)/final.spef FLAT_TOP_SPEF=$(call level_folder,ewu)/final.spef \
 	CLOCK_TOP_NETLIST=$(call level_folder,ewu)/final.v CLOCK_TOP_SPEF=$(call level_folder,ewu)/final.spef \
-	CLOCK_TILE_VIEWS=$(call level_folder,ewu_tile) FLAT_TILE_VIEWS=$(call level_folder,ewu_tile)
+	CLOCK_TILE_VIEWS=$(call level_folder,ewu_tile) FLAT_TILE_VIEWS=$(call level_folder,ewu_tile) \
+	VIEW_TILE_NETLIST=$(call level_folder,ewu_tile)/final.v VIEW_TOP_NETLIST=$(call level_folder,ewu)/final.v \
+	VIEW_TILE_SPEF=$(call level_folder,ewu_tile)/final.spef VIEW_TOP_SPEF=$(call level_folder,ewu)/final.spef \
+	VIEW_TILE_VIEWS=$(call level_folder,ewu_tile) VIEW_UNIT_VIEWS=$(call level_folder,ewu)
 STA ?= sta -no_init -no_splash -exit
 
 .PHONY: checks checks-selftest
@@ -323,6 +336,7 @@ checks: $(KIT)/copied
 	else echo "CHECK scan_shift_ewu FAIL not run: no netlist or database of the unit"; status=1; fi; \
 	$(TIMING_VIEWS) $(STA) checks/flat_timing.tcl || status=1; \
 	$(TIMING_VIEWS) $(STA) checks/clock_tree.tcl || status=1; \
+	$(TIMING_VIEWS) $(STA) checks/view_timing.tcl || status=1; \
 	exit $$status
 
 # Each check on a broken copy, which must fail
@@ -342,5 +356,6 @@ checks-selftest: $(KIT)/copied
 	checks/scan_shift --selftest $(or $(TILE_VIEW),$(TILE)/place.odb) || status=1; \
 	FLAT_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/flat_timing.tcl || status=1; \
 	CLOCK_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/clock_tree.tcl || status=1; \
+	VIEW_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/view_timing.tcl || status=1; \
 	exit $$status
 include flow/eco/vt.mk

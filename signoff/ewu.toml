@@ -78,6 +78,17 @@ name = ["clk"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Hand-off views of the recovered unit (views/). A Vt swap leaves the
+# abstract and the flat SDC as they are, and signoff/ewu_vt.toml
+# compares the recovered unit's Liberty views.
+[[rebuilt]]
+committed = "views/ewu/ewu.lef"
+built = "build/ewu/ewu.lef"
+
+[[rebuilt]]
+committed = "views/ewu/*.sdc"
+built = "build/ewu/*.sdc"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]

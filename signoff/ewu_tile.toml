@@ -75,6 +75,17 @@ name = ["clk"]
 driver = "HB1xp67_ASAP7_75t_R"
 load_ff = 5.0
 
+# Hand-off views of the recovered tile (views/). A Vt swap leaves the
+# abstract and the flat SDC as they are, and signoff/ewu_tile_vt.toml
+# compares the recovered tile's Liberty views.
+[[rebuilt]]
+committed = "views/ewu_tile/ewu_tile.lef"
+built = "build/ewu_tile/ewu_tile.lef"
+
+[[rebuilt]]
+committed = "views/ewu_tile/*.sdc"
+built = "build/ewu_tile/*.sdc"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]

@@ -93,6 +93,19 @@ name = ["clk"]
 driver = "HB1xp67_ASAP7_75t_R"
 load_ff = 5.0
 
+# Hand-off views of the recovered tile, which make handoff copies to views/
+[[rebuilt]]
+committed = "views/ewu_tile/ewu_tile.lef"
+built = "build/ewu_tile_vt/ewu_tile.lef"
+
+[[rebuilt]]
+committed = "views/ewu_tile/*.lib"
+built = "build/ewu_tile_vt/*.lib"
+
+[[rebuilt]]
+committed = "views/ewu_tile/*.sdc"
+built = "build/ewu_tile_vt/*.sdc"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]

@@ -97,6 +97,19 @@ name = ["clk"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Hand-off views of the recovered unit, which make handoff copies to views/
+[[rebuilt]]
+committed = "views/ewu/ewu.lef"
+built = "build/ewu_vt/ewu.lef"
+
+[[rebuilt]]
+committed = "views/ewu/*.lib"
+built = "build/ewu_vt/*.lib"
+
+[[rebuilt]]
+committed = "views/ewu/*.sdc"
+built = "build/ewu_vt/*.sdc"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]

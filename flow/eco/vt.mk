@@ -10,8 +10,8 @@ VT_TILE_VIEWS := $(VT_TILE)/ewu_tile.lef $(VT_TILE)/ewu_tile_ss.lib $(VT_TILE)/e
 VT_TOP_VIEWS := $(VT_TOP)/ewu.lef $(VT_TOP)/ewu_ss.lib $(VT_TOP)/ewu_ff.lib $(VT_TOP)/ewu_tt.lib
 
 .PHONY: vt-tile vt-top signoff-vt-tile signoff-vt-top
-vt-tile: $(VT_TILE)/final.gds $(VT_TILE_VIEWS) $(VT_TILE)/vt_record.txt
-vt-top: $(VT_TOP)/final.gds $(VT_TOP)/vt_record.txt $(VT_TOP_VIEWS)
+vt-tile: $(VT_TILE)/final.gds $(VT_TILE_VIEWS) $(call MODE_SDC,$(VT_TILE),ewu_tile) $(VT_TILE)/vt_record.txt
+vt-top: $(VT_TOP)/final.gds $(VT_TOP)/vt_record.txt $(VT_TOP_VIEWS) $(call MODE_SDC,$(VT_TOP),ewu)
 
 # The kit's Liberty as sign-off reads it, with no when condition on the
 # clock gates' output arcs
@@ -75,7 +75,8 @@ $(VT_TILE)/final.gds: $(VT_TILE)/gds.stamp
 
 # flow/lib/abstract.tcl reads and writes build/LEVEL, so it runs in a folder
 # of links whose build/ewu_tile is the recovered tile.
-$(VT_TILE)/abstract.stamp: $(VT_TILE)/final.odb $(SHARED) flow/lib/abstract.tcl $(TILE_SDC) FORCE
+$(VT_TILE)/abstract.stamp: $(VT_TILE)/final.odb $(SHARED) $(VIEW_SCRIPTS) $(TILE_SDC) constraints/ewu_tile_func.sdc \
+	  constraints/ewu_tile_shift.sdc FORCE
 	@$(stamp)
 $(VT_TILE)/ewu_tile_ss.lib: $(VT_TILE)/abstract.stamp
 	rm -rf $(VT_TILE)/views
@@ -83,10 +84,8 @@ $(VT_TILE)/ewu_tile_ss.lib: $(VT_TILE)/abstract.stamp
 	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/rtl $(VT_TILE)/views/
 	ln -s $(CURDIR)/$(KIT) $(VT_TILE)/views/build/kit
 	ln -s $(CURDIR)/$(VT_TILE) $(VT_TILE)/views/build/ewu_tile
-	for corner in SS FF TT; do \
-	  (cd $(VT_TILE)/views && LEVEL=ewu_tile CORNER=$$corner $(OPENROAD) \
-	    -log build/ewu_tile/abstract_$$corner.log flow/lib/abstract.tcl) || exit 1; done
-$(VT_TILE)/ewu_tile_ff.lib $(VT_TILE)/ewu_tile_tt.lib $(VT_TILE)/ewu_tile.lef: $(VT_TILE)/ewu_tile_ss.lib ;
+	cd $(VT_TILE)/views && $(call abstract,ewu_tile)
+$(VT_TILE)/ewu_tile_ff.lib $(VT_TILE)/ewu_tile_tt.lib $(VT_TILE)/ewu_tile.lef $(call MODE_SDC,$(VT_TILE),ewu_tile): $(VT_TILE)/ewu_tile_ss.lib ;
 
 # Unit, with the recovered tile's views
 $(VT_TOP)/eco.stamp: $(VT_TOP_FROM)/final.odb $(VT_TOP_FROM)/final.spef $(VT_TILE_VIEWS) $(VT_SCRIPTS) $(SHARED) $(TOP_SDC) \
@@ -106,7 +105,8 @@ $(VT_TOP)/final.gds: $(VT_TOP)/gds.stamp
 
 # The unit's own views for the chip, in a folder of links like the tile's,
 # whose build/ewu_tile holds the recovered tile's views
-$(VT_TOP)/abstract.stamp: $(VT_TOP)/final.odb $(VT_TILE_VIEWS) $(SHARED) flow/lib/abstract.tcl $(TOP_SDC) FORCE
+$(VT_TOP)/abstract.stamp: $(VT_TOP)/final.odb $(VT_TILE_VIEWS) $(SHARED) $(VIEW_SCRIPTS) $(TOP_SDC) constraints/ewu_func.sdc \
+	  constraints/ewu_shift.sdc FORCE
 	@$(stamp)
 $(VT_TOP)/ewu_ss.lib: $(VT_TOP)/abstract.stamp
 	rm -rf $(VT_TOP)/views
@@ -115,10 +115,8 @@ $(VT_TOP)/ewu_ss.lib: $(VT_TOP)/abstract.stamp
 	ln -s $(CURDIR)/$(KIT) $(VT_TOP)/views/build/kit
 	ln -s $(CURDIR)/$(VT_TILE) $(VT_TOP)/views/build/ewu_tile
 	ln -s $(CURDIR)/$(VT_TOP) $(VT_TOP)/views/build/ewu
-	for corner in SS FF TT; do \
-	  (cd $(VT_TOP)/views && LEVEL=ewu CORNER=$$corner $(OPENROAD) \
-	    -log build/ewu/abstract_$$corner.log flow/lib/abstract.tcl) || exit 1; done
-$(VT_TOP)/ewu_ff.lib $(VT_TOP)/ewu_tt.lib $(VT_TOP)/ewu.lef: $(VT_TOP)/ewu_ss.lib ;
+	cd $(VT_TOP)/views && $(call abstract,ewu)
+$(VT_TOP)/ewu_ff.lib $(VT_TOP)/ewu_tt.lib $(VT_TOP)/ewu.lef $(call MODE_SDC,$(VT_TOP),ewu): $(VT_TOP)/ewu_ss.lib ;
 
 # Sign-off of the recovered levels
 signoff-vt-tile: vt-tile
@@ -127,28 +125,25 @@ signoff-vt-tile: vt-tile
 signoff-vt-top: signoff-vt-tile vt-top
 	$(SIGNOFF) run signoff/ewu_vt.toml -j $(THREADS) $(RECORD) --out build/signoff/ewu_vt
 
-# Hand-off views of both recovered levels: GDS, LEF, Liberty and SPEF at each
-# corner, netlist, and the SDC of each mode written flat, with a manifest of
-# the commit and run. The kit has one set of extraction rules, so the SPEF of
-# every corner is the same extraction. RUN names the run that built them.
+# Hand-off views of both recovered levels. The chip's timing and abstract
+# views (LEF, Liberty at each corner, and the SDC of each mode written flat)
+# go to views/, which is committed and which sign-off compares with each
+# build. The GDS, netlist and SPEF stay in build/handoff, with every view and
+# a manifest of the commit, the run and a checksum of each file. The kit has
+# one set of extraction rules, so the SPEF of every corner is the same
+# extraction. RUN names the run that built them.
 HANDOFF := build/handoff
 RUN ?= unrecorded
 .PHONY: handoff
-handoff: $(VT_TILE)/final.gds $(VT_TILE_VIEWS) $(VT_TOP)/final.gds $(VT_TOP_VIEWS) flow/lib/handoff_sdc.tcl flow/lib/manifest.py
+handoff: vt-tile vt-top flow/lib/manifest.py
 	rm -rf $(HANDOFF)
 	for level in ewu_tile ewu; do \
-	  folder=build/$${level}_vt; mkdir -p $(HANDOFF)/$$level; \
+	  folder=build/$${level}_vt; mkdir -p $(HANDOFF)/$$level views/$$level; \
+	  for view in $$level.lef $${level}_ss.lib $${level}_ff.lib $${level}_tt.lib $${level}_func.sdc $${level}_shift.sdc; do \
+	    cp $$folder/$$view views/$$level/; cp $$folder/$$view $(HANDOFF)/$$level/; done; \
 	  cp $$folder/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp $$folder/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$folder/$$level.lef $(HANDOFF)/$$level/; \
-	  for corner in ss ff tt; do \
-	    cp $$folder/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
-	    cp $$folder/final.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
-	  for mode in func shift; do \
-	    LEVEL=$$level MODE=$$mode DATABASE=$$folder/final.odb SPEF=$$folder/final.spef \
-	      SDC_OUT=$(HANDOFF)/$$level/$${level}_$$mode.sdc $(OPENROAD) -log $(HANDOFF)/sdc_$${level}_$$mode.log \
-	      flow/lib/handoff_sdc.tcl > /dev/null || exit 1; done; \
+	  for corner in ss ff tt; do cp $$folder/final.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
 	done
-	rm -f $(HANDOFF)/*.log
 	python3 flow/lib/manifest.py $(HANDOFF) --run "$(RUN)" \
 	  --source ewu_tile=$(VT_TILE)/final.odb --source ewu=$(VT_TOP)/final.odb
