@@ -76,7 +76,8 @@ puts $table "clock_drivers $clock_drivers"
 foreach driver $clock_drivers {
     set_driving_cell -lib_cell $driver -pin Y $clock_ports
     foreach port $clock_ports {
-        puts $table [format "clock_edge %s %s %.4f %.4f" [get_full_name $port] $driver \
+        puts $table [format "clock_edge %s %s %.4f %.4f %.4f %.4f" [get_full_name $port] $driver \
+                         [get_property $port slew_min_rise] [get_property $port slew_min_fall] \
                          [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
     }
 }

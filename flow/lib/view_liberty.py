@@ -189,7 +189,7 @@ with open(arguments.characterisation) as source:
             elif kind == "data_limit":
                 settings[kind] = float(words[1])
             elif kind == "clock_edge":
-                clock_slews.setdefault(words[1], {})[words[2]] = (float(words[3]), float(words[4]))
+                clock_slews.setdefault(words[1], {})[words[2]] = [float(word) for word in words[3:7]]
             elif kind == "clock_arrival":
                 arrivals[(words[1], words[2])] = (float(words[3]), float(words[4]))
             elif kind == "base":
@@ -224,19 +224,20 @@ if sorted(bases) != sorted(drivers):
 if not clock_slews:
     fail("no clock edges characterised")
 
-# Edges at each clock pin, by driver: rising for the checks and clock-to-output
-# arcs, and each edge for the clock tree arcs
+# Edges at each clock pin, by driver, early and late. Each table is indexed
+# by the edge that the level above looks it up with: the early one for
+# setup and early arcs, the late one for hold and late arcs.
 clock_index = {}
 for port, slews in clock_slews.items():
-    for column, edge in ((0, "rise"), (1, "fall")):
+    for column, (analysis, edge) in enumerate((("early", "rise"), ("early", "fall"), ("late", "rise"), ("late", "fall"))):
         index = [slews[driver][column] for driver in drivers]
         if any(later <= earlier for earlier, later in zip(index, index[1:])):
-            fail(f"{port}: the {edge} edges of the clock drivers do not rise in order: {index}")
-        clock_index[(port, edge)] = index
+            fail(f"{port}: the {analysis} {edge} edges of the clock drivers do not rise in order: {index}")
+        clock_index[(port, analysis, edge)] = index
 
 
 def clock_limit(port):
-    return int(10 * clock_index[(port, "rise")][-1]) / 10
+    return int(10 * clock_index[(port, "late", "rise")][-1]) / 10
 
 
 models = {driver: None for driver in drivers}
@@ -262,7 +263,7 @@ if load_index is None:
     fail("the base model has no load template")
 if load_index != settings["loads"]:
     fail("the characterised loads differ from the base model's")
-first_clock = clock_index[(sorted(clock_slews)[0], "rise")]
+first_clock = clock_index[(sorted(clock_slews)[0], "late", "rise")]
 templates = [
     ("view_check", ["related_pin_transition", "constrained_pin_transition"], [first_clock, data_edges]),
     ("view_clock", ["input_net_transition"], [first_clock]),
@@ -314,7 +315,8 @@ for name, pin in base_pins.items():
                         fail(f"{name}: clock arcs differ between the base models")
                     values.append(numbers(other.groups(model.kind)[0].attribute("values"))[0])
                 edge = "rise" if model.kind == "cell_rise" else "fall"
-                arc.items.append(table((model.kind, "view_clock"), [clock_index[(name, edge)]], values))
+                analysis = "early" if timing.attribute("timing_type") == "min_clock_tree_path" else "late"
+                arc.items.append(table((model.kind, "view_clock"), [clock_index[(name, analysis, edge)]], values))
             pin.items.append(arc)
         continue
 
@@ -347,8 +349,9 @@ for name, pin in base_pins.items():
                             fail(f"{name}: no {role} value for a {edge} with {driver} on the clock, data edge {data_edge:g}")
                         row.append(values[(edge, driver, data_edge)])
                     rows.append(row)
+                analysis = "early" if role == "setup" else "late"
                 arc.items.append(table((f"{edge}_constraint", "view_check"),
-                                       [clock_index[(clock, "rise")], data_edges], rows))
+                                       [clock_index[(clock, analysis, "rise")], data_edges], rows))
             pin.items.append(arc)
             found_checks.add((name, clock, role))
         continue
@@ -392,7 +395,8 @@ for name, pin in base_pins.items():
                                  f"load {load:g}, where write_timing_model gives {base_value:.2f} ps")
                         row.append(own[key][column])
                     rows.append(row)
-                arc.items.append(table((kind, "view_output"), [clock_index[(clock, "rise")], load_index], rows))
+                arc.items.append(table((kind, "view_output"),
+                                       [clock_index[(clock, settings["output_arcs"], "rise")], load_index], rows))
                 if kind.endswith("transition"):
                     slowest = [max(row[k] for row in rows) for k in range(len(load_index))]
                     if slowest[0] > settings["data_limit"]:
