@@ -234,6 +234,7 @@ proc fail_to_run {message} {
 # One session at a time, each with a log, whose lines of a kind are returned
 proc run_session {session corner log pattern {settings {}}} {
     global time_limit
+    set saved [array get ::env]
     set ::env(VIEW_SESSION) $session
     set ::env(VIEW_CORNER) $corner
     foreach {variable value} $settings {
@@ -242,9 +243,12 @@ proc run_session {session corner log pattern {settings {}}} {
     file delete $log
     set script [file normalize [info script]]
     set status [catch {exec timeout $time_limit [info nameofexecutable] -no_init -no_splash -exit $script >& $log} message]
-    unset ::env(VIEW_SESSION) ::env(VIEW_CORNER)
-    foreach {variable value} $settings {
-        unset ::env($variable)
+    foreach variable [concat VIEW_SESSION VIEW_CORNER [dict keys $settings]] {
+        if {[dict exists $saved $variable]} {
+            set ::env($variable) [dict get $saved $variable]
+        } else {
+            unset ::env($variable)
+        }
     }
     if {$status} {
         error "the $session $corner session failed ($message), see $log"
@@ -326,7 +330,8 @@ proc read_results {lines kind} {
 # The tiles: unit with the views, then flat with the same reference registers
 proc check_tiles {corner folder} {
     global tile_views
-    set lines [run_session tiles_views $corner $folder/tiles_views_$corner.log {^(PIN|REFERENCE) }]
+    set lines [run_session tiles_views $corner $folder/tiles_views_$corner.log {^(PIN|REFERENCE) } \
+                   [list VIEW_TILE_VIEWS $tile_views]]
     set references {}
     foreach line $lines {
         if {[lindex $line 0] eq "REFERENCE"} {
@@ -345,7 +350,7 @@ proc check_tiles {corner folder} {
 # A level from its ports: its netlist, then its view in a wrapper
 proc check_level {level corner folder library} {
     set wrapper $folder/${level}_view_$corner.v
-    set settings [list VIEW_LEVEL $level VIEW_WRAPPER $wrapper]
+    set settings [list VIEW_LEVEL $level VIEW_WRAPPER $wrapper VIEW_TILE_VIEWS $::tile_views]
     set netlist [read_results [run_session netlist $corner $folder/${level}_netlist_$corner.log {^PORT } $settings] PORT]
     lappend settings VIEW_LIBRARY $library
     set with_view [read_results [run_session view $corner $folder/${level}_view_$corner.log {^PORT } $settings] PORT]
