@@ -283,6 +283,7 @@ proc compare {corner reference trial} {
     set failed 0
     set worst [dict create setup {0 -} hold {0 -} other {0 -}]
     set lines {}
+    set rows {}
     dict for {key values} $reference {
         if {![dict exists $trial $key]} {
             lappend lines "$key missing with the views"
@@ -300,6 +301,8 @@ proc compare {corner reference trial} {
                 continue
             }
             set difference [expr {$b - $a}]
+            lappend rows [format "%-40s %-6s %-5s %9.2f %9.2f %+7.2f%s" $key $direction $role $a $b $difference \
+                              [expr {$counted ? "" : "  (not judged)"}]]
             set group [expr {$counted ? $role : "other"}]
             if {abs($difference) > abs([lindex [dict get $worst $group] 0])} {
                 dict set worst $group [list [format %.2f $difference] "$key $role"]
@@ -310,7 +313,7 @@ proc compare {corner reference trial} {
             }
         }
     }
-    return [list $failed [dict get $worst setup] [dict get $worst hold] [dict get $worst other] $lines]
+    return [list $failed [dict get $worst setup] [dict get $worst hold] [dict get $worst other] $lines $rows]
 }
 
 proc read_results {lines kind} {
@@ -357,8 +360,13 @@ proc check_level {level corner folder library} {
     return [compare $corner $netlist $with_view]
 }
 
+# Summary of a comparison, and every pin's slacks in a file of the work folder
 proc summary {label result} {
-    lassign $result failed worst_setup worst_hold worst_other lines
+    lassign $result failed worst_setup worst_hold worst_other lines rows
+    set output [open $::work/[string map {" " _ , ""} $label].txt w]
+    puts $output [format "%-40s %-6s %-5s %9s %9s %7s" pin kind slack netlist view change]
+    puts $output [join $rows \n]
+    close $output
     foreach line [lrange $lines 0 19] {
         puts "  $label: $line"
     }
