@@ -1,7 +1,7 @@
 # Timing through the tiles' and the unit's Liberty views against their netlists
 
 set name view_timing
-set corners {ss ff}
+set corners [expr {[info exists ::env(VIEW_CORNERS)] ? $::env(VIEW_CORNERS) : {ss ff}}]
 set time_limit 3600
 set tolerance 5.0
 set work build/checks/view_timing
@@ -105,10 +105,15 @@ proc report_ports {level spef} {
             lappend clock_ports [get_ports [get_full_name $source]]
         }
     }
+    # Inputs that reach no cell (unused address bits) have no slack
     set inputs {}
+    set connected {}
     foreach port [all_inputs] {
-        if {[lsearch -exact $clock_ports $port] < 0} {
-            lappend inputs $port
+        if {[lsearch -exact $clock_ports $port] >= 0} continue
+        lappend inputs $port
+        set net [get_nets -quiet [get_full_name $port]]
+        if {$net ne "" && [get_pins -quiet -of_objects $net -filter "direction == input"] ne ""} {
+            lappend connected $port
         }
     }
     foreach clock [all_clocks] {
@@ -123,7 +128,7 @@ proc report_ports {level spef} {
     } {
         eval $setting
         reread_parasitics $spef
-        foreach port [concat $inputs [all_outputs]] {
+        foreach port [concat $connected [all_outputs]] {
             puts "PORT $context [get_full_name $port] [get_property $port direction] [worst [list $port] slack_max] [worst [list $port] slack_min]"
         }
     }

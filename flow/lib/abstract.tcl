@@ -32,9 +32,12 @@ foreach clock $clocks {
         lappend clock_ports [get_ports [get_full_name $source]]
     }
 }
+# Inputs that reach a cell (the unit leaves some address bits unconnected,
+# whose slack OpenSTA reports as if they had a path)
 set data_inputs {}
 foreach port [all_inputs] {
-    if {[lsearch -exact $clock_ports $port] < 0} {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {[lsearch -exact $clock_ports $port] < 0 && [llength [[$bterm getNet] getITerms]] > 0} {
         lappend data_inputs $port
     }
 }

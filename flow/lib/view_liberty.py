@@ -399,9 +399,14 @@ for name, pin in base_pins.items():
                                        [clock_index[(clock, settings["output_arcs"], "rise")], load_index], rows))
                 if kind.endswith("transition"):
                     slowest = [max(row[k] for row in rows) for k in range(len(load_index))]
+                    # An edge over the limit at every load leaves no load
+                    # for the level above, which its capacitance check shows
                     if slowest[0] > settings["data_limit"]:
-                        fail(f"{name}: its edge at the lightest load is over {settings['data_limit']:g} ps")
-                    if slowest[-1] > settings["data_limit"]:
+                        if limit > 0.0:
+                            print(f"view_liberty: {name} has a {slowest[0]:.1f} ps edge at {load_index[0]:g} fF, "
+                                  f"over {settings['data_limit']:g} ps, so its max_capacitance is 0")
+                        limit = 0.0
+                    elif slowest[-1] > settings["data_limit"]:
                         k = bisect.bisect_left(slowest, settings["data_limit"])
                         load = interpolate(settings["data_limit"], slowest[k - 1:k + 1], load_index[k - 1:k + 1])
                         limit = min(limit, load)
