@@ -112,17 +112,107 @@ the unit's register, the same database gives +14 ps, +6 ps, +40 ps and
 +7 ps (func SS, func FF, shift SS, shift FF). Paths from register to
 register do not depend on the reference.
 
-A tile's Liberty view gives each input one setup and one hold value, taken
-with a sharp edge at the pin, and no slew limit at the pin, so neither the
-unit's timing nor sign-off sees what a slow edge at a tile pin costs inside
-the tile. In run 18 the east reset net reached ``u_tile_7``'s ``rst_n``
-with a 462 ps edge, and flat timing missed setup by 35.4 ps on a path that
-the unit's timing met by 67.9 ps. From run 19 the unit's ECO puts a buffer
-halfway along the wire to every tile input whose edge is slower than
-288 ps, or slower than 150 ps with less than 150 ps of setup slack (161
-pins on run 17's database, most of them broadcast data), and flat timing
-is checked on every release. A chip that instantiates the tile elsewhere
-should keep the edges at its pins as sharp, or time it flat.
+Timing views
+============
+
+Each level's Liberty view is written from its final database and extracted
+parasitics, in an OpenROAD session for each corner
+(``flow/lib/abstract.tcl``). OpenSTA's ``write_timing_model`` gives the
+pins and arcs, but it times every check with one sharp edge at the pin and
+leaves out the level's derates. Release 1.0's views were its output, so
+they left out 5% of the tile's own clock insertion (about 15 ps at SS)
+and what a slow edge costs inside: in run 18 a 462 ps edge at
+``u_tile_7``'s ``rst_n`` cost 103 ps inside the tile that the view did not
+show. The script now sets the edges at the pins itself and reads the slack
+at every pin with the level's clocks and derates, and
+``flow/lib/view_liberty.py`` rewrites ``write_timing_model``'s view with
+tables over those edges. Each view's comment names both scripts.
+
+=========== ==============================================================
+Pin         What the view holds
+=========== ==============================================================
+Data input  Setup and hold tables over the edge at the pin (5 to 290 ps)
+            and the edge at the clock pin, with the level's 5% derates and
+            no uncertainty. The capacitance of the net inside, wire
+            included, early and late. ``max_transition`` 290 ps.
+Clock       The same capacitance, the insertion of the earliest and the
+            latest register over the clock edge, and ``max_transition``
+            at the edge that a ``BUFx2_ASAP7_75t_R`` gives at the pin.
+Output      Clock-to-output delay and edge over the clock edge and the
+            load (1.44 to 92.16 fF), through the wire inside to the pin,
+            without derates. ``max_transition`` 290 ps, and
+            ``max_capacitance`` at the load where the edge reaches 290 ps,
+            at most the last load less the net inside.
+=========== ==============================================================
+
+The data edges are ramps at the pin. The clock edges are taken behind kit
+buffers driving the clock pin (``BUFx16f``, ``BUFx8``, ``BUFx4`` and
+``BUFx2``), from a little sharper than the unit's pin buffer gives a tile
+to what sign-off's port model gives the unit, because an ideal ramp of the
+same edge put a tile's registers 5 ps later at SS than a buffer does. The
+clock limits of the views (baseline build of ``9a3f290``, the unit's from
+its routed database before the ECO, TT not written for it):
+
+================== ========== ========== ==========
+Clock pin          SS         TT         FF
+================== ========== ========== ==========
+tile ``clk``       60.5 ps    39.3 ps    28.1 ps
+unit ``clk``       39.6 ps               18.8 ps
+unit ``hclk``      147.4 ps              64.7 ps
+================== ========== ========== ==========
+
+Liberty holds one clock-to-output arc for early and late paths. In this kit
+they differ by about 5% of the delay, since early paths see the low end of
+the cells' pin capacitance ranges. The SS and TT views hold the late arcs,
+for setup, and the FF view the early ones, for hold, so hold at SS and
+setup at FF through an output are optimistic, by up to 16 ps at SS and
+14 ps at FF on the tile's outputs from its pins (``checks/view_timing.tcl``
+reports it and does not judge it). The tiles' outputs have margins far
+larger on both.
+
+A level that instantiates a tile or the unit, like a chip that places the
+tile on its own, must keep the following for the views to hold:
+
+- every data pin's edge at most 290 ps at every corner, which its slew
+  check reads from the views;
+- the clock pin driven by a buffer beside it, with an edge within the
+  clock limit above;
+- every output's load within its ``max_capacitance`` (at SS from 18.8 fF on
+  the tile's ``scan_out[0]``, whose net inside is long, to 46.8 fF);
+- 5% early and late derates on the view's cell delays, since its
+  clock-to-output arcs are taken without them, and none on its checks
+  (``-cell_check``), which hold the block's own;
+- its own clock uncertainty, of which the views hold none;
+- setup timed with the SS view and hold with the FF view, or flat timing
+  for hold at SS and setup at FF through the outputs.
+
+.. Insertion and skew of the tile's registers behind its clk pin, by
+   corner, for a chip that clocks the tile itself: figures of the release
+   run go here.
+
+``checks/view_timing.tcl`` (``make checks``) holds the views to their
+netlists. It times the unit with the tiles' views against the unit flat,
+with every tile's netlist and parasitics and the unit's reference registers
+as in the flat timing check, and compares the worst setup and hold slack
+through each tile pin at SS and FF. It also times each level's view in a
+wrapper against the level's netlist with parasitics from its ports, with
+each input launched and each output captured at its clock's edge, at the
+slowest edges that the views allow, at the sharpest, and driven as in
+sign-off. Each difference of more than 5 ps fails it.
+
+A view sees the net inside a pin as one capacitance. Where that net is
+long, a buffer right at the pin sees less of it than the view gives, and
+no table can hold that: the unit's AHB inputs, whose nets run from the
+north pins to the slave at the west end, read up to 16 ps apart between
+view and netlist with a ``BUFx2_ASAP7_75t_R`` at the pin at SS, while they
+agree within 5 ps at the views' slowest and sharpest ramps (baseline build
+of ``9a3f290``). Flat, OpenSTA annotates a net that crosses a tile pin
+with the unit's SPEF alone, so the tile's loads on it and its wire inside
+go uncounted: the driver of ``u_tile_0``'s ``bc_clear`` sees 21.5 fF flat
+and 34.2 fF with the views, and the tile's clock-pin buffer 1.6 fF flat and
+7.3 fF with the views. Flat timing read that way, ``checks/flat_timing.tcl``
+included, is optimistic on every net that crosses a tile pin, and the
+comparison through the tile pins fails until the flat session counts them.
 
 Power
 =====
@@ -156,31 +246,35 @@ data of a chain inverts at each flip-flop. Chain lengths are 4,416 for chains 0 
 Views
 =====
 
-``make handoff`` builds the views of both levels after Vt recovery in
-``build/handoff``, one folder a level, with a manifest that names the commit
-and run that built them and a checksum of each file.
+``make handoff`` builds the views of both levels after Vt recovery. The
+abstract, the timing views and the constraints go to ``views/``, one
+folder a level, which is committed with every release run: each sign-off
+configuration compares them with the views of the build that it judges.
+All the views, the layout, netlist and parasitics among them, go to
+``build/handoff`` with a manifest that names the commit and run that built
+them and a checksum of each file.
 
 =========================== ==================================================
 View                        File
 =========================== ==================================================
 Layout                      ``LEVEL.gds``, the unit's with the tiles merged
+                            (``build/handoff``)
 Abstract                    ``LEVEL.lef``
 Timing                      ``LEVEL_ss.lib``, ``LEVEL_ff.lib``,
-                            ``LEVEL_tt.lib``
-Netlist                     ``LEVEL.v``
+                            ``LEVEL_tt.lib`` (section Timing views)
+Netlist                     ``LEVEL.v`` (``build/handoff``)
 Parasitics                  ``LEVEL_ss.spef``, ``LEVEL_ff.spef``,
                             ``LEVEL_tt.spef``, one extraction, since the kit
-                            has one set of rules
+                            has one set of rules (``build/handoff``)
 Constraints                 ``LEVEL_func.sdc`` (functional),
                             ``LEVEL_shift.sdc`` (scan shift), written flat
                             with the reference pins resolved
 =========================== ==================================================
 
-Each timing view is written in an OpenROAD session with one corner loaded
-and from an SDC without ``set_driving_cell``, because
-``write_timing_model`` would otherwise add the clock port's driver to every
-arc, and a session with several corners gives the fast view the slow
-clock-to-output.
+Each timing view is written in an OpenROAD session with one corner loaded,
+because a session with several corners gives the fast view the slow
+clock-to-output, and without the SDC's drivers, since the views' clock
+edges come from their own buffers at the clock pin.
 
 The memories (``fakeram_256x128`` and ``fakeregfile_128x64``) have no
 layout and only typical timing views. Their cells in the GDS are empty,
