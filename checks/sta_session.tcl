@@ -1,6 +1,7 @@
-# Shared set-up of the project's STA checks (checks/flat_timing.tcl and
-# checks/clock_tree.tcl): one corner's libraries, the unit with the tiles'
-# Liberty views, and a mode timed as sign-off sets it up
+# Shared set-up of the project's STA checks (checks/flat_timing.tcl,
+# checks/clock_tree.tcl and checks/view_timing.tcl): one corner's libraries,
+# the unit with the tiles' Liberty views, and the unit's SDC with its
+# reference registers named
 
 # Cell and SRAM libraries of one corner (ss, tt or ff), from the kit's
 # copies in build/kit or from another folder of them
@@ -29,16 +30,37 @@ proc read_unit_with_views {corner tile_views netlist spef {kit build/kit}} {
     read_spef $spef
 }
 
-# A mode's SDC on a linked design with its parasitics, as sign-off times it
-# The SDC asks for clock arrivals, and the timer keeps each net's reduced
-# model from the first arrival query, so the parasitics are read again after
-# the SDC. Otherwise a load that the SDC sets is timed wrongly.
-proc read_mode_as_signoff {sdc spef} {
-    set ::clock_tree_built 1
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
-    read_spef $spef
-    set_operating_conditions -analysis_type on_chip_variation
-    set ::sta_recovery_removal_checks_enabled 1
-    set ::sta_gated_clock_checks_enabled 1
+# Copy of a mode's SDC, and of the port budgets that it sources, with the
+# reference registers named: a dict of clock and pin
+proc sdc_with_references {sdc references folder} {
+    file mkdir $folder
+    set input [open constraints/ewu_ports.sdc]
+    set text [read $input]
+    close $input
+    dict for {clock pin} $references {
+        set call "\\\[at_mean_arrival $clock\\\]"
+        set named "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
+        if {[regsub -all $call $text $named text] != 1} {
+            error "at_mean_arrival $clock not found once in constraints/ewu_ports.sdc"
+        }
+    }
+    if {[regexp {at_mean_arrival} $text]} {
+        error "constraints/ewu_ports.sdc calls at_mean_arrival for a clock without a reference"
+    }
+    set ports $folder/ewu_ports.sdc
+    set output [open $ports w]
+    puts -nonewline $output $text
+    close $output
+
+    set input [open $sdc]
+    set text [read $input]
+    close $input
+    if {[regsub -all {source constraints/ewu_ports\.sdc} $text "source $ports" text] != 1} {
+        error "$sdc does not source constraints/ewu_ports.sdc once"
+    }
+    set copy $folder/[file tail $sdc]
+    set output [open $copy w]
+    puts -nonewline $output $text
+    close $output
+    return $copy
 }
