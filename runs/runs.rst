@@ -59,4 +59,9 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 20  tile     Vt ECO      +8.5       0         +6.3       0          0     4,764        r20_clean_signoff
 20  unit     sign-off    +22.2      0         +8.3       0          0     3,624        r20_clean_signoff
 20  unit     Vt ECO      +10.0      0         +8.0       0          0     3,624        r20_clean_signoff
+21  tile     global rt.  +11.0      0                    0                               r21_tile_clock_tree
+21  tile     timing only +13.1      0         +5.2       0          0     4,756        r21_tile_clock_tree
+22  tile     sign-off    +9.9       0         +5.8       0          0     4,764        r22_host_repeat
+23  unit     clock tree  +1.3       0         +5.1                                     r23_unit_clock_plan
+23  unit     global rt.  -5.2       -21       +18.0      0                             r23_unit_clock_plan
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

@@ -21,7 +21,17 @@ top's own cells in blue. `make pictures` draws it, the routed tile
 
 ## Status
 
-**Release 1.0 is commit `2aef75d`.** `make -j3 THREADS=4
+**The head of main is not signed off.** It carries the work toward
+release 1.1 (a clock distribution that the unit's clock stage builds by
+plan, a faster tile clock tree, the flow's own timing targets, views that
+the chip can time against, and a placement that does not depend on the
+checkout's path), which has been built only in part so far (see Toward
+release 1.1 below). No `make signoff` has run on it. **Release 1.0 is
+commit `2aef75d`** and still builds from that commit: run 22 rebuilt
+`9a3f290` (release 1.0's flow, with later documents only) on another
+machine and got the tile's sign-off figures of run 14 to the last digit.
+
+Release 1.0: `make -j3 THREADS=4
 RECORD=--record signoff` in a fresh clone (run 20) built both levels from
 RTL to GDS, ran their Vt recovery, and gave:
 
@@ -47,8 +57,15 @@ list). It was stopped twice and restarted at the unit's ECO (for a setup
 miss that the first ECO left, and then for a wrong figure that the fixed
 ECO printed); make redid only the stages whose
 inputs had changed, so every stage's inputs are those of `2aef75d`. A second clean run
-repeats the first bit for bit: the tile and the unit up to its detailed
-route came out with the same checksums as run 19's clean run.
+in a folder of the same path length repeated the first bit for bit (the
+tile and the unit up to its detailed route had the same checksums as run
+19's clean run). In a folder whose path has another length it does not:
+run 22 found that release 1.0's placement step `optimize_mirroring`
+mirrors one tile cell more or less with the path's length, and every later
+stage differs. Such builds moved the tile's setup by 1.4 ps and the unit's
+by 16.1 ps (+22.2 ps in run 20, +6.1 ps on another host). The head no
+longer runs that step, and its routed tile is the same at both path
+lengths (run 22).
 
 Every figure below comes from run 20's clean checkout (commit `2aef75d`)
 unless its row names another run. The memories have typical-only timing
@@ -56,6 +73,8 @@ views, so every figure on their paths, the unit's power and IR drop
 included, is an estimate with a 10% derate. The main build folder's
 databases of runs 14 to 19 differ from the release: run 14 built the tile
 at other thread counts.
+
+### Release 1.0 figures
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -95,6 +114,33 @@ The mutants that survive at either level change no port under legal
 stimulus; the specification's section Surviving mutants gives the reason
 for each.
 
+### Toward release 1.1
+
+Release 1.1 (issue 15) rebuilds the clock distribution at both levels,
+sets the flow's own timing targets inside sign-off's limits, and makes the
+views hold at the edges the level above gives. What stands on main so far,
+and what each part has been run to:
+
+| Part | Before | After | Run | State |
+|---|---|---|---|---|
+| Tile: registers' mean arrival after the pin at SS | 329.8 ps | 180.8 ps | 21, routed tile | built |
+| Tile: view insertion at SS, rise / fall | 254.9 / 286.0 ps | 177.4 / 183.0 ps | 21 | built |
+| Tile: clock skew; port skew | 45.7; 30.6 ps | 17.5; 9.2 ps | 21, `--only timing` | built |
+| Tile: clock-pin edge at TT | 32.4 ps | 24.0 ps | 21 | built |
+| Tile: setup SS; hold FF | +9.9; +5.8 ps | +13.1; +5.2 ps | 21, `--only timing` | meets +10 / +5 |
+| Tile: clock pin model | HB1xp67 | BUFx6f, bounding the unit's BUFx12 beside the pin | 21 | built, not measured on the routed unit |
+| Unit: port registers' mean at SS, placement estimates | 804.4 ps | 649.1 ps | 23 trials, release 1.0's placement | clock stage only |
+| Unit: tiles' pins at SS, placement estimates | 458.9 to 509.6 ps | 381.4 to 383.0 ps | 23 trials | clock stage only |
+| Unit: setup / hold at SS after the tree | -8.7 / +5.7 ps | +1.3 / +5.1 ps | 23 trials | clock stage only |
+| Unit: setup SS / hold FF at global route | +0.3 / -18.4 ps | -5.2 / +18.0 ps | 23 trials | before the ECO |
+| Placement against the checkout's path | mirrors 8,097 or 8,098 cells | routed tile DEF the same at both lengths | 22 | tile through route |
+
+Parts on main that have not been run together yet: the unit's clock pin on
+the spine's middle line, the force output stage's placement region, the
+new Liberty views and their check, and the ECO without clock edits.
+
+<!-- R23 -->
+
 ## Using the repository
 
 The test command is
@@ -119,7 +165,8 @@ project's own checks on the recovered level, then the floorplan checks
 of both levels), `make handoff RUN=...` (GDS,
 LEF, Liberty and SPEF at SS, FF and TT, netlist and flat SDC of each mode of
 both recovered levels in `build/handoff`, with a manifest of commit, run and
-checksums), `make checks` and `make checks-selftest` (the project's own
+checksums, and the LEF, Liberty and SDC also in `views/`, which the sign-off
+configurations compare with each build), `make checks` and `make checks-selftest` (the project's own
 checks, and each of them on a broken input), `make pictures`. The layout
 stages run at the thread counts pinned in the Makefile (4 for the tile, 10
 for the unit). The unit takes about 80 minutes from placement to GDS, most
@@ -155,34 +202,46 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 
 ## Open items
 
-Nothing is pending at sign-off. What remains open is a weakness or a thin
-margin, none of which sign-off or the project's checks fail:
+Release 1.0 has nothing pending at sign-off. On the head, which is not
+signed off, these stay open (`signoff/pending` lists those that sign-off
+or a project check fails, with their figures):
 
-- Thin margins on the release: the unit's clock-pin slew at TT is 59.5 ps
-  against 60, the recovered unit's worst data slew 0.3199 ns against
-  0.32, flat setup +3 ps, and the port registers 39.5 ps from their mean at
-  SS against 47.15. A rebuild that moves any of them further fails.
-- The clock stage still hangs the reset capture register on a leaf 116 um
-  from it, behind a delay link that the port balance added on placement
-  estimates; the ECO replaces the leaf by a BUFx12 halfway on the routed
-  database. A clock branch of its own from the clock stage was not built.
-- The ECO times both corners in one session, where the port budgets count
-  from the register nearest both means (2.6 ps off at SS and FF in run
-  20), not one a corner as in sign-off.
-- The tile's Liberty view gives each input one setup and hold value at a
-  sharp edge, and no slew limit at its pins, so neither the unit's timing
-  nor sign-off sees a slow edge at a tile pin; flat timing read one input
-  path 28 ps worse than the view even with a sharp edge. The unit's ECO
-  repeats slow tile inputs and the Vt recovery keeps 30 ps more on paths
-  into them; flat setup on the recovered levels is +3 ps.
-- The force port's output stage is not placed by its pins: its 228 port
-  registers lie along the spine, beside the force drain, while the
-  structure-factor stage lies by the east pins and the particle stage and
-  reset capture register by the west pins. Their clocks meet the skew
-  limit; a placement region at the east edge would put them by their pins.
-- The tile's clock pin model (HB1xp67, run 14) is pessimistic, since the
-  unit drives each tile pin from a buffer beside it; returning it to the
-  unit's buffer needs the tile and the unit closed again.
-- The main build folder (runs 14 to 19) was built from other thread
-  counts and earlier scripts and does not match the release; only the
-  clean checkout's databases are the release's.
+- No `make signoff` from a clean checkout has run on the head, so neither
+  level is signed off with the new clock trees, the flow's targets as
+  sign-off goals and limits, or the new views, and release 1.1 is not
+  named.
+- The unit's port registers' mean at SS was 649.1 ps on placement
+  estimates in the trials (target 600 ps), before the clock pin moved to
+  the spine's middle line and the force output stage got its region. The
+  new insertion targets of the specification's clock tree table are not
+  derived yet, and the clock tree's power at TT was read only for release
+  1.0's tile (3.41 mW, run 22).
+- The tile's clock pin model (BUFx6f) was chosen from the pin buffer's own
+  figures; the edge and spread on the routed unit, and the comparison of
+  flat timing against the tile alone within 2 ps, were not run. The tile
+  alone reads paths that part at the pin 3 to 4 ps worse than flat timing
+  is expected to.
+- The view check fails on release 1.0's build: the tiles' views in the
+  unit and the unit flat differ by up to 226 ps on `u_tile_7/bc_data[99]`.
+  The flat reading seems to drop the tile's side of each net that crosses
+  a tile pin (21.5 fF flat against 34.2 fF with the views on
+  `u_tile_0/bc_clear`), which would make `checks/flat_timing.tcl`
+  optimistic on those nets too; merging the tiles' port-net parasitics
+  into the unit's nets was not written. With a BUFx2 at the unit's pins,
+  its view reads the AHB inputs and `sf_ready` up to 16 ps off, since a
+  long net inside the unit is one capacitance to the level above.
+- The committed views (`views/`) are release 1.0's tile, written by the new
+  generator; the head's views are not committed, so the `rebuilt` checks
+  of all four configurations fail until `make handoff` runs on the
+  release build.
+- The ECO routes every wire again, the clock nets' too, so clock arrivals
+  can move after the ECO; `checks/clock_frozen.tcl` compares connectivity,
+  masters and places, not wires. The ECO still times both corners in one
+  session, with one reference register for both.
+- `checks/clock_frozen.tcl` was seen to pass and to fail on release 1.0's
+  tile only; the ECO and hold stages' merged reroute code was not compared
+  with the old code on the unit.
+- Run 22 compared the tile through detailed route only; the tile's final
+  database, its views and the unit were not compared between paths, and
+  the routed databases still differ in 344 bytes that no DEF shows, so make
+  reruns the next stage in a moved build.
