@@ -653,3 +653,33 @@ come before the release's clean run.
        route stage also holds only CLOCK nets away from ``repair_design``.
      - The tree check finds the tree by tracing from the clock ports, and
        fails on a copy with one of its nets typed SIGNAL.
+
+Where the findings stand
+------------------------
+
+After runs 21 to 23 and the merge of the work on main:
+
+- N2, N3: every clock gate's output and the ``hclk`` pin are listed for
+  the tree builder, and the gates hang on planned spine runs (run 23). The
+  clock edges of ``hclk`` on the routed unit were not measured yet.
+- N4: no path into a clock gate's enable missed after the tree or at
+  global route in run 23's last trial, but nothing in the clock stage
+  holds that margin.
+- N5: the 600 ps target is read as ``checks/clock_tree.tcl``'s mean of the
+  port registers at SS. A budget for each part is not in the
+  specification yet.
+- N7: the planned buffers are placed, not fixed, so legalization can still
+  move them. Open.
+- N8: the force output stage has a placement region by its pins; no check
+  limits a port register's distance from its pin.
+- N9: the tile's pin is driven by BUFx6f, the strongest cell that sign-off
+  takes that bounds the unit's BUFx12 (run 21). The comparison with the
+  routed unit was not run.
+- N11, N12: open. The committed views are release 1.0's tile.
+- N13: settled by run 22. The path of the checkout, through
+  ``optimize_mirroring``, not the host, made the builds differ.
+- N15: the targets are sign-off goals and limits in each level's
+  configuration, and the project's own margins script, which timed what
+  sign-off times, was removed. Flat timing keeps the +10 ps target.
+- N18: the stamps list the new library files.
+- N1, N6, N10, N14, N16, N17, N19 and N20 are open.
