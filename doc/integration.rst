@@ -186,9 +186,21 @@ tile on its own, must keep the following for the views to hold:
 - setup timed with the SS view and hold with the FF view, or flat timing
   for hold at SS and setup at FF through the outputs.
 
-.. Insertion and skew of the tile's registers behind its clk pin, by
-   corner, for a chip that clocks the tile itself: figures of the release
-   run go here.
+A chip that clocks the tile itself must allow for the tile's own insertion
+and skew behind its ``clk`` pin. The head's tile tree gave, on the routed
+tile with sign-off's parasitics and a BUFx6f at the pin (run 21):
+
+====== ============================== ============== ==========
+Corner Registers after the pin        View insertion Clock skew
+       (min / mean / max)             (rise / fall)
+====== ============================== ============== ==========
+SS     172 / 180.8 / 190 ps           177.4 / 183.0  17.5 ps
+TT     120 / 128.9 / 137 ps           131.2 / 135.3
+FF     91 / 100.6 / 109 ps            106.1 / 109.3
+====== ============================== ============== ==========
+
+The unit's own insertion and port skew by corner come from the release
+build, which has not run yet.
 
 ``checks/view_timing.tcl`` (``make checks``) holds the views to their
 netlists. It times the unit with the tiles' views against the unit flat,
