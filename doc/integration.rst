@@ -190,14 +190,16 @@ A chip that clocks the tile itself must allow for the tile's own insertion
 and skew behind its ``clk`` pin. The head's tile tree gave, on the routed
 tile with sign-off's parasitics and a BUFx6f at the pin (run 21):
 
-====== ============================== ============== ==========
-Corner Registers after the pin        View insertion Clock skew
+====== ============================== ==============
+Corner Registers after the pin        View insertion
        (min / mean / max)             (rise / fall)
-====== ============================== ============== ==========
-SS     172 / 180.8 / 190 ps           177.4 / 183.0  17.5 ps
+====== ============================== ==============
+SS     172 / 180.8 / 190 ps           177.4 / 183.0
 TT     120 / 128.9 / 137 ps           131.2 / 135.3
 FF     91 / 100.6 / 109 ps            106.1 / 109.3
-====== ============================== ============== ==========
+====== ============================== ==============
+
+Sign-off's clock skew of that tile was 17.5 ps.
 
 The unit's own insertion and port skew by corner come from the release
 build, which has not run yet.
