@@ -5,12 +5,7 @@ set corners {ss tt ff}
 set time_limit 1800
 set work build/checks/clock_tree
 
-proc view {variable default} {
-    if {[info exists ::env($variable)]} {
-        return $::env($variable)
-    }
-    return $default
-}
+source checks/sta_session.tcl
 
 set top_netlist [view CLOCK_TOP_NETLIST build/ewu/final.v]
 set top_spef [view CLOCK_TOP_SPEF build/ewu/final.spef]
@@ -38,7 +33,6 @@ set groups {
 if {[info exists ::env(CLOCK_CORNER)]} {
     if {[catch {
         set corner $::env(CLOCK_CORNER)
-        source checks/sta_session.tcl
         read_unit_with_views $corner $tile_views $top_netlist $top_spef
         set ::clock_tree_built 1
         read_sdc constraints/ewu_func.sdc

@@ -17,13 +17,7 @@ if {[info exists ::env(FLAT_LABEL)]} {
     append work _$::env(FLAT_LABEL)
 }
 
-# Final views, or others named in the environment for a trial run
-proc view {variable default} {
-    if {[info exists ::env($variable)]} {
-        return $::env($variable)
-    }
-    return $default
-}
+source checks/sta_session.tcl
 
 set tile_netlist [view FLAT_TILE_NETLIST build/ewu_tile/final.v]
 set top_netlist [view FLAT_TOP_NETLIST build/ewu/final.v]
@@ -31,7 +25,6 @@ set tile_spef [view FLAT_TILE_SPEF build/ewu_tile/final.spef]
 set top_spef [view FLAT_TOP_SPEF build/ewu/final.spef]
 set tile_views [view FLAT_TILE_VIEWS build/ewu_tile]
 
-source checks/sta_session.tcl
 
 # Port budgets count from the clock arrival at one register, which the SDC
 # picks as the nearest to the mean arrival of the registers in the session.

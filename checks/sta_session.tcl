@@ -3,6 +3,14 @@
 # the unit with the tiles' Liberty views, and the unit's SDC with its
 # reference registers named
 
+# Files of the final build, or others named in the environment for a trial
+proc view {variable default} {
+    if {[info exists ::env($variable)]} {
+        return $::env($variable)
+    }
+    return $default
+}
+
 # Cell and SRAM libraries of one corner (ss, tt or ff), from the kit's
 # copies in build/kit or from another folder of them
 proc read_corner_libraries {corner {kit build/kit}} {

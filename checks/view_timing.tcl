@@ -6,13 +6,7 @@ set time_limit 3600
 set tolerance 5.0
 set work build/checks/view_timing
 
-# Final views, or others named in the environment for a trial run
-proc view {variable default} {
-    if {[info exists ::env($variable)]} {
-        return $::env($variable)
-    }
-    return $default
-}
+source checks/sta_session.tcl
 
 set tile_netlist [view VIEW_TILE_NETLIST build/ewu_tile/final.v]
 set top_netlist [view VIEW_TOP_NETLIST build/ewu/final.v]
@@ -21,7 +15,6 @@ set top_spef [view VIEW_TOP_SPEF build/ewu/final.spef]
 set tile_views [view VIEW_TILE_VIEWS build/ewu_tile]
 set unit_views [view VIEW_UNIT_VIEWS build/ewu]
 
-source checks/sta_session.tcl
 
 proc ps {value} {
     if {$value eq "INF" || $value eq "" || abs($value) > 1e6} {

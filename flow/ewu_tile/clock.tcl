@@ -37,10 +37,7 @@ foreach gate $gates {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc arrival {iterm} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    return [get_property $pin arrival_max_rise]
-}
+source flow/lib/clock_edit.tcl
 
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -52,17 +49,7 @@ set gated {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    set gate ""
-    while {[set driver [net_driver $net]] ne ""} {
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-            set gate $driver
-            break
-        }
-        if {![string match BUF* $master]} break
-        set net [[$driver findITerm A] getNet]
-    }
+    set gate [clock_gate_of $clock_pin]
     if {$gate eq ""} {
         lappend ungated [arrival $clock_pin]
     } else {

@@ -16,19 +16,7 @@ proc gate_groups {} {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
         if {[info exists ::port_names] && [dict exists $::port_names [$inst getName]]} continue
         set clock_pin [$inst findITerm CLK]
-        set net [$clock_pin getNet]
-        set gate ""
-        while {$net ne "NULL"} {
-            set driver [net_driver $net]
-            if {$driver eq ""} break
-            set master [[$driver getMaster] getName]
-            if {[string match ICG* $master]} {
-                set gate $driver
-                break
-            }
-            if {![string match BUF* $master]} break
-            set net [[$driver findITerm A] getNet]
-        }
+        set gate [clock_gate_of $clock_pin]
         set clock [clock_source [$clock_pin getNet]]
         set value [arrival $clock_pin]
         dict lappend groups [list $clock all] $value

@@ -9,6 +9,20 @@ proc arrival {iterm} {
     return [get_property $pin arrival_max_rise]
 }
 
+# Clock gate above a clock pin through buffers, or nothing
+proc clock_gate_of {clock_pin} {
+    set net [$clock_pin getNet]
+    while {$net ne "NULL" && [set driver [net_driver $net]] ne ""} {
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        if {![string match BUF* $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 proc move_pins {pins net} {
     foreach pin $pins {
         if {[$pin getNet] ne "NULL"} {
