@@ -660,19 +660,21 @@ holds less than 8 ps at SS or FF on the extracted wires.
 The targets below hold at every corner on the routed and extracted unit,
 with the tiles' views. Each figure is the farthest arrival from the group's
 mean. The port registers must lie within 5% of the period (47.15 ps) of
-their mean, and the flow aims at 40 ps to leave 7 ps for the change from
+their mean, and the flow aims at 35 ps to leave room for the change from
 placement estimates to extracted wires. The tiles' pins are held to 30 ps,
-since every spine path starts or ends in a tile. The insertion figure is the
-latest register of the core clock, from the pin: the trunk (about 250 ps at
-SS), the macro tree down to the tiles' pins (about 480 ps) and a tile's own
-insertion (up to 286 ps) make about 770 ps, and the limit allows for the
-spread around it. The TT and FF limits scale by the ratio of the tree's
-delays at those corners (0.72 and 0.57 of SS in run 13).
+since every spine path starts or ends in a tile. The latest register's
+limits are release 1.0's, set for a tree of about 770 ps at SS: a trunk of
+250 ps, 230 ps to the tiles' pins and up to 286 ps inside a tile. The
+planned tree has a trunk of about 200 ps, 140 ps from the root to the
+tiles' pins and 177 to 183 ps inside the tile, and aims at a mean of
+600 ps at the port registers at SS. Its own insertion limits follow from
+the first routed build of it, which has not run, so the table keeps
+release 1.0's until then.
 
 =========================== ========== ========== ==========
 Figure                      SS         TT         FF
 =========================== ========== ========== ==========
-Port registers              40 ps      40 ps      40 ps
+Port registers              35 ps      35 ps      35 ps
 Tiles' clock pins           30 ps      30 ps      30 ps
 Latest register             900 ps     650 ps     515 ps
 =========================== ========== ========== ==========
