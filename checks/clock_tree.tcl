@@ -15,7 +15,7 @@ set tile_views [view CLOCK_TILE_VIEWS build/ewu_tile]
 # A group's deviation is the farthest arrival from its mean, as sign-off
 # measures the port registers.
 set targets {
-    ss {port_deviation 35 tile_deviation 30 insertion_max 900}
+    ss {port_deviation 35 tile_deviation 30 insertion_max 900 port_mean_max 600}
     tt {port_deviation 35 tile_deviation 30 insertion_max 650}
     ff {port_deviation 35 tile_deviation 30 insertion_max 515}
 }
@@ -214,6 +214,9 @@ foreach {corner log channel} $running {
                 lappend figures [format "port_deviation_%s_ps=%.1f" $corner $deviation]
                 lappend figures [format "port_insertion_%s_ps=%.1f" $corner $mean]
                 if {$deviation > [dict get $limits port_deviation]} {
+                    set passed 0
+                }
+                if {[dict exists $limits port_mean_max] && $mean > [dict get $limits port_mean_max]} {
                     set passed 0
                 }
             }

@@ -674,6 +674,7 @@ release 1.0's until then.
 =========================== ========== ========== ==========
 Figure                      SS         TT         FF
 =========================== ========== ========== ==========
+Port registers' mean        600 ps
 Port registers              35 ps      35 ps      35 ps
 Tiles' clock pins           30 ps      30 ps      30 ps
 Latest register             900 ps     650 ps     515 ps
