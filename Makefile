@@ -164,7 +164,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp $(KIT)/copied
 	LEVEL=ewu $(YOSYS) -q -l $(TOP)/synth.log -c flow/lib/synth.tcl
 	@grep -E "cells$$|Chip area" $(TOP)/synth_stat.txt
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE)/ewu_tile.lef $(SHARED) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/ewu/setup.tcl flow/ewu/floorplan.tcl flow/ewu/grid.tcl flow/ewu/ports.tcl FORCE
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE)/ewu_tile.lef $(SHARED) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/ewu/setup.tcl flow/ewu/floorplan.tcl flow/ewu/grid.tcl FORCE
 	@$(stamp)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	THREADS=$(TOP_FLOORPLAN_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/floorplan.log flow/lib/floorplan.tcl
@@ -174,7 +174,7 @@ $(TOP)/scan.stamp: $(TOP)/floorplan.odb $(SHARED) flow/lib/scan.tcl FORCE
 $(TOP)/scan.odb: $(TOP)/scan.stamp
 	THREADS=$(TOP_FLOORPLAN_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/scan.log flow/lib/scan.tcl
 
-$(TOP)/place.stamp: $(TOP)/scan.odb $(TILE_VIEWS) $(SHARED) flow/lib/place.tcl flow/lib/stitch.tcl $(TOP_SDC) flow/ewu/setup.tcl flow/ewu/eco.tcl FORCE
+$(TOP)/place.stamp: $(TOP)/scan.odb $(TILE_VIEWS) $(SHARED) flow/lib/place.tcl flow/lib/stitch.tcl $(TOP_SDC) flow/ewu/setup.tcl flow/ewu/eco.tcl flow/ewu/ports.tcl FORCE
 	@$(stamp)
 $(TOP)/place.odb: $(TOP)/place.stamp
 	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/place.log flow/lib/place.tcl
