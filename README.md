@@ -136,7 +136,7 @@ and what each part has been run to:
 | Placement against the checkout's path | mirrors 8,097 or 8,098 cells | routed tile DEF the same at both lengths | 22 | tile through route |
 
 Parts on main that have not been run together yet: the unit's clock pin on
-the spine's middle line, the force output stage's placement region, the
+the spine's middle line, the force output stage moved by its pins, the
 new Liberty views and their check, and the ECO without clock edits.
 
 <!-- R23 -->
@@ -212,7 +212,7 @@ or a project check fails, with their figures):
   named.
 - The unit's port registers' mean at SS was 649.1 ps on placement
   estimates in the trials (target 600 ps), before the clock pin moved to
-  the spine's middle line and the force output stage got its region. The
+  the spine's middle line and the force output stage moved by its pins. The
   new insertion targets of the specification's clock tree table are not
   derived yet, and the clock tree's power at TT was read only for release
   1.0's tile (3.41 mW, run 22).
