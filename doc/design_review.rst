@@ -670,7 +670,8 @@ After runs 21 to 23 and the merge of the work on main:
   specification yet.
 - N7: the planned buffers are placed, not fixed, so legalization can still
   move them. Open.
-- N8: the force output stage has a placement region by its pins; no check
+- N8: the placement stage moves the force output stage by its pins, since
+  a placement region made global placement diverge (run 23); no check
   limits a port register's distance from its pin.
 - N9: the tile's pin is driven by BUFx6f, the strongest cell that sign-off
   takes that bounds the unit's BUFx12 (run 21). The comparison with the

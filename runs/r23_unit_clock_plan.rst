@@ -82,8 +82,9 @@ What stays open
   nearer such a gate, or a gate clock taken from the next run buffer up,
   was not tried.
 - The east port branch came out 19 to 74 ps late in the trials, where its
-  244 registers spread over 110 um of width. The force output stage's
-  region puts 115 of them in the east channels.
+  244 registers spread over 110 um of width. The placement stage now moves
+  the force output stage's 115 registers into the channel between the sum
+  memory columns, level with their pins.
 - The ECO no longer edits the clock tree, and its skew of clock-gate
   enables moved nowhere: no enable path missed after the tree or at global
   route in the last trial, but nothing holds it there.
