@@ -129,6 +129,10 @@ and what each part has been run to:
 | Tile: clock-pin edge at TT | 32.4 ps | 24.0 ps | 21 | built |
 | Tile: setup SS; hold FF | +9.9; +5.8 ps | +13.1; +5.2 ps | 21, `--only timing` | meets +10 / +5 |
 | Tile: clock pin model | HB1xp67 | BUFx6f, bounding the unit's BUFx12 beside the pin | 21 | built, not measured on the routed unit |
+| Tile: full sign-off, closed | PASS, setup +9.9, hold +5.8 ps (run 22) | PASS (27 items), setup +19.1, hold +6.9 ps | 23 | signed off without the 290 ps edge limit and the goals, added later |
+| Tile: clock tree power at TT on the workload | 3.41 mW (run 22) | 2.70 mW | 23, sign-off | |
+| Tile: power at TT on the workload | 13.86 mW (run 22) | 13.10 mW | 23, sign-off | |
+| Tile: clock-pin edge at TT; clock skew; port skew | 32.4; 45.7; 30.6 ps (run 22) | 29.1; 17.0; 8.5 ps | 23, sign-off | |
 | Unit: port registers' mean at SS, placement estimates | 804.4 ps | 649.1 ps | 23 trials, release 1.0's placement | clock stage only |
 | Unit: tiles' pins at SS, placement estimates | 458.9 to 509.6 ps | 381.4 to 383.0 ps | 23 trials | clock stage only |
 | Unit: setup / hold at SS after the tree | -8.7 / +5.7 ps | +1.3 / +5.1 ps | 23 trials | clock stage only |
