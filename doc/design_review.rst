@@ -670,9 +670,9 @@ After runs 21 to 23 and the merge of the work on main:
   specification yet.
 - N7: the planned buffers are placed, not fixed, so legalization can still
   move them. Open.
-- N8: the placement stage moves the force output stage by its pins, since
-  a placement region made global placement diverge (run 23); no check
-  limits a port register's distance from its pin.
+- N8: open. A placement region for the force output stage made global
+  placement diverge, and moving its registers by their pins left setup at
+  -215 ps after placement (run 23), so they stay along the spine.
 - N9: the tile's pin is driven by BUFx6f, the strongest cell that sign-off
   takes that bounds the unit's BUFx12 (run 21). The comparison with the
   routed unit was not run.

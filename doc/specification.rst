@@ -463,11 +463,13 @@ Register                            Function
 ``u_queue.out_taken``               the record taken, registered
 =================================== ===========================================
 
-The structure-factor stage is placed by the east pins. Global placement
-puts the force stage's registers along the spine beside the force drain
-(x = 160 to 388 um in run 17), so the placement stage moves them to the
-channel between the two sum memory columns, each level with its pin, ahead
-of legalization.
+The structure-factor stage is placed by the east pins. The force stage is
+not: placement puts its registers along the spine beside the force drain
+(x = 160 to 388 um in run 17). Moved to the channel between the two sum
+memory columns, level with their pins, they left setup at -215 ps after
+placement, on paths from ``u_force_drain.taken_reg`` to the feeder across
+the die, and a placement region there made global placement diverge (run
+23), so they stay where placement puts them.
 
 The queue sends the stage a record only while the skid register is empty, so
 it sees a registered ready. A record that reaches an empty queue goes straight
@@ -645,10 +647,9 @@ move a little after the ECO. The check does not compare wires, and
 
 The port registers are those that a port reaches through logic alone, with
 the first and last register of each scan chain. The particle port's stage and
-the reset capture register stand by the west pins, and the structure-factor
-and force output stages in the two east channels, the force stage moved
-there, level with its pins, after global placement. The scan chains' ends
-stay on the register trees.
+the reset capture register stand by the west pins, the structure-factor
+output stage in the east channels and the force output stage along the
+east half of the spine. The scan chains' ends stay on the register trees.
 
 The ECO and the hold stage after it read the SDC after the extracted
 parasitics, so that the port budgets count from the register nearest the

@@ -82,11 +82,49 @@ What stays open
   nearer such a gate, or a gate clock taken from the next run buffer up,
   was not tried.
 - The east port branch came out 19 to 74 ps late in the trials, where its
-  244 registers spread over 110 um of width. The placement stage now moves
-  the force output stage's 115 registers into the channel between the sum
-  memory columns, level with their pins.
+  244 registers spread over 110 um of width.
 - The ECO no longer edits the clock tree, and its skew of clock-gate
   enables moved nowhere: no enable path missed after the tree or at global
   route in the last trial, but nothing holds it there.
 
-<!-- R23 BUILD -->
+The merged build
+================
+
+A clean checkout of the merged work (tile clock tree of run 21, the unit's
+planned clock stage, placement without ``optimize_mirroring``), started
+before the new views, the 290 ps edge limit and the goals were merged:
+
+- The tile: ``SIGNOFF PASS ewu_tile: 27 passed``, setup +19.1 ps and hold
+  +6.9 ps (FF), clock skew 17.0 ps, clock-pin edge 29.1 ps at TT, port
+  skew 8.5 ps, clock tree power 2.70 mW and total 13.10 mW at TT on the
+  workload (run 22's build of release 1.0: 3.41 and 13.86 mW).
+- The unit's first placement, with a region for the force output stage
+  in both east channels, stopped::
+
+      [WARNING GPL-0306] GPL component has no placed instances.
+      [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being -nan.
+
+  A region of the one channel between the memory columns failed the same
+  way. Moving the stage's 115 registers there after global placement
+  instead gave ``ss setup WNS -215.2 ps`` after placement, from
+  ``u_force_drain.taken_reg`` to ``u_feeder.vector_last[4]_reg`` across
+  the die, against +0.3 ps on release 1.0's placement. The move was taken
+  out again; the stage stays along the spine.
+- With that placement and the clock pin on the spine's middle line, the
+  clock stage gave::
+
+      register tree 605.5 ps against the tiles' registers at 626.8 ps, 1 links
+      tile pins: 446.2 to 447.7 ps, tiles' registers at 625.3 ps
+      port registers: 453, arrival 650.1 to 716.3 ps, mean 657.5 ps
+      ss setup WNS -36.0 ps TNS -433.9 ps, hold WNS 6.3 ps
+      ff hold WNS 3.8 ps
+
+  The worst setup path runs from ``u_feeder.vector_last[6]_reg`` into the
+  enable of ``u_control.u_regs.u_configuration_gate.u_icg``, the kind of
+  path that release 1.0's ECO met by clocking its launching registers
+  early and that the clock stage does not yet treat, then from
+  ``u_sf_drain.u_queue.in_flight[0]_reg`` into the sum memories (-31.9 ps).
+- Global routing of that build, with the force stage still moved, ended
+  at ``ss setup WNS -69.4 ps TNS -370.9 ps, hold WNS 20.7 ps`` and ``ff hold
+  WNS 13.6 ps``, with no overflow. Its detailed route, ECO and sign-off
+  were not run, so no routed figure of the planned unit tree exists yet.

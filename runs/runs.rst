@@ -64,4 +64,8 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 22  tile     sign-off    +9.9       0         +5.8       0          0     4,764        r22_host_repeat
 23  unit     clock tree  +1.3       0         +5.1                                     r23_unit_clock_plan
 23  unit     global rt.  -5.2       -21       +18.0      0                             r23_unit_clock_plan
+23  tile     sign-off    +19.1      0         +6.9       0          0     4,729        r23_unit_clock_plan
+23  unit     placed      -215.2     -22,970   +18.7                                    r23_unit_clock_plan
+23  unit     clock tree  -36.0      -434      +3.8                                     r23_unit_clock_plan
+23  unit     global rt.  -69.4      -371      +13.6      0                             r23_unit_clock_plan
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

@@ -39,37 +39,6 @@ if {$stage eq "place"} {
     $capture setLocation $x $y
     puts [format "reset capture register moved to %.1f, %.1f um" [microns $x] [microns $y]]
 
-    # Force output stage
-    # Its registers go to the channel between the two sum memory columns,
-    # each level with its port's pin, as placement puts the structure-factor
-    # stage there by itself, and the legalization below finds them sites.
-    # Global placement left them along the spine, 160 to 388 um from the
-    # pins (run 17), and a placement region there made it diverge (GPL-0304,
-    # run 23).
-    source flow/ewu/ports.tcl
-    set columns {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-            lappend columns [[$inst getBBox] xMin] [[$inst getBBox] xMax]
-        }
-    }
-    set columns [lsort -integer -unique $columns]
-    set channel_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
-    set moved {}
-    foreach bterm [$block getBTerms] {
-        if {![string match force_* [$bterm getName]]} continue
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach inst [port_cone $bterm] {
-            if {[dict exists $moved [$inst getName]]} continue
-            $inst setLocation $channel_x $y
-            dict set moved [$inst getName] 1
-        }
-    }
-    if {![dict size $moved]} {
-        error "no force output stage registers found"
-    }
-    puts [format "force output stage: %d registers moved to x = %.1f um" [dict size $moved] [microns $channel_x]]
 }
 
 # Electrical limits

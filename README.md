@@ -139,11 +139,27 @@ and what each part has been run to:
 | Unit: setup SS / hold FF at global route | +0.3 / -18.4 ps | -5.2 / +18.0 ps | 23 trials | before the ECO |
 | Placement against the checkout's path | mirrors 8,097 or 8,098 cells | routed tile DEF the same at both lengths | 22 | tile through route |
 
-Parts on main that have not been run together yet: the unit's clock pin on
-the spine's middle line, the force output stage moved by its pins, the
-new Liberty views and their check, and the ECO without clock edits.
+Run 23 then built the merged work from a clean checkout, before the new
+views, the 290 ps edge limit and the goals were merged. The tile signed
+off (figures above). The unit, with its clock pin on the spine's middle
+line, reached global routing only, with these results at SS on placement
+estimates:
 
-<!-- R23 -->
+- A placement region for the force output stage made global placement
+  diverge (GPL-0304), and moving its registers by their pins instead left
+  setup at -215 ps after placement, from `u_force_drain.taken_reg` to the
+  feeder across the die. Main leaves that stage where placement puts it.
+- After the tree the port registers' mean was 657.5 ps (453 registers
+  within 650.1 to 716.3 ps) against the tiles' registers at 625 ps, and
+  setup was -36.0 ps into the configuration clock gate's enable from
+  `u_feeder.vector_last[6]_reg`, the path that release 1.0's ECO met by
+  clocking its launching registers early, and -31.9 ps into the sum
+  memories.
+
+Global routing of that build, with the force stage still moved, ended at
+-69.4 ps of setup at SS and +13.6 ps of hold at FF. The new views and
+their check, the ECO without clock edits and the goals have not been run
+on the head's unit.
 
 ## Using the repository
 
@@ -216,7 +232,7 @@ or a project check fails, with their figures):
   named.
 - The unit's port registers' mean at SS was 649.1 ps on placement
   estimates in the trials (target 600 ps), before the clock pin moved to
-  the spine's middle line and the force output stage moved by its pins. The
+  the spine's middle line. The
   new insertion targets of the specification's clock tree table are not
   derived yet, and the clock tree's power at TT was read only for release
   1.0's tile (3.41 mW, run 22).
