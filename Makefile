@@ -174,7 +174,7 @@ $(TOP)/scan.stamp: $(TOP)/floorplan.odb $(SHARED) flow/lib/scan.tcl FORCE
 $(TOP)/scan.odb: $(TOP)/scan.stamp
 	THREADS=$(TOP_FLOORPLAN_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/scan.log flow/lib/scan.tcl
 
-$(TOP)/place.stamp: $(TOP)/scan.odb $(TILE_VIEWS) $(SHARED) flow/lib/place.tcl flow/lib/stitch.tcl $(TOP_SDC) flow/ewu/setup.tcl flow/ewu/eco.tcl flow/ewu/ports.tcl FORCE
+$(TOP)/place.stamp: $(TOP)/scan.odb $(TILE_VIEWS) $(SHARED) flow/lib/place.tcl flow/lib/stitch.tcl $(TOP_SDC) flow/ewu/setup.tcl flow/ewu/eco.tcl FORCE
 	@$(stamp)
 $(TOP)/place.odb: $(TOP)/place.stamp
 	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/place.log flow/lib/place.tcl
