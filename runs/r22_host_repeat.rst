@@ -20,8 +20,13 @@ of runs 14 to 19) gave, for the tile::
     setup_slack_ns 0.009922   hold_slack_ns 0.005755   wire_length_um 130757.043
     ewu_tile_vt: cells_resized 4544   leakage_power_mw 0.009327
 
-These are run 14's figures and the other host's, to the last digit. The host
-is not what differs.
+These are run 14's figures and the other host's, to the last digit. The
+unit, closed, gave setup +6.1 ps, hold +8.7 ps, port skew 39.9 ps and a
+clock-pin edge of 56.6 ps at TT, again the other host's figures. Its
+sign-off failed only ``levels`` and ``record``, because the tile's sign-off
+runs of that build were stopped to free the machine (no tile run judged
+the GDS, and the unit's power then left out the tiles). The host is not
+what differs.
 
 The path of the checkout
 ========================

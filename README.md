@@ -29,7 +29,8 @@ checkout's path), which has been built only in part so far (see Toward
 release 1.1 below). No `make signoff` has run on it. **Release 1.0 is
 commit `2aef75d`** and still builds from that commit: run 22 rebuilt
 `9a3f290` (release 1.0's flow, with later documents only) on another
-machine and got the tile's sign-off figures of run 14 to the last digit.
+machine and got the tile's sign-off figures of run 14 and the unit's of the
+other host's clean build to the last digit.
 
 Release 1.0: `make -j3 THREADS=4
 RECORD=--record signoff` in a fresh clone (run 20) built both levels from
