@@ -62,6 +62,7 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 21  tile     global rt.  +11.0      0                    0                               r21_tile_clock_tree
 21  tile     timing only +13.1      0         +5.2       0          0     4,756        r21_tile_clock_tree
 22  tile     sign-off    +9.9       0         +5.8       0          0     4,764        r22_host_repeat
+22  unit     sign-off    +6.1       0         +8.7       0          0                  r22_host_repeat
 23  unit     clock tree  +1.3       0         +5.1                                     r23_unit_clock_plan
 23  unit     global rt.  -5.2       -21       +18.0      0                             r23_unit_clock_plan
 23  tile     sign-off    +19.1      0         +6.9       0          0     4,729        r23_unit_clock_plan
