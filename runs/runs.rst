@@ -51,7 +51,7 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 19  unit     sign-off    +8.5       0         +11.1      0          0     3,625        r19_flat_timing
 19  unit     Vt ECO      +8.5       0         +11.1      0          0     3,625        r19_flat_timing
 19  tile     clean run   +8.5       0         +6.3       0          0     4,764        r19_flat_timing
-19  unit     clean run   -2.2       -3        +3.5       0          27,423 3,620        r19_flat_timing
+19  unit     clean run   -2.2       -3        +3.5       0          27423 3,620        r19_flat_timing
 20  unit     ECO, main   +7.4       0         -7.7       0          0                  r20_clean_signoff
 20  unit     ECO, clean  -6.9       -13       +7.2       0          0                  r20_clean_signoff
 20  unit     ECO, clean  +27.0      0         +7.0       0          0                  r20_clean_signoff
