@@ -90,8 +90,8 @@ What stays open
 The merged build
 ================
 
-A clean checkout of the merged work (tile clock tree of run 21, the unit's
-planned clock stage, placement without ``optimize_mirroring``), started
+A clean checkout of commit ``9cc0da8`` (tile clock tree of run 21, the
+unit's planned clock stage, placement without ``optimize_mirroring``), started
 before the new views, the 290 ps edge limit and the goals were merged:
 
 - The tile: ``SIGNOFF PASS ewu_tile: 27 passed``, setup +19.1 ps and hold

@@ -140,8 +140,9 @@ and what each part has been run to:
 | Unit: setup SS / hold FF at global route | +0.3 / -18.4 ps | -5.2 / +18.0 ps | 23 trials | before the ECO |
 | Placement against the checkout's path | mirrors 8,097 or 8,098 cells | routed tile DEF the same at both lengths | 22 | tile through route |
 
-Run 23 then built the merged work from a clean checkout, before the new
-views, the 290 ps edge limit and the goals were merged. The tile signed
+Run 23 then built the merged work from a clean checkout of commit
+`9cc0da8`, before the new views, the 290 ps edge limit and the goals were
+merged. The tile signed
 off (figures above). The unit, with its clock pin on the spine's middle
 line, reached global routing only, with these results at SS on placement
 estimates:
