@@ -596,12 +596,15 @@ Root                BUFx16f      the trunk's last buffer, in the spine halfway
 Halves              BUFx16f      halfway between the pins of each pair of columns
 Tile pins           BUFx12       in the spine, 4 um from each tile's ``clk`` pin
 Core                BUFx16f      beside the root; feeds the runs and port branches
-Spine runs          BUFx16f      one every 100 um west and east of the root
+Spine runs          BUFx16f      one every 100 um west and east of the root;
+                                 each drives only the next and its tap
+Taps                BUFx16f      beside each run buffer and the core; each
+                                 drives its slice root and clock gates
 Port branches       BUFx12f      from the core to the middle of the west and east
                                  port registers, one every 100 um or less
 Register slices     BUFx12f      one root for the ungated registers of each
-                                 100 um slice, at their middle, on its run
-Clock gates         BUFx8        a gate hangs on the run buffer nearer the root,
+                                 100 um slice, at their middle, on its tap
+Clock gates         BUFx8        a gate hangs on the tap nearer the root,
                                  behind a buffer of its own if it stands more
                                  than 25 um from the line
 SRAM clock pins     BUFx4        beside each pin, fed from the leaf net of the
@@ -623,19 +626,30 @@ this order:
 - Each register slice early against the registers' mean by more than half
   a link (a BUFx4, about 30 ps) gets links ahead of its root.
 - Each gated group more than 20 ps from the mean gets links at its gate or
-  has the gate moved up the run, never onto the core's or the root's net.
+  has the gate moved up its tap's tree, never onto a run's, the core's or
+  the root's net.
 - The SRAM buffers are added, and then a leaf of an ungated tree off the
   mean by more than 20 ps gets links or is fed from a nearby net of its
   tree.
 - The register tree's mean is met with the tiles' registers (the pins' mean
   arrival and the view's insertion) by links ahead of the core buffer or of
-  both halves, whichever side is early, twice.
+  both halves, whichever side is early, one at a time, until they are
+  within 60% of the last link's delay or the early side has passed the
+  other.
 - A tile pin early against the pins' mean by half a link gets links ahead of
   its pin buffer, and each port branch early against the registers' mean
   gets links ahead of its last buffer, twice.
 
+After the tree and the first setup repair, a register that launches a
+path into a clock gate's enable with less than 20 ps of setup slack at SS
+gets a copy of its leaf buffer fed from the net above the leaf's parent,
+about 50 ps earlier, if the paths into it keep that much and the margin.
+A clock gate is clocked a gated tree ahead of its registers, so its enable
+has about 200 ps less than a path between registers (run 23: -36.0 ps
+after the tree without this step).
+
 The planned buffers keep their names (``clkbuf_trunk_N``,
-``clkbuf_half_west``, ``clkbuf_pin_u_tile_N``, ``clkbuf_run_east_N``,
+``clkbuf_half_west``, ``clkbuf_pin_u_tile_N``, ``clkbuf_run_east_N``, ``clkbuf_tap_east_N``,
 ``clkbuf_slice_west_N``, ``clkbuf_port_east_N``), and the stage's log lists
 each with its arrival and edge at SS. No later stage changes a clock net.
 ``checks/clock_frozen.tcl`` compares every clock net, its driver, its loads

@@ -225,7 +225,15 @@ foreach iterm $sinks {
         lappend free $iterm
     }
 }
-set runs [dict create 0 $core_net]
+# Each run position has a tap buffer beside its run buffer, which drives the
+# clock gates and the slice root there, so that the run's own nets carry
+# only the next run buffer and the tap. In run 23 the first east run buffer
+# drove 13 gates, the slice root and the next run buffer over about 400 um
+# of wire, and the next run buffer's input came 200 ps after its output at
+# SS on placement estimates, which made the gates at the east end the
+# latest part of the register tree.
+set run_nets [list [$core_net getName]]
+set runs [dict create 0 [place_clock_buffer $trunk_master clkbuf_tap_middle $core_net $root_x $spine_y]]
 foreach side {west east} sign {-1 1} {
     set far 0
     foreach iterm [concat $gates $free] {
@@ -238,7 +246,9 @@ foreach side {west east} sign {-1 1} {
     for {set index 1} {($index - 0.5) * $run_step < $far} {incr index} {
         set x [expr {$root_x + $sign * $index * $run_step}]
         set net [place_clock_buffer $trunk_master clkbuf_run_${side}_$index $net $x $spine_y]
-        dict set runs [expr {$sign * $index}] $net
+        lappend run_nets [$net getName]
+        dict set runs [expr {$sign * $index}] \
+            [place_clock_buffer $trunk_master clkbuf_tap_${side}_$index $net $x $spine_y]
     }
 }
 proc run_slice {x rounding} {
@@ -308,9 +318,10 @@ proc register_mean {clock} {
     return [mean [lmap inst [tree_registers $clock] {arrival [$inst findITerm CLK]}]]
 }
 
-# The gate balance moves a late gate up the runs, but never onto the core
-# buffer's or the root's net, whose long loads would delay the other branches.
-set balance_top [list [$root_net getName] [$core_net getName]]
+# The gate balance moves a late gate up its tap's tree, but never onto the
+# root's, the core buffer's or a run's net, whose long loads would delay the
+# other branches.
+set balance_top [concat [list [$root_net getName]] $run_nets]
 
 # Slices against the registers' mean
 # A slice whose registers are early by more than half a link gets links at
@@ -493,19 +504,35 @@ proc tile_target {} {
     global pin_buffers tile_insertion
     return [expr {[mean [lmap {tile buffer} $pin_buffers {arrival [$tile findITerm clk]}]] + $tile_insertion}]
 }
-foreach pass {first second} {
+# One link at a time on the early side, until the two are within 60% of the
+# delay that a link last added on the side that would get the next. Whole
+# counts of links at once, at an assumed 30 ps each, overshot: in run 23 a
+# link ahead of the core buffer added 52 ps and left the register tree 22 ps
+# after the tiles' registers, and every port register with it.
+# Once a link has carried the early side past the other, the loop stops
+# rather than delay both.
+set link_step [dict create tiles $link_delay registers $link_delay]
+set first_side ""
+for {set step 1} {$step <= 8} {incr step} {
     estimate_parasitics -placement
     set offset [expr {[tile_target] - [register_mean clk]}]
-    set links [expr {int(round(abs($offset) / $link_delay))}]
-    puts [format "register tree %.1f ps against the tiles' registers at %.1f ps, %d links" \
-        [register_mean clk] [tile_target] [expr {$offset < 0 ? -$links : $links}]]
-    if {$offset > 0} {
-        delay_ahead [$block findInst clkbuf_core] $links align_${pass}
+    set side [expr {$offset > 0 ? "registers" : "tiles"}]
+    puts [format "register tree %.1f ps against the tiles' registers at %.1f ps" [register_mean clk] [tile_target]]
+    if {$first_side eq ""} {
+        set first_side $side
+    }
+    if {$side ne $first_side || abs($offset) < 0.6 * [dict get $link_step $side]} break
+    if {$side eq "registers"} {
+        delay_ahead [$block findInst clkbuf_core] 1 align_$step
     } else {
-        foreach side {west east} {
-            delay_ahead [$block findInst clkbuf_half_$side] $links align_${pass}
+        foreach half {west east} {
+            delay_ahead [$block findInst clkbuf_half_$half] 1 align_$step
         }
     }
+    estimate_parasitics -placement
+    set moved [expr {abs([tile_target] - [register_mean clk] - $offset)}]
+    dict set link_step $side [expr {max(5.0, $moved)}]
+    puts [format "  a link on the %s' side moved them %.1f ps" $side $moved]
 }
 
 # Tile pins
@@ -546,7 +573,7 @@ foreach pass {first second} {
 # Result at SS on placement estimates
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_(trunk|half|core|pin|port|run|slice)} [$inst getName]]} continue
+    if {![regexp {^clkbuf_(trunk|half|core|pin|port|run|tap|slice)} [$inst getName]]} continue
     set pin [get_pins [$inst getName]/Y]
     puts [format "  %-40s %-20s at %6.1f, %6.1f um: %6.1f ps, edge %5.1f ps" [$inst getName] [[$inst getMaster] getName] \
         [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]] \
@@ -560,3 +587,96 @@ set registers [port_registers]
 lassign [port_spread $registers] count low target high
 puts [format "port registers: %d, arrival %.1f to %.1f ps, mean %.1f ps" $count $low $high $target]
 global_connect
+
+# Clock-gate enables
+# A clock gate is clocked a gated tree ahead of its registers, about 150 ps
+# at SS, and its own setup is about 70 ps, so an enable that a register at
+# the bottom of the register tree launches has about 200 ps less than a path
+# between registers. After the tree and its first repair (run 23: -36.0 ps
+# from u_feeder.vector_last[6]_reg into the configuration registers' gate),
+# the registers that launch a path into a gate's enable within the margin
+# get their own copy of their leaf buffer, fed from the net above the leaf's
+# parent, so that they are clocked a stage earlier, as long as the paths
+# into them keep that much and the margin. Port registers are left alone,
+# since they hold the port skew. The clock stage's hold repair follows.
+# This was release 1.0's ECO step on the routed tree; it now belongs to the
+# clock stage, and the ECO changes no clock net.
+proc launch_input_slack {inst} {
+    set worst 1e9
+    foreach name {D SI SE} {
+        set pin [get_pins -quiet [$inst getName]/$name]
+        if {$pin eq ""} continue
+        foreach path [find_timing_paths -path_delay max -corner ss -to $pin] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+proc skew_gate_enables {margin} {
+    set block [ord::get_db_block]
+    set ports {}
+    foreach inst [port_registers] {
+        dict set ports [$inst getName] 1
+    }
+    set launchers {}
+    foreach path [find_timing_paths -path_delay max -corner ss -slack_max $margin \
+                      -group_path_count 2000 -endpoint_path_count 200 -unique_paths_to_endpoint] {
+        set end_pin [get_property $path endpoint]
+        if {[get_property $end_pin lib_pin_name] ne "ENA"} continue
+        set gate [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$cells eq ""} continue
+        set register [sta::sta_to_db_inst $cells]
+        if {![string match SDF* [[$register getMaster] getName]]} continue
+        set name [$register getName]
+        set slack [get_property $path slack]
+        if {![dict exists $launchers $name] || $slack < [lindex [dict get $launchers $name] 1]} {
+            dict set launchers $name [list $register $slack [$gate getName]]
+        }
+    }
+    set groups {}
+    dict for {name entry} $launchers {
+        lassign $entry register slack gate
+        if {[dict exists $ports $name]} {
+            puts [format "gate enable: %s (%.1f ps to %s) is a port register, left alone" $name $slack $gate]
+            continue
+        }
+        set leaf [net_driver [[$register findITerm CLK] getNet]]
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+            puts [format "gate enable: %s (%.1f ps to %s) has no leaf buffer, left alone" $name $slack $gate]
+            continue
+        }
+        dict lappend groups [$leaf getName] [list $register $slack $gate]
+    }
+    set moved 0
+    dict for {leaf_name entries} $groups {
+        set leaf [$block findInst $leaf_name]
+        set input [$leaf findITerm A]
+        set parent [net_driver [$input getNet]]
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+            puts "gate enable: leaf $leaf_name has no buffer above it, left alone"
+            continue
+        }
+        set above [[$parent findITerm A] getNet]
+        set shift [expr {[arrival $input] - [arrival [$parent findITerm A]]}]
+        set chosen {}
+        foreach entry $entries {
+            lassign $entry register slack gate
+            set room [launch_input_slack $register]
+            if {$room < $shift + $margin} {
+                puts [format "gate enable: %s (%.1f ps to %s) has %.1f ps at its inputs, under %.1f, left alone" \
+                    [$register getName] $slack $gate $room [expr {$shift + $margin}]]
+                continue
+            }
+            lappend chosen $register
+            puts [format "gate enable: %s, %.1f ps to %s, %.1f ps at its inputs" [$register getName] $slack $gate $room]
+        }
+        if {![llength $chosen]} continue
+        leaf_copy $leaf enable $above [lmap register $chosen {$register findITerm CLK}]
+        incr moved [llength $chosen]
+        puts [format "gate enable: %d registers of %s on a copy fed from %s, about %.1f ps earlier" \
+            [llength $chosen] $leaf_name [$above getName] $shift]
+    }
+    return $moved
+}

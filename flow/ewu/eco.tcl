@@ -64,7 +64,13 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # legalizes the new buffers. Repaired on placement estimates straight after
 # hold repair instead, the legalization that followed crashed in the global
 # router's net update (run 09).
+# Ahead of it, the clock stage clocks the launching registers of tight
+# clock-gate enables a stage earlier (skew_gate_enables in the clock script).
 if {$stage eq "cts"} {
+    if {[skew_gate_enables 20]} {
+        estimate_parasitics -placement
+        repair_timing -setup -setup_margin 10 -repair_tns 100
+    }
     repair_timing -hold -hold_margin 5
 }
 # The repair of long wires can put a buffer over a tile, up to 45 um from
