@@ -109,8 +109,11 @@ if {$stage eq "grt"} {
 
 # Setup
 # LVT and SLVT are open to the resizer here. Flip-flops and clock gates stay
-# RVT through the dont_use list.
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# RVT through the dont_use list. Once the tree is built the margin is 20 ps:
+# with 10 ps the head's tile left the routed database at +6.9 ps at SS
+# (bc_data[27] to its input register, behind five hold buffers), under the
+# flow's goal of +10 ps.
+repair_timing -setup -setup_margin [expr {$stage eq "place" ? 10 : 20}] -repair_tns 100
 
 # Setup repair removes buffers, those that repair_design has just put on long
 # nets among them, so the limits are repaired once more on the global routes.
@@ -119,7 +122,11 @@ if {$stage eq "grt"} {
 }
 
 # Hold, once the tree is built
-# The margin of 10 ps covers the change from estimated to extracted wires.
+# The margin of 15 ps covers the change from estimated to extracted wires:
+# with 10 ps the head's tile came out of routing at +4.2 ps at FF (a scan
+# shift path into u_coefficients), under the flow's goal of +5 ps. The setup
+# margin of 10 ps keeps hold buffers off paths that would fall under the
+# setup goal.
 if {$stage in {cts grt}} {
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin 15 -setup_margin 10
 }
