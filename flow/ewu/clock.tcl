@@ -297,7 +297,25 @@ foreach net [$block getNets] {
         lappend tree_nets [$net getName]
     }
 }
-lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
+
+# AHB clock root
+# The hclk pin stands on the north edge above a tile, where no cell can be
+# placed, so a buffer at the centre of its sinks in the spine takes the pin's
+# wire and the tree builder works below it. Built from the pin, the tree's
+# latency buffers followed the wire over the tile, and one landed on the
+# tile's edge, where legalization failed (run 24, DPL-0036 on delaybuf_0_).
+set hclk_net [[$block findBTerm hclk] getNet]
+set hclk_sinks [$hclk_net getITerms]
+lassign [centre [lmap iterm $hclk_sinks {$iterm getInst}]] x y
+foreach iterm $hclk_sinks {
+    $iterm disconnect
+}
+set hclk_root [place_clock_buffer $trunk_master clkbuf_hclk_root $hclk_net $x $y]
+foreach iterm $hclk_sinks {
+    $iterm connect $hclk_root
+}
+puts [format "hclk root: %d sinks around %.1f, %.1f um" [llength $hclk_sinks] [microns $x] [microns $y]]
+lappend tree_nets [$hclk_root getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
     -root_buf BUFx16f_ASAP7_75t_R -tree_buf BUFx12_ASAP7_75t_R -sink_clustering_enable
