@@ -609,13 +609,19 @@ Clock gates         BUFx8        a gate hangs on the tap nearer the root,
                                  than 25 um from the line
 SRAM clock pins     BUFx4        beside each pin, fed from the leaf net of the
                                  nearest ungated register
+AHB clock root      BUFx16f      at the middle of the ``hclk`` registers and
+                                 gates in the spine, fed from the north pin over
+                                 a tile
 =================== ============ =================================================
 
 The tree builder then makes one tree from each slice root, each port
-branch's end, each clock gate's output and the ``hclk`` pin. Its own H-tree
+branch's end, each clock gate's output and the AHB clock root. Its own H-tree
 over the whole spine took 420 ps at SS to reach the clock gates and 290 ps
 to reach the ungated registers (run 23's trials), while the planned runs
-reach the farthest gate in two stages.
+reach the farthest gate in two stages. The ``hclk`` pin stands on the north
+edge above a tile, so the tree builder starts from a root buffer in the
+spine. Started from the pin, it put latency buffers along the pin's wire,
+one on the tile's edge, where no row could take it (run 24).
 
 A tile clocks its registers its view's insertion after its pin (177 to
 183 ps at SS, run 21), so the unit's registers must be clocked that much
