@@ -122,9 +122,15 @@ if {[info exists ::env(CLOCK_CORNER)]} {
             [tcl::mathfunc::max {*}$values]]
 
         # Tile clock pins
+        # Edge and early-to-late spread at each pin bound the tile's clock
+        # pin model (Clock tree, tile clock pin, in the specification).
         set values {}
         foreach pin [get_pins -of_objects [get_cells -filter "ref_name == ewu_tile" *] -filter "name == clk"] {
             lappend values [arrival $pin]
+            set edge [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) \
+                * [sta::unit_scale time] / 1e-12}]
+            set early [expr {[get_property $pin arrival_min_rise] * [sta::unit_scale time] / 1e-12}]
+            puts [format "TILEPIN %s %s %.1f %.1f %.1f" $corner [get_full_name $pin] [arrival $pin] $early $edge]
         }
         if {[llength $values] != 8} {
             error "[llength $values] tile clock pins, 8 expected"
@@ -195,12 +201,12 @@ foreach {corner log channel} $running {
     close $input
     set found {}
     foreach line $lines {
-        if {[regexp {^(GROUP|PORTS|TILES|ALL) } $line]} {
+        if {[regexp {^(GROUP|PORTS|TILES|TILEPIN|ALL) } $line]} {
             puts $line
             lappend found [lindex $line 0]
         }
     }
-    foreach kind {PORTS TILES ALL} {
+    foreach kind {PORTS TILES TILEPIN ALL} {
         if {$kind ni $found} {
             fail_to_run "the $corner session gave no $kind line, see $log"
         }
@@ -228,6 +234,11 @@ foreach {corner log channel} $running {
                     set passed 0
                 }
             }
+            {^TILEPIN } {
+                lassign $line - - pin late early edge
+                lappend edges($corner) $edge
+                lappend spreads($corner) [expr {$late - $early}]
+            }
             {^ALL } {
                 lassign $line - - count low mean high
                 lappend figures [format "insertion_max_%s_ps=%.1f" $corner $high]
@@ -237,6 +248,10 @@ foreach {corner log channel} $running {
             }
         }
     }
+}
+foreach corner [array names edges] {
+    lappend figures [format "tile_pin_edge_%s_ps=%.1f" $corner [tcl::mathfunc::max {*}$edges($corner)]]
+    lappend figures [format "tile_pin_spread_%s_ps=%.1f" $corner [tcl::mathfunc::max {*}$spreads($corner)]]
 }
 puts "CHECK $name [expr {$passed ? "PASS" : "FAIL"}] [join $figures]"
 if {$selftest} {
