@@ -128,6 +128,15 @@ def quoted(values):
 
 
 def table(template, indices, rows):
+    # The clock drivers' edges need not rise in the drivers' order: on a
+    # light load a BUFx2 gave a sharper fall than a BUFx4 (run 24, the unit's
+    # clk pin), so the rows follow the edges.
+    order = sorted(range(len(indices[0])), key=lambda k: indices[0][k])
+    first = [indices[0][k] for k in order]
+    if any(later <= earlier for earlier, later in zip(first, first[1:])):
+        fail(f"{template[0]}: two clock drivers give the same edge: {indices[0]}")
+    indices = [first] + list(indices[1:])
+    rows = [rows[k] for k in order]
     group = Group(template[0], template[1])
     for number, index in enumerate(indices, 1):
         group.items.append((f"index_{number}", quoted(index), True))
@@ -230,14 +239,11 @@ if not clock_slews:
 clock_index = {}
 for port, slews in clock_slews.items():
     for column, (analysis, edge) in enumerate((("early", "rise"), ("early", "fall"), ("late", "rise"), ("late", "fall"))):
-        index = [slews[driver][column] for driver in drivers]
-        if any(later <= earlier for earlier, later in zip(index, index[1:])):
-            fail(f"{port}: the {analysis} {edge} edges of the clock drivers do not rise in order: {index}")
-        clock_index[(port, analysis, edge)] = index
+        clock_index[(port, analysis, edge)] = [slews[driver][column] for driver in drivers]
 
 
 def clock_limit(port):
-    return int(10 * clock_index[(port, "late", "rise")][-1]) / 10
+    return int(10 * max(clock_index[(port, "late", "rise")])) / 10
 
 
 models = {driver: None for driver in drivers}
@@ -263,7 +269,7 @@ if load_index is None:
     fail("the base model has no load template")
 if load_index != settings["loads"]:
     fail("the characterised loads differ from the base model's")
-first_clock = clock_index[(sorted(clock_slews)[0], "late", "rise")]
+first_clock = sorted(clock_index[(sorted(clock_slews)[0], "late", "rise")])
 templates = [
     ("view_check", ["related_pin_transition", "constrained_pin_transition"], [first_clock, data_edges]),
     ("view_clock", ["input_net_transition"], [first_clock]),
