@@ -106,6 +106,9 @@ report_slacks "hold eco after the buffers"
 if {!$index} {
     puts "hold eco: no buffer added, the ECO's database kept as it is"
     file copy -force $out/eco.odb $out/hold.odb
+    # The copy keeps the ECO's date, older than this stage's stamp, so make
+    # ran this stage again on every call (run 24).
+    file mtime $out/hold.odb [clock seconds]
     exit 0
 }
 
