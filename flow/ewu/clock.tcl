@@ -80,17 +80,63 @@ foreach inst [$block getInsts] {
 
 # Port registers by edge
 # Those of the west and east edges get branches of their own below. The rest
-# (the scan chains' ends) stay on the register tree.
+# (the scan chains' ends) stay on the register tree. A register behind a
+# clock gate stays behind it, since a clock pin moved off its gate loads
+# every cycle: run 24 moved the 104 particle buffer write data registers off
+# their gate, and sign-off's equivalence check failed. A gate whose
+# registers are all port registers of one edge hangs on that edge's branch.
+# Where a gate has other registers too, a copy of the gate with the same
+# enable takes its port registers to the branch.
 set die_x [[$block getDieArea] xMax]
 set edge_groups {west {} east {}}
+set gated {}
 foreach inst [port_registers] {
     lassign [$inst getLocation] x y
     if {$x < $die_x / 4} {
-        dict lappend edge_groups west $inst
+        set side west
     } elseif {$x > 3 * $die_x / 4} {
-        dict lappend edge_groups east $inst
+        set side east
+    } else {
+        continue
+    }
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+        dict lappend gated [list $driver $side] $inst
+    } else {
+        dict lappend edge_groups $side $inst
     }
 }
+set edge_gates {west {} east {}}
+set edge_gated {west {} east {}}
+dict for {key registers} $gated {
+    lassign $key gate side
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    puts [format "%s: %d of %d registers are %s port registers%s" [$gate getName] [llength $registers] \
+        $count $side [expr {[llength $registers] == $count ? ", gate on the branch" : ", copied to the branch"}]]
+    if {[llength $registers] < $count} {
+        set name [$gate getName]_port_$side
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} continue
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        $copy setLocation {*}[[lindex $registers 0] getLocation]
+        $copy setPlacementStatus PLACED
+        move_pins [lmap inst $registers {$inst findITerm CLK}] $net
+        set gate $copy
+    }
+    dict lappend edge_gates $side $gate
+    dict lappend edge_gated $side {*}$registers
+}
+
 
 # Floorplan points
 # The root stands on the spine's middle line, halfway between the clock pins
@@ -183,15 +229,24 @@ foreach tile $tiles {
 # its middle, so that its clock follows no leaf of the register tree.
 set port_nets {}
 dict for {side registers} $edge_groups {
-    if {![llength $registers]} continue
-    lassign [centre $registers] x y
+    set gates [dict get $edge_gates $side]
+    if {![llength $registers] && ![llength $gates]} continue
+    lassign [centre [concat $registers [dict get $edge_gated $side]]] x y
     set net [clock_branch $branch_master clkbuf_port_${side} $core_net $root_x $spine_y $x $y]
     foreach inst $registers {
         set clock_pin [$inst findITerm CLK]
         $clock_pin connect $net
     }
+    # A gate hangs ahead of the branch's last buffer, so that the links that
+    # align the branch's own registers below do not delay its registers too.
+    # The gate balance sets those.
+    set upstream [[[net_driver $net] findITerm A] getNet]
+    foreach gate $gates {
+        [$gate findITerm CLK] connect $upstream
+    }
     lappend port_nets $net
-    puts [format "port branch %s: %d registers around %.1f, %.1f um" $side [llength $registers] [microns $x] [microns $y]]
+    puts [format "port branch %s: %d registers and %d clock gates around %.1f, %.1f um" \
+        $side [llength $registers] [llength $gates] [microns $x] [microns $y]]
 }
 
 set port_names {}
@@ -319,6 +374,64 @@ lappend tree_nets [$hclk_root getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
     -root_buf BUFx16f_ASAP7_75t_R -tree_buf BUFx12_ASAP7_75t_R -sink_clustering_enable
+
+# Far loads
+# A register more than 60 um from its leaf buffer moves to a buffer of its own
+# at the middle of such registers, fed from the net that feeds the leaf, so
+# that it stands in for the leaf at the same depth. The tree builder
+# keeps its buffers out of the tiles, and in run 24 it put the leaf of the
+# AHB read data registers in the west channel 81 um below them, with a
+# 110 ps edge at TT at hrdata[18]_reg.
+set far_reach [expr {60 * $dbu}]
+set far_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set far_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
+            lappend far $iterm
+        }
+    }
+    # Clusters of registers within 40 um of the farthest one left, so that a
+    # buffer stands among its registers and never over a tile between them
+    while {[llength $far]} {
+        set seed ""
+        set best -1
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > $best} {
+                set seed [list $x $y]
+                set best $distance
+            }
+        }
+        set cluster {}
+        set rest {}
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1]) <= 40 * $dbu} {
+                lappend cluster $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set far $rest
+        lassign [centre [lmap iterm $cluster {$iterm getInst}]] x y
+        clock_buffer $far_master [list $x $y] [[$driver findITerm A] getNet] $cluster \
+            clkbuf_far_$far_count clknet_far_$far_count
+        puts [format "far loads: %d registers of %s to a buffer at %.1f, %.1f um" \
+            [llength $cluster] [$net getName] [microns $x] [microns $y]]
+        incr far_count
+    }
+}
 
 # Registers of the register tree, without the port branches
 proc tree_registers {clock} {
