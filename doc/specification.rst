@@ -666,7 +666,17 @@ move a little after the ECO. The check does not compare wires, and
 ``checks/clock_tree.tcl`` measures the arrivals on the final wires.
 
 The port registers are those that a port reaches through logic alone, with
-the first and last register of each scan chain. The particle port's stage and
+the first and last register of each scan chain. A port register behind a
+clock gate stays behind it, since a register taken off its gate would load
+every cycle. A gate whose registers are all port registers of one edge hangs
+on that edge's branch ahead of its last buffer, and the gate balance sets
+its depth. Where a gate also clocks other registers, a copy of the gate with
+the same enable takes its port registers to the branch.
+
+The tree builder keeps its buffers out of the tiles, so a leaf can stand far
+from registers in the channels beside them. A register more than 60 um from
+its leaf moves to a BUFx8 of its own among such registers, fed from the net
+that feeds the leaf. The particle port's stage and
 the reset capture register stand by the west pins, the structure-factor
 output stage in the east channels and the force output stage along the
 east half of the spine. The scan chains' ends stay on the register trees.
