@@ -63,3 +63,83 @@ proc repeat_slow_tile_pins {limit slow_limit slack_limit buffer} {
     }
     return $index
 }
+
+# Repeaters on far outputs
+# The scan outputs stand on the south edge below a tile, and a chain can end
+# across the die: in run 24 scan_out[9] ran about 330 um from its buffer in
+# the west channel on M2 to M4, with a 1.02 ns edge at SS, and upsizing the
+# driver does not help a wire that slow. An output whose driver stands
+# farther than the reach from its pin gets a repeater in the spine beside the
+# pin, whose wire then crosses only the tile, and more every step along the
+# spine's middle line toward the driver.
+proc repeat_far_outputs {reach step buffer} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die_y [[$block getDieArea] yMax]
+    set spine_low 0
+    set spine_high $die_y
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::hardened_blocks} continue
+        set box [$inst getBBox]
+        if {[$box yMax] < $die_y / 2} {
+            set spine_low [expr {max($spine_low, [$box yMax])}]
+        } else {
+            set spine_high [expr {min($spine_high, [$box yMin])}]
+        }
+    }
+    set middle [expr {($spine_low + $spine_high) / 2}]
+    set margin [expr {round(2.0 * $dbu)}]
+    set index 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set net [$bterm getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} continue
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_x [$pin xCenter]
+        set pin_y [$pin yCenter]
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $reach * $dbu} continue
+
+        # From the pin's end toward the driver along the spine's middle line
+        # and the driver's column, each buffer ahead of the last
+        set start_y [expr {$pin_y < $middle ? $spine_low + $margin : $spine_high - $margin}]
+        set legs [list [list $pin_x $start_y $pin_x $middle] [list $pin_x $middle $driver_x $middle] \
+                      [list $driver_x $middle $driver_x $driver_y]]
+        set total 0
+        foreach leg $legs {
+            lassign $leg x0 y0 x1 y1
+            set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        set points [list [list $pin_x $start_y]]
+        for {set along [expr {$step * $dbu}]} {$total - $along > $step * $dbu / 2} {set along [expr {$along + $step * $dbu}]} {
+            set rest $along
+            foreach leg $legs {
+                lassign $leg x0 y0 x1 y1
+                set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+                if {$rest <= $length} {
+                    set x [expr {$x0 + ($x1 > $x0 ? $rest : ($x1 < $x0 ? -$rest : 0))}]
+                    set y [expr {$y0 + ($y1 > $y0 ? $rest : ($y1 < $y0 ? -$rest : 0))}]
+                    break
+                }
+                set rest [expr {$rest - $length}]
+            }
+            lappend points [list $x $y]
+        }
+        foreach point $points {
+            lassign $point x y
+            set name output_repeater_$index
+            insert_buffer -buffer_cell $buffer -net [get_nets [[$driver getNet] getName]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $name -net_name ${name}_net
+            incr index
+        }
+        puts [format "eco: %d repeaters from %s to %s" [llength $points] [[$driver getInst] getName] [$bterm getName]]
+    }
+    return $index
+}

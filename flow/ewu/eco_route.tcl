@@ -33,6 +33,7 @@ set before [placement_record]
 global_route -start_incremental
 source flow/ewu/eco_pins.tcl
 puts "eco: [repeat_slow_tile_pins 288 150 150 BUFx6f_ASAP7_75t_R] tile input pins repeated"
+puts "eco: [repeat_far_outputs 150 80 BUFx4_ASAP7_75t_R] output repeaters"
 report_slacks "eco after the repeaters"
 
 
