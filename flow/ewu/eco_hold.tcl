@@ -43,18 +43,27 @@ proc setup_slack {pin} {
     return $worst
 }
 
-# Endpoints within the margin on paths from a register
-# Paths from input ports are left out: in a session with both corners the
-# port budgets count from a reference register picked once for both, which
-# misreads hold at FF (sign-off loads one corner at a time and meets them),
-# and the repair ECO already gives them delay buffers.
+# Endpoints within the margin
+# In a session with both corners the port budgets count from a reference
+# register picked once for both, which can misread hold at FF, so paths
+# from input ports are taken only when that register stands within 2 ps of
+# the mean at every corner. Left out, they had only the repair ECO's delay
+# buffers, read at 30.7 ps at FF before its second route, and sign-off read
+# 1.2 ps after it (run 24, hwdata[21] into u_control.request_wdata[21]_reg).
+set reference_near 1
+foreach key [array names ::reference_offset] {
+    if {abs($::reference_offset($key)) > 2.0} {
+        set reference_near 0
+    }
+}
+puts "hold eco: paths from input ports [expr {$reference_near ? "taken" : "left out, the reference register is over 2 ps from the mean"}]"
 set endpoints {}
 foreach corner {ss ff} {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
                       -group_path_count 1000 -endpoint_path_count 1] {
         set start [get_property $path startpoint]
         set end [get_property $path endpoint]
-        if {[get_ports -quiet [get_full_name $start]] ne ""} continue
+        if {!$reference_near && [get_ports -quiet [get_full_name $start]] ne ""} continue
         if {[get_ports -quiet [get_full_name $end]] ne ""} {
             puts "hold eco: [get_full_name $end] is an output port, left alone"
             continue

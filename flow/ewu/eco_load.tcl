@@ -38,6 +38,7 @@ proc load_extracted {stage spef} {
         foreach corner {ss ff} mean $means {
             set time [sta::time_sta_ui [dict get $times $clock $corner]]
             lappend offsets [format "%s %.1f ps" $corner [expr {$time - $mean}]]
+            set ::reference_offset($clock,$corner) [expr {$time - $mean}]
         }
         puts "port budgets of $clock count from $label, off the mean clock arrival by [join $offsets {, }]"
         incr found

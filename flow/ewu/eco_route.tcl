@@ -37,11 +37,13 @@ puts "eco: [repeat_far_outputs 150 80 BUFx4_ASAP7_75t_R] output repeaters"
 report_slacks "eco after the repeaters"
 
 
-# Setup repair resizes and swaps cells only. Its rebuffering stopped on a
+# Setup repair resizes and swaps cells only, with a margin over the flow's
+# goal of +10 ps in sign-off: at 5 ps run 24 signed off at +1.0 ps
+# (sf_ready into sf_data[96]_reg). Its rebuffering stopped on a
 # net whose global route it could not rebuild (RSZ-0074 on
 # u_feeder.vector_last[8]_reg/QN in run 17, with the stored routes and with
 # fresh ones), and repair without global routes crashed.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_gate_cloning
 
 # Slow nets
 # repair_design stops on this database (run 11), so the buffer or inverter
