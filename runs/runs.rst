@@ -69,4 +69,11 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 23  unit     placed      -215.2     -22,970   +18.7                                    r23_unit_clock_plan
 23  unit     clock tree  -36.0      -434      +3.8                                     r23_unit_clock_plan
 23  unit     global rt.  -69.4      -371      +13.6      0                             r23_unit_clock_plan
+24  tile     global rt.  +13.8      0         +15.0      0                             r24_head_clean_build
+24  tile     sign-off    +19.1      0         +11.1      0          0     4,768        r24_head_clean_build
+24  tile     Vt ECO      +10.0      0         +11.1      0          0     4,768        r24_head_clean_build
+24  unit     clock tree  +14.9      0         +4.6                                     r24_head_clean_build
+24  unit     global rt.  +2.9       0         +12.9      0                             r24_head_clean_build
+24  unit     ECO route   +7.7       0         +0.8       0          0                  r24_head_clean_build
+24  unit     sign-off    +1.0       0         +1.2       0          0     3,635        r24_head_clean_build
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

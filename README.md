@@ -25,8 +25,13 @@ top's own cells in blue. `make pictures` draws it, the routed tile
 release 1.1 (a clock distribution that the unit's clock stage builds by
 plan, a faster tile clock tree, the flow's own timing targets, views that
 the chip can time against, and a placement that does not depend on the
-checkout's path), which has been built only in part so far (see Toward
-release 1.1 below). No `make signoff` has run on it. **Release 1.0 is
+checkout's path). Run 24 built it from a clean checkout with `make
+signoff` (commits `939e541` to `68d3bb3`): the tile and the recovered tile
+pass every sign-off item but the comparison with the committed views, and
+the unit failed equivalence, a clock-pin edge, two output edges and the
+flow's setup and hold goals. The fixes for those are on main (commits
+`e1170b2` to `1ce9867`) and were run only in part (see Toward release 1.1
+below). **Release 1.0 is
 commit `2aef75d`** and still builds from that commit: run 22 rebuilt
 `9a3f290` (release 1.0's flow, with later documents only) on another
 machine and got the tile's sign-off figures of run 14 and the unit's of the
@@ -140,7 +145,43 @@ and what each part has been run to:
 | Unit: setup SS / hold FF at global route | +0.3 / -18.4 ps | -5.2 / +18.0 ps | 23 trials | before the ECO |
 | Placement against the checkout's path | mirrors 8,097 or 8,098 cells | routed tile DEF the same at both lengths | 22 | tile through route |
 
-Run 23 then built the merged work from a clean checkout of commit
+Run 24 (`runs/r24_head_clean_build.rst`) is the first `make -j3 THREADS=4
+RECORD=--record signoff` of the head from a clean checkout. It started at
+`939e541` and was brought forward to `68d3bb3` while it ran, each time
+before make reached a stage whose inputs the new commits change, after
+three stops: the pending list's reasons for the recovered levels were too
+short for sign-off, the tree builder's latency buffers for hclk could not
+be legalized on a tile's edge, and the view generator stopped on the
+unit's clk pin. Its figures:
+
+| Figure | Release 1.0 (run 20, or run 22 where named) | Run 24 | Source |
+|---|---|---|---|
+| Tile setup SS / hold FF, closed | +8.5 / +6.3 ps | +19.1 / +11.1 ps | sign-off |
+| Tile setup SS / hold FF, recovered | +8.5 / +6.3 ps | +10.0 / +11.1 ps | sign-off |
+| Tile clock skew; port skew SS; clock-pin edge TT | 45.7; 30.8; 32.8 ps | 18.9; 7.9; 30.4 ps | sign-off |
+| Tile clock tree power, TT workload | 3.41 mW (run 22) | 2.65 mW | sign-off |
+| Tile power, TT workload, closed / recovered | 13.85 / 13.59 mW | 13.07 / 12.81 mW | sign-off |
+| Tile leakage, recovered | 8.99 uW | 9.8 uW | sign-off |
+| Unit setup SS / hold FF, closed | +22.2 / +8.3 ps | +1.0 / +1.2 ps | sign-off, under the goals |
+| Unit port skew SS / TT / FF | 39.5 / 29.8 / 24.3 ps | 31.8 / 28.7 / 26.6 ps | sign-off |
+| Unit clock-pin edge TT | 59.5 ps | 109.6 ps (`hrdata[18]_reg`) | sign-off, over 54 |
+| Unit clock tree power, TT workload | 3.29 mW (run 22) | 3.43 mW | sign-off |
+| Unit power, TT workload, closed / recovered | 189.9 / 187.7 mW | 183.7 / 181.5 mW | sign-off |
+| Port registers' mean at SS | 786.5 ps | 594.9 ps | `checks/clock_tree.tcl` |
+| Latest register SS / TT / FF | 886.7 ps / - / - | 629.4 / 476.2 / 390.1 ps | `checks/clock_tree.tcl` |
+| Tiles' pins SS | within 24.7 ps | 360.8 to 363.8 ps | `checks/clock_tree.tcl` |
+| Edge at a tile's clock pin SS / TT / FF | | 27.4 / 19.7 / 16.2 ps | `checks/clock_tree.tcl` |
+
+The unit's misses were the clock stage hanging 106 gated port registers on
+the ungated port branches (equivalence), a leaf 81 um from the AHB read
+data registers (the 109.6 ps edge), scan outputs driven over 330 um of
+wire (1.02 ns at `scan_out[9]`), and an ECO setup margin of 5 ps and a hold
+stage that left input-port paths alone (the goals). Main now keeps port
+registers behind their gates, splits far loads in the clock stage, repeats
+far outputs in the ECO, repairs setup with a 15 ps margin and mends
+input-port hold paths in the hold stage.
+
+Run 23 built the merged work from a clean checkout of commit
 `9cc0da8`, before the new views, the 290 ps edge limit and the goals were
 merged. The tile signed
 off (figures above). The unit, with its clock pin on the spine's middle
@@ -228,21 +269,21 @@ Release 1.0 has nothing pending at sign-off. On the head, which is not
 signed off, these stay open (`signoff/pending` lists those that sign-off
 or a project check fails, with their figures):
 
-- No `make signoff` from a clean checkout has run on the head, so neither
-  level is signed off with the new clock trees, the flow's targets as
-  sign-off goals and limits, or the new views, and release 1.1 is not
-  named.
-- The unit's port registers' mean at SS was 649.1 ps on placement
-  estimates in the trials (target 600 ps), before the clock pin moved to
-  the spine's middle line. The
-  new insertion targets of the specification's clock tree table are not
-  derived yet, and the clock tree's power at TT was read only for release
-  1.0's tile (3.41 mW, run 22).
-- The tile's clock pin model (BUFx6f) was chosen from the pin buffer's own
-  figures; the edge and spread on the routed unit, and the comparison of
-  flat timing against the tile alone within 2 ps, were not run. The tile
-  alone reads paths that part at the pin 3 to 4 ps worse than flat timing
-  is expected to.
+- Run 24's unit fails sign-off (equivalence, the clock-pin edge at TT, two
+  output edges, and the setup and hold goals). The fixes on main (commits
+  `e1170b2` to `1ce9867`) were run through the clock stage on run 24's
+  placement, and not yet in a `make signoff` from a clean checkout, so
+  neither level is signed off on the head and release 1.1 is not named.
+- The port registers' mean at SS came out at 594.9 ps in run 24 (target
+  600 ps). New insertion targets for the specification's clock tree table
+  are not derived yet; run 24's record has the routed figures at each
+  corner. The clock tree's power at TT on the workload fell from 3.41 to
+  2.65 mW in the tile and rose from 3.29 to 3.43 mW in the unit.
+- The tile's clock pin model (BUFx6f) gives 30.4 to 35.7 ps at SS and 15.6
+  to 17.3 ps at FF on the tile's clk in the tile's sign-off; the routed unit
+  gives 27.4 and 16.2 ps at the tiles' pins, read with the tiles' views.
+  The edge flat, with the tile's wire inside, and the comparison of flat
+  timing against the tile alone within 2 ps were not run.
 - The view check fails on release 1.0's build: the tiles' views in the
   unit and the unit flat differ by up to 226 ps on `u_tile_7/bc_data[99]`.
   The flat reading seems to drop the tile's side of each net that crosses
