@@ -657,6 +657,30 @@ come before the release's clean run.
 Where the findings stand
 ------------------------
 
+Run 24 built the head from a clean checkout and signed it off. It settled
+or moved these findings:
+
+- N3: on the routed unit the ``hclk`` tree gave a 109.6 ps clock edge at TT
+  at ``hrdata[18]_reg`` (40 pins over 54 ps), a leaf 81 um below registers
+  in the west channel. The clock stage now gives every register more than
+  60 um from its leaf a buffer of its own, and builds ``hclk`` below a root
+  buffer in the spine. Not yet routed.
+- N5: the port registers' mean at SS was 594.9 ps on the routed unit
+  (``checks/clock_tree.tcl``), under the 600 ps aimed at, with the tiles'
+  pins at 360.8 to 363.8 ps. The part budgets are in run 24's record, not
+  yet in the specification.
+- N9: the routed unit gives 27.4 ps at SS and 16.2 ps at FF at the tiles'
+  clock pins with the views; the tile's BUFx6f model gives 30.4 to 35.7 and
+  15.6 to 17.3 ps. The flat comparison was not run.
+- N10: the repair ECO and the hold stage counted from registers within
+  0.5 ps of the mean at both corners, and sign-off's setup and hold matched
+  the hold stage's within 0.4 ps. The hold stage now mends input-port paths
+  when that holds.
+- A finding that the review missed: the clock stage hung gated port
+  registers on the ungated port branches, and sign-off's equivalence check
+  failed on 106 registers while the bench on the netlists passed. Port
+  registers now stay behind their gates.
+
 After runs 21 to 23 and the merge of the work on main:
 
 - N2, N3: every clock gate's output and the ``hclk`` pin are listed for
