@@ -673,9 +673,13 @@ or moved these findings:
   clock pins with the views; the tile's BUFx6f model gives 30.4 to 35.7 and
   15.6 to 17.3 ps. The flat comparison was not run.
 - N10: the repair ECO and the hold stage counted from registers within
-  0.5 ps of the mean at both corners, and sign-off's setup and hold matched
-  the hold stage's within 0.4 ps. The hold stage now mends input-port paths
-  when that holds.
+  0.5 ps of the mean at both corners. Sign-off's hold at FF came within
+  0.4 ps of the hold stage's (+1.2 against +0.8 ps), but its setup at SS
+  came out 6.7 ps under it (+1.0 against +7.7 ps, on ``sf_ready``), and the
+  final stage's summary, whose session picked
+  ``u_feeder.vector_last[3]_reg``, read +23.3 and -1.7 ps. The hold stage
+  now mends input-port paths when its reference stands within 2 ps of the
+  mean. Open.
 - A finding that the review missed: the clock stage hung gated port
   registers on the ungated port branches, and sign-off's equivalence check
   failed on 106 registers while the bench on the netlists passed. Port
