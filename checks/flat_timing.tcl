@@ -83,45 +83,8 @@ if {[info exists ::env(FLAT_MODE)]} {
         link_design ewu
 
         # Parasitics
-        read_spef $top_spef
-        set tiles [get_cells -filter "ref_name == ewu_tile" *]
-        if {[llength $tiles] != 8} {
-            error "[llength $tiles] instances of ewu_tile, 8 expected"
-        }
-        foreach tile $tiles {
-            read_spef -path [get_full_name $tile] $tile_spef
-        }
-
-        # A SPEF read under the wrong instance path leaves its nets without
-        # parasitics, which only makes the slack look better. Drivers of
-        # nets with no load (the tree's dummy loads, unread macro outputs and
-        # ports) have none either, and are left out.
-        sta::redirect_string_begin
-        report_parasitic_annotation -report_unannotated
-        set annotation [sta::redirect_string_end]
-        set unannotated 0
-        foreach line [split $annotation \n] {
-            set name [string trim $line]
-            if {$name eq "" || [string match Found* $name]} continue
-            if {[set pin [get_pins -quiet $name]] ne ""} {
-                set net [get_nets -quiet -of_objects $pin]
-            } elseif {[get_ports -quiet $name] ne ""} {
-                set net [get_nets -quiet $name]
-            } else {
-                error "unannotated driver $name not found"
-            }
-            if {$net eq ""} continue
-            set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-            incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-            if {$loads > 0} {
-                puts "no parasitics: $name"
-                incr unannotated
-            }
-        }
-        puts "$unannotated loaded drivers have no parasitics"
-        if {$unannotated > 0} {
-            error "$unannotated loaded drivers have no parasitics"
-        }
+        read_flat_parasitics $top_spef $tile_spef
+        check_flat_annotation
 
         # The port budgets in the SDC follow the propagated clock arrival
         # at the unit's reference registers

@@ -1,7 +1,7 @@
 # Shared set-up of the project's STA checks (checks/flat_timing.tcl,
 # checks/clock_tree.tcl and checks/view_timing.tcl): one corner's libraries,
-# the unit with the tiles' Liberty views, and the unit's SDC with its
-# reference registers named
+# the unit with the tiles' Liberty views, the unit's and tiles' parasitics
+# flat, and the unit's SDC with its reference registers named
 
 # Files of the final build, or others named in the environment for a trial
 proc view {variable default} {
@@ -36,6 +36,81 @@ proc read_unit_with_views {corner tile_views netlist spef {kit build/kit}} {
     read_verilog $netlist
     link_design ewu
     read_spef $spef
+}
+
+# The unit's parasitics, then each tile's under its instance. OpenSTA joins
+# a tile's port net to the unit's net at the tile pin only in this order and
+# only once: the unit's SPEF read again replaces each such net with the
+# unit's side alone, and a tile's read again adds its wires a second time.
+proc read_flat_parasitics {top_spef tile_spef} {
+    read_spef $top_spef
+    set tiles [get_cells -filter "ref_name == ewu_tile" *]
+    if {[llength $tiles] != 8} {
+        error "[llength $tiles] instances of ewu_tile, 8 expected"
+    }
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $tile_spef
+    }
+}
+
+# Loaded drivers without parasitics, or whose parasitics miss some of their
+# loads (a SPEF read under the wrong instance path, a port net missing from
+# a tile's SPEF, or the unit's SPEF read after the tiles'). Either only
+# makes the slack look better. Drivers of nets with no load (the tree's
+# dummy loads, unread macro outputs and ports) have none, and are left out.
+proc check_flat_annotation {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set section ""
+    set unannotated 0
+    set partial 0
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+            set section none
+            continue
+        }
+        if {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+            set section partial
+            continue
+        }
+        if {$line eq ""} continue
+        if {$section eq "partial"} {
+            if {[regexp {^  (\S+)$} $line -> load]} {
+                puts "  load outside its parasitics: $load"
+            } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+                puts "parasitics miss loads: $driver"
+                incr partial
+            } else {
+                error "unparsed annotation line '$line'"
+            }
+            continue
+        }
+        if {$section ne "none" || ![regexp {^ (\S+)$} $line -> name]} {
+            error "unparsed annotation line '$line'"
+        }
+        if {[set pin [get_pins -quiet $name]] ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
+            error "unannotated driver $name not found"
+        }
+        if {$net in {"" NULL}} continue
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {$loads > 0} {
+            puts "no parasitics: $name"
+            incr unannotated
+        }
+    }
+    if {$section eq ""} {
+        error "no annotation report"
+    }
+    puts "$unannotated loaded drivers have no parasitics, $partial miss some loads"
+    if {$unannotated > 0 || $partial > 0} {
+        error "$unannotated loaded drivers have no parasitics, $partial miss some loads"
+    }
 }
 
 # Copy of a mode's SDC, and of the port budgets that it sources, with the

@@ -180,14 +180,11 @@ if {[info exists ::env(VIEW_SESSION)]} {
                 read_verilog $tile_netlist
                 read_verilog $top_netlist
                 link_design ewu
-                read_spef $top_spef
-                foreach tile [get_cells -filter "ref_name == ewu_tile" *] {
-                    read_spef -path [get_full_name $tile] $tile_spef
-                }
+                read_flat_parasitics $top_spef $tile_spef
                 set ::clock_tree_built 1
                 read_sdc $sdc
                 set_propagated_clock [all_clocks]
-                reread_parasitics $top_spef
+                check_flat_annotation
                 report_tile_pins 1
             }
             netlist {
