@@ -196,7 +196,8 @@ if {[catch {
     fail_to_run $message
 }
 
-# Self-test on a copy of the functional SDC with the core clock at 300 ps
+# Self-test on a copy of the functional SDC with the core clock at 300 ps,
+# then on a copy of the tile's SPEF without the port net of bc_clear
 if {$selftest} {
     set scratch $work/selftest
     file mkdir $scratch
@@ -220,6 +221,40 @@ if {$selftest} {
     set caught [expr {$setup_wns < $target}]
     puts [format "CHECK %s_fault %s flat_setup_ns_func_ss=%.3f flat_hold_ns_func_ss=%.3f" $name \
               [expr {$caught || $hold_wns < $target ? "FAIL" : "PASS"}] $setup_wns $hold_wns]
+    unset ::env(FLAT_SDC)
+
+    set input [open $tile_spef]
+    set text [read $input]
+    close $input
+    set port [string first "\n*P bc_clear " $text]
+    set start [string last "\n*D_NET " $text $port]
+    set end [string first "\n*END\n" $text $port]
+    if {$port < 0 || $start < 0 || $end < 0} {
+        fail_to_run "no port net of bc_clear in $tile_spef"
+    }
+    file mkdir $scratch/spef
+    set copy $scratch/spef/[file tail $tile_spef]
+    set output [open $copy w]
+    puts -nonewline $output [string replace $text $start [expr {$end + 4}]]
+    close $output
+    unset text
+    puts "fault: port net of bc_clear left out of $copy"
+
+    set ::env(FLAT_TILE_SPEF) $copy
+    set missing ""
+    if {[catch {run_sessions {func ss} $scratch/spef} message]} {
+        if {[file exists $scratch/spef/func_ss.log]} {
+            set input [open $scratch/spef/func_ss.log]
+            regexp -line {^(\d+) loaded drivers have no parasitics, (\d+) miss some loads$} [read $input] -> unannotated missing
+            close $input
+        }
+        puts "CHECK ${name}_spef_fault FAIL not run: $message"
+    } else {
+        puts "CHECK ${name}_spef_fault PASS"
+    }
+    set caught_spef [expr {$missing ne "" && $missing > 0}]
+    puts "drivers missing loads with the broken SPEF: [expr {$missing eq "" ? "none reported" : $missing}]"
+    set caught [expr {$caught && $caught_spef}]
     puts "SELFTEST $name [expr {$caught ? "PASS" : "FAIL"}]"
     exit [expr {$caught ? 0 : 1}]
 }
