@@ -220,13 +220,28 @@ no table can hold that: the unit's AHB inputs, whose nets run from the
 north pins to the slave at the west end, read up to 16 ps apart between
 view and netlist with a ``BUFx2_ASAP7_75t_R`` at the pin at SS, while they
 agree within 5 ps at the views' slowest and sharpest ramps (baseline build
-of ``9a3f290``). Flat, OpenSTA annotates a net that crosses a tile pin
-with the unit's SPEF alone, so the tile's loads on it and its wire inside
-go uncounted: the driver of ``u_tile_0``'s ``bc_clear`` sees 21.5 fF flat
-and 34.2 fF with the views, and the tile's clock-pin buffer 1.6 fF flat and
-7.3 fF with the views. Flat timing read that way, ``checks/flat_timing.tcl``
-included, is optimistic on every net that crosses a tile pin, and the
-comparison through the tile pins fails until the flat session counts them.
+of ``9a3f290``).
+
+Flat, OpenSTA joins the two sides of a net that crosses a tile pin when
+the unit's SPEF is read first and each tile's SPEF after it, under the
+tile's instance. Read in another order it does not: the unit's SPEF read
+again after the tiles' replaces each such net with the unit's side alone,
+and a tile's SPEF read twice adds its wires twice. Both flat sessions read
+the parasitics once in that order, and a loaded driver whose parasitics
+miss any of its loads fails them. On the release build of ``939e541`` the
+driver of ``u_tile_0``'s ``bc_clear`` sees 8.0 to 8.3 fF flat and with the
+views alike, and 3.9 fF with the unit's SPEF read again, as the view
+check's flat session did until then. The flat timing check always read
+them in the right order, and its figures did not change.
+
+Through the tile pins, the views then time every pin about 5 ps apart
+from flat at SS (4 ps at FF), as if the tiles' registers were clocked that
+much earlier with the views: input setup slack is lower, input hold and
+output setup slack higher. Flat, the clock edge reaches the tile's root
+buffer at 346.9 ps with a 35.5 ps edge at SS, and with the views it reaches
+the tile pin at 342.7 ps with 26.8 ps. The ``scan_in`` and ``rst_n`` pins
+differ by up to 24 ps. Both keep the comparison through the tile pins
+over its 5 ps.
 
 Power
 =====

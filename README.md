@@ -243,15 +243,17 @@ or a project check fails, with their figures):
   flat timing against the tile alone within 2 ps, were not run. The tile
   alone reads paths that part at the pin 3 to 4 ps worse than flat timing
   is expected to.
-- The view check fails on release 1.0's build: the tiles' views in the
-  unit and the unit flat differ by up to 226 ps on `u_tile_7/bc_data[99]`.
-  The flat reading seems to drop the tile's side of each net that crosses
-  a tile pin (21.5 fF flat against 34.2 fF with the views on
-  `u_tile_0/bc_clear`), which would make `checks/flat_timing.tcl`
-  optimistic on those nets too; merging the tiles' port-net parasitics
-  into the unit's nets was not written. With a BUFx2 at the unit's pins,
-  its view reads the AHB inputs and `sf_ready` up to 16 ps off, since a
-  long net inside the unit is one capacitance to the level above.
+- The view check fails on the release build of `939e541`. Its flat
+  session read the unit's SPEF again after the tiles', which dropped the
+  tile's side of every net that crosses a tile pin (226 ps apart on
+  `u_tile_7/bc_data[99]` on release 1.0's build). Read once, unit first,
+  the tiles' views and the unit flat differ by up to 22.3 ps at SS and
+  17.3 ps at FF, on `scan_in` and `rst_n`, and every other tile pin about
+  5 ps apart, as if the views clocked the tiles' registers that much
+  earlier. The flat timing check read the parasitics that way all along.
+  With a BUFx2 at the unit's pins, its view reads the AHB inputs up to
+  33 ps off at SS, since a long net inside the unit is one capacitance to
+  the level above.
 - The committed views (`views/`) are release 1.0's tile, written by the new
   generator; the head's views are not committed, so the `rebuilt` checks
   of all four configurations fail until `make handoff` runs on the
