@@ -83,45 +83,8 @@ if {[info exists ::env(FLAT_MODE)]} {
         link_design ewu
 
         # Parasitics
-        read_spef $top_spef
-        set tiles [get_cells -filter "ref_name == ewu_tile" *]
-        if {[llength $tiles] != 8} {
-            error "[llength $tiles] instances of ewu_tile, 8 expected"
-        }
-        foreach tile $tiles {
-            read_spef -path [get_full_name $tile] $tile_spef
-        }
-
-        # A SPEF read under the wrong instance path leaves its nets without
-        # parasitics, which only makes the slack look better. Drivers of
-        # nets with no load (the tree's dummy loads, unread macro outputs and
-        # ports) have none either, and are left out.
-        sta::redirect_string_begin
-        report_parasitic_annotation -report_unannotated
-        set annotation [sta::redirect_string_end]
-        set unannotated 0
-        foreach line [split $annotation \n] {
-            set name [string trim $line]
-            if {$name eq "" || [string match Found* $name]} continue
-            if {[set pin [get_pins -quiet $name]] ne ""} {
-                set net [get_nets -quiet -of_objects $pin]
-            } elseif {[get_ports -quiet $name] ne ""} {
-                set net [get_nets -quiet $name]
-            } else {
-                error "unannotated driver $name not found"
-            }
-            if {$net eq ""} continue
-            set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-            incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-            if {$loads > 0} {
-                puts "no parasitics: $name"
-                incr unannotated
-            }
-        }
-        puts "$unannotated loaded drivers have no parasitics"
-        if {$unannotated > 0} {
-            error "$unannotated loaded drivers have no parasitics"
-        }
+        read_flat_parasitics $top_spef $tile_spef
+        check_flat_annotation
 
         # The port budgets in the SDC follow the propagated clock arrival
         # at the unit's reference registers
@@ -233,7 +196,8 @@ if {[catch {
     fail_to_run $message
 }
 
-# Self-test on a copy of the functional SDC with the core clock at 300 ps
+# Self-test on a copy of the functional SDC with the core clock at 300 ps,
+# then on a copy of the tile's SPEF without the port net of bc_clear
 if {$selftest} {
     set scratch $work/selftest
     file mkdir $scratch
@@ -257,6 +221,40 @@ if {$selftest} {
     set caught [expr {$setup_wns < $target}]
     puts [format "CHECK %s_fault %s flat_setup_ns_func_ss=%.3f flat_hold_ns_func_ss=%.3f" $name \
               [expr {$caught || $hold_wns < $target ? "FAIL" : "PASS"}] $setup_wns $hold_wns]
+    unset ::env(FLAT_SDC)
+
+    set input [open $tile_spef]
+    set text [read $input]
+    close $input
+    set port [string first "\n*P bc_clear " $text]
+    set start [string last "\n*D_NET " $text $port]
+    set end [string first "\n*END\n" $text $port]
+    if {$port < 0 || $start < 0 || $end < 0} {
+        fail_to_run "no port net of bc_clear in $tile_spef"
+    }
+    file mkdir $scratch/spef
+    set copy $scratch/spef/[file tail $tile_spef]
+    set output [open $copy w]
+    puts -nonewline $output [string replace $text $start [expr {$end + 4}]]
+    close $output
+    unset text
+    puts "fault: port net of bc_clear left out of $copy"
+
+    set ::env(FLAT_TILE_SPEF) $copy
+    set missing ""
+    if {[catch {run_sessions {func ss} $scratch/spef} message]} {
+        if {[file exists $scratch/spef/func_ss.log]} {
+            set input [open $scratch/spef/func_ss.log]
+            regexp -line {^(\d+) loaded drivers have no parasitics, (\d+) miss some loads$} [read $input] -> unannotated missing
+            close $input
+        }
+        puts "CHECK ${name}_spef_fault FAIL not run: $message"
+    } else {
+        puts "CHECK ${name}_spef_fault PASS"
+    }
+    set caught_spef [expr {$missing ne "" && $missing > 0}]
+    puts "drivers missing loads with the broken SPEF: [expr {$missing eq "" ? "none reported" : $missing}]"
+    set caught [expr {$caught && $caught_spef}]
     puts "SELFTEST $name [expr {$caught ? "PASS" : "FAIL"}]"
     exit [expr {$caught ? 0 : 1}]
 }
