@@ -223,3 +223,27 @@ Latest register, SS            886.7 ps        629.4 ps
 
 The unit's clock power rose by 0.14 mW with the planned structure and its
 links, although its insertion fell by a quarter.
+
+Project checks
+==============
+
+``make signoff`` stopped at the unit's sign-off, so ``make checks
+check-tile check-top`` ran afterwards in the same folder, with the checks
+of ``726e806``:
+
+- Passed: latency, slot counts, the four-state reset on RTL and netlists,
+  the reset and job-end cycles, the reset copies, the Vt mix (tile 1.1%
+  SLVT and 92.0% RVT, 9.27 uW; unit 0.7% and 96.4%, 6.03 uW), scan shift
+  through every chain of both levels, the clock tree (figures above),
+  ``checks/clock_frozen.tcl`` on the closed and recovered unit (614 clock
+  nets and their drivers unchanged from the detailed route), and the
+  floorplan checks of both levels.
+- Failed: flat timing, closed and recovered, at +5 ps of setup at SS and
+  +1 ps of hold at FF in func mode, against the flow's +10 ps, on the
+  paths of the unit's own misses of the goals; and the view check, whose
+  flat session read the unit's SPEF again after the tiles' and so dropped
+  the tile's side of every net that crosses a tile pin (136 ps apart at
+  SS). Reading the parasitics once, unit first (``c38ef21``), the tiles'
+  views and the unit flat came within 22.3 ps at SS and 17.3 ps at FF, on
+  ``scan_in`` and ``rst_n``, with every other tile pin about 5 ps apart,
+  and the unit's view read the AHB inputs up to 33 ps off at SS.
