@@ -76,4 +76,6 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 24  unit     global rt.  +2.9       0         +12.9      0                             r24_head_clean_build
 24  unit     ECO route   +7.7       0         +0.8       0          0                  r24_head_clean_build
 24  unit     sign-off    +1.0       0         +1.2       0          0     3,635        r24_head_clean_build
+25  unit     clock tree  +10.0      0         +4.5                                     r25_unit_clock_fixes
+25  unit     global rt.  +0.5       0         +16.9      0                             r25_unit_clock_fixes
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

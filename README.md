@@ -181,6 +181,12 @@ registers behind their gates, splits far loads in the clock stage, repeats
 far outputs in the ECO, repairs setup with a 15 ps margin and mends
 input-port hold paths in the hold stage.
 
+Run 25 (`runs/r25_unit_clock_fixes.rst`) tried those fixes on run 24's
+placed unit in a scratch build. The clock stage kept every port register
+behind its gate and gave the port registers 579.5 to 633.5 ps at SS on
+placement estimates (mean 606.2 ps), and global routing ended at +0.5 ps
+of setup at SS and +16.9 ps of hold at FF with no overflow.
+
 Run 23 built the merged work from a clean checkout of commit
 `9cc0da8`, before the new views, the 290 ps edge limit and the goals were
 merged. The tile signed
