@@ -46,17 +46,18 @@ proc setup_slack {pin} {
 # Endpoints within the margin
 # In a session with both corners the port budgets count from a reference
 # register picked once for both, which can misread hold at FF, so paths
-# from input ports are taken only when that register stands within 2 ps of
-# the mean at every corner. Left out, they had only the repair ECO's delay
+# from input ports are taken only when that register stands within 3 ps of
+# the mean at every corner, so that the margin less that offset still keeps
+# the flow's goal of 5 ps. Left out, they had only the repair ECO's delay
 # buffers, read at 30.7 ps at FF before its second route, and sign-off read
 # 1.2 ps after it (run 24, hwdata[21] into u_control.request_wdata[21]_reg).
 set reference_near 1
 foreach key [array names ::reference_offset] {
-    if {abs($::reference_offset($key)) > 2.0} {
+    if {abs($::reference_offset($key)) > $hold_margin - 5.0} {
         set reference_near 0
     }
 }
-puts "hold eco: paths from input ports [expr {$reference_near ? "taken" : "left out, the reference register is over 2 ps from the mean"}]"
+puts "hold eco: paths from input ports [expr {$reference_near ? "taken" : "left out, the reference register is over [expr {$hold_margin - 5.0}] ps from the mean"}]"
 set endpoints {}
 foreach corner {ss ff} {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
