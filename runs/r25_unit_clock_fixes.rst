@@ -39,3 +39,49 @@ reset capture register about 60 ps late. The last try's log::
 
 Twelve far-load buffers were added, nine of them for AHB registers in the
 west channel.
+
+Routed
+======
+
+The unit went on from that clock stage through every layout stage with
+the ECO and hold stage of ``a5875ba``::
+
+    route: 0 violations
+    eco start ss: setup WNS 14.2 ps, hold WNS 5.4 ps; ff hold WNS 5.0 ps
+    eco: 4 repeaters from output870 to scan_out[0]
+    eco: 3 repeaters from scan_output_8 to scan_out[8]
+    eco: 4 repeaters from scan_output_9 to scan_out[9]
+    eco: 370 cells added, resized or moved; 27754 nets routed again
+    hold eco start ss: setup WNS 19.7 ps, hold WNS 28.3 ps; ff hold WNS 14.9 ps
+    hold eco: paths from input ports taken
+    hold eco: 0 endpoints within 8.0 ps
+    final: ss setup WNS 19.7 ps, hold WNS 28.3 ps; ff hold WNS 14.9 ps
+
+Sign-off was run on the closed unit for the groups that run 24 failed
+(``--only equiv,clocks,electrical,slack,goals``), and
+``checks/clock_tree.tcl`` on its final netlist and SPEF:
+
+============================== ================== ==================
+Figure                         Run 24             Run 25
+============================== ================== ==================
+Setup SS, sign-off             +1.0 ps            +19.7 ps
+Hold FF, sign-off              +1.2 ps            +14.9 ps
+Clock-pin edge TT              109.6 ps, 40 over  54.9 ps, 8 over
+Output edges                   1.019 ns           all within 0.29 ns
+Port skew SS / TT / FF (clk)   31.8 / 28.7 / 26.6 28.0 / 28.3 / 26.7
+Port registers' mean, SS       594.9 ps           605.5 ps
+Tiles' pins, SS                360.8-363.8 ps     363.9-376.7 ps
+Latest register, SS            629.4 ps           650.9 ps
+============================== ================== ==================
+
+``electrical`` and ``slack`` passed, and the setup and hold goals with
+them. ``clocks`` still failed::
+
+    fail slew/func/TT: 54.904 ps (at most 54), u_control.request_address[7]_reg/CLK; 8 of 3915 pins over
+
+and ``checks/clock_tree.tcl`` failed on the port registers' mean, 5.5 ps
+over the 600 ps aimed at, with the reset capture register the latest at
+630.1 ps. The first sign-off run could not judge equivalence, since the
+scratch build held no synthesized netlist; it was run again on run 24's
+(the same synthesis). The unit's own cells, the rest of sign-off, the Vt
+recovery and the views were not run on this build.

@@ -78,4 +78,7 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 24  unit     sign-off    +1.0       0         +1.2       0          0     3,635        r24_head_clean_build
 25  unit     clock tree  +10.0      0         +4.5                                     r25_unit_clock_fixes
 25  unit     global rt.  +0.5       0         +16.9      0                             r25_unit_clock_fixes
+25  unit     ECO route   +14.2      0         +5.0       0          0                  r25_unit_clock_fixes
+25  unit     hold ECO    +19.7      0         +14.9      0          0                  r25_unit_clock_fixes
+25  unit     sign-off    +19.7      0         +14.9      0          0                  r25_unit_clock_fixes
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================
