@@ -80,5 +80,5 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 25  unit     global rt.  +0.5       0         +16.9      0                             r25_unit_clock_fixes
 25  unit     ECO route   +14.2      0         +5.0       0          0                  r25_unit_clock_fixes
 25  unit     hold ECO    +19.7      0         +14.9      0          0                  r25_unit_clock_fixes
-25  unit     sign-off    +19.7      0         +14.9      0          0                  r25_unit_clock_fixes
+25  unit     timing only +19.7      0         +14.9      0          0                  r25_unit_clock_fixes
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

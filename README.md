@@ -30,8 +30,8 @@ signoff` (commits `939e541` to `68d3bb3`): the tile and the recovered tile
 pass every sign-off item but the comparison with the committed views, and
 the unit failed equivalence, a clock-pin edge, two output edges and the
 flow's setup and hold goals. The fixes for those are on main (commits
-`e1170b2` to `1ce9867`) and were run only in part (see Toward release 1.1
-below). **Release 1.0 is
+`e1170b2` to `a5875ba`) and were run in part in run 25 (see Toward
+release 1.1 below). **Release 1.0 is
 commit `2aef75d`** and still builds from that commit: run 22 rebuilt
 `9a3f290` (release 1.0's flow, with later documents only) on another
 machine and got the tile's sign-off figures of run 14 and the unit's of the
