@@ -664,7 +664,8 @@ or moved these findings:
   at ``hrdata[18]_reg`` (40 pins over 54 ps), a leaf 81 um below registers
   in the west channel. The clock stage now gives every register more than
   60 um from its leaf a buffer of its own, and builds ``hclk`` below a root
-  buffer in the spine. Not yet routed.
+  buffer in the spine. Run 25 routed it: 54.9 ps at TT at
+  ``u_control.request_address[7]_reg``, 8 pins over. Open.
 - N5: the port registers' mean at SS was 594.9 ps on the routed unit
   (``checks/clock_tree.tcl``), under the 600 ps aimed at, with the tiles'
   pins at 360.8 to 363.8 ps. The part budgets are in run 24's record, not
@@ -683,7 +684,7 @@ or moved these findings:
 - A finding that the review missed: the clock stage hung gated port
   registers on the ungated port branches, and sign-off's equivalence check
   failed on 106 registers while the bench on the netlists passed. Port
-  registers now stay behind their gates.
+  registers now stay behind their gates (run 25).
 
 After runs 21 to 23 and the merge of the work on main:
 
