@@ -83,5 +83,6 @@ and ``checks/clock_tree.tcl`` failed on the port registers' mean, 5.5 ps
 over the 600 ps aimed at, with the reset capture register the latest at
 630.1 ps. The first sign-off run could not judge equivalence, since the
 scratch build held no synthesized netlist; it was run again on run 24's
-(the same synthesis). The unit's own cells, the rest of sign-off, the Vt
-recovery and the views were not run on this build.
+(the same synthesis), where it passed (``PASS equiv 6 of 6 items``, the
+copied clock gates included). The rest of sign-off, the Vt recovery and
+the views were not run on this build.

@@ -186,8 +186,8 @@ placed unit in a scratch build. The clock stage kept every port register
 behind its gate and gave the port registers 579.5 to 633.5 ps at SS on
 placement estimates (mean 606.2 ps), and global routing ended at +0.5 ps
 of setup at SS and +16.9 ps of hold at FF with no overflow. Routed, with
-the new ECO and hold stage, sign-off's timing groups on the closed unit
-gave setup +19.7 ps at SS and hold +14.9 ps at FF (goals met), port skew
+the new ECO and hold stage, the closed unit passed sign-off's equivalence
+check, and its timing groups gave setup +19.7 ps at SS and hold +14.9 ps at FF (goals met), port skew
 28.0, 28.3 and 26.7 ps at SS, TT and FF, every output edge within 0.29 ns,
 and a clock-pin edge of 54.9 ps at TT on 8 AHB registers, 0.9 ps over the
 limit. The port registers' mean came out at 605.5 ps at SS, 5.5 ps over
@@ -287,6 +287,7 @@ or a project check fails, with their figures):
   `e1170b2` to `a5875ba`) were run on run 24's placement in run 25, which
   met the timing goals and the output edges but left the clock-pin edge at
   54.9 ps at TT (limit 54) and the port registers' mean at 605.5 ps at SS
+  (equivalence passed)
   (aim 600). No `make signoff` from a clean checkout has run on them, so
   neither level is signed off on the head and release 1.1 is not named.
 - The port registers' mean at SS came out at 594.9 ps in run 24 (target
