@@ -285,10 +285,9 @@ or a project check fails, with their figures):
 - Run 24's unit fails sign-off (equivalence, the clock-pin edge at TT, two
   output edges, and the setup and hold goals). The fixes on main (commits
   `e1170b2` to `a5875ba`) were run on run 24's placement in run 25, which
-  met the timing goals and the output edges but left the clock-pin edge at
-  54.9 ps at TT (limit 54) and the port registers' mean at 605.5 ps at SS
-  (equivalence passed)
-  (aim 600). No `make signoff` from a clean checkout has run on them, so
+  passed equivalence and met the timing goals and the output edges but
+  left the clock-pin edge at 54.9 ps at TT (limit 54) and the port
+  registers' mean at 605.5 ps at SS (aim 600). No `make signoff` from a clean checkout has run on them, so
   neither level is signed off on the head and release 1.1 is not named.
 - The port registers' mean at SS came out at 594.9 ps in run 24 (target
   600 ps). New insertion targets for the specification's clock tree table
