@@ -198,8 +198,15 @@ puts [format "clock trunk: pin at %.1f um, root at %.1f, %.1f um" [microns $pin_
 # Root, one buffer for each half of the spine, and one buffer 4 um from each
 # tile's clock pin, in the spine.
 set spine_offset [expr {round(4.0 * $dbu)}]
-foreach side {west east} x $half_x {
-    dict set half_nets $side [place_clock_buffer $trunk_master clkbuf_half_$side $root_net $x $spine_y]
+# The root's own wire stays short: a buffer beside it for each half drives
+# that half's wire. Driving both halves' 190 um of wire and the core buffer
+# itself, the root took 111 ps at SS to reach the halves on placement
+# estimates, and 53 ps to reach the core buffer beside it (run 25).
+set split_offset [expr {round(6.0 * $dbu)}]
+foreach side {west east} x $half_x sign {-1 1} {
+    set split_net [place_clock_buffer $trunk_master clkbuf_split_$side $root_net \
+        [expr {$root_x + $sign * $split_offset}] $spine_y]
+    dict set half_nets $side [place_clock_buffer $trunk_master clkbuf_half_$side $split_net $x $spine_y]
 }
 
 # The root drives only the two halves and the core buffer, which feeds the
@@ -376,13 +383,15 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -root_buf BUFx16f_ASAP7_75t_R -tree_buf BUFx12_ASAP7_75t_R -sink_clustering_enable
 
 # Far loads
-# A register more than 60 um from its leaf buffer moves to a buffer of its own
+# A register more than 45 um from its leaf buffer moves to a buffer of its own
 # at the middle of such registers, fed from the net that feeds the leaf, so
 # that it stands in for the leaf at the same depth. The tree builder
 # keeps its buffers out of the tiles, and in run 24 it put the leaf of the
 # AHB read data registers in the west channel 81 um below them, with a
-# 110 ps edge at TT at hrdata[18]_reg.
-set far_reach [expr {60 * $dbu}]
+# 110 ps edge at TT at hrdata[18]_reg. At 60 um, a leaf of nine request
+# address registers 62 um away on the routed database gave 54.9 ps at TT
+# against the 54 ps aimed at (run 25).
+set far_reach [expr {45 * $dbu}]
 set far_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set far_count 0
 foreach net [$block getNets] {
@@ -704,7 +713,7 @@ foreach pass {first second} {
 # Result at SS on placement estimates
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_(trunk|half|core|pin|port|run|tap|slice)} [$inst getName]]} continue
+    if {![regexp {^clkbuf_(trunk|split|half|core|pin|port|run|tap|slice)} [$inst getName]]} continue
     set pin [get_pins [$inst getName]/Y]
     puts [format "  %-40s %-20s at %6.1f, %6.1f um: %6.1f ps, edge %5.1f ps" [$inst getName] [[$inst getMaster] getName] \
         [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]] \
