@@ -592,7 +592,9 @@ Trunk               BUFx16f      from beside the west ``clk`` pin, which faces t
                                  along that line to the root
 Root                BUFx16f      the trunk's last buffer, in the spine halfway
                                  between the clock pins of the two middle tile
-                                 columns; drives the halves and the core only
+                                 columns; drives the splits and the core only
+Splits              BUFx16f      6 um west and east of the root; each drives
+                                 one half's wire
 Halves              BUFx16f      halfway between the pins of each pair of columns
 Tile pins           BUFx12       in the spine, 4 um from each tile's ``clk`` pin
 Core                BUFx16f      beside the root; feeds the runs and port branches
@@ -621,7 +623,12 @@ to reach the ungated registers (run 23's trials), while the planned runs
 reach the farthest gate in two stages. The ``hclk`` pin stands on the north
 edge above a tile, so the tree builder starts from a root buffer in the
 spine. Started from the pin, it put latency buffers along the pin's wire,
-one on the tile's edge, where no row could take it (run 24).
+one on the tile's edge, where no row could take it (run 24). The root drove
+the two halves' 190 um of wire itself until run 25, and took 111 ps at SS
+to reach the halves and 53 ps to reach the core buffer beside it. With a
+split buffer for each half, the core is 21 ps and the halves 23 ps earlier,
+and the port registers' mean fell from 604 to 585 ps on placement
+estimates of run 25's placement.
 
 A tile clocks its registers its view's insertion after its pin (177 to
 183 ps at SS, run 21), so the unit's registers must be clocked that much
@@ -655,7 +662,7 @@ has about 200 ps less than a path between registers (run 23: -36.0 ps
 after the tree without this step).
 
 The planned buffers keep their names (``clkbuf_trunk_N``,
-``clkbuf_half_west``, ``clkbuf_pin_u_tile_N``, ``clkbuf_run_east_N``, ``clkbuf_tap_east_N``,
+``clkbuf_split_west``, ``clkbuf_half_west``, ``clkbuf_pin_u_tile_N``, ``clkbuf_run_east_N``, ``clkbuf_tap_east_N``,
 ``clkbuf_slice_west_N``, ``clkbuf_port_east_N``), and the stage's log lists
 each with its arrival and edge at SS. No later stage changes a clock net.
 ``checks/clock_frozen.tcl`` compares every clock net, its driver, its loads
@@ -674,7 +681,7 @@ its depth. Where a gate also clocks other registers, a copy of the gate with
 the same enable takes its port registers to the branch.
 
 The tree builder keeps its buffers out of the tiles, so a leaf can stand far
-from registers in the channels beside them. A register more than 60 um from
+from registers in the channels beside them. A register more than 45 um from
 its leaf moves to a BUFx8 of its own among such registers, fed from the net
 that feeds the leaf. The particle port's stage and
 the reset capture register stand by the west pins, the structure-factor
