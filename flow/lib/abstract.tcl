@@ -45,28 +45,13 @@ foreach port [all_inputs] {
 # Edges at the pins (ps)
 # Data edges are ramps up to the flow's limit of 290 ps at every corner,
 # which each view declares as the inputs' and outputs' max_transition. Clock
-# edges come from buffers of the kit driving the clock pins, from about what
-# the unit's pin buffer gives a tile to what the port model of sign-off
-# gives the unit, because an ideal ramp of the same edge at the pin put a
-# tile's registers 5 ps later at SS than a buffer does.
+# edges are ramps too, from sharper than the unit's pin buffer gives a tile
+# to about what the port model of sign-off gives the unit's hclk pin. A kit
+# buffer as the clock port's driving cell does not serve: OpenSTA then gives
+# the wire from the pin to the first clock cells no delay, which left the
+# tile's registers 5.6 ps early at SS against flat timing.
 set data_edges {5 40 80 150 220 290}
-set clock_drivers {BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
-
-# Arrival at a clock pin from its driving cell, early and late (ps), which
-# the level above times itself and the views leave out: read from the
-# clock's worst path between its registers
-proc clock_pin_arrivals {clock} {
-    set port_name [get_name [lindex [get_property $clock sources] 0]]
-    set registers [all_registers -clock $clock]
-    sta::redirect_string_begin
-    report_checks -from $registers -to $registers -path_delay max -format full_clock_expanded -digits 4
-    set report [sta::redirect_string_end]
-    set times [regexp -all -inline -line "^\\s*\\S+\\s+(\\S+)\\s+\\^ $port_name \\(in\\)\$" $report]
-    if {[llength $times] != 4} {
-        error "no path between registers of [get_name $clock] through $port_name"
-    }
-    return [list [expr {[lindex $times 3] - [get_property $clock period]}] [lindex $times 1]]
-}
+set clock_ramps {10 20 35 60 100 180}
 
 set table [open $work/characterisation.txt w]
 puts $table "design $design"
@@ -75,11 +60,11 @@ puts $table "generator flow/lib/abstract.tcl and flow/lib/view_liberty.py"
 puts $table "database $out/final.odb"
 puts $table "data_edges $data_edges"
 puts $table "data_limit [lindex $data_edges end]"
-puts $table "clock_drivers $clock_drivers"
-foreach driver $clock_drivers {
-    set_driving_cell -lib_cell $driver -pin Y $clock_ports
+puts $table "clock_ramps $clock_ramps"
+foreach ramp $clock_ramps {
+    set_input_transition $ramp $clock_ports
     foreach port $clock_ports {
-        puts $table [format "clock_edge %s %s %.4f %.4f %.4f %.4f" [get_full_name $port] $driver \
+        puts $table [format "clock_edge %s %s %.4f %.4f %.4f %.4f" [get_full_name $port] $ramp \
                          [get_property $port slew_min_rise] [get_property $port slew_min_fall] \
                          [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
     }
@@ -108,10 +93,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # write_timing_model. It takes no derate, which the level above applies to
 # these arcs as to any cell's, and its clock-to-output arcs are the late ones.
 set_input_transition [lindex $data_edges 0] $data_inputs
-foreach driver $clock_drivers {
-    set_driving_cell -lib_cell $driver -pin Y $clock_ports
-    write_timing_model -library_name ${design}_$name $work/base_$driver.lib
-    puts $table "base $driver $work/base_$driver.lib"
+foreach ramp $clock_ramps {
+    set_input_transition $ramp $clock_ports
+    write_timing_model -library_name ${design}_$name $work/base_$ramp.lib
+    puts $table "base $ramp $work/base_$ramp.lib"
 }
 
 # Setup and hold at each pin, from its worst slack with the pin launched at
@@ -122,9 +107,8 @@ foreach clock $clocks {
     set period [get_property $clock period]
     set clock_name [get_name [lindex [get_property $clock sources] 0]]
     set_input_delay 0 -clock $clock $data_inputs
-    foreach driver $clock_drivers {
-        set_driving_cell -lib_cell $driver -pin Y $clock_ports
-        lassign [clock_pin_arrivals $clock] early late
+    foreach ramp $clock_ramps {
+        set_input_transition $ramp $clock_ports
         foreach data_edge $data_edges {
             set_input_transition $data_edge $data_inputs
             foreach port $data_inputs {
@@ -134,11 +118,11 @@ foreach clock $clocks {
                     set hold_slack [get_property $port slack_min_$edge]
                     if {$setup_slack ne "INF"} {
                         puts $table [format "check %s %s setup %s %s %g %.4f" $port_name $clock_name $edge \
-                                         $driver $data_edge [expr {$period - $setup_slack + $early}]]
+                                         $ramp $data_edge [expr {$period - $setup_slack}]]
                     }
                     if {$hold_slack ne "INF"} {
                         puts $table [format "check %s %s hold %s %s %g %.4f" $port_name $clock_name $edge \
-                                         $driver $data_edge [expr {-$hold_slack - $late}]]
+                                         $ramp $data_edge [expr {-$hold_slack}]]
                     }
                 }
             }
@@ -148,14 +132,10 @@ foreach clock $clocks {
 }
 
 # Clock-to-output at each clock edge and load, early and late, without the
-# derates, from the slack at each output captured at the clock's edge.
-# Liberty holds one arc for both, and the kit's pin capacitances and slews
-# differ between early and late by about 5% of the delay. The FF view takes
-# the early arcs, since it is the one that hold is closed at, and the others
-# the late ones.
+# derates, from the slack at each output captured at the clock's edge. Every
+# view keeps both, since early and late differ by about 6% of the delay.
 set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
 puts $table "loads $loads"
-puts $table "output_arcs [expr {$corner eq "FF" ? "early" : "late"}]"
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set_input_transition [lindex $data_edges 0] $data_inputs
@@ -169,12 +149,8 @@ foreach load $loads {
         set period [get_property $clock period]
         set clock_name [get_name [lindex [get_property $clock sources] 0]]
         set_output_delay 0 -clock $clock [all_outputs]
-        foreach driver $clock_drivers {
-            set_driving_cell -lib_cell $driver -pin Y $clock_ports
-            lassign [clock_pin_arrivals $clock] early late
-            if {$load == [lindex $loads 0]} {
-                puts $table [format "clock_arrival %s %s %.4f %.4f" $clock_name $driver $early $late]
-            }
+        foreach ramp $clock_ramps {
+            set_input_transition $ramp $clock_ports
             foreach port [all_outputs] {
                 set port_name [get_full_name $port]
                 foreach edge {rise fall} {
@@ -182,9 +158,9 @@ foreach load $loads {
                     set early_slack [get_property $port slack_min_$edge]
                     if {$late_slack eq "INF" || $early_slack eq "INF"} continue
                     puts $table [format "output %s %s %s %s %g late %.4f %.4f" $port_name $clock_name $edge \
-                                     $driver $load [expr {$period - $late_slack - $late}] [get_property $port slew_max_$edge]]
+                                     $ramp $load [expr {$period - $late_slack}] [get_property $port slew_max_$edge]]
                     puts $table [format "output %s %s %s %s %g early %.4f %.4f" $port_name $clock_name $edge \
-                                     $driver $load [expr {$early_slack - $early}] [get_property $port slew_min_$edge]]
+                                     $ramp $load $early_slack [get_property $port slew_min_$edge]]
                 }
             }
         }

@@ -128,13 +128,11 @@ def quoted(values):
 
 
 def table(template, indices, rows):
-    # The clock drivers' edges need not rise in the drivers' order: on a
-    # light load a BUFx2 gave a sharper fall than a BUFx4 (run 24, the unit's
-    # clk pin), so the rows follow the edges.
+    # Rows follow the clock edges, whatever order the characterisation gives
     order = sorted(range(len(indices[0])), key=lambda k: indices[0][k])
     first = [indices[0][k] for k in order]
     if any(later <= earlier for earlier, later in zip(first, first[1:])):
-        fail(f"{template[0]}: two clock drivers give the same edge: {indices[0]}")
+        fail(f"{template[0]}: two clock rows have the same edge: {indices[0]}")
     indices = [first] + list(indices[1:])
     rows = [rows[k] for k in order]
     group = Group(template[0], template[1])
@@ -181,7 +179,6 @@ capacitance = {}
 supplies = set()
 checks = {}
 outputs = {}
-arrivals = {}
 with open(arguments.characterisation) as source:
     for number, line in enumerate(source, 1):
         words = line.split()
@@ -189,18 +186,16 @@ with open(arguments.characterisation) as source:
             continue
         kind = words[0]
         try:
-            if kind in ("design", "corner", "generator", "database", "output_arcs"):
+            if kind in ("design", "corner", "generator", "database"):
                 settings[kind] = " ".join(words[1:])
             elif kind in ("data_edges", "loads"):
                 settings[kind] = [float(word) for word in words[1:]]
-            elif kind == "clock_drivers":
+            elif kind == "clock_ramps":
                 settings[kind] = words[1:]
             elif kind == "data_limit":
                 settings[kind] = float(words[1])
             elif kind == "clock_edge":
                 clock_slews.setdefault(words[1], {})[words[2]] = [float(word) for word in words[3:7]]
-            elif kind == "clock_arrival":
-                arrivals[(words[1], words[2])] = (float(words[3]), float(words[4]))
             elif kind == "base":
                 bases[words[1]] = words[2]
             elif kind == "supply":
@@ -208,56 +203,56 @@ with open(arguments.characterisation) as source:
             elif kind == "capacitance":
                 capacitance[words[1]] = (float(words[2]), float(words[3]))
             elif kind == "check":
-                pin, clock, role, edge, driver = words[1:6]
+                pin, clock, role, edge, ramp = words[1:6]
                 data_edge, value = float(words[6]), float(words[7])
-                checks.setdefault((pin, clock, role), {})[(edge, driver, data_edge)] = value
+                checks.setdefault((pin, clock, role), {})[(edge, ramp, data_edge)] = value
             elif kind == "output":
-                pin, clock, edge, driver = words[1:5]
+                pin, clock, edge, ramp = words[1:5]
                 load, analysis = float(words[5]), words[6]
                 delay, slew = float(words[7]), float(words[8])
-                outputs.setdefault((pin, clock, analysis), {})[(edge, driver, load)] = (delay, slew)
+                outputs.setdefault((pin, clock, analysis), {})[(edge, ramp, load)] = (delay, slew)
             else:
                 fail(f"{arguments.characterisation}:{number}: unknown line kind {kind}")
         except (IndexError, ValueError):
             fail(f"{arguments.characterisation}:{number}: cannot read '{line.strip()}'")
 
-for key in ("design", "corner", "generator", "data_edges", "data_limit", "clock_drivers", "loads", "output_arcs"):
+for key in ("design", "corner", "generator", "data_edges", "data_limit", "clock_ramps", "loads"):
     if key not in settings:
         fail(f"{arguments.characterisation} gives no {key}")
 data_edges = settings["data_edges"]
-drivers = settings["clock_drivers"]
+ramps = settings["clock_ramps"]
 if data_edges[-1] != settings["data_limit"]:
     fail("the last data edge must be the limit")
-if sorted(bases) != sorted(drivers):
-    fail("one base model is expected for each clock driver")
+if sorted(bases) != sorted(ramps):
+    fail("one base model is expected for each clock ramp")
 if not clock_slews:
     fail("no clock edges characterised")
 
-# Edges at each clock pin, by driver, early and late. Each table is indexed
+# Edges at each clock pin, by ramp, early and late. Each table is indexed
 # by the edge that the level above looks it up with: the early one for
 # setup and early arcs, the late one for hold and late arcs.
 clock_index = {}
 for port, slews in clock_slews.items():
     for column, (analysis, edge) in enumerate((("early", "rise"), ("early", "fall"), ("late", "rise"), ("late", "fall"))):
-        clock_index[(port, analysis, edge)] = [slews[driver][column] for driver in drivers]
+        clock_index[(port, analysis, edge)] = [slews[ramp][column] for ramp in ramps]
 
 
 def clock_limit(port):
     return int(10 * max(clock_index[(port, "late", "rise")])) / 10
 
 
-models = {driver: None for driver in drivers}
-for driver in drivers:
-    with open(bases[driver]) as source:
-        models[driver] = parse(source.read())
-library = models[drivers[0]]
+models = {ramp: None for ramp in ramps}
+for ramp in ramps:
+    with open(bases[ramp]) as source:
+        models[ramp] = parse(source.read())
+library = models[ramps[0]]
 cells = library.groups("cell")
 if len(cells) != 1:
     fail("expected one cell in the base model")
 cell = cells[0]
 base_pins = pins(cell)
-driver_timings = {driver: {name: pin.groups("timing") for name, pin in pins(models[driver].groups("cell")[0]).items()}
-                  for driver in drivers}
+ramp_timings = {ramp: {name: pin.groups("timing") for name, pin in pins(models[ramp].groups("cell")[0]).items()}
+                  for ramp in ramps}
 
 # Templates, whose indices each table repeats with its own clock's edges
 library_templates = library.groups("lu_table_template")
@@ -288,7 +283,7 @@ for name, variables, indices in reversed(templates):
 
 library.set("comment", f'"Generated by {settings["generator"]} from {settings.get("database", "the final database")}: '
             f'checks with the level\'s derates at data edges of {data_edges[0]:g} to {data_edges[-1]:g} ps and '
-            f'clock edges from {drivers[0]} to {drivers[-1]}, clock-to-output arcs {settings["output_arcs"]}"')
+            f'clock edges of {ramps[0]} to {ramps[-1]} ps, early and late clock-to-output arcs"')
 
 # Pins
 clock_ports = set(clock_slews)
@@ -315,8 +310,8 @@ for name, pin in base_pins.items():
             arc.items = [item for item in timing.items if not isinstance(item, Group)]
             for model in timing.groups("cell_rise") + timing.groups("cell_fall"):
                 values = []
-                for driver in drivers:
-                    other = driver_timings[driver][name][number]
+                for ramp in ramps:
+                    other = ramp_timings[ramp][name][number]
                     if other.attribute("timing_type") != timing.attribute("timing_type"):
                         fail(f"{name}: clock arcs differ between the base models")
                     values.append(numbers(other.groups(model.kind)[0].attribute("values"))[0])
@@ -348,12 +343,12 @@ for name, pin in base_pins.items():
             arc.items.append(("timing_type", f"{role}_rising", False))
             for edge in ("rise", "fall"):
                 rows = []
-                for driver in drivers:
+                for ramp in ramps:
                     row = []
                     for data_edge in data_edges:
-                        if (edge, driver, data_edge) not in values:
-                            fail(f"{name}: no {role} value for a {edge} with {driver} on the clock, data edge {data_edge:g}")
-                        row.append(values[(edge, driver, data_edge)])
+                        if (edge, ramp, data_edge) not in values:
+                            fail(f"{name}: no {role} value for a {edge} with {ramp} on the clock, data edge {data_edge:g}")
+                        row.append(values[(edge, ramp, data_edge)])
                     rows.append(row)
                 analysis = "early" if role == "setup" else "late"
                 arc.items.append(table((f"{edge}_constraint", "view_check"),
@@ -376,47 +371,50 @@ for name, pin in base_pins.items():
             if timing.attribute("timing_type") != "rising_edge":
                 fail(f"{name}: timing type {timing.attribute('timing_type')} is not expected on an output")
             clock = timing.attribute("related_pin").strip('"')
-            own = outputs.get((name, clock, settings["output_arcs"]))
-            late = outputs.get((name, clock, "late"))
-            if own is None or late is None:
-                fail(f"{name}: no clock-to-output characterised from {clock}")
-            arc = Group("timing", "")
-            arc.items = [item for item in timing.items if not isinstance(item, Group)]
-            for kind, edge, column in (("cell_rise", "rise", 0), ("rise_transition", "rise", 1),
-                                       ("cell_fall", "fall", 0), ("fall_transition", "fall", 1)):
-                rows = []
-                for driver in drivers:
-                    other = driver_timings[driver][name][number]
-                    base = numbers(other.groups(kind)[0].attribute("values"))
-                    row = []
-                    for load, base_value in zip(load_index, base):
-                        key = (edge, driver, load)
-                        if key not in own or key not in late:
-                            fail(f"{name}: no {edge} characterised with {driver} on the clock, load {load:g}")
-                        # write_timing_model counts the clock's driving cell
-                        # and leaves out the wire from the driver inside to
-                        # the pin, so its delay can only be shorter
-                        if column == 0 and late[key][column] + arrivals[(clock, driver)][1] < base_value - 1.0:
-                            fail(f"{name}: late {kind} {late[key][column]:.2f} ps with {driver} on the clock, "
-                                 f"load {load:g}, where write_timing_model gives {base_value:.2f} ps")
-                        row.append(own[key][column])
-                    rows.append(row)
-                arc.items.append(table((kind, "view_output"),
-                                       [clock_index[(clock, settings["output_arcs"], "rise")], load_index], rows))
-                if kind.endswith("transition"):
-                    slowest = [max(row[k] for row in rows) for k in range(len(load_index))]
-                    # An edge over the limit at every load leaves no load
-                    # for the level above, which its capacitance check shows
-                    if slowest[0] > settings["data_limit"]:
-                        if limit > 0.0:
-                            print(f"view_liberty: {name} has a {slowest[0]:.1f} ps edge at {load_index[0]:g} fF, "
-                                  f"over {settings['data_limit']:g} ps, so its max_capacitance is 0")
-                        limit = 0.0
-                    elif slowest[-1] > settings["data_limit"]:
-                        k = bisect.bisect_left(slowest, settings["data_limit"])
-                        load = interpolate(settings["data_limit"], slowest[k - 1:k + 1], load_index[k - 1:k + 1])
-                        limit = min(limit, load)
-            pin.items.append(arc)
+            # OpenSTA keeps two arcs between the same pins only when their
+            # conditions differ, so the early arc carries an sdf_cond of its
+            # own. Max paths then take the late arc and min paths the early.
+            for analysis in ("late", "early"):
+                own = outputs.get((name, clock, analysis))
+                if own is None:
+                    fail(f"{name}: no {analysis} clock-to-output characterised from {clock}")
+                arc = Group("timing", "")
+                arc.items = [item for item in timing.items if not isinstance(item, Group)]
+                if analysis == "early":
+                    arc.items.append(("sdf_cond", '"early"', False))
+                for kind, edge, column in (("cell_rise", "rise", 0), ("rise_transition", "rise", 1),
+                                           ("cell_fall", "fall", 0), ("fall_transition", "fall", 1)):
+                    rows = []
+                    for ramp in ramps:
+                        other = ramp_timings[ramp][name][number]
+                        base = numbers(other.groups(kind)[0].attribute("values"))
+                        row = []
+                        for load, base_value in zip(load_index, base):
+                            key = (edge, ramp, load)
+                            if key not in own:
+                                fail(f"{name}: no {analysis} {edge} characterised with a {ramp} ps clock, load {load:g}")
+                            # write_timing_model gives at most the late arc
+                            if column == 0 and analysis == "late" and own[key][column] < base_value - 1.0:
+                                fail(f"{name}: late {kind} {own[key][column]:.2f} ps with a {ramp} ps clock, "
+                                     f"load {load:g}, where write_timing_model gives {base_value:.2f} ps")
+                            row.append(own[key][column])
+                        rows.append(row)
+                    arc.items.append(table((kind, "view_output"),
+                                           [clock_index[(clock, analysis, "rise")], load_index], rows))
+                    if kind.endswith("transition"):
+                        slowest = [max(row[k] for row in rows) for k in range(len(load_index))]
+                        # An edge over the limit at every load leaves no load
+                        # for the level above, which its capacitance check shows
+                        if slowest[0] > settings["data_limit"]:
+                            if limit > 0.0:
+                                print(f"view_liberty: {name} has a {slowest[0]:.1f} ps edge at {load_index[0]:g} fF, "
+                                      f"over {settings['data_limit']:g} ps, so its max_capacitance is 0")
+                            limit = 0.0
+                        elif slowest[-1] > settings["data_limit"]:
+                            k = bisect.bisect_left(slowest, settings["data_limit"])
+                            load = interpolate(settings["data_limit"], slowest[k - 1:k + 1], load_index[k - 1:k + 1])
+                            limit = min(limit, load)
+                pin.items.append(arc)
         pin.set("max_capacitance", f"{limit:.4f}")
         continue
 
