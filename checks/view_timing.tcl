@@ -31,19 +31,55 @@ proc reread_parasitics {spef} {
     }
 }
 
-proc worst {pins property} {
-    set found INF
-    foreach pin $pins {
-        set value [ps [get_property $pin $property]]
-        if {$value ne "INF" && ($found eq "INF" || $value < $found)} {
-            set found $value
+# Worst setup and hold slack of the paths through some pins. The slack that
+# OpenSTA keeps at a pin inside a path can differ from its worst path's:
+# flat on run 24's build, the load of u_tile_0's rst_n pin read 323.13 ps of
+# hold slack while its worst path through the pin had 295.19 ps.
+proc worst_paths {pins} {
+    set found [dict create max INF min INF]
+    foreach end [find_timing_paths -through $pins -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+        set delay [$end min_max]
+        set value [ps [get_property $end slack]]
+        set worst [dict get $found $delay]
+        if {$value ne "INF" && ($worst eq "INF" || $value < $worst)} {
+            dict set found $delay $value
         }
     }
-    return $found
+    return "[dict get $found max] [dict get $found min]"
 }
 
-# Worst setup and hold slack through each tile pin but the clock
-proc report_tile_pins {flat} {
+# Worst setup and hold slack through a tile pin, and for a worst path that
+# leaves the tile and comes back into it, its reconvergence credit less the
+# uncertainty (ps, before the period for setup). Flat, that credit counts the
+# tile's own clock path up to where launch and capture part, which no view can
+# hold: u_tile_2's scan_out[2] into its own scan_in[3] has 71.46 ps of it
+# flat and 48.37 ps with the views at SS on run 24's build.
+proc tile_pin_paths {pin tile_name} {
+    set found [dict create max {INF -} min {INF -}]
+    foreach end [find_timing_paths -through $pin -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+        set delay [$end min_max]
+        set value [ps [get_property $end slack]]
+        set worst [lindex [dict get $found $delay] 0]
+        if {$value eq "INF" || ($worst ne "INF" && $value >= $worst)} continue
+        set credit -
+        set start [get_full_name [get_property $end startpoint]]
+        set stop [get_full_name [get_property $end endpoint]]
+        if {[string match $tile_name/* $start] && [string match $tile_name/* $stop]} {
+            set clock [expr {[$end data_required_time] - [$end target_clk_delay]}]
+            if {$delay eq "max"} {
+                set credit [format %.2f [expr {($clock + [$end margin]) * 1e12}]]
+            } else {
+                set credit [format %.2f [expr {([$end margin] - $clock) * 1e12}]]
+            }
+        }
+        dict set found $delay [list $value $credit]
+    }
+    return "[lindex [dict get $found max] 0] [lindex [dict get $found min] 0] [lindex [dict get $found max] 1] [lindex [dict get $found min] 1]"
+}
+
+# Worst setup and hold slack through each tile pin but the clock. Flat, the
+# pin is hierarchical, and its paths are those that cross it.
+proc report_tile_pins {} {
     set tiles [get_cells -filter "ref_name == ewu_tile" *]
     if {[llength $tiles] != 8} {
         error "[llength $tiles] instances of ewu_tile, 8 expected"
@@ -55,24 +91,7 @@ proc report_tile_pins {flat} {
             set pin_name [get_full_name $pin]
             if {$pin_name eq "$tile_name/clk"} continue
             set direction [get_property $pin direction]
-            if {$flat} {
-                # The pin is hierarchical: an input is timed at its loads
-                # inside the tile, an output at its loads outside.
-                set leaves {}
-                set iterator [$pin connected_pin_iterator]
-                while {[$iterator has_next]} {
-                    set other [$iterator next]
-                    if {[$other is_hierarchical] || ![$other is_load]} continue
-                    set inside [string match $tile_name/* [get_full_name $other]]
-                    if {($direction eq "input") == $inside} {
-                        lappend leaves $other
-                    }
-                }
-                $iterator finish
-            } else {
-                set leaves [list $pin]
-            }
-            puts "PIN $pin_name $direction [worst $leaves slack_max] [worst $leaves slack_min]"
+            puts "PIN $pin_name $direction [tile_pin_paths $pin $tile_name]"
             incr count
         }
     }
@@ -82,7 +101,9 @@ proc report_tile_pins {flat} {
 # Worst setup and hold slack at each port of a level, in a context of the
 # level above: the level's clocks and derates, each input launched and each
 # output captured at its clock's edge, and the ports at the slowest edges
-# that the views allow, then at the sharpest, then driven as in sign-off
+# that the views allow (flow/lib/abstract.tcl), then at the sharpest, then
+# driven as in sign-off. The clock ports get ramps but in the last, since
+# OpenSTA gives the wire behind a driving cell no delay.
 proc report_ports {level spef} {
     set ::clock_tree_built 1
     read_sdc constraints/${level}_clocks.sdc
@@ -115,14 +136,14 @@ proc report_ports {level spef} {
     }
     set_load 5 [all_outputs]
     foreach {context setting} {
-        slowest {set_input_transition 290 $inputs; set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $clock_ports}
-        sharpest {set_input_transition 5 $inputs; set_driving_cell -lib_cell BUFx16f_ASAP7_75t_R -pin Y $clock_ports}
+        slowest {set_input_transition 290 $inputs; set_input_transition 180 $clock_ports}
+        sharpest {set_input_transition 5 $inputs; set_input_transition 10 $clock_ports}
         signoff {set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $inputs $clock_ports]}
     } {
         eval $setting
         reread_parasitics $spef
         foreach port [concat $connected [all_outputs]] {
-            puts "PORT $context [get_full_name $port] [get_property $port direction] [worst [list $port] slack_max] [worst [list $port] slack_min]"
+            puts "PORT $context [get_full_name $port] [get_property $port direction] [worst_paths $port]"
         }
     }
 }
@@ -172,7 +193,7 @@ if {[info exists ::env(VIEW_SESSION)]} {
                     lassign [split $key ,] clock label
                     puts "REFERENCE $clock $label"
                 }
-                report_tile_pins 0
+                report_tile_pins
             }
             tiles_flat {
                 set sdc [sdc_with_references constraints/ewu_func.sdc $::env(VIEW_REFERENCES) $::env(VIEW_SCRATCH)]
@@ -185,7 +206,7 @@ if {[info exists ::env(VIEW_SESSION)]} {
                 read_sdc $sdc
                 set_propagated_clock [all_clocks]
                 check_flat_annotation
-                report_tile_pins 1
+                report_tile_pins
             }
             netlist {
                 set level $::env(VIEW_LEVEL)
@@ -285,9 +306,10 @@ proc compare {corner reference trial} {
             incr failed
             continue
         }
-        lassign $values direction setup hold
-        lassign [dict get $trial $key] - trial_setup trial_hold
-        foreach role {setup hold} a [list $setup $hold] b [list $trial_setup $trial_hold] {
+        lassign $values direction setup hold setup_credit hold_credit
+        lassign [dict get $trial $key] - trial_setup trial_hold trial_setup_credit trial_hold_credit
+        foreach role {setup hold} a [list $setup $hold] b [list $trial_setup $trial_hold] \
+            credit [list $setup_credit $hold_credit] trial_credit [list $trial_setup_credit $trial_hold_credit] {
             set counted [expr {$role in [dict get $judged $direction]}]
             if {$a eq "INF" && $b eq "INF"} continue
             if {$a eq "INF" || $b eq "INF"} {
@@ -295,8 +317,15 @@ proc compare {corner reference trial} {
                 incr failed
                 continue
             }
-            set difference [expr {$b - $a}]
-            lappend rows [format "%-40s %-6s %-5s %9.2f %9.2f %+7.2f%s" $key $direction $role $a $b $difference \
+            # A path back into its own tile is judged without the credit
+            # that its tile's clock path gives flat alone
+            set inside 0.0
+            if {$credit ne "-" && $trial_credit ne "-"} {
+                set inside [expr {$credit - $trial_credit}]
+            }
+            set difference [expr {$b - $a + $inside}]
+            lappend rows [format "%-40s %-6s %-5s %9.2f %9.2f %+7.2f%s%s" $key $direction $role $a $b $difference \
+                              [expr {$inside != 0.0 ? [format "  (%.2f ps of credit inside the tile)" $inside] : ""}] \
                               [expr {$counted ? "" : "  (not judged)"}]]
             set group [expr {$counted ? $role : "other"}]
             if {abs($difference) > abs([lindex [dict get $worst $group] 0])} {
@@ -315,11 +344,11 @@ proc read_results {lines kind} {
     set results {}
     foreach line $lines {
         if {$kind eq "PIN"} {
-            lassign $line - pin direction setup hold
-            dict set results $pin [list $direction $setup $hold]
+            lassign $line - pin direction setup hold setup_credit hold_credit
+            dict set results $pin [list $direction $setup $hold $setup_credit $hold_credit]
         } else {
             lassign $line - context port direction setup hold
-            dict set results "$context $port" [list $direction $setup $hold]
+            dict set results "$context $port" [list $direction $setup $hold - -]
         }
     }
     return $results
