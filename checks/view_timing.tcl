@@ -100,10 +100,10 @@ proc report_tile_pins {} {
 
 # Worst setup and hold slack at each port of a level, in a context of the
 # level above: the level's clocks and derates, each input launched and each
-# output captured at its clock's edge, and the ports at the slowest edges
-# that the views allow (flow/lib/abstract.tcl), then at the sharpest, then
-# driven as in sign-off. The clock ports get ramps but in the last, since
-# OpenSTA gives the wire behind a driving cell no delay.
+# output captured at its clock's edge, and the ports at the slowest ramps
+# that the views allow (flow/lib/abstract.tcl), then at the sharpest. No
+# port gets a driving cell, since OpenSTA gives the wire behind one no delay
+# while the view sees that net as one capacitance.
 proc report_ports {level spef} {
     set ::clock_tree_built 1
     read_sdc constraints/${level}_clocks.sdc
@@ -138,7 +138,6 @@ proc report_ports {level spef} {
     foreach {context setting} {
         slowest {set_input_transition 290 $inputs; set_input_transition 180 $clock_ports}
         sharpest {set_input_transition 5 $inputs; set_input_transition 10 $clock_ports}
-        signoff {set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $inputs $clock_ports]}
     } {
         eval $setting
         reread_parasitics $spef
@@ -287,17 +286,12 @@ proc run_session {session corner log pattern {settings {}}} {
     return $found
 }
 
-# Slack differences of two sessions, by name (ps). A view holds one
-# clock-to-output arc for early and late paths, the late one at SS and the
-# early one at FF, so an output is judged on setup at SS and on hold at FF
-# alone; its other difference is reported. Returned: the count over the
-# tolerance, the worst judged setup and hold differences, the worst unjudged
-# one, and the lines over.
-proc compare {corner reference trial} {
+# Slack differences of two sessions, by name (ps). Returned: the count over
+# the tolerance, the worst setup and hold differences, and the lines over.
+proc compare {reference trial} {
     global tolerance
-    set judged [dict create input {setup hold} output [expr {$corner eq "ff" ? "hold" : "setup"}]]
     set failed 0
-    set worst [dict create setup {0 -} hold {0 -} other {0 -}]
+    set worst [dict create setup {0 -} hold {0 -}]
     set lines {}
     set rows {}
     dict for {key values} $reference {
@@ -310,7 +304,6 @@ proc compare {corner reference trial} {
         lassign [dict get $trial $key] - trial_setup trial_hold trial_setup_credit trial_hold_credit
         foreach role {setup hold} a [list $setup $hold] b [list $trial_setup $trial_hold] \
             credit [list $setup_credit $hold_credit] trial_credit [list $trial_setup_credit $trial_hold_credit] {
-            set counted [expr {$role in [dict get $judged $direction]}]
             if {$a eq "INF" && $b eq "INF"} continue
             if {$a eq "INF" || $b eq "INF"} {
                 lappend lines "$key $role timed in one only ($a, $b)"
@@ -320,24 +313,22 @@ proc compare {corner reference trial} {
             # A path back into its own tile is judged without the credit
             # that its tile's clock path gives flat alone
             set inside 0.0
-            if {$credit ne "-" && $trial_credit ne "-"} {
+            if {$credit ne "-" && $trial_credit ne "-" && $credit > $trial_credit} {
                 set inside [expr {$credit - $trial_credit}]
             }
             set difference [expr {$b - $a + $inside}]
-            lappend rows [format "%-40s %-6s %-5s %9.2f %9.2f %+7.2f%s%s" $key $direction $role $a $b $difference \
-                              [expr {$inside != 0.0 ? [format "  (%.2f ps of credit inside the tile)" $inside] : ""}] \
-                              [expr {$counted ? "" : "  (not judged)"}]]
-            set group [expr {$counted ? $role : "other"}]
-            if {abs($difference) > abs([lindex [dict get $worst $group] 0])} {
-                dict set worst $group [list [format %.2f $difference] "$key $role"]
+            lappend rows [format "%-40s %-6s %-5s %9.2f %9.2f %+7.2f%s" $key $direction $role $a $b $difference \
+                              [expr {$inside != 0.0 ? [format "  (%.2f ps of credit inside the tile)" $inside] : ""}]]
+            if {abs($difference) > abs([lindex [dict get $worst $role] 0])} {
+                dict set worst $role [list [format %.2f $difference] "$key $role"]
             }
-            if {$counted && abs($difference) > $tolerance} {
+            if {abs($difference) > $tolerance} {
                 lappend lines [format "%s %s %.2f ps with the view, %.2f ps without (%+.2f)" $key $role $b $a $difference]
                 incr failed
             }
         }
     }
-    return [list $failed [dict get $worst setup] [dict get $worst hold] [dict get $worst other] $lines $rows]
+    return [list $failed [dict get $worst setup] [dict get $worst hold] $lines $rows]
 }
 
 proc read_results {lines kind} {
@@ -371,7 +362,7 @@ proc check_tiles {corner folder} {
     set with_views [read_results [lsearch -all -inline $lines PIN*] PIN]
     set flat [read_results [run_session tiles_flat $corner $folder/tiles_flat_$corner.log {^PIN } \
                                 [list VIEW_REFERENCES $references VIEW_SCRATCH $folder/sdc_$corner]] PIN]
-    return [compare $corner $flat $with_views]
+    return [compare $flat $with_views]
 }
 
 # A level from its ports: its netlist, then its view in a wrapper
@@ -381,12 +372,12 @@ proc check_level {level corner folder library} {
     set netlist [read_results [run_session netlist $corner $folder/${level}_netlist_$corner.log {^PORT } $settings] PORT]
     lappend settings VIEW_LIBRARY $library
     set with_view [read_results [run_session view $corner $folder/${level}_view_$corner.log {^PORT } $settings] PORT]
-    return [compare $corner $netlist $with_view]
+    return [compare $netlist $with_view]
 }
 
 # Summary of a comparison, and every pin's slacks in a file of the work folder
 proc summary {label result} {
-    lassign $result failed worst_setup worst_hold worst_other lines rows
+    lassign $result failed worst_setup worst_hold lines rows
     set output [open $::work/[string map {" " _ , ""} $label].txt w]
     puts $output [format "%-40s %-6s %-5s %9s %9s %7s" pin kind slack netlist view change]
     puts $output [join $rows \n]
@@ -399,7 +390,6 @@ proc summary {label result} {
     }
     puts [format "%s: worst setup difference %s ps at %s, worst hold difference %s ps at %s, %d over %.0f ps" \
               $label {*}$worst_setup {*}$worst_hold $failed $::tolerance]
-    puts [format "%s: outputs on their other arc, worst difference %s ps at %s (reported, not judged)" $label {*}$worst_other]
     return $failed
 }
 
