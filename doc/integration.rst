@@ -136,55 +136,50 @@ Data input  Setup and hold tables over the edge at the pin (5 to 290 ps)
             no uncertainty. The capacitance of the net inside, wire
             included, early and late. ``max_transition`` 290 ps.
 Clock       The same capacitance, the insertion of the earliest and the
-            latest register over the clock edge, and ``max_transition``
-            at the edge that a ``BUFx2_ASAP7_75t_R`` gives at the pin.
-Output      Clock-to-output delay and edge over the clock edge and the
-            load (1.44 to 92.16 fF), through the wire inside to the pin,
-            without derates. ``max_transition`` 290 ps, and
+            latest register over the clock edge (10 to 180 ps), and
+            ``max_transition`` 180 ps.
+Output      Early and late clock-to-output delay and edge over the clock
+            edge and the load (1.44 to 92.16 fF), through the wire inside
+            to the pin, without derates. ``max_transition`` 290 ps, and
             ``max_capacitance`` at the load where the edge reaches 290 ps,
             at most the last load less the net inside.
 =========== ==============================================================
 
-The data edges are ramps at the pin. The clock edges are taken behind kit
-buffers driving the clock pin (``BUFx16f``, ``BUFx8``, ``BUFx4`` and
-``BUFx2``), from a little sharper than the unit's pin buffer gives a tile
-to what sign-off's port model gives the unit, because an ideal ramp of the
-same edge put a tile's registers 5 ps later at SS than a buffer does. The
-clock limits of the views (baseline build of ``9a3f290``, the unit's from
-its routed database before the ECO, TT not written for it):
+The data and clock edges are ramps at the pin. A kit buffer set as the
+clock pin's driving cell would give the edges that a level above sees, but
+OpenSTA gives the wire behind a driving cell no delay. Run 24's views were
+written that way, and they left out the wire from the tile's ``clk`` pin to
+its first clock cells: 0.00 ps to ``clkbuf_0_clk`` behind a ``BUFx12``,
+against 4.8 ps behind a 26.8 ps ramp and 7.9 ps flat from the unit's pin
+buffer at SS. The tile's registers were then clocked 5.6 ps early against
+flat timing. The unit's ``hclk`` pin net is long, and there the same
+omission was about 16 ps.
 
-================== ========== ========== ==========
-Clock pin          SS         TT         FF
-================== ========== ========== ==========
-tile ``clk``       60.5 ps    39.3 ps    28.1 ps
-unit ``clk``       39.6 ps               18.8 ps
-unit ``hclk``      147.4 ps              64.7 ps
-================== ========== ========== ==========
-
-Liberty holds one clock-to-output arc for early and late paths. In this kit
-they differ by about 5% of the delay, since early paths see the low end of
-the cells' pin capacitance ranges. The SS and TT views hold the late arcs,
-for setup, and the FF view the early ones, for hold, so hold at SS and
-setup at FF through an output are optimistic, by up to 16 ps at SS and
-14 ps at FF on the tile's outputs from its pins (``checks/view_timing.tcl``
-reports it and does not judge it). The tiles' outputs have margins far
-larger on both.
+Each output has both arcs, the late one for max paths and the early one for
+min paths, since early and late differ by about 6% of the delay in this
+kit. OpenSTA keeps two arcs between the same pins only when their
+conditions differ, so the early arc carries ``sdf_cond : "early"``. With
+the late arc alone, min paths out of a view were late: at SS the scan path
+from ``u_tile_3``'s ``scan_out[0]`` into its own ``scan_in[1]`` arrived
+16.7 ps later than flat.
 
 A level that instantiates a tile or the unit, like a chip that places the
 tile on its own, must keep the following for the views to hold:
 
 - every data pin's edge at most 290 ps at every corner, which its slew
   check reads from the views;
-- the clock pin driven by a buffer beside it, with an edge within the
-  clock limit above;
+- the clock pin driven by a buffer beside it, with an edge within
+  180 ps;
 - every output's load within its ``max_capacitance`` (at SS from 18.8 fF on
   the tile's ``scan_out[0]``, whose net inside is long, to 46.8 fF);
 - 5% early and late derates on the view's cell delays, since its
   clock-to-output arcs are taken without them, and none on its checks
   (``-cell_check``), which hold the block's own;
 - its own clock uncertainty, of which the views hold none;
-- setup timed with the SS view and hold with the FF view, or flat timing
-  for hold at SS and setup at FF through the outputs.
+- flat timing for a path that leaves a tile and comes back into the same
+  tile, since a view holds no reconvergence credit inside the block (on
+  run 24's build 23.1 ps on ``u_tile_2``'s ``scan_out[2]`` into its own
+  ``scan_in[3]`` at SS, so the views are that much pessimistic there).
 
 A chip that clocks the tile itself must allow for the tile's own insertion
 and skew behind its ``clk`` pin. The head's tile tree gave, on the routed
@@ -211,16 +206,21 @@ as in the flat timing check, and compares the worst setup and hold slack
 through each tile pin at SS and FF. It also times each level's view in a
 wrapper against the level's netlist with parasitics from its ports, with
 each input launched and each output captured at its clock's edge, at the
-slowest edges that the views allow, at the sharpest, and driven as in
-sign-off. Each difference of more than 5 ps fails it.
+slowest ramps that the views allow and at the sharpest, clock pins
+included. Each difference of more than 5 ps fails it. Every slack is that
+of the worst path through the pin, since OpenSTA's slack at a pin inside a
+path can differ from it: flat, the load of ``u_tile_0``'s ``rst_n`` read
+323.13 ps of hold slack where its worst path has 295.19 ps, which made
+that pin look 23 ps apart. A path that leaves a tile and comes back into it
+is judged without the reconvergence credit that the tile's own clock path
+gives it flat, since no view can hold that credit.
 
-A view sees the net inside a pin as one capacitance. Where that net is
-long, a buffer right at the pin sees less of it than the view gives, and
-no table can hold that: the unit's AHB inputs, whose nets run from the
-north pins to the slave at the west end, read up to 16 ps apart between
-view and netlist with a ``BUFx2_ASAP7_75t_R`` at the pin at SS, while they
-agree within 5 ps at the views' slowest and sharpest ramps (baseline build
-of ``9a3f290``).
+The check drives no pin with a driving cell. OpenSTA gives the wire behind
+one no delay, while a view sees the same net as one capacitance, so neither
+reads a long net as a buffer at the pin would. With a
+``BUFx2_ASAP7_75t_R`` at every pin of the unit, its view and netlist read
+up to 17.4 ps apart at SS (``scan_in[3]``, run 24's build), while at the
+slowest and sharpest ramps they agree within 0.3 ps.
 
 Flat, OpenSTA joins the two sides of a net that crosses a tile pin when
 the unit's SPEF is read first and each tile's SPEF after it, under the
@@ -234,14 +234,17 @@ views alike, and 3.9 fF with the unit's SPEF read again, as the view
 check's flat session did until then. The flat timing check always read
 them in the right order, and its figures did not change.
 
-Through the tile pins, the views then time every pin about 5 ps apart
-from flat at SS (4 ps at FF), as if the tiles' registers were clocked that
-much earlier with the views: input setup slack is lower, input hold and
-output setup slack higher. Flat, the clock edge reaches the tile's root
-buffer at 346.9 ps with a 35.5 ps edge at SS, and with the views it reaches
-the tile pin at 342.7 ps with 26.8 ps. The ``scan_in`` and ``rst_n`` pins
-differ by up to 24 ps. Both keep the comparison through the tile pins
-over its 5 ps.
+With the views written from ramps, the tiles' views in the unit and the unit
+flat agree through every tile pin within 3.1 ps at FF, and at SS within
+2.8 ps on the inputs and 4.4 ps on the outputs' hold (run 24's build). The
+outputs' setup slack reads up to 5.9 ps lower with the views, and seven
+outputs go over 5 ps, six of them ``force_data`` bits of ``u_tile_4``
+(``force_data[48]`` at 363.90 ps against 369.84 ps flat). The views clock the tiles' registers
+about 2.7 ps late. The unit's pin buffer drives the view's ``clk`` pin as
+one capacitance (53.88 ps against 51.96 ps flat into ``u_tile_0``), and a
+ramp at the pin reaches the root buffer with a 41.3 ps edge where the
+buffer gives 35.5 ps flat. Those outputs drive long nets of the unit, whose
+load the view's arcs also see as one capacitance.
 
 Power
 =====
@@ -302,8 +305,8 @@ Constraints                 ``LEVEL_func.sdc`` (functional),
 
 Each timing view is written in an OpenROAD session with one corner loaded,
 because a session with several corners gives the fast view the slow
-clock-to-output, and without the SDC's drivers, since the views' clock
-edges come from their own buffers at the clock pin.
+clock-to-output, and without the SDC's drivers, since the views' edges are
+ramps at the pins.
 
 The memories (``fakeram_256x128`` and ``fakeregfile_128x64``) have no
 layout and only typical timing views. Their cells in the GDS are empty,

@@ -247,3 +247,42 @@ of ``726e806``:
   views and the unit flat came within 22.3 ps at SS and 17.3 ps at FF, on
   ``scan_in`` and ``rst_n``, with every other tile pin about 5 ps apart,
   and the unit's view read the AHB inputs up to 33 ps off at SS.
+
+View check after the view fixes
+===============================
+
+The views and the check were run again on run 24's databases, tile and unit
+views written from ramps at SS and FF (TT not written). With the kit
+buffers as the clock pin's driving cells, the tile's path from ``clk`` to
+``clkbuf_0_clk`` read::
+
+    10.97   26.83   13.28   13.28 ^ clk (in)
+            31.94    0.00   13.28 ^ clkbuf_0_clk/A (BUFx16f_ASAP7_75t_R)
+
+where a 26.8 ps ramp gives 4.80 ps and the unit flat 7.91 ps from the
+pin buffer. The views therefore clocked the tiles' registers 5.6 ps early.
+The ``rst_n`` pins read 23 ps apart because the flat session took the slack
+kept at the pin's load (323.13 ps of hold on ``u_tile_0``), where the worst
+path through it has 295.19 ps. The ``scan_in`` pins took the late
+clock-to-output arc on min paths (16.7 ps) and lost, with the views, the
+reconvergence credit of the tile's own clock on paths back into the same
+tile (23.1 ps). The unit's AHB inputs missed the wire of the long ``hclk``
+pin net in the unit's view, about 16 ps.
+
+============================== =================== ===================
+Figure (views less flat)       Before              After
+============================== =================== ===================
+Tile pins, SS setup / hold     -22.27 / +23.56 ps  -5.94 / -2.82 ps
+Tile pins over 5 ps, SS        2730                7
+Tile pins, FF setup / hold     17.3 ps (worst)     -3.07 / -2.65 ps
+Unit view at the ramps, SS     -16.43 ps           +0.22 ps
+============================== =================== ===================
+
+The seven pins left are outputs at SS, six of them ``force_data`` bits of
+``u_tile_4``. The views clock the tiles about 2.7 ps late, since the unit's
+pin buffer drives the view's ``clk`` pin as one capacitance, and those
+outputs drive long nets. The levels' ports driven by ``BUFx2_ASAP7_75t_R``
+read up to 17.4 ps apart between view and netlist (``scan_in[3]`` of the
+unit at SS), because OpenSTA gives the wire behind a driving cell no delay,
+so the check no longer drives them that way. The check in that form ran
+its self-test on the levels' views only, which caught both faults.

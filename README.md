@@ -297,19 +297,21 @@ or a project check fails, with their figures):
 - The tile's clock pin model (BUFx6f) gives 30.4 to 35.7 ps at SS and 15.6
   to 17.3 ps at FF on the tile's clk in the tile's sign-off; the routed unit
   gives 27.4 and 16.2 ps at the tiles' pins, read with the tiles' views.
-  The edge flat, with the tile's wire inside, and the comparison of flat
-  timing against the tile alone within 2 ps were not run.
-- The view check fails on run 24's build. Its flat
-  session read the unit's SPEF again after the tiles', which dropped the
-  tile's side of every net that crosses a tile pin (226 ps apart on
-  `u_tile_7/bc_data[99]` on release 1.0's build). Read once, unit first,
-  the tiles' views and the unit flat differ by up to 22.3 ps at SS and
-  17.3 ps at FF, on `scan_in` and `rst_n`, and every other tile pin about
-  5 ps apart, as if the views clocked the tiles' registers that much
-  earlier. The flat timing check read the parasitics that way all along.
-  With a BUFx2 at the unit's pins, its view reads the AHB inputs up to
-  33 ps off at SS, since a long net inside the unit is one capacitance to
-  the level above.
+  Flat, the unit's pin buffer gives 28.0 ps at its output and 35.5 ps at
+  the tile's root buffer at SS. The tile's worst paths read the same flat
+  in the unit and alone with its sign-off SDC within 0.02 ps, but for hold
+  between the branches that part at the clk pin, which the tile alone reads
+  2.7 ps worse at SS (33.54 against 36.13 ps), since the BUFx6f's early and
+  late delays get no reconvergence credit there.
+- The view check fails on run 24's build with the views written again from
+  ramps: seven outputs of the tiles read 5.0 to 5.9 ps less setup slack with
+  the views than flat at SS (`u_tile_4/force_data[48]`), since the views
+  clock the tiles' registers about 2.7 ps late. Every other tile pin agrees
+  within 4.9 ps at SS and 3.1 ps at FF, and each level's view agrees with
+  its netlist within 0.3 ps. The check as it stands, without the driving
+  cells at the levels' pins and with both arcs of every output judged, has
+  run its self-test on the levels' views only (both faults caught), not the
+  whole comparison.
 - Flat timing (`checks/flat_timing.tcl`) on run 24's closed levels gave
   setup +5 ps at SS and hold +1 ps at FF (func mode), under the flow's
   target of +10 ps, the unit's own sign-off misses of the goals.
