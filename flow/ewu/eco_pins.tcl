@@ -71,7 +71,12 @@ proc repeat_slow_tile_pins {limit slow_limit slack_limit buffer} {
 # driver does not help a wire that slow. An output whose driver stands
 # farther than the reach from its pin gets a repeater in the spine beside the
 # pin, whose wire then crosses only the tile, and more every step along the
-# spine's middle line toward the driver.
+# spine's middle line toward the driver. Where the driver is the port's own
+# buffer, that buffer moves to the spine beside the pin and the repeaters go
+# on its input's net, since the placer can leave it far from both its pin
+# and its input: in run 26, output870 stood in the south-west corner, 200 um
+# from scan_out[0], and the repeaters ran from there 85 um back up to the
+# spine, over 1.35 ns of path at SS (-53 ps).
 proc repeat_far_outputs {reach step buffer} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -109,6 +114,23 @@ proc repeat_far_outputs {reach step buffer} {
         # From the pin's end toward the driver along the spine's middle line
         # and the driver's column, each buffer ahead of the last
         set start_y [expr {$pin_y < $middle ? $spine_low + $margin : $spine_high - $margin}]
+        set port_buffer [$driver getInst]
+        set moved ""
+        if {[string match BUF* [[$port_buffer getMaster] getName]]} {
+            set input [$port_buffer findITerm A]
+            set source ""
+            foreach iterm [[$input getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set source $iterm
+                }
+            }
+            if {$source ne "" && [llength [[$input getNet] getITerms]] == 2} {
+                $port_buffer setLocation $pin_x $start_y
+                set moved [$port_buffer getName]
+                set driver $source
+                lassign [$driver getAvgXY] found driver_x driver_y
+            }
+        }
         set legs [list [list $pin_x $start_y $pin_x $middle] [list $pin_x $middle $driver_x $middle] \
                       [list $driver_x $middle $driver_x $driver_y]]
         set total 0
@@ -116,7 +138,7 @@ proc repeat_far_outputs {reach step buffer} {
             lassign $leg x0 y0 x1 y1
             set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
         }
-        set points [list [list $pin_x $start_y]]
+        set points [expr {$moved eq "" ? [list [list $pin_x $start_y]] : {}}]
         for {set along [expr {$step * $dbu}]} {$total - $along > $step * $dbu / 2} {set along [expr {$along + $step * $dbu}]} {
             set rest $along
             foreach leg $legs {
@@ -138,6 +160,10 @@ proc repeat_far_outputs {reach step buffer} {
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name $name -net_name ${name}_net
             incr index
+        }
+        if {$moved ne ""} {
+            puts [format "eco: port buffer %s moved to %.1f, %.1f um, beside %s" $moved \
+                      [expr {double($pin_x) / $dbu}] [expr {double($start_y) / $dbu}] [$bterm getName]]
         }
         puts [format "eco: %d repeaters from %s to %s" [llength $points] [[$driver getInst] getName] [$bterm getName]]
     }

@@ -47,8 +47,10 @@ repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_gate
 
 # Slow nets
 # repair_design stops on this database (run 11), so the buffer or inverter
-# that drives a net with a load over 90% of the slew limit (320 ps, the
-# cells' own) is swapped for one two sizes stronger. In run 10 one BUFx10
+# that drives a net with a load over 90% of the flow's limit of 290 ps is
+# swapped for one two sizes stronger. At 288 ps (90% of the cells' own 320),
+# the ECO's routes took a BUFx2's two loads 141 um away from 288 to 302 ps
+# (east_data[75]_reg/D in run 26). In run 10 one BUFx10
 # drove 116 loads at up to 0.3268 ns; in run 17 the inverter _19443_
 # (INVx3) drove east_data[99] to four tiles at 0.3283 ns, since only buffers
 # were swapped.
@@ -56,7 +58,7 @@ set size_steps {
     {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
     {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 }
-set_max_transition 288 [current_design]
+set_max_transition 261 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -no_line_splits
 set report [sta::redirect_string_end]
