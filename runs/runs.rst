@@ -81,4 +81,9 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 25  unit     ECO route   +14.2      0         +5.0       0          0                  r25_unit_clock_fixes
 25  unit     hold ECO    +19.7      0         +14.9      0          0                  r25_unit_clock_fixes
 25  unit     timing only +19.7      0         +14.9      0          0                  r25_unit_clock_fixes
+26  unit     clock tree  +10.2      0         +4.5                                     r26_unit_root_split
+26  unit     global rt.  +2.7       0         +16.8      0                             r26_unit_root_split
+26  unit     ECO route   +17.0      0         -16.2      0          0                  r26_unit_root_split
+26  unit     hold ECO    +12.8      0         +16.3      0          0                  r26_unit_root_split
+26  unit     timing only -53.0      -53       +16.2      0          0                  r26_unit_root_split
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================
