@@ -9,10 +9,13 @@ file mkdir $work
 
 # Each corner has a session of its own, since with several corners loaded
 # every view gets the slow clock-to-output. The views come from the final
-# database with its extracted parasitics.
+# database with its extracted parasitics. The abstract is written before the
+# clock pins get their drivers below.
 read_corners [list $corner]
 read_db $out/final.odb
-read_spef $out/final.spef
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}
 
 # Clocks and derates alone. The level above brings its own budgets, drivers
 # and uncertainty, and the edges at the pins are set below.
@@ -32,6 +35,69 @@ foreach clock $clocks {
         lappend clock_ports [get_ports [get_full_name $source]]
     }
 }
+
+# Clock pin drivers
+# Each clock port drives its pin's net through a kit buffer at the pin, and
+# a second buffer beside it drives the pin's capacitance as one load, as the
+# level above sees the view. The clock arcs are written from the second
+# buffer's output, so that the level above adds its own driver's delay into
+# that capacitance. An ideal ramp at the port does not serve: OpenSTA adds
+# the same 14.5 ps to any ramp on the way to the tile's root buffer, where
+# the unit's pin buffer gives 7.8 ps flat, and the views clocked the tiles'
+# registers 2.6 ps late at SS (run 24's build).
+set clock_driver BUFx12_ASAP7_75t_R
+set block [ord::get_db_block]
+set driver_master [[ord::get_db] findMaster $clock_driver]
+set pin_nets {}
+foreach port $clock_ports {
+    set port_name [get_full_name $port]
+    set bterm [$block findBTerm $port_name]
+    set pin_net [$bterm getNet]
+    dict set pin_nets $port_name [$pin_net getName]
+    set source [odb::dbNet_create $block view_source_$port_name]
+    $bterm connect $source
+    set driver [odb::dbInst_create $block $driver_master view_driver_$port_name]
+    [$driver findITerm A] connect $source
+    [$driver findITerm Y] connect $pin_net
+    set reference [odb::dbInst_create $block $driver_master view_reference_$port_name]
+    [$reference findITerm A] connect $source
+    [$reference findITerm Y] connect [odb::dbNet_create $block view_reference_$port_name]
+}
+
+# Parasitics, each clock pin's net driven from its buffer
+set spef $work/final.spef
+set input [open $out/final.spef]
+set output [open $spef w]
+set net_names {}
+set port_name ""
+while {[gets $input line] >= 0} {
+    if {[regexp {^\*D_NET (\S+) } $line -> net_id]} {
+        set net_name [expr {[dict exists $net_names $net_id] ? [dict get $net_names $net_id] : $net_id}]
+        set port_name ""
+        dict for {port pin_net} $pin_nets {
+            if {$pin_net eq $net_name} {
+                set port_name $port
+            }
+        }
+    } elseif {$line eq "*END"} {
+        set port_name ""
+    } elseif {$port_name ne ""} {
+        if {$line eq "*P $port_name I"} {
+            set line "*I view_driver_$port_name:Y O"
+        } else {
+            set line [join [lmap word [split $line " "] {
+                expr {$word eq $port_name ? "view_driver_$port_name:Y" : $word}
+            }] " "]
+        }
+    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> net_id net_name]} {
+        dict set net_names $net_id $net_name
+    }
+    puts $output $line
+}
+close $input
+close $output
+read_spef $spef
+
 # Inputs that reach a cell (the unit leaves some address bits unconnected,
 # whose slack OpenSTA reports as if they had a path)
 set data_inputs {}
@@ -45,13 +111,12 @@ foreach port [all_inputs] {
 # Edges at the pins (ps)
 # Data edges are ramps up to the flow's limit of 290 ps at every corner,
 # which each view declares as the inputs' and outputs' max_transition. Clock
-# edges are ramps too, from sharper than the unit's pin buffer gives a tile
-# to about what the port model of sign-off gives the unit's hclk pin. A kit
-# buffer as the clock port's driving cell does not serve: OpenSTA then gives
-# the wire from the pin to the first clock cells no delay, which left the
-# tile's registers 5.6 ps early at SS against flat timing.
+# ramps are those at the input of the clock pin's buffer, up to the same
+# limit. A kit buffer as the clock port's driving cell does not serve either:
+# OpenSTA then gives the wire from the pin to the first clock cells no delay,
+# which left the tile's registers 5.6 ps early at SS against flat timing.
 set data_edges {5 40 80 150 220 290}
-set clock_ramps {10 20 35 60 100 180}
+set clock_ramps {10 50 100 160 220 290}
 
 set table [open $work/characterisation.txt w]
 puts $table "design $design"
@@ -61,26 +126,55 @@ puts $table "database $out/final.odb"
 puts $table "data_edges $data_edges"
 puts $table "data_limit [lindex $data_edges end]"
 puts $table "clock_ramps $clock_ramps"
-foreach ramp $clock_ramps {
-    set_input_transition $ramp $clock_ports
-    foreach port $clock_ports {
-        puts $table [format "clock_edge %s %s %.4f %.4f %.4f %.4f" [get_full_name $port] $ramp \
-                         [get_property $port slew_min_rise] [get_property $port slew_min_fall] \
-                         [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
-    }
-}
+puts $table "clock_driver $clock_driver"
 
 # Capacitance of each pin's net inside the block, wire included, early and
 # late as the kit's pins give them, so that the level above drives the load
 # that flat timing sees
 foreach port [concat [all_inputs] [all_outputs]] {
     set port_name [get_full_name $port]
-    set bterm [[ord::get_db_block] findBTerm $port_name]
-    set net [get_nets -quiet [[$bterm getNet] getName]]
+    if {[dict exists $pin_nets $port_name]} {
+        set net [get_nets [dict get $pin_nets $port_name]]
+    } else {
+        set bterm [[ord::get_db_block] findBTerm $port_name]
+        set net [get_nets -quiet [[$bterm getNet] getName]]
+    }
     set early [expr {[sta::Net_capacitance $net [sta::cmd_scene] min] / 1e-15}]
     set late [expr {[sta::Net_capacitance $net [sta::cmd_scene] max] / 1e-15}]
     puts $table [format "capacitance %s %.4f %.4f" $port_name $early $late]
+    if {[dict exists $pin_nets $port_name]} {
+        set_load -min $early [get_nets view_reference_$port_name]
+        set_load -max $late [get_nets view_reference_$port_name]
+    }
 }
+
+# Edge and delay of each clock pin's second buffer at each ramp, with the
+# derates, as the level above gives them into the pin's capacitance
+proc clock_drivers {table setting} {
+    global clock_ramps clock_ports
+    foreach ramp $clock_ramps {
+        set_input_transition $ramp $clock_ports
+        foreach port $clock_ports {
+            set port_name [get_full_name $port]
+            set input [get_pins view_reference_$port_name/A]
+            set pin [get_pins view_reference_$port_name/Y]
+            if {$setting eq "derated"} {
+                puts $table [format "clock_edge %s %s %.4f %.4f %.4f %.4f" $port_name $ramp \
+                                 [get_property $pin slew_min_rise] [get_property $pin slew_min_fall] \
+                                 [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+            }
+            set delays {}
+            foreach analysis {min max} {
+                foreach edge {rise fall} {
+                    lappend delays [expr {[get_property $pin arrival_${analysis}_$edge]
+                                          - [get_property $input arrival_${analysis}_$edge]}]
+                }
+            }
+            puts $table [format "clock_driver_delay %s %s %s %.4f %.4f %.4f %.4f" $port_name $ramp $setting {*}$delays]
+        }
+    }
+}
+clock_drivers $table derated
 
 # Supply pins, which keep no timing
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -138,13 +232,14 @@ set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
 puts $table "loads $loads"
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
+clock_drivers $table plain
 set_input_transition [lindex $data_edges 0] $data_inputs
 
 # OpenSTA times a load set after the parasitics wrongly until they are read
 # again, so each load gets its own reading.
 foreach load $loads {
     set_load $load [all_outputs]
-    read_spef $out/final.spef
+    read_spef $spef
     foreach clock $clocks {
         set period [get_property $clock period]
         set clock_name [get_name [lindex [get_property $clock sources] 0]]
@@ -170,7 +265,3 @@ foreach load $loads {
 close $table
 
 puts [exec python3 flow/lib/view_liberty.py $work/characterisation.txt $out/${design}_$name.lib]
-
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out/$design.lef
-}
