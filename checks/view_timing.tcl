@@ -101,10 +101,14 @@ proc report_tile_pins {} {
 # Worst setup and hold slack at each port of a level, in a context of the
 # level above: the level's clocks and derates, each input launched and each
 # output captured at its clock's edge, and the ports at the slowest ramps
-# that the views allow (flow/lib/abstract.tcl), then at the sharpest. No
-# port gets a driving cell, since OpenSTA gives the wire behind one no delay
-# while the view sees that net as one capacitance.
-proc report_ports {level spef} {
+# that the views allow (flow/lib/abstract.tcl), then at the sharpest. The
+# level sits in a wrapper whose kit buffer drives each clock pin, the cell
+# that the views' clock arcs were characterised with, so the ramps of the
+# clock ports are those at that buffer's input. No data port gets a driving
+# cell, since OpenSTA gives the wire behind one no delay while the view sees
+# that net as one capacitance. The parasitics are read once the loads are
+# set, since OpenSTA times a port load set after them wrongly.
+proc report_ports {level parasitics} {
     set ::clock_tree_built 1
     read_sdc constraints/${level}_clocks.sdc
     set_propagated_clock [all_clocks]
@@ -135,20 +139,31 @@ proc report_ports {level spef} {
         set_output_delay 0 -clock $clock -add_delay [all_outputs]
     }
     set_load 5 [all_outputs]
+    eval $parasitics
     foreach {context setting} {
-        slowest {set_input_transition 290 $inputs; set_input_transition 180 $clock_ports}
+        slowest {set_input_transition 290 $inputs; set_input_transition 290 $clock_ports}
         sharpest {set_input_transition 5 $inputs; set_input_transition 10 $clock_ports}
     } {
         eval $setting
-        reread_parasitics $spef
         foreach port [concat $connected [all_outputs]] {
             puts "PORT $context [get_full_name $port] [get_property $port direction] [worst_paths $port]"
         }
     }
 }
 
-# Wrapper of a level's view, with the level's ports
-proc write_wrapper {level path} {
+# Wrapper of a level, with the level's ports and a buffer at each clock pin,
+# and the parasitics of the wrapper's clock pin nets, so that the level's
+# own parasitics join them under the instance
+set clock_pin_driver BUFx12_ASAP7_75t_R
+proc write_wrapper {level path spef} {
+    set ::clock_tree_built 1
+    read_sdc constraints/${level}_clocks.sdc
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
     set directions {}
     set bits {}
     foreach port [get_ports *] {
@@ -169,10 +184,39 @@ proc write_wrapper {level path} {
         }
         puts $output "  $direction $range$bus;"
     }
-    set connections [lmap bus [dict keys $directions] {string cat ".$bus" "($bus)"}]
+    foreach port $clock_ports {
+        puts $output "  wire ${port}_pin;"
+        puts $output "  $::clock_pin_driver u_clock_$port (.A($port), .Y(${port}_pin));"
+    }
+    set connections [lmap bus [dict keys $directions] {
+        string cat ".$bus" [expr {$bus in $clock_ports ? "(${bus}_pin)" : "($bus)"}]
+    }]
     puts $output "  $level u_view ([join $connections {, }]);"
     puts $output "endmodule"
     close $output
+
+    set output [open $spef w]
+    puts $output "*SPEF \"ieee 1481-1999\""
+    puts $output "*DESIGN \"${level}_view\""
+    foreach header {*DATE *VENDOR *PROGRAM *VERSION} {
+        puts $output "$header \"checks/view_timing.tcl\""
+    }
+    puts $output "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\""
+    puts $output "*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
+    puts $output "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+    foreach port [get_ports *] {
+        set port_name [get_full_name $port]
+        if {$port_name in $clock_ports} {
+            puts $output "*D_NET ${port_name}_pin 0\n*CONN\n*I u_clock_$port_name:Y O\n*I u_view:$port_name I"
+            puts $output "*CAP\n*RES\n1 u_clock_$port_name:Y u_view:$port_name 0.1\n*END\n"
+            continue
+        }
+        set direction [expr {[get_property $port direction] eq "input" ? "I" : "O"}]
+        puts $output "*D_NET $port_name 0\n*CONN\n*P $port_name $direction\n*I u_view:$port_name $direction"
+        puts $output "*CAP\n*RES\n1 $port_name u_view:$port_name 0.1\n*END\n"
+    }
+    close $output
+    puts "WRAPPER $path $spef"
 }
 
 # One session, started by the run below
@@ -207,18 +251,27 @@ if {[info exists ::env(VIEW_SESSION)]} {
                 check_flat_annotation
                 report_tile_pins
             }
+            wrapper {
+                set level $::env(VIEW_LEVEL)
+                read_corner_libraries $corner
+                if {$level eq "ewu"} {
+                    read_liberty $tile_views/ewu_tile_$corner.lib
+                }
+                read_verilog [expr {$level eq "ewu" ? $top_netlist : $tile_netlist}]
+                link_design $level
+                write_wrapper $level $::env(VIEW_WRAPPER) $::env(VIEW_WRAPPER_SPEF)
+            }
             netlist {
                 set level $::env(VIEW_LEVEL)
+                read_corner_libraries $corner
                 if {$level eq "ewu"} {
-                    read_unit_with_views $corner $tile_views $top_netlist $top_spef
-                } else {
-                    read_corner_libraries $corner
-                    read_verilog $tile_netlist
-                    link_design ewu_tile
-                    read_spef $tile_spef
+                    read_liberty $tile_views/ewu_tile_$corner.lib
                 }
-                write_wrapper $level $::env(VIEW_WRAPPER)
-                report_ports $level [expr {$level eq "ewu" ? $top_spef : $tile_spef}]
+                read_verilog [expr {$level eq "ewu" ? $top_netlist : $tile_netlist}]
+                read_verilog $::env(VIEW_WRAPPER)
+                link_design ${level}_view
+                set spef [expr {$level eq "ewu" ? $top_spef : $tile_spef}]
+                report_ports $level "read_spef $::env(VIEW_WRAPPER_SPEF); read_spef -path u_view $spef"
             }
             view {
                 set level $::env(VIEW_LEVEL)
@@ -226,7 +279,7 @@ if {[info exists ::env(VIEW_SESSION)]} {
                 read_liberty $::env(VIEW_LIBRARY)
                 read_verilog $::env(VIEW_WRAPPER)
                 link_design ${level}_view
-                report_ports $level ""
+                report_ports $level {}
             }
             default {
                 error "unknown session $session"
@@ -368,7 +421,9 @@ proc check_tiles {corner folder} {
 # A level from its ports: its netlist, then its view in a wrapper
 proc check_level {level corner folder library} {
     set wrapper $folder/${level}_view_$corner.v
-    set settings [list VIEW_LEVEL $level VIEW_WRAPPER $wrapper VIEW_TILE_VIEWS $::tile_views]
+    set settings [list VIEW_LEVEL $level VIEW_WRAPPER $wrapper VIEW_WRAPPER_SPEF $folder/${level}_view_$corner.spef \
+                      VIEW_TILE_VIEWS $::tile_views]
+    run_session wrapper $corner $folder/${level}_wrapper_$corner.log {^WRAPPER } $settings
     set netlist [read_results [run_session netlist $corner $folder/${level}_netlist_$corner.log {^PORT } $settings] PORT]
     lappend settings VIEW_LIBRARY $library
     set with_view [read_results [run_session view $corner $folder/${level}_view_$corner.log {^PORT } $settings] PORT]
