@@ -690,7 +690,16 @@ east half of the spine. The scan chains' ends stay on the register trees.
 
 The ECO and the hold stage after it read the SDC after the extracted
 parasitics, so that the port budgets count from the register nearest the
-extracted mean clock arrival, as in sign-off. The ECO gives a tile input a
+extracted mean clock arrival, as in sign-off. Sign-off loads one corner at
+a time and picks a register at each corner's mean; the ECO's session holds
+SS and FF at once and picks the one register nearest both means, and prints
+its offset from each. One register a corner is not possible there: OpenSTA
+3.1.0 keeps one reference pin for a port and clock edge, so an input delay
+given with ``-max`` from one register and ``-min`` from another times both
+from the second (tried on a netlist of two registers behind one and two
+buffers: the setup path at SS counted from the later register). The hold
+stage therefore mends paths from input ports only while the register stands
+within 3 ps of both means. The ECO gives a tile input a
 buffer halfway from its driver where its edge at SS is slower than 288 ps,
 or slower than 150 ps with less than 150 ps of setup slack at SS, and a
 last stage puts delay buffers in front of any pin between registers that

@@ -144,7 +144,16 @@ foreach corner {ss ff} {
 set_false_path -hold -from $port_inputs
 repair_timing -hold -hold_margin 20 -setup_margin 10
 
-legalize_changed $before
+# The legalizer locks every cell that kept its master, so a cell that the
+# steps above moved (a far output's port buffer) is taken out of the record
+# first, or it stays where it was put, off the sites (run 27: output870 at
+# 225.6, 93.5 um failed the placement check, DPL-0033).
+set unmoved [dict filter $before script {name entry} {
+    set inst [$block findInst $name]
+    expr {$inst ne "NULL" && [lindex $entry 0] eq [$inst getLocation]}
+}]
+puts "eco: [expr {[dict size $before] - [dict size $unmoved]}] cells moved or removed before legalization"
+legalize_changed $unmoved
 
 # Routes
 # The whole design is routed again from the incremental global routes, with
