@@ -43,6 +43,100 @@ proc setup_slack {pin} {
     return $worst
 }
 
+global_route -start_incremental
+remove_fillers
+set before [placement_record]
+set touched {}
+set index 0
+
+
+# Setup below the goal
+# The ECO's hold repair times the nets of the buffers that it adds without
+# wires, so it can spend setup that the routed wires then take: in run 27,
+# hold buffers on the paths from read_buffer_reg and u_port.stage_address
+# into u_pbuf_0's address drove 9.8 and 13.3 fF of wire (85 and 72 ps at
+# SS), and setup at SS fell from +36.7 ps to -28.4 ps while hold through
+# them kept up to 103 ps at FF. Sizing such a buffer up did not serve:
+# OpenSTA then timed its nets without their extracted wires (setup read
+# worse for every BUFx2 sized to BUFx4). So a hold buffer on a path below
+# the goal is taken out, the longest stage first, where hold through it,
+# less its own delay, keeps the margin and 5 ps more at both corners, until
+# half the delays taken out cover the shortfall. Its driver then drives
+# its wire too, which only adds hold.
+set setup_goal 15.0
+set removed 0
+proc stage_delays {name} {
+    set delays {}
+    foreach corner {ss ff} {
+        set path [lindex [find_timing_paths -path_delay min -corner $corner -through [get_pins $name/Y]] 0]
+        set in ""
+        set out ""
+        foreach point [get_property $path points] {
+            set pin_name [get_full_name [get_property $point pin]]
+            if {$pin_name eq "$name/A"} {
+                set in [get_property $point arrival]
+            } elseif {$pin_name eq "$name/Y"} {
+                set out [get_property $point arrival]
+            }
+        }
+        lappend delays [get_property $path slack] [expr {$in ne "" && $out ne "" ? $out - $in : 1e9}]
+    }
+    return $delays
+}
+# The paths are read in full first: OpenSTA frees them when the timing is
+# updated.
+set work {}
+foreach path [find_timing_paths -path_delay max -corner ss -slack_max $setup_goal \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    set stages {}
+    set last_arrival ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$last_arrival ne "" && [get_property $pin direction] eq "output"} {
+            set inst_name [get_full_name [$pin instance]]
+            if {[regexp {^hold[0-9]+$} $inst_name]} {
+                lappend stages [list [expr {$arrival - $last_arrival}] $inst_name]
+            }
+        }
+        set last_arrival $arrival
+    }
+    lappend work [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $stages]
+}
+foreach item $work {
+    lassign $item end_name slack stages
+    set gain 0.0
+    foreach stage [lsort -real -decreasing -index 0 $stages] {
+        if {$slack + $gain >= $setup_goal} break
+        lassign $stage delay name
+        if {[$block findInst $name] eq "NULL"} continue
+        lassign [stage_delays $name] hold_ss delay_ss hold_ff delay_ff
+        set keeps [expr {$hold_ss - $delay_ss >= $hold_margin + 5.0 && $hold_ff - $delay_ff >= $hold_margin + 5.0}]
+        puts [format "hold eco: %s on the path to %s, %.1f ps at SS; hold through it %.1f ps at SS, %.1f at FF, its delay %.1f and %.1f ps: %s" \
+                  $name $end_name $delay $hold_ss $hold_ff $delay_ss $delay_ff [expr {$keeps ? "taken out" : "kept"}]]
+        if {$keeps} {
+            # remove_buffers refuses these (RSZ-0097), so the loads move to
+            # the buffer's input net by hand.
+            set inst [$block findInst $name]
+            set input [[$inst findITerm A] getNet]
+            set output [[$inst findITerm Y] getNet]
+            dict set touched [$input getName] 1
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            set gain [expr {$gain + $delay / 2}]
+            incr removed
+        }
+    }
+    puts [format "hold eco: setup at %s %.1f ps, half the delays taken out %.1f ps" $end_name $slack $gain]
+}
+puts "hold eco: $removed hold buffers taken out for setup"
+
 # Endpoints within the margin
 # In a session with both corners the port budgets count from a reference
 # register picked once for both, which can misread hold at FF, so paths
@@ -74,11 +168,6 @@ foreach corner {ss ff} {
 }
 puts "hold eco: [dict size $endpoints] endpoints within $hold_margin ps"
 
-global_route -start_incremental
-remove_fillers
-set before [placement_record]
-set touched {}
-set index 0
 set short {}
 foreach name [lsort [dict keys $endpoints]] {
     set pin [get_pins $name]
@@ -113,8 +202,8 @@ report_slacks "hold eco after the buffers"
 # drops: the first clean-checkout run (run 19) saved it so, 6.8 MB smaller,
 # and sign-off found 27,423 violations on M2 to M5 (25,136 of them minimum
 # area, 2,279 corner spacing) and a wire missing from the GDS.
-if {!$index} {
-    puts "hold eco: no buffer added, the ECO's database kept as it is"
+if {!$index && !$removed} {
+    puts "hold eco: no buffer added or taken out, the ECO's database kept as it is"
     file copy -force $out/eco.odb $out/hold.odb
     # The copy keeps the ECO's date, older than this stage's stamp, so make
     # ran this stage again on every call (run 24).
