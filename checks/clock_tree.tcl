@@ -15,9 +15,9 @@ set tile_views [view CLOCK_TILE_VIEWS build/ewu_tile]
 # A group's deviation is the farthest arrival from its mean, as sign-off
 # measures the port registers.
 set targets {
-    ss {port_deviation 35 tile_deviation 30 insertion_max 900 port_mean_max 600}
-    tt {port_deviation 35 tile_deviation 30 insertion_max 650}
-    ff {port_deviation 35 tile_deviation 30 insertion_max 515}
+    ss {port_deviation 35 tile_deviation 30 insertion_max 680 port_mean_max 600}
+    tt {port_deviation 35 tile_deviation 30 insertion_max 520 port_mean_max 460}
+    ff {port_deviation 35 tile_deviation 30 insertion_max 435 port_mean_max 375}
 }
 
 # Port groups, by the ports whose paths reach them

@@ -72,6 +72,24 @@ Tiles' clock pins, mean    470.1 ps    345.8 ps    272.7 ps
 Latest register            886.7 ps    629.1 ps    481.6 ps
 ========================== =========== =========== ===========
 
+The head of main, toward release 1.1, builds the unit's clock
+distribution by plan. On its clean-checkout build (run 27, recovered unit,
+not released) the same figures were:
+
+========================== =========== =========== ===========
+Figure                     SS          TT          FF
+========================== =========== =========== ===========
+Port registers, mean       579.1 ps    436.6 ps    352.4 ps
+Farthest from that mean    28.8 ps     28.2 ps     27.0 ps
+Tiles' clock pins, spread  5.1 ps      4.6 ps      4.3 ps
+Edge at a tile's pin       27.4 ps     19.6 ps     16.2 ps
+Latest register            636.2 ps    487.3 ps    405.1 ps
+========================== =========== =========== ===========
+
+and sign-off put the port registers' mean (midway between early and late)
+at 541.8 ps at SS, with port skew of 31.7, 27.8 and 26.5 ps at SS, TT and
+FF.
+
 ``hclk`` reaches only the AHB slave's registers at the west end of the
 north edge; sign-off puts its port registers' mean 321 ps after its pin at
 SS, with the farthest 33.7 ps from it (run 20).
@@ -135,9 +153,13 @@ Data input  Setup and hold tables over the edge at the pin (5 to 290 ps)
             and the edge at the clock pin, with the level's 5% derates and
             no uncertainty. The capacitance of the net inside, wire
             included, early and late. ``max_transition`` 290 ps.
-Clock       The same capacitance, the insertion of the earliest and the
-            latest register over the clock edge (10 to 180 ps), and
-            ``max_transition`` 180 ps.
+Clock       The same capacitance, and the insertion of the earliest and
+            the latest register over the edge at the pin, from the pin.
+            The edges are those that a ``BUFx12_ASAP7_75t_R`` beside the pin
+            gives into its capacitance from ramps of 10 to 290 ps at its
+            input (21.9 to 36.4 ps at SS on the tile, run 27).
+            ``max_transition`` is the slowest of them (36.3 ps at SS on the
+            tile).
 Output      Early and late clock-to-output delay and edge over the clock
             edge and the load (1.44 to 92.16 fF), through the wire inside
             to the pin, without derates. ``max_transition`` 290 ps, and
@@ -145,15 +167,18 @@ Output      Early and late clock-to-output delay and edge over the clock
             at most the last load less the net inside.
 =========== ==============================================================
 
-The data and clock edges are ramps at the pin. A kit buffer set as the
-clock pin's driving cell would give the edges that a level above sees, but
-OpenSTA gives the wire behind a driving cell no delay. Run 24's views were
-written that way, and they left out the wire from the tile's ``clk`` pin to
-its first clock cells: 0.00 ps to ``clkbuf_0_clk`` behind a ``BUFx12``,
-against 4.8 ps behind a 26.8 ps ramp and 7.9 ps flat from the unit's pin
-buffer at SS. The tile's registers were then clocked 5.6 ps early against
-flat timing. The unit's ``hclk`` pin net is long, and there the same
-omission was about 16 ps.
+The data edges are ramps at the pin. The clock arcs are characterised
+behind a ``BUFx12_ASAP7_75t_R`` at the pin, as the unit drives each tile's
+pin, and a second one beside it drives the pin's capacitance alone, as the
+level above sees the view: its delay is taken off every arc, so that the
+arcs count from the pin and the level above adds its own buffer's delay.
+A ramp at the pin does not serve: OpenSTA adds the same delay to any ramp
+on the way from the pin to the tile's root buffer (14.5 ps at SS on run
+24's build, where the unit's pin buffer gives 7.8 ps flat), and those
+views clocked the tiles' registers 2.6 ps late. A kit buffer set as the
+clock pin's driving cell does not serve either, since OpenSTA then gives the
+wire behind it no delay: views written that way (run 24) clocked the
+tile's registers 5.6 ps early against flat timing.
 
 Each output has both arcs, the late one for max paths and the early one for
 min paths, since early and late differ by about 6% of the delay in this
@@ -168,8 +193,8 @@ tile on its own, must keep the following for the views to hold:
 
 - every data pin's edge at most 290 ps at every corner, which its slew
   check reads from the views;
-- the clock pin driven by a buffer beside it, with an edge within
-  180 ps;
+- the clock pin driven by a buffer beside it, with an edge within the
+  view's ``max_transition`` at the clock pin (36.3 ps at SS on the tile);
 - every output's load within its ``max_capacitance`` (at SS from 18.8 fF on
   the tile's ``scan_out[0]``, whose net inside is long, to 46.8 fF);
 - 5% early and late derates on the view's cell delays, since its
@@ -182,22 +207,27 @@ tile on its own, must keep the following for the views to hold:
   ``scan_in[3]`` at SS, so the views are that much pessimistic there).
 
 A chip that clocks the tile itself must allow for the tile's own insertion
-and skew behind its ``clk`` pin. The head's tile tree gave, on the routed
-tile with sign-off's parasitics and a BUFx6f at the pin (run 21):
+and skew behind its ``clk`` pin. On run 27's recovered tile, with sign-off's
+parasitics, the registers' mean arrival after the pin (sign-off, midway
+between early and late, with the ``BUFx6f`` of the tile's SDC at the pin)
+and the view's insertion over the edges at the pin (rise; the earliest
+register with the early derate, the latest with the late one):
 
-====== ============================== ==============
-Corner Registers after the pin        View insertion
-       (min / mean / max)             (rise / fall)
-====== ============================== ==============
-SS     172 / 180.8 / 190 ps           177.4 / 183.0
-TT     120 / 128.9 / 137 ps           131.2 / 135.3
-FF     91 / 100.6 / 109 ps            106.1 / 109.3
-====== ============================== ==============
+====== ============ ========================== ==========================
+Corner Mean         View, earliest register    View, latest register
+====== ============ ========================== ==========================
+SS     178.1 ps     146.6 to 151.0 ps          184.7 to 189.1 ps
+TT     127.0 ps     104.1 to 106.5 ps          133.9 to 137.0 ps
+FF     99.0 ps      79.8 to 81.8 ps            106.2 to 108.7 ps
+====== ============ ========================== ==========================
 
-Sign-off's clock skew of that tile was 17.5 ps.
+Sign-off's clock skew of that tile was 18.9 ps and its port skew 8.8 ps
+at SS.
 
-The unit's own insertion and port skew by corner come from the release
-build, which has not run yet.
+The unit's own insertion and port skew by corner on the head are in
+section Insertion and skew at the pins (run 27). Its views did not build in
+that run (the Liberty generator's guard stopped on ``scan_out[8]`` and
+``scan_out[9]``), so the unit's views here are still to come.
 
 ``checks/view_timing.tcl`` (``make checks``) holds the views to their
 netlists. It times the unit with the tiles' views against the unit flat,
@@ -245,6 +275,13 @@ one capacitance (53.88 ps against 51.96 ps flat into ``u_tile_0``), and a
 ramp at the pin reaches the root buffer with a 41.3 ps edge where the
 buffer gives 35.5 ps flat. Those outputs drive long nets of the unit, whose
 load the view's arcs also see as one capacitance.
+
+The views are now characterised behind a ``BUFx12_ASAP7_75t_R`` at the
+clock pin (section Timing views). On run 24's build that took
+``u_tile_4``'s ``force_data[48]`` from 363.90 to 366.62 ps against 369.84 ps
+flat, and each level's view agreed with its netlist within 0.31 ps at SS
+(the tile). The whole comparison has not run on such views: in run 27 the
+unit's views did not build, and the view check needs them.
 
 Power
 =====

@@ -715,17 +715,21 @@ limits are release 1.0's, set for a tree of about 770 ps at SS: a trunk of
 250 ps, 230 ps to the tiles' pins and up to 286 ps inside a tile. The
 planned tree has a trunk of about 200 ps, 140 ps from the root to the
 tiles' pins and 177 to 183 ps inside the tile, and aims at a mean of
-600 ps at the port registers at SS. Its own insertion limits follow from
-the first routed build of it, which has not run, so the table keeps
-release 1.0's until then.
+600 ps at the port registers at SS. Its insertion limits come from the
+first clean-checkout build of it (run 27, recovered unit, routed and
+extracted with the tiles' views): the port registers' mean at 579.1,
+436.6 and 352.4 ps and the latest register at 636.2, 487.3 and 405.1 ps
+at SS, TT and FF. The limits leave about 5% over the means and 7% over the
+latest register for the spread between builds (16 ps of setup moved
+between hosts in release 1.0's build).
 
 =========================== ========== ========== ==========
 Figure                      SS         TT         FF
 =========================== ========== ========== ==========
-Port registers' mean        600 ps
+Port registers' mean        600 ps     460 ps     375 ps
 Port registers              35 ps      35 ps      35 ps
 Tiles' clock pins           30 ps      30 ps      30 ps
-Latest register             900 ps     650 ps     515 ps
+Latest register             680 ps     520 ps     435 ps
 =========================== ========== ========== ==========
 
 ``checks/clock_tree.tcl`` reports the port registers by group with their

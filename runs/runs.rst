@@ -86,4 +86,12 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 26  unit     ECO route   +17.0      0         -16.2      0          0                  r26_unit_root_split
 26  unit     hold ECO    +12.8      0         +16.3      0          0                  r26_unit_root_split
 26  unit     timing only -53.0      -53       +16.2      0          0                  r26_unit_root_split
+27  tile     sign-off    +19.1      0         +11.1      0          0     4,768        r27_clean_release
+27  tile     Vt ECO      +10.0      0         +11.1      0          0     4,768        r27_clean_release
+27  unit     clock tree  +10.0      0         +3.3                                     r27_clean_release
+27  unit     global rt.  -7.6       -14       +16.2      0                             r27_clean_release
+27  unit     ECO route   +36.7      0         -12.5      0          0                  r27_clean_release
+27  unit     hold ECO    -28.4      -28       +8.7       0          0                  r27_clean_release
+27  unit     sign-off    +38.7      0         +12.0      0          0     3,559        r27_clean_release
+27  unit     Vt ECO      +10.0      0         +14.6      0          0     3,559        r27_clean_release
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

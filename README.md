@@ -21,21 +21,39 @@ top's own cells in blue. `make pictures` draws it, the routed tile
 
 ## Status
 
-**The head of main is not signed off.** It carries the work toward
-release 1.1 (a clock distribution that the unit's clock stage builds by
-plan, a faster tile clock tree, the flow's own timing targets, views that
-the chip can time against, and a placement that does not depend on the
-checkout's path). Run 24 built it from a clean checkout with `make
-signoff` (commits `939e541` to `68d3bb3`): the tile and the recovered tile
-pass every sign-off item but the comparison with the committed views, and
-the unit failed equivalence, a clock-pin edge, two output edges and the
-flow's setup and hold goals. The fixes for those are on main (commits
-`e1170b2` to `a5875ba`) and were run in part in run 25 (see Toward
-release 1.1 below). **Release 1.0 is
-commit `2aef75d`** and still builds from that commit: run 22 rebuilt
-`9a3f290` (release 1.0's flow, with later documents only) on another
-machine and got the tile's sign-off figures of run 14 and the unit's of the
-other host's clean build to the last digit.
+**The head of main is not signed off at the unit; its tile is.** The head
+carries the work toward release 1.1 (a clock distribution that the unit's
+clock stage builds by plan, a faster tile clock tree, the flow's own timing
+targets, views that the chip can time against, and a placement that does
+not depend on the checkout's path). Run 27 built it from a clean checkout
+(commit `6298d2f`, brought forward to `ff9f293` by commits that change only
+the views, documents and the unit's ECO and hold stages):
+
+- `SIGNOFF PASS ewu_tile` and `SIGNOFF PASS ewu_tile_vt`, each with
+  `--record` and then with `--release` (29 and 30 items passed, the lock
+  check among them), against the recovered tile's views committed in
+  `views/ewu_tile` from that build (commit `4091f91`). No later commit
+  changes an input of the tile's stages.
+- The unit's ECO failed its placement check on a port buffer that it had
+  moved off the sites, and after that fix (`ad898c7`) its hold stage read
+  -28.4 ps of setup at SS into a particle buffer's address, behind hold
+  buffers that the ECO had added. The hold stage now takes such buffers out
+  (`ff9f293`), and make redid only that stage and those after it. Both
+  unit configurations then gave `SIGNOFF OPEN`, with every item passed
+  (29 for `ewu`, 30 for `ewu_vt`, DRC, LVS, the goals and the lock check
+  among them) but `rebuilt`: the unit's views did not build (Open items),
+  so none are committed to compare with.
+- The project's checks (`make checks`) passed on the recovered levels but
+  for flat timing, whose hold at FF in shift mode is +8 and +9 ps against
+  the flow's +10 ps, and the view check, which needs the unit's views.
+
+Release 1.1 is not named: the unit needs its views, and then a release run
+of both its configurations.
+
+**Release 1.0 is commit `2aef75d`** and still builds from that commit: run
+22 rebuilt `9a3f290` (release 1.0's flow, with later documents only) on
+another machine and got the tile's sign-off figures of run 14 and the
+unit's of the other host's clean build to the last digit.
 
 Release 1.0: `make -j3 THREADS=4
 RECORD=--record signoff` in a fresh clone (run 20) built both levels from
@@ -124,8 +142,35 @@ for each.
 
 Release 1.1 (issue 15) rebuilds the clock distribution at both levels,
 sets the flow's own timing targets inside sign-off's limits, and makes the
-views hold at the edges the level above gives. What stands on main so far,
-and what each part has been run to:
+views hold at the edges the level above gives.
+
+Run 27 (`runs/r27_clean_release.rst`) is the latest build of the head from
+a clean checkout. Its figures against release 1.0's:
+
+| Figure | Release 1.0 (run 20, or run 22 where named) | Run 27 | Source |
+|---|---|---|---|
+| Tile setup SS / hold FF, closed | +8.5 / +6.3 ps | +19.1 / +11.1 ps | sign-off |
+| Tile setup SS / hold FF, recovered | +8.5 / +6.3 ps | +10.0 / +11.1 ps | sign-off |
+| Tile clock skew; port skew SS; clock-pin edge TT | 45.7; 30.8; 32.8 ps | 18.9; 7.9; 30.4 ps | sign-off |
+| Tile registers' mean after its pin, SS / TT / FF | 329.8 ps at SS (run 21's record) | 178.1 / 127.0 / 99.0 ps | sign-off |
+| Tile clock tree power, TT workload | 3.41 mW (run 22) | 2.65 mW | sign-off |
+| Tile power, TT workload, closed / recovered | 13.85 / 13.59 mW | 13.07 / 12.81 mW | sign-off |
+| Tile data edge, recovered, SS | 0.280 ns | 0.2801 ns | sign-off |
+| Unit setup SS / hold FF, closed | +22.2 / +8.3 ps | +38.7 / +12.0 ps | sign-off |
+| Unit setup SS / hold FF, recovered | +10.0 / +8.0 ps | +10.0 / +14.6 ps | sign-off |
+| Unit port skew (clk) SS / TT / FF | 39.5 / 29.8 / 24.3 ps | 31.7 / 27.8 / 26.5 ps | sign-off |
+| Unit clock-pin edge TT | 59.5 ps | 47.6 ps (`east_vector[14]_reg`) | sign-off |
+| Unit data edge, recovered, SS | 0.3199 ns | 0.2888 ns (`east_data[81]_reg/D`) | sign-off |
+| Unit clock tree power, TT workload | 3.29 mW (run 22) | 3.21 mW | sign-off |
+| Unit power, TT workload, closed / recovered | 189.9 / 187.7 mW | 183.3 / 181.1 mW | sign-off |
+| Unit Vt mix SLVT / RVT; own leakage at TT | 0.7 / 96.5%; 6.06 uW | 0.5 / 96.4%; 5.41 uW | `checks/vt_mix.tcl` |
+| Port registers' mean at SS / TT / FF | 786.5 / 567.9 / 440.4 ps | 579.1 / 436.6 / 352.4 ps | `checks/clock_tree.tcl` |
+| Latest register SS / TT / FF | 886.7 / 629.1 / 481.6 ps | 636.2 / 487.3 / 405.1 ps | `checks/clock_tree.tcl` |
+| Tiles' pins, farthest from their mean, SS | 24.7 ps | 5.1 ps | `checks/clock_tree.tcl` |
+| Edge at a tile's clock pin SS / TT / FF | | 27.4 / 19.6 / 16.2 ps | `checks/clock_tree.tcl` |
+| Flat setup SS / hold FF, recovered | +3 / +7 ps | +10 / +9 ps (hold in shift mode) | `checks/flat_timing.tcl` |
+
+Earlier steps, each with the run that measured it:
 
 | Part | Before | After | Run | State |
 |---|---|---|---|---|
@@ -278,55 +323,59 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 
 ## Open items
 
-Release 1.0 has nothing pending at sign-off. On the head, which is not
-signed off, these stay open (`signoff/pending` lists those that sign-off
-or a project check fails, with their figures):
+Release 1.0 has nothing pending at sign-off. On the head, these stay open
+(`signoff/pending` lists those that sign-off or a project check fails, with
+their figures):
 
-- Run 24's unit fails sign-off (equivalence, the clock-pin edge at TT, two
-  output edges, and the setup and hold goals). The fixes on main (commits
-  `e1170b2` to `a5875ba`) were run on run 24's placement in run 25, which
-  passed equivalence and met the timing goals and the output edges but
-  left the clock-pin edge at 54.9 ps at TT (limit 54) and the port
-  registers' mean at 605.5 ps at SS (aim 600). No `make signoff` from a clean checkout has run on them, so
-  neither level is signed off on the head and release 1.1 is not named.
-- The port registers' mean at SS came out at 594.9 ps in run 24 (target
-  600 ps). New insertion targets for the specification's clock tree table
-  are not derived yet; run 24's record has the routed figures at each
-  corner. The clock tree's power at TT on the workload fell from 3.41 to
-  2.65 mW in the tile and rose from 3.29 to 3.43 mW in the unit.
-- The tile's clock pin model (BUFx6f) gives 30.4 to 35.7 ps at SS and 15.6
-  to 17.3 ps at FF on the tile's clk in the tile's sign-off; the routed unit
-  gives 27.4 and 16.2 ps at the tiles' pins, read with the tiles' views.
-  Flat, the unit's pin buffer gives 28.0 ps at its output and 35.5 ps at
-  the tile's root buffer at SS. The tile's worst paths read the same flat
-  in the unit and alone with its sign-off SDC within 0.02 ps, but for hold
-  between the branches that part at the clk pin, which the tile alone reads
-  2.7 ps worse at SS (33.54 against 36.13 ps), since the BUFx6f's early and
-  late delays get no reconvergence credit there.
-- The view check fails on run 24's build with the views written again from
-  ramps: seven outputs of the tiles read 5.0 to 5.9 ps less setup slack with
-  the views than flat at SS (`u_tile_4/force_data[48]`), since the views
-  clock the tiles' registers about 2.7 ps late. Every other tile pin agrees
-  within 4.9 ps at SS and 3.1 ps at FF, and each level's view agrees with
-  its netlist within 0.3 ps. The check as it stands, without the driving
-  cells at the levels' pins and with both arcs of every output judged, has
-  run its self-test on the levels' views only (both faults caught), not the
-  whole comparison.
-- Flat timing (`checks/flat_timing.tcl`) on run 24's closed levels gave
-  setup +5 ps at SS and hold +1 ps at FF (func mode), under the flow's
-  target of +10 ps, the unit's own sign-off misses of the goals.
-- The committed views (`views/`) are release 1.0's tile, written by the new
-  generator; the head's views are not committed, so the `rebuilt` checks
-  of all four configurations fail until `make handoff` runs on the
-  release build.
-- The ECO routes every wire again, the clock nets' too, so clock arrivals
-  can move after the ECO; `checks/clock_frozen.tcl` compares connectivity,
-  masters and places, not wires. The ECO still times both corners in one
-  session, with one reference register for both.
-- `checks/clock_frozen.tcl` was seen to pass and to fail on release 1.0's
-  tile only; the ECO and hold stages' merged reroute code was not compared
-  with the old code on the unit.
-- Run 22 compared the tile through detailed route only; the tile's final
-  database, its views and the unit were not compared between paths, and
-  the routed databases still differ in 344 bytes that no DEF shows, so make
-  reruns the next stage in a moved build.
+- **The unit's views did not build in run 27.** The Liberty generator's
+  guard, that its own late clock-to-output is not below
+  `write_timing_model`'s, stopped on `scan_out[8]` and `scan_out[9]` at SS,
+  the two outputs whose last stages are the ECO's repeaters (3 and 4
+  BUFx4): 5 to 10 ps under it at 23 fF and up to 100 ps under it at
+  92 fF, growing with the load. Every other output of the unit, and every
+  pin of the tile, keeps the guard. Which of the two is right on such a
+  chain was not found. So the unit's views are not committed, its
+  `rebuilt` items stay pending, and the view check could not time the unit
+  with its own view.
+- **The unit has not signed off on the head.** Run 27's unit passed every
+  sign-off item but `rebuilt` (the missing views); no `--release` run of
+  the unit has been made.
+- **A slow clock-gate input.** Run 27's closed unit has a 0.2832 ns edge
+  at SS on `u_sums.g_capture[3].u_held.u_gate.u_icg/CLK`, the gate whose
+  one port register the clock stage copied to the east branch. It passes
+  sign-off (under 0.29 ns; the clock-pin edge limit counts registers), but
+  a clock gate should not see such an edge; not yet looked into.
+- **Flat hold in shift mode.** Flat timing on run 27's levels gave hold
+  at FF in shift mode of +8 ps (closed) and +9 ps (recovered) against the
+  flow's +10 ps; func mode met it. The path was not read yet.
+- **Release 1.1 is not named.** The tile's two configurations passed with
+  `--release` on run 27's build; the unit's need its views and a passing
+  sign-off first.
+- **The ECO's port budgets.** The ECO's session holds SS and FF at once
+  and counts the port budgets from one register nearest both means (run
+  27: the `hclk` register 6.1 ps from the mean at SS and 0.1 ps at FF, so
+  the hold stage left paths from input ports to the ECO's own delay
+  buffers). OpenSTA keeps one reference pin for a port and clock edge, so
+  one register a corner is not possible in one session (the specification,
+  section Clock distribution).
+- **The ECO's hold repair** times the nets of its new buffers without
+  wires, so it spends setup that routing takes back; the hold stage now
+  takes out such buffers where hold keeps its margin (run 27, commit
+  `ff9f293`), but the cause stays in the ECO.
+- **Tile alone against flat.** The tile's worst paths read the same flat
+  and alone within 0.02 ps (run 24), but for hold between branches that
+  part at the `clk` pin, which the tile alone reads 2.7 ps worse at SS
+  (33.54 against 36.13 ps), since the BUFx6f that bounds the unit's pin
+  buffer gets no reconvergence credit for its early and late delays. The
+  issue asks for 2 ps.
+- **Clock nets after the ECO.** The ECO routes every wire again, the clock
+  nets' too; `checks/clock_frozen.tcl` compares connectivity, masters and
+  places, not wires.
+- **Legalizer record.** `legalize_changed` in the flow's library locks a
+  cell whose master is unchanged even where a stage moved it; the unit ECO
+  now passes it only unmoved cells (commit `ad898c7`), and the library
+  procedure itself is left as it is until the tile is rebuilt anyway, since
+  the tile's route stage hashes it.
+- **Other hosts.** Run 22 compared the tile through detailed route only;
+  the tile's final database, its views and the unit were not compared
+  between paths or hosts.
