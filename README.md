@@ -12,7 +12,7 @@ port on its own clock.
 
 ![Unit after routing](doc/images/ewu_layout.png)
 
-The unit after routing (run 20, the clean-checkout build of release 1.0):
+The unit after routing (run 27, the clean-checkout build of the head):
 eight tiles (green) in two rows around the spine, the particle buffers in
 the west column and the sum memories in two east columns (purple), the
 top's own cells in blue. `make pictures` draws it, the routed tile
