@@ -171,6 +171,27 @@ def interpolate(x, xs, ys):
     return ys[k - 1] + (ys[k] - ys[k - 1]) * (x - xs[k - 1]) / (xs[k] - xs[k - 1])
 
 
+def extrapolate(x, xs, ys):
+    # Linear between the two nearest points, and beyond the ends along the
+    # end segments
+    k = min(max(bisect.bisect_right(xs, x), 1), len(xs) - 1)
+    return ys[k - 1] + (ys[k] - ys[k - 1]) * (x - xs[k - 1]) / (xs[k] - xs[k - 1])
+
+
+def base_curve(group, name):
+    # write_timing_model indexes an output's table by its driver's loads:
+    # the template's for most pins, the driver cell's own for an output
+    # behind a larger kit buffer (run 27: scan_out[8] and scan_out[9] behind
+    # BUFx4 repeaters, 2.88 to 184.32 fF against the template's 1.44 to
+    # 92.16 fF). Values are read at the load they were written for.
+    values = numbers(group.attribute("values"))
+    index = group.attribute("index_1")
+    loads = numbers(index) if index is not None else load_index
+    if len(loads) != len(values) or len(loads) < 2:
+        fail(f"{name}: {group.kind} has {len(values)} values on {len(loads)} loads")
+    return loads, values
+
+
 # Characterisation
 settings = {}
 bases = {}
@@ -407,13 +428,15 @@ for name, pin in base_pins.items():
                     rows = []
                     for ramp in ramps:
                         other = ramp_timings[ramp][name][number]
-                        base = numbers(other.groups(kind)[0].attribute("values"))
+                        base_loads, base = base_curve(other.groups(kind)[0], name)
                         row = []
-                        for load, base_value in zip(load_index, base):
+                        for load in load_index:
                             key = (edge, ramp, load)
                             if key not in own:
                                 fail(f"{name}: no {analysis} {edge} characterised with a {ramp} ps clock, load {load:g}")
-                            # write_timing_model gives at most the late arc
+                            # write_timing_model gives at most the late arc,
+                            # read at the same load on its own table
+                            base_value = extrapolate(load, base_loads, base)
                             if column == 0 and analysis == "late" and own[key][column] < base_value - 1.0:
                                 fail(f"{name}: late {kind} {own[key][column]:.2f} ps with a {ramp} ps clock, "
                                      f"load {load:g}, where write_timing_model gives {base_value:.2f} ps")
