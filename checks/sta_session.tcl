@@ -12,8 +12,15 @@ proc view {variable default} {
 }
 
 # Cell and SRAM libraries of one corner (ss, tt or ff), from the kit's
-# copies in build/kit or from another folder of them
-proc read_corner_libraries {corner {kit build/kit}} {
+# copies as sign-off reads them (the Vt recovery's, whose clock gates have
+# no when condition on their output arcs) or from another folder of them.
+# The copies in build/kit keep that condition, under which OpenSTA 3.1.0
+# takes each clock gate's output for a constant once scan_en is set: a
+# session in shift mode then clocked no register behind a clock gate, and
+# the flat check picked its reference registers among the others (run 27:
+# sf_ready read 9.1 ps of hold at FF against a register 7 ps early, where a
+# session with these copies, like sign-off, reads 16.4 ps).
+proc read_corner_libraries {corner {kit build/ewu_tile_vt/kit}} {
     uplevel #0 source flow/lib/platform.tcl
     global vt_flavours macro_masters
     set ::kit_dir $kit
@@ -30,7 +37,7 @@ proc read_corner_libraries {corner {kit build/kit}} {
 }
 
 # The unit's netlist and parasitics, each tile as its view at the corner
-proc read_unit_with_views {corner tile_views netlist spef {kit build/kit}} {
+proc read_unit_with_views {corner tile_views netlist spef {kit build/ewu_tile_vt/kit}} {
     read_corner_libraries $corner $kit
     read_liberty $tile_views/ewu_tile_$corner.lib
     read_verilog $netlist
