@@ -55,9 +55,72 @@ proc read_flat_parasitics {top_spef tile_spef} {
     if {[llength $tiles] != 8} {
         error "[llength $tiles] instances of ewu_tile, 8 expected"
     }
+    set copy [spef_under_instance $tile_spef]
     foreach tile $tiles {
-        read_spef -path [get_full_name $tile] $tile_spef
+        read_spef -path [get_full_name $tile] $copy
     }
+    file delete $copy
+}
+
+# A copy of a block's SPEF to be read under an instance (read_spef -path),
+# in which each coupling capacitance at one of the block's ports is written
+# as a capacitance to ground at its own net's node, as OpenSTA takes every
+# coupling capacitance by default. Read under an instance, OpenSTA dropped
+# those at the port nodes, which there are the instance's pins: the unit's
+# sf_data[7] saw 3.40 fF of its own net where the SPEF gives 4.88 fF, 1.48
+# fF of it coupled to the port node (run 27's recovered unit), and its
+# netlist read 5.4 ps earlier than its view. Other capacitances are kept as
+# they are. The copy is the session's own; the caller deletes it.
+proc spef_under_instance {spef} {
+    file mkdir build/checks/spef_copies
+    set copy build/checks/spef_copies/[file rootname [file tail $spef]].[pid].spef
+    set input [open $spef]
+    set output [open $copy w]
+    set ports {}
+    set section ""
+    set net_nodes {}
+    set net_id ""
+    set grounded 0
+    while {[gets $input line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        set first [lindex $words 0]
+        if {$first in {*P *I}} {
+            if {$section eq "*CONN" && [llength $words] >= 3} {
+                dict set net_nodes [lindex $words 1] 1
+            }
+        } elseif {[string index $first 0] eq "*" && ![string is digit -strict [string range $first 1 end]] \
+                && [string length $first] > 1} {
+            set section $first
+            if {$first eq "*D_NET"} {
+                set net_id [lindex $words 1]
+                set net_nodes {}
+            }
+        } elseif {$section eq "*PORTS" && [llength $words] >= 2} {
+            dict set ports $first 1
+        } elseif {$section eq "*CAP" && [llength $words] == 4} {
+            lassign $words index one two value
+            if {[dict exists $ports $one] || [dict exists $ports $two]} {
+                set own ""
+                foreach node [list $one $two] {
+                    if {[dict exists $net_nodes $node] || [string equal -length [string length $net_id:] $net_id: $node]} {
+                        set own $node
+                    }
+                }
+                if {$own ne ""} {
+                    set line "$index $own $value"
+                    incr grounded
+                }
+            }
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {![dict size $ports]} {
+        error "$spef: no *PORTS section read"
+    }
+    puts "spef_under_instance: $spef: $grounded coupling capacitances at ports written to ground"
+    return $copy
 }
 
 # Loaded drivers without parasitics, or whose parasitics miss some of their

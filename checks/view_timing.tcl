@@ -219,6 +219,17 @@ proc write_wrapper {level path spef} {
     puts "WRAPPER $path $spef"
 }
 
+# A level's netlist with the libraries it needs at the corner, the unit's
+# with the tiles' views
+proc read_level_netlist {level corner} {
+    global tile_views top_netlist tile_netlist
+    read_corner_libraries $corner
+    if {$level eq "ewu"} {
+        read_liberty $tile_views/ewu_tile_$corner.lib
+    }
+    read_verilog [expr {$level eq "ewu" ? $top_netlist : $tile_netlist}]
+}
+
 # One session, started by the run below
 if {[info exists ::env(VIEW_SESSION)]} {
     if {[catch {
@@ -253,25 +264,18 @@ if {[info exists ::env(VIEW_SESSION)]} {
             }
             wrapper {
                 set level $::env(VIEW_LEVEL)
-                read_corner_libraries $corner
-                if {$level eq "ewu"} {
-                    read_liberty $tile_views/ewu_tile_$corner.lib
-                }
-                read_verilog [expr {$level eq "ewu" ? $top_netlist : $tile_netlist}]
+                read_level_netlist $level $corner
                 link_design $level
                 write_wrapper $level $::env(VIEW_WRAPPER) $::env(VIEW_WRAPPER_SPEF)
             }
             netlist {
                 set level $::env(VIEW_LEVEL)
-                read_corner_libraries $corner
-                if {$level eq "ewu"} {
-                    read_liberty $tile_views/ewu_tile_$corner.lib
-                }
-                read_verilog [expr {$level eq "ewu" ? $top_netlist : $tile_netlist}]
+                read_level_netlist $level $corner
                 read_verilog $::env(VIEW_WRAPPER)
                 link_design ${level}_view
-                set spef [expr {$level eq "ewu" ? $top_spef : $tile_spef}]
+                set spef [spef_under_instance [expr {$level eq "ewu" ? $top_spef : $tile_spef}]]
                 report_ports $level "read_spef $::env(VIEW_WRAPPER_SPEF); read_spef -path u_view $spef"
+                file delete $spef
             }
             view {
                 set level $::env(VIEW_LEVEL)
