@@ -657,6 +657,37 @@ come before the release's clean run.
 Where the findings stand
 ------------------------
 
+Run 28 built release 1.1 from a clean checkout and signed off both levels,
+closed and recovered, with ``--release`` (``runs/r28_release_1_1.rst``):
+
+- N3: the unit's clock-pin edge at TT is 47.6 ps (``east_vector[14]_reg``),
+  under 54 ps. Settled.
+- N5: the port registers' mean at SS is 579.1 ps (TT 436.6, FF 352.4 ps),
+  and the specification's insertion limits come from these routed figures.
+  Settled.
+- N9: the tile alone reads hold between branches that part at its ``clk``
+  pin 2.7 ps worse than flat at SS (the ``BUFx6f`` model gets no
+  reconvergence credit); the tile's worst paths otherwise agree within
+  0.02 ps (run 24). Open, against the 2 ps asked.
+- N10: the ECO's session still counts the port budgets from one register
+  for both corners (OpenSTA keeps one reference pin a port and clock
+  edge); sign-off's worst input hold is +14.6 ps at FF. Open.
+- N11: the hand-off SDC still names the registers that the layout picks
+  (``u_tree.pair_re[41]_reg`` for ``clk``, the SS choice, for every
+  corner). ``[[rebuilt]]`` passed in run 28 on views that run 27 built in
+  another clone on the same machine, so two builds gave the same SDC; a
+  build whose layout differs would not. Open as to its cause.
+- N12: every committed view (LEF, Liberty at three corners, SDC of two
+  modes, both levels) equalled run 28's build byte for byte, since the
+  flow repeats on this machine (runs 27 and 28, checksums of every
+  database). The hand-off SDC's derate lines are now written in a fixed
+  order, which write_sdc did not keep between the closed and the
+  recovered unit. Settled for builds on this machine.
+- A finding that the review missed: in shift mode OpenSTA 3.1.0 stopped
+  the clock at every clock gate under the kit's ``when`` condition, so the
+  project's STA checks timed no gated register in shift mode until they
+  read the kit as sign-off reads it (run 27 to 28).
+
 Run 24 built the head from a clean checkout and signed it off. It settled
 or moved these findings:
 

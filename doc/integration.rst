@@ -6,8 +6,9 @@ The unit ``ewu`` is one hardened block with eight hardened tiles inside. The
 die carries 24 copies, one for each home region. These notes give what the
 chip's integrator needs beside the interface specification, which fixes the
 ports, registers and their behaviour. The block delivered is the one after
-Vt recovery; its figures below come from run 20, the clean-checkout build
-of release 1.0 (commit ``2aef75d``), unless a line names another run.
+Vt recovery; its figures below come from run 28, the clean-checkout build
+of release 1.1, unless a line names another run (release 1.0's from run 20,
+commit ``2aef75d``).
 
 Placing the unit
 ================
@@ -56,43 +57,45 @@ Insertion and skew at the pins
 The unit's clock tree starts at the ``clk`` pin. Its registers on port paths
 (the particle port's stage and the reset capture register by the west pins,
 the drains' output stages, and the scan chains' ends) are clocked at the
-arrivals below after the pin, on the routed unit with extracted parasitics
-(``checks/clock_tree.tcl``, run 20, on the recovered unit). The arrivals
-are the late ones, with the 5% derate. Sign-off measures the port registers
-midway between early and late and puts their mean at 718.8 ps at SS, with
-the farthest 39.5 ps from it (29.8 ps at TT, 24.3 ps at FF). The chip's
-clock tree should treat the pin as a sink with this insertion.
+arrivals below after the pin, on the routed recovered unit with extracted
+parasitics (``checks/clock_tree.tcl``). The arrivals are the late ones,
+with the 5% derate. The chip's clock tree should treat the pin as a sink
+with this insertion.
 
 ========================== =========== =========== ===========
-Figure                     SS          TT          FF
-========================== =========== =========== ===========
-Port registers, mean       786.5 ps    567.9 ps    440.4 ps
-Farthest from that mean    20.7 ps     17.3 ps     15.7 ps
-Tiles' clock pins, mean    470.1 ps    345.8 ps    272.7 ps
-Latest register            886.7 ps    629.1 ps    481.6 ps
-========================== =========== =========== ===========
-
-The head of main, toward release 1.1, builds the unit's clock
-distribution by plan. On its clean-checkout build (run 27, recovered unit,
-not released) the same figures were:
-
-========================== =========== =========== ===========
-Figure                     SS          TT          FF
+Release 1.1 (run 28)       SS          TT          FF
 ========================== =========== =========== ===========
 Port registers, mean       579.1 ps    436.6 ps    352.4 ps
 Farthest from that mean    28.8 ps     28.2 ps     27.0 ps
 Tiles' clock pins, spread  5.1 ps      4.6 ps      4.3 ps
 Edge at a tile's pin       27.4 ps     19.6 ps     16.2 ps
 Latest register            636.2 ps    487.3 ps    405.1 ps
+Port skew (sign-off)       31.7 ps     27.8 ps     26.5 ps
+Port registers' mean,      541.8 ps    407.2 ps    329.1 ps
+sign-off (midway)
 ========================== =========== =========== ===========
 
-and sign-off put the port registers' mean (midway between early and late)
-at 541.8 ps at SS, with port skew of 31.7, 27.8 and 26.5 ps at SS, TT and
-FF.
+Sign-off measures the port registers midway between early and late; its
+port skew is the farthest of them from their mean, against 47.15 ps. In
+release 1.0 (run 20) the same figures were:
+
+========================== =========== =========== ===========
+Release 1.0 (run 20)       SS          TT          FF
+========================== =========== =========== ===========
+Port registers, mean       786.5 ps    567.9 ps    440.4 ps
+Farthest from that mean    20.7 ps     17.3 ps     15.7 ps
+Tiles' clock pins, mean    470.1 ps    345.8 ps    272.7 ps
+Latest register            886.7 ps    629.1 ps    481.6 ps
+Port skew (sign-off)       39.5 ps     29.8 ps     24.3 ps
+Port registers' mean,      718.8 ps
+sign-off (midway)
+========================== =========== =========== ===========
 
 ``hclk`` reaches only the AHB slave's registers at the west end of the
-north edge; sign-off puts its port registers' mean 321 ps after its pin at
-SS, with the farthest 33.7 ps from it (run 20).
+north edge; sign-off puts its 91 port registers' mean 308.6 ps after its
+pin at SS (213.6 ps at TT, 161.0 ps at FF), with the farthest 81.2 ps from
+it (61.3 and 48.8 ps), within ``hclk``'s 125 ps (release 1.0: 321 ps, and
+33.7 ps at SS).
 
 Port budgets
 ============
@@ -224,10 +227,37 @@ FF     99.0 ps      79.8 to 81.8 ps            106.2 to 108.7 ps
 Sign-off's clock skew of that tile was 18.9 ps and its port skew 8.8 ps
 at SS.
 
-The unit's own insertion and port skew by corner on the head are in
-section Insertion and skew at the pins (run 27). Its views did not build in
-that run (the Liberty generator's guard stopped on ``scan_out[8]`` and
-``scan_out[9]``), so the unit's views here are still to come.
+The unit's own view holds its ``clk`` and ``hclk`` pins for the edges
+that a ``BUFx12_ASAP7_75t_R`` beside each pin gives into the pin's
+capacitance, up to the ``max_transition`` below, and its clock arcs give
+the earliest and the latest register over those edges (rise, from the pin,
+without derates, which the level above applies; the tiles' registers
+included, through their views). Run 28's recovered unit:
+
+====== ======================= ========================= =========================
+Corner ``clk`` edge limit      Earliest register         Latest register
+====== ======================= ========================= =========================
+SS     26.8 ps                 446.5 to 451.4 ps         665.6 to 670.4 ps
+TT     19.6 ps                 331.4 to 335.0 ps         500.8 to 504.4 ps
+FF     15.4 ps                 265.7 to 268.2 ps         402.2 to 404.7 ps
+====== ======================= ========================= =========================
+
+``hclk``'s edge limit is 51.6, 36.1 and 27.7 ps at SS, TT and FF, its
+earliest register 131.0 to 133.0 ps and its latest 249.6 to 251.9 ps after
+the pin at SS. The unit's outputs take at most 10.5 fF at SS
+(``particle_ready``, whose edge reaches 290 ps first; 19.5 fF at FF) and
+up to 84.5 fF on others; each output's ``max_capacitance`` is in the view.
+A chip that drives the unit's ``clk`` with a slower edge than the limit is
+outside the view, and sign-off at the chip reads it as a transition
+violation on the pin.
+
+The Liberty generator's guard holds each output's own late clock-to-output
+at or above ``write_timing_model``'s, read at the same load on that
+output's own load index: for an output behind a larger kit buffer
+``write_timing_model`` indexes the table by that buffer's loads (2.88 to
+184.32 fF for ``scan_out[8]`` and ``scan_out[9]`` behind the ECO's BUFx4
+repeaters, against 1.44 to 92.16 fF for the rest), and run 27's generator
+compared them at twice the load and stopped.
 
 ``checks/view_timing.tcl`` (``make checks``) holds the views to their
 netlists. It times the unit with the tiles' views against the unit flat,
@@ -280,8 +310,32 @@ The views are now characterised behind a ``BUFx12_ASAP7_75t_R`` at the
 clock pin (section Timing views). On run 24's build that took
 ``u_tile_4``'s ``force_data[48]`` from 363.90 to 366.62 ps against 369.84 ps
 flat, and each level's view agreed with its netlist within 0.31 ps at SS
-(the tile). The whole comparison has not run on such views: in run 27 the
-unit's views did not build, and the view check needs them.
+(the tile).
+
+On run 28's recovered levels (``make checks``) the check passed: the
+unit with the tiles' views against the unit flat within 2.70 ps at SS
+(setup at ``u_tile_4``'s ``force_data[88]``) and 3.50 ps at FF (setup at
+``u_tile_4``'s ``force_data[84]``); the unit's own view against its netlist
+within 0.29 ps at SS and 0.13 ps at FF; the tile's within 0.18 and 0.16 ps.
+
+Read under an instance (``read_spef -path``), OpenSTA dropped the coupling
+capacitances that a block's SPEF puts at its port nodes, which there are
+the instance's pins. The unit's ``sf_data[7]`` has 1.48 of its 4.88 fF
+coupled at the port node, so its netlist in the wrapper read 5.4 ps earlier
+than its view at SS (run 27's recovered unit). Both the view check and the
+flat check now read such a SPEF through a copy in which each coupling
+capacitance at a port is written to ground at its own net's node, as
+OpenSTA takes every coupling capacitance by default; the unit's view and
+netlist then agree within 0.3 ps at SS, and the flat check's figures did
+not change.
+
+The project's STA checks read the kit's sequential libraries as sign-off
+and the Vt recovery read them, without the ``when`` condition that the
+kit puts on each clock gate's ``CLK`` to ``GCLK`` arc. With it, OpenSTA
+3.1.0 stops the clock at every gate once ``scan_en`` is set, and the flat
+check's shift sessions timed no gated register and counted the port
+budgets from an ungated register 7 ps early (run 27: ``sf_ready`` read
+9.1 ps of hold at FF where sign-off read 15.8 ps).
 
 Power
 =====
@@ -295,8 +349,9 @@ rows 24 um apart, with the rails alternating in both directions, so that a
 rail's bumps are 48 um apart along a column. ``signoff/bumps.py`` gives the
 feed points that sign-off uses.
 
-On the sustained workload the recovered unit draws 187.7 mW at TT (run 20,
-sign-off; 189.9 mW before the recovery), about 268 mA on each rail. Its static drop is 1.30% on VDD and
+On the sustained workload the recovered unit draws 181.1 mW at TT (run
+28, sign-off; 183.3 mW before the recovery; release 1.0: 187.7 mW), about
+259 mA on each rail. Its static drop is 1.30% on VDD and
 1.11% on VSS within the unit's grid, against its share of 2.5% of the 3%
 limit; the tiles take the other 0.5% (0.13% measured in a tile). The figure
 rests on the memories' powers of the design specification (1.5 mW for each

@@ -94,4 +94,8 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 27  unit     hold ECO    -28.4      -28       +8.7       0          0                  r27_clean_release
 27  unit     sign-off    +38.7      0         +12.0      0          0     3,559        r27_clean_release
 27  unit     Vt ECO      +10.0      0         +14.6      0          0     3,559        r27_clean_release
+28  tile     sign-off    +19.1      0         +11.1      0          0     4,768        r28_release_1_1
+28  tile     Vt ECO      +10.0      0         +11.1      0          0     4,768        r28_release_1_1
+28  unit     sign-off    +38.7      0         +12.0      0          0     3,559        r28_release_1_1
+28  unit     Vt ECO      +10.0      0         +14.6      0          0     3,559        r28_release_1_1
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================
