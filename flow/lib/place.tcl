@@ -16,6 +16,10 @@ global_placement -timing_driven -density $place_density
 source flow/lib/stitch.tcl
 global_connect
 
+# Spare cells
+# They come after the chains, so that no chain takes their flip-flops.
+source flow/lib/spares.tcl
+
 # Repair at both corners
 estimate_parasitics -placement
 source flow/$level/eco.tcl
