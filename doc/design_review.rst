@@ -744,3 +744,166 @@ After runs 21 to 23 and the merge of the work on main:
   sign-off times, was removed. Flat timing keeps the +10 ps target.
 - N18: the stamps list the new library files.
 - N1, N6, N10, N14, N16, N17, N19 and N20 are open.
+
+Review of the spare-cell and ECO plan for release 1.2
+=====================================================
+
+Release 1.2 puts spare cells into the base of both levels and makes the
+first functional change (version 2, ``STATUS[5]`` force saturated) as a
+metal-only ECO on the recovered unit. The plan (specification, sections
+Spare cells and Metal-only changes, as first written) and the patched RTL
+and interface specification were read against release 1.1's flow and
+checks at ``8ec32a6``, the run records and the sign-off command's notes on
+levels, closing and logic. The review ran no flow stage and no sign-off.
+It simulated the release 1.1 and patched unit netlists from 8,192 random
+register states, mapped the limit test with Yosys and ABC, timed small
+netlists in OpenSTA with the platform's wire estimate, and read the
+spare-cell tile build that was in progress. No unit database with spares
+existed, so unit distances come from the floorplan script and earlier runs.
+
+Each finding stands against the plan as first written. The specification's
+two sections now carry every fix. The last column names the run or check
+that settles it; none has been run yet, since the base is not rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 27 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, status
+   * - E1
+     - high
+     - The cone as counted writes read bit 8 as the old bit AND NOT
+       ``is_id``, which holds only while the decode registers are one-hot.
+       Equivalence compares next states from every register state, and in
+       3,666 of 8,192 random states the form differs from the patched
+       netlist's ``u_control.access_rdata[8]``. No base net carries the
+       bit without the ID term. A shortcut for ``command_started`` and one
+       reset copy for all three new flops fail the same way.
+     - The ECO takes each changed register's cone from the patched netlist
+       as it stands, cuts it only at base nets proved equal, and keeps
+       each register's reset copy. Bit 8 is rebuilt from its seven other
+       terms (about 15 cells).
+     - An equivalence proof of the patched base netlist against the
+       patched synthesis before routing, seen failing once on the short
+       form; sign-off's ``equiv`` on the ECO'd unit. Open.
+   * - E2
+     - high
+     - Spare flops are on no chain, so the floorplan check and the scan
+       shift check fail on every base with spares (19 flops at the unit,
+       20 in each tile as planned). Passing over them by their prefix
+       would also pass over a spare that a change puts to use, which keeps
+       its name. The plan did not say whether the change's flops join a
+       chain.
+     - Only unused spare flops (``D``, ``SI`` and ``SE`` on the group's tie
+       net) are passed over. Used ones are restitched with metal into the
+       middle of chain 8, whose port registers at both ends stay.
+     - Floorplan and scan shift checks on the base with spares, and each
+       seen failing on a copy with a used spare flop left out of the
+       chain; scan shift on the ECO'd netlist with chain 8 three flops
+       longer. Open.
+   * - E3
+     - medium
+     - The recovered unit signs off at +10.0 ps of setup at SS and a
+       0.2888 ns data edge. Each of the limit test's 96 taps on the force
+       data nets costs 4 to 9 ps at 5 um from its driver and up to 44 ps at
+       50 um (platform estimate), and metal alone can neither undo a Vt
+       swap nor resize a cell. A tap on the port net also changes the
+       unit's Liberty arcs.
+     - The Vt recovery keeps the closed Vt on the cells between the force
+       output registers and their ports. The ECO taps only nets whose SS
+       slack covers +10 ps and the tap's delay, never a port net, and
+       prints each tap's change.
+     - The ECO's report of each tapped net's slack and edge before and
+       after; sign-off setup of +10 ps and a 0.29 ns edge on the ECO'd
+       unit. Open.
+   * - E4
+     - medium
+     - A restitch link from a spare flop's ``QN`` to the next flop holds
+       +28.2 ps at FF with no skew, and the unit's registers spread from a
+       mean of 352.4 to 405.1 ps at FF (run 28), so a poor pairing reads
+       about -25 ps. The pool had one ``BUFx2`` a group for delay.
+     - Spare flops and restitch neighbours are picked by their clock
+       arrival, hold is timed on estimates before routing, and each group
+       carries two ``BUFx2``.
+     - The ECO's hold report before routing; sign-off hold of +5 ps at SS
+       and FF in both modes on the ECO'd unit. Open.
+   * - E5
+     - medium
+     - The plan set no length on new nets. The flag's bit crosses about
+       290 um of spine, which gives a 1.03 ns edge from a ``NOR2x1`` and
+       0.63 ns from a ``BUFx4f`` unrepeated. Within 0.29 ns a spare gate
+       drives about 97 um, a ``BUFx2`` 150 um and a ``BUFx4f`` 170 um.
+     - The mapper caps each output's wire at those lengths, puts a spine
+       ``BUFx4f`` on a crossing every 150 um, and assigns the cone for the
+       least total wire. The spine groups stand 120 um apart.
+     - The ECO's list of new nets with length and estimated edge;
+       sign-off's 0.29 ns edge on the ECO'd unit. Open.
+   * - E6
+     - medium
+     - Incremental detailed routing also moves untouched neighbours and
+       clock wires, and the frozen clock tree item compares cells, places
+       and sinks, not wires, while the unit keeps only 31.7 ps of port skew
+       against 35 ps aimed at and +14.6 ps of hold at FF. Restoring filler
+       is not needed, since no cell moves.
+     - Only the touched nets are routed, with every other net held in a
+       separate session whose wires are spliced back, and fill stays.
+       The configuration keeps ports and pin order besides base layers,
+       placement, clock tree, pins and outline.
+     - The frozen check's ``nets_rerouted`` against the ECO's count of
+       touched nets; the clock tree check on the ECO'd unit. Open.
+   * - E7
+     - medium
+     - The plan wrote no LEF or Liberty for the ECO'd unit, planned none of
+       the project's checks on it, and a configuration copied from the
+       unit's would compare release 1.1's views and quote ID 0x45570104.
+     - The ECO writes the unit's views, the project's checks run on the
+       ECO'd unit, and ``signoff/ewu_eco.toml`` has its own rebuilt views
+       and the new ID in its reasons.
+     - The checks and ``rebuilt`` on the ECO'd unit; the view check seen
+       failing once with release 1.1's unit views. Configuration done,
+       runs open.
+   * - E8
+     - medium-low
+     - The limit test uses 93 to 99% of the NAND2 and NOR2 of the ten force
+       groups first planned, and the pool as a whole held twice the cone
+       with four cells to spare (inverters 42 needed against 38). No spare
+       flop was on ``hclk``.
+     - The force output stage gets 12 groups, every group three inverters,
+       and the AHB slave a group whose flop is on ``hclk``. The pool's
+       capacity is stated per place.
+     - The ECO's report of the spares left at each place after the first
+       change. Open.
+   * - E9
+     - low
+     - Release 1.1's netlist has no net named ``promote``, ``job_done`` or
+       ``start_now`` (the first two exist under generated names, the last
+       in neither polarity), and the patched netlist renames
+       ``u_force_drain.taken_reg``.
+     - Cut points are found by simulation signatures on the final
+       database's netlist and proved by SAT, and each is logged.
+     - The ECO's log of cut points and E1's proof. Open.
+   * - E10
+     - low
+     - The force output register is ``force_data[*]_reg`` at the top, not in
+       ``u_force_drain``. The control's registers stand in two clusters,
+       whose centre can fall over tile 0. Spine groups on the middle line
+       compete with the clock stage's root, runs and taps, placed after
+       them.
+     - Places are anchored on named registers, a group stands at the
+       register of its share nearest the share's centre, spine groups
+       stand 8 um off the middle line, and the floorplan check fails a
+       group over 20 um from its anchor.
+     - The floorplan check on the base with spares. Open.
+
+The review found no fault in the change itself against its definition, no
+new port register (``force_ready`` still reaches only the drain's output
+stage), no unconstrained endpoint at a tied flop, and a spare flop on a tree
+leaf 0.9 to 8.3 um away in every case of the tile build it read. Counting
+the spares moves the Vt mix by under 0.1 point and leakage by about 0.3%.
+It did not read the unit's hold and pin ECO stages, the Vt session, the
+clock frozen, flat and view checks, the four-state check or the patch's
+bench, and ran no equivalence proof.

@@ -601,14 +601,13 @@ Core                BUFx16f      beside the root; feeds the runs and port branch
 Spine runs          BUFx16f      one every 100 um west and east of the root;
                                  each drives only the next and its tap
 Taps                BUFx16f      beside each run buffer and the core; each
-                                 drives its slice root and clock gates
+                                 drives its slice root and gate buffers
 Port branches       BUFx12f      from the core to the middle of the west and east
                                  port registers, one every 100 um or less
 Register slices     BUFx12f      one root for the ungated registers of each
                                  100 um slice, at their middle, on its tap
-Clock gates         BUFx8        a gate hangs on the tap nearer the root,
-                                 behind a buffer of its own if it stands more
-                                 than 25 um from the line
+Clock gates         BUFx8        beside the gates, fed from the tap nearer the
+                                 root; one buffer for gates within 15 um
 SRAM clock pins     BUFx4        beside each pin, fed from the leaf net of the
                                  nearest ungated register
 AHB clock root      BUFx16f      at the middle of the ``hclk`` registers and
@@ -831,6 +830,189 @@ Some cells are never swapped. Registers, clock gates and the clock tree are
 RVT already. In the tile, the cells on paths from its inputs to the first
 register and from the last register to its outputs also stay, so that the
 tile's Liberty views keep the arcs that the unit was closed against.
+
+Spare cells
+===========
+
+Once a level's base layers are frozen, a change can only rewire cells that
+are already there. Both levels therefore carry groups of unused RVT cells in
+their base, with tied inputs and open outputs, which a later ECO connects
+with metal alone.
+
+Every group holds the same cells:
+
+=============================== ===== =========================================
+Cell                            Count Use
+=============================== ===== =========================================
+``NAND2x1_ASAP7_75t_R``         10    logic
+``NOR2x1_ASAP7_75t_R``          10    logic
+``INVx1_ASAP7_75t_R``           3     logic, polarity
+``AOI21x1_ASAP7_75t_R``         1     logic
+``OAI21x1_ASAP7_75t_R``         1     logic
+``XOR2x1_ASAP7_75t_R``          1     logic
+``XNOR2x1_ASAP7_75t_R``         1     logic
+``BUFx2_ASAP7_75t_R``           2     hold delay, or a repeater up to 150 um
+``BUFx4f_ASAP7_75t_R``          1     repeater up to 170 um
+``SDFHx1_ASAP7_75t_R``          1     register, the design's own scan flop
+``TIEHIx1_ASAP7_75t_R``         1     constant one for a change
+``TIELOx1_ASAP7_75t_R``         1     low input of the group's cells
+=============================== ===== =========================================
+
+Every input of a group's gates and buffers, and the flop's ``D``, ``SI`` and
+``SE``, is tied to the group's ``TIELO``. The flop's ``CLK`` is on a core
+clock from the start (see below). A spare gate's output can drive about
+90 um of wire, a ``BUFx2`` 150 um and a ``BUFx4f`` 170 um within the data
+edge target of 0.29 ns at SS.
+
+Pool size
+---------
+
+The pool is sized from the first change that it has to carry, the force
+saturation flag of the unit's version 2 (interface specification,
+Registers). Synthesized with the flow's own script, the patched unit has 158
+cells and 3 registers more than release 1.1 (16,319 against 16,161), but
+ABC maps the whole unit again, so that figure mixes the change with
+remapping elsewhere. We count the change's own cone instead: the next-state
+logic of the registers that it adds or changes, as the patched netlist has
+it, from nets that the base netlist already carries. Mapped by Yosys and ABC
+onto the pool's two-input gates, the limit test on the three axes and the
+flag with its clear and read bit come to 216 cells (93 NAND2, 95 NOR2, 21
+inverters, 7 AOI and OAI) and 3 flops. Bit 8 of the read data must be
+rebuilt from its seven other terms, since no base net carries them without
+the ID term, and the base has no net for the job controller's start term,
+which adds about 20 cells. Almost all of the cone is the test of three
+32-bit axes against both saturation limits, which takes two 31-input AND
+trees an axis.
+
+The pool holds that cone twice, so that a second change of the same size
+still fits, and the force output stage, where the limit test must stand,
+holds it once with a fifth to spare:
+
+================================ ============ ============ ============
+Figure                           Cone         Twice        Unit pool
+================================ ============ ============ ============
+NAND2 and NOR2                   about 205    410          440
+Inverters, AOI, OAI, XOR, XNOR   about 30     60           132
+Buffers                          2            4            66
+Flops                            3            6            22
+================================ ============ ============ ============
+
+The unit carries 22 groups of 33 cells, 726 cells or 4.5% of its 16,161
+synthesized cells, and the tile 20 groups on a grid of five columns by four
+rows, 660 cells or 2.0% of its 32,895. Both are about twice the share that
+such pools usually take, because a cone of two-input gates that tests wide
+words is large. A smaller pool would hold this change but not a second one.
+The tile's pool is sized for a change of the same size inside the tile. A
+change that needs a register behind a clock gate builds the enable as a
+multiplexer in front of ``D`` from the pool's AOI and OAI cells.
+
+Places
+------
+
+The spares must stand close to the logic that they will join, since a
+rewired net can only be as short as the distance between its cells. The
+placement stage puts each group after global placement, at a place found by
+querying where the named registers were placed, and detailed placement
+then legalizes it with the rest:
+
+========================= ====== ================================ ==========
+Place                     Groups Anchored on                      Flop clock
+========================= ====== ================================ ==========
+Force output stage        12     ``force_data[*]_reg`` and        ``clk``
+                                 ``u_force_drain.taken_reg``
+Structure-factor stage    3      ``sf_data[*]_reg`` and           ``clk``
+                                 ``u_sf_drain.taken_reg``
+Control                   3      ``u_control.u_regs`` and         ``clk``
+                                 ``u_jobs`` registers, and
+                                 ``u_control.response_rdata``
+AHB slave                 1      ``u_control.u_ahb`` registers    ``hclk``
+Spine                     3      evenly along the spine, 8 um     ``clk``
+                                 north of its middle line
+Tile grid                 20     centres of a 5 x 4 grid over the ``clk``
+                                 tile's core
+========================= ====== ================================ ==========
+
+A place with several groups splits its registers into equal shares by
+location, and each group stands at the register of its share nearest the
+share's centre, so that a group never lands between two clusters. The spine
+groups stand off the middle line, on which the clock stage places its root,
+runs and taps after them, and 120 um apart, so that a bit crossing the
+spine always finds a ``BUFx4f`` within reach. The floorplan check gives each
+group's distance from its anchor and fails beyond 20 um.
+
+Names and handling
+------------------
+
+A spare is named ``spare_<place>_<group>_<cell>_<index>``, for example
+``spare_force_3_nand2_7`` or ``spare_grid_2_4_xor2_0``, so that every tool,
+the netlist and the checks can find it by the prefix ``spare_``. Its group's
+tie net is ``spare_<place>_<group>_low``.
+
+- Placement stage: created after global placement and after the scan chains
+  are stitched, so that no chain takes a spare flop.
+- Optimization: every spare gate, buffer and tie cell is ``dont_touch``, so
+  that repair, buffer removal and the unit's ECO and hold stages leave them
+  alone. The flops are not, since the clock tree builder stops on a
+  ``dont_touch`` sink. No stage removes or resizes them, as the floorplan
+  check's count of each level's spares shows.
+- Clock: each spare flop's ``CLK`` joins its clock before the clock stage,
+  which clocks it from the leaf nearest to it like any other ungated
+  register. Using it later changes no clock net.
+- Scan: an unused spare flop (``D``, ``SI`` and ``SE`` on its group's tie
+  net) is in no chain, and the floorplan and scan shift checks pass over
+  it. A spare flop that a change puts to use must join a chain: the ECO
+  restitches it into the middle of the unit's chain 8 with metal alone, so
+  the chain's port registers at both ends stay.
+- Vt recovery: spares are never swapped, so they stay RVT. The Vt mix and the
+  leakage figures count them. In the unit, the cells between the force
+  output registers and the ``force_data`` ports also keep their closed Vt,
+  so that the taps of a change there find the closed unit's margin.
+- Utilization: the floorplan check gives each level's utilization with and
+  without its spares.
+
+Metal-only changes
+==================
+
+A change to a frozen unit comes as a patch to the RTL, the model, the
+interface specification and the testbench, kept in ``eco/`` and applied by
+make to a copy, so that the released sources and scripts stay as they are
+and ``make`` still rebuilds the base. The ECO stage then builds the change
+on the recovered unit's final database with spare cells and wires alone:
+
+1. The patched RTL is synthesized with the flow's own script. That netlist is
+   the one sign-off's equivalence check compares the ECO'd unit with.
+2. The cone of every register whose next state changes is taken from that
+   netlist as it stands, never from a form that holds only for reachable
+   states. Its inputs are cut at base nets with the same function, found by
+   simulation signatures and proved equal, each with the reset copy that the
+   patched netlist uses. The cone is mapped onto the pool's cell types, and
+   an equivalence proof of the patched base netlist against the synthesized
+   one runs before any routing.
+3. Each cell of the cone takes an unused spare of its type, the whole cone
+   assigned for least total wire, with no gate output over 90 um and a spine
+   ``BUFx4f`` every 150 um on a crossing. Taps go on nets whose slack at SS
+   covers +10 ps and the tap's delay, never on a port net. Spare flops are
+   picked by their clock arrival, so that the new paths keep +5 ps of hold
+   at FF, with a spare ``BUFx2`` where they would not. Hold and setup are
+   timed on estimates before routing.
+4. The spares' tie connections are replaced by the cone's nets, and a changed
+   existing net (a read data bit, say) is cut at its load and joined to the
+   cone's output. The used flops are restitched into chain 8.
+5. Only the touched nets are routed, with every other net held as it is in
+   a separate routing session whose wires are spliced back, and the filler
+   stays in place. The database, GDS, netlist, SPEF and the unit's views
+   (LEF, Liberty at SS, FF and TT, SDC of each mode) are written.
+
+The ECO'd unit has a sign-off configuration of its own with the unit's
+limits, whose frozen table keeps the ports, the base layers, the placement,
+the clock tree, the pins and the outline of the recovered unit's final
+database, with goals of no cell added, removed, resized or moved. The
+project's checks (scan shift, four-state reset, flat timing, clock tree,
+frozen clock nets, view check and Vt mix) run on it as on the recovered
+unit. The first change, version 2's force saturation flag, uses three spare
+flops: ``offered_saturated`` beside the force output stage with the limit
+test, and ``force_saturated`` and ``command_started`` with the control's
+groups.
 
 Timing margins
 ==============
