@@ -44,8 +44,9 @@ proc spare_points {place count where} {
         return $points
     }
 
-    # The spine lies between the two rows of hardened blocks, and its
-    # groups stand on its middle line, evenly along the blocks' width.
+    # The spine lies between the two rows of hardened blocks. Its groups
+    # stand evenly along the blocks' width, 8 um north of the middle line,
+    # which the clock stage's root, runs and taps take after them.
     if {$where eq "spine"} {
         set low [$core yMin]
         set high [$core yMax]
@@ -66,15 +67,16 @@ proc spare_points {place count where} {
         if {$west >= $east} {
             error "spare place $place: no hardened blocks around a spine"
         }
-        set y [expr {($low + $high) / 2}]
+        set y [expr {($low + $high) / 2 + round(8 * [$block getDbUnitsPerMicron])}]
         for {set index 0} {$index < $count} {incr index} {
             lappend points ${place}_$index [expr {$west + round(($east - $west) * ($index + 0.5) / $count)}] $y
         }
         return $points
     }
 
-    # Otherwise the place is a list of instance patterns, and the groups
-    # stand at the centres of equal shares of those instances.
+    # Otherwise the place is a list of instance patterns. Each group stands
+    # at the instance nearest the centre of its share of them, so that it
+    # never lands between two clusters.
     set members {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -91,8 +93,18 @@ proc spare_points {place count where} {
     }
     set index 0
     foreach part [split_places $members $count] {
-        lappend points ${place}_$index [mean_of [lmap member $part {lindex $member 0}]] \
-            [mean_of [lmap member $part {lindex $member 1}]]
+        set centre_x [mean_of [lmap member $part {lindex $member 0}]]
+        set centre_y [mean_of [lmap member $part {lindex $member 1}]]
+        set nearest ""
+        foreach member $part {
+            lassign $member x y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set point $member
+            }
+        }
+        lappend points ${place}_$index {*}$point
         incr index
     }
     return $points
@@ -175,11 +187,11 @@ proc spare_group_cells {group x y clock_net} {
 }
 
 set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
 set spares {}
 set groups 0
 foreach entry $spare_places {
-    lassign $entry place count where
+    lassign $entry place count where clock
+    set clock_net [[$block findBTerm $clock] getNet]
     foreach {group x y} [spare_points $place $count $where] {
         lappend spares {*}[spare_group_cells $group $x $y $clock_net]
         incr groups
