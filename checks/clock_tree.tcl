@@ -1,4 +1,4 @@
-# Clock insertion and skew of the unit at its port registers and tile pins
+# Clock insertion and skew of the unit at its port registers and tile pins, and the edge at its clock gates
 
 set name clock_tree
 set corners {ss tt ff}
@@ -16,7 +16,7 @@ set tile_views [view CLOCK_TILE_VIEWS build/ewu_tile]
 # measures the port registers.
 set targets {
     ss {port_deviation 35 tile_deviation 30 insertion_max 680 port_mean_max 600}
-    tt {port_deviation 35 tile_deviation 30 insertion_max 520 port_mean_max 460}
+    tt {port_deviation 35 tile_deviation 30 insertion_max 520 port_mean_max 460 gate_edge_max 54}
     ff {port_deviation 35 tile_deviation 30 insertion_max 435 port_mean_max 375}
 }
 
@@ -138,6 +138,21 @@ if {[info exists ::env(CLOCK_CORNER)]} {
         puts [format "TILES %s 8 %.1f %.1f %.1f" $corner [tcl::mathfunc::min {*}$values] \
             [expr {[tcl::mathop::+ {*}$values] / 8}] [tcl::mathfunc::max {*}$values]]
 
+        # Clock gates of the unit's own logic
+        # Their CLK pins are held to the clock-pin edge target of the
+        # registers (Timing margins in the specification).
+        set count 0
+        foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+            set pin [get_pins [get_full_name $cell]/CLK]
+            set edge [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) \
+                * [sta::unit_scale time] / 1e-12}]
+            puts [format "GATE %s %s %.1f" $corner [get_full_name $pin] $edge]
+            incr count
+        }
+        if {$count == 0} {
+            error "no clock gate in the unit"
+        }
+
         # Every register of the core clock
         set values {}
         foreach pin [get_pins -hierarchical */CLK] {
@@ -201,12 +216,12 @@ foreach {corner log channel} $running {
     close $input
     set found {}
     foreach line $lines {
-        if {[regexp {^(GROUP|PORTS|TILES|TILEPIN|ALL) } $line]} {
+        if {[regexp {^(GROUP|PORTS|TILES|TILEPIN|GATE|ALL) } $line]} {
             puts $line
             lappend found [lindex $line 0]
         }
     }
-    foreach kind {PORTS TILES TILEPIN ALL} {
+    foreach kind {PORTS TILES TILEPIN GATE ALL} {
         if {$kind ni $found} {
             fail_to_run "the $corner session gave no $kind line, see $log"
         }
@@ -239,6 +254,14 @@ foreach {corner log channel} $running {
                 lappend edges($corner) $edge
                 lappend spreads($corner) [expr {$late - $early}]
             }
+            {^GATE } {
+                lassign $line - - pin edge
+                lappend gate_edges($corner) $edge
+                if {[dict exists $limits gate_edge_max] && $edge > [dict get $limits gate_edge_max]} {
+                    puts "over the edge target at $corner: $pin $edge ps"
+                    set passed 0
+                }
+            }
             {^ALL } {
                 lassign $line - - count low mean high
                 lappend figures [format "insertion_max_%s_ps=%.1f" $corner $high]
@@ -252,6 +275,9 @@ foreach {corner log channel} $running {
 foreach corner [array names edges] {
     lappend figures [format "tile_pin_edge_%s_ps=%.1f" $corner [tcl::mathfunc::max {*}$edges($corner)]]
     lappend figures [format "tile_pin_spread_%s_ps=%.1f" $corner [tcl::mathfunc::max {*}$spreads($corner)]]
+}
+foreach corner [lsort [array names gate_edges]] {
+    lappend figures [format "gate_edge_%s_ps=%.1f" $corner [tcl::mathfunc::max {*}$gate_edges($corner)]]
 }
 puts "CHECK $name [expr {$passed ? "PASS" : "FAIL"}] [join $figures]"
 if {$selftest} {

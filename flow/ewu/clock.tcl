@@ -266,13 +266,12 @@ dict for {side registers} $edge_groups {
 # Spine runs
 # Two runs of buffers along the spine's middle line from the core buffer, one
 # every 100 um. Each clock gate hangs on the run buffer nearer the root of
-# the two around it, one farther than 25 um from the line behind a buffer of
-# its own. The ungated registers of each 100 um slice get a root of their own
-# on the run, from which the tree builder makes a small tree. Its H-tree over
+# the two around it, behind a buffer of its own. The ungated registers of each
+# 100 um slice get a root of their own on the run, from which the tree builder
+# makes a small tree. Its H-tree over
 # the whole spine took 420 ps at SS to reach the gates and 290 ps to reach
 # the registers.
 set run_step [expr {100.0 * $dbu}]
-set gate_reach [expr {25.0 * $dbu}]
 set gate_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set gates {}
 set free {}
@@ -320,13 +319,34 @@ proc run_slice {x rounding} {
     set keys [dict keys $runs]
     return [expr {max([tcl::mathfunc::min {*}$keys], min([tcl::mathfunc::max {*}$keys], $slice))}]
 }
-foreach iterm $gates {
-    lassign [$iterm getAvgXY] found x y
-    set feed [dict get $runs [run_slice $x toward]]
-    if {abs($y - $spine_y) > $gate_reach} {
-        set feed [place_clock_buffer $gate_master clkbuf_gate_[[$iterm getInst] getName] $feed $x $y]
+# Clock gates
+# Every gate hangs on a buffer beside it, shared only with gates of the same
+# run buffer within 15 um. Hung on its tap directly, a gate shared that net
+# with the other gates of its 100 um of spine: in run 28 one tap drove ten
+# gates, and u_sums.g_capture[3].u_held.u_gate.u_icg/CLK had a 0.2832 ns edge
+# at SS.
+set gate_reach [expr {15.0 * $dbu}]
+set pending $gates
+while {[llength $pending]} {
+    lassign [[lindex $pending 0] getAvgXY] found seed_x seed_y
+    set feed [dict get $runs [run_slice $seed_x toward]]
+    set cluster {}
+    set rest {}
+    foreach iterm $pending {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $gate_reach && [dict get $runs [run_slice $x toward]] eq $feed} {
+            lappend cluster $iterm
+        } else {
+            lappend rest $iterm
+        }
     }
-    $iterm connect $feed
+    set pending $rest
+    lassign [centre [lmap iterm $cluster {$iterm getInst}]] x y
+    set net [place_clock_buffer $gate_master clkbuf_gate_[[[lindex $cluster 0] getInst] getName] $feed $x $y]
+    foreach iterm $cluster {
+        $iterm connect $net
+    }
+    puts [format "clock gates: %d on a buffer at %.1f, %.1f um" [llength $cluster] [microns $x] [microns $y]]
 }
 set slices {}
 foreach iterm $free {
@@ -459,9 +479,9 @@ proc register_mean {clock} {
 }
 
 # The gate balance moves a late gate up its tap's tree, but never onto the
-# root's, the core buffer's or a run's net, whose long loads would delay the
-# other branches.
-set balance_top [concat [list [$root_net getName]] $run_nets]
+# root's, the core buffer's, a run's or a tap's net, whose long loads would
+# delay the other branches and slow the gate's edge.
+set balance_top [concat [list [$root_net getName]] $run_nets [lmap net [dict values $runs] {$net getName}]]
 
 # Slices against the registers' mean
 # A slice whose registers are early by more than half a link gets links at
