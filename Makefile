@@ -258,7 +258,7 @@ SIGNOFF ?= signoff
 .PHONY: ci ci-function ci-flow
 
 ci: ci-function ci-flow
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 ci-function:
 	mkdir -p $(CI)
@@ -269,6 +269,8 @@ ci-function:
 	checks/cycles
 	$(SIGNOFF) run signoff/ewu_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/ewu_tile
 	$(SIGNOFF) run signoff/ewu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/ewu
+	$(MAKE) eco-source
+	$(SIGNOFF) run signoff/ewu_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/ewu_eco
 
 ci-flow: place-tile synth-top
 	$(SIGNOFF) run signoff/ewu_tile.toml --early $(TILE)/place.odb -j $(THREADS) --out $(CI)/ewu_tile.early
@@ -372,3 +374,4 @@ checks-selftest: $(KIT)/copied build/ewu_tile_vt/kit/copied
 	VIEW_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/view_timing.tcl || status=1; \
 	exit $$status
 include flow/eco/vt.mk
+include flow/eco/change.mk
