@@ -363,6 +363,14 @@ checks-selftest: $(KIT)/copied build/ewu_tile_vt/kit/copied
 	grep -h "^fault\|^CHECK" $(CHECKS)/vt_mix_selftest.log; \
 	echo "SELFTEST vt_mix $$result"; [ $$result = PASS ] || status=1; \
 	checks/scan_shift --selftest $(or $(TILE_VIEW),$(TILE)/place.odb) || status=1; \
+	if PLACED_FAULT=spares LEVEL=ewu_tile $(OPENROAD) flow/lib/check_placed.tcl > $(CHECKS)/check_placed_selftest.log; \
+	then result=FAIL; \
+	elif grep -q "^FAIL: spare .* is missing" $(CHECKS)/check_placed_selftest.log \
+	  && grep -q "^FAIL: spare .*, not a " $(CHECKS)/check_placed_selftest.log \
+	  && grep -q "^FAIL: spare .* is not on spare_" $(CHECKS)/check_placed_selftest.log; then result=PASS; \
+	else result=FAIL; fi; \
+	grep -h "^fault\|^FAIL\|^check_placed" $(CHECKS)/check_placed_selftest.log; \
+	echo "SELFTEST check_placed $$result"; [ $$result = PASS ] || status=1; \
 	FLAT_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/flat_timing.tcl || status=1; \
 	CLOCK_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/clock_tree.tcl || status=1; \
 	if FROZEN_SELFTEST=1 ROUTE_DB=$(TOP)/route.odb FINAL_DB=$(TOP)/final.odb LABEL=ewu_selftest \

@@ -32,6 +32,13 @@ if {abs($ratio - 2.0) > 0.02} {
     fail [format "die is %.1f x %.1f um, not 2:1" $die_width $die_height]
 }
 
+# Utilization
+# Cells, memories and tiles over the core
+set core_area [expr {$core_width * $core_height}]
+set placed [expr {100 * [area_of $block {CORE BLOCK}] / $core_area}]
+set without [expr {$placed - 100 * [spare_area $block] / $core_area}]
+puts [format "utilization %.1f%% placed, %.1f%% without the spares, tiles and memories included" $placed $without]
+
 # Tile rows
 # u_tile_0 to 3 on top, mirrored, u_tile_4 to 7 below, upright, so that all
 # pin edges face the spine. Channels between tiles are at most 10 um.

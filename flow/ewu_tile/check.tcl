@@ -13,7 +13,8 @@ set scan_db [odb::dbDatabase_create]
 odb::read_db $scan_db $out/scan.odb
 set sized [expr {100 * [area_of [[$scan_db getChip] getBlock] CORE] / ($core_width * $core_height)}]
 set placed [expr {100 * [area_of $block CORE] / ($core_width * $core_height)}]
-puts [format "utilization %.1f%% as sized, %.1f%% placed" $sized $placed]
+set without [expr {$placed - 100 * [spare_area $block] / ($core_width * $core_height)}]
+puts [format "utilization %.1f%% as sized, %.1f%% placed, %.1f%% without the spares" $sized $placed $without]
 if {abs($sized - 100 * $target_utilization) > 1.0} {
     fail [format "utilization as sized is %.1f%%, not %.0f%%" $sized [expr {100 * $target_utilization}]]
 }

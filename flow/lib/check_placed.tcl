@@ -23,6 +23,16 @@ proc area_of {block kinds} {
     return $area
 }
 
+proc spare_area {block} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            set area [expr {$area + [master_area [$inst getMaster]]}]
+        }
+    }
+    return $area
+}
+
 # Where a net's signal comes from, through buffers
 proc source_of {net} {
     while {$net ne "NULL"} {
@@ -117,15 +127,51 @@ if {[catch {
     set die_width [expr {[lindex $die 2] - [lindex $die 0]}]
     set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
 
+    # Fault for the self-test: one spare removed, one resized and one input
+    # taken off its tie, in memory only
+    if {[info exists ::env(PLACED_FAULT)]} {
+        if {$::env(PLACED_FAULT) ne "spares"} {
+            error "unknown PLACED_FAULT $::env(PLACED_FAULT)"
+        }
+        set faults {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![string match spare_* $name]} continue
+            set master [[$inst getMaster] getName]
+            set fault [expr {[string match INVx1_* $master] ? "removed" :
+                ([string match NAND2x1_* $master] ? "resized" : ([string match XOR2x1_* $master] ? "untied" : ""))}]
+            if {$fault eq "" || [dict exists $faults $fault]} continue
+            $inst setDoNotTouch 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    [$iterm getNet] setDoNotTouch 0
+                }
+            }
+            switch $fault {
+                removed { odb::dbInst_destroy $inst }
+                resized { $inst swapMaster [[ord::get_db] findMaster [string map {NAND2x1 NAND2x2} $master]] }
+                untied { [$inst findITerm A] disconnect }
+            }
+            dict set faults $fault $name
+        }
+        if {[dict size $faults] != 3} {
+            error "the fault found [dict size $faults] of 3 spare cells to break"
+        }
+        dict for {fault name} $faults {
+            puts "fault: $name $fault"
+        }
+    }
+
     # Scan flip-flops
-    # Every register is a scan flip-flop whose SE comes from scan_en.
+    # Every register but the spares is a scan flip-flop whose SE comes from
+    # scan_en. The spares' flip-flops are checked with the spares below.
     set flops {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[regexp {^(DFF|DHL|DLL)} $master]} {
             fail "[$inst getName] is a $master, not a scan flip-flop"
         }
-        if {![string match SDF* $master]} continue
+        if {![string match SDF* $master] || [string match spare_* [$inst getName]]} continue
         lappend flops $inst
         set enable [source_of [[$inst findITerm SE] getNet]]
         if {$enable ne "port:scan_en"} {
@@ -192,6 +238,102 @@ if {[catch {
     if {$unstitched} {
         fail "$unstitched scan flip-flops are on no chain"
     }
+
+    # Spare cells
+    # Every group of the level's table is there with its own cells, masters
+    # unchanged, every input on its tie-low net but the flip-flop's clock,
+    # which is on the core clock, and every output open. All but the
+    # flip-flops are dont_touch.
+    source flow/$level/spares.tcl
+    set group_cells 0
+    set kinds {}
+    foreach {kind master_name copies} $spare_group {
+        incr group_cells $copies
+        lappend kinds $kind
+    }
+    set kinds [join $kinds |]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            dict set found [$inst getName] $inst
+        }
+    }
+    set total [dict size $found]
+    set expected 0
+    set core_box [$block getCoreArea]
+    foreach entry $spare_places {
+        lassign $entry place count where
+        set groups {}
+        foreach name [dict keys $found] {
+            if {[regexp "^spare_(${place}_.+)_($kinds)_\\d+\$" $name -> group]} {
+                dict set groups $group 1
+            }
+        }
+        if {[dict size $groups] != $count} {
+            fail "spare place $place has [dict size $groups] groups, the table gives $count"
+        }
+        incr expected [expr {$count * $group_cells}]
+        foreach group [dict keys $groups] {
+            set low [$block findNet spare_${group}_low]
+            if {$low eq "NULL"} {
+                fail "spare group $group has no tie net spare_${group}_low"
+                continue
+            }
+            foreach {kind master_name copies} $spare_group {
+                for {set index 0} {$index < $copies} {incr index} {
+                    set name spare_${group}_${kind}_$index
+                    if {![dict exists $found $name]} {
+                        fail "spare $name is missing"
+                        continue
+                    }
+                    set inst [dict get $found $name]
+                    set master [$inst getMaster]
+                    if {[$master getName] ne $master_name} {
+                        fail "spare $name is a [$master getName], not a $master_name"
+                    }
+                    set sequential [$master isSequential]
+                    if {!$sequential && ![$inst isDoNotTouch]} {
+                        fail "spare $name is not dont_touch"
+                    }
+                    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
+                        fail "spare $name is [$inst getPlacementStatus]"
+                    }
+                    set box [$inst getBBox]
+                    if {[$box xMin] < [$core_box xMin] || [$box xMax] > [$core_box xMax] ||
+                        [$box yMin] < [$core_box yMin] || [$box yMax] > [$core_box yMax]} {
+                        fail "spare $name lies outside the core"
+                    }
+                    foreach iterm [$inst getITerms] {
+                        set type [[$iterm getMTerm] getSigType]
+                        if {$type in {POWER GROUND}} continue
+                        set pin [[$iterm getMTerm] getName]
+                        set net [$iterm getNet]
+                        if {$type eq "CLOCK"} {
+                            if {$net eq "NULL" || [clock_source $net] ne "clk"} {
+                                fail "spare $name/$pin is not on the core clock"
+                            }
+                        } elseif {[$iterm isInputSignal]} {
+                            if {$net ne $low} {
+                                fail "spare $name/$pin is not on spare_${group}_low"
+                            }
+                        } elseif {[string match TIELO* [$master getName]]} {
+                            if {$net ne $low} {
+                                fail "spare $name does not drive spare_${group}_low"
+                            }
+                        } elseif {$net ne "NULL"} {
+                            fail "spare $name/$pin drives [$net getName]"
+                        }
+                    }
+                    dict unset found $name
+                }
+            }
+        }
+    }
+    foreach name [dict keys $found] {
+        fail "$name is not in the spare table"
+    }
+    puts [format "spare cells: %d, the table gives %d in %d places, %.1f um2" $total $expected \
+        [llength $spare_places] [spare_area $block]]
 
     # Routing layers
     set top_layer [lindex $signal_layers 1]
