@@ -55,6 +55,8 @@ if {[catch {
             if {[$master getType] ne "CORE"} continue
             if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} continue
             set twin [[ord::get_db] findMaster ${stem}SL]
+            # Spare cells are dont_touch, which the database enforces on a swap.
+            $inst setDoNotTouch 0
             if {$twin ne "NULL" && [$inst swapMaster $twin]} {
                 incr swapped
             }
@@ -91,9 +93,12 @@ if {[catch {
     }
 
     # Leakage of the standard cells alone
+    # Spare cells are standard cells like the rest, and their share is shown.
     set scene [sta::cmd_scene]
     set leakage 0.0
     set counted 0
+    set spares 0
+    set spare_leakage 0.0
     foreach cell [get_cells *] {
         set master_name [get_property $cell ref_name]
         if {![dict exists $class_of $master_name]} {
@@ -103,8 +108,13 @@ if {[catch {
         if {[get_lib_cells -quiet */$master_name] eq ""} {
             error "$master_name has no TT Liberty"
         }
-        set leakage [expr {$leakage + [lindex [sta::instance_power $cell $scene] 2]}]
+        set power [lindex [sta::instance_power $cell $scene] 2]
+        set leakage [expr {$leakage + $power}]
         incr counted
+        if {[string match spare_* [get_full_name $cell]]} {
+            set spare_leakage [expr {$spare_leakage + $power}]
+            incr spares
+        }
     }
     if {$counted != $cells} {
         error "leakage summed over $counted cells, the database has $cells"
@@ -119,6 +129,7 @@ set rvt_pct [expr {100.0 * $count(R) / $cells}]
 set leakage_uw [expr {1e6 * $leakage}]
 puts [format "%s: %d standard cells (%d RVT, %d LVT or %.1f%%, %d SLVT), with %d taps, %d fill and %d macros not counted" \
           $odb $cells $count(R) $count(L) $lvt_pct $count(SL) $count(tap) $count(fill) $count(macro)]
+puts [format "%s: %d spare cells among the standard cells, %.3f uW of the leakage" $odb $spares [expr {1e6 * $spare_leakage}]]
 
 set passed [expr {$slvt_pct <= $slvt_limit_pct && $rvt_pct >= $rvt_floor_pct}]
 puts [format "CHECK %s %s vt_slvt_pct=%.1f vt_rvt_pct=%.1f leakage_tt_uw=%.2f (limits SLVT at most %.0f%%, RVT at least %.0f%%)" \

@@ -37,6 +37,17 @@ proc guard {min_max} {
 }
 
 set reverted 0
+
+# No spare cell is swapped
+set spares [lmap name [dict keys $swaps] {expr {[string match spare_* $name] ? $name : [continue]}}]
+if {[llength $spares] && $action eq "check"} {
+    puts "CHECK vt_guard_${design}_${mode}_$corner_name FAIL: [llength $spares] spare cells swapped, first [lindex $spares 0]"
+    exit 1
+}
+if {$action eq "revert"} {
+    revert $spares
+}
+
 if {$action ne "report"} {
     guard max
 

@@ -93,18 +93,21 @@ proc on_clock_net {instance} {
     return 0
 }
 
+# Spare cells keep the masters that the specification counts on for an ECO,
+# whatever Vt the table gives them.
 set candidates {}
 set kept 0
 foreach instance [$block getInsts] {
     set master [$instance getMaster]
     if {[$master getType] ne "CORE" || ![regexp {_ASAP7_75t_(SL|L)$} [$master getName]]} continue
-    if {[sequential $instance] || [on_clock_net $instance] || [dict exists $port_cells [$instance getName]]} {
+    if {[sequential $instance] || [on_clock_net $instance] || [dict exists $port_cells [$instance getName]]
+        || [string match spare_* [$instance getName]]} {
         incr kept
         continue
     }
     lappend candidates [$instance getName]
 }
-puts "candidates: [llength $candidates] LVT and SLVT cells, $kept kept on port paths, clock nets or as registers"
+puts "candidates: [llength $candidates] LVT and SLVT cells, $kept kept on port paths, clock nets, as registers or as spares"
 
 proc output_slack {name} {
     set worst 1e30
