@@ -367,7 +367,8 @@ checks-selftest: $(KIT)/copied build/ewu_tile_vt/kit/copied
 	then result=FAIL; \
 	elif grep -q "^FAIL: spare .* is missing" $(CHECKS)/check_placed_selftest.log \
 	  && grep -q "^FAIL: spare .*, not a " $(CHECKS)/check_placed_selftest.log \
-	  && grep -q "^FAIL: spare .* is not on spare_" $(CHECKS)/check_placed_selftest.log; then result=PASS; \
+	  && grep -q "^FAIL: spare .* is not on spare_" $(CHECKS)/check_placed_selftest.log \
+	  && grep -q "^FAIL: spare group .* spreads over" $(CHECKS)/check_placed_selftest.log; then result=PASS; \
 	else result=FAIL; fi; \
 	grep -h "^fault\|^FAIL\|^check_placed" $(CHECKS)/check_placed_selftest.log; \
 	echo "SELFTEST check_placed $$result"; [ $$result = PASS ] || status=1; \

@@ -127,8 +127,8 @@ if {[catch {
     set die_width [expr {[lindex $die 2] - [lindex $die 0]}]
     set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
 
-    # Fault for the self-test: one spare removed, one resized and one input
-    # taken off its tie, in memory only
+    # Fault for the self-test: one spare removed, one resized, one input
+    # taken off its tie and one moved 30 um, in memory only
     if {[info exists ::env(PLACED_FAULT)]} {
         if {$::env(PLACED_FAULT) ne "spares"} {
             error "unknown PLACED_FAULT $::env(PLACED_FAULT)"
@@ -139,7 +139,8 @@ if {[catch {
             if {![string match spare_* $name]} continue
             set master [[$inst getMaster] getName]
             set fault [expr {[string match INVx1_* $master] ? "removed" :
-                ([string match NAND2x1_* $master] ? "resized" : ([string match XOR2x1_* $master] ? "untied" : ""))}]
+                ([string match NAND2x1_* $master] ? "resized" : ([string match XOR2x1_* $master] ? "untied" :
+                ([string match XNOR2x1_* $master] ? "moved" : "")))}]
             if {$fault eq "" || [dict exists $faults $fault]} continue
             $inst setDoNotTouch 0
             foreach iterm [$inst getITerms] {
@@ -151,11 +152,15 @@ if {[catch {
                 removed { odb::dbInst_destroy $inst }
                 resized { $inst swapMaster [[ord::get_db] findMaster [string map {NAND2x1 NAND2x2} $master]] }
                 untied { [$inst findITerm A] disconnect }
+                moved {
+                    lassign [$inst getLocation] x y
+                    $inst setLocation [expr {$x + 30 * [$block getDbUnitsPerMicron]}] $y
+                }
             }
             dict set faults $fault $name
         }
-        if {[dict size $faults] != 3} {
-            error "the fault found [dict size $faults] of 3 spare cells to break"
+        if {[dict size $faults] != 4} {
+            error "the fault found [dict size $faults] of 4 spare cells to break"
         }
         dict for {fault name} $faults {
             puts "fault: $name $fault"
@@ -261,8 +266,9 @@ if {[catch {
     set total [dict size $found]
     set expected 0
     set core_box [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
     foreach entry $spare_places {
-        lassign $entry place count where
+        lassign $entry place count where clock
         set groups {}
         foreach name [dict keys $found] {
             if {[regexp "^spare_(${place}_.+)_($kinds)_\\d+\$" $name -> group]} {
@@ -273,7 +279,7 @@ if {[catch {
             fail "spare place $place has [dict size $groups] groups, the table gives $count"
         }
         incr expected [expr {$count * $group_cells}]
-        foreach group [dict keys $groups] {
+        foreach group [lsort -dictionary [dict keys $groups]] {
             set low [$block findNet spare_${group}_low]
             if {$low eq "NULL"} {
                 fail "spare group $group has no tie net spare_${group}_low"
@@ -309,8 +315,8 @@ if {[catch {
                         set pin [[$iterm getMTerm] getName]
                         set net [$iterm getNet]
                         if {$type eq "CLOCK"} {
-                            if {$net eq "NULL" || [clock_source $net] ne "clk"} {
-                                fail "spare $name/$pin is not on the core clock"
+                            if {$net eq "NULL" || [clock_source $net] ne $clock} {
+                                fail "spare $name/$pin is not on $clock"
                             }
                         } elseif {[$iterm isInputSignal]} {
                             if {$net ne $low} {
@@ -326,6 +332,47 @@ if {[catch {
                     }
                     dict unset found $name
                 }
+            }
+
+            # A group stands together, and beside the registers that anchor
+            # its place, within 20 um
+            set xs {}
+            set ys {}
+            foreach inst [$block getInsts] {
+                if {![string match spare_${group}_* [$inst getName]]} continue
+                set box [$inst getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            }
+            if {![llength $xs]} continue
+            set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+            set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set anchor ""
+            if {$where ni {grid spine}} {
+                foreach inst [$block getInsts] {
+                    set name [$inst getName]
+                    if {[string match spare_* $name]} continue
+                    foreach pattern $where {
+                        if {![string match $pattern $name]} continue
+                        set box [$inst getBBox]
+                        set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $centre_x,
+                                                  ([$box yMin] + [$box yMax]) / 2.0 - $centre_y) / $dbu}]
+                        if {$anchor eq "" || $distance < $anchor} {
+                            set anchor $distance
+                        }
+                        break
+                    }
+                }
+            }
+            puts [format "spare group %s: %.1f um across%s" $group $spread \
+                [expr {$anchor eq "" ? "" : [format ", %.1f um from its nearest anchor register" $anchor]}]]
+            if {$spread > 20.0} {
+                fail [format "spare group %s spreads over %.1f um" $group $spread]
+            }
+            if {$anchor ne "" && $anchor > 20.0} {
+                fail [format "spare group %s stands %.1f um from its nearest anchor register" $group $anchor]
             }
         }
     }
