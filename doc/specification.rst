@@ -829,7 +829,10 @@ at TT all the same.
 Some cells are never swapped. Registers, clock gates and the clock tree are
 RVT already. In the tile, the cells on paths from its inputs to the first
 register and from the last register to its outputs also stay, so that the
-tile's Liberty views keep the arcs that the unit was closed against.
+tile's Liberty views keep the arcs that the unit was closed against. In the
+unit, the cells between the force output registers and the ``force_data``
+ports stay, and so do the spare cells of both levels (section `Spare
+cells`_).
 
 Spare cells
 ===========

@@ -47,40 +47,42 @@ proc same_footprint {first second} {
 
 # Cells that stay
 # The tile's port paths keep their cells, so that its Liberty views, against
-# which the unit was closed, keep their arcs.
+# which the unit was closed, keep their arcs. In the unit, the cells between
+# the force output registers and the force_data ports keep theirs, so that a
+# metal-only change that taps those nets finds the closed unit's margin
+# (review finding E3).
 proc sequential {instance} {
     set master [$instance getMaster]
     return [expr {[$master isBlock] || [$master isSequential]}]
 }
 
 set port_cells [dict create]
-if {$level eq "ewu_tile"} {
-    set frontier {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} continue
-        lappend frontier [list [$bterm getNet] [$bterm getIoType]]
-    }
-    while {[llength $frontier]} {
-        set next {}
-        foreach item $frontier {
-            lassign $item net direction
-            if {$net eq "NULL"} continue
-            foreach iterm [$net getITerms] {
-                set instance [$iterm getInst]
-                if {[dict exists $port_cells [$instance getName]] || [sequential $instance]} continue
-                set forward [expr {$direction eq "INPUT" && [$iterm isInputSignal]}]
-                set backward [expr {$direction eq "OUTPUT" && [$iterm isOutputSignal]}]
-                if {!$forward && !$backward} continue
-                dict set port_cells [$instance getName] 1
-                foreach other [$instance getITerms] {
-                    if {($forward && [$other isOutputSignal]) || ($backward && [$other isInputSignal])} {
-                        lappend next [list [$other getNet] $direction]
-                    }
+set kept_ports [expr {$level eq "ewu_tile" ? "*" : "force_data*"}]
+set frontier {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || ![string match $kept_ports [$bterm getName]]} continue
+    lappend frontier [list [$bterm getNet] [$bterm getIoType]]
+}
+while {[llength $frontier]} {
+    set next {}
+    foreach item $frontier {
+        lassign $item net direction
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set instance [$iterm getInst]
+            if {[dict exists $port_cells [$instance getName]] || [sequential $instance]} continue
+            set forward [expr {$direction eq "INPUT" && [$iterm isInputSignal]}]
+            set backward [expr {$direction eq "OUTPUT" && [$iterm isOutputSignal]}]
+            if {!$forward && !$backward} continue
+            dict set port_cells [$instance getName] 1
+            foreach other [$instance getITerms] {
+                if {($forward && [$other isOutputSignal]) || ($backward && [$other isInputSignal])} {
+                    lappend next [list [$other getNet] $direction]
                 }
             }
         }
-        set frontier $next
     }
+    set frontier $next
 }
 
 proc on_clock_net {instance} {
