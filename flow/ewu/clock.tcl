@@ -319,34 +319,14 @@ proc run_slice {x rounding} {
     set keys [dict keys $runs]
     return [expr {max([tcl::mathfunc::min {*}$keys], min([tcl::mathfunc::max {*}$keys], $slice))}]
 }
-# Clock gates
-# Every gate hangs on a buffer beside it, shared only with gates of the same
-# run buffer within 15 um. Hung on its tap directly, a gate shared that net
-# with the other gates of its 100 um of spine: in run 28 one tap drove ten
-# gates, and u_sums.g_capture[3].u_held.u_gate.u_icg/CLK had a 0.2832 ns edge
-# at SS.
-set gate_reach [expr {15.0 * $dbu}]
-set pending $gates
-while {[llength $pending]} {
-    lassign [[lindex $pending 0] getAvgXY] found seed_x seed_y
-    set feed [dict get $runs [run_slice $seed_x toward]]
-    set cluster {}
-    set rest {}
-    foreach iterm $pending {
-        lassign [$iterm getAvgXY] found x y
-        if {abs($x - $seed_x) + abs($y - $seed_y) <= $gate_reach && [dict get $runs [run_slice $x toward]] eq $feed} {
-            lappend cluster $iterm
-        } else {
-            lappend rest $iterm
-        }
-    }
-    set pending $rest
-    lassign [centre [lmap iterm $cluster {$iterm getInst}]] x y
-    set net [place_clock_buffer $gate_master clkbuf_gate_[[[lindex $cluster 0] getInst] getName] $feed $x $y]
-    foreach iterm $cluster {
-        $iterm connect $net
-    }
-    puts [format "clock gates: %d on a buffer at %.1f, %.1f um" [llength $cluster] [microns $x] [microns $y]]
+# Clock gates hang on the run buffer's tap for the tree builder, which moves
+# each gate to the middle of its registers, and get a buffer beside them
+# once it has.
+set gate_pins {}
+foreach iterm $gates {
+    lassign [$iterm getAvgXY] found x y
+    $iterm connect [dict get $runs [run_slice $x toward]]
+    lappend gate_pins $iterm
 }
 set slices {}
 foreach iterm $free {
@@ -401,6 +381,41 @@ lappend tree_nets [$hclk_root getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
     -root_buf BUFx16f_ASAP7_75t_R -tree_buf BUFx12_ASAP7_75t_R -sink_clustering_enable
+
+# Clock gate buffers
+# Every gate hangs on a buffer beside it, shared only with gates of the same
+# tap within 10 um. Hung on its tap directly, a gate shared that net with the
+# other gates of its 100 um of spine: in run 28 one tap drove ten gates, and
+# u_sums.g_capture[3].u_held.u_gate.u_icg/CLK had a 0.2832 ns edge at SS.
+# Placed before the tree builder, the buffers were left up to 100 um from
+# the gates that it moved.
+set gate_reach [expr {10.0 * $dbu}]
+set pending $gate_pins
+while {[llength $pending]} {
+    set seed [lindex $pending 0]
+    lassign [$seed getAvgXY] found seed_x seed_y
+    set feed [$seed getNet]
+    set cluster {}
+    set rest {}
+    foreach iterm $pending {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $gate_reach && [$iterm getNet] eq $feed} {
+            lappend cluster $iterm
+        } else {
+            lappend rest $iterm
+        }
+    }
+    set pending $rest
+    lassign [centre [lmap iterm $cluster {$iterm getInst}]] x y
+    foreach iterm $cluster {
+        $iterm disconnect
+    }
+    set net [place_clock_buffer $gate_master clkbuf_gate_[[[lindex $cluster 0] getInst] getName] $feed $x $y]
+    foreach iterm $cluster {
+        $iterm connect $net
+    }
+    puts [format "clock gates: %d on a buffer at %.1f, %.1f um" [llength $cluster] [microns $x] [microns $y]]
+}
 
 # Far loads
 # A register more than 45 um from its leaf buffer moves to a buffer of its own
@@ -479,9 +494,12 @@ proc register_mean {clock} {
 }
 
 # The gate balance moves a late gate up its tap's tree, but never onto the
-# root's, the core buffer's, a run's or a tap's net, whose long loads would
-# delay the other branches and slow the gate's edge.
-set balance_top [concat [list [$root_net getName]] $run_nets [lmap net [dict values $runs] {$net getName}]]
+# root's, the core buffer's, a run's or a tap's net, nor onto the hclk pin's
+# or root's, whose long loads would delay the other branches and slow the
+# gate's edge (run 29: u_control.u_ahb.u_response's gate on the pin's net,
+# 279 ps at TT).
+set balance_top [concat [list [$root_net getName] [$hclk_net getName] [$hclk_root getName]] $run_nets \
+    [lmap net [dict values $runs] {$net getName}]]
 
 # Slices against the registers' mean
 # A slice whose registers are early by more than half a link gets links at
