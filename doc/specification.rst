@@ -606,8 +606,9 @@ Port branches       BUFx12f      from the core to the middle of the west and eas
                                  port registers, one every 100 um or less
 Register slices     BUFx12f      one root for the ungated registers of each
                                  100 um slice, at their middle, on its tap
-Clock gates         BUFx8        beside the gates, fed from the tap nearer the
-                                 root; one buffer for gates within 15 um
+Clock gates         BUFx8        beside the gates once the tree builder has
+                                 moved them, fed from the tap nearer the root;
+                                 one buffer for gates within 10 um
 SRAM clock pins     BUFx4        beside each pin, fed from the leaf net of the
                                  nearest ungated register
 AHB clock root      BUFx16f      at the middle of the ``hclk`` registers and
@@ -616,7 +617,13 @@ AHB clock root      BUFx16f      at the middle of the ``hclk`` registers and
 =================== ============ =================================================
 
 The tree builder then makes one tree from each slice root, each port
-branch's end, each clock gate's output and the AHB clock root. Its own H-tree
+branch's end, each clock gate's output and the AHB clock root. It also moves
+each clock gate to the middle of its registers, up to 100 um, so the gates'
+own buffers are placed after it. Hung on their taps directly, ten gates
+shared one 100 um net and one of them saw a 0.2832 ns edge at SS (run 28);
+with a buffer beside each gate, every gate's ``CLK`` edge is at most 38.5 ps
+at TT on the placement estimates of run 31, against the 54 ps that the
+registers' clock pins are held to. Its own H-tree
 over the whole spine took 420 ps at SS to reach the clock gates and 290 ps
 to reach the ungated registers (run 23's trials), while the planned runs
 reach the farthest gate in two stages. The ``hclk`` pin stands on the north
