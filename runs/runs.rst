@@ -98,4 +98,11 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 28  tile     Vt ECO      +10.0      0         +11.1      0          0     4,768        r28_release_1_1
 28  unit     sign-off    +38.7      0         +12.0      0          0     3,559        r28_release_1_1
 28  unit     Vt ECO      +10.0      0         +14.6      0          0     3,559        r28_release_1_1
+29  tile     sign-off    +19.1      0         +11.1      0          0     4,768        r29_rebuilt_elsewhere
+29  tile     Vt ECO      +10.0      0         +11.1      0          0     4,768        r29_rebuilt_elsewhere
+29  unit     clock tree  +10.0      0         +3.3                                     r29_rebuilt_elsewhere
+29  unit     global rt.  -7.6       -14       +16.2      0                             r29_rebuilt_elsewhere
+30  tile     sign-off    +22.7      0         +10.6      0          0     4,814        r30_spares_first
+31  tile     final       +13.7      0         +10.1                                    r31_base_1_2_trial
+31  unit     clock tree  +10.6      0         +5.0                                     r31_base_1_2_trial
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

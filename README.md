@@ -21,6 +21,14 @@ top's own cells in blue. `make pictures` draws it, the routed tile
 
 ## Status
 
+**Main is not signed off at its head.** It carries the base of release 1.2
+(issue 21), which is being built: spare cells at both levels, a buffer
+beside each of the unit's clock gates, and version 2 of the unit as a
+metal-only change in `eco/`. No `make signoff` has run on that base, and
+release 1.2 is not named. **Release 1.1 (`b722985`) stays the signed-off
+release**; section Toward release 1.2 below gives what is built and what is
+open, and `signoff/pending` lists the items that fail at the head.
+
 **Release 1.1 is commit `b722985`.** Run 28 (`runs/r28_release_1_1.rst`)
 built it from a clean checkout with `make -j2 THREADS=4 RECORD=--record
 signoff` and gave:
@@ -58,6 +66,58 @@ databases have the same checksums).
 another machine and got the tile's sign-off figures of run 14 and the
 unit's of the other host's clean build to the last digit. Run 20 was its
 release build (`runs/r20_clean_signoff.rst`).
+
+### Toward release 1.2
+
+Figures from runs 29 to 31 (`runs/r29_rebuilt_elsewhere.rst`,
+`runs/r30_spares_first.rst`, `runs/r31_base_1_2_trial.rst`), on this
+machine.
+
+- **Plan and review.** The specification's sections Spare cells and
+  Metal-only changes give the pool, its size, places, names and handling,
+  and the ECO's steps. A review of that plan by a reader with no part in it
+  found ten faults (E1 to E10 in the design review), and the plan carries
+  every fix. None of their tests has run yet, since the base is not
+  rebuilt.
+- **Spare cells.** A group is 33 RVT cells (ten NAND2 and ten NOR2, three
+  inverters, AOI21, OAI21, XOR2, XNOR2, two BUFx2, a BUFx4f, an `SDFHx1`,
+  tie-high and tie-low). The pool holds twice the cone of the version 2
+  change (about 235 two-input cells and 3 flops): 22 groups (726 cells,
+  4.5% of its 16,161 synthesized cells) in the unit and 20 (660 cells,
+  2.0%) in the tile. The placement stage puts them after the chains are
+  stitched, at places found from named registers; all but the flops are
+  `dont_touch`, none is in a chain, and never swapped by the Vt recovery. The
+  floorplan and scan checks hold them.
+- **Tile with spares.** Run 30 (16 groups of 23 cells, an earlier pool)
+  gave `SIGNOFF FAIL ewu_tile` on `rebuilt` alone, every other item
+  passing, equivalence, structure, gate simulation, DRC and LVS among them.
+  Run 31 built the tile with the committed pool to its views: 60.9% of the
+  core placed, 60.0% without the spares (61.7% as sized), setup +13.7 ps at
+  SS and hold +10.1 ps at FF in the flow's final report. Its sign-off was
+  not run.
+- **Unit with spares.** Run 31 placed the 22 groups and built the clock
+  tree: setup +10.6 ps and hold +14.0 ps at SS, +5.0 ps at FF on placement
+  estimates (release 1.1, run 29: +10.0 / +12.0 / +3.3 ps). The routed unit
+  and its sign-off are open.
+- **Clock gates.** Every clock gate of the unit now hangs on a `BUFx8`
+  beside it, placed after the tree builder has moved the gates. On run 31's
+  clock tree the 32 gates' `CLK` edges are at most 38.5 ps at TT (placement
+  estimates), where release 1.1's structure gave 13 gates over 54 ps and
+  279 ps at worst (run 29). `checks/clock_tree.tcl` now fails a gate over
+  54 ps at TT; it has not run on a routed unit with the change.
+- **Version 2.** `eco/force_saturated.patch` changes the RTL, model,
+  interface specification and bench (`STATUS[5]` force saturated, `ID`
+  version 2, bench run `force_saturated`). `make eco-source` applies it to
+  a copy, `make eco-synth` synthesizes that copy (16,319 cells), and CI
+  runs `signoff/ewu_eco.toml`'s design, bench, coverage and mutants on it:
+  bench 16 of 16, lines 100% and branches 99.75%, mutants 29 of 30 and 18
+  of 20. The default draw put no mutant in the new logic. The new run fails
+  on the released RTL (20 errors). The ECO stage itself, its sign-off and
+  its views are open.
+- **Rebuilt elsewhere.** Run 29 builds release 1.1 (`b722985`) in a clone
+  at a path 58 characters long, against run 28's 18. The tile's views came
+  out equal to the committed ones there (`rebuilt` passes for `ewu_tile`
+  and `ewu_tile_vt`, `SIGNOFF PASS` on both).
 
 Every figure below names its run. The memories have typical-only timing
 views, so every figure on their paths, the unit's power and IR drop
@@ -180,7 +240,8 @@ The test command is
 which runs the reference model's self-test, checks that the committed test
 cases and IR feed points are what their generators write, checks the reset
 and job-end cycles inside the unit (`checks/cycles`), runs `signoff` on the
-bench, coverage and mutants of both levels, takes the tile through
+bench, coverage and mutants of both levels and of version 2's patched copy
+(`signoff/ewu_eco.toml`), takes the tile through
 placement with its floorplan and scan checks, synthesizes the unit, and
 runs the early sign-off check of each level. `.ci/run` calls it on a clean
 clone.
@@ -196,7 +257,10 @@ of both levels), `make handoff RUN=...` (GDS,
 LEF, Liberty and SPEF at SS, FF and TT, netlist and flat SDC of each mode of
 both recovered levels in `build/handoff`, with a manifest of commit, run and
 checksums, and the LEF, Liberty and SDC also in `views/`, which the sign-off
-configurations compare with each build), `make checks` and `make checks-selftest` (the project's own
+configurations compare with each build), `make eco-source` and `make eco-synth` (version 2's patch in `eco/`
+applied to a copy under `build/ewu_eco/source`, with its own cases, and
+that copy synthesized by the flow's script),
+`make checks` and `make checks-selftest` (the project's own
 checks, and each of them on a broken input), `make pictures`. The layout
 stages run at the thread counts pinned in the Makefile (4 for the tile, 10
 for the unit). In run 28, the release build, `make -j2 THREADS=4 RECORD=--record
@@ -224,7 +288,8 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 | `model/` | the bit-exact Python model and the generator of the sine and cosine tables |
 | `tb/`, `tests/cases/` | the top-level testbench and its generated cases |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | the Tcl flow: a shared library, each level's setup, floorplan, grid, clock and ECO files, and the Vt recovery ECO (`flow/eco/`) |
+| `eco/` | version 2 of the unit as a patch to the RTL, model, interface specification and bench, with the generator of the patched copy's design description |
+| `flow/` | the Tcl flow: a shared library, each level's setup, floorplan, grid, clock, spare-cell and ECO files, and the Vt recovery ECO with the make file of version 2's copy (`flow/eco/`) |
 | `checks/` | the project's own checks beyond sign-off |
 | `signoff/` | sign-off configuration, the specification's locked limits, the pending list and the generator of the IR feed points |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -232,8 +297,10 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 
 ## Open items
 
-Nothing is pending at sign-off for release 1.1. These stay open on it, each
-with its figure:
+Nothing is pending at sign-off for release 1.1. At the head,
+`signoff/pending` lists what fails while release 1.2's base is built (the
+views, the head's sign-off and the ECO stage). These stay open, each with
+its figure:
 
 - **Tile alone against flat.** The tile's worst paths read the same flat
   and alone within 0.02 ps (run 24), but for hold between branches that
@@ -258,22 +325,30 @@ with its figure:
   nets' too; `checks/clock_frozen.tcl` compares the clock nets'
   connectivity, masters and places between the detailed route's database
   and the final ones, not their wires.
-- **A slow clock-gate input.** The closed unit has a 0.2832 ns edge at SS
-  on `u_sums.g_capture[3].u_held.u_gate.u_icg/CLK` (0.29 ns limit; the
-  54 ps clock-pin limit counts registers only). The clock stage drives ten
-  clock gates' `CLK` pins and five buffers from one `BUFx16f`
-  (`clkbuf_tap_east_1`) across the east half, and the farthest gate sees
-  that edge. Clock gates with a buffer of their own beside them would
-  remove it; not done, since the clock stage is frozen for this release.
+- **A slow clock-gate input.** Release 1.1's closed unit has a 0.2832 ns
+  edge at SS on `u_sums.g_capture[3].u_held.u_gate.u_icg/CLK` (run 28),
+  since one tap drove ten gates' `CLK` pins. The head's clock stage puts a
+  buffer beside every gate, and the clock tree check holds each gate to
+  54 ps at TT; that has been measured on run 31's clock tree only (38.5 ps
+  at worst, placement estimates), not on a routed unit.
+- **Force output stage placement (review finding N8).** The 112
+  `force_data` registers are placed by timing, not by their pins: in run
+  29's routed unit (release 1.1's flow) they stand at x = 390 to 407 um,
+  45.7 to 109.6 um from their port pins (median 63.6 um), and the force
+  ports' skew and budgets are met (port skew 31.7 ps at SS, run 28). A
+  placement region for the stage made global placement diverge, and moving
+  its registers by their pins left setup at -215 ps (run 23), so the stage
+  is left where placement puts it.
 - **Legalizer record.** `legalize_changed` in the flow's library locks a
   cell whose master is unchanged even where a stage moved it; the unit ECO
   passes it only unmoved cells (commit `ad898c7`), and the library
   procedure itself is left as it is until the tile is rebuilt anyway, since
   the tile's route stage hashes it.
 - **Other hosts.** Run 22 compared the tile through detailed route only on
-  another host; release 1.1's final databases and views were not built on
-  another host or at another path length. Runs 27 and 28 repeat each other
-  on this machine, in clones at paths of the same length.
+  another host. Runs 27 and 28 repeat each other on this machine, in clones
+  at paths of the same length. Run 29 builds release 1.1 at a path of
+  another length, and the tile's views came out equal to the committed
+  ones; the unit's were not compared yet.
 - **Shift mode in the flow's own sessions.** The kit's clock gates carry a
   `when` condition on `CLK` to `GCLK` under which OpenSTA 3.1.0 stops the
   clock at every gate once `scan_en` is set. Sign-off and the Vt recovery
