@@ -114,7 +114,7 @@ $(TILE)/scan.stamp: $(TILE)/floorplan.odb $(SHARED) flow/lib/scan.tcl FORCE
 $(TILE)/scan.odb: $(TILE)/scan.stamp
 	THREADS=$(TILE_SCAN_THREADS) LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/scan.log flow/lib/scan.tcl
 
-$(TILE)/place.stamp: $(TILE)/scan.odb $(SHARED) flow/lib/place.tcl flow/lib/stitch.tcl flow/lib/spares.tcl $(TILE_SDC) flow/ewu_tile/setup.tcl flow/ewu_tile/spares.tcl flow/ewu_tile/eco.tcl FORCE
+$(TILE)/place.stamp: $(TILE)/scan.odb $(SHARED) flow/lib/place.tcl flow/lib/stitch.tcl flow/lib/spares.tcl flow/lib/spare_group.tcl $(TILE_SDC) flow/ewu_tile/setup.tcl flow/ewu_tile/spares.tcl flow/ewu_tile/eco.tcl FORCE
 	@$(stamp)
 $(TILE)/place.odb: $(TILE)/place.stamp
 	THREADS=$(TILE_PNR_THREADS) LEVEL=ewu_tile $(OPENROAD) -log $(TILE)/place.log flow/lib/place.tcl
@@ -174,7 +174,7 @@ $(TOP)/scan.stamp: $(TOP)/floorplan.odb $(SHARED) flow/lib/scan.tcl FORCE
 $(TOP)/scan.odb: $(TOP)/scan.stamp
 	THREADS=$(TOP_FLOORPLAN_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/scan.log flow/lib/scan.tcl
 
-$(TOP)/place.stamp: $(TOP)/scan.odb $(TILE_VIEWS) $(SHARED) flow/lib/place.tcl flow/lib/stitch.tcl flow/lib/spares.tcl $(TOP_SDC) flow/ewu/setup.tcl flow/ewu/spares.tcl flow/ewu/eco.tcl FORCE
+$(TOP)/place.stamp: $(TOP)/scan.odb $(TILE_VIEWS) $(SHARED) flow/lib/place.tcl flow/lib/stitch.tcl flow/lib/spares.tcl flow/lib/spare_group.tcl $(TOP_SDC) flow/ewu/setup.tcl flow/ewu/spares.tcl flow/ewu/eco.tcl FORCE
 	@$(stamp)
 $(TOP)/place.odb: $(TOP)/place.stamp
 	THREADS=$(TOP_PNR_THREADS) LEVEL=ewu $(OPENROAD) -log $(TOP)/place.log flow/lib/place.tcl
