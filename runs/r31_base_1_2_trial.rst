@@ -28,6 +28,11 @@ The placement stage put the 22 groups at their anchors (force output
 stage at x = 392 to 407 um, the drains' groups at 426 um, control at 104 to
 129 um, the AHB group at 93 um, the spine groups at 92, 215 and 339 um).
 
+``check_placed`` on the placed unit: 726 spare cells in 22 groups, each
+group 7.1 to 12.9 um across and 0.2 to 1.0 um from its nearest anchor
+register, the AHB group's flop on ``hclk``; utilization 75.8% placed and
+75.7% without the spares, tiles and memories included.
+
 The first clock stage put each gate's buffer before the tree builder,
 which then moved the gates to the middle of their registers
 (``u_tree.u_column``'s gate from 365.4 to 265.8 um), and left two gates
@@ -52,5 +57,11 @@ The clock stage's timing after the tree (placement estimates)::
     run 29  ss setup WNS 10.0 ps, hold WNS 12.0 ps; ff hold WNS 3.3 ps
     run 31  ss setup WNS 10.6 ps, hold WNS 14.0 ps; ff hold WNS 5.0 ps
 
-Not run: the unit's routing, ECO and hold stages, its sign-off, the Vt
+Global route, with no overflow on any layer (11.55% of the resources
+used)::
+
+    run 29  ss setup WNS -7.6 ps TNS -13.5 ps, hold WNS 24.4 ps; ff hold WNS 16.2 ps
+    run 31  ss setup WNS -1.6 ps TNS -8.2 ps, hold WNS 37.5 ps; ff hold WNS 18.0 ps
+
+Not run: the unit's detailed routing, ECO and hold stages, its sign-off, the Vt
 recovery of either level and the project's checks.

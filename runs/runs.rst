@@ -105,4 +105,5 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 30  tile     sign-off    +22.7      0         +10.6      0          0     4,814        r30_spares_first
 31  tile     final       +13.7      0         +10.1                                    r31_base_1_2_trial
 31  unit     clock tree  +10.6      0         +5.0                                     r31_base_1_2_trial
+31  unit     global rt.  -1.6       -8        +18.0      0                             r31_base_1_2_trial
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

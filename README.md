@@ -95,10 +95,13 @@ machine.
   core placed, 60.0% without the spares (61.7% as sized), setup +13.7 ps at
   SS and hold +10.1 ps at FF in the flow's final report. Its sign-off was
   not run.
-- **Unit with spares.** Run 31 placed the 22 groups and built the clock
-  tree: setup +10.6 ps and hold +14.0 ps at SS, +5.0 ps at FF on placement
-  estimates (release 1.1, run 29: +10.0 / +12.0 / +3.3 ps). The routed unit
-  and its sign-off are open.
+- **Unit with spares.** Run 31 placed the 22 groups, each within 1.0 um
+  of a register of its place (75.8% of the core placed, 75.7% without the
+  spares, tiles and memories included), and built the clock tree: setup
+  +10.6 ps and hold +14.0 ps at SS, +5.0 ps at FF on placement estimates
+  (release 1.1, run 29: +10.0 / +12.0 / +3.3 ps). At global route, with no
+  overflow, setup was -1.6 ps at SS before the ECO stage (run 29: -7.6 ps).
+  The routed unit and its sign-off are open.
 - **Clock gates.** Every clock gate of the unit now hangs on a `BUFx8`
   beside it, placed after the tree builder has moved the gates. On run 31's
   clock tree the 32 gates' `CLK` edges are at most 38.5 ps at TT (placement
