@@ -57,6 +57,11 @@ The clock stage's timing after the tree (placement estimates)::
     run 29  ss setup WNS 10.0 ps, hold WNS 12.0 ps; ff hold WNS 3.3 ps
     run 31  ss setup WNS 10.6 ps, hold WNS 14.0 ps; ff hold WNS 5.0 ps
 
+After the clock stage every spare flop hangs on a leaf of its clock's
+tree, 0.4 to 32.6 um from the leaf's buffer (``spare_spine_2_flop_0`` the
+farthest; two of the structure-factor groups' flops on a far-load buffer,
+the AHB group's on an ``hclk`` leaf 16.6 um away).
+
 Global route, with no overflow on any layer (11.55% of the resources
 used)::
 
