@@ -368,12 +368,7 @@ class Netlist:
         values[cell["state"]] = state
         values[cell["state"] + "N"] = self.mask ^ state
         data = self.evaluate(kind, cell["next"], values)
-        enable = self.mask
-        groups = self.enables(register)
-        if groups:
-            enable = 0
-            for net in groups:
-                enable |= self.value(net)
+        enable = gate_function(self, self.enables(register))
         return (data & enable) | (state & (self.mask ^ enable))
 
     def endpoints(self):
@@ -406,6 +401,13 @@ class Netlist:
 
 
 # Register matching
+
+def gate_function(netlist, nets):
+    value = 0 if nets else netlist.mask
+    for net in nets:
+        value |= netlist.value(net)
+    return value
+
 
 def match_registers(base, patched, rounds=12):
     common = set(base.registers) & set(patched.registers)
@@ -479,8 +481,9 @@ class Writer:
 
     def name(self, netlist, net):
         if net in self.cuts:
-            self.leaves[net] = self.cuts[net]
-            return self.cuts[net]
+            name, inverted = self.cuts[net]
+            self.leaves[net] = name
+            return f"(~{name})" if inverted else name
         if constant_net(net):
             return "1'b1" if net.endswith("1") else "1'b0"
         source = netlist.driver.get(net)
@@ -563,13 +566,12 @@ def check_rebuilt(base, patched, roots, cuts, directory, timeout):
     # The cone as it will be built, fed from the base nets at its cut points,
     # must give every root the patched netlist's function.
     base_side = Writer("b_")
-    cut_names = {net: "cut_" + safe(net) for net in cuts}
+    cut_names = {net: ("cut_" + safe(cut["base"]), cut["inverted"]) for net, cut in cuts.items()}
     lines = []
-    for net, cut in sorted(cuts.items()):
-        base_side.cone(base, cut["base"])
-        invert = "~" if cut["inverted"] else ""
-        lines.append(f"  wire {cut_names[net]};")
-        lines.append(f"  assign {cut_names[net]} = {invert}({base_side.name(base, cut['base'])});")
+    for name in sorted({cut["base"] for cut in cuts.values()}):
+        base_side.cone(base, name)
+        lines.append(f"  wire cut_{safe(name)};")
+        lines.append(f"  assign cut_{safe(name)} = {base_side.name(base, name)};")
     built = Writer("c_", cut_names)
     reference = Writer("p_")
     checks = []
@@ -581,7 +583,7 @@ def check_rebuilt(base, patched, roots, cuts, directory, timeout):
         right = reference.name(patched, roots[key])
         checks.append(f"  assign equal_{index} = {left} ~^ {right};")
     inputs = (set(base_side.leaves.values()) | set(built.leaves.values()) | set(reference.leaves.values())) \
-        - set(cut_names.values())
+        - {name for name, _ in cut_names.values()}
     body = base_side.lines + lines + built.lines + reference.lines + checks
     return dict(zip(keys, run_miter(inputs, body, len(keys), directory, timeout)))
 
@@ -596,8 +598,8 @@ def mapped(path):
     return counts
 
 
-def map_cone(patched, roots, stop, directory):
-    writer = Writer("c_", {net: "cut_" + safe(net) for net in stop})
+def map_cone(patched, roots, cuts, directory):
+    writer = Writer("c_", {net: ("cut_" + safe(cut["base"]), cut["inverted"]) for net, cut in cuts.items()})
     for net in sorted(roots.values()):
         writer.cone(patched, net)
     outputs = {"root_" + safe(key): writer.name(patched, net) for key, net in roots.items()}
@@ -629,7 +631,10 @@ def main():
     parser.add_argument("--words", type=int, default=128, help="64-bit words of random states")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=60, help="seconds per proof")
-    parser.add_argument("--expect-new", default="", help="comma-separated new registers that must be found")
+    parser.add_argument("--expect-new", default=None,
+                        help="comma-separated names of exactly the registers that the change adds")
+    parser.add_argument("--expect-changed", default=None,
+                        help="comma-separated names of exactly the registers whose next state changes")
     parser.add_argument("--ignore", default=r"^port:scan_out",
                         help="endpoints left out of the comparison (regular expression)")
     parser.add_argument("--work", default=None)
@@ -651,11 +656,6 @@ def main():
         print(f"  {base_name} -> {patched_name}")
     if removed:
         raise Failure("base registers with no counterpart: " + ", ".join(removed))
-    expected = [name for name in options.expect_new.split(",") if name]
-    missing = [name for name in expected if not any(name in register for register in new)]
-    if missing:
-        raise Failure("expected new registers not found: " + ", ".join(missing))
-
     changed = []
     for name in sorted(patched.registers):
         if name in new:
@@ -676,6 +676,13 @@ def main():
     print(f"new registers: {', '.join(new) or 'none'}")
     print(f"changed registers: {', '.join(changed) or 'none'}")
     print(f"changed outputs and macro inputs: {', '.join(changed_points) or 'none'}")
+    for label, option, found in (("new", options.expect_new, new), ("changed", options.expect_changed, changed)):
+        if option is None:
+            continue
+        expected = sorted(name for name in option.split(",") if name)
+        if expected != sorted(found):
+            raise Failure(f"{label} registers differ from the expected ones: "
+                          f"missing {sorted(set(expected) - set(found))}, extra {sorted(set(found) - set(expected))}")
     if not new and not changed and not changed_points:
         raise Failure("no change found between the netlists")
 
@@ -683,7 +690,12 @@ def main():
     for name in new + changed:
         for pin, net in patched.next_inputs(name).items():
             roots[f"{name}/{pin}"] = net
-        for index, net in enumerate(patched.enables(name)):
+        enables = patched.enables(name)
+        if name in changed:
+            before = base.enables(pairs.get(name, name))
+            if gate_function(base, before) == gate_function(patched, enables):
+                enables = []
+        for index, net in enumerate(enables):
             roots[f"{name}/enable{index}"] = net
     for key in changed_points:
         roots[key] = patched_points[key]
@@ -706,6 +718,8 @@ def main():
         if source[0] in ("port", "reg", "macro"):
             leaves.setdefault((base.leaf_key(net), source[-1]), []).append(net)
 
+    base_ports = set(base.inputs) | set(base.outputs)
+
     def candidates(net):
         source = patched.driver.get(net)
         if source is not None and source[0] in ("port", "reg", "macro"):
@@ -715,9 +729,15 @@ def main():
         value = patched.value(net)
         if value in (0, patched.mask):
             return []
-        found = [(net, match, False) for match in table.get(value, [])[:3]]
-        found += [(net, match, True) for match in table.get(patched.mask ^ value, [])[:3]]
-        return found
+        found = [(net, match, False) for match in table.get(value, [])]
+        found += [(net, match, True) for match in table.get(patched.mask ^ value, [])]
+
+        # Same name first, so that a reset or enable copy stays the one the patched netlist uses,
+        # and port nets last, since no tap may go on them.
+        def rank(candidate):
+            match = candidate[1]
+            return (match in base_ports, match != net, candidate[2], preference[base.driver[match][0]], match)
+        return sorted(found, key=rank)[:4]
 
     new_leaves = {patched.state_key(name) for name in new}
     cuts = {}
@@ -788,13 +808,13 @@ def main():
     if wrong:
         raise Failure("rebuilt cone differs from the patched netlist at " + ", ".join(wrong))
 
-    pool, nand_nor = map_cone(patched, roots, stop, os.path.join(work, "map"))
+    pool, nand_nor = map_cone(patched, roots, cuts, os.path.join(work, "map"))
     groups = {}
     for key, net in roots.items():
         groups.setdefault(key.rsplit("/", 1)[0], {})[key] = net
     shares = {}
     for index, (register, members) in enumerate(sorted(groups.items())):
-        shares[register] = map_cone(patched, members, stop, os.path.join(work, f"map_{index}"))[0]
+        shares[register] = map_cone(patched, members, cuts, os.path.join(work, f"map_{index}"))[0]
     unknown = [name for name in pool if name not in POOL_NAMES.values()]
     if unknown:
         raise Failure("cone maps onto cells outside the pool: " + ", ".join(unknown))

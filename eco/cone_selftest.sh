@@ -1,0 +1,48 @@
+#!/bin/sh
+# eco/cone.py on two bad inputs, each of which must fail, and on the real pair
+set -u
+base=$1
+patched=$2
+kit=$3
+work=$4
+here=$(dirname "$0")
+mkdir -p "$work"
+status=0
+
+cone() {
+    python3 "$here/cone.py" "$1" "$2" --liberty "$kit"/*SS*.lib --json "$work/$3.json" --work "$work/$3" \
+        --expect-new u_control.u_regs.offered_saturated_reg,u_control.u_regs.force_saturated_reg,u_jobs.command_started_reg \
+        --expect-changed 'u_control.response_rdata[5]_reg,u_control.response_rdata[8]_reg,u_control.response_rdata[9]_reg' \
+        > "$work/$3.log" 2>&1
+}
+
+# base without a register that the cone reads
+awk '/^ *DFFHQNx1_ASAP7_75t_R \\force_data\[31\]_reg /{skip=1} !skip{print} skip && /\);/{skip=0}' \
+    "$base" > "$work/base_missing.v"
+if cone "$work/base_missing.v" "$patched" missing; then
+    echo "cone_selftest: base missing force_data[31]_reg passed, expected a failure"
+    status=1
+else
+    echo "cone_selftest: base missing force_data[31]_reg fails as expected: $(grep FAIL "$work/missing.log")"
+fi
+
+# patched netlist with one gate outside the change turned from NAND2 into NOR2
+sed 's/^  NAND2x1_ASAP7_75t_R _25899_ (/  NOR2x1_ASAP7_75t_R _25899_ (/' "$patched" > "$work/patched_altered.v"
+if cmp -s "$patched" "$work/patched_altered.v"; then
+    echo "cone_selftest: gate _25899_ not found in the patched netlist"
+    status=1
+elif cone "$base" "$work/patched_altered.v" altered; then
+    echo "cone_selftest: patched netlist with _25899_ altered passed, expected a failure"
+    status=1
+else
+    echo "cone_selftest: patched netlist with _25899_ altered fails as expected: $(grep FAIL "$work/altered.log")"
+fi
+
+# the real pair
+if cone "$base" "$patched" real; then
+    echo "cone_selftest: real pair passes: $(grep '^on the pool' "$work/real.log")"
+else
+    echo "cone_selftest: real pair fails: $(grep FAIL "$work/real.log")"
+    status=1
+fi
+exit $status
