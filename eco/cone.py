@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Cone of a metal-only change and its cut points on the base netlist."""
 import argparse
-import glob
 import json
 import os
 import random
@@ -217,7 +216,6 @@ class Netlist:
         self.inputs, self.outputs, cells = read_netlist(path)
         self.driver = {}
         self.registers = {}
-        self.gates = {}
         self.macros = {}
         self.alias = {}
         for port in self.inputs:
@@ -234,8 +232,6 @@ class Netlist:
                 continue
             if cell["state"]:
                 self.registers[name] = (kind, pins)
-            if cell["gate"]:
-                self.gates[name] = (kind, pins)
             for pin, net in pins.items():
                 if pin not in cell["outputs"] or constant_net(net):
                     continue

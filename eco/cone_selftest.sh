@@ -1,5 +1,5 @@
 #!/bin/sh
-# eco/cone.py on two bad inputs, each of which must fail, and on the real pair
+# eco/cone.py on three bad inputs, each of which must fail, and on the real pair
 set -u
 base=$1
 patched=$2
@@ -36,6 +36,16 @@ elif cone "$base" "$work/patched_altered.v" altered; then
     status=1
 else
     echo "cone_selftest: patched netlist with _25899_ altered fails as expected: $(grep FAIL "$work/altered.log")"
+fi
+
+# base whose force_ready port has another name, so the force drain's flag has no counterpart
+sed 's/\bforce_ready\b/force_hold/g' "$base" > "$work/base_renamed.v"
+if python3 "$here/cone.py" "$work/base_renamed.v" "$patched" --liberty "$kit"/*SS*.lib \
+        --json "$work/renamed.json" --work "$work/renamed" > "$work/renamed.log" 2>&1; then
+    echo "cone_selftest: base without force_ready passed, expected a failure"
+    status=1
+else
+    echo "cone_selftest: base without force_ready fails as expected: $(grep FAIL "$work/renamed.log")"
 fi
 
 # the real pair
