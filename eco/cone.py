@@ -633,6 +633,8 @@ def main():
                         help="comma-separated names of exactly the registers whose next state changes")
     parser.add_argument("--ignore", default=r"^port:scan_out",
                         help="endpoints left out of the comparison (regular expression)")
+    parser.add_argument("--share", action="append", default=[], metavar="PLACE=REGEX",
+                        help="map the roots of the registers that match REGEX together as PLACE's share")
     parser.add_argument("--work", default=None)
     options = parser.parse_args()
     started = time.time()
@@ -805,9 +807,12 @@ def main():
         raise Failure("rebuilt cone differs from the patched netlist at " + ", ".join(wrong))
 
     pool, nand_nor = map_cone(patched, roots, cuts, os.path.join(work, "map"))
+    places = [share.split("=", 1) for share in options.share]
     groups = {}
     for key, net in roots.items():
-        groups.setdefault(key.rsplit("/", 1)[0], {})[key] = net
+        register = key.rsplit("/", 1)[0]
+        place = next((name for name, pattern in places if re.search(pattern, register)), register)
+        groups.setdefault(place, {})[key] = net
     shares = {}
     for index, (register, members) in enumerate(sorted(groups.items())):
         shares[register] = map_cone(patched, members, cuts, os.path.join(work, f"map_{index}"))[0]
@@ -831,7 +836,7 @@ def main():
     for kind, count in sorted(pool.items()):
         print(f"  {kind:12} {count}")
     print(f"on NAND2 and NOR2 alone: {sum(nand_nor.values())} cells, {nand_nor}")
-    print("each register's cone alone, on the pool's gates:")
+    print("each share of the cone alone, on the pool's gates:")
     for register, counts in sorted(shares.items()):
         print(f"  {register:44} {sum(counts.values()):4}  {counts}")
     print(f"flops: {len(new)} new")
@@ -853,7 +858,7 @@ def main():
             "by_type": dict(by_type),
             "pool": pool,
             "nand_nor": nand_nor,
-            "by_register": shares,
+            "by_share": shares,
             "flops": new,
         },
         "seconds": round(time.time() - started, 1),

@@ -10,10 +10,14 @@ mkdir -p "$work"
 status=0
 
 cone() {
-    python3 "$here/cone.py" "$1" "$2" --liberty "$kit"/*SS*.lib --json "$work/$3.json" --work "$work/$3" \
+    first=$1
+    second=$2
+    name=$3
+    shift 3
+    python3 "$here/cone.py" "$first" "$second" --liberty "$kit"/*SS*.lib --json "$work/$name.json" --work "$work/$name" \
         --expect-new u_control.u_regs.offered_saturated_reg,u_control.u_regs.force_saturated_reg,u_jobs.command_started_reg \
         --expect-changed 'u_control.response_rdata[5]_reg,u_control.response_rdata[8]_reg,u_control.response_rdata[9]_reg' \
-        > "$work/$3.log" 2>&1
+        "$@" > "$work/$name.log" 2>&1
 }
 
 # base without a register that the cone reads
@@ -38,7 +42,7 @@ else
     echo "cone_selftest: patched netlist with _25899_ altered fails as expected: $(grep FAIL "$work/altered.log")"
 fi
 
-# base whose force_ready port has another name, so the force drain's flag has no counterpart
+# base whose force_ready port has another name, so the force drain's taken register has no counterpart
 sed 's/\bforce_ready\b/force_hold/g' "$base" > "$work/base_renamed.v"
 if python3 "$here/cone.py" "$work/base_renamed.v" "$patched" --liberty "$kit"/*SS*.lib \
         --json "$work/renamed.json" --work "$work/renamed" > "$work/renamed.log" 2>&1; then
@@ -48,9 +52,10 @@ else
     echo "cone_selftest: base without force_ready fails as expected: $(grep FAIL "$work/renamed.log")"
 fi
 
-# the real pair
-if cone "$base" "$patched" real; then
-    echo "cone_selftest: real pair passes: $(grep '^on the pool' "$work/real.log")"
+# the real pair, with the force output stage's and the control's shares
+if cone "$base" "$patched" real --share force='offered_saturated' --share control='u_control|u_jobs'; then
+    echo "cone_selftest: real pair passes"
+    sed -n '/^remaining cone/,$p' "$work/real.log"
 else
     echo "cone_selftest: real pair fails: $(grep FAIL "$work/real.log")"
     status=1
