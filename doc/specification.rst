@@ -882,39 +882,45 @@ saturation flag of the unit's version 2 (interface specification,
 Registers). Synthesized with the flow's own script, the patched unit has 158
 cells and 3 registers more than release 1.1 (16,319 against 16,161), but
 ABC maps the whole unit again, so that figure mixes the change with
-remapping elsewhere. We count the change's own cone instead: the next-state
-logic of the registers that it adds or changes, as the patched netlist has
-it, from nets that the base netlist already carries. Mapped by Yosys and ABC
-onto the pool's two-input gates, the limit test on the three axes and the
-flag with its clear and read bit come to 216 cells (93 NAND2, 95 NOR2, 21
-inverters, 7 AOI and OAI) and 3 flops. Bit 8 of the read data must be
-rebuilt from its seven other terms, since no base net carries them without
-the ID term, and the base has no net for the job controller's start term,
-which adds about 20 cells. Almost all of the cone is the test of three
-32-bit axes against both saturation limits, which takes two 31-input AND
-trees an axis.
+remapping elsewhere. We count the change's own cone instead, with
+``eco/cone.py``: the next-state logic of the registers that the patched
+netlist adds or changes, as it has it, cut at base nets proved to carry the
+same function (144 cut points, most of them register outputs), and mapped by
+Yosys and ABC onto the pool's gates. The cone is 239 cells (99 NAND2, 120
+NOR2, 8 inverters, 3 AOI21 and 9 OAI21) and 3 flops. Of these, 191 cells
+are the test of three 32-bit axes against both saturation limits, which
+takes two 31-input AND trees an axis and stands at the force output stage,
+and 48 are the flag, its clear and the three read data bits, at the
+control. Read bit 8 alone takes 13 cells, since no base net carries its
+other terms without the ID term.
 
 The pool holds that cone twice, so that a second change of the same size
-still fits, and the force output stage, where the limit test must stand,
-holds it once with a fifth to spare:
+still fits, and each of the two places that the first change uses holds
+its share with room to spare:
 
-================================ ============ ============ ============
-Figure                           Cone         Twice        Unit pool
-================================ ============ ============ ============
-NAND2 and NOR2                   about 205    410          440
-Inverters, AOI, OAI, XOR, XNOR   about 30     60           132
-Buffers                          2            4            66
-Flops                            3            6            22
-================================ ============ ============ ============
+================================ ======= ======= ========= =========
+Figure                           Cone    Twice   Unit pool Force and
+                                                           control
+================================ ======= ======= ========= =========
+NAND2 and NOR2                   219     438     480       340
+Inverters, AOI21 and OAI21       20      40      120       85
+XOR2 and XNOR2                   0       0       48        34
+Buffers                                          72        51
+Flops                            3       6       24        17
+================================ ======= ======= ========= =========
 
-The unit carries 22 groups of 33 cells, 726 cells or 4.5% of its 16,161
-synthesized cells, and the tile 20 groups on a grid of five columns by four
-rows, 660 cells or 2.0% of its 32,895. Both are about twice the share that
-such pools usually take, because a cone of two-input gates that tests wide
-words is large. A smaller pool would hold this change but not a second one.
-The tile's pool is sized for a change of the same size inside the tile. A
-change that needs a register behind a clock gate builds the enable as a
-multiplexer in front of ``D`` from the pool's AOI and OAI cells.
+The force output stage's 12 groups hold its 184 NAND2 and NOR2 within 240,
+and the control's five groups its 35 within 100 and its 13 inverters, AOI21
+and OAI21 within 25 (the 7 OAI21 that ABC picks can also be built from
+NAND2 and NOR2). The unit carries 24 groups of 33 cells, 792 cells or 4.9%
+of its 16,161 synthesized cells, and the tile 20 groups on a grid of five
+columns by four rows, 660 cells or 2.0% of its 32,895. Both are about twice
+the share that such pools usually take, because a cone of two-input gates
+that tests wide words is large. A smaller pool would hold this change but
+not a second one. The tile's pool is sized for a change of the same size
+inside the tile. A change that needs a register behind a clock gate builds
+the enable as a multiplexer in front of ``D`` from the pool's AOI and OAI
+cells.
 
 Places
 ------
@@ -932,7 +938,7 @@ Force output stage        12     ``force_data[*]_reg`` and        ``clk``
                                  ``u_force_drain.taken_reg``
 Structure-factor stage    3      ``sf_data[*]_reg`` and           ``clk``
                                  ``u_sf_drain.taken_reg``
-Control                   3      ``u_control.u_regs`` and         ``clk``
+Control                   5      ``u_control.u_regs`` and         ``clk``
                                  ``u_jobs`` registers, and
                                  ``u_control.response_rdata``
 AHB slave                 1      ``u_control.u_ahb`` registers    ``hclk``
@@ -994,10 +1000,12 @@ on the recovered unit's final database with spare cells and wires alone:
 2. The cone of every register whose next state changes is taken from that
    netlist as it stands, never from a form that holds only for reachable
    states. Its inputs are cut at base nets with the same function, found by
-   simulation signatures and proved equal, each with the reset copy that the
-   patched netlist uses. The cone is mapped onto the pool's cell types, and
-   an equivalence proof of the patched base netlist against the synthesized
-   one runs before any routing.
+   simulation signatures and proved equal by SAT, each with the reset copy
+   that the patched netlist uses, and never on a port net (``eco/cone.py``,
+   which fails where the changed or new registers are not the expected
+   ones). The cone is mapped onto the pool's cell types, and an equivalence
+   proof of the patched base netlist against the synthesized one runs before
+   any routing.
 3. Each cell of the cone takes an unused spare of its type, the whole cone
    assigned for least total wire, with no gate output over 90 um and a spine
    ``BUFx4f`` every 150 um on a crossing. Taps go on nets whose slack at SS

@@ -82,9 +82,9 @@ machine.
 - **Spare cells.** A group is 33 RVT cells (ten NAND2 and ten NOR2, three
   inverters, AOI21, OAI21, XOR2, XNOR2, two BUFx2, a BUFx4f, an `SDFHx1`,
   tie-high and tie-low). The pool holds twice the cone of the version 2
-  change (about 235 two-input cells and 3 flops): 22 groups (726 cells,
-  4.5% of its 16,161 synthesized cells) in the unit and 20 (660 cells,
-  2.0%) in the tile. The placement stage puts them after the chains are
+  change, which `eco/cone.py` finds as 239 two-input cells and 3 flops cut
+  at 144 proved base nets: 24 groups (792 cells, 4.9% of its 16,161
+  synthesized cells) in the unit and 20 (660 cells, 2.0%) in the tile. The placement stage puts them after the chains are
   stitched, at places found from named registers; all but the flops are
   `dont_touch`, none is in a chain, and never swapped by the Vt recovery. The
   floorplan and scan checks hold them.
@@ -95,7 +95,8 @@ machine.
   core placed, 60.0% without the spares (61.7% as sized), setup +13.7 ps at
   SS and hold +10.1 ps at FF in the flow's final report. Its sign-off was
   not run.
-- **Unit with spares.** Run 31 placed the 22 groups, each within 1.0 um
+- **Unit with spares.** Run 31 placed 22 groups (the control's place had
+  three; the cone's count then raised it to five), each within 1.0 um
   of a register of its place (75.8% of the core placed, 75.7% without the
   spares, tiles and memories included), and built the clock tree: setup
   +10.6 ps and hold +14.0 ps at SS, +5.0 ps at FF on placement estimates
@@ -115,8 +116,10 @@ machine.
   runs `signoff/ewu_eco.toml`'s design, bench, coverage and mutants on it:
   bench 16 of 16, lines 100% and branches 99.75%, mutants 29 of 30 and 18
   of 20. The default draw put no mutant in the new logic. The new run fails
-  on the released RTL (20 errors). The ECO stage itself, its sign-off and
-  its views are open.
+  on the released RTL (20 errors). `eco/cone.py` takes the change's cone
+  from the patched synthesis and proves its cut points on a base netlist
+  (`eco/cone_selftest.sh` shows it failing on three bad inputs). The ECO
+  stage itself, its sign-off and its views are open.
 - **Rebuilt elsewhere.** Run 29 builds release 1.1 (`b722985`) in a clone
   at a path 58 characters long, against run 28's 18. The tile's views came
   out equal to the committed ones there (`rebuilt` passes for `ewu_tile`
