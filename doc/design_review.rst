@@ -875,8 +875,10 @@ that settles it; none has been run yet, since the base is not rebuilt.
      - The force output stage gets 12 groups, every group three inverters,
        and the AHB slave a group whose flop is on ``hclk``. The pool's
        capacity is stated per place.
-     - The ECO's report of the spares left at each place after the first
-       change. Open.
+     - ``eco/cone.py``'s count of the cone by place (191 pool cells at the
+       force output stage, 48 at the control, with 7 OAI21 where three
+       groups held 3) raised the control's place to five groups. The
+       ECO's report of the spares left after the first change is open.
    * - E9
      - low
      - Release 1.1's netlist has no net named ``promote``, ``job_done`` or
@@ -885,7 +887,11 @@ that settles it; none has been run yet, since the base is not rebuilt.
        ``u_force_drain.taken_reg``.
      - Cut points are found by simulation signatures on the final
        database's netlist and proved by SAT, and each is logged.
-     - The ECO's log of cut points and E1's proof. Open.
+     - ``eco/cone.py`` found 144 cut points and proved each by SAT on
+       release 1.1's synthesized unit, refusing two that matched only in
+       simulation, and the same on a netlist of run 31's global route; its
+       self-test fails on three bad inputs. The ECO's own log and E1's
+       proof on the changed unit are open.
    * - E10
      - low
      - The force output register is ``force_data[*]_reg`` at the top, not in
