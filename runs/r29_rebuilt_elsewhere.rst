@@ -33,3 +33,14 @@ Unit
 The unit's clock tree (+10.0 ps setup, +3.3 ps hold at FF on placement
 estimates) and global route (-7.6 ps setup before the ECO) were read for
 run 31's comparison.
+
+The head's ``checks/clock_tree.tcl``, with its new clock gate edge, was run
+on the closed unit's final netlist and parasitics. Every figure that run 28
+gave came out the same (port registers' mean 579.1, 436.6 and 352.4 ps,
+latest register 636.2 ps at SS), and the new part failed as it must on
+release 1.1's structure::
+
+    over the edge target at tt: u_sums.g_capture[3].u_held.u_gate.u_icg/CLK 277.1 ps
+    CHECK clock_tree FAIL ... gate_edge_ff_ps=282.0 gate_edge_ss_ps=283.2 gate_edge_tt_ps=277.1
+
+13 of the 32 gates were over 54 ps at TT.

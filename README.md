@@ -335,8 +335,10 @@ its figure:
   edge at SS on `u_sums.g_capture[3].u_held.u_gate.u_icg/CLK` (run 28),
   since one tap drove ten gates' `CLK` pins. The head's clock stage puts a
   buffer beside every gate, and the clock tree check holds each gate to
-  54 ps at TT; that has been measured on run 31's clock tree only (38.5 ps
-  at worst, placement estimates), not on a routed unit.
+  54 ps at TT. On release 1.1's routed unit (run 29) the check fails with
+  13 of 32 gates over 54 ps (277.1 ps at worst); the head's structure has
+  been measured on run 31's clock tree only (38.5 ps at worst, placement
+  estimates), not on a routed unit.
 - **Force output stage placement (review finding N8).** The 112
   `force_data` registers are placed by timing, not by their pins: in run
   29's routed unit (release 1.1's flow) they stand at x = 390 to 407 um,
