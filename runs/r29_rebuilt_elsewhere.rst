@@ -30,6 +30,19 @@ SS, hold +11.1 ps at FF.
 Unit
 ====
 
+Once the unit's views were written, sign-off's ``rebuilt`` items were run
+alone on both unit configurations (``--only rebuilt``), and every committed
+view equals the one built at the new path::
+
+    ewu     PASS  rebuilt  3 of 3 items passed (views/ewu/ewu.lef, ewu_func.sdc, ewu_shift.sdc)
+    ewu_vt  PASS  rebuilt  6 of 6 items passed (LEF, Liberty at SS, FF and TT with 0 entries
+                           differing, SDC of both modes)
+
+So a chain of release 1.1's flow rebuilds every view it hands off at a
+path of another length on this machine. The unit's whole sign-off runs and
+the project's checks were still running when this record was written, and
+are not part of it.
+
 The unit's clock tree (+10.0 ps setup, +3.3 ps hold at FF on placement
 estimates) and global route (-7.6 ps setup before the ECO) were read for
 run 31's comparison.

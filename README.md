@@ -121,9 +121,12 @@ machine.
   (`eco/cone_selftest.sh` shows it failing on three bad inputs). The ECO
   stage itself, its sign-off and its views are open.
 - **Rebuilt elsewhere.** Run 29 builds release 1.1 (`b722985`) in a clone
-  at a path 58 characters long, against run 28's 18. The tile's views came
-  out equal to the committed ones there (`rebuilt` passes for `ewu_tile`
-  and `ewu_tile_vt`, `SIGNOFF PASS` on both).
+  at a path 58 characters long, against run 28's 18. Every committed view
+  of both levels came out equal there: `SIGNOFF PASS` for `ewu_tile` and
+  `ewu_tile_vt`, and `rebuilt` passing alone on `ewu` (3 of 3) and `ewu_vt`
+  (6 of 6, Liberty with 0 entries differing). The unit's whole sign-off
+  runs had not ended at this commit. Release 1.2's own views have not been
+  built anywhere yet.
 
 Every figure below names its run. The memories have typical-only timing
 views, so every figure on their paths, the unit's power and IR drop
@@ -354,9 +357,8 @@ its figure:
   the tile's route stage hashes it.
 - **Other hosts.** Run 22 compared the tile through detailed route only on
   another host. Runs 27 and 28 repeat each other on this machine, in clones
-  at paths of the same length. Run 29 builds release 1.1 at a path of
-  another length, and the tile's views came out equal to the committed
-  ones; the unit's were not compared yet.
+  at paths of the same length, and run 29 rebuilt every view of release
+  1.1 at a path of another length. Nothing was rebuilt on another host.
 - **Shift mode in the flow's own sessions.** The kit's clock gates carry a
   `when` condition on `CLK` to `GCLK` under which OpenSTA 3.1.0 stops the
   clock at every gate once `scan_en` is set. Sign-off and the Vt recovery
