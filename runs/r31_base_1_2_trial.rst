@@ -68,5 +68,8 @@ used)::
     run 29  ss setup WNS -7.6 ps TNS -13.5 ps, hold WNS 24.4 ps; ff hold WNS 16.2 ps
     run 31  ss setup WNS -1.6 ps TNS -8.2 ps, hold WNS 37.5 ps; ff hold WNS 18.0 ps
 
-Not run: the unit's detailed routing, ECO and hold stages, its sign-off, the Vt
+Detailed routing ended with no violation. The ECO stage was started on
+it as this record was written and is not part of it.
+
+Not run: the ECO and hold stages, its sign-off, the Vt
 recovery of either level and the project's checks.

@@ -71,7 +71,9 @@ release build (`runs/r20_clean_signoff.rst`).
 
 Figures from runs 29 to 31 (`runs/r29_rebuilt_elsewhere.rst`,
 `runs/r30_spares_first.rst`, `runs/r31_base_1_2_trial.rst`), on this
-machine.
+machine: run 29 built `b722985`, run 30 the spare cells of `4cc2ca9` with
+an earlier pool, and run 31 the tile of `a598a8d` and the unit of `ebab089`
+(whose control place had three groups, raised to five in `ffd520d`).
 
 - **Plan and review.** The specification's sections Spare cells and
   Metal-only changes give the pool, its size, places, names and handling,
@@ -101,8 +103,9 @@ machine.
   spares, tiles and memories included), and built the clock tree: setup
   +10.6 ps and hold +14.0 ps at SS, +5.0 ps at FF on placement estimates
   (release 1.1, run 29: +10.0 / +12.0 / +3.3 ps). At global route, with no
-  overflow, setup was -1.6 ps at SS before the ECO stage (run 29: -7.6 ps).
-  The routed unit and its sign-off are open.
+  overflow, setup was -1.6 ps at SS before the ECO stage (run 29: -7.6 ps),
+  and detailed routing ended with no violation. The unit's ECO and hold
+  stages, its sign-off and its Vt recovery are open.
 - **Clock gates.** Every clock gate of the unit now hangs on a `BUFx8`
   beside it, placed after the tree builder has moved the gates. On run 31's
   clock tree the 32 gates' `CLK` edges are at most 38.5 ps at TT (placement
