@@ -71,5 +71,5 @@ used)::
 Detailed routing ended with no violation. The ECO stage was started on
 it as this record was written and is not part of it.
 
-Not run: the ECO and hold stages, its sign-off, the Vt
-recovery of either level and the project's checks.
+Not run: the unit's ECO and hold stages and its sign-off, the tile's
+sign-off, the Vt recovery of either level and the project's checks.
