@@ -20,26 +20,31 @@ cone() {
         "$@" > "$work/$name.log" 2>&1
 }
 
+# One bad input, which must fail
+must_fail() {
+    name=$1
+    what=$2
+    shift 2
+    if cone "$@" "$name"; then
+        echo "cone_selftest: $what passed, expected a failure"
+        status=1
+    else
+        echo "cone_selftest: $what fails as expected: $(grep FAIL "$work/$name.log")"
+    fi
+}
+
 # base without a register that the cone reads
 awk '/^ *DFFHQNx1_ASAP7_75t_R \\force_data\[31\]_reg /{skip=1} !skip{print} skip && /\);/{skip=0}' \
     "$base" > "$work/base_missing.v"
-if cone "$work/base_missing.v" "$patched" missing; then
-    echo "cone_selftest: base missing force_data[31]_reg passed, expected a failure"
-    status=1
-else
-    echo "cone_selftest: base missing force_data[31]_reg fails as expected: $(grep FAIL "$work/missing.log")"
-fi
+must_fail missing "base missing force_data[31]_reg" "$work/base_missing.v" "$patched"
 
 # patched netlist with one gate outside the change turned from NAND2 into NOR2
 sed 's/^  NAND2x1_ASAP7_75t_R _25899_ (/  NOR2x1_ASAP7_75t_R _25899_ (/' "$patched" > "$work/patched_altered.v"
 if cmp -s "$patched" "$work/patched_altered.v"; then
     echo "cone_selftest: gate _25899_ not found in the patched netlist"
     status=1
-elif cone "$base" "$work/patched_altered.v" altered; then
-    echo "cone_selftest: patched netlist with _25899_ altered passed, expected a failure"
-    status=1
 else
-    echo "cone_selftest: patched netlist with _25899_ altered fails as expected: $(grep FAIL "$work/altered.log")"
+    must_fail altered "patched netlist with _25899_ altered" "$base" "$work/patched_altered.v"
 fi
 
 # base whose force_ready port has another name, so the force drain's taken register has no counterpart
