@@ -5,6 +5,11 @@ set corners {ss tt ff}
 set time_limit 1800
 set work build/checks/clock_tree
 
+if {[info exists ::env(CLOCK_LABEL)]} {
+    append name _$::env(CLOCK_LABEL)
+    append work _$::env(CLOCK_LABEL)
+}
+
 source checks/sta_session.tcl
 
 set top_netlist [view CLOCK_TOP_NETLIST build/ewu/final.v]

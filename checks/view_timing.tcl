@@ -6,6 +6,11 @@ set time_limit 3600
 set tolerance 5.0
 set work build/checks/view_timing
 
+if {[info exists ::env(VIEW_LABEL)]} {
+    append name _$::env(VIEW_LABEL)
+    append work _$::env(VIEW_LABEL)
+}
+
 source checks/sta_session.tcl
 
 set tile_netlist [view VIEW_TILE_NETLIST build/ewu_tile/final.v]

@@ -43,6 +43,9 @@ if {[catch {
     read_db $odb
     set block [ord::get_db_block]
     set name vt_mix_[$block getName]
+    if {[info exists ::env(VT_LABEL)]} {
+        append name _$::env(VT_LABEL)
+    }
 
     # Fault for the self-test
     if {[info exists ::env(VT_FAULT)]} {

@@ -221,7 +221,11 @@ class Netlist:
         for port in self.inputs:
             self.driver[port] = ("port", port)
         for kind, name, pins in cells:
-            if any(name.startswith(prefix) for prefix in exclude):
+            # an unused spare has every input on a tie net
+            if any(name.startswith(prefix) for prefix in exclude) and \
+                    all(constant_net(net) or re.match(r"spare_\w+_(low|high)$", net)
+                        for pin, net in pins.items()
+                        if pin not in library.get(kind, {}).get("outputs", {}) and pin != library.get(kind, {}).get("clock")):
                 continue
             if kind == "assign":
                 self.driver[pins["Y"]] = ("comb", name, "assign", pins, "Y")
@@ -594,15 +598,29 @@ def mapped(path):
     return counts
 
 
-def map_cone(patched, roots, cuts, directory):
+def map_cone(patched, roots, cuts, directory, new=()):
     writer = Writer("c_", {net: ("cut_" + safe(cut["base"]), cut["inverted"]) for net, cut in cuts.items()})
     for net in sorted(roots.values()):
         writer.cone(patched, net)
     outputs = {"root_" + safe(key): writer.name(patched, net) for key, net in roots.items()}
-    inputs = sorted(set(writer.leaves.values()))
+
+    # A new register comes as a spare flop, which has QN alone. The kit's
+    # flops keep IQN as their state, so QN gives the state as it is.
+    flops = {patched.state_key(name): name for name in new}
+    inputs = set()
+    inverters = []
+    for key, name in writer.leaves.items():
+        if key in flops:
+            inputs.add("qn_" + safe(flops[key]))
+            inverters.append(f"  wire {name};")
+            inverters.append(f"  assign {name} = qn_{safe(flops[key])};")
+        else:
+            inputs.add(name)
+    inputs = sorted(inputs)
     lines = ["module cone(" + ", ".join(inputs + sorted(outputs)) + ");"]
     lines += [f"  input {name};" for name in inputs]
     lines += [f"  output {name};" for name in sorted(outputs)]
+    lines += inverters
     lines += writer.lines
     lines += [f"  assign {name} = {expression};" for name, expression in sorted(outputs.items())]
     lines += ["endmodule", ""]
@@ -610,10 +628,66 @@ def map_cone(patched, roots, cuts, directory):
     with open(os.path.join(directory, "cone.v"), "w") as handle:
         handle.write("\n".join(lines))
     prepare = "read_verilog cone.v\nhierarchy -top cone\nproc\nopt\ntechmap\nopt\n"
-    script = (prepare + f"abc -g {POOL_GATES}\nopt_clean\ntee -o pool.stat stat\n"
+    script = (prepare + f"abc -g {POOL_GATES}\nopt_clean\ntee -o pool.stat stat\nwrite_json pool.json\n"
               "design -reset\n" + prepare + "abc -g NAND,NOR\nopt_clean\ntee -o nand_nor.stat stat\n")
     run_yosys(script, directory)
     return mapped(os.path.join(directory, "pool.stat")), mapped(os.path.join(directory, "nand_nor.stat"))
+
+
+POOL_PINS = {
+    "$_NAND_": ("NAND2", {"A": "A", "B": "B"}),
+    "$_NOR_": ("NOR2", {"A": "A", "B": "B"}),
+    "$_NOT_": ("INV", {"A": "A"}),
+    "$_AOI3_": ("AOI21", {"A": "A1", "B": "A2", "C": "B"}),
+    "$_OAI3_": ("OAI21", {"A": "A1", "B": "A2", "C": "B"}),
+    "$_XOR_": ("XOR2", {"A": "A", "B": "B"}),
+    "$_XNOR_": ("XNOR2", {"A": "A", "B": "B"}),
+}
+
+
+def pool_netlist(directory, place, roots, cuts, new):
+    # Gates of one share on the pool's cells, with nets named after the base
+    # net at a cut, the spare flop's QN of a new register, or the root.
+    module = json.load(open(os.path.join(directory, "pool.json")))["modules"]["cone"]
+    by_safe = {"cut_" + safe(cut["base"]): "base:" + cut["base"] for cut in cuts.values()}
+    by_safe.update({"qn_" + safe(name): "qn:" + name for name in new})
+    by_safe.update({"root_" + safe(key): "root:" + key for key in roots})
+    names = {}
+    for name, port in module["ports"].items():
+        if name not in by_safe:
+            raise Failure(f"cone port {name} of share {place} has no base net")
+        if port["direction"] == "input":
+            names[port["bits"][0]] = by_safe[name]
+    outputs = {}
+    for name, port in module["ports"].items():
+        if port["direction"] == "output":
+            bit = port["bits"][0]
+            if isinstance(bit, str):
+                raise Failure(f"root {by_safe[name]} of share {place} is a constant")
+            outputs[by_safe[name]] = bit
+    gates = []
+    driven = {}
+    for index, (name, cell) in enumerate(sorted(module["cells"].items())):
+        if cell["type"] not in POOL_PINS:
+            raise Failure(f"share {place} maps onto {cell['type']}")
+        kind, pins = POOL_PINS[cell["type"]]
+        driven[cell["connections"]["Y"][0]] = index
+        gates.append({"type": kind, "pins": {pins[pin]: cell["connections"][pin][0] for pin in pins},
+                      "output": cell["connections"]["Y"][0]})
+    # a root driven by a gate takes the root's name, and another net stays internal
+    for root, bit in sorted(outputs.items()):
+        if bit in driven and bit not in names:
+            names[bit] = root
+        elif bit in names:
+            raise Failure(f"root {root} of share {place} is a cut net or another root; it needs a buffer")
+    for gate in gates:
+        for pin, bit in list(gate["pins"].items()) + [("Y", gate["output"])]:
+            if isinstance(bit, str):
+                raise Failure(f"share {place} has a constant on a gate pin")
+            names.setdefault(bit, f"wire:{place}_{bit}")
+        gate["pins"] = {pin: names[bit] for pin, bit in gate["pins"].items()}
+        gate["pins"]["Y"] = names[gate.pop("output")]
+    return gates
 
 
 # Main flow
@@ -631,10 +705,14 @@ def main():
                         help="comma-separated names of exactly the registers that the change adds")
     parser.add_argument("--expect-changed", default=None,
                         help="comma-separated names of exactly the registers whose next state changes")
+    parser.add_argument("--expect-equal", action="store_true",
+                        help="pass only where no register or endpoint differs (a changed netlist against its target)")
     parser.add_argument("--ignore", default=r"^port:scan_out",
                         help="endpoints left out of the comparison (regular expression)")
     parser.add_argument("--share", action="append", default=[], metavar="PLACE=REGEX",
                         help="map the roots of the registers that match REGEX together as PLACE's share")
+    parser.add_argument("--alternatives", type=int, default=16,
+                        help="base nets tried for each cut, the proved ones of the first's polarity kept")
     parser.add_argument("--work", default=None)
     options = parser.parse_args()
     started = time.time()
@@ -681,6 +759,16 @@ def main():
         if expected != sorted(found):
             raise Failure(f"{label} registers differ from the expected ones: "
                           f"missing {sorted(set(expected) - set(found))}, extra {sorted(set(found) - set(expected))}")
+    if options.expect_equal:
+        if new or changed or changed_points or removed:
+            raise Failure("the netlists differ")
+        print(f"equal: {len(patched.registers)} registers and {len(patched_points)} endpoints on "
+              f"{base.width} random states, {time.time() - started:.1f} s")
+        with open(options.json, "w") as handle:
+            json.dump({"equal": True, "registers": len(patched.registers), "endpoints": len(patched_points),
+                       "patterns": base.width, "renamed": len(pairs)}, handle, indent=2)
+            handle.write("\n")
+        return
     if not new and not changed and not changed_points:
         raise Failure("no change found between the netlists")
 
@@ -734,13 +822,13 @@ def main():
         # and port nets last, since no tap may go on them.
         def rank(candidate):
             match = candidate[1]
-            return (match in base_ports, match != net, candidate[2], preference[base.driver[match][0]], match)
-        return sorted(found, key=rank)[:4]
+            return (match in base_ports, match != net, candidate[2], base.driver[match][0] != "reg", match)
+        return sorted(found, key=rank)[:options.alternatives]
 
     new_leaves = {patched.state_key(name) for name in new}
     cuts = {}
     refused = []
-    work = options.work or tempfile.mkdtemp(prefix="cone_")
+    work = os.path.abspath(options.work or tempfile.mkdtemp(prefix="cone_"))
     os.makedirs(work, exist_ok=True)
     frontier = set(roots.values())
     explored = set()
@@ -771,7 +859,10 @@ def main():
         decided = {}
         for (net, match, inverted), result in zip(pending, results):
             if result == "proved" and net not in decided:
-                decided[net] = {"patched": net, "base": match, "inverted": inverted, "proof": result}
+                decided[net] = {"patched": net, "base": match, "inverted": inverted, "proof": result,
+                                "alternatives": []}
+            elif result == "proved" and decided[net]["inverted"] == inverted:
+                decided[net]["alternatives"].append(match)
             elif result != "proved":
                 refused.append({"patched": net, "base": match, "inverted": inverted, "proof": result})
         cuts.update(decided)
@@ -806,7 +897,7 @@ def main():
     if wrong:
         raise Failure("rebuilt cone differs from the patched netlist at " + ", ".join(wrong))
 
-    pool, nand_nor = map_cone(patched, roots, cuts, os.path.join(work, "map"))
+    pool, nand_nor = map_cone(patched, roots, cuts, os.path.join(work, "map"), new)
     places = [share.split("=", 1) for share in options.share]
     groups = {}
     for key, net in roots.items():
@@ -814,8 +905,12 @@ def main():
         place = next((name for name, pattern in places if re.search(pattern, register)), register)
         groups.setdefault(place, {})[key] = net
     shares = {}
+    netlist = {}
     for index, (register, members) in enumerate(sorted(groups.items())):
-        shares[register] = map_cone(patched, members, cuts, os.path.join(work, f"map_{index}"))[0]
+        directory = os.path.join(work, f"map_{index}")
+        shares[register] = map_cone(patched, members, cuts, directory, new)[0]
+        netlist[register] = {"roots": sorted(members),
+                             "gates": pool_netlist(directory, register, members, cuts, new)}
     unknown = [name for name in pool if name not in POOL_NAMES.values()]
     if unknown:
         raise Failure("cone maps onto cells outside the pool: " + ", ".join(unknown))
@@ -861,6 +956,7 @@ def main():
             "by_share": shares,
             "flops": new,
         },
+        "shares": netlist,
         "seconds": round(time.time() - started, 1),
     }
     with open(options.json, "w") as handle:

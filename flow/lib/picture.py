@@ -6,7 +6,17 @@ import klayout.db as db
 import klayout.lay as lay
 
 boxes, png, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-kinds = ["die", "cell", "memory", "tile"]
+kinds = ["die", "cell", "memory", "tile", "spare", "wire"]
+
+# A changed level: cells to mark, and the nets whose routes in the DEF are
+# drawn over the cells
+marked_cells = set()
+marked_nets = set()
+def_file = None
+if len(sys.argv) > 4:
+    marked_cells = {line.split()[0] for line in open(sys.argv[4]) if line.strip()}
+    marked_nets = {line.split()[0] for line in open(sys.argv[5]) if line.strip()}
+    def_file = sys.argv[6]
 
 # Boxes on one layer a kind
 layout = db.Layout()
@@ -21,9 +31,41 @@ for line in open(boxes):
         die = (x0, y0, x1, y1)
     elif words[0] == "macro":
         kind = "tile" if words[5] == "ewu_tile" else "memory"
+    elif len(words) > 6 and words[6] in marked_cells:
+        kind = "spare"
+        x0, y0, x1, y1 = x0 - 1500, y0 - 1500, x1 + 1500, y1 + 1500
     else:
         kind = "cell"
     top.shapes(layers[kind]).insert(db.Box(x0, y0, x1, y1))
+
+# Routed segments of the marked nets, 0.6 um wide
+if def_file:
+    net = None
+    routing = False
+    for line in open(def_file):
+        words = line.split()
+        if words[:1] == ["-"] and len(words) > 1:
+            net = words[1].replace("\\", "")
+            routing = False
+            continue
+        routing = routing or "ROUTED" in words
+        if net not in marked_nets or not routing:
+            continue
+        points = []
+        x = y = None
+        for index, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                points.append(None)
+            elif word == "(":
+                px, py = words[index + 1], words[index + 2]
+                x = x if px == "*" else int(px)
+                y = y if py == "*" else int(py)
+                points.append((x, y))
+        for first, second in zip(points, points[1:]):
+            if first and second and first != second:
+                (ax, ay), (bx, by) = first, second
+                top.shapes(layers["wire"]).insert(
+                    db.Box(min(ax, bx) - 300, min(ay, by) - 300, max(ax, bx) + 300, max(ay, by) + 300))
 height = width * (die[3] - die[1]) // (die[2] - die[0])
 
 # View with white background and solid fills
@@ -39,7 +81,10 @@ view.add_missing_layers()
 view.max_hier()
 
 style = {"die": (0x202020, 0xffffff, 1), "cell": (0x3a78c8, 0x3a78c8, 0),
-         "memory": (0x6a3d9a, 0xcab2d6, 0), "tile": (0x33a02c, 0xd8efd0, 0)}
+         "memory": (0x6a3d9a, 0xcab2d6, 0), "tile": (0x33a02c, 0xd8efd0, 0),
+         "spare": (0xd7191c, 0xd7191c, 0), "wire": (0xff7f00, 0xff7f00, 0)}
+if def_file:
+    style["cell"] = (0xb8c8dc, 0xb8c8dc, 0)
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current().dup()

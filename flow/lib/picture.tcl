@@ -16,6 +16,6 @@ foreach inst [$block getInsts] {
     }
     set kind [expr {[$master isBlock] ? "macro" : "cell"}]
     set box [$inst getBBox]
-    puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name"
+    puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name [$inst getName]"
 }
 close $out
