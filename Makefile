@@ -278,12 +278,13 @@ ci-flow: place-tile synth-top
 
 # Sign-off of both levels from a clean checkout: the tile first, since the
 # unit takes its views and its own sign-off run; then the Vt recovery of
-# both, which the product ships, its sign-off, and the project's checks on it.
+# both, which the product ships, the metal-only change on the recovered
+# unit, their sign-off, and the project's checks on them.
 .PHONY: signoff signoff-tile signoff-top
 # The checks come after every sign-off run, also under make -j, with the
 # floorplan checks of both levels (run 20 ran those by hand).
-signoff: signoff-tile signoff-top signoff-vt-tile signoff-vt-top
-	$(MAKE) checks check-tile check-top
+signoff: signoff-tile signoff-top signoff-vt-tile signoff-vt-top signoff-eco
+	$(MAKE) checks check-tile check-top checks-eco
 
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 signoff-tile: final-tile

@@ -1000,26 +1000,48 @@ on the recovered unit's final database with spare cells and wires alone:
 2. The cone of every register whose next state changes is taken from that
    netlist as it stands, never from a form that holds only for reachable
    states. Its inputs are cut at base nets with the same function, found by
-   simulation signatures and proved equal by SAT, each with the reset copy
-   that the patched netlist uses, and never on a port net (``eco/cone.py``,
-   which fails where the changed or new registers are not the expected
-   ones). The cone is mapped onto the pool's cell types, and an equivalence
-   proof of the patched base netlist against the synthesized one runs before
-   any routing.
-3. Each cell of the cone takes an unused spare of its type, the whole cone
-   assigned for least total wire, with no gate output over 90 um and a spine
-   ``BUFx4f`` every 150 um on a crossing. Taps go on nets whose slack at SS
-   covers +10 ps and the tap's delay, never on a port net. Spare flops are
-   picked by their clock arrival, so that the new paths keep +5 ps of hold
-   at FF, with a spare ``BUFx2`` where they would not. Hold and setup are
-   timed on estimates before routing.
-4. The spares' tie connections are replaced by the cone's nets, and a changed
-   existing net (a read data bit, say) is cut at its load and joined to the
-   cone's output. The used flops are restitched into chain 8.
-5. Only the touched nets are routed, with every other net held as it is in
-   a separate routing session whose wires are spliced back, and the filler
-   stays in place. The database, GDS, netlist, SPEF and the unit's views
-   (LEF, Liberty at SS, FF and TT, SDC of each mode) are written.
+   simulation signatures and proved equal by SAT, and never on a port net
+   (``eco/cone.py``, which fails where the changed or new registers are not
+   the expected ones). A register's output is preferred as the cut, and
+   every other base net proved equal to it in the same polarity (a repair
+   buffer's copy of a reset, say) is kept as an alternative, so that each
+   new load can tap the nearest of them. The rebuilt cone is proved equal to
+   the patched netlist at every root.
+3. Each share of the cone is mapped onto the pool's cell types by itself and
+   takes the spares of its own places: the force share (the limit test into
+   ``offered_saturated``) the force output stage's groups, and the control
+   share the control's groups, the AHB slave's group and the westmost spine
+   group. Where a share's places lack a cell type, the nearest other groups
+   make up the count. The gates start from a relaxed placement, each at the
+   mean of its neighbours, and then move to free spares and swap with like
+   gates of their share while the total driver-to-load distance falls
+   (``eco/assign.py``). A gate's output and a tap may reach 90 um, a
+   ``BUFx2`` 150 um and a ``BUFx4f`` 170 um. A longer net gets free buffers,
+   spine buffers first on a crossing, from the driver toward its far loads,
+   each within its driver's reach.
+4. Each new register takes the free flop of its place nearest the base pins
+   that its share reads. It joins the ``clk`` chain at a nearby link whose
+   flops' clock arrivals at FF, read on the recovered unit's extracted
+   wires, are close to its own, and drives the next flop's scan input
+   through a spare ``BUFx2`` for hold. The spares' tie connections are
+   replaced by the cone's nets, and a changed register's D pin leaves its
+   old net for the cone's output. The old input cone stays in place and
+   drives nothing.
+5. The changed netlist is compared with the patched synthesis on 8,192
+   random states, every register's next state and every output, before any
+   routing (``eco/cone.py --expect-equal``), and sign-off's equivalence check
+   proves it afterwards. Paths through the changed nets are timed at SS and
+   FF in both modes on the recovered unit's extracted wires, each new net
+   given the capacitance of its longest driver-to-load distance.
+6. Only the touched nets are routed, in a scratch session from the DEF in
+   which every other net is special with its wires as special wires, so that
+   the router neither routes nor moves them. Where the router leaves a
+   violation between a touched net and a held signal net, that held net is
+   released and routed again with the touched nets, and it is listed. Clock
+   nets are never released. The new wires are written back into the changed
+   database, so that no other wire, cell or attribute is rebuilt, and the
+   filler stays in place. The database, GDS, netlist, SPEF and the unit's
+   views (LEF, Liberty at SS, FF and TT, SDC of each mode) are written.
 
 The ECO'd unit has a sign-off configuration of its own with the unit's
 limits, whose frozen table keeps the ports, the base layers, the placement,

@@ -423,9 +423,9 @@ def db_name(net):
     if kind == "base":
         return name
     if kind == "qn":
-        return "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", name.replace("_reg", "")) + "_qn"
+        return "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", re.sub(r"_reg$", "", name)) + "_qn"
     if kind == "root":
-        return "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", name.rsplit("/", 1)[0].replace("_reg", "")) + "_d"
+        return "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", re.sub(r"_reg$", "", name.rsplit("/", 1)[0])) + "_d"
     return "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", name)
 
 

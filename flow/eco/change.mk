@@ -81,13 +81,28 @@ $(ECO)/patched.odb: $(ECO)/change.stamp $(VT_KIT)/copied
 	    $(OPENROAD) -log $(ECO)/estimate_$${session%:*}_$${session#*:}.log flow/eco/change_timing.tcl > /dev/null || exit 1; \
 	  grep -h "^eco estimate" $(ECO)/estimate_$${session%:*}_$${session#*:}.log; done
 
-# Routing of the touched nets alone, with every other wire held
-$(ECO)/routed.odb: $(ECO)/patched.odb flow/eco/route_held.tcl
-	$(call eco_route,$(ECO))
+# Routing of the touched nets alone, with every other wire held, written
+# back into the changed database; then the held wires and cells are compared
+# with the recovered unit's
+$(ECO)/route.stamp: $(ECO)/patched.odb flow/eco/route_held.tcl flow/eco/wires.tcl flow/eco/splice_wires.tcl $(SHARED) FORCE
+	@$(stamp)
+$(ECO)/routed.odb: $(ECO)/route.stamp
+	mkdir -p $(ECO)/route
+	$(ECO_SESSION) ECO_PATCHED=$(ECO)/patched.odb ECO_NETS=$(ECO)/touched_nets.txt ECO_REPORTS=$(ECO)/route \
+	  ECO_WIRES=$(ECO)/wires.tcl ECO_RELEASED=$(ECO)/released_nets.txt \
+	  $(OPENROAD) -log $(ECO)/route_held.log flow/eco/route_held.tcl > /dev/null || { grep "^held routing" $(ECO)/route_held.log; exit 1; }
+	@grep "^held routing" $(ECO)/route_held.log
+	ECO_PATCHED=$(ECO)/patched.odb ECO_WIRES=$(ECO)/wires.tcl ECO_ROUTED=$(ECO)/routed.odb \
+	  $(OPENROAD) -log $(ECO)/splice.log flow/eco/splice_wires.tcl > /dev/null
+	cat $(ECO)/touched_nets.txt $(ECO)/released_nets.txt > $(ECO)/rerouted_nets.txt
+	BEFORE_DB=$(ECO_FROM)/final.odb AFTER_DB=$(ECO)/routed.odb NETS=$(ECO)/rerouted_nets.txt LABEL=ewu_eco \
+	  $(OPENROAD) checks/held_routes.tcl | grep "^CHECK"
 
 # Database, netlist and parasitics, then timing in each mode at SS and FF
-$(ECO)/final.odb: $(ECO)/routed.odb flow/eco/change_final.tcl flow/eco/change_timing.tcl
-	$(ECO_SESSION) ECO_OUT=$(ECO) $(OPENROAD) -log $(ECO)/final.log flow/eco/change_final.tcl
+$(ECO)/final.stamp: $(ECO)/routed.odb flow/eco/change_final.tcl flow/eco/change_timing.tcl flow/eco/vt_session.tcl $(SHARED) FORCE
+	@$(stamp)
+$(ECO)/final.odb: $(ECO)/final.stamp
+	$(ECO_SESSION) ECO_OUT=$(ECO) $(OPENROAD) -log $(ECO)/final.log flow/eco/change_final.tcl > /dev/null
 	for session in func:SS func:FF shift:SS shift:FF; do \
 	  $(ECO_SESSION) MODE=$${session%:*} CORNER=$${session#*:} VT_DB=$(ECO)/final.odb VT_SPEF=$(ECO)/final.spef \
 	    ECO_TOUCHED=$(ECO)/touched.txt \
@@ -95,11 +110,16 @@ $(ECO)/final.odb: $(ECO)/routed.odb flow/eco/change_final.tcl flow/eco/change_ti
 	  grep -h "^eco routed" $(ECO)/routed_$${session%:*}_$${session#*:}.log; done
 $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/final.odb ;
 
-$(ECO)/final.gds: $(ECO)/final.odb $(VT_TILE)/final.gds
+$(ECO)/gds.stamp: $(ECO)/final.odb $(VT_TILE)/final.gds FORCE
+	@$(stamp)
+$(ECO)/final.gds: $(ECO)/gds.stamp
 	$(call stream,$(ECO),ewu,$(CELL_LEFS) $(MACRO_LEFS) $(VT_TILE)/ewu_tile.lef,$(CELL_GDS) $(VT_TILE)/final.gds,GDS_ALLOW_EMPTY='fake.*')
 
 # Views of the changed unit, in a folder of links as for the recovered unit
-$(ECO)/ewu_ss.lib: $(ECO)/final.odb $(VT_TILE_VIEWS) $(VIEW_SCRIPTS)
+$(ECO)/abstract.stamp: $(ECO)/final.odb $(VT_TILE_VIEWS) $(SHARED) $(VIEW_SCRIPTS) $(TOP_SDC) constraints/ewu_func.sdc \
+	  constraints/ewu_shift.sdc FORCE
+	@$(stamp)
+$(ECO)/ewu_ss.lib: $(ECO)/abstract.stamp
 	rm -rf $(ECO)/views
 	mkdir -p $(ECO)/views/build
 	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/rtl $(ECO)/views/
@@ -108,6 +128,14 @@ $(ECO)/ewu_ss.lib: $(ECO)/final.odb $(VT_TILE_VIEWS) $(VIEW_SCRIPTS)
 	ln -s $(CURDIR)/$(ECO) $(ECO)/views/build/ewu
 	cd $(ECO)/views && $(call abstract,ewu)
 $(ECO)/ewu_ff.lib $(ECO)/ewu_tt.lib $(ECO)/ewu.lef $(call MODE_SDC,$(ECO),ewu): $(ECO)/ewu_ss.lib ;
+
+# Layout picture with the used spares and the rerouted nets marked
+.PHONY: eco-picture
+eco-picture: $(ECO)/final.odb
+	grep "^gate\|^flop" $(ECO)/assign.txt | awk '{print ($$1 == "flop") ? $$3 : $$2}' > $(ECO)/used_spares.txt
+	ODB=$(ECO)/final.odb BOXES=$(ECO)/picture.boxes $(OPENROAD) -log $(ECO)/picture.log flow/lib/picture.tcl
+	$(PYTHON_EXE) flow/lib/picture.py $(ECO)/picture.boxes doc/images/ewu_eco_layout.png 880 \
+	  $(ECO)/used_spares.txt $(ECO)/rerouted_nets.txt $(ECO)/final.def
 
 signoff-eco: signoff-vt-tile eco-change
 	$(SIGNOFF) run signoff/ewu_eco.toml -j $(THREADS) $(RECORD) --out build/signoff/ewu_eco

@@ -72,6 +72,7 @@ foreach object $held {
 # Nets left with no load or no driver are reported; the old input cone of a
 # changed register stays in place, driving nothing
 set channel [open $eco_out/touched.txt w]
+set names [open $eco_out/touched_nets.txt w]
 set routed 0
 dict for {name net} $touched {
     set wire [$net getWire]
@@ -86,11 +87,13 @@ dict for {name net} $touched {
     }
     incr drivers [llength [$net getBTerms]]
     puts $channel "$name $drivers $loads"
+    puts $names $name
     if {$drivers != 1} {
         error "net $name has $drivers drivers after the change"
     }
 }
 close $channel
+close $names
 puts "change: $count connections, $created nets created, [dict size $touched] nets touched, $routed of them had wires"
 
 write_db $eco_out/patched.odb
