@@ -297,6 +297,12 @@ class Change:
         self.used = used | set(self.flops.values())
         return sum(self.net_cost(net, members, where) for net in members)
 
+    def driver_reach(self, net, members):
+        for gate, pin in members[net]:
+            if pin == "Y":
+                return self.spares[gate["spare"]]["at"], REACH.get(gate["kind"], GATE_REACH)
+        return self.driver_at(net), GATE_REACH
+
     # Long nets get free buffers from the driver toward the far loads, a hop
     # at most a buffer's reach apart
     def buffer_long_nets(self):
@@ -307,12 +313,7 @@ class Change:
             changed = False
             members = self.net_members()
             for net in sorted(members):
-                driver = self.driver_at(net)
-                reach = GATE_REACH
-                for gate, pin in members[net]:
-                    if pin == "Y":
-                        driver = self.spares[gate["spare"]]["at"]
-                        reach = REACH.get(gate["kind"], GATE_REACH)
+                driver, reach = self.driver_reach(net, members)
                 loads = [(gate, pin) for gate, pin in members[net] if pin != "Y"]
                 if net.startswith("base:"):
                     far = [(gate, pin) for gate, pin in loads
@@ -398,12 +399,7 @@ class Change:
         problems = []
         lengths = {}
         for net in sorted(members):
-            driver = self.driver_at(net)
-            reach = GATE_REACH
-            for gate, pin in members[net]:
-                if pin == "Y":
-                    driver = self.spares[gate["spare"]]["at"]
-                    reach = REACH.get(gate["kind"], GATE_REACH)
+            driver, reach = self.driver_reach(net, members)
             loads = [self.spares[gate["spare"]]["at"] for gate, pin in members[net] if pin != "Y"]
             loads += self.load_at(net)
             if net.startswith("base:"):
