@@ -129,13 +129,15 @@ $(ECO)/ewu_ss.lib: $(ECO)/abstract.stamp
 	cd $(ECO)/views && $(call abstract,ewu)
 $(ECO)/ewu_ff.lib $(ECO)/ewu_tt.lib $(ECO)/ewu.lef $(call MODE_SDC,$(ECO),ewu): $(ECO)/ewu_ss.lib ;
 
-# Layout picture with the used spares and the rerouted nets marked
+# Layout picture with the used spares and the rerouted nets marked, and
+# the list of the spares with the routed length of their nets
 .PHONY: eco-picture
 eco-picture: $(ECO)/final.odb
 	grep "^gate\|^flop" $(ECO)/assign.txt | awk '{print ($$1 == "flop") ? $$3 : $$2}' > $(ECO)/used_spares.txt
 	ODB=$(ECO)/final.odb BOXES=$(ECO)/picture.boxes $(OPENROAD) -log $(ECO)/picture.log flow/lib/picture.tcl
 	$(PYTHON_EXE) flow/lib/picture.py $(ECO)/picture.boxes doc/images/ewu_eco_layout.png 880 \
 	  $(ECO)/used_spares.txt $(ECO)/rerouted_nets.txt $(ECO)/final.def
+	python3 eco/spare_report.py $(ECO)/assign.txt $(ECO)/final.def $(ECO)/rerouted_nets.txt > $(ECO)/spares_used.txt
 
 signoff-eco: signoff-vt-tile eco-change
 	$(SIGNOFF) run signoff/ewu_eco.toml -j $(THREADS) $(RECORD) --out build/signoff/ewu_eco
