@@ -95,8 +95,9 @@ $(ECO)/routed.odb: $(ECO)/route.stamp
 	ECO_PATCHED=$(ECO)/patched.odb ECO_WIRES=$(ECO)/wires.tcl ECO_ROUTED=$(ECO)/routed.odb \
 	  $(OPENROAD) -log $(ECO)/splice.log flow/eco/splice_wires.tcl > /dev/null
 	cat $(ECO)/touched_nets.txt $(ECO)/released_nets.txt > $(ECO)/rerouted_nets.txt
-	BEFORE_DB=$(ECO_FROM)/final.odb AFTER_DB=$(ECO)/routed.odb NETS=$(ECO)/rerouted_nets.txt LABEL=ewu_eco \
-	  $(OPENROAD) checks/held_routes.tcl | grep "^CHECK"
+	BEFORE_DB=$(ECO_FROM)/final.odb AFTER_DB=$(ECO)/routed.odb NETS=$(ECO)/rerouted_nets.txt LABEL=ewu_eco_routed \
+	  $(OPENROAD) checks/held_routes.tcl > $(ECO)/held_routes.log; status=$$?; grep "^CHECK" $(ECO)/held_routes.log; \
+	  [ $$status -eq 0 ]
 
 # Database, netlist and parasitics, then timing in each mode at SS and FF
 $(ECO)/final.stamp: $(ECO)/routed.odb flow/eco/change_final.tcl flow/eco/change_timing.tcl flow/eco/vt_session.tcl $(SHARED) FORCE
@@ -159,4 +160,13 @@ checks-eco: $(KIT)/copied $(VT_KIT)/copied
 	$(ECO_VIEWS_TIMING) $(STA) checks/clock_tree.tcl || status=1; \
 	ROUTE_DB=$(TOP)/route.odb FINAL_DB=$(ECO)/final.odb LABEL=ewu_eco $(OPENROAD) checks/clock_frozen.tcl || status=1; \
 	$(ECO_VIEWS_TIMING) $(STA) checks/view_timing.tcl || status=1; \
+	BEFORE_DB=$(ECO_FROM)/final.odb AFTER_DB=$(ECO)/final.odb NETS=$(ECO)/rerouted_nets.txt LABEL=ewu_eco \
+	  $(OPENROAD) checks/held_routes.tcl > $(CHECKS)/held_routes_ewu_eco.log || status=1; \
+	grep -h "^CHECK" $(CHECKS)/held_routes_ewu_eco.log; \
+	if HELD_SELFTEST=1 BEFORE_DB=$(ECO_FROM)/final.odb AFTER_DB=$(ECO)/final.odb NETS=$(ECO)/rerouted_nets.txt \
+	  LABEL=ewu_eco_selftest $(OPENROAD) checks/held_routes.tcl > $(CHECKS)/held_routes_selftest.log; then result=FAIL; \
+	elif grep -q "^CHECK held_routes_ewu_eco_selftest FAIL .* differences" $(CHECKS)/held_routes_selftest.log; then result=PASS; \
+	else result=FAIL; fi; \
+	echo "SELFTEST held_routes $$result"; [ $$result = PASS ] || status=1; \
+	eco/change_selftest.sh $(ECO) $(KIT) || status=1; \
 	exit $$status
