@@ -92,7 +92,7 @@ $(ECO)/routed.odb: $(ECO)/route.stamp
 	  ECO_WIRES=$(ECO)/wires.tcl ECO_RELEASED=$(ECO)/released_nets.txt \
 	  $(OPENROAD) -log $(ECO)/route_held.log flow/eco/route_held.tcl > /dev/null || { grep "^held routing" $(ECO)/route_held.log; exit 1; }
 	@grep "^held routing" $(ECO)/route_held.log
-	ECO_PATCHED=$(ECO)/patched.odb ECO_WIRES=$(ECO)/wires.tcl ECO_ROUTED=$(ECO)/routed.odb \
+	ECO_PATCHED=$(ECO)/patched.odb ECO_WIRES=$(ECO)/wires.tcl ECO_RELEASED=$(ECO)/released_nets.txt ECO_ROUTED=$(ECO)/routed.odb \
 	  $(OPENROAD) -log $(ECO)/splice.log flow/eco/splice_wires.tcl > /dev/null
 	cat $(ECO)/touched_nets.txt $(ECO)/released_nets.txt > $(ECO)/rerouted_nets.txt
 	BEFORE_DB=$(ECO_FROM)/final.odb AFTER_DB=$(ECO)/routed.odb NETS=$(ECO)/rerouted_nets.txt LABEL=ewu_eco_routed \
