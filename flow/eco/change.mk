@@ -39,7 +39,7 @@ $(ECO)/synth.v: $(ECO)/synth.stamp $(KIT)/copied
 # The change built on the recovered unit with spare cells and wires alone
 # (specification, Metal-only changes)
 ECO_FROM := $(VT_TOP)
-ECO_THREADS := 4
+ECO_THREADS := 8
 ECO_NEW := u_control.u_regs.offered_saturated_reg,u_control.u_regs.force_saturated_reg,u_jobs.command_started_reg
 ECO_CHANGED := u_control.response_rdata[5]_reg,u_control.response_rdata[8]_reg,u_control.response_rdata[9]_reg
 ECO_SHARES := --share force='offered_saturated' --share control='u_control|u_jobs'

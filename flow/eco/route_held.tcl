@@ -94,15 +94,15 @@ proc blocking_nets {report} {
 # they are routed again with the touched nets. Clock nets are never released.
 # Pin access is found again for each attempt, since the global routes of a
 # released net missed its pins otherwise (DRT-0218). The first attempt stops
-# after 16 iterations: on the unit's trial its last 7 violations stood from
-# the 10th iteration on.
+# after 8 iterations: on the unit's trial (run 33) its last 7 violations
+# stood from the 6th iteration on, and the 10 after it took 11 minutes.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 set released {}
 foreach attempt {1 2} {
     pin_access
     global_route -congestion_report_file $reports/congestion_$attempt.rpt -verbose
-    detailed_route -output_drc $reports/drc_$attempt.rpt -droute_end_iter [expr {$attempt == 1 ? 16 : 64}] -verbose 1
+    detailed_route -output_drc $reports/drc_$attempt.rpt -droute_end_iter [expr {$attempt == 1 ? 8 : 64}] -verbose 1
     set violations [detailed_route_num_drvs]
     puts "held routing: detailed route $attempt left $violations violations"
     if {$violations == 0 || $attempt == 2} break
