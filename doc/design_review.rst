@@ -789,7 +789,12 @@ that settles it; none has been run yet, since the base is not rebuilt.
        terms (about 15 cells).
      - An equivalence proof of the patched base netlist against the
        patched synthesis before routing, seen failing once on the short
-       form; sign-off's ``equiv`` on the ECO'd unit. Open.
+       form; sign-off's ``equiv`` on the ECO'd unit. Run 33, a trial of the
+       ECO stage on run 31's unit: the changed netlist equal to the patched
+       synthesis on 8,192 random states before routing, and sign-off's
+       ``equiv`` 6 of 6 after it. The comparison before routing is by
+       simulation, not proof, and it fails on a spare flop fed from its own
+       output (``eco/change_selftest.sh``). Open on the release's base.
    * - E2
      - high
      - Spare flops are on no chain, so the floorplan check and the scan
@@ -830,7 +835,10 @@ that settles it; none has been run yet, since the base is not rebuilt.
        arrival, hold is timed on estimates before routing, and each group
        carries two ``BUFx2``.
      - The ECO's hold report before routing; sign-off hold of +5 ps at SS
-       and FF in both modes on the ECO'd unit. Open.
+       and FF in both modes on the ECO'd unit. Run 33: each new flop drives
+       its scan neighbour through a spare ``BUFx2``, and the worst hold
+       through the changed nets was +7.2 ps at FF before routing and
+       +8.1 ps after it. Open on the release's base.
    * - E5
      - medium
      - The plan set no length on new nets. The flag's bit crosses about
@@ -841,7 +849,13 @@ that settles it; none has been run yet, since the base is not rebuilt.
        ``BUFx4f`` on a crossing every 150 um, and assigns the cone for the
        least total wire. The spine groups stand 120 um apart.
      - The ECO's list of new nets with length and estimated edge;
-       sign-off's 0.29 ns edge on the ECO'd unit. Open.
+       sign-off's 0.29 ns edge on the ECO'd unit. On run 32's unit at its
+       clock tree (24 groups) the assignment kept every net within reach
+       with 5 buffers, the longest net 123.8 um from a ``BUFx4f``. Run 33's
+       trial, with the reach raised to 500 um since its base had two
+       control groups fewer, read -467 ps of setup from a 220 um ``OAI21``
+       output, which the length-based estimate put at -91 ps. Open on the
+       release's base.
    * - E6
      - medium
      - Incremental detailed routing also moves untouched neighbours and
@@ -854,7 +868,13 @@ that settles it; none has been run yet, since the base is not rebuilt.
        The configuration keeps ports and pin order besides base layers,
        placement, clock tree, pins and outline.
      - The frozen check's ``nets_rerouted`` against the ECO's count of
-       touched nets; the clock tree check on the ECO'd unit. Open.
+       touched nets; the clock tree check on the ECO'd unit. Run 33:
+       ``nets_rerouted`` 413, the 411 touched nets and two held nets
+       released where a held wire crossed a spare's pin, and
+       ``checks/held_routes.tcl`` finds nothing else changed. Inside the
+       routing session the held clock nets lose their double-spacing rule,
+       so a new wire can stand at minimum spacing beside a clock wire. The
+       clock tree check on the ECO'd unit is open.
    * - E7
      - medium
      - The plan wrote no LEF or Liberty for the ECO'd unit, planned none of
