@@ -121,8 +121,24 @@ an earlier pool, and run 31 the tile of `a598a8d` and the unit of `ebab089`
   of 20. The default draw put no mutant in the new logic. The new run fails
   on the released RTL (20 errors). `eco/cone.py` takes the change's cone
   from the patched synthesis and proves its cut points on a base netlist
-  (`eco/cone_selftest.sh` shows it failing on three bad inputs). The ECO
-  stage itself, its sign-off and its views are open.
+  (`eco/cone_selftest.sh` shows it failing on three bad inputs).
+- **The metal-only ECO stage.** `make eco-change` builds version 2 on the
+  recovered unit's final database with spare cells and wires alone
+  (specification, Metal-only changes): `eco/cone.py` cuts the cone at
+  proved base nets and maps each share onto the pool, `eco/assign.py`
+  assigns the spares within the reach rules, buffers long nets and links
+  the three new flops into the `clk` chain, `flow/eco/change_apply.tcl`
+  rewires them, the changed netlist is compared with the patched synthesis
+  on random states, and `flow/eco/route_held.tcl` routes only the touched
+  nets with every other wire held. Its views, GDS, picture, list of used
+  spares and the project's checks (`make checks-eco`) follow, and `make
+  signoff` and `make handoff` now include it. Run 33 tried it on run 31's
+  unit (`runs/r33_eco_trial.rst`, a trial with the gate reach raised on a
+  base with two control groups fewer): sign-off's `equiv` passed 6 of 6
+  and `frozen` 7 of 7 with no cell added, removed, resized or moved and
+  413 nets rerouted, and the held routes compare found nothing else
+  changed. On run 32's unit with the committed pool the assignment keeps
+  every net within its reach.
 - **Rebuilt elsewhere.** Run 29 builds release 1.1 (`b722985`) in a clone
   at a path 58 characters long, against run 28's 18. Every committed view
   of both levels came out equal there: `SIGNOFF PASS` for `ewu_tile` and
