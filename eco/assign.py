@@ -490,7 +490,7 @@ def main():
                      f"star length {total:.0f} um before buffering\n")
         for register, spare in sorted(change.flops.items()):
             x, y = change.spares[spare]["at"]
-            handle.write(f"flop {register} {spare} {x:.1f} {y:.1f}\n")
+            handle.write(f"flop {register} {spare} {x:.1f} {y:.1f} {db_name('qn:' + register)}\n")
         for register, link, net in links:
             handle.write(f"scan {register} after {link['before']} before {link['after']}\n")
         for gate in sorted(change.gates, key=lambda gate: gate["spare"]):

@@ -33,9 +33,14 @@ def routed_lengths(path, nets):
             continue
         points = []
         x = y = None
+        patch = False
         for index, word in enumerate(words):
-            if word in ("ROUTED", "NEW"):
+            if word in ("ROUTED", "NEW", "VIRTUAL"):
                 points.append(None)
+            elif word == "RECT":
+                patch = True
+            elif word == "(" and patch:
+                patch = False
             elif word == "(":
                 px, py = words[index + 1], words[index + 2]
                 x = x if px == "*" else int(px)
@@ -61,8 +66,8 @@ def main():
             spare, kind, share, x, y, net = words[1:7]
             used.append((spare, kind, share, float(x), float(y), net))
         elif words[:1] == ["flop"]:
-            register, spare, x, y = words[1:5]
-            used.append((spare, "SDFH", register, float(x), float(y), ""))
+            register, spare, x, y, net = words[1:6]
+            used.append((spare, "SDFH", register, float(x), float(y), net))
     if not used:
         print("FAIL: no spare in the assignment", file=sys.stderr)
         return 1

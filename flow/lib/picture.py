@@ -6,7 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 boxes, png, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-kinds = ["die", "cell", "memory", "tile", "spare", "wire"]
+kinds = ["die", "cell", "memory", "tile", "wire", "spare"]
 
 # A changed level: cells to mark, and the nets whose routes in the DEF are
 # drawn over the cells
@@ -53,9 +53,14 @@ if def_file:
             continue
         points = []
         x = y = None
+        patch = False
         for index, word in enumerate(words):
-            if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+            if word in ("ROUTED", "NEW", "FIXED", "COVER", "VIRTUAL"):
                 points.append(None)
+            elif word == "RECT":
+                patch = True
+            elif word == "(" and patch:
+                patch = False
             elif word == "(":
                 px, py = words[index + 1], words[index + 2]
                 x = x if px == "*" else int(px)
