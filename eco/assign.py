@@ -12,6 +12,9 @@ KINDS = {
 # longest reach from a driver to any of its loads, um (specification, Metal-only changes)
 REACH = {"BUFx2": 150.0, "BUFx4f": 170.0}
 GATE_REACH = 90.0
+# setup slack at SS that a tapped net must keep: the flow's +10 ps and
+# 20 ps for the tap's wire and pin
+TAP_SLACK = 30.0
 # um of wire worth one ps by which a scan neighbour's clock comes late
 SKEW_WEIGHT = 2.0
 SPINE_STEP = 150.0
@@ -394,9 +397,19 @@ class Change:
             result.append((register, link, f"wire:scan_{len(result)}"))
         return result
 
-    def checks(self):
+    def checks(self, slacks=None):
         members = self.net_members()
         problems = []
+        if slacks is not None:
+            for gate in self.gates:
+                for pin, net in gate["pins"].items():
+                    if not net.startswith("base:"):
+                        continue
+                    name = self.tap(net, self.spares[gate["spare"]]["at"])[1]
+                    if name not in slacks:
+                        problems.append(f"no setup slack read for the tapped net {name}")
+                    elif slacks[name] < TAP_SLACK:
+                        problems.append(f"tap on {name}, whose setup slack at SS is {slacks[name]:.1f} ps")
         lengths = {}
         for net in sorted(members):
             driver, reach = self.driver_reach(net, members)
@@ -435,6 +448,7 @@ def main():
     parser.add_argument("--place", action="append", default=[], metavar="SHARE=PLACE,PLACE",
                         help="places whose spares a share of the cone takes first")
     parser.add_argument("--arrivals", help="early clock arrivals at the scan flops, at FF")
+    parser.add_argument("--slacks", help="setup slack at SS at the driver of each tapped net")
     parser.add_argument("--edits")
     parser.add_argument("--report")
     options = parser.parse_args()
@@ -462,7 +476,13 @@ def main():
             kind, name, early, late = line.split()
             arrivals[unescape(name)] = float(early)
     links = change.scan_links(arrivals)
-    lengths, problems = change.checks()
+    slacks = None
+    if options.slacks:
+        slacks = {}
+        for line in open(options.slacks):
+            kind, name, value = line.split()
+            slacks[unescape(name)] = float(value)
+    lengths, problems = change.checks(slacks)
 
     edits = []
     for gate in sorted(change.gates, key=lambda gate: gate["spare"]):

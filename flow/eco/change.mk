@@ -68,8 +68,11 @@ $(ECO)/patched.odb: $(ECO)/change.stamp $(VT_KIT)/copied
 	  $(OPENROAD) -log $(ECO)/points.log flow/eco/change_points.tcl > /dev/null
 	$(ECO_SESSION) MODE=func CORNER=FF VT_DB=$(ECO_FROM)/final.odb VT_SPEF=$(ECO_FROM)/final.spef \
 	  ECO_ARRIVALS=$(ECO)/arrivals_ff.txt $(OPENROAD) -log $(ECO)/arrivals.log flow/eco/change_clocks.tcl > /dev/null
+	$(ECO_SESSION) MODE=func CORNER=SS VT_DB=$(ECO_FROM)/final.odb VT_SPEF=$(ECO_FROM)/final.spef \
+	  REQUESTS=$(ECO)/requests.txt ECO_SLACKS=$(ECO)/slacks_ss.txt \
+	  $(OPENROAD) -log $(ECO)/slacks.log flow/eco/change_clocks.tcl > /dev/null
 	python3 eco/assign.py $(ECO)/cone.json $(ECO)/points.txt $(ECO_PLACES) --arrivals $(ECO)/arrivals_ff.txt \
-	  --edits $(ECO)/edits.txt --report $(ECO)/assign.txt
+	  --slacks $(ECO)/slacks_ss.txt --edits $(ECO)/edits.txt --report $(ECO)/assign.txt
 	$(ECO_SESSION) ECO_OUT=$(ECO) ECO_START=$(ECO_FROM)/final.odb ECO_EDITS=$(ECO)/edits.txt \
 	  $(OPENROAD) -log $(ECO)/apply.log flow/eco/change_apply.tcl | grep "^change"
 	python3 eco/cone.py $(ECO)/patched.v $(ECO)/synth.v --liberty $(KIT)/*SS*.lib --json $(ECO)/equal.json \
