@@ -34,9 +34,14 @@ must_fail() {
 }
 
 # base without a register that the cone reads
-awk '/^ *DFFHQNx1_ASAP7_75t_R \\force_data\[31\]_reg /{skip=1} !skip{print} skip && /\);/{skip=0}' \
+awk '/^ *[A-Za-z0-9_]+ \\force_data\[31\]_reg /{skip=1} !skip{print} skip && /\);/{skip=0}' \
     "$base" > "$work/base_missing.v"
-must_fail missing "base missing force_data[31]_reg" "$work/base_missing.v" "$patched"
+if cmp -s "$base" "$work/base_missing.v"; then
+    echo "cone_selftest: force_data[31]_reg not found in the base netlist"
+    status=1
+else
+    must_fail missing "base missing force_data[31]_reg" "$work/base_missing.v" "$patched"
+fi
 
 # patched netlist with one gate outside the change turned from NAND2 into NOR2
 sed 's/^  NAND2x1_ASAP7_75t_R _25899_ (/  NOR2x1_ASAP7_75t_R _25899_ (/' "$patched" > "$work/patched_altered.v"

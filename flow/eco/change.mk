@@ -172,4 +172,5 @@ checks-eco: $(KIT)/copied $(VT_KIT)/copied
 	else result=FAIL; fi; \
 	echo "SELFTEST held_routes $$result"; [ $$result = PASS ] || status=1; \
 	eco/change_selftest.sh $(ECO) $(KIT) || status=1; \
+	sh eco/cone_selftest.sh $(ECO_FROM)/final.v $(ECO)/synth.v $(KIT) $(CURDIR)/$(ECO)/cone_selftest || status=1; \
 	exit $$status
