@@ -98,6 +98,10 @@ What it decided
 - The splice into the make rule lacked the released nets' list; fixed.
 - The first routing attempt now stops after 8 iterations and the stage
   runs 8 threads, since the stuck iterations took 11 of its 42 minutes.
+- A release, before the first attempt, of every held signal net with an
+  M2 shape within 40 nm of a used spare's output pin would have released
+  162 nets on this base, against the 2 that blocked, so it was not taken:
+  the router's own violations name the blockers.
 - Gate reach is binding: on a base with the committed pool (run 32's unit
   at its clock tree, 24 groups) the same assignment with the 90 um reach
   finished with 241 gates, 5 buffers (two on the spine's middle group, two
