@@ -157,7 +157,7 @@ checks-eco: $(KIT)/copied $(VT_KIT)/copied
 	checks/four_state --final $(ECO)/final.v $(VT_TILE)/final.v --label eco || status=1; \
 	ODB=$(ECO)/final.odb VT_LABEL=eco $(OPENROAD) checks/vt_mix.tcl > $(CHECKS)/vt_mix_ewu_eco.log || status=1; \
 	grep -h "^CHECK\|standard cells" $(CHECKS)/vt_mix_ewu_eco.log; \
-	checks/scan_shift $(ECO)/final.v --tile $(VT_TILE)/final.v --work $(CHECKS)/scan_shift_eco || status=1; \
+	checks/scan_shift $(ECO)/final.v --tile $(VT_TILE)/final.v --work $(CURDIR)/$(CHECKS)/scan_shift_eco || status=1; \
 	FLAT_TILE_NETLIST=$(VT_TILE)/final.v FLAT_TOP_NETLIST=$(ECO)/final.v FLAT_TILE_SPEF=$(VT_TILE)/final.spef \
 	  FLAT_TOP_SPEF=$(ECO)/final.spef FLAT_TILE_VIEWS=$(VT_TILE) FLAT_LABEL=eco $(STA) checks/flat_timing.tcl || status=1; \
 	$(ECO_VIEWS_TIMING) $(STA) checks/clock_tree.tcl || status=1; \
