@@ -89,6 +89,24 @@ Sign-off's ``equiv`` and ``frozen`` on the trial's result
     figures: cells_added 0, cells_removed 0, cells_resized 0,
              cells_moved 0, nets_rerouted 413
 
+Before it, the held routing step was tried on run 31's routed tile with a
+dummy change (a make target on a side branch, not merged): one spare group
+(6 touched nets) routed in 3.5 minutes with no violation, and twenty groups
+(120 touched nets) left 2 shorts on M2, each a held wire over a spare's
+output, after 64 iterations. Releasing the two held nets and routing again
+ended with no violation; setup at SS and hold at FF stayed at +14.3 and
++10.0 ps. That trial gave the release step that run 33 used.
+
+The project's checks on the trial's changed unit (``make checks-eco``):
+four-state reset passed (0 unknown outputs of 1,155 samples), the Vt mix
+passed, the frozen clock nets check passed (643 clock nets and their
+drivers unchanged), and the scan shift check passed once its folder was
+given from the root (chain 8 3,816 flops long, three more than the base's,
+19 unused spare flops left out). Flat timing failed on the raised reach's
+-467 ps, and the clock tree check failed on the trial base's own clock
+(port registers' mean at TT 461.3 ps against 460), which the change does
+not touch.
+
 What it decided
 ===============
 

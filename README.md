@@ -69,12 +69,21 @@ release build (`runs/r20_clean_signoff.rst`).
 
 ### Toward release 1.2
 
-Figures from runs 29 to 31 (`runs/r29_rebuilt_elsewhere.rst`,
-`runs/r30_spares_first.rst`, `runs/r31_base_1_2_trial.rst`), on this
+Figures from runs 29 to 33 (`runs/r29_rebuilt_elsewhere.rst`,
+`runs/r30_spares_first.rst`, `runs/r31_base_1_2_trial.rst`,
+`runs/r32_base_1_2_clean.rst`, `runs/r33_eco_trial.rst`), on this
 machine: run 29 built `b722985`, run 30 the spare cells of `4cc2ca9` with
-an earlier pool, and run 31 the tile of `a598a8d` and the unit of `ebab089`
-(whose control place had three groups, raised to five in `ffd520d`).
+an earlier pool, run 31 the tile of `a598a8d` and the unit of `ebab089`
+(whose control place had three groups, raised to five in `ffd520d`), run
+32 the base at `5c328ff` from a clean checkout, and run 33 tried the ECO
+stage on run 31's unit.
 
+- **Base, run 32.** A clean checkout of `5c328ff` at a path 41 characters
+  long: `SIGNOFF OPEN ewu_tile` (26 passed) and `SIGNOFF OPEN ewu_tile_vt`
+  (27 passed), `rebuilt` the only open item of each, since the committed
+  views are still release 1.1's. The tile closes at +14.7 ps of setup at
+  SS (+10.1 ps recovered) and +10.1 ps of hold at FF, with a 27.0 ps
+  clock-pin edge at TT and 4,831 um2 of cells (release 1.1: 4,768).
 - **Plan and review.** The specification's sections Spare cells and
   Metal-only changes give the pool, its size, places, names and handling,
   and the ECO's steps. A review of that plan by a reader with no part in it
