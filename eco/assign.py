@@ -88,6 +88,7 @@ class Change:
         self.flops = {}
         self.buffers = []
         self.scan_loads = {}
+        self.slacks = None
 
     # Nets and their members
     def net_members(self):
@@ -122,9 +123,12 @@ class Change:
 
     def tap(self, net, at):
         # a new load on a base net joins the nearest pin of the net or of a
-        # net proved equal to it
+        # net proved equal to it, among those with the setup slack for a tap
         name = net.partition(":")[2]
-        return min(((pin["at"], other) for other in self.alternatives.get(name, [name]) for pin in self.pins[other]),
+        options = self.alternatives.get(name, [name])
+        if self.slacks is not None:
+            options = [other for other in options if self.slacks.get(other, 0.0) >= TAP_SLACK] or options
+        return min(((pin["at"], other) for other in options for pin in self.pins[other]),
                    key=lambda item: (distance(item[0], at), item[1]))
 
     def tap_point(self, net, at):
@@ -397,9 +401,10 @@ class Change:
             result.append((register, link, f"wire:scan_{len(result)}"))
         return result
 
-    def checks(self, slacks=None):
+    def checks(self):
         members = self.net_members()
         problems = []
+        slacks = self.slacks
         if slacks is not None:
             for gate in self.gates:
                 for pin, net in gate["pins"].items():
@@ -467,6 +472,11 @@ def main():
 
     share_places = {share: places.split(",") for share, places in (item.split("=", 1) for item in options.place)}
     change = Change(options.cone, options.points, [item.split("=", 1) for item in options.flop], share_places)
+    if options.slacks:
+        change.slacks = {}
+        for line in open(options.slacks):
+            kind, name, value = line.split()
+            change.slacks[unescape(name)] = float(value)
     change.place_flops()
     total = change.assign()
     buffers = change.buffer_long_nets()
@@ -476,13 +486,7 @@ def main():
             kind, name, early, late = line.split()
             arrivals[unescape(name)] = float(early)
     links = change.scan_links(arrivals)
-    slacks = None
-    if options.slacks:
-        slacks = {}
-        for line in open(options.slacks):
-            kind, name, value = line.split()
-            slacks[unescape(name)] = float(value)
-    lengths, problems = change.checks(slacks)
+    lengths, problems = change.checks()
 
     edits = []
     for gate in sorted(change.gates, key=lambda gate: gate["spare"]):
