@@ -89,6 +89,7 @@ class Change:
         self.buffers = []
         self.scan_loads = {}
         self.slacks = None
+        self.link_points = {}
 
     # Nets and their members
     def net_members(self):
@@ -107,6 +108,8 @@ class Change:
             return drivers[0]
         if kind == "qn":
             return self.spares[self.flops[name]]["at"]
+        if kind == "link":
+            return self.link_points[net]
         return None
 
     def load_at(self, net):
@@ -370,8 +373,9 @@ class Change:
         return min(options, key=score)["name"]
 
     # Each new flop joins the clk chain at a nearby link whose flops' clocks
-    # arrive about when its own does, and drives the next scan input through
-    # a spare buffer for hold
+    # arrive about when its own does. A spare buffer on each side of it holds
+    # the shift paths: run 34 read +4.1 ps of hold at FF into a new flop's
+    # scan input with a buffer after it alone.
     def scan_links(self, arrivals):
         result = []
         taken = set()
@@ -395,10 +399,19 @@ class Change:
                           if other["free"] and other["kind"] == "BUFx2" and name not in self.used),
                          key=lambda name: (distance(self.spares[name]["at"], link["at"]), name))
             self.used.add(buffer)
+            index = len(result)
             self.gates.append({"share": "scan", "kind": "BUFx2", "name": f"scan_{register}", "spare": buffer,
-                               "pins": {"A": "qn:" + register, "Y": f"wire:scan_{len(result)}"}})
-            self.scan_loads[f"wire:scan_{len(result)}"] = link["at"]
-            result.append((register, link, f"wire:scan_{len(result)}"))
+                               "pins": {"A": "qn:" + register, "Y": f"wire:scan_{index}"}})
+            self.scan_loads[f"wire:scan_{index}"] = link["at"]
+            before = min((name for name, other in self.spares.items()
+                          if other["free"] and other["kind"] == "BUFx2" and name not in self.used),
+                         key=lambda name: (distance(self.spares[name]["at"], at), name))
+            self.used.add(before)
+            self.link_points["link:" + link["net"]] = link["at"]
+            self.gates.append({"share": "scan", "kind": "BUFx2", "name": f"scan_in_{register}", "spare": before,
+                               "pins": {"A": "link:" + link["net"], "Y": f"wire:scan_in_{index}"}})
+            self.scan_loads[f"wire:scan_in_{index}"] = at
+            result.append((register, link, f"wire:scan_{index}", f"wire:scan_in_{index}"))
         return result
 
     def checks(self):
@@ -434,7 +447,7 @@ class Change:
 
 def db_name(net):
     kind, _, name = net.partition(":")
-    if kind == "base":
+    if kind in ("base", "link"):
         return name
     if kind == "qn":
         return "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", re.sub(r"_reg$", "", name)) + "_qn"
@@ -501,9 +514,9 @@ def main():
         register = key.rsplit("/", 1)[0]
         if register not in change.flops:
             edits.append(f"connect {register} D {db_name('root:' + key)}")
-    for register, link, net in links:
+    for register, link, net, net_in in links:
         spare = change.flops[register]
-        edits.append(f"connect {spare} SI {link['net']}")
+        edits.append(f"connect {spare} SI {db_name(net_in)}")
         edits.append(f"connect {spare} SE {link['enable']}")
         edits.append(f"connect {link['after']} SI {db_name(net)}")
     with open(options.edits, "w") as handle:
@@ -515,7 +528,7 @@ def main():
         for register, spare in sorted(change.flops.items()):
             x, y = change.spares[spare]["at"]
             handle.write(f"flop {register} {spare} {x:.1f} {y:.1f} {db_name('qn:' + register)}\n")
-        for register, link, net in links:
+        for register, link, net, net_in in links:
             handle.write(f"scan {register} after {link['before']} before {link['after']}\n")
         for gate in sorted(change.gates, key=lambda gate: gate["spare"]):
             x, y = change.spares[gate["spare"]]["at"]

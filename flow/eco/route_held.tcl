@@ -42,12 +42,17 @@ if {![dict size $touched]} {
 # Held nets
 # Every other net becomes special with its wires as special wires, so that
 # the router sees them as fixed shapes and neither routes nor moves them.
+# A clock net's wires are held one spacing wider on each side, so that new
+# wires keep twice the spacing from them: at minimum spacing, run 34's new
+# wires added up to 0.8 fF to 77 clock nets and moved a clock arrival by
+# 1.4 ps, which took setup at SS from +10.1 to +8.9 ps.
 set held 0
 set held_shapes 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
         set special [odb::dbSWire_create $net ROUTED]
         foreach shape [wire_shapes $wire] {
             if {[lindex $shape 0] eq "via"} {
@@ -55,6 +60,11 @@ foreach net [$block getNets] {
                 odb::dbSBox_create $special $via $x $y NONE
             } else {
                 lassign $shape kind layer x1 y1 x2 y2
+                if {$clock} {
+                    set space [$layer getSpacing]
+                    lassign [list [expr {$x1 - $space}] [expr {$y1 - $space}] [expr {$x2 + $space}] [expr {$y2 + $space}]] \
+                        x1 y1 x2 y2
+                }
                 odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
             }
             incr held_shapes
