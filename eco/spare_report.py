@@ -71,7 +71,7 @@ def main():
     if not used:
         print("FAIL: no spare in the assignment", file=sys.stderr)
         return 1
-    rerouted = {line.split()[0] for line in open(options.nets) if line.strip()}
+    rerouted = {line.split()[0].replace("\\", "") for line in open(options.nets) if line.strip()}
     lengths = routed_lengths(options.def_file, rerouted)
     missing = sorted(net for net in rerouted if net not in lengths and not net.startswith("spare_"))
 

@@ -15,7 +15,7 @@ marked_nets = set()
 def_file = None
 if len(sys.argv) > 4:
     marked_cells = {line.split()[0] for line in open(sys.argv[4]) if line.strip()}
-    marked_nets = {line.split()[0] for line in open(sys.argv[5]) if line.strip()}
+    marked_nets = {line.split()[0].replace("\\", "") for line in open(sys.argv[5]) if line.strip()}
     def_file = sys.argv[6]
 
 # Boxes on one layer a kind
