@@ -824,7 +824,12 @@ that settles it; none has been run yet, since the base is not rebuilt.
        prints each tap's change.
      - The ECO's report of each tapped net's slack and edge before and
        after; sign-off setup of +10 ps and a 0.29 ns edge on the ECO'd
-       unit. Open.
+       unit. The assignment now fails a tap on a net under 30 ps of setup
+       at SS, read on the recovered unit's wires, and takes the nearest
+       proved-equal net that keeps 30 ps. On run 32's recovered unit (run
+       34) two taps had fallen on nets at 10.1 and 22.5 ps and moved to
+       repair-buffer copies at 117.1 and 71.1 ps. Sign-off on the ECO'd
+       unit is open.
    * - E4
      - medium
      - A restitch link from a spare flop's ``QN`` to the next flop holds
@@ -873,8 +878,14 @@ that settles it; none has been run yet, since the base is not rebuilt.
        released where a held wire crossed a spare's pin, and
        ``checks/held_routes.tcl`` finds nothing else changed. Inside the
        routing session the held clock nets lose their double-spacing rule,
-       so a new wire can stand at minimum spacing beside a clock wire. The
-       clock tree check on the ECO'd unit is open.
+       so a new wire can stand at minimum spacing beside a clock wire. Run
+       34 showed the cost: up to 0.8 fF more on 77 clock nets, a launch
+       clock 1.4 ps later and setup at SS from +10.1 to +8.9 ps on a path
+       the change does not touch. The session now holds clock wires one
+       spacing wider (run 35). Sign-off's routing check on run 34's ECO'd
+       unit also found 101 corner-spacing violations between new and held
+       wires, which the router in the held session did not report; that
+       is open, and so is the clock tree check on the ECO'd unit.
    * - E7
      - medium
      - The plan wrote no LEF or Liberty for the ECO'd unit, planned none of

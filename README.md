@@ -21,13 +21,17 @@ top's own cells in blue. `make pictures` draws it, the routed tile
 
 ## Status
 
-**Main is not signed off at its head.** It carries the base of release 1.2
-(issue 21), which is being built: spare cells at both levels, a buffer
-beside each of the unit's clock gates, and version 2 of the unit as a
-metal-only change in `eco/`. No `make signoff` has run on that base, and
-release 1.2 is not named. **Release 1.1 (`b722985`) stays the signed-off
-release**; section Toward release 1.2 below gives what is built and what is
-open, and `signoff/pending` lists the items that fail at the head.
+**Main is not signed off at its head.** It carries release 1.2's base
+(issue 21): spare cells at both levels, a buffer beside each of the unit's
+clock gates, and version 2 of the unit as a metal-only change built by the
+ECO stage (`make eco-change`). Run 32 built the base from a clean checkout
+of `5c328ff` and every sign-off item of the tile passed but `rebuilt`,
+whose committed views were then release 1.1's; the views in `views/` are
+now run 32's. The ECO stage on run 32's recovered unit (runs 34 and 35)
+does not sign off yet, so release 1.2 is not named. **Release 1.1
+(`b722985`) stays the signed-off release**; section Toward release 1.2
+below gives what is built and what is open, and `signoff/pending` lists
+the items that fail at the head.
 
 **Release 1.1 is commit `b722985`.** Run 28 (`runs/r28_release_1_1.rst`)
 built it from a clean checkout with `make -j2 THREADS=4 RECORD=--record
