@@ -111,14 +111,18 @@ stage on run 31's unit.
   SS and hold +10.1 ps at FF in the flow's final report. Its sign-off was
   not run.
 - **Unit with spares.** Run 31 placed 22 groups (the control's place had
-  three; the cone's count then raised it to five), each within 1.0 um
-  of a register of its place (75.8% of the core placed, 75.7% without the
-  spares, tiles and memories included), and built the clock tree: setup
-  +10.6 ps and hold +14.0 ps at SS, +5.0 ps at FF on placement estimates
-  (release 1.1, run 29: +10.0 / +12.0 / +3.3 ps). At global route, with no
-  overflow, setup was -1.6 ps at SS before the ECO stage (run 29: -7.6 ps),
-  and detailed routing ended with no violation. The unit's ECO and hold
-  stages, its sign-off and its Vt recovery are open.
+  three; the cone's count then raised it to five), each within 1.0 um of a
+  register of its place (75.8% of the core placed, 75.7% without the
+  spares). Run 32 built the committed pool of 24 groups (792 cells) to the
+  recovered unit: setup +10.6 ps at SS and hold +5.0 ps at FF after the
+  clock tree, -0.5 ps of setup at global route with no overflow, no
+  violation after detailed routing, and in the flow's final report +23.0 ps
+  of setup at SS and +13.1 ps of hold at FF (release 1.1, run 28's
+  sign-off: +38.7 and +12.0 ps). The Vt recovery swapped 5,040 cells to
+  +10.1 ps of setup at SS, SLVT 7.8% to 0.5% and RVT 78.8% to 95.6% of the
+  unit's own cells, their leakage at TT 28.21 to 5.69 uW, the spares
+  0.077 uW of it. The unit's sign-off runs had not ended when this was
+  written; run 32's record gives what they reached.
 - **Clock gates.** Every clock gate of the unit now hangs on a `BUFx8`
   beside it, placed after the tree builder has moved the gates. On run 31's
   clock tree the 32 gates' `CLK` edges are at most 38.5 ps at TT (placement
@@ -139,19 +143,30 @@ stage on run 31's unit.
   recovered unit's final database with spare cells and wires alone
   (specification, Metal-only changes): `eco/cone.py` cuts the cone at
   proved base nets and maps each share onto the pool, `eco/assign.py`
-  assigns the spares within the reach rules, buffers long nets and links
-  the three new flops into the `clk` chain, `flow/eco/change_apply.tcl`
-  rewires them, the changed netlist is compared with the patched synthesis
-  on random states, and `flow/eco/route_held.tcl` routes only the touched
-  nets with every other wire held. Its views, GDS, picture, list of used
-  spares and the project's checks (`make checks-eco`) follow, and `make
-  signoff` and `make handoff` now include it. Run 33 tried it on run 31's
-  unit (`runs/r33_eco_trial.rst`, a trial with the gate reach raised on a
-  base with two control groups fewer): sign-off's `equiv` passed 6 of 6
-  and `frozen` 7 of 7 with no cell added, removed, resized or moved and
-  413 nets rerouted, and the held routes compare found nothing else
-  changed. On run 32's unit with the committed pool the assignment keeps
-  every net within its reach.
+  assigns the spares within the reach rules, taps only nets with 30 ps of
+  setup, buffers long nets and links the three new flops into the `clk`
+  chain, `flow/eco/change_apply.tcl` rewires them, the changed netlist is
+  compared with the patched synthesis on random states, and
+  `flow/eco/route_held.tcl` routes only the touched nets with every other
+  wire held. Its views, GDS, picture, list of used spares and the project's
+  checks (`make checks-eco`) follow, and `make signoff` and `make handoff`
+  now include it.
+  - Run 33 tried it on run 31's unit (a trial, with the gate reach raised
+    on a base with two control groups fewer): sign-off's `equiv` 6 of 6
+    and `frozen` 7 of 7, with no cell added, removed, resized or moved and
+    413 nets rerouted.
+  - Run 34 built it on run 32's recovered unit: 238 cone gates, 3 scan
+    buffers, 5 crossing buffers and 3 flops (249 spares in 21 groups), the
+    changed netlist equal to the patched synthesis on 8,192 random states,
+    422 nets routed with no router violation and the held routes compare
+    passing. It does not sign off: setup at SS +8.9 ps on a path the change
+    does not touch (the new wires coupled onto 77 clock nets), hold at FF
+    +4.1 ps into a new flop's scan input, and sign-off's routing check found
+    101 corner-spacing violations between new and held wires, which the
+    router in the held session did not see.
+  - Run 35 ran the stage again with the clock wires held one spacing wider
+    and a buffer before each new flop's scan input; its figures are in
+    `runs/r35_eco_fix.rst`. The corner-spacing violations are open.
 - **Rebuilt elsewhere.** Run 29 builds release 1.1 (`b722985`) in a clone
   at a path 58 characters long, against run 28's 18. Every committed view
   of both levels came out equal there: `SIGNOFF PASS` for `ewu_tile` and
