@@ -354,9 +354,20 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 ## Open items
 
 Nothing is pending at sign-off for release 1.1. At the head,
-`signoff/pending` lists what fails while release 1.2's base is built (the
-views, the head's sign-off and the ECO stage). These stay open, each with
-its figure:
+`signoff/pending` lists what fails while release 1.2 is built (the head's
+sign-off and the ECO'd unit). These stay open, each with its figure:
+
+- **The ECO'd unit's sign-off.** On run 32's recovered unit (run 34) the
+  held routing left 101 corner-spacing violations (46 on M2, 55 on M3)
+  between new and held wires, which sign-off's routing check finds and the
+  router in the held session does not; setup at SS read +8.9 ps and hold at
+  FF +4.1 ps against +10 and +5 ps. Run 35 tried fixes for the two timing
+  figures. The ECO'd unit's views are not committed, and the project's
+  checks have run on run 33's trial only.
+- **Release 1.2's base, rebuilt.** The views in `views/` are run 32's, at a
+  41-character path. No second build has compared them, at that length or
+  another, and the unit's and the recovered unit's sign-off runs and the
+  project's checks of run 32 had not ended when they were committed.
 
 - **Tile alone against flat.** The tile's worst paths read the same flat
   and alone within 0.02 ps (run 24), but for hold between branches that
@@ -386,9 +397,9 @@ its figure:
   since one tap drove ten gates' `CLK` pins. The head's clock stage puts a
   buffer beside every gate, and the clock tree check holds each gate to
   54 ps at TT. On release 1.1's routed unit (run 29) the check fails with
-  13 of 32 gates over 54 ps (277.1 ps at worst); the head's structure has
-  been measured on run 31's clock tree only (38.5 ps at worst, placement
-  estimates), not on a routed unit.
+  13 of 32 gates over 54 ps (277.1 ps at worst); on run 33's trial unit,
+  routed with the head's structure, the worst gate edge was 37.5 ps at TT.
+  The check has not yet run on run 32's unit.
 - **Force output stage placement (review finding N8).** The 112
   `force_data` registers are placed by timing, not by their pins: in run
   29's routed unit (release 1.1's flow) they stand at x = 390 to 407 um,
