@@ -1,54 +1,21 @@
 #!/usr/bin/env python3
 """Spares used by a metal-only change, their places and the routed length of their nets."""
 import argparse
+import os
 import re
 import sys
 from collections import Counter
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "lib"))
+from def_routes import segments, units  # noqa: E402
+
 
 def routed_lengths(path, nets):
     # Routed length of each named net, in um, from the DEF's NETS section
+    scale = units(path)
     lengths = {}
-    units = 1000.0
-    net = None
-    routing = False
-    section = False
-    for line in open(path):
-        words = line.split()
-        if words[:2] == ["UNITS", "DISTANCE"]:
-            units = float(words[3])
-        if words[:1] == ["NETS"]:
-            section = True
-            continue
-        if words[:2] == ["END", "NETS"]:
-            break
-        if not section:
-            continue
-        if words[:1] == ["-"] and len(words) > 1:
-            net = words[1].replace("\\", "")
-            routing = False
-            continue
-        routing = routing or "ROUTED" in words
-        if net not in nets or not routing:
-            continue
-        points = []
-        x = y = None
-        patch = False
-        for index, word in enumerate(words):
-            if word in ("ROUTED", "NEW", "VIRTUAL"):
-                points.append(None)
-            elif word == "RECT":
-                patch = True
-            elif word == "(" and patch:
-                patch = False
-            elif word == "(":
-                px, py = words[index + 1], words[index + 2]
-                x = x if px == "*" else int(px)
-                y = y if py == "*" else int(py)
-                points.append((x, y))
-        for first, second in zip(points, points[1:]):
-            if first and second:
-                lengths[net] = lengths.get(net, 0.0) + (abs(first[0] - second[0]) + abs(first[1] - second[1])) / units
+    for net, (ax, ay), (bx, by) in segments(path, nets):
+        lengths[net] = lengths.get(net, 0.0) + (abs(ax - bx) + abs(ay - by)) / scale
     return lengths
 
 

@@ -5,6 +5,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from def_routes import segments
+
 boxes, png, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 kinds = ["die", "cell", "memory", "tile", "wire", "spare"]
 
@@ -40,37 +42,9 @@ for line in open(boxes):
 
 # Routed segments of the marked nets, 0.6 um wide
 if def_file:
-    net = None
-    routing = False
-    for line in open(def_file):
-        words = line.split()
-        if words[:1] == ["-"] and len(words) > 1:
-            net = words[1].replace("\\", "")
-            routing = False
-            continue
-        routing = routing or "ROUTED" in words
-        if net not in marked_nets or not routing:
-            continue
-        points = []
-        x = y = None
-        patch = False
-        for index, word in enumerate(words):
-            if word in ("ROUTED", "NEW", "FIXED", "COVER", "VIRTUAL"):
-                points.append(None)
-            elif word == "RECT":
-                patch = True
-            elif word == "(" and patch:
-                patch = False
-            elif word == "(":
-                px, py = words[index + 1], words[index + 2]
-                x = x if px == "*" else int(px)
-                y = y if py == "*" else int(py)
-                points.append((x, y))
-        for first, second in zip(points, points[1:]):
-            if first and second and first != second:
-                (ax, ay), (bx, by) = first, second
-                top.shapes(layers["wire"]).insert(
-                    db.Box(min(ax, bx) - 300, min(ay, by) - 300, max(ax, bx) + 300, max(ay, by) + 300))
+    for net, (ax, ay), (bx, by) in segments(def_file, marked_nets):
+        top.shapes(layers["wire"]).insert(
+            db.Box(min(ax, bx) - 300, min(ay, by) - 300, max(ax, bx) + 300, max(ay, by) + 300))
 height = width * (die[3] - die[1]) // (die[2] - die[0])
 
 # View with white background and solid fills
