@@ -43,3 +43,33 @@ DRC, LVS                 0, pass      0, pass
 Vt recovery: 4,530 cells swapped, SLVT 11.4% to 1.1%, RVT 83.8% to 92.2%,
 leakage at TT 25 C 42.77 to 9.29 uW (``checks/vt_mix.tcl``), the 660
 spare cells 0.064 uW of it. Every guard session passed.
+
+Unit
+====
+
+The unit's stages, with 24 spare groups (792 cells) and a buffer beside
+each clock gate (the flow's own reports; placement estimates until the
+global route, extracted wires from the ECO stage on)::
+
+    clock tree   ss setup WNS 10.6 ps, hold WNS 13.9 ps; ff hold WNS 5.0 ps
+    global route ss setup WNS -0.5 ps, no overflow
+    detailed     0 violations
+    ECO start    ss setup WNS 6.1 ps, hold WNS -8.8 ps; ff hold WNS -7.3 ps
+    final        ss setup WNS 23.0 ps, hold WNS 24.2 ps; ff hold WNS 13.1 ps
+
+The clock tree's figures equal run 31's, whose unit differed only in the
+control's two extra groups. The Vt recovery swapped 5,040 cells (SLVT to
+RVT 1,111, SLVT to LVT 750, LVT to RVT 3,179) and left setup at SS at
++10.1 ps; every guard session passed. ``checks/vt_mix.tcl`` on the unit's
+own cells (25,580, the 792 spares among them): SLVT 7.8% to 0.5%, RVT 78.8%
+to 95.6%, leakage at TT 25 C 28.21 to 5.69 uW, the spares 0.077 uW of it.
+
+The unit's two sign-off runs (``ewu`` and ``ewu_vt``) ran side by side
+after the recovery. Every item that had ended when this record was written
+passed but ``rebuilt`` (``ewu`` 1 of 3, the LEF the same as release
+1.1's; ``ewu_vt`` 1 of 6), with ``lock``, ``equiv``, ``frozen`` (24 of
+24), ``slack`` (36 of 36), ``clocks``, ``lvs``, ``ir``, ``macros``,
+``routing`` and ``gatesim`` among them; ``drc``, ``mutants`` and
+``goals`` had not ended, nor had the project's checks and ``make
+handoff``. The views in ``views/`` were copied from the recovered levels'
+build folders of this run.
