@@ -106,4 +106,12 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 31  tile     final       +13.7      0         +10.1                                    r31_base_1_2_trial
 31  unit     clock tree  +10.6      0         +5.0                                     r31_base_1_2_trial
 31  unit     global rt.  -1.6       -8        +18.0      0                             r31_base_1_2_trial
+32  tile     sign-off    +14.7      0         +10.1      0          0     4,831        r32_base_1_2_clean
+32  tile     Vt ECO      +10.1      0         +10.1      0          0     4,831        r32_base_1_2_clean
+32  unit     clock tree  +10.6      0         +5.0                                     r32_base_1_2_clean
+32  unit     global rt.  -0.5       -1        +18.7      0                             r32_base_1_2_clean
+32  unit     final       +23.0      0         +13.1      0          0                  r32_base_1_2_clean
+32  unit     Vt ECO      +10.1      0                    0          0                  r32_base_1_2_clean
+33  unit     metal ECO   -467.4               +8.1       0          0                  r33_eco_trial
+34  unit     metal ECO   +8.9       0         +4.1       0          0                  r34_eco_on_run_32
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================
