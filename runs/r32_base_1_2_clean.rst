@@ -65,11 +65,28 @@ own cells (25,580, the 792 spares among them): SLVT 7.8% to 0.5%, RVT 78.8%
 to 95.6%, leakage at TT 25 C 28.21 to 5.69 uW, the spares 0.077 uW of it.
 
 The unit's two sign-off runs (``ewu`` and ``ewu_vt``) ran side by side
-after the recovery. Every item that had ended when this record was written
-passed but ``rebuilt`` (``ewu`` 1 of 3, the LEF the same as release
-1.1's; ``ewu_vt`` 1 of 6), with ``lock``, ``equiv``, ``frozen`` (24 of
-24), ``slack`` (36 of 36), ``clocks``, ``lvs``, ``ir``, ``macros``,
-``routing`` and ``gatesim`` among them; ``drc``, ``mutants`` and
-``goals`` had not ended, nor had the project's checks and ``make
+after the recovery. ``SIGNOFF OPEN ewu`` (28 passed; open: ``rebuilt``, 1
+of 3 with the LEF the same as release 1.1's, and ``levels``, which reads
+the tile's report as open for its own ``rebuilt``), with ``lock``,
+``equiv``, ``slack`` (36 of 36), ``clocks``, ``lvs``, ``drc`` (4,235 s),
+``ir``, ``mutants`` and ``goals`` (6 of 6) passing:
+
+=========================== ============ ============
+Figure (closed unit)        Run 32       Release 1.1
+=========================== ============ ============
+Setup at SS                 +23.0 ps     +38.7 ps
+Hold, worst (FF)            +7.4 ps      +12.0 ps
+Hold at SS                  +18.4 ps     +29.9 ps
+Port skew, clk, SS          26.9 ps      31.7 ps
+Clock-pin edge, TT          35.2 ps      47.6 ps
+Cell area (unit's own)      3,594.4 um2  3,559 um2
+Utilization (sign-off)      76.4%
+IR drop                     1.30%
+Power, TT workload          183.76 mW    183.3 mW
+=========================== ============ ============
+
+``ewu_vt`` had passed every item that had ended at this record
+(``frozen`` 24 of 24 among them) but ``rebuilt`` (1 of 6); its ``drc``
+and ``goals`` had not ended, nor had the project's checks and ``make
 handoff``. The views in ``views/`` were copied from the recovered levels'
 build folders of this run.
