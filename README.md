@@ -121,8 +121,10 @@ stage on run 31's unit.
   sign-off: +38.7 and +12.0 ps). The Vt recovery swapped 5,040 cells to
   +10.1 ps of setup at SS, SLVT 7.8% to 0.5% and RVT 78.8% to 95.6% of the
   unit's own cells, their leakage at TT 28.21 to 5.69 uW, the spares
-  0.077 uW of it. The unit's sign-off runs had not ended when this was
-  written; run 32's record gives what they reached.
+  0.077 uW of it. `SIGNOFF OPEN ewu` (28 passed, open on `rebuilt` and on
+  `levels`, which reads the tile's own `rebuilt`), with setup +23.0 ps at
+  SS, hold +7.4 ps at FF, port skew 26.9 ps and a 35.2 ps clock-pin edge
+  at TT; `ewu_vt`'s run had not ended (run 32's record).
 - **Clock gates.** Every clock gate of the unit now hangs on a `BUFx8`
   beside it, placed after the tree builder has moved the gates. On run 31's
   clock tree the 32 gates' `CLK` edges are at most 38.5 ps at TT (placement
