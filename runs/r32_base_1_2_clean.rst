@@ -85,8 +85,7 @@ IR drop                     1.30%
 Power, TT workload          183.76 mW    183.3 mW
 =========================== ============ ============
 
-``ewu_vt`` had passed every item that had ended at this record
-(``frozen`` 24 of 24 among them) but ``rebuilt`` (1 of 6); its ``drc``
-and ``goals`` had not ended, nor had the project's checks and ``make
-handoff``. The views in ``views/`` were copied from the recovered levels'
+``SIGNOFF OPEN ewu_vt`` (29 passed, ``frozen`` 24 of 24 among them; open
+on ``rebuilt``, 1 of 6, and ``levels``). The project's checks and ``make
+handoff`` had not ended when the session stopped. The views in ``views/`` were copied from the recovered levels'
 build folders of this run.

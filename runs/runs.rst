@@ -114,4 +114,5 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 32  unit     Vt ECO      +10.1      0                    0          0                  r32_base_1_2_clean
 33  unit     metal ECO   -467.4               +8.1       0          0                  r33_eco_trial
 34  unit     metal ECO   +8.9       0         +4.1       0          0                  r34_eco_on_run_32
+35  unit     metal ECO   not routed                                7 (router)         r35_eco_fix
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

@@ -124,7 +124,7 @@ stage on run 31's unit.
   0.077 uW of it. `SIGNOFF OPEN ewu` (28 passed, open on `rebuilt` and on
   `levels`, which reads the tile's own `rebuilt`), with setup +23.0 ps at
   SS, hold +7.4 ps at FF, port skew 26.9 ps and a 35.2 ps clock-pin edge
-  at TT; `ewu_vt`'s run had not ended (run 32's record).
+  at TT, and `SIGNOFF OPEN ewu_vt` (29 passed, open on the same two).
 - **Clock gates.** Every clock gate of the unit now hangs on a `BUFx8`
   beside it, placed after the tree builder has moved the gates. On run 31's
   clock tree the 32 gates' `CLK` edges are at most 38.5 ps at TT (placement
@@ -166,9 +166,13 @@ stage on run 31's unit.
     +4.1 ps into a new flop's scan input, and sign-off's routing check found
     101 corner-spacing violations between new and held wires, which the
     router in the held session did not see.
+  - Run 34's sign-off: `SIGNOFF FAIL ewu_eco` (26 passed; `routing`,
+    `drc`, `goals` and `rebuilt` failed).
   - Run 35 ran the stage again with the clock wires held one spacing wider
-    and a buffer before each new flop's scan input; its figures are in
-    `runs/r35_eco_fix.rst`. The corner-spacing violations are open.
+    and a buffer before each new flop's scan input: hold into the scan
+    input rose to +18.8 ps on the estimate, but the held routing stood at
+    7 violations in its second attempt and did not finish
+    (`runs/r35_eco_fix.rst`). The corner-spacing violations are open.
 - **Rebuilt elsewhere.** Run 29 builds release 1.1 (`b722985`) in a clone
   at a path 58 characters long, against run 28's 18. Every committed view
   of both levels came out equal there: `SIGNOFF PASS` for `ewu_tile` and
