@@ -53,8 +53,7 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 # Chains 0 to 8 shift on clk and chain 9 on hclk. The ports carry 20% of the
 # clock period outside the unit in either mode. The spine then has another 20%
 # to the tile pins, which take 40%. In func they carry no data, since scan_en
-# holds every SI input off. scan_en is timed on clk alone, and reaches the hclk
-# registers through the crossing bound.
+# holds every SI input off.
 set core_chains {0 1 2 3 4 5 6 7 8}
 set core_scan_in [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
 set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
@@ -71,3 +70,20 @@ set_input_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_in[9]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_out[9]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[9]}]
+
+# Scan enable on hclk
+# scan_en also drives chain 9 and the AHB slave's clock gates, so it carries
+# hclk's budget beside clk's, and each domain's SE pins and test enables are
+# timed against their own clock for setup and hold.
+set_input_delay {*}$fabric -max $fabric_scan_budget [get_ports scan_en] -add_delay
+set_input_delay {*}$fabric -min 0 [get_ports scan_en] -add_delay
+
+# Scan enable across the clocks
+# Each budget above says nothing of when scan_en reaches the other clock's
+# registers, which that clock's own budget times. It changes only between
+# shift and capture, so across the clocks it only has to settle within one
+# 10 ns shift cycle.
+set scan_cycle 10000
+set_max_delay $scan_cycle -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+# Same bound from its hclk budget to the clk registers
+set_max_delay $scan_cycle -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]

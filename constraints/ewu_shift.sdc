@@ -1,11 +1,10 @@
-# Unit in scan shift, both clocks at 100 MHz
+# Unit in scan test, both clocks at 100 MHz
 
 set clk_period 10000
 set hclk_period 10000
 source constraints/ewu_clocks.sdc
 
-# Shift mode: every scan flip-flop takes SI and every clock gate is held open,
-# so the chains shift on each clock edge.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is free, so that shift, capture and scan_en's own paths into every
+# SE pin and clock gate test enable are all timed at the shift period.
 
 source constraints/ewu_ports.sdc

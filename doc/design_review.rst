@@ -116,7 +116,8 @@ First review
      - medium
      - A flow SDC holding ``scan_en`` at 1 leaves the gated registers untimed
        in shift, with no hold repair on their scan links.
-     - The flow's SDC leaves ``scan_en`` free, and sign-off's modes hold it.
+     - The flow's SDC leaves ``scan_en`` free. Sign-off holds it at 0 in
+       ``func`` and leaves it free in ``shift``.
      - Shift-mode hold at FF in the full sign-off run. The tile passes (run
        07), and so does the unit (run 13, +10.6 ps), once its ECO puts delay
        buffers on the paths from input ports.

@@ -109,8 +109,10 @@ Ports                             Budget   Clock
 ``force_*``, ``sf_*``             377 ps   ``clk``, both directions
 AHB (``h*`` but ``hclk``)         1.25 ns  ``hclk``, both directions
 ``rst_n``                         236 ps   ``clk``
-``scan_en``, ``scan_in[8:0]``,    20%      ``clk`` (``hclk`` for chain 9), of
-``scan_out[8:0]``, chain 9                 the mode's period
+``scan_en``                       20%      ``clk`` and ``hclk``, each of the
+                                           mode's period
+``scan_in``, ``scan_out`` 0 to 8  20%      ``clk``, of the mode's period
+``scan_in``, ``scan_out`` 9       20%      ``hclk``, of the mode's period
 ================================= ======== ===================================
 
 Every input is loaded as if driven by ``BUFx2_ASAP7_75t_R`` and every output
@@ -364,8 +366,14 @@ Scan
 The unit has ten chains: chain k (0 to 7) runs through tile k's four chains,
 chain 8 holds the top's ``clk`` registers and chain 9 its ``hclk``
 registers. ``scan_en`` must be 0 in functional use. In shift both clocks
-run at 100 MHz. The scan flip-flops have only an inverted output, so the
-data of a chain inverts at each flip-flop. Chain lengths are 4,416 for chains 0 to 7, 3,813 for chain 8 and 102 for chain 9 (run 20).
+run at 100 MHz. ``LEVEL_shift.sdc`` leaves ``scan_en`` free and gives it
+20% of the period against each clock, so that its paths into each domain's
+SE pins and clock gate test enables are timed for setup and hold against
+that domain's clock. Against the other clock it is only bounded by one
+10 ns shift cycle, and ``LEVEL_func.sdc`` holds it at 0. The scan
+flip-flops have only an inverted output, so the data of a chain inverts at
+each flip-flop. Chain lengths are 4,416 for chains 0 to 7, 3,813 for chain 8
+and 102 for chain 9 (run 20).
 
 Views
 =====

@@ -43,8 +43,8 @@ Clock      Port       Period                Domain
                                             crossing
 ========== ========== ===================== ==================================
 
-The clocks are asynchronous. In mode ``shift`` (``scan_en`` = 1) both run at
-10 ns. Every flip-flop is clocked on the rising edge.
+The clocks are asynchronous. In mode ``shift`` both run at 10 ns, and
+``scan_en`` is free. Every flip-flop is clocked on the rising edge.
 
 Each domain has its own synchronous active-low reset: ``rst_n`` for ``clk`` and
 ``hresetn`` for ``hclk``. ``hresetn`` is used raw in its domain. ``rst_n``
@@ -773,8 +773,10 @@ registers and chain 9 its ``hclk`` registers. In the RTL the scan outputs are
 tied low.
 
 The flow's constraints leave ``scan_en`` free, so that shift paths through the
-clock gates are timed and repaired. Sign-off's modes hold it at 0 in ``func``
-and at 1 in ``shift``.
+clock gates are timed and repaired, and give its own paths two periods for
+setup. Sign-off holds it at 0 in ``func``. In ``shift`` it is free, with 20%
+of the period against each clock, so that its paths into the SE pins and
+clock gate test enables of both domains are timed against their own clock.
 
 Vt recovery
 ===========

@@ -31,7 +31,8 @@ gates get hold repair, but at 943 ps that also asks the 4,400-pin net to
 settle in one core cycle, which it never has to: it changes only between
 shift and capture. The flow's SDC (not sign-off's) now gives the paths from
 ``scan_en`` two core periods, with that reason written beside it. Sign-off
-still times ``scan_en`` at 0 in ``func`` and at 10 ns in ``shift``.
+held ``scan_en`` by case analysis in both of its modes (0 in ``func``, 1 in
+``shift``), so it timed no path from it.
 
 Trial 3's worst path was the sum banks' 64-bit add::
 
