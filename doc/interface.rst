@@ -43,10 +43,17 @@ Port                         Dir   Width  Meaning
 ``scan_out[9:0]``            out   10     scan chain outputs
 ============================ ===== ====== ====================================
 
+The clocks are asynchronous, and the unit works with the ``hclk`` period
+anywhere from half to six times the ``clk`` period, the range over which the
+quiet periods of the reset handshakes (15 ``clk`` and 7 ``hclk`` cycles)
+outlast a late acknowledge from the other side. The wait states given below
+hold at the rated periods (943 ps and 2.5 ns).
+
 The three record formats are given in the design specification, section
 Records. All three streams use the usual valid and ready rule: a record moves
 in a cycle in which both are high, and an offered record (``force_valid`` or
-``sf_valid`` high) stays unchanged until it moves.
+``sf_valid`` high) stays unchanged until it moves. The particle source may
+change or withdraw an offered record before it is taken.
 
 Registers
 =========
@@ -60,8 +67,11 @@ Offset  Name                Access Fields
 0x000   ``ID``              RO     [7:0] ``SLOTS``, [15:8] version (1),
                                    [31:16] 0x4557
 0x004   ``STATUS``          RO     [0] job active, [1] job queued,
-                                   [2] drain pending, [3] mode of the active
-                                   job (1 wave), [4] particle input open
+                                   [2] drain pending (the active job's results
+                                   are all computed and not all accepted),
+                                   [3] mode of the active job, or of the last
+                                   one when none is active (1 wave),
+                                   [4] particle input open
 0x008   ``COMMAND``         WO     [1:0] 1 start real-space job, 2 start wave
                                    pass; reads as zero
 0x010   ``HOME_COUNT``      RW     [6:0] H, 1 to HMAX
@@ -91,9 +101,11 @@ The slave supports 32-bit transfers (``hsize`` = 2) at word-aligned addresses.
 Bursts are treated as a sequence of single transfers, so every burst type
 works, and ``hprot`` is ignored. IDLE and BUSY transfers get a zero-wait OKAY
 and change nothing. Every NONSEQ or SEQ transfer with ``hsel`` and ``hready``
-high is carried to the ``clk`` domain and answered after wait states (seven
-with both domains idle). Only ``haddr[11:0]`` is decoded, since the
-interconnect selects the unit with ``hsel``.
+high is carried to the ``clk`` domain and answered after seven wait states at
+the rated clock periods, whatever the spacing of transfers (a transfer that
+meets a reset waits longer, see Resets). An ERROR ends when an OKAY would, its
+first cycle being the seventh wait state. Only ``haddr[11:0]`` is decoded,
+since the interconnect selects the unit with ``hsel``.
 
 A transfer gets the two-cycle ERROR response, and changes nothing, when:
 
@@ -149,11 +161,14 @@ In a real-space job with ceil(H/8) of at least 2 and M a multiple of 256,
 after the first two neighbour buffers, the port accepts 256 neighbour records
 every 256 x ceil(H/8) cycles (one buffer each time the feeder releases one)
 when the port is always offered records. The unit thus evaluates eight pairs
-a cycle. With H of 8 or less a buffer hand-over can cost a cycle. A wave pass
-of P records and N vectors takes ceil(P/8) x N cycles plus a fill of at most
-64 cycles from the acceptance of its last record to the first
-structure-factor record, when ``sf_ready`` is high and the previous job's
-results have all been accepted.
+a cycle. With H of 8 or less the port takes 512 neighbour records every 514
+cycles, since every second buffer hand-over costs two cycles. A real-space
+job's first force record is offered at most H + 512 x ceil(H/8) + 64 cycles
+after the later of the job becoming active and the port taking its last
+record. A wave pass of P records and N vectors takes ceil(P/8) x N cycles plus
+a fill of at most 64 cycles from the acceptance of its last record to the
+first structure-factor record, when ``sf_ready`` is high and the previous
+job's results have all been accepted.
 
 Back-pressure
 -------------
@@ -163,8 +178,9 @@ or ``sf_ready`` holds the drain and nothing else: the port may fill buffers
 for the queued job, and the queued job waits. Records never change, repeat or
 get lost while held. A record moves in every cycle in which its valid and
 ready are both high, so under continuous ready a port sends a record every
-cycle while its drain has one. No output follows ``force_ready`` or
-``sf_ready`` within the same cycle.
+cycle while its drain has one. Once a drain has offered its first record, its
+valid is never low for more than five cycles in a row until its last record.
+No output follows ``force_ready`` or ``sf_ready`` within the same cycle.
 
 Meeting on one resource
 =======================
@@ -249,8 +265,9 @@ that starts while the ``clk`` domain is in reset or before the AHB side has
 seen the end of that reset, waits (``hreadyout`` low). It is then carried out
 once and completes normally. The first transfer after ``rst_n`` rises thus
 completes normally, with 18 to 20 wait states when its address phase is at
-the first rising edge of ``hclk`` after ``rst_n`` rises (see ``hresetn``
-alone for the count at any start).
+the first rising edge of ``hclk`` after ``rst_n`` rises (edge 0, see
+``hresetn`` alone for the count at any start). A transfer that waits through
+the reset completes no later than one whose address phase is at edge 0.
 
 Both edges of that window are set by synchronizers, so within about two
 ``clk`` cycles of either edge the outcome can be either neighbour's. A
@@ -287,7 +304,8 @@ Resets before the transfer                     W
 ============================================== ==============
 one pulse of ``hresetn``                       19 or 20
 one pulse of ``rst_n``                         18 to 20
-two pulses of ``hresetn``, or one of each      19 to 23
+two pulses of ``hresetn``                      19 to 23
+one pulse of each                              18 to 23
 two pulses of ``rst_n``                        18 to 23
 ============================================== ==============
 

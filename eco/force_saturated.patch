@@ -13,10 +13,10 @@ index ed8e512..c377264 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 34aba32..0b0be3b 100644
+index 050659a..2f0d71e 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -57,11 +57,12 @@ and ignore writes.
+@@ -64,14 +64,15 @@ and ignore writes.
  ======= =================== ====== ============================================
  Offset  Name                Access Fields
  ======= =================== ====== ============================================
@@ -24,14 +24,17 @@ index 34aba32..0b0be3b 100644
 +0x000   ``ID``              RO     [7:0] ``SLOTS``, [15:8] version (2),
                                     [31:16] 0x4557
  0x004   ``STATUS``          RO     [0] job active, [1] job queued,
-                                    [2] drain pending, [3] mode of the active
--                                   job (1 wave), [4] particle input open
-+                                   job (1 wave), [4] particle input open,
+                                    [2] drain pending (the active job's results
+                                    are all computed and not all accepted),
+                                    [3] mode of the active job, or of the last
+                                    one when none is active (1 wave),
+-                                   [4] particle input open
++                                   [4] particle input open,
 +                                   [5] force saturated
  0x008   ``COMMAND``         WO     [1:0] 1 start real-space job, 2 start wave
                                     pass; reads as zero
  0x010   ``HOME_COUNT``      RW     [6:0] H, 1 to HMAX
-@@ -142,6 +143,16 @@ pair within the cutoff, accumulated in neighbour order with saturation to 32
+@@ -154,6 +155,16 @@ pair within the cutoff, accumulated in neighbour order with saturation to 32
  bits, and the tag of home record i. A pass's structure-factor records come in
  vector order, with each vector's sums over the pass's P records.
  
@@ -48,7 +51,7 @@ index 34aba32..0b0be3b 100644
  Throughput
  ----------
  
-@@ -188,6 +199,14 @@ Particles offered with no job open               not accepted
+@@ -204,6 +215,14 @@ Particles offered with no job open               not accepted
                                                   (``particle_ready`` low)
  Wave pass queued behind a real-space job, or the no difference: each job
  other way round                                  waits for the previous drain
@@ -63,7 +66,7 @@ index 34aba32..0b0be3b 100644
  ================================================ ==============================
  
  Resets
-@@ -228,6 +247,11 @@ cycle 12, a force record offered in cycle 12 with ``force_ready`` high is
+@@ -244,6 +263,11 @@ cycle 12, a force record offered in cycle 12 with ``force_ready`` high is
  delivered, and from cycle 13 the unit is idle with no job and both valids
  low.
  
@@ -75,7 +78,7 @@ index 34aba32..0b0be3b 100644
  At power-up the registers hold unknown values until the reset reaches them.
  With ``rst_n`` low from the first rising edge of ``clk``, ``particle_ready``
  is unknown until the second edge and ``force_valid`` and ``sf_valid`` until
-@@ -270,7 +294,10 @@ abandoned by the master, and the ``clk`` domain commits it at most once (a
+@@ -287,7 +311,10 @@ abandoned by the master, and the ``clk`` domain commits it at most once (a
  write may or may not have taken effect, a read has no effect). The first
  transfer after ``hresetn`` rises waits until the ``clk`` domain has seen that
  reset, and then completes normally with its own data, never with data of the
