@@ -347,7 +347,20 @@ checks: $(KIT)/copied build/ewu_tile_vt/kit/copied
 	$(foreach level,ewu ewu_vt,ROUTE_DB=$(TOP)/route.odb FINAL_DB=build/$(level)/final.odb LABEL=$(level) \
 	  $(OPENROAD) checks/clock_frozen.tcl || status=1; ) \
 	$(TIMING_VIEWS) $(STA) checks/view_timing.tcl || status=1; \
+	$(call scan_enable,ewu_tile,closed,$(TILE),) \
+	$(call scan_enable,ewu_tile,recovered,build/ewu_tile_vt,) \
+	$(call scan_enable,ewu,closed,$(TOP),$(TILE)) \
+	$(call scan_enable,ewu,recovered,build/ewu_vt,build/ewu_tile_vt) \
 	exit $$status
+
+# scan_en's paths in shift at each corner (level, label, folder, tile views)
+define scan_enable
+for corner in SS FF TT; do \
+	  LEVEL=$(1) LABEL=$(1)_$(2) CORNER=$$corner DATABASE=$(3)/final.odb SPEF=$(3)/final.spef TILE_VIEWS=$(4) \
+	    $(OPENROAD) checks/scan_enable.tcl > $(CHECKS)/scan_enable_$(1)_$(2)_$$corner.log || status=1; \
+	  grep -h "^scan_en\|^CHECK" $(CHECKS)/scan_enable_$(1)_$(2)_$$corner.log; \
+	done;
+endef
 
 # Each check on a broken copy, which must fail
 checks-selftest: $(KIT)/copied build/ewu_tile_vt/kit/copied
@@ -382,6 +395,12 @@ checks-selftest: $(KIT)/copied build/ewu_tile_vt/kit/copied
 	grep -h "^fault\|^CHECK" $(CHECKS)/clock_frozen_selftest.log; \
 	echo "SELFTEST clock_frozen $$result"; [ $$result = PASS ] || status=1; \
 	VIEW_SELFTEST=1 $(TIMING_VIEWS) $(STA) checks/view_timing.tcl || status=1; \
+	if SCAN_EN_SELFTEST=1 LEVEL=ewu_tile LABEL=selftest CORNER=SS DATABASE=$(TILE)/final.odb SPEF=$(TILE)/final.spef \
+	  $(OPENROAD) checks/scan_enable.tcl > $(CHECKS)/scan_enable_selftest.log; then result=FAIL; \
+	elif grep -q "^CHECK scan_enable_selftest_ss FAIL$$" $(CHECKS)/scan_enable_selftest.log; then result=PASS; \
+	else result=FAIL; fi; \
+	grep -h "^fault\|^scan_en\|^CHECK" $(CHECKS)/scan_enable_selftest.log; \
+	echo "SELFTEST scan_enable $$result"; [ $$result = PASS ] || status=1; \
 	exit $$status
 include flow/eco/vt.mk
 include flow/eco/change.mk

@@ -776,7 +776,10 @@ The flow's constraints leave ``scan_en`` free, so that shift paths through the
 clock gates are timed and repaired, and give its own paths two periods for
 setup. Sign-off holds it at 0 in ``func``. In ``shift`` it is free, with 20%
 of the period against each clock, so that its paths into the SE pins and
-clock gate test enables of both domains are timed against their own clock.
+clock gate test enables of both domains are timed against their own clock. The
+project check ``checks/scan_enable.tcl`` (``make checks``) reads the worst
+of these paths at SS, FF and TT, the tiles' ``scan_en`` pins included, and
+fails where a pin is not timed against its own clock or has negative slack.
 
 Vt recovery
 ===========

@@ -163,6 +163,7 @@ checks-eco: $(KIT)/copied $(VT_KIT)/copied
 	$(ECO_VIEWS_TIMING) $(STA) checks/clock_tree.tcl || status=1; \
 	ROUTE_DB=$(TOP)/route.odb FINAL_DB=$(ECO)/final.odb LABEL=ewu_eco $(OPENROAD) checks/clock_frozen.tcl || status=1; \
 	$(ECO_VIEWS_TIMING) $(STA) checks/view_timing.tcl || status=1; \
+	$(call scan_enable,ewu,eco,$(ECO),$(VT_TILE)) \
 	BEFORE_DB=$(ECO_FROM)/final.odb AFTER_DB=$(ECO)/final.odb NETS=$(ECO)/rerouted_nets.txt LABEL=ewu_eco \
 	  $(OPENROAD) checks/held_routes.tcl > $(CHECKS)/held_routes_ewu_eco.log || status=1; \
 	grep -h "^CHECK" $(CHECKS)/held_routes_ewu_eco.log; \
