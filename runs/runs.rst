@@ -115,4 +115,10 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 33  unit     metal ECO   -467.4               +8.1       0          0                  r33_eco_trial
 34  unit     metal ECO   +8.9       0         +4.1       0          0                  r34_eco_on_run_32
 35  unit     metal ECO   not routed                                7 (router)         r35_eco_fix
+36  tile     sign-off    +14.7      0         +10.1      0          0     4,831        r36_scan_en_timing
+36  tile     Vt ECO      +10.1      0         +10.1      0          0     4,831        r36_scan_en_timing
+36  unit     clock tree  -12.9      -14       +3.7                                     r36_scan_en_timing
+36  unit     global rt.  -6.2       -6        +19.1      0                             r36_scan_en_timing
+36  unit     final       -20.9      -27       +15.5      0          0                  r36_scan_en_timing
+36  unit     sign-off    -20.9      -27       +7.3       0          0                  r36_scan_en_timing
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

@@ -21,17 +21,14 @@ top's own cells in blue. `make pictures` draws it, the routed tile
 
 ## Status
 
-**Main is not signed off at its head.** It carries release 1.2's base
-(issue 21): spare cells at both levels, a buffer beside each of the unit's
-clock gates, and version 2 of the unit as a metal-only change built by the
-ECO stage (`make eco-change`). Run 32 built the base from a clean checkout
-of `5c328ff` and every sign-off item of the tile passed but `rebuilt`,
-whose committed views were then release 1.1's; the views in `views/` are
-now run 32's. The ECO stage on run 32's recovered unit (runs 34 and 35)
-does not sign off yet, so release 1.2 is not named. **Release 1.1
-(`b722985`) stays the signed-off release**; section Toward release 1.2
-below gives what is built and what is open, and `signoff/pending` lists
-the items that fail at the head.
+**Main is not signed off at its head.** Run 36 (`runs/r36_scan_en_timing.rst`)
+built commit `70482dc` from a clean checkout. Its tile closes as run 32's
+did, but its closed unit misses setup at SS by 20.9 ps, so `ewu` and
+`ewu_vt` fail sign-off (section Scan enable timing below). **Release 1.1
+(`b722985`) stays the signed-off release.** Release 1.2 (spare cells and
+version 2 as a metal-only ECO) is deferred. Its base is built, but the
+ECO'd unit does not sign off (section Toward release 1.2). `signoff/pending`
+lists every item that fails at the head, with its figure.
 
 **Release 1.1 is commit `b722985`.** Run 28 (`runs/r28_release_1_1.rst`)
 built it from a clean checkout with `make -j2 THREADS=4 RECORD=--record
@@ -70,6 +67,69 @@ databases have the same checksums).
 another machine and got the tile's sign-off figures of run 14 and the
 unit's of the other host's clean build to the last digit. Run 20 was its
 release build (`runs/r20_clean_signoff.rst`).
+
+### Scan enable timing
+
+Up to commit `23d0eab`, sign-off held `scan_en` by case analysis in both
+modes, so no sign-off run at either level timed a path from it. The flow's
+SDC also cut it from every `hclk` register with a false path. Now the
+`shift` mode of both levels leaves `scan_en` free at 10 ns. The unit gives
+it 20% of each clock's period against that clock, so the SE pins and clock
+gate test enables of each domain are timed against their own clock for
+setup and hold. The two pairings across the clocks keep a crossing bound of
+one 10 ns shift cycle. The flow's SDC times the `hclk` paths as it times
+the `clk` ones. `checks/scan_enable.tcl` (`make checks`) reads the worst
+of these paths at SS, FF and TT, and fails where a pin is untimed. Its
+self-test holds `scan_en` at 1 as the old mode did, and then fails, with 0
+pins timed.
+
+Run 36, from a clean clone of `387aad7` (then `70482dc`, which changed
+only the pending list) at a 33-character path, with `make -j3 THREADS=4
+RECORD=--record signoff`. Figures are worst slack in `shift`, from
+`checks/scan_enable.tcl` on the closed levels.
+
+| Pins driven by `scan_en` | Setup SS | Hold SS | Hold FF | Hold TT |
+|---|---|---|---|---|
+| Tile, 4,416 flip-flops | +5,527.6 ps | +132.0 ps | +70.0 ps | +93.9 ps |
+| Tile, 9 clock gates | +5,501.7 ps | +307.7 ps | +173.1 ps | +222.1 ps |
+| Unit, `clk` flip-flops (chain 8) | +6,868.5 ps | +134.4 ps | +66.1 ps | +93.3 ps |
+| Unit, `hclk` flip-flops (chain 9) | +6,869.9 ps | +297.7 ps | +163.3 ps | +209.2 ps |
+| Unit, `clk` clock gates | +6,900.2 ps | +351.3 ps | +176.7 ps | +241.8 ps |
+| Unit, `hclk` clock gates | +6,971.9 ps | +726.1 ps | +402.1 ps | +524.7 ps |
+| Unit, the tiles' `scan_en` pins | +7,092.7 ps | +289.9 ps | +146.3 ps | +202.5 ps |
+
+Before the change, the same layouts with `scan_en` held at 1 time none of
+these pins at any corner. The recovered levels read the same or more
+slack. The run record gives the corners in full.
+
+- **Tile.** The stages have run 32's inputs and gave its figures: setup
+  +14.7 ps at SS (+10.1 ps recovered), hold +10.1 ps at FF and a 27.0 ps
+  clock-pin edge. Its recovered Liberty views equal run 32's byte for
+  byte. `SIGNOFF OPEN ewu_tile` (27 passed) and `SIGNOFF OPEN
+  ewu_tile_vt` (28 passed), with `rebuilt` open alone, because the views
+  then committed held `scan_en` at 1 in their shift SDC.
+- **Unit.** Placement differs from run 32's once the flow times the
+  `hclk` paths. The final unit misses setup at SS by 20.9 ps on
+  `read_buffer_reg` into `u_pbuf_0.u_macro/addr_in[3]` and by 5.8 ps
+  into the enable of `u_control.u_regs.u_configuration_gate.u_icg` (run
+  32: +23.0 ps). Its data edge is 0.3043 ns at `east_data[41]_reg/D`
+  against the flow's 0.29 ns. No `scan_en` path is among the misses. The
+  first miss comes from the hold stage. It put a delay buffer back beside
+  the memory pin, 100 um from its driver, and timed it without wires at
+  +93.6 ps of setup. Routed, the buffer and its input wire took 122.9 ps.
+  Sign-off of `ewu` fails `slack` (setup/func/SS -20.9 ps), `electrical`
+  (two data edges over 0.29 ns) and `exceptions`. The last counts no path
+  under the two crossing bounds of `scan_en`, while an OpenROAD session on
+  the same database, libraries and SDC finds 105 and 3,850 such paths at SS.
+  `signoff/pending` lists that item as the tool's, and
+  `checks/scan_enable.tcl` times those paths in its place. The Vt recovery
+  swapped 5,113 cells and kept the same miss.
+- **Views.** `views/` now holds run 36's recovered levels. The tile's
+  differ from run 32's only in the shift SDC. The unit's are views of a
+  unit that is not closed. No second build has compared them.
+- **Not run in run 36.** The ECO'd unit's stage and sign-off, the
+  project's other checks, `make handoff` and the floorplan checks were
+  still running or queued at the stop.
 
 ### Toward release 1.2
 
@@ -360,20 +420,27 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 ## Open items
 
 Nothing is pending at sign-off for release 1.1. At the head,
-`signoff/pending` lists what fails while release 1.2 is built (the head's
-sign-off and the ECO'd unit). These stay open, each with its figure:
+`signoff/pending` lists what fails. These stay open, each with its figure:
 
+- **The unit's setup and data edge (run 36).** The closed and recovered
+  unit miss setup at SS by 20.9 ps (`read_buffer_reg` into
+  `u_pbuf_0.u_macro/addr_in[3]`) and 5.8 ps (into the enable of
+  `u_control.u_regs.u_configuration_gate.u_icg`), and two data edges
+  exceed the flow's 0.29 ns (0.3043 ns at `east_data[41]_reg/D`, 0.2913
+  ns at `hrdata[3]_reg/D`). The first miss is the hold stage's: it places
+  each delay buffer at its load pin and times it without wires (see the
+  ECO's hold repair below), and here the pin stood 100 um from its driver.
+  The fix belongs in that stage, with the unit rebuilt from it on.
 - **The ECO'd unit's sign-off.** On run 32's recovered unit (run 34) the
   held routing left 101 corner-spacing violations (46 on M2, 55 on M3)
   between new and held wires, which sign-off's routing check finds and the
   router in the held session does not; setup at SS read +8.9 ps and hold at
   FF +4.1 ps against +10 and +5 ps. Run 35 tried fixes for the two timing
   figures. The ECO'd unit's views are not committed, and the project's
-  checks have run on run 33's trial only.
-- **Release 1.2's base, rebuilt.** The views in `views/` are run 32's, at a
-  41-character path. No second build has compared them, at that length or
-  another, and the unit's and the recovered unit's sign-off runs and the
-  project's checks of run 32 had not ended when they were committed.
+  checks have run on run 33's trial only. Run 36 did not reach its
+  sign-off.
+- **Views rebuilt.** The views in `views/` are run 36's, at a
+  33-character path. No second build has compared them.
 
 - **Tile alone against flat.** The tile's worst paths read the same flat
   and alone within 0.02 ps (run 24), but for hold between branches that
@@ -391,7 +458,8 @@ sign-off and the ECO'd unit). These stay open, each with its figure:
   session (the specification, section Clock distribution). Sign-off's
   worst input hold is +14.6 ps at FF (`hwdata[0]`).
 - **The ECO's hold repair** times the nets of its new buffers without
-  wires, so it spends setup that routing takes back; the hold stage takes
+  wires, so it spends setup that routing takes back (run 36: -20.9 ps at
+  SS, above); the hold stage takes
   out such buffers where hold keeps its margin (three in run 28), but the
   cause stays in the ECO.
 - **Clock nets after the ECO.** The ECO routes every wire again, the clock
