@@ -130,7 +130,12 @@ tile's worst shift setup at SS is +5.50 ns into
 Sign-off of the unit
 ====================
 
-``signoff run signoff/ewu.toml`` and ``signoff/ewu_vt.toml`` fail on:
+``SIGNOFF FAIL ewu`` (24 passed; failed: ``slack``, ``electrical``,
+``exceptions``, ``goals``; open: ``rebuilt``, ``levels``), with ``lock``,
+``equiv``, ``lvs``, ``drc`` (3,808 s), ``ir`` (1.30%), ``clocks`` and
+``crossings`` passing. Hold is +7.3 ps at FF and +25.5 ps at SS, the
+utilization 76.4%, the workload's power 183.76 mW. Both unit
+configurations fail on:
 
 - ``slack``: ``setup/func/SS: -0.020861 ns, read_buffer_reg/QN to
   u_pbuf_0.u_macro/addr_in[3]; 2 of 10114 endpoints miss``;
@@ -146,12 +151,22 @@ Sign-off of the unit
   [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]`` and
   3,850 for the reverse pairing, both when each ``set_max_delay`` is read
   and after the SDC, and ``checks/scan_enable.tcl`` times them under the
-  bound (over 6.3 ns of slack at SS). The cause is not found, so the two
-  items stand in ``signoff/pending`` as the tool's, with the project's
-  check in their place, until a form that sign-off reads is found.
+  bound (over 6.3 ns of slack at SS). The same bounds written with
+  ``-through [get_nets scan_en]`` crashed OpenROAD in sign-off's ``func``
+  session at SS (``exited with -11`` in ``Search::findArrivals1``, a run
+  of ``--only exceptions`` on run 36's database). The cause is not
+  found, so the two items stand in ``signoff/pending`` as the tool's, with
+  the project's check in their place, until a form that sign-off reads is
+  found.
 
-``constrained`` passes (19 of 19), so every crossing keeps its bound, and
-``clocks``, ``sdc``, ``crossings``, ``lvs`` and the rest pass.
+- ``goals``: ``setup_slack_ns: -0.020861 (at least 0.01)``.
+
+``constrained`` passes (19 of 19), so every crossing keeps its bound.
+The ``port_skew_ns`` figure reads 72.3 ps, against run 32's 26.9: it now
+takes the shift mode, in which ``scan_en`` reaches every register
+(``port_skew/shift/SS/clk``, at most 500 ps). In ``func`` the ``clk`` port
+registers stand within 27.0 ps at SS, 23.8 at TT and 23.0 at FF (at most
+47.15), and the ``hclk`` ones within 21.6 ps at SS.
 
 Left out
 ========

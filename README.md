@@ -117,13 +117,18 @@ slack. The run record gives the corners in full.
   first miss comes from the hold stage. It put a delay buffer back beside
   the memory pin, 100 um from its driver, and timed it without wires at
   +93.6 ps of setup. Routed, the buffer and its input wire took 122.9 ps.
-  Sign-off of `ewu` fails `slack` (setup/func/SS -20.9 ps), `electrical`
-  (two data edges over 0.29 ns) and `exceptions`. The last counts no path
+  `SIGNOFF FAIL ewu` (24 passed) fails `slack` (setup/func/SS -20.9 ps),
+  `goals` (setup), `electrical` (two data edges over 0.29 ns) and
+  `exceptions`, with hold +7.3 ps at FF, `lvs`, `drc` and `ir` (1.30%)
+  passing. The last counts no path
   under the two crossing bounds of `scan_en`, while an OpenROAD session on
   the same database, libraries and SDC finds 105 and 3,850 such paths at SS.
   `signoff/pending` lists that item as the tool's, and
   `checks/scan_enable.tcl` times those paths in its place. The Vt recovery
-  swapped 5,113 cells and kept the same miss.
+  swapped 5,113 cells and kept the same miss. Sign-off's `port_skew_ns`
+  figure now reads 72.3 ps, because it takes the shift mode, where
+  `scan_en` reaches every register (limit 500 ps there). In `func` the
+  `clk` port registers stand within 27.0 ps at SS (limit 47.15 ps).
 - **Views.** `views/` now holds run 36's recovered levels. The tile's
   differ from run 32's only in the shift SDC. The unit's are views of a
   unit that is not closed. No second build has compared them.
