@@ -2,62 +2,62 @@ name,figure,value
 ewu,bench_cycles,24645
 ewu,bench_pairs_per_cycle,8
 ewu,bench_wave_pass_cycles,16422
-ewu,cell_area_um2,3558.93
+ewu,cell_area_um2,3606.44
 ewu,core_area_um2,94949.8
 ewu,die_area_um2,97797
-ewu,excepted_endpoints,268
-ewu,exceptions,6
-ewu,hold_slack_ns,0.011991
-ewu,max_delays_ns,0.943
+ewu,excepted_endpoints,8178
+ewu,exceptions,7
+ewu,hold_slack_ns,0.007292
+ewu,max_delays_ns,10.943
 ewu,period_ns,0.943
-ewu,power_mw,183.271
-ewu,setup_slack_ns,0.03874
+ewu,power_mw,183.758
+ewu,setup_slack_ns,-0.020861
 ewu,synth_cells,16143
-ewu,timed_endpoints,20790
-ewu,wire_length_um,421103
+ewu,timed_endpoints,24745
+ewu,wire_length_um,418381
 ewu_tile,bench_cycles,24645
 ewu_tile,bench_pairs_per_cycle,8
 ewu_tile,bench_wave_pass_cycles,16422
-ewu_tile,cell_area_um2,4767.65
+ewu_tile,cell_area_um2,4831.04
 ewu_tile,core_area_um2,7586.75
 ewu_tile,die_area_um2,7967.69
 ewu_tile,excepted_endpoints,0
-ewu_tile,exceptions,2
-ewu_tile,hold_slack_ns,0.011066
+ewu_tile,exceptions,1
+ewu_tile,hold_slack_ns,0.010067
 ewu_tile,period_ns,0.943
-ewu_tile,power_mw,13.0671
-ewu_tile,setup_slack_ns,0.019093
+ewu_tile,power_mw,13.1183
+ewu_tile,setup_slack_ns,0.014673
 ewu_tile,synth_cells,32895
-ewu_tile,timed_endpoints,18016
-ewu_tile,wire_length_um,131554
+ewu_tile,timed_endpoints,22441
+ewu_tile,wire_length_um,131902
 ewu_tile_vt,bench_cycles,24645
 ewu_tile_vt,bench_pairs_per_cycle,8
 ewu_tile_vt,bench_wave_pass_cycles,16422
-ewu_tile_vt,cell_area_um2,4767.65
+ewu_tile_vt,cell_area_um2,4831.04
 ewu_tile_vt,core_area_um2,7586.75
 ewu_tile_vt,die_area_um2,7967.69
 ewu_tile_vt,excepted_endpoints,0
-ewu_tile_vt,exceptions,2
-ewu_tile_vt,hold_slack_ns,0.011066
+ewu_tile_vt,exceptions,1
+ewu_tile_vt,hold_slack_ns,0.010067
 ewu_tile_vt,period_ns,0.943
-ewu_tile_vt,power_mw,12.8078
-ewu_tile_vt,setup_slack_ns,0.010001
+ewu_tile_vt,power_mw,12.8592
+ewu_tile_vt,setup_slack_ns,0.010087
 ewu_tile_vt,synth_cells,32895
-ewu_tile_vt,timed_endpoints,18016
-ewu_tile_vt,wire_length_um,131554
+ewu_tile_vt,timed_endpoints,22441
+ewu_tile_vt,wire_length_um,131902
 ewu_vt,bench_cycles,24645
 ewu_vt,bench_pairs_per_cycle,8
 ewu_vt,bench_wave_pass_cycles,16422
-ewu_vt,cell_area_um2,3558.93
+ewu_vt,cell_area_um2,3606.44
 ewu_vt,core_area_um2,94949.8
 ewu_vt,die_area_um2,97797
-ewu_vt,excepted_endpoints,268
-ewu_vt,exceptions,6
-ewu_vt,hold_slack_ns,0.014641
-ewu_vt,max_delays_ns,0.943
+ewu_vt,excepted_endpoints,8178
+ewu_vt,exceptions,7
+ewu_vt,hold_slack_ns,0.011183
+ewu_vt,max_delays_ns,10.943
 ewu_vt,period_ns,0.943
-ewu_vt,power_mw,181.079
-ewu_vt,setup_slack_ns,0.010041
+ewu_vt,power_mw,181.567
+ewu_vt,setup_slack_ns,-0.020857
 ewu_vt,synth_cells,16143
-ewu_vt,timed_endpoints,20790
-ewu_vt,wire_length_um,421103
+ewu_vt,timed_endpoints,24745
+ewu_vt,wire_length_um,418381
