@@ -168,18 +168,42 @@ takes the shift mode, in which ``scan_en`` reaches every register
 registers stand within 27.0 ps at SS, 23.8 at TT and 23.0 at FF (at most
 47.15), and the ``hclk`` ones within 21.6 ps at SS.
 
+Project checks
+==============
+
+``make checks check-tile check-top`` ran after the sign-off runs; the
+session stopped while the view check and the floorplan checks ran:
+
+- ``latency``, ``slot_count_8`` and ``_12``, ``four_state_rtl`` and
+  ``_netlist``, ``cycles``, ``reset_copies``: PASS;
+- ``vt_mix``: tile SLVT 1.1%, RVT 92.2%, 9.29 uW; unit SLVT 0.7%, RVT
+  95.0%, 6.94 uW, both PASS;
+- ``scan_shift``: PASS at both levels (4 and 10 chains, every scan
+  flip-flop on its chain, the spare flip-flops left out);
+- ``clock_frozen`` of ``ewu`` and ``ewu_vt``: PASS (642 clock nets);
+- ``flat_timing`` closed and recovered: FAIL, setup -21 ps at SS in
+  ``func``, the unit's miss; hold +7 ps at FF;
+- ``clock_tree``: FAIL, the port registers' mean after ``clk`` 621.8 ps
+  at SS, 467.2 at TT and 375.6 at FF against the targets of 600, 460 and
+  375 ps (run 28: 579.1, 436.6, 352.4). The port registers stand within
+  24.0 ps of their mean at SS, every clock gate's edge is at most 30.5 ps
+  at SS and 21.7 at TT, and the latest register is 672.1 ps at SS (target
+  680).
+
 Left out
 ========
 
-The ECO stage on the recovered unit, its sign-off, the project's other
-checks (``make checks``), ``make handoff`` and the floorplan checks had
-not run when the session stopped. The views in ``views/`` were copied by
-hand from the recovered levels' build folders.
+The ECO stage on the recovered unit was stopped in its held routing, so
+the ECO'd unit was not signed off. ``make handoff`` did not run, and the
+views in ``views/`` were copied by hand from the recovered levels' build
+folders. The view check and the floorplan checks had not ended at the
+stop.
 
 Next
 ====
 
 Place the hold stage's delay buffers where their input wire is short, or
-time them on estimated wires, and rebuild the unit from its hold stage;
-mend the two data edges in the same stage; then sign off both unit
+time them on estimated wires, and rebuild the unit from its hold stage.
+Mend the two data edges there too. Bring the port registers' clock mean
+back under its targets in the clock stage. Then sign off both unit
 configurations and run the checks and the hand-off.

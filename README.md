@@ -132,9 +132,17 @@ slack. The run record gives the corners in full.
 - **Views.** `views/` now holds run 36's recovered levels. The tile's
   differ from run 32's only in the shift SDC. The unit's are views of a
   unit that is not closed. No second build has compared them.
-- **Not run in run 36.** The ECO'd unit's stage and sign-off, the
-  project's other checks, `make handoff` and the floorplan checks were
-  still running or queued at the stop.
+- **Project checks on run 36.** These pass: latency, slot counts,
+  four-state (RTL and netlists), cycles, reset copies, Vt mix (tile SLVT
+  1.1%, unit 0.7%), scan shift at both levels and frozen clock nets. The
+  flat timing check fails with the unit's setup miss (-21 ps at SS). The
+  clock tree check fails because the port registers' mean after `clk` is
+  621.8 / 467.2 / 375.6 ps at SS / TT / FF, against targets of 600 / 460 /
+  375 ps (release 1.1: 579.1 / 436.6 / 352.4). Every clock gate's edge is
+  at most 21.7 ps at TT.
+- **Not run in run 36.** The ECO'd unit's stage was stopped in its held
+  routing and not signed off. `make handoff`, the view check and the
+  floorplan checks had not ended at the stop.
 
 ### Toward release 1.2
 
@@ -435,7 +443,9 @@ Nothing is pending at sign-off for release 1.1. At the head,
   ns at `hrdata[3]_reg/D`). The first miss is the hold stage's: it places
   each delay buffer at its load pin and times it without wires (see the
   ECO's hold repair below), and here the pin stood 100 um from its driver.
-  The fix belongs in that stage, with the unit rebuilt from it on.
+  The fix belongs in that stage, with the unit rebuilt from it on. The
+  same unit's port registers' clock mean is over its targets by up to 21.8
+  ps (`checks/clock_tree.tcl`, run 36).
 - **The ECO'd unit's sign-off.** On run 32's recovered unit (run 34) the
   held routing left 101 corner-spacing violations (46 on M2, 55 on M3)
   between new and held wires, which sign-off's routing check finds and the
@@ -478,7 +488,8 @@ Nothing is pending at sign-off for release 1.1. At the head,
   54 ps at TT. On release 1.1's routed unit (run 29) the check fails with
   13 of 32 gates over 54 ps (277.1 ps at worst); on run 33's trial unit,
   routed with the head's structure, the worst gate edge was 37.5 ps at TT.
-  The check has not yet run on run 32's unit.
+  On run 36's routed unit every gate's `CLK` edge is at most 21.7 ps at
+  TT.
 - **Force output stage placement (review finding N8).** The 112
   `force_data` registers are placed by timing, not by their pins: in run
   29's routed unit (release 1.1's flow) they stand at x = 390 to 407 um,
