@@ -171,8 +171,9 @@ registers stand within 27.0 ps at SS, 23.8 at TT and 23.0 at FF (at most
 Project checks
 ==============
 
-``make checks check-tile check-top`` ran after the sign-off runs; the
-session stopped while the view check and the floorplan checks ran:
+``make checks check-tile check-top`` ran after the sign-off runs. The
+floorplan checks (``check_flow`` and ``check_placed``) passed at both
+levels, and the session stopped while the view check ran:
 
 - ``latency``, ``slot_count_8`` and ``_12``, ``four_state_rtl`` and
   ``_netlist``, ``cycles``, ``reset_copies``: PASS;
@@ -196,8 +197,7 @@ Left out
 The ECO stage on the recovered unit was stopped in its held routing, so
 the ECO'd unit was not signed off. ``make handoff`` did not run, and the
 views in ``views/`` were copied by hand from the recovered levels' build
-folders. The view check and the floorplan checks had not ended at the
-stop.
+folders. The view check had not ended at the stop.
 
 Next
 ====

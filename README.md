@@ -134,15 +134,16 @@ slack. The run record gives the corners in full.
   unit that is not closed. No second build has compared them.
 - **Project checks on run 36.** These pass: latency, slot counts,
   four-state (RTL and netlists), cycles, reset copies, Vt mix (tile SLVT
-  1.1%, unit 0.7%), scan shift at both levels and frozen clock nets. The
+  1.1%, unit 0.7%), scan shift at both levels, frozen clock nets and the
+  floorplan checks of both levels. The
   flat timing check fails with the unit's setup miss (-21 ps at SS). The
   clock tree check fails because the port registers' mean after `clk` is
   621.8 / 467.2 / 375.6 ps at SS / TT / FF, against targets of 600 / 460 /
   375 ps (release 1.1: 579.1 / 436.6 / 352.4). Every clock gate's edge is
   at most 21.7 ps at TT.
 - **Not run in run 36.** The ECO'd unit's stage was stopped in its held
-  routing and not signed off. `make handoff`, the view check and the
-  floorplan checks had not ended at the stop.
+  routing and not signed off. `make handoff` did not run, and the view
+  check had not ended at the stop.
 
 ### Toward release 1.2
 
