@@ -70,7 +70,7 @@ release build (`runs/r20_clean_signoff.rst`).
 
 ### Scan enable timing
 
-Up to commit `23d0eab`, sign-off held `scan_en` by case analysis in both
+Before commit `23d0eab`, sign-off held `scan_en` by case analysis in both
 modes, so no sign-off run at either level timed a path from it. The flow's
 SDC also cut it from every `hclk` register with a false path. Now the
 `shift` mode of both levels leaves `scan_en` free at 10 ns. The unit gives
@@ -120,8 +120,8 @@ slack. The run record gives the corners in full.
   `SIGNOFF FAIL ewu` (24 passed) fails `slack` (setup/func/SS -20.9 ps),
   `goals` (setup), `electrical` (two data edges over 0.29 ns) and
   `exceptions`, with hold +7.3 ps at FF, `lvs`, `drc` and `ir` (1.30%)
-  passing. The last counts no path
-  under the two crossing bounds of `scan_en`, while an OpenROAD session on
+  passing. `exceptions` counts no path under the two crossing bounds of
+  `scan_en`, while an OpenROAD session on
   the same database, libraries and SDC finds 105 and 3,850 such paths at SS.
   `signoff/pending` lists that item as the tool's, and
   `checks/scan_enable.tcl` times those paths in its place. The Vt recovery
