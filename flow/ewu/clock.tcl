@@ -315,7 +315,14 @@ foreach side {west east} sign {-1 1} {
 proc run_slice {x rounding} {
     global root_x run_step runs
     set slice [expr {($x - $root_x) / $run_step}]
-    set slice [expr {$rounding eq "near" ? round($slice) : int($slice)}]
+    if {$rounding eq "near"} {
+        set slice [expr {round($slice)}]
+    } elseif {$rounding eq "gate"} {
+        # Toward the root unless over three quarters of a step from it
+        set slice [expr {($slice < 0 ? -1 : 1) * int(abs($slice) + 0.25)}]
+    } else {
+        set slice [expr {int($slice)}]
+    }
     set keys [dict keys $runs]
     return [expr {max([tcl::mathfunc::min {*}$keys], min([tcl::mathfunc::max {*}$keys], $slice))}]
 }
@@ -389,17 +396,34 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
 # u_sums.g_capture[3].u_held.u_gate.u_icg/CLK had a 0.2832 ns edge at SS.
 # Placed before the tree builder, the buffers were left up to 100 um from
 # the gates that it moved.
+# The buffer is fed from a tap chosen by where the tree builder left the
+# gate, not from the tap that the gate hung on for it, which was picked
+# from the gate's placed position: the one toward the root, unless the gate
+# stands over three quarters of a step beyond it. A tap toward the root is
+# 60 to 100 ps earlier than the next, which a wire of 75 um does not spend. In run 36 the builder
+# moved the five u_sums gates and the three u_sf_drain gates to x = 408 to
+# 423 um, still on tap_east_1 at 313 um: their buffers' inputs came 110 ps
+# after that tap over its wire, with 330 to 367 ps edges at SS on placement
+# estimates, and their registers about 100 ps after those of the gates
+# beside their taps. The gate balance then delayed the other groups toward
+# them, and the whole register tree, the tiles and the port registers
+# followed (621.8 ps at SS on the routed unit against the 600 ps aimed at).
+proc gate_feed {iterm} {
+    global runs
+    lassign [$iterm getAvgXY] found x y
+    return [dict get $runs [run_slice $x gate]]
+}
 set gate_reach [expr {10.0 * $dbu}]
 set pending $gate_pins
 while {[llength $pending]} {
     set seed [lindex $pending 0]
     lassign [$seed getAvgXY] found seed_x seed_y
-    set feed [$seed getNet]
+    set feed [gate_feed $seed]
     set cluster {}
     set rest {}
     foreach iterm $pending {
         lassign [$iterm getAvgXY] found x y
-        if {abs($x - $seed_x) + abs($y - $seed_y) <= $gate_reach && [$iterm getNet] eq $feed} {
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $gate_reach && [gate_feed $iterm] eq $feed} {
             lappend cluster $iterm
         } else {
             lappend rest $iterm
