@@ -258,7 +258,7 @@ SIGNOFF ?= signoff
 .PHONY: ci ci-function ci-flow
 
 ci: ci-function ci-flow
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 ci-function:
 	mkdir -p $(CI)
@@ -269,8 +269,6 @@ ci-function:
 	checks/cycles
 	$(SIGNOFF) run signoff/ewu_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/ewu_tile
 	$(SIGNOFF) run signoff/ewu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/ewu
-	$(MAKE) eco-source
-	$(SIGNOFF) run signoff/ewu_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/ewu_eco
 
 ci-flow: place-tile synth-top
 	$(SIGNOFF) run signoff/ewu_tile.toml --early $(TILE)/place.odb -j $(THREADS) --out $(CI)/ewu_tile.early
@@ -278,13 +276,13 @@ ci-flow: place-tile synth-top
 
 # Sign-off of both levels from a clean checkout: the tile first, since the
 # unit takes its views and its own sign-off run; then the Vt recovery of
-# both, which the product ships, the metal-only change on the recovered
-# unit, their sign-off, and the project's checks on them.
+# both, which the product ships, their sign-off, and the project's checks on
+# them. The metal-only change (flow/eco/change.mk) is outside this build.
 .PHONY: signoff signoff-tile signoff-top
 # The checks come after every sign-off run, also under make -j, with the
-# floorplan checks of both levels (run 20 ran those by hand).
-signoff: signoff-tile signoff-top signoff-vt-tile signoff-vt-top signoff-eco
-	$(MAKE) checks check-tile check-top checks-eco
+# floorplan checks of both levels.
+signoff: signoff-tile signoff-top signoff-vt-tile signoff-vt-top
+	$(MAKE) checks check-tile check-top
 
 # RECORD=--record writes the run's figures to runs/signoff.csv.
 signoff-tile: final-tile

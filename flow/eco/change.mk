@@ -1,5 +1,9 @@
 # Metal-only change of the recovered unit: the patch in eco/ applied to a
 # copy of the sources, and that copy synthesized
+#
+# Release 1.2, which this change builds, is deferred, so these targets are
+# outside make signoff, make handoff and CI, and are run only by name. They
+# last ran whole at commit 6b32d0a, on run 32's recovered unit (run 34).
 
 ECO := build/ewu_eco
 ECO_SOURCE := $(ECO)/source

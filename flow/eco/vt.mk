@@ -128,7 +128,7 @@ signoff-vt-tile: vt-tile
 signoff-vt-top: signoff-vt-tile vt-top
 	$(SIGNOFF) run signoff/ewu_vt.toml -j $(THREADS) $(RECORD) --out build/signoff/ewu_vt
 
-# Hand-off views of both recovered levels and of the changed unit. The chip's timing and abstract
+# Hand-off views of both recovered levels. The chip's timing and abstract
 # views (LEF, Liberty at each corner, and the SDC of each mode written flat)
 # go to views/, which is committed and which sign-off compares with each
 # build. The GDS, netlist and SPEF stay in build/handoff, with every view and
@@ -138,9 +138,9 @@ signoff-vt-top: signoff-vt-tile vt-top
 HANDOFF := build/handoff
 RUN ?= unrecorded
 .PHONY: handoff
-handoff: vt-tile vt-top eco-change flow/lib/manifest.py
+handoff: vt-tile vt-top flow/lib/manifest.py
 	rm -rf $(HANDOFF)
-	for entry in ewu_tile:$(VT_TILE):ewu_tile ewu:$(VT_TOP):ewu ewu_eco:$(ECO):ewu; do \
+	for entry in ewu_tile:$(VT_TILE):ewu_tile ewu:$(VT_TOP):ewu; do \
 	  level=$${entry%%:*}; folder=$${entry#*:}; folder=$${folder%:*}; design=$${entry##*:}; \
 	  mkdir -p $(HANDOFF)/$$level views/$$level; \
 	  for view in $$design.lef $${design}_ss.lib $${design}_ff.lib $${design}_tt.lib $${design}_func.sdc $${design}_shift.sdc; do \
@@ -150,4 +150,4 @@ handoff: vt-tile vt-top eco-change flow/lib/manifest.py
 	  for corner in ss ff tt; do cp $$folder/final.spef $(HANDOFF)/$$level/$${design}_$$corner.spef; done; \
 	done
 	python3 flow/lib/manifest.py $(HANDOFF) --run "$(RUN)" \
-	  --source ewu_tile=$(VT_TILE)/final.odb --source ewu=$(VT_TOP)/final.odb --source ewu_eco=$(ECO)/final.odb
+	  --source ewu_tile=$(VT_TILE)/final.odb --source ewu=$(VT_TOP)/final.odb

@@ -49,6 +49,24 @@ set before [placement_record]
 set touched {}
 set index 0
 
+# Slow nets
+# The repair ECO swaps the drivers of slow nets before its hold repair and
+# its second route, which can slow a net again: in run 36 the final unit
+# had 0.3043 ns at east_data[41]_reg/D (place7919, BUFx2) and 0.2913 ns at
+# hrdata[3]_reg/D (place6590, BUFx2), against the flow's 0.29 ns. The same
+# swap runs here on the ECO's extracted wires.
+set swapped [swap_slow_drivers "hold eco"]
+foreach name $swapped {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+puts "hold eco: [llength $swapped] drivers of slow nets swapped"
+
 
 # Setup below the goal
 # The ECO's hold repair times the nets of the buffers that it adds without
@@ -129,6 +147,12 @@ foreach item $work {
             }
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $output
+            # The input net now reaches the buffer's loads, which its
+            # extracted wires do not: without this, run 36 read +146 ps of
+            # setup and +7.6 ps of hold at FF into addr_in[3] after taking
+            # out hold14299 and hold14301, where the estimate reads +45.4
+            # and +45.7 ps.
+            estimate_edited [list [$input getName]]
             set gain [expr {$gain + $delay / 2}]
             incr removed
         }
@@ -168,6 +192,8 @@ foreach corner {ss ff} {
 }
 puts "hold eco: [dict size $endpoints] endpoints within $hold_margin ps"
 
+# Each buffer stands at the pin, so that its driver keeps the wire, and the
+# resizer times both of its nets on placement estimates (load_extracted).
 set short {}
 foreach name [lsort [dict keys $endpoints]] {
     set pin [get_pins $name]
@@ -202,8 +228,8 @@ report_slacks "hold eco after the buffers"
 # drops: the first clean-checkout run (run 19) saved it so, 6.8 MB smaller,
 # and sign-off found 27,423 violations on M2 to M5 (25,136 of them minimum
 # area, 2,279 corner spacing) and a wire missing from the GDS.
-if {!$index && !$removed} {
-    puts "hold eco: no buffer added or taken out, the ECO's database kept as it is"
+if {!$index && !$removed && ![llength $swapped]} {
+    puts "hold eco: no buffer added, taken out or swapped, the ECO's database kept as it is"
     file copy -force $out/eco.odb $out/hold.odb
     # The copy keeps the ECO's date, older than this stage's stamp, so make
     # ran this stage again on every call (run 24).

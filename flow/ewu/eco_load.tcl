@@ -18,14 +18,27 @@ proc load_extracted {stage spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
-    # The kit has one set of extraction rules, so one SPEF serves both corners.
+    # Placement estimates first, then the extracted wires over them, so that
+    # every routed net is timed on its extraction and a net that the session
+    # changes on placement estimates. The resizer estimates a net that it
+    # changes only where the session's parasitics come from placement: with
+    # the SPEF alone, the repair ECO's hold buffers were timed without their
+    # output wires and the hold stage's reconnected nets kept wires that no
+    # longer reached their pins (run 36: the hold stage read +93.6 ps of
+    # setup into u_pbuf_0.u_macro/addr_in[3], and routing gave -20.9 ps).
+    # Both corners read the same SPEF, since the kit has one set of
+    # extraction rules; the slacks at the start equal those of the SPEF alone
+    # (run 36's ECO database: -36.5 ps of setup at SS, +13.7 ps of hold at FF,
+    # both ways).
+    set_parasitics
+    estimate_parasitics -placement
+    est::set_parasitics_src placement
     foreach corner {ss ff} {
         read_spef -corner $corner $spef
     }
     set ::clock_tree_built 1
     read_sdc constraints/$design.sdc
     apply_dont_use
-    set_parasitics
     set_propagated_clock [all_clocks]
     set found 0
     foreach key [lsort [array names ::clock_arrival::chosen]] {
@@ -54,4 +67,72 @@ proc report_slacks {label} {
             [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
             [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
     }
+}
+
+# Nets that the session reconnected by hand, timed on placement estimates
+# in place of their extracted wires, which no longer reach their new pins
+# (the resizer's own edits are estimated without this)
+proc estimate_edited {names} {
+    foreach name $names {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} {
+            error "estimate_edited: net $name not found"
+        }
+        est::estimate_parasitic_net $net
+    }
+    sta::delays_invalid
+}
+
+# Slow nets
+# repair_design stops on this database (run 11), so the buffer or inverter
+# that drives a net with a load over 90% of the flow's limit of 290 ps is
+# swapped for one two sizes stronger. At 288 ps (90% of the cells' own 320),
+# the ECO's routes took a BUFx2's two loads 141 um away from 288 to 302 ps
+# (east_data[75]_reg/D in run 26). In run 10 one BUFx10
+# drove 116 loads at up to 0.3268 ns; in run 17 the inverter _19443_
+# (INVx3) drove east_data[99] to four tiles at 0.3283 ns, since only buffers
+# were swapped. Returns the names of the swapped drivers.
+proc swap_slow_drivers {label} {
+    set block [ord::get_db_block]
+    set size_steps {
+        {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+        {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    }
+    set_max_transition 261 [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -no_line_splits
+    set report [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        set driver [expr {[$iterm isOutputSignal] ? $inst : [net_driver [$iterm getNet]]}]
+        if {$driver ne ""} {
+            dict set drivers [$driver getName] $driver
+        }
+    }
+    set swapped {}
+    dict for {name driver} $drivers {
+        set master [[$driver getMaster] getName]
+        if {![regexp {^((?:BUF|INV)x[0-9]+f?)_ASAP7_75t_(\S+)$} $master -> size vt]} {
+            puts "$label: $name ($master) drives a slow net and is neither buffer nor inverter, left alone"
+            continue
+        }
+        foreach steps $size_steps {
+            set step [lsearch $steps $size]
+            if {$step < 0 || $step == [llength $steps] - 1} continue
+            set step [expr {min($step + 2, [llength $steps] - 1)}]
+            set stronger [[ord::get_db] findMaster [lindex $steps $step]_ASAP7_75t_$vt]
+            if {$stronger ne "NULL"} {
+                $driver swapMaster $stronger
+                lappend swapped $name
+                puts "$label: $name $master -> [$stronger getName]"
+            }
+        }
+    }
+    set_max_transition 320 [current_design]
+    return $swapped
 }

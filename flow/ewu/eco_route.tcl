@@ -14,7 +14,8 @@ report_slacks "eco start"
 # Fillers make way for new and resized cells. Setup first, then slow nets,
 # then hold with a margin of 20 ps, since routing the whole design again
 # took up to 18 ps of hold (run 10, margin 15, one endpoint at -3.4 ps). The
-# resizer estimates the nets that it changes from placement.
+# resizer times the nets that it changes on placement estimates (see
+# load_extracted).
 remove_fillers
 
 # Cells before the clock fixes and the repair, with their places and masters.
@@ -45,53 +46,8 @@ report_slacks "eco after the repeaters"
 # fresh ones), and repair without global routes crashed.
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_gate_cloning
 
-# Slow nets
-# repair_design stops on this database (run 11), so the buffer or inverter
-# that drives a net with a load over 90% of the flow's limit of 290 ps is
-# swapped for one two sizes stronger. At 288 ps (90% of the cells' own 320),
-# the ECO's routes took a BUFx2's two loads 141 um away from 288 to 302 ps
-# (east_data[75]_reg/D in run 26). In run 10 one BUFx10
-# drove 116 loads at up to 0.3268 ns; in run 17 the inverter _19443_
-# (INVx3) drove east_data[99] to four tiles at 0.3283 ns, since only buffers
-# were swapped.
-set size_steps {
-    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
-    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
-}
-set_max_transition 261 [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators -no_line_splits
-set report [sta::redirect_string_end]
-set drivers {}
-foreach line [split $report \n] {
-    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} continue
-    set driver [expr {[$iterm isOutputSignal] ? $inst : [net_driver [$iterm getNet]]}]
-    if {$driver ne ""} {
-        dict set drivers [$driver getName] $driver
-    }
-}
-dict for {name driver} $drivers {
-    set master [[$driver getMaster] getName]
-    if {![regexp {^((?:BUF|INV)x[0-9]+f?)_ASAP7_75t_(\S+)$} $master -> size vt]} {
-        puts "eco: $name ($master) drives a slow net and is neither buffer nor inverter, left alone"
-        continue
-    }
-    foreach steps $size_steps {
-        set step [lsearch $steps $size]
-        if {$step < 0 || $step == [llength $steps] - 1} continue
-        set step [expr {min($step + 2, [llength $steps] - 1)}]
-        set stronger [[ord::get_db] findMaster [lindex $steps $step]_ASAP7_75t_$vt]
-        if {$stronger ne "NULL"} {
-            $driver swapMaster $stronger
-            puts "eco: $name $master -> [$stronger getName]"
-        }
-    }
-}
-set_max_transition 320 [current_design]
+# Slow nets (swap_slow_drivers in flow/ewu/eco_load.tcl)
+swap_slow_drivers eco
 
 # Hold from input ports
 # Hold repair counts a path from an input port as mended by the delay that
