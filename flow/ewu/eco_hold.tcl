@@ -51,10 +51,10 @@ set index 0
 
 # Slow nets
 # The repair ECO swaps the drivers of slow nets before its hold repair and
-# its second route, which can slow a net again: in run 36 the final unit
-# had 0.3043 ns at east_data[41]_reg/D (place7919, BUFx2) and 0.2913 ns at
-# hrdata[3]_reg/D (place6590, BUFx2), against the flow's 0.29 ns. The same
-# swap runs here on the ECO's extracted wires.
+# its second route, which can slow a net again, so the same swap runs here
+# on the ECO's extracted wires (run 36's final unit: 0.3043 ns at
+# east_data[41]_reg/D from place7919, 0.2913 ns at hrdata[3]_reg/D from
+# place6590, both BUFx2, against the flow's 0.29 ns).
 set swapped [swap_slow_drivers "hold eco"]
 foreach name $swapped {
     set inst [$block findInst $name]
@@ -83,6 +83,7 @@ puts "hold eco: [llength $swapped] drivers of slow nets swapped"
 # its wire too, which only adds hold.
 set setup_goal 15.0
 set removed 0
+set edited {}
 proc stage_delays {name} {
     set delays {}
     foreach corner {ss ff} {
@@ -148,11 +149,9 @@ foreach item $work {
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $output
             # The input net now reaches the buffer's loads, which its
-            # extracted wires do not: without this, run 36 read +146 ps of
-            # setup and +7.6 ps of hold at FF into addr_in[3] after taking
-            # out hold14299 and hold14301, where the estimate reads +45.4
-            # and +45.7 ps.
-            estimate_edited [list [$input getName]]
+            # extracted wires do not, so nothing timed through it here is
+            # true (below).
+            dict set edited [$input getName] 1
             set gain [expr {$gain + $delay / 2}]
             incr removed
         }
@@ -192,11 +191,41 @@ foreach corner {ss ff} {
 }
 puts "hold eco: [dict size $endpoints] endpoints within $hold_margin ps"
 
-# Each buffer stands at the pin, so that its driver keeps the wire, and the
-# resizer times both of its nets on placement estimates (load_extracted).
+# Each buffer stands at the pin. Its driver's net keeps its extracted wire,
+# which ends where the pin is, and the buffer's own net is the short wire to
+# the pin, so the session times both as routing will.
+# That holds only for a path on which no net was reconnected above: such a
+# net keeps extracted wires that no longer reach its new loads, so a path
+# through it reads too little delay. In run 36 the stage took hold14299 and
+# hold14301 out of the path into u_pbuf_0.u_macro/addr_in[3] (the margin
+# through them kept), then read that pin's hold within the margin and put a
+# buffer back at +93.6 ps of setup, 100 um from its driver; routed, the
+# buffer and that wire took 122.9 ps and setup was -20.9 ps. An endpoint
+# whose worst setup or hold path crosses a reconnected net is left alone:
+# the take-out kept its margin at both corners.
+proc crosses_edited {pin} {
+    global edited
+    set paths [find_timing_paths -path_delay max -corner ss -to $pin]
+    foreach corner {ss ff} {
+        lappend paths {*}[find_timing_paths -path_delay min -corner $corner -to $pin]
+    }
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set net [get_nets -quiet -of_objects [get_property $point pin]]
+            if {$net ne "" && [dict exists $edited [get_full_name $net]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
 set short {}
 foreach name [lsort [dict keys $endpoints]] {
     set pin [get_pins $name]
+    if {[crosses_edited $pin]} {
+        puts "hold eco: $name is on a path through a net reconnected above, left alone"
+        continue
+    }
     set slack [hold_slack $pin]
     set setup [setup_slack $pin]
     set added 0
@@ -221,6 +250,8 @@ foreach name [lsort [dict keys $endpoints]] {
     }
 }
 puts "hold eco: $index buffers; [llength $short] endpoints still within the margin: $short"
+# Paths through a reconnected net read too little delay in this report; the
+# final stage's extraction gives the routed figures.
 report_slacks "hold eco after the buffers"
 
 # With no buffer added, the ECO's database is this stage's, unchanged. Saved

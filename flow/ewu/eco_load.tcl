@@ -18,27 +18,14 @@ proc load_extracted {stage spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
-    # Placement estimates first, then the extracted wires over them, so that
-    # every routed net is timed on its extraction and a net that the session
-    # changes on placement estimates. The resizer estimates a net that it
-    # changes only where the session's parasitics come from placement: with
-    # the SPEF alone, the repair ECO's hold buffers were timed without their
-    # output wires and the hold stage's reconnected nets kept wires that no
-    # longer reached their pins (run 36: the hold stage read +93.6 ps of
-    # setup into u_pbuf_0.u_macro/addr_in[3], and routing gave -20.9 ps).
-    # Both corners read the same SPEF, since the kit has one set of
-    # extraction rules; the slacks at the start equal those of the SPEF alone
-    # (run 36's ECO database: -36.5 ps of setup at SS, +13.7 ps of hold at FF,
-    # both ways).
-    set_parasitics
-    estimate_parasitics -placement
-    est::set_parasitics_src placement
+    # The kit has one set of extraction rules, so one SPEF serves both corners.
     foreach corner {ss ff} {
         read_spef -corner $corner $spef
     }
     set ::clock_tree_built 1
     read_sdc constraints/$design.sdc
     apply_dont_use
+    set_parasitics
     set_propagated_clock [all_clocks]
     set found 0
     foreach key [lsort [array names ::clock_arrival::chosen]] {
@@ -69,20 +56,6 @@ proc report_slacks {label} {
     }
 }
 
-# Nets that the session reconnected by hand, timed on placement estimates
-# in place of their extracted wires, which no longer reach their new pins
-# (the resizer's own edits are estimated without this)
-proc estimate_edited {names} {
-    foreach name $names {
-        set net [get_nets -quiet $name]
-        if {$net eq ""} {
-            error "estimate_edited: net $name not found"
-        }
-        est::estimate_parasitic_net $net
-    }
-    sta::delays_invalid
-}
-
 # Slow nets
 # repair_design stops on this database (run 11), so the buffer or inverter
 # that drives a net with a load over 90% of the flow's limit of 290 ps is
@@ -104,11 +77,19 @@ proc swap_slow_drivers {label} {
     set report [sta::redirect_string_end]
     set drivers {}
     foreach line [split $report \n] {
-        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} continue
+        if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        # The report gives the timer's names; the database escapes the
+        # brackets in its own, so a name such as east_data[41]_reg is found
+        # through the timer. Looked up by the report's name in the database,
+        # every pin of a bussed register was skipped without a word, and run
+        # 36 ended with east_data[41]_reg/D at 0.3043 ns and hrdata[3]_reg/D
+        # at 0.2913 ns (303.7 and 291.3 ps at the hold stage's start).
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "$label: pin $name of the slew report not found"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
         set driver [expr {[$iterm isOutputSignal] ? $inst : [net_driver [$iterm getNet]]}]
         if {$driver ne ""} {
             dict set drivers [$driver getName] $driver

@@ -13,9 +13,18 @@ report_slacks "eco start"
 # Repair
 # Fillers make way for new and resized cells. Setup first, then slow nets,
 # then hold with a margin of 20 ps, since routing the whole design again
-# took up to 18 ps of hold (run 10, margin 15, one endpoint at -3.4 ps). The
-# resizer times the nets that it changes on placement estimates (see
-# load_extracted).
+# took up to 18 ps of hold (run 10, margin 15, one endpoint at -3.4 ps).
+# With the extracted SPEF loaded, the resizer times the output net of each
+# buffer that it adds without wires, and its driver's net with the whole
+# extracted wire, so a hold buffer that ends up driving a long wire costs
+# more setup after routing than its margin allows (run 36: hold14299 and
+# hold14301, BUFx2, 73.5 and 76.9 ps on routed wires into
+# u_pbuf_0.u_macro/addr_in[3], setup -36.5 ps at the hold stage's start).
+# OpenROAD 26Q2 gives no way round it here: with the parasitics source set
+# to placement after the SPEF, estimate_parasitic_net crashed (signal 11),
+# and with placement estimates made before the SPEF, insert_buffer stopped
+# with EST-0104. The hold stage, on this stage's extracted routes, takes such
+# buffers out where setup needs it (flow/ewu/eco_hold.tcl).
 remove_fillers
 
 # Cells before the clock fixes and the repair, with their places and masters.
