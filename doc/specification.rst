@@ -607,7 +607,8 @@ Port branches       BUFx12f      from the core to the middle of the west and eas
 Register slices     BUFx12f      one root for the ungated registers of each
                                  100 um slice, at their middle, on its tap
 Clock gates         BUFx8        beside the gates once the tree builder has
-                                 moved them, fed from the tap nearer the root;
+                                 moved them, fed from the tap nearer the root
+                                 unless the gate stands over 75 um beyond it;
                                  one buffer for gates within 10 um
 SRAM clock pins     BUFx4        beside each pin, fed from the leaf net of the
                                  nearest ungated register
@@ -619,7 +620,13 @@ AHB clock root      BUFx16f      at the middle of the ``hclk`` registers and
 The tree builder then makes one tree from each slice root, each port
 branch's end, each clock gate's output and the AHB clock root. It also moves
 each clock gate to the middle of its registers, up to 100 um, so the gates'
-own buffers are placed after it. Hung on their taps directly, ten gates
+own buffers are placed after it, and each is fed by where its gate then
+stands, not by the gate's placed position: a tap toward the root is 60 to
+100 ps earlier than the next, which a wire of 75 um does not spend, while a
+gate left on a tap 110 um away clocks its registers about 100 ps after the
+other gated groups, and the gate balance then delays every other group, and
+with them the tiles and the port registers, toward it. Hung on their taps
+directly, ten gates
 shared one 100 um net and one of them saw a 0.2832 ns edge at SS (run 28);
 with a buffer beside each gate, every gate's ``CLK`` edge is at most 38.5 ps
 at TT on the placement estimates of run 31, against the 54 ps that the
