@@ -19,7 +19,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Margin that each mended endpoint gets at both corners, the buffer, the
 # most buffers in front of one pin, and the setup slack at SS that a pin must
 # keep (all in ps)
-set hold_margin 8.0
+# The margin keeps the flat timing check's +10 ps (checks/flat_timing.tcl)
+# with 2 ps for the second route: at 8 ps, run 37's unit read +6.8 ps at FF
+# in sign-off into u_port.stage_write_reg, a path that this stage had left
+# out, and flat timing read +4 ps.
+set hold_margin 12.0
 set delay_cell BUFx2_ASAP7_75t_R
 set most_buffers 4
 set setup_floor 40.0
@@ -162,34 +166,53 @@ puts "hold eco: $removed hold buffers taken out for setup"
 
 # Endpoints within the margin
 # In a session with both corners the port budgets count from a reference
-# register picked once for both, which can misread hold at FF, so paths
-# from input ports are taken only when that register stands within 3 ps of
-# the mean at every corner, so that the margin less that offset still keeps
-# the flow's goal of 5 ps. Left out, they had only the repair ECO's delay
-# buffers, read at 30.7 ps at FF before its second route, and sign-off read
-# 1.2 ps after it (run 24, hwdata[21] into u_control.request_wdata[21]_reg).
-set reference_near 1
+# register picked once for both, which can misread hold at FF by as much as
+# that register stands off each corner's mean (load_extracted prints it).
+# A path from an input port therefore gets that offset, the largest of its
+# clock's corners, on top of the margin. Paths from input ports were left
+# out whenever a register stood over 3 ps off: they kept only the repair
+# ECO's delay buffers, and run 37 signed off at +4.4 ps of hold at FF
+# (hwdata[20] into u_control.request_wdata[20]_reg, hclk's register 5.7 ps
+# off at FF) against the goal of +5 ps. Run 24 had read 30.7 ps at FF before
+# the second route on such a path, and sign-off 1.2 ps.
+set port_offset {}
 foreach key [array names ::reference_offset] {
-    if {abs($::reference_offset($key)) > $hold_margin - 5.0} {
-        set reference_near 0
+    set clock [lindex [split $key ,] 0]
+    set value [expr {abs($::reference_offset($key))}]
+    if {![dict exists $port_offset $clock] || [dict get $port_offset $clock] < $value} {
+        dict set port_offset $clock $value
     }
 }
-puts "hold eco: paths from input ports [expr {$reference_near ? "taken" : "left out, the reference register is over [expr {$hold_margin - 5.0}] ps from the mean"}]"
+dict for {clock value} $port_offset {
+    puts [format "hold eco: paths from input ports on %s need %.1f ps" $clock [expr {$hold_margin + $value}]]
+}
+set widest [tcl::mathfunc::max 0 {*}[dict values $port_offset]]
 set endpoints {}
 foreach corner {ss ff} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$hold_margin + $widest}] \
                       -group_path_count 1000 -endpoint_path_count 1] {
         set start [get_property $path startpoint]
         set end [get_property $path endpoint]
-        if {!$reference_near && [get_ports -quiet [get_full_name $start]] ne ""} continue
         if {[get_ports -quiet [get_full_name $end]] ne ""} {
             puts "hold eco: [get_full_name $end] is an output port, left alone"
             continue
         }
-        dict set endpoints [get_full_name $end] 1
+        set margin $hold_margin
+        if {[get_ports -quiet [get_full_name $start]] ne ""} {
+            set clock [get_full_name [get_property $path endpoint_clock]]
+            if {![dict exists $port_offset $clock]} {
+                error "hold eco: no reference register for clock $clock"
+            }
+            set margin [expr {$hold_margin + [dict get $port_offset $clock]}]
+        }
+        if {[get_property $path slack] >= $margin} continue
+        set name [get_full_name $end]
+        if {![dict exists $endpoints $name] || [dict get $endpoints $name] < $margin} {
+            dict set endpoints $name $margin
+        }
     }
 }
-puts "hold eco: [dict size $endpoints] endpoints within $hold_margin ps"
+puts "hold eco: [dict size $endpoints] endpoints within their margin"
 
 # Each buffer stands at the pin. Its driver's net keeps its extracted wire,
 # which ends where the pin is, and the buffer's own net is the short wire to
@@ -226,10 +249,11 @@ foreach name [lsort [dict keys $endpoints]] {
         puts "hold eco: $name is on a path through a net reconnected above, left alone"
         continue
     }
+    set margin [dict get $endpoints $name]
     set slack [hold_slack $pin]
     set setup [setup_slack $pin]
     set added 0
-    while {$slack < $hold_margin && $added < $most_buffers && $setup >= $setup_floor} {
+    while {$slack < $margin && $added < $most_buffers && $setup >= $setup_floor} {
         set iterm [sta::sta_to_db_pin $pin]
         dict set touched [[$iterm getNet] getName] 1
         set box [$iterm getBBox]
@@ -245,7 +269,7 @@ foreach name [lsort [dict keys $endpoints]] {
         set setup [setup_slack $pin]
     }
     puts [format "hold eco: %s, %d buffers, hold %.1f ps, setup %.1f ps" $name $added $slack $setup]
-    if {$slack < $hold_margin} {
+    if {$slack < $margin} {
         lappend short $name
     }
 }
