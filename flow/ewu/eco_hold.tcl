@@ -228,15 +228,19 @@ puts "hold eco: [dict size $endpoints] endpoints within their margin"
 # the take-out kept its margin at both corners.
 proc crosses_edited {pin} {
     global edited
-    set paths [find_timing_paths -path_delay max -corner ss -to $pin]
-    foreach corner {ss ff} {
-        lappend paths {*}[find_timing_paths -path_delay min -corner $corner -to $pin]
+    if {![dict size $edited]} {
+        return 0
     }
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set net [get_nets -quiet -of_objects [get_property $point pin]]
-            if {$net ne "" && [dict exists $edited [get_full_name $net]]} {
-                return 1
+    # Each query's paths are read before the next query, which frees them
+    # (run 37's second pass crashed here reading kept paths, signal 11).
+    foreach query {{max ss} {min ss} {min ff}} {
+        lassign $query delay corner
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -to $pin] {
+            foreach point [get_property $path points] {
+                set net [get_nets -quiet -of_objects [get_property $point pin]]
+                if {$net ne "" && [dict exists $edited [get_full_name $net]]} {
+                    return 1
+                }
             }
         }
     }
