@@ -63,6 +63,19 @@ with the 5% derate. The chip's clock tree should treat the pin as a sink
 with this insertion.
 
 ========================== =========== =========== ===========
+The head (run 37)          SS          TT          FF
+========================== =========== =========== ===========
+Port registers, mean       578.0 ps    435.2 ps    350.6 ps
+Farthest from that mean    29.2 ps     27.0 ps     24.1 ps
+Tiles' clock pins, spread  1.4 ps      1.7 ps      1.6 ps
+Edge at a tile's pin       27.8 ps     20.1 ps     16.7 ps
+Latest register            635.3 ps    474.6 ps    380.2 ps
+========================== =========== =========== ===========
+
+The views in ``views/`` are run 37's. Release 1.1's, from commit
+``b722985``, were:
+
+========================== =========== =========== ===========
 Release 1.1 (run 28)       SS          TT          FF
 ========================== =========== =========== ===========
 Port registers, mean       579.1 ps    436.6 ps    352.4 ps

@@ -121,4 +121,10 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 36  unit     global rt.  -6.2       -6        +19.1      0                             r36_scan_en_timing
 36  unit     final       -20.9      -27       +15.5      0          0                  r36_scan_en_timing
 36  unit     sign-off    -20.9      -27       +7.3       0          0                  r36_scan_en_timing
+37  tile     sign-off    +14.7      0         +10.1      0          0     4,831        r37_unit_rebuild
+37  unit     clock tree  +12.5      0         +5.0                                     r37_unit_rebuild
+37  unit     global rt.  +8.6       0         +18.5      0                             r37_unit_rebuild
+37  unit     final       +12.9      0         +16.5      0          0                  r37_unit_rebuild
+37  unit     sign-off    +23.8      0         +12.3      0          0     3,593        r37_unit_rebuild
+37  unit     Vt ECO      +10.2      0         +14.9      0          0     3,593        r37_unit_rebuild
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

@@ -2,19 +2,19 @@ name,figure,value
 ewu,bench_cycles,24645
 ewu,bench_pairs_per_cycle,8
 ewu,bench_wave_pass_cycles,16422
-ewu,cell_area_um2,3606.44
+ewu,cell_area_um2,3593.2
 ewu,core_area_um2,94949.8
 ewu,die_area_um2,97797
 ewu,excepted_endpoints,8178
 ewu,exceptions,7
-ewu,hold_slack_ns,0.007292
+ewu,hold_slack_ns,0.012274
 ewu,max_delays_ns,10.943
 ewu,period_ns,0.943
-ewu,power_mw,183.758
-ewu,setup_slack_ns,-0.020861
+ewu,power_mw,183.818
+ewu,setup_slack_ns,0.023847
 ewu,synth_cells,16143
 ewu,timed_endpoints,24745
-ewu,wire_length_um,418381
+ewu,wire_length_um,419581
 ewu_tile,bench_cycles,24645
 ewu_tile,bench_pairs_per_cycle,8
 ewu_tile,bench_wave_pass_cycles,16422
@@ -48,16 +48,16 @@ ewu_tile_vt,wire_length_um,131902
 ewu_vt,bench_cycles,24645
 ewu_vt,bench_pairs_per_cycle,8
 ewu_vt,bench_wave_pass_cycles,16422
-ewu_vt,cell_area_um2,3606.44
+ewu_vt,cell_area_um2,3593.2
 ewu_vt,core_area_um2,94949.8
 ewu_vt,die_area_um2,97797
 ewu_vt,excepted_endpoints,8178
 ewu_vt,exceptions,7
-ewu_vt,hold_slack_ns,0.011183
+ewu_vt,hold_slack_ns,0.014869
 ewu_vt,max_delays_ns,10.943
 ewu_vt,period_ns,0.943
-ewu_vt,power_mw,181.567
-ewu_vt,setup_slack_ns,-0.020857
+ewu_vt,power_mw,181.625
+ewu_vt,setup_slack_ns,0.010218
 ewu_vt,synth_cells,16143
 ewu_vt,timed_endpoints,24745
-ewu_vt,wire_length_um,418381
+ewu_vt,wire_length_um,419581

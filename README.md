@@ -12,23 +12,61 @@ port on its own clock.
 
 ![Unit after routing](doc/images/ewu_layout.png)
 
-The unit after routing (run 27, whose databases run 28, the release build, repeats checksum for checksum):
+The closed unit after routing (run 37, drawn by `make pictures` from its final database):
 eight tiles (green) in two rows around the spine, the particle buffers in
 the west column and the sum memories in two east columns (purple), the
 top's own cells in blue. `make pictures` draws it, the routed tile
 (`doc/images/ewu_tile_layout.png`) and the unit's static IR drop map
-(`doc/images/ewu_ir_map.png`).
+(`doc/images/ewu_ir_map.png`, from run 37's sign-off of the closed unit).
 
 ## Status
 
-**Main is not signed off at its head.** Run 36 (`runs/r36_scan_en_timing.rst`)
-built commit `70482dc` from a clean checkout. Its tile closes as run 32's
-did, but its closed unit misses setup at SS by 20.9 ps, so `ewu` and
-`ewu_vt` fail sign-off (section Scan enable timing below). **Release 1.1
-(`b722985`) stays the signed-off release.** Release 1.2 (spare cells and
-version 2 as a metal-only ECO) is deferred. Its base is built, but the
-ECO'd unit does not sign off (section Toward release 1.2). `signoff/pending`
-lists every item that fails at the head, with its figure.
+**Main is not signed off at its head.** Run 37 (`runs/r37_unit_rebuild.rst`)
+rebuilt the unit with the fixes of issue 32 and ran sign-off at both levels
+at commit `03f6957`: the tile signs off, the unit fails one item by 1.7 ps.
+Its figures:
+
+- `SIGNOFF PASS ewu_tile` (28 passed) and `SIGNOFF PASS ewu_tile_vt` (29
+  passed);
+- `SIGNOFF FAIL ewu` (27 passed) and `SIGNOFF FAIL ewu_vt` (28 passed),
+  each on `electrical` alone: six inputs of one net reach 0.2917 ns at FF
+  against the flow's 0.29 ns (Open items). `slack`, `goals`, `drc`, `lvs`,
+  `ir` and the rest pass; `exceptions` is open as the tool's (section Scan
+  enable timing). `rebuilt` was open in the run, which built new views;
+  with them committed (`099c59a`), `signoff run --only rebuilt` passed on
+  both (3 of 3 and 6 of 6);
+- the project's checks: the clock tree check passes, and so do latency,
+  slot counts, four-state, cycles, reset copies, Vt mix, scan shift at
+  both levels, frozen clock nets, the view check (views within 3.13 ps of
+  the netlists), `checks/scan_enable.tcl` and the floorplan checks of both
+  levels. The flat timing check passes on the closed levels and fails on
+  the recovered ones, with +9.8 ps of setup at SS against its +10 ps.
+
+| Figure (run 37) | Closed | Recovered | Target | Source |
+|---|---|---|---|---|
+| Unit setup at SS | +23.8 ps | +10.2 ps | +10 ps (goal) | sign-off |
+| Unit hold, worst corner (FF) | +12.3 ps | +14.9 ps | +5 ps (goal) | sign-off |
+| Unit data edge, worst | 0.2917 ns at FF | 0.2917 ns at FF | 0.29 ns | sign-off |
+| Unit clock-pin edge, TT | 46.4 ps | 46.4 ps | 54 ps | sign-off |
+| Port registers' mean after `clk`, SS / TT / FF | | 578.0 / 435.2 / 350.6 ps | 600 / 460 / 375 ps | `checks/clock_tree.tcl` |
+| Port registers' farthest from their mean, SS | | 29.2 ps | 35 ps | `checks/clock_tree.tcl` |
+| Latest register, SS / TT / FF | | 635.3 / 474.6 / 380.2 ps | 680 / 520 / 435 ps | `checks/clock_tree.tcl` |
+| Flat setup at SS; flat hold at FF | +23; +10 ps | +9.8; +10 ps | +10 ps | `checks/flat_timing.tcl` |
+| Static IR drop, unit | 1.30% | 1.30% | 2.5% | sign-off |
+| Unit power, TT workload | 183.8 mW | 181.6 mW | | sign-off |
+| Unit Vt mix SLVT / RVT; leakage at TT 25 C | 8.0 / 78.3%; 28.65 uW | 0.5 / 95.9%; 5.42 uW | 25% / 30% (limits) | `checks/vt_mix.tcl` |
+| Tile setup at SS; hold at FF | +14.7; +10.1 ps | +10.1; +10.1 ps | +10; +5 ps | sign-off |
+
+Run 37 is a clean clone whose build folder was seeded with run 36's: the
+tile's stages and the unit's through placement have the same inputs, so
+make's content stamps kept them, and the unit was rebuilt from its clock
+stage on. The clone was started at `25b1be3` and brought forward, each
+time before make reached a stage whose inputs the new commits change, to
+`03f6957`; every stage's inputs are those of `03f6957`, and no later
+commit changes one. The hold stage ran
+three times; the run record gives each pass. **Release 1.1 (`b722985`) stays the
+last named release.** Release 1.2 is deferred (section Release 1.2).
+`signoff/pending` lists what is open at the head, with its figure.
 
 **Release 1.1 is commit `b722985`.** Run 28 (`runs/r28_release_1_1.rst`)
 built it from a clean checkout with `make -j2 THREADS=4 RECORD=--record
@@ -70,194 +108,78 @@ release build (`runs/r20_clean_signoff.rst`).
 
 ### Scan enable timing
 
-Before commit `23d0eab`, sign-off held `scan_en` by case analysis in both
-modes, so no sign-off run at either level timed a path from it. The flow's
-SDC also cut it from every `hclk` register with a false path. Now the
-`shift` mode of both levels leaves `scan_en` free at 10 ns. The unit gives
-it 20% of each clock's period against that clock, so the SE pins and clock
-gate test enables of each domain are timed against their own clock for
-setup and hold. The two pairings across the clocks keep a crossing bound of
-one 10 ns shift cycle. The flow's SDC times the `hclk` paths as it times
-the `clk` ones. `checks/scan_enable.tcl` (`make checks`) reads the worst
-of these paths at SS, FF and TT, and fails where a pin is untimed. Its
-self-test holds `scan_en` at 1 as the old mode did, and then fails, with 0
+The `shift` mode of both levels leaves `scan_en` free at 10 ns (before
+commit `23d0eab` both sign-off modes held it by case analysis, and no
+sign-off run timed a path from it). The unit gives it 20% of each clock's
+period against that clock, so the SE pins and clock gate test enables of
+each domain are timed against their own clock for setup and hold; the two
+pairings across the clocks keep a crossing bound of one 10 ns shift cycle.
+The flow's SDC times the `hclk` paths as it times the `clk` ones.
+`checks/scan_enable.tcl` (`make checks`) reads the worst of these paths at
+SS, FF and TT and fails where a pin is untimed or has negative slack; its
+self-test holds `scan_en` at 1, as the old mode did, and then fails with 0
 pins timed.
 
-Run 36, from a clean clone of `387aad7` (then `70482dc`, which changed
-only the pending list) at a 33-character path, with `make -j3 THREADS=4
-RECORD=--record signoff`. Figures are worst slack in `shift`, from
-`checks/scan_enable.tcl` on the closed levels.
+Sign-off's `exceptions` item counts no path under the two crossing bounds.
+Its audit times with the exceptions held back, and there finds the `hclk`
+endpoints for `-through scan_en -to hclk` and the `clk` endpoints for
+`-from clk -through scan_en`, none of them a crossing, but nothing for
+`-from clk -through scan_en -to hclk`; `-through` on the port buffer's input
+or on the SE pins gave the same. OpenROAD with the SDC applied finds the
+crossing paths (105 and 3,850 on run 36's unit). The item stays in
+`signoff/pending` as the tool's, and `checks/scan_enable.tcl` times those
+paths in its place.
+
+Worst slack in `shift` of the paths from `scan_en`, from
+`checks/scan_enable.tcl` on run 37's closed levels (the tile's databases
+are run 36's, which run 37 kept):
 
 | Pins driven by `scan_en` | Setup SS | Hold SS | Hold FF | Hold TT |
 |---|---|---|---|---|
 | Tile, 4,416 flip-flops | +5,527.6 ps | +132.0 ps | +70.0 ps | +93.9 ps |
 | Tile, 9 clock gates | +5,501.7 ps | +307.7 ps | +173.1 ps | +222.1 ps |
-| Unit, `clk` flip-flops (chain 8) | +6,868.5 ps | +134.4 ps | +66.1 ps | +93.3 ps |
-| Unit, `hclk` flip-flops (chain 9) | +6,869.9 ps | +297.7 ps | +163.3 ps | +209.2 ps |
-| Unit, `clk` clock gates | +6,900.2 ps | +351.3 ps | +176.7 ps | +241.8 ps |
-| Unit, `hclk` clock gates | +6,971.9 ps | +726.1 ps | +402.1 ps | +524.7 ps |
-| Unit, the tiles' `scan_en` pins | +7,092.7 ps | +289.9 ps | +146.3 ps | +202.5 ps |
+| Unit, `clk` flip-flops (chain 8) | +6,874.6 ps | +139.2 ps | +61.2 ps | +91.1 ps |
+| Unit, `hclk` flip-flops (chain 9) | +6,875.0 ps | +292.1 ps | +157.3 ps | +211.6 ps |
+| Unit, `clk` clock gates | +6,901.4 ps | +363.3 ps | +178.2 ps | +246.7 ps |
+| Unit, `hclk` clock gates | +6,982.0 ps | +716.0 ps | +393.8 ps | +523.0 ps |
+| Unit, the tiles' `scan_en` pins | +7,091.0 ps | +296.3 ps | +142.0 ps | +199.9 ps |
+| Unit, across the clocks (bound 10 ns) | +6,368.7 ps | | | |
 
-Before the change, the same layouts with `scan_en` held at 1 time none of
-these pins at any corner. The recovered levels read the same or more
-slack. The run record gives the corners in full.
+Every pin is timed against its own clock: 4,416 flip-flops and 9 gates in
+the tile, 3,915 flip-flops, 32 gates and 8 tile pins in the unit. The
+recovered levels read the same in the tile and more hold in the unit
+(+75.8 ps at FF on `clk` flip-flops). The run record gives every corner.
 
-- **Tile.** The stages have run 32's inputs and gave its figures: setup
-  +14.7 ps at SS (+10.1 ps recovered), hold +10.1 ps at FF and a 27.0 ps
-  clock-pin edge. Its recovered Liberty views equal run 32's byte for
-  byte. `SIGNOFF OPEN ewu_tile` (27 passed) and `SIGNOFF OPEN
-  ewu_tile_vt` (28 passed), with `rebuilt` open alone, because the views
-  then committed held `scan_en` at 1 in their shift SDC.
-- **Unit.** Placement differs from run 32's once the flow times the
-  `hclk` paths. The final unit misses setup at SS by 20.9 ps on
-  `read_buffer_reg` into `u_pbuf_0.u_macro/addr_in[3]` and by 5.8 ps
-  into the enable of `u_control.u_regs.u_configuration_gate.u_icg` (run
-  32: +23.0 ps). Its data edge is 0.3043 ns at `east_data[41]_reg/D`
-  against the flow's 0.29 ns. No `scan_en` path is among the misses. The
-  first miss comes from the hold stage. It put a delay buffer back beside
-  the memory pin, 100 um from its driver, and timed it without wires at
-  +93.6 ps of setup. Routed, the buffer and its input wire took 122.9 ps.
-  `SIGNOFF FAIL ewu` (24 passed) fails `slack` (setup/func/SS -20.9 ps),
-  `goals` (setup), `electrical` (two data edges over 0.29 ns) and
-  `exceptions`, with hold +7.3 ps at FF, `lvs`, `drc` and `ir` (1.30%)
-  passing. `exceptions` counts no path under the two crossing bounds of
-  `scan_en`, while an OpenROAD session on
-  the same database, libraries and SDC finds 105 and 3,850 such paths at SS.
-  `signoff/pending` lists that item as the tool's, and
-  `checks/scan_enable.tcl` times those paths in its place. The Vt recovery
-  swapped 5,113 cells and kept the same miss. Sign-off's `port_skew_ns`
-  figure now reads 72.3 ps, because it takes the shift mode, where
-  `scan_en` reaches every register (limit 500 ps there). In `func` the
-  `clk` port registers stand within 27.0 ps at SS (limit 47.15 ps).
-- **Views.** `views/` now holds run 36's recovered levels. The tile's
-  differ from run 32's only in the shift SDC. The unit's are views of a
-  unit that is not closed. No second build has compared them.
-- **Project checks on run 36.** These pass: latency, slot counts,
-  four-state (RTL and netlists), cycles, reset copies, Vt mix (tile SLVT
-  1.1%, unit 0.7%), scan shift at both levels, frozen clock nets and the
-  floorplan checks of both levels. The
-  flat timing check fails with the unit's setup miss (-21 ps at SS). The
-  clock tree check fails because the port registers' mean after `clk` is
-  621.8 / 467.2 / 375.6 ps at SS / TT / FF, against targets of 600 / 460 /
-  375 ps (release 1.1: 579.1 / 436.6 / 352.4). Every clock gate's edge is
-  at most 21.7 ps at TT.
-- **Not run in run 36.** The ECO'd unit's stage was stopped in its held
-  routing and not signed off. `make handoff` did not run, and the view
-  check had not ended at the stop.
+### Release 1.2 (deferred)
 
-### Toward release 1.2
+Release 1.2 would add spare cells to both levels and ship version 2 of the
+unit (`STATUS[5]` force saturated, `ID` version 2) as a metal-only change
+of the recovered unit. It is deferred. What stands of it:
 
-Figures from runs 29 to 33 (`runs/r29_rebuilt_elsewhere.rst`,
-`runs/r30_spares_first.rst`, `runs/r31_base_1_2_trial.rst`,
-`runs/r32_base_1_2_clean.rst`, `runs/r33_eco_trial.rst`), on this
-machine: run 29 built `b722985`, run 30 the spare cells of `4cc2ca9` with
-an earlier pool, run 31 the tile of `a598a8d` and the unit of `ebab089`
-(whose control place had three groups, raised to five in `ffd520d`), run
-32 the base at `5c328ff` from a clean checkout, and run 33 tried the ECO
-stage on run 31's unit.
-
-- **Base, run 32.** A clean checkout of `5c328ff` at a path 41 characters
-  long: `SIGNOFF OPEN ewu_tile` (26 passed) and `SIGNOFF OPEN ewu_tile_vt`
-  (27 passed), `rebuilt` the only open item of each, since the committed
-  views are still release 1.1's. The tile closes at +14.7 ps of setup at
-  SS (+10.1 ps recovered) and +10.1 ps of hold at FF, with a 27.0 ps
-  clock-pin edge at TT and 4,831 um2 of cells (release 1.1: 4,768).
-- **Plan and review.** The specification's sections Spare cells and
-  Metal-only changes give the pool, its size, places, names and handling,
-  and the ECO's steps. A review of that plan by a reader with no part in it
-  found ten faults (E1 to E10 in the design review), and the plan carries
-  every fix. None of their tests has run yet, since the base is not
-  rebuilt.
-- **Spare cells.** A group is 33 RVT cells (ten NAND2 and ten NOR2, three
-  inverters, AOI21, OAI21, XOR2, XNOR2, two BUFx2, a BUFx4f, an `SDFHx1`,
-  tie-high and tie-low). The pool holds twice the cone of the version 2
-  change, which `eco/cone.py` finds as 239 two-input cells and 3 flops cut
-  at 144 proved base nets: 24 groups (792 cells, 4.9% of its 16,161
-  synthesized cells) in the unit and 20 (660 cells, 2.0%) in the tile. The placement stage puts them after the chains are
-  stitched, at places found from named registers; all but the flops are
-  `dont_touch`, none is in a chain, and never swapped by the Vt recovery. The
-  floorplan and scan checks hold them.
-- **Tile with spares.** Run 30 (16 groups of 23 cells, an earlier pool)
-  gave `SIGNOFF FAIL ewu_tile` on `rebuilt` alone, every other item
-  passing, equivalence, structure, gate simulation, DRC and LVS among them.
-  Run 31 built the tile with the committed pool to its views: 60.9% of the
-  core placed, 60.0% without the spares (61.7% as sized), setup +13.7 ps at
-  SS and hold +10.1 ps at FF in the flow's final report. Its sign-off was
-  not run.
-- **Unit with spares.** Run 31 placed 22 groups (the control's place had
-  three; the cone's count then raised it to five), each within 1.0 um of a
-  register of its place (75.8% of the core placed, 75.7% without the
-  spares). Run 32 built the committed pool of 24 groups (792 cells) to the
-  recovered unit: setup +10.6 ps at SS and hold +5.0 ps at FF after the
-  clock tree, -0.5 ps of setup at global route with no overflow, no
-  violation after detailed routing, and in the flow's final report +23.0 ps
-  of setup at SS and +13.1 ps of hold at FF (release 1.1, run 28's
-  sign-off: +38.7 and +12.0 ps). The Vt recovery swapped 5,040 cells to
-  +10.1 ps of setup at SS, SLVT 7.8% to 0.5% and RVT 78.8% to 95.6% of the
-  unit's own cells, their leakage at TT 28.21 to 5.69 uW, the spares
-  0.077 uW of it. `SIGNOFF OPEN ewu` (28 passed, open on `rebuilt` and on
-  `levels`, which reads the tile's own `rebuilt`), with setup +23.0 ps at
-  SS, hold +7.4 ps at FF, port skew 26.9 ps and a 35.2 ps clock-pin edge
-  at TT, and `SIGNOFF OPEN ewu_vt` (29 passed, open on the same two).
-- **Clock gates.** Every clock gate of the unit now hangs on a `BUFx8`
-  beside it, placed after the tree builder has moved the gates. On run 31's
-  clock tree the 32 gates' `CLK` edges are at most 38.5 ps at TT (placement
-  estimates), where release 1.1's structure gave 13 gates over 54 ps and
-  279 ps at worst (run 29). `checks/clock_tree.tcl` now fails a gate over
-  54 ps at TT; it has not run on a routed unit with the change.
-- **Version 2.** `eco/force_saturated.patch` changes the RTL, model,
-  interface specification and bench (`STATUS[5]` force saturated, `ID`
-  version 2, bench run `force_saturated`). `make eco-source` applies it to
-  a copy, `make eco-synth` synthesizes that copy (16,319 cells), and CI
-  runs `signoff/ewu_eco.toml`'s design, bench, coverage and mutants on it:
-  bench 16 of 16, lines 100% and branches 99.75%, mutants 29 of 30 and 18
-  of 20. The default draw put no mutant in the new logic. The new run fails
-  on the released RTL (20 errors). `eco/cone.py` takes the change's cone
-  from the patched synthesis and proves its cut points on a base netlist
-  (`eco/cone_selftest.sh` shows it failing on three bad inputs).
-- **The metal-only ECO stage.** `make eco-change` builds version 2 on the
-  recovered unit's final database with spare cells and wires alone
-  (specification, Metal-only changes): `eco/cone.py` cuts the cone at
-  proved base nets and maps each share onto the pool, `eco/assign.py`
-  assigns the spares within the reach rules, taps only nets with 30 ps of
-  setup, buffers long nets and links the three new flops into the `clk`
-  chain, `flow/eco/change_apply.tcl` rewires them, the changed netlist is
-  compared with the patched synthesis on random states, and
-  `flow/eco/route_held.tcl` routes only the touched nets with every other
-  wire held. Its views, GDS, picture, list of used spares and the project's
-  checks (`make checks-eco`) follow, and `make signoff` and `make handoff`
-  now include it.
-  - Run 33 tried it on run 31's unit (a trial, with the gate reach raised
-    on a base with two control groups fewer): sign-off's `equiv` 6 of 6
-    and `frozen` 7 of 7, with no cell added, removed, resized or moved and
-    413 nets rerouted.
-  - Run 34 built it on run 32's recovered unit: 238 cone gates, 3 scan
-    buffers, 5 crossing buffers and 3 flops (249 spares in 21 groups), the
-    changed netlist equal to the patched synthesis on 8,192 random states,
-    422 nets routed with no router violation and the held routes compare
-    passing. It does not sign off: setup at SS +8.9 ps on a path the change
-    does not touch (the new wires coupled onto 77 clock nets), hold at FF
-    +4.1 ps into a new flop's scan input, and sign-off's routing check found
-    101 corner-spacing violations between new and held wires, which the
-    router in the held session did not see.
-  - Run 34's sign-off: `SIGNOFF FAIL ewu_eco` (26 passed; `routing`,
-    `drc`, `goals` and `rebuilt` failed).
-  - Run 35 ran the stage again with the clock wires held one spacing wider
-    and a buffer before each new flop's scan input: hold into the scan
-    input rose to +18.8 ps on the estimate, but the held routing stood at
-    7 violations in its second attempt and did not finish
-    (`runs/r35_eco_fix.rst`). The corner-spacing violations are open.
-- **Rebuilt elsewhere.** Run 29 builds release 1.1 (`b722985`) in a clone
-  at a path 58 characters long, against run 28's 18. Every committed view
-  of both levels came out equal there: `SIGNOFF PASS` for `ewu_tile` and
-  `ewu_tile_vt`, and `rebuilt` passing alone on `ewu` (3 of 3) and `ewu_vt`
-  (6 of 6, Liberty with 0 entries differing). The unit's whole sign-off
-  runs had not ended at this commit. Release 1.2's own views have not been
-  built anywhere yet.
-
-Every figure below names its run. The memories have typical-only timing
-views, so every figure on their paths, the unit's power and IR drop
-included, is an estimate with a 10% derate.
+- **Spare cells** are part of the head's layout at both levels: 24 groups
+  of 33 RVT cells (792 cells) in the unit and 20 (660 cells) in the tile,
+  placed after the chains are stitched, all but the flops `dont_touch`,
+  none in a chain and none swapped by the Vt recovery. The floorplan and
+  scan checks hold them, and run 37's unit carries them.
+- **Version 2** is `eco/force_saturated.patch` (RTL, model, interface
+  specification and bench). `make eco-source` applies it to a copy and
+  `make eco-synth` synthesizes that copy; `signoff/ewu_eco.toml` judges it.
+  CI ran its design, bench (16 of 16), coverage (lines 100%, branches
+  99.75%) and mutants (29 of 30 and 18 of 20), which passed, up to commit
+  `e1656b2`; it no longer does.
+- **The metal-only change** (`make eco-change`, `flow/eco/change.mk`,
+  `eco/cone.py`, `eco/assign.py`, `flow/eco/change_*.tcl`,
+  `flow/eco/route_held.tcl`) is outside `make signoff`, `make handoff` and
+  CI, and runs only by name. It last ran whole at commit `6b32d0a`, on run
+  32's recovered unit (run 34, `runs/r34_eco_on_run_32.rst`): 249 spares in
+  21 groups, the changed netlist equal to the patched synthesis on 8,192
+  random states, 422 nets routed with no router violation. It does not
+  sign off there (`SIGNOFF FAIL ewu_eco`, 26 passed): sign-off's routing
+  check found 101 corner-spacing violations between new and held wires,
+  setup at SS was +8.9 ps and hold at FF +4.1 ps against the +10 and +5 ps
+  goals. Run 35's fixes left the held routing at 7 violations
+  (`runs/r35_eco_fix.rst`). It has not run on run 37's unit, whose spare
+  places and routes differ.
 
 ### Release 1.1 against release 1.0
 
@@ -376,8 +298,7 @@ The test command is
 which runs the reference model's self-test, checks that the committed test
 cases and IR feed points are what their generators write, checks the reset
 and job-end cycles inside the unit (`checks/cycles`), runs `signoff` on the
-bench, coverage and mutants of both levels and of version 2's patched copy
-(`signoff/ewu_eco.toml`), takes the tile through
+bench, coverage and mutants of both levels, takes the tile through
 placement with its floorplan and scan checks, synthesizes the unit, and
 runs the early sign-off check of each level. `.ci/run` calls it on a clean
 clone.
@@ -393,9 +314,7 @@ of both levels), `make handoff RUN=...` (GDS,
 LEF, Liberty and SPEF at SS, FF and TT, netlist and flat SDC of each mode of
 both recovered levels in `build/handoff`, with a manifest of commit, run and
 checksums, and the LEF, Liberty and SDC also in `views/`, which the sign-off
-configurations compare with each build), `make eco-source` and `make eco-synth` (version 2's patch in `eco/`
-applied to a copy under `build/ewu_eco/source`, with its own cases, and
-that copy synthesized by the flow's script),
+configurations compare with each build),
 `make checks` and `make checks-selftest` (the project's own
 checks, and each of them on a broken input), `make pictures`. The layout
 stages run at the thread counts pinned in the Makefile (4 for the tile, 10
@@ -433,31 +352,28 @@ pictures) and Python 3. The ASAP7 platform is read where it lies in
 
 ## Open items
 
-Nothing is pending at sign-off for release 1.1. At the head,
-`signoff/pending` lists what fails. These stay open, each with its figure:
+`signoff/pending` lists what is open at the head. These stay open, each
+with its figure:
 
-- **The unit's setup and data edge (run 36).** The closed and recovered
-  unit miss setup at SS by 20.9 ps (`read_buffer_reg` into
-  `u_pbuf_0.u_macro/addr_in[3]`) and 5.8 ps (into the enable of
-  `u_control.u_regs.u_configuration_gate.u_icg`), and two data edges
-  exceed the flow's 0.29 ns (0.3043 ns at `east_data[41]_reg/D`, 0.2913
-  ns at `hrdata[3]_reg/D`). The first miss is the hold stage's: it places
-  each delay buffer at its load pin and times it without wires (see the
-  ECO's hold repair below), and here the pin stood 100 um from its driver.
-  The fix belongs in that stage, with the unit rebuilt from it on. The
-  same unit's port registers' clock mean is over its targets by up to 21.8
-  ps (`checks/clock_tree.tcl`, run 36).
-- **The ECO'd unit's sign-off.** On run 32's recovered unit (run 34) the
-  held routing left 101 corner-spacing violations (46 on M2, 55 on M3)
-  between new and held wires, which sign-off's routing check finds and the
-  router in the held session does not; setup at SS read +8.9 ps and hold at
-  FF +4.1 ps against +10 and +5 ps. Run 35 tried fixes for the two timing
-  figures. The ECO'd unit's views are not committed, and the project's
-  checks have run on run 33's trial only. Run 36 did not reach its
-  sign-off.
-- **Views rebuilt.** The views in `views/` are run 36's, at a
-  33-character path. No second build has compared them.
-
+- **Sign-off's `exceptions` item** counts no path under the two crossing
+  bounds of `scan_en` (section Scan enable timing); a `tool:` row, with
+  `checks/scan_enable.tcl` in its place.
+- **One build.** Run 37 seeded its build folder with run 36's stages
+  whose inputs are unchanged, and ran make's sign-off target again after
+  each fix of its hold stage. No single `make signoff` from an empty build
+  folder has run at the head, and no second build has compared its views.
+- **The repair ECO's hold repair** (OpenROAD's `repair_timing -hold`)
+  times the output net of each buffer that it adds without wires, so it
+  spends setup that routing takes back. Giving the session placement
+  estimates under the SPEF stopped `insert_buffer` with EST-0104 or
+  crashed `est::estimate_parasitic_net` (OpenROAD 26Q2, run 37's trials).
+  The hold stage takes such buffers out where setup needs it, on the
+  ECO's extracted routes.
+- **Slow nets driven by logic gates.** The swap of slow nets' drivers sizes
+  buffers and inverters only. In run 37 `_23597_` (a `NOR2x1`) drove
+  `east_read_valid[1]_reg/D` at 264 ps at SS, under the flow's 0.29 ns.
+- **Release 1.2** is deferred: the ECO'd unit has not signed off (section
+  Release 1.2), and its stage has not run on run 37's unit.
 - **Tile alone against flat.** The tile's worst paths read the same flat
   and alone within 0.02 ps (run 24), but for hold between branches that
   part at the `clk` pin, which the tile alone reads 2.7 ps worse at SS
@@ -465,19 +381,14 @@ Nothing is pending at sign-off for release 1.1. At the head,
   buffer gets no reconvergence credit for its early and late delays. Issue
   15 asks for 2 ps. The miss is on the pessimistic side, on a path with
   33 ps of margin.
-- **The ECO's port budgets.** The ECO's session holds SS and FF at once
-  and counts the port budgets from one register nearest both means (run
-  28: the `hclk` register 6.1 ps from the mean at SS and 0.1 ps at FF, so
-  the hold stage left paths from input ports to the ECO's own delay
-  buffers). OpenSTA keeps one reference pin for a port and clock edge, so
-  one register a corner, as sign-off takes them, is not possible in one
-  session (the specification, section Clock distribution). Sign-off's
-  worst input hold is +14.6 ps at FF (`hwdata[0]`).
-- **The ECO's hold repair** times the nets of its new buffers without
-  wires, so it spends setup that routing takes back (run 36: -20.9 ps at
-  SS, above); the hold stage takes
-  out such buffers where hold keeps its margin (three in run 28), but the
-  cause stays in the ECO.
+- **The ECO's port budgets.** The ECO's sessions hold SS and FF at once
+  and count the port budgets from one register nearest both means, since
+  OpenSTA keeps one reference pin for a port and clock edge (the
+  specification, section Clock distribution); sign-off takes one register
+  a corner. The hold stage therefore adds that register's largest offset
+  from a corner's mean to its margin on paths from input ports (run 37:
+  `hclk`'s register 5.7 ps off at FF, so 17.8 ps). Sign-off's worst input
+  hold in run 37 is +12.3 ps at FF (`haddr[4]`), the unit's worst hold.
 - **Clock nets after the ECO.** The ECO routes every wire again, the clock
   nets' too; `checks/clock_frozen.tcl` compares the clock nets'
   connectivity, masters and places between the detailed route's database
@@ -489,7 +400,7 @@ Nothing is pending at sign-off for release 1.1. At the head,
   54 ps at TT. On release 1.1's routed unit (run 29) the check fails with
   13 of 32 gates over 54 ps (277.1 ps at worst); on run 33's trial unit,
   routed with the head's structure, the worst gate edge was 37.5 ps at TT.
-  On run 36's routed unit every gate's `CLK` edge is at most 21.7 ps at
+  On run 37's routed unit every gate's `CLK` edge is at most 19.0 ps at
   TT.
 - **Force output stage placement (review finding N8).** The 112
   `force_data` registers are placed by timing, not by their pins: in run
