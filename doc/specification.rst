@@ -818,8 +818,11 @@ step before any cell takes the second one. Input capacitance falls by 2 to
 swap also speeds up its driver a little.
 
 A swapped cell must leave every path through it with at least 10 ps of setup
-slack at SS in either mode. We picked 10 ps for three reasons, and it is also
-the flow's setup target (section `Timing margins`_):
+slack at SS in either mode, as flat timing reads it. The recovery's own
+sessions time a level alone, and the unit with the tiles' views, so they keep
+15 ps: the 10 ps and the 5 ps by which ``checks/view_timing.tcl`` lets a
+tile's view differ from flat timing. We picked 10 ps for three reasons,
+and it is also the flow's setup target (section `Timing margins`_):
 
 - It is one LVT to RVT step of a typical cell (5 to 7 ps) with room to
   spare, so a swap that the timer misjudges cannot take a path below zero.
@@ -834,7 +837,7 @@ the flow's setup target (section `Timing margins`_):
   on the path's nets and on the side inputs of its cells, but effects two
   cells away are left out.
 
-Paths that closure left below 10 ps keep their slack, because no swap is
+Paths that closure left below 15 ps keep their slack, because no swap is
 allowed on them or beside them. A swap only slows data paths, so hold gains,
 except where a lower input capacitance speeds up a driver on a hold path.
 Any swap on or beside a path that then holds less than 5 ps at SS or FF, in

@@ -7,7 +7,13 @@ set corner $::env(CORNER)
 # Setup and hold that every path through or beside a swapped cell keeps,
 # and the slowest edge that a swapped driver may give a data pin, or a clock
 # pin at TT (ps, specification, sections Vt recovery and Timing margins)
-set setup_guard 10.0
+# Setup keeps the flat timing check's 10 ps and 5 ps more. These sessions
+# time a level alone, the unit with the tiles' views, and the view check
+# allows a view 5 ps from flat timing: run 37's recovered unit kept +10.2 ps
+# here on sf_ready into sf_data[124]_reg, which flat timing read at +9.8 ps.
+set flat_setup_target 10.0
+set session_allowance 5.0
+set setup_guard [expr {$flat_setup_target + $session_allowance}]
 set hold_guard 5.0
 set data_edge_guard 290.0
 set clock_pin_edge_guard 54.0
