@@ -711,12 +711,17 @@ its offset from each. One register a corner is not possible there: OpenSTA
 given with ``-max`` from one register and ``-min`` from another times both
 from the second (tried on a netlist of two registers behind one and two
 buffers: the setup path at SS counted from the later register). The hold
-stage therefore mends paths from input ports only while the register stands
-within 3 ps of both means. The ECO gives a tile input a
+stage therefore adds that register's largest offset from a corner's mean to
+its margin on paths from input ports. The ECO gives a tile input a
 buffer halfway from its driver where its edge at SS is slower than 288 ps,
 or slower than 150 ps with less than 150 ps of setup slack at SS, and a
-last stage puts delay buffers in front of any pin between registers that
-holds less than 8 ps at SS or FF on the extracted wires.
+last stage puts delay buffers in front of any pin that holds less than
+12 ps at SS or FF on the extracted wires. Both stages swap the driver of a
+net with an edge over 261 ps (90% of the 290 ps limit) at SS or FF for a
+stronger buffer or inverter, and the last stage buffers a net that is still
+over it as a tree: its loads in groups of at most 32 within 20 um, each
+group with a buffer at its centre, or beside the driver where that centre
+stands more than 30 um from it.
 
 The targets below hold at every corner on the routed and extracted unit,
 with the tiles' views. Each figure is the farthest arrival from the group's

@@ -384,7 +384,7 @@ with its figure:
 - **The ECO's port budgets.** The ECO's sessions hold SS and FF at once
   and count the port budgets from one register nearest both means, since
   OpenSTA keeps one reference pin for a port and clock edge (the
-  specification, section Clock distribution); sign-off takes one register
+  specification, section Clock tree); sign-off takes one register
   a corner. The hold stage therefore adds that register's largest offset
   from a corner's mean to its margin on paths from input ports (run 37:
   `hclk`'s register 5.7 ps off at FF, so 17.8 ps). Sign-off's worst input
