@@ -51,6 +51,7 @@ global_route -start_incremental
 remove_fillers
 set before [placement_record]
 set touched {}
+set edited {}
 set index 0
 
 # Slow nets
@@ -71,6 +72,114 @@ foreach name $swapped {
 }
 puts "hold eco: [llength $swapped] drivers of slow nets swapped"
 
+# Slow nets that the swap leaves slow
+# Where the wire sets the edge, a stronger driver does not help: in run 37
+# place8212 drove 104 inputs within 18 x 6 um, BUFx16f to BUFx24 moved its
+# worst edge at FF only from 310.6 to 307.3 ps, and sign-off read 0.2917 ns
+# against 0.29 ns at _18517_/A1. _23597_, a NOR2x1 that the swap does not
+# size, drove one register 69 um away at 264 ps at SS. Each net with a load
+# still over 90% of the limit is buffered as a tree. The report gives each
+# pin at its worse corner of the two loaded, FF for these, as in sign-off.
+# The loads are halved along the longer side of their box until a group has
+# at most 32 loads within 20 um, and each group gets a buffer at its centre,
+# or beside the driver where that centre stands more than 30 um from it, so
+# that the buffer drives the long wire. The session times the new nets
+# without wires and the driver's net without the extracted wire that it
+# had, so paths through them are left alone below, as after a take-out.
+set split_buffer BUFx6f_ASAP7_75t_R
+set split_most_loads 32
+set split_span 20.0
+set split_reach 30.0
+proc split_groups {loads most span} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || ([llength $loads] <= $most && max($width, $height) <= $span)} {
+        return [list $loads]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $most $span] \
+                [split_groups [lrange $sorted $half end] $most $span]]
+}
+# Slow nets, each with its worst edge and a pin of it in the timer
+proc slow_nets {} {
+    set_max_transition 261 [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -no_line_splits
+    set report [sta::redirect_string_end]
+    set_max_transition 320 [current_design]
+    set nets {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "hold eco: pin $name of the slew report not found"
+        }
+        set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
+        if {![dict exists $nets $net_name] || [lindex [dict get $nets $net_name] 0] < $slew} {
+            dict set nets $net_name [list $slew $pin]
+        }
+    }
+    return $nets
+}
+set split {}
+set split_index 0
+dict for {net_name entry} [slow_nets] {
+    lassign $entry slew slow_pin
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "hold eco: slow net $net_name not found"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {[$net getSigType] ne "SIGNAL" || $driver eq ""} {
+        puts [format "hold eco: net %s at %.1f ps has no cell driver or is no signal net, left alone" $net_name $slew]
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_x [microns $driver_x]
+    set driver_y [microns $driver_y]
+    # Loads as the timer's pins, whose names need no escaping
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $slow_pin] -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend loads [list $pin [microns $x] [microns $y]]
+    }
+    set setup 1e9
+    foreach path [find_timing_paths -path_delay max -corner ss -through [get_nets -of_objects $slow_pin]] {
+        set setup [expr {min($setup, [get_property $path slack])}]
+    }
+    set groups [split_groups $loads $split_most_loads $split_span]
+    dict set touched $net_name 1
+    dict set edited $net_name 1
+    foreach group $groups {
+        set x [expr {[tcl::mathop::+ 0 {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ 0 {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $split_reach} {
+            set x $driver_x
+            set y $driver_y
+        }
+        set pins [lmap load $group {lindex $load 0}]
+        insert_buffer -buffer_cell $split_buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name hold_eco_split_$split_index -net_name hold_eco_split_net_$split_index
+        # The new net and buffer under the names that insert_buffer gave them
+        set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        dict set touched [$new_net getName] 1
+        dict set edited [$new_net getName] 1
+        lappend split [[net_driver $new_net] getName]
+        incr split_index
+    }
+    puts [format "hold eco: net %s of %s, %d loads at up to %.1f ps, worst setup through it %.1f ps at SS, split into %d groups" \
+              $net_name [[$driver getInst] getName] [llength $loads] $slew $setup [llength $groups]]
+}
+puts "hold eco: [llength $split] buffers on slow nets"
+
 
 # Setup below the goal
 # The ECO's hold repair times the nets of the buffers that it adds without
@@ -87,7 +196,6 @@ puts "hold eco: [llength $swapped] drivers of slow nets swapped"
 # its wire too, which only adds hold.
 set setup_goal 15.0
 set removed 0
-set edited {}
 proc stage_delays {name} {
     set delays {}
     foreach corner {ss ff} {
@@ -237,8 +345,9 @@ proc crosses_edited {pin} {
         lassign $query delay corner
         foreach path [find_timing_paths -path_delay $delay -corner $corner -to $pin] {
             foreach point [get_property $path points] {
+                # The timer gives an input port's point the net NULL.
                 set net [get_nets -quiet -of_objects [get_property $point pin]]
-                if {$net ne "" && [dict exists $edited [get_full_name $net]]} {
+                if {$net ne "" && $net ne "NULL" && [dict exists $edited [get_full_name $net]]} {
                     return 1
                 }
             }
@@ -287,7 +396,7 @@ report_slacks "hold eco after the buffers"
 # drops: the first clean-checkout run (run 19) saved it so, 6.8 MB smaller,
 # and sign-off found 27,423 violations on M2 to M5 (25,136 of them minimum
 # area, 2,279 corner spacing) and a wire missing from the GDS.
-if {!$index && !$removed && ![llength $swapped]} {
+if {!$index && !$removed && ![llength $swapped] && ![llength $split]} {
     puts "hold eco: no buffer added, taken out or swapped, the ECO's database kept as it is"
     file copy -force $out/eco.odb $out/hold.odb
     # The copy keeps the ECO's date, older than this stage's stamp, so make
