@@ -63,16 +63,17 @@ with the 5% derate. The chip's clock tree should treat the pin as a sink
 with this insertion.
 
 ========================== =========== =========== ===========
-The head (run 37)          SS          TT          FF
+The head (run 38)          SS          TT          FF
 ========================== =========== =========== ===========
-Port registers, mean       578.0 ps    435.2 ps    350.6 ps
-Farthest from that mean    29.2 ps     27.0 ps     24.1 ps
-Tiles' clock pins, spread  1.4 ps      1.7 ps      1.6 ps
+Port registers, mean       578.3 ps    435.4 ps    350.7 ps
+Farthest from that mean    29.4 ps     27.1 ps     24.1 ps
+Tiles' clock pins, spread  0.9 ps      1.0 ps      1.1 ps
 Edge at a tile's pin       27.8 ps     20.1 ps     16.7 ps
-Latest register            635.3 ps    474.6 ps    380.2 ps
+Latest register            636.2 ps    475.2 ps    380.6 ps
 ========================== =========== =========== ===========
 
-The views in ``views/`` are run 37's. Release 1.1's, from commit
+The views in ``views/`` are those of run 38's first build, which its clean
+build wrote again byte for byte. Release 1.1's, from commit
 ``b722985``, were:
 
 ========================== =========== =========== ===========

@@ -127,4 +127,8 @@ Run Level    Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC   Cells 
 37  unit     final       +12.9      0         +16.5      0          0                  r37_unit_rebuild
 37  unit     sign-off    +23.8      0         +12.3      0          0     3,593        r37_unit_rebuild
 37  unit     Vt ECO      +10.2      0         +14.9      0          0     3,593        r37_unit_rebuild
+38  unit     final       +18.7      0         +17.3      0          0                  r38_one_pass
+38  unit     sign-off    +25.2      0         +10.6      0          0     3,594        r38_one_pass
+38  unit     Vt ECO      +15.2      0         +14.9      0          0     3,594        r38_one_pass
+38  tile     Vt ECO      +14.7      0         +10.1      0          0     4,831        r38_one_pass
 === ======== =========== ========== ========= ========== ========== ===== ============ =================================

@@ -12,61 +12,75 @@ port on its own clock.
 
 ![Unit after routing](doc/images/ewu_layout.png)
 
-The closed unit after routing (run 37, drawn by `make pictures` from its final database):
+The closed unit after routing (run 38, drawn by `make pictures` from its final database):
 eight tiles (green) in two rows around the spine, the particle buffers in
 the west column and the sum memories in two east columns (purple), the
 top's own cells in blue. `make pictures` draws it, the routed tile
 (`doc/images/ewu_tile_layout.png`) and the unit's static IR drop map
-(`doc/images/ewu_ir_map.png`, from run 37's sign-off of the closed unit).
+(`doc/images/ewu_ir_map.png`, from run 38's sign-off of the closed unit).
 
 ## Status
 
-**Main is not signed off at its head.** Run 37 (`runs/r37_unit_rebuild.rst`)
-rebuilt the unit with the fixes of issue 32 and ran sign-off at both levels
-at commit `03f6957`: the tile signs off, the unit fails one item by 1.7 ps.
-Its figures:
+**One `make signoff` from a clean checkout in an empty build folder ran at
+commit `8770d40` (run 38, `runs/r38_one_pass.rst`).** The tile signs off;
+the unit passes every sign-off item but the tool's `exceptions` row:
 
 - `SIGNOFF PASS ewu_tile` (28 passed) and `SIGNOFF PASS ewu_tile_vt` (29
   passed);
-- `SIGNOFF FAIL ewu` (27 passed) and `SIGNOFF FAIL ewu_vt` (28 passed),
-  each on `electrical` alone: six inputs of one net reach 0.2917 ns at FF
-  against the flow's 0.29 ns (Open items). `slack`, `goals`, `drc`, `lvs`,
-  `ir` and the rest pass; `exceptions` is open as the tool's (section Scan
-  enable timing). `rebuilt` was open in the run, which built new views;
-  with them committed (`099c59a`), `signoff run --only rebuilt` passed on
-  both (3 of 3 and 6 of 6);
-- the project's checks: the clock tree check passes, and so do latency,
-  slot counts, four-state, cycles, reset copies, Vt mix, scan shift at
-  both levels, frozen clock nets, the view check (views within 3.13 ps of
-  the netlists), `checks/scan_enable.tcl` and the floorplan checks of both
-  levels. The flat timing check passes on the closed levels and fails on
-  the recovered ones, with +9.8 ps of setup at SS against its +10 ps.
+- `SIGNOFF OPEN ewu` (29 passed) and `SIGNOFF OPEN ewu_vt` (30 passed),
+  open on `exceptions` alone, which counts no path under the two crossing
+  bounds of `scan_en` and is a `tool:` row in `signoff/pending`, with
+  `checks/scan_enable.tcl` in its place (section Scan enable timing). The
+  `rebuilt` items passed against the views that the run's first build
+  committed (`8770d40`), and the clean build wrote them again byte for
+  byte;
+- every project check run by `make signoff` passed: flat timing on the
+  closed and the recovered levels, the clock tree, frozen clock nets, the
+  view check, `checks/scan_enable.tcl` at SS, FF and TT on both levels,
+  latency, slot counts, four-state, cycles, reset copies, Vt mix, scan
+  shift, and the floorplan checks of both levels.
 
-| Figure (run 37) | Closed | Recovered | Target | Source |
+Since the unit's verdict is SIGNOFF OPEN, not PASS, the unit is not signed
+off in sign-off's terms; the one open item is the tool's.
+
+| Figure (run 38) | Closed | Recovered | Target | Source |
 |---|---|---|---|---|
-| Unit setup at SS | +23.8 ps | +10.2 ps | +10 ps (goal) | sign-off |
-| Unit hold, worst corner (FF) | +12.3 ps | +14.9 ps | +5 ps (goal) | sign-off |
-| Unit data edge, worst | 0.2917 ns at FF | 0.2917 ns at FF | 0.29 ns | sign-off |
-| Unit clock-pin edge, TT | 46.4 ps | 46.4 ps | 54 ps | sign-off |
-| Port registers' mean after `clk`, SS / TT / FF | | 578.0 / 435.2 / 350.6 ps | 600 / 460 / 375 ps | `checks/clock_tree.tcl` |
-| Port registers' farthest from their mean, SS | | 29.2 ps | 35 ps | `checks/clock_tree.tcl` |
-| Latest register, SS / TT / FF | | 635.3 / 474.6 / 380.2 ps | 680 / 520 / 435 ps | `checks/clock_tree.tcl` |
-| Flat setup at SS; flat hold at FF | +23; +10 ps | +9.8; +10 ps | +10 ps | `checks/flat_timing.tcl` |
+| Unit setup at SS | +25.2 ps | +15.2 ps | +10 ps (goal) | sign-off |
+| Unit hold, worst corner (FF) | +10.6 ps | +14.9 ps | +5 ps (goal) | sign-off |
+| Unit data edge, worst | 0.279 ns at SS | 0.2833 ns at SS | 0.29 ns | flow session; sign-off |
+| Unit clock-pin edge, TT | 45.8 ps | 45.8 ps | 54 ps | sign-off |
+| Port registers' mean after `clk`, SS / TT / FF | | 578.3 / 435.4 / 350.7 ps | 600 / 460 / 375 ps | `checks/clock_tree.tcl` |
+| Port registers' farthest from their mean, SS | | 29.4 ps | 35 ps | `checks/clock_tree.tcl` |
+| Latest register, SS / TT / FF | | 636.2 / 475.2 / 380.6 ps | 680 / 520 / 435 ps | `checks/clock_tree.tcl` |
+| Flat setup at SS; flat hold at FF | +25; +10 ps | +15; +10 ps | +10 ps | `checks/flat_timing.tcl` |
 | Static IR drop, unit | 1.30% | 1.30% | 2.5% | sign-off |
-| Unit power, TT workload | 183.8 mW | 181.6 mW | | sign-off |
-| Unit Vt mix SLVT / RVT; leakage at TT 25 C | 8.0 / 78.3%; 28.65 uW | 0.5 / 95.9%; 5.42 uW | 25% / 30% (limits) | `checks/vt_mix.tcl` |
-| Tile setup at SS; hold at FF | +14.7; +10.1 ps | +10.1; +10.1 ps | +10; +5 ps | sign-off |
+| Unit power, TT workload | 183.8 mW | 181.7 mW | | sign-off |
+| Unit Vt mix SLVT / RVT; leakage at TT 25 C | 8.0 / 78.3%; 28.65 uW | 0.6 / 96.0%; 5.62 uW | 25% / 30% (limits) | `checks/vt_mix.tcl` |
+| Tile setup at SS; hold at FF | +14.7; +10.1 ps | +14.7; +10.1 ps | +10; +5 ps | sign-off |
+| Tile Vt mix SLVT / RVT; leakage at TT 25 C | 11.4 / 83.8%; 42.77 uW | 1.2 / 91.9%; 9.71 uW | 25% / 30% (limits) | `checks/vt_mix.tcl` |
 
-Run 37 is a clean clone whose build folder was seeded with run 36's: the
-tile's stages and the unit's through placement have the same inputs, so
-make's content stamps kept them, and the unit was rebuilt from its clock
-stage on. The clone was started at `25b1be3` and brought forward, each
-time before make reached a stage whose inputs the new commits change, to
-`03f6957`; every stage's inputs are those of `03f6957`, and no later
-commit changes one. The hold stage ran
-three times; the run record gives each pass. **Release 1.1 (`b722985`) stays the
-last named release.** Release 1.2 is deferred (section Release 1.2).
-`signoff/pending` lists what is open at the head, with its figure.
+The closed unit's worst data edge is the port buffer input of `scan_in[2]`
+(279.2 ps at SS), read in the flow's session on the final database; sign-off
+lists only each corner's worst pin against its own limit, a clock pin
+there. The recovered unit's is `east_data[30]_reg/D` at 0.2833 ns at SS
+(sign-off).
+
+Run 38 ran `make -j3 THREADS=4 RECORD=--record signoff` in a clean clone
+started at `d97e8fb` and brought forward while it ran, each time before
+make reached a stage whose inputs the new commits change: to `72e4c04`
+(the Vt guard) during synthesis, to `4f9b26b` (the hold stage's slow-net
+tree) before the unit's repair ECO, and to `8770d40` (the views and the
+pending list) before the unit's sign-off. Every stage's inputs are those of
+`8770d40`. The views were built first, from the same stage inputs, by the
+run's first build: a copy of run 37's build folder run again from the hold
+stage (`make handoff RUN="run 38, first build"`). The stages before the
+hold stage are those of runs 36 and 37, which the clean build repeated:
+the tile's final netlist and DEF are the same files, the unit's global
+route and ECO logs print run 37's figures line for line, its hold stage
+prints the first build's, and the recovered unit's views and Vt record are
+the first build's, byte for byte. **Release 1.1 (`b722985`)
+stays the last named release.** Release 1.2 is deferred (section Release
+1.2). `signoff/pending` lists what is open at the head.
 
 **Release 1.1 is commit `b722985`.** Run 28 (`runs/r28_release_1_1.rst`)
 built it from a clean checkout with `make -j2 THREADS=4 RECORD=--record
@@ -131,24 +145,24 @@ crossing paths (105 and 3,850 on run 36's unit). The item stays in
 paths in its place.
 
 Worst slack in `shift` of the paths from `scan_en`, from
-`checks/scan_enable.tcl` on run 37's closed levels (the tile's databases
-are run 36's, which run 37 kept):
+`checks/scan_enable.tcl` on run 38's closed levels:
 
 | Pins driven by `scan_en` | Setup SS | Hold SS | Hold FF | Hold TT |
 |---|---|---|---|---|
 | Tile, 4,416 flip-flops | +5,527.6 ps | +132.0 ps | +70.0 ps | +93.9 ps |
 | Tile, 9 clock gates | +5,501.7 ps | +307.7 ps | +173.1 ps | +222.1 ps |
-| Unit, `clk` flip-flops (chain 8) | +6,874.6 ps | +139.2 ps | +61.2 ps | +91.1 ps |
-| Unit, `hclk` flip-flops (chain 9) | +6,875.0 ps | +292.1 ps | +157.3 ps | +211.6 ps |
-| Unit, `clk` clock gates | +6,901.4 ps | +363.3 ps | +178.2 ps | +246.7 ps |
-| Unit, `hclk` clock gates | +6,982.0 ps | +716.0 ps | +393.8 ps | +523.0 ps |
-| Unit, the tiles' `scan_en` pins | +7,091.0 ps | +296.3 ps | +142.0 ps | +199.9 ps |
-| Unit, across the clocks (bound 10 ns) | +6,368.7 ps | | | |
+| Unit, `clk` flip-flops (chain 8) | +6,867.8 ps | +140.4 ps | +62.6 ps | +92.5 ps |
+| Unit, `hclk` flip-flops (chain 9) | +6,879.3 ps | +293.7 ps | +158.3 ps | +212.7 ps |
+| Unit, `clk` clock gates | +6,898.9 ps | +363.4 ps | +178.5 ps | +247.0 ps |
+| Unit, `hclk` clock gates | +6,986.2 ps | +712.6 ps | +390.2 ps | +519.4 ps |
+| Unit, the tiles' `scan_en` pins | +7,091.6 ps | +295.0 ps | +141.0 ps | +198.9 ps |
+| Unit, across the clocks (bound 10 ns) | +6,372.4 ps | | | |
 
 Every pin is timed against its own clock: 4,416 flip-flops and 9 gates in
 the tile, 3,915 flip-flops, 32 gates and 8 tile pins in the unit. The
 recovered levels read the same in the tile and more hold in the unit
-(+75.8 ps at FF on `clk` flip-flops). The run record gives every corner.
+(+77.3 ps at FF on `clk` flip-flops). The run record gives the recovered
+unit's hold at FF.
 
 ### Release 1.2 (deferred)
 
@@ -160,7 +174,7 @@ of the recovered unit. It is deferred. What stands of it:
   of 33 RVT cells (792 cells) in the unit and 20 (660 cells) in the tile,
   placed after the chains are stitched, all but the flops `dont_touch`,
   none in a chain and none swapped by the Vt recovery. The floorplan and
-  scan checks hold them, and run 37's unit carries them.
+  scan checks hold them, and run 38's unit carries them.
 - **Version 2** is `eco/force_saturated.patch` (RTL, model, interface
   specification and bench). `make eco-source` applies it to a copy and
   `make eco-synth` synthesizes that copy; `signoff/ewu_eco.toml` judges it.
@@ -178,7 +192,7 @@ of the recovered unit. It is deferred. What stands of it:
   check found 101 corner-spacing violations between new and held wires,
   setup at SS was +8.9 ps and hold at FF +4.1 ps against the +10 and +5 ps
   goals. Run 35's fixes left the held routing at 7 violations
-  (`runs/r35_eco_fix.rst`). It has not run on run 37's unit, whose spare
+  (`runs/r35_eco_fix.rst`). It has not run on run 38's unit, whose spare
   places and routes differ.
 
 ### Release 1.1 against release 1.0
@@ -358,10 +372,6 @@ with its figure:
 - **Sign-off's `exceptions` item** counts no path under the two crossing
   bounds of `scan_en` (section Scan enable timing); a `tool:` row, with
   `checks/scan_enable.tcl` in its place.
-- **One build.** Run 37 seeded its build folder with run 36's stages
-  whose inputs are unchanged, and ran make's sign-off target again after
-  each fix of its hold stage. No single `make signoff` from an empty build
-  folder has run at the head, and no second build has compared its views.
 - **The repair ECO's hold repair** (OpenROAD's `repair_timing -hold`)
   times the output net of each buffer that it adds without wires, so it
   spends setup that routing takes back. Giving the session placement
@@ -369,11 +379,15 @@ with its figure:
   crashed `est::estimate_parasitic_net` (OpenROAD 26Q2, run 37's trials).
   The hold stage takes such buffers out where setup needs it, on the
   ECO's extracted routes.
-- **Slow nets driven by logic gates.** The swap of slow nets' drivers sizes
-  buffers and inverters only. In run 37 `_23597_` (a `NOR2x1`) drove
-  `east_read_valid[1]_reg/D` at 264 ps at SS, under the flow's 0.29 ns.
+- **Nets driven by input ports.** The hold stage buffers a slow net as a
+  tree only where a cell drives it. A port's own net keeps the SDC's
+  driving cell: in run 38 `scan_in[2]`'s port buffer input reads 279.2 ps
+  at SS in the flow's session, under 0.29 ns but over the stage's 261 ps.
+- **Recovered data edges.** The Vt recovery lets a swapped driver's net
+  reach the 0.29 ns limit itself, not the ECO's 261 ps: run 38's recovered
+  unit has `east_data[30]_reg/D` at 0.2833 ns at SS.
 - **Release 1.2** is deferred: the ECO'd unit has not signed off (section
-  Release 1.2), and its stage has not run on run 37's unit.
+  Release 1.2), and its stage has not run on run 38's unit.
 - **Tile alone against flat.** The tile's worst paths read the same flat
   and alone within 0.02 ps (run 24), but for hold between branches that
   part at the `clk` pin, which the tile alone reads 2.7 ps worse at SS
@@ -386,9 +400,9 @@ with its figure:
   OpenSTA keeps one reference pin for a port and clock edge (the
   specification, section Clock tree); sign-off takes one register
   a corner. The hold stage therefore adds that register's largest offset
-  from a corner's mean to its margin on paths from input ports (run 37:
-  `hclk`'s register 5.7 ps off at FF, so 17.8 ps). Sign-off's worst input
-  hold in run 37 is +12.3 ps at FF (`haddr[4]`), the unit's worst hold.
+  from a corner's mean to its margin on paths from input ports (run 38:
+  `hclk`'s register 5.8 ps off at FF, so 17.8 ps). Sign-off's worst input
+  hold in run 38 is +10.6 ps at FF (`hwdata[1]`), the unit's worst hold.
 - **Clock nets after the ECO.** The ECO routes every wire again, the clock
   nets' too; `checks/clock_frozen.tcl` compares the clock nets'
   connectivity, masters and places between the detailed route's database
@@ -400,7 +414,7 @@ with its figure:
   54 ps at TT. On release 1.1's routed unit (run 29) the check fails with
   13 of 32 gates over 54 ps (277.1 ps at worst); on run 33's trial unit,
   routed with the head's structure, the worst gate edge was 37.5 ps at TT.
-  On run 37's routed unit every gate's `CLK` edge is at most 19.0 ps at
+  On run 38's routed unit every gate's `CLK` edge is at most 18.8 ps at
   TT.
 - **Force output stage placement (review finding N8).** The 112
   `force_data` registers are placed by timing, not by their pins: in run
